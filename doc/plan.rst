@@ -1,6 +1,166 @@
 Mataro-BIN design plan
 ======================
 
+Mataro-BIN (``mbin_top``) is the bitmask binning writer of a geometry pipe.
+For every batch of up to 128 primitives it records one bit per primitive for
+each screen tile that the primitive's bounding box touches. When the batch
+closes, it writes an offset table and one record per tile to memory, each
+record either dense or run-length coded. Four identical hardened slices
+(``mbin_slice``, instances ``u_slice0`` to ``u_slice3``) hold the tiles,
+interleaved by tile coordinate, and bin and encode them. The top takes
+primitives on the west edge and broadcasts them to the slices. It merges the
+slices' records in raster order and writes them through an AXI4 write master
+on the east edge. A register port on its own clock sits on the south edge. The
+block is built on ASAP7 with ``core_clk`` at 1.0 GHz and sustains two tile
+columns merged per cycle. The ports and registers are specified in the
+Mataro-BIN interface specification, and this plan gives the design behind
+them, its clocking, timing and floorplan.
+
+Data flow
+---------
+
+Intake and broadcast
+~~~~~~~~~~~~~~~~~~~~
+
+The intake (``mbin_intake``, west strip of the top) registers the primitive
+port and decides where each word belongs. A word that would open a batch is
+held until ``CTRL.ENABLE`` is set, the next batch table entry is valid and
+fewer than two batches are flushing. Every word waits for all four
+``bin_ready`` before it is broadcast. When a batch
+opens, the intake captures the screen size and the AXI attributes for it and
+clears the entry's valid flag. It counts primitives and closes the batch on
+``close`` or after the 128th primitive.
+
+The intake clips each box to the screen and sends it in global tile
+coordinates of 6 bits, with ``bin_hit`` low when nothing of the box is left.
+Every word carries the screen size of its batch (``bin_width_m1``,
+``bin_height_m1``). The word passes two registered broadcast stages. The first
+is in the west strip, and the second is duplicated, one copy next to the
+``bin_*`` pins of the west slices and one in the junction of the channels next
+to those of the east slices.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+Each slice holds two batch buffers of 512 tiles x 128 bits. One buffer bins the
+open batch while the other flushes the batch before it. A tile's word is split
+into lanes of ``GROUP_WIDTH`` (G = 32) bits, and lane p holds primitives 32p to
+32p + 31.
+
+Bin FIFO
+   A fall-through FIFO of eight words takes every word with ``bin_valid``
+   high. Its words are converted to slice-local coordinates as they load the
+   rectangle registers. ``bin_ready`` follows the rule of the slice ports
+   below.
+
+Transposer
+   Two sets of G rectangle registers hold the group that is binning and the
+   final group of the batch that is flushing. A pass scans the slice's tiles in
+   order of scan index k, one tile a cycle, and compares the tile against the
+   rectangles of its group. The result is one G-bit column, bit j for
+   primitive 32p + j. A word without a primitive, or with ``bin_hit`` low,
+   takes its bit index and matches no tile.
+
+Scheduler
+   A pass of the binning buffer starts once its group is complete, either with
+   G primitives or with the close. In every cycle the scheduler gives the
+   transposer to the final pass of the flushing buffer if the encoder can take
+   a tile, and otherwise to the binning buffer's pass. A close that arrives
+   while a pass over an earlier group of its batch is still running waits for
+   that pass to end, because the final pass reads the lanes that it writes.
+
+Bank writer
+   Tile k is held in bank k[0] at row k[8:1], and each word spans two
+   fakeram_256x64 macros. The lo macro holds bits 63:0 (lanes 0 and 1), and
+   the hi macro bits 127:64 (lanes 2 and 3). The bank map page gives every
+   instance. Pass 0 writes its column into lane 0 and zeros into the other
+   lanes of both halves, without a read. A later pass p reads the half that
+   holds lane p, merges the column into lane p in the next cycle and writes
+   the half back in that same cycle. This is the one-cycle read-modify-write
+   loop. Consecutive tiles of a pass alternate banks, so each macro reads in
+   one cycle and writes in the next.
+
+   The first tile of a pass falls in the bank that is still being written when
+   the number of tiles K is odd, and K = 1 makes it the same tile. In that
+   case the scan stalls one cycle and the read then returns the written word.
+
+Final pass
+   The pass of the batch's last group p is the flush, and the group may be
+   partial or empty. The finished word takes lanes below p from the macros,
+   lane p from the column, and zeros above p, so a final pass with p = 0 reads
+   nothing. Nothing is written back. The buffers are never cleared, and this
+   rule is what keeps an older batch's bits, or the unknown contents after
+   reset, out of a short batch.
+
+Flush encoder
+   The encoder forms the run-start mask of the word (bit i set where bit i is
+   one and bit i - 1 is zero, with bit -1 counted as zero) and counts its ones
+   (R). The record is 0 units for R = 0, R units for R up to 7 and the 8-unit
+   dense word otherwise. The
+   length is known at the count stage and leaves on ``len_*`` ahead of the
+   data, so the merger can build offsets before the records arrive. The later
+   stages extract up to seven start and length pairs and pack the units, at
+   most four per ``flush_*`` transfer. The encoder takes one tile a cycle in
+   at most four stages.
+
+Merger
+~~~~~~
+
+The flush merger (``mbin_merge``, east strip) walks the tiles in global raster
+order. Row y comes from slices 2 (y mod 2) and 2 (y mod 2) + 1, which alternate
+along the row, so the merger adds two lengths a cycle, one from each slice of
+the row, to the running offset. It packs the offsets into 128-bit table beats
+of eight entries and the records into data beats, as two streams for the AXI
+master. The final offset is the data region's length and goes to
+``LAST_LENGTH`` when the batch completes. The merger knows each slice's tile
+count from the batch's screen size, so a slice without tiles costs nothing.
+
+AXI write master and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI write master (``mbin_axi_wr``, east strip) cuts each region into
+bursts of at most 16 beats that never cross a 4 KB boundary. The table starts
+at the base address B and the data region at B + 16 TB. Write addresses go out
+in batch order, and a batch's first burst waits until the previous batch's
+last burst has been issued.
+
+Table beat 0 is a burst of its own, and its AW goes out at the close once the
+previous batch's bursts are out. Every other burst is issued only when all of
+its beats are held by the master, so a burst on the bus never waits for the
+merger. AWs go out in the order of their bursts on W, and ``axi_wvalid`` may
+lead ``axi_awvalid`` as the interface allows. Beats go straight to the W
+output register whenever W can take them. A beat that can't go is written to
+the staging buffer (``u_staging_lo``, ``u_staging_hi``, 256 beats), and the
+staging buffer is drained in the cycles in which the merger delivers no beat,
+because a single-port macro can't write and read in one cycle.
+
+The master counts the responses of each batch. A batch is complete when the
+response to its last burst arrives, and that response updates ``DONE_COUNT``
+and ``LAST_LENGTH``. A response other than OKAY sets ``ERROR.BRESP``, and the
+batch still completes.
+
+Registers and the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block (``mbin_csr``, south end of the east strip) holds the
+registers listed in the interface specification and the 64-entry batch table
+in the 64x28 macro (``u_batch_table``, one entry of base address bits 31:4 per
+row). The entries' valid flags are flops next to the intake, which reads them.
+A batch opening reads its entry from the macro, and a register access that
+meets it on the macro is served one cycle later.
+
+The bridge has a register-port side on ``reg_clk`` and a core side on
+``core_clk``. The register-port side captures ``csr_we``, ``csr_addr`` and
+``csr_wdata`` with ``csr_req`` and holds them in a request register until the
+transfer ends. The core side sees the request through a two-flop synchronizer,
+performs the access, holds the read data and raises its acknowledge. The
+register-port side sees that acknowledge through its own two-flop
+synchronizer and raises ``csr_ack``. The return to zero runs the same way. The
+settings that the intake samples when a batch opens (``CTRL``, ``SCREEN``,
+``AXI_ATTR``) are copied into registers in the west strip one cycle after a
+write, still before ``csr_ack`` rises, so the long path from the register
+block is a full cycle.
+
 Slice ports
 -----------
 
@@ -87,3 +247,647 @@ of 0 holds no tile, sends no length and no data, and still closes each batch.
 Length and data follow the local raster order, which is the global raster
 order restricted to the slice. Tiles with a length of 0 send no data
 transfer. Valid/ready transfers happen at a rising edge where both are high.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``mbin_sram_256x64``, ``mbin_sram_64x28``)
+with the project's own simulation model, in which a write replaces the word.
+Read data is valid only in the cycle after a read with ``ce_in`` high and is
+unknown in every other cycle, so you must not use it outside that cycle. The
+bank map page places every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Count
+     - Use
+     - Power for IR
+   * - ``u_buf<b>_bank<n>_<lo|hi>`` in each slice
+     - fakeram_256x64
+     - 8 per slice, 32 in all
+     - batch buffer b, bank n, bits 63:0 (lo) or 127:64 (hi)
+     - 2.0 mW each
+   * - ``u_staging_lo``, ``u_staging_hi`` in the top
+     - fakeram_256x64
+     - 2
+     - staging buffer, bits 63:0 and 127:64 of a beat
+     - 2.0 mW each
+   * - ``u_batch_table`` in the top
+     - fakeram7_64x28
+     - 1
+     - batch table, base address bits 31:4
+     - 0.6 mW
+
+The block holds 35 macros. Each has a read latency of one cycle.
+
+Memory release
+--------------
+
+The foundry has withdrawn the 256x128 single-port macro (fakeram_256x128) for
+yield. The set-up script removes it from the installed macro set when the
+build area is made, and synthesis fails if any netlist names it. Each slice is
+rebanked onto eight 256x64 macros. A 128-bit word now spans a lo and a hi
+macro of one bank, and the bank writer adds the half select to the one-cycle
+loop. The read latency stays at one cycle, so the pipeline, the flush latency
+and the merge rate are unchanged. The release is accepted when the macro-set
+check passes and the testbench's ``merge_rate`` and ``flush_latency`` figures
+meet their limits.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Pin
+     - Clocks
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - west edge
+     - everything except the register-port side of the bridge
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+     - south edge
+     - the register-port side of the bridge
+
+In ``shift`` mode ``scan_en`` is 1. ``core_clk`` also clocks geometry setup and
+enters next to the primitive port. The top's clock tree reaches the four
+slice clock pins early by the slices' own insertion delay, so the registers on
+both sides of a slice port see one balanced clock. Each slice clock passes a
+top-level gate placed next to the slice's clock pin.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``mbin_reset_sync``) in its own domain. Everything else uses a
+synchronous reset, because ASAP7's scan flops have none. The slices take the
+top's synchronized ``core_rst_n`` and retime it by one flop. Data registers
+carry no reset where a reset valid flag guards them, and the request holding
+registers of the bridge have none so that a reset can't change a request that
+the other side may still perform.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+You must hold a reset, with its clock running, until every state that it
+clears has seen it. The interface specification sets 16 ``core_clk`` cycles for
+``core_rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``. They are derived as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` needs
+     - Cycles
+   * - the core side's request synchronizer shows the present level of
+       ``csr_req`` before the core side leaves reset (two stages)
+     - 2
+   * - the gate enable registers open every slice clock gate
+     - 1
+   * - the retiming flop inside each slice
+     - 1
+   * - the deepest chain of data registers without a reset that feeds a
+       control output refills from reset values (at most 8 stages, a rule for
+       the RTL)
+     - 8
+   * - total
+     - 12
+   * - margin
+     - 4
+   * - minimum
+     - 16
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_rst_n`` needs
+     - Cycles
+   * - the register-port side's acknowledge synchronizer shows the present
+       level of the core side's acknowledge (two stages)
+     - 2
+   * - the bridge state register
+     - 1
+   * - margin
+     - 1
+   * - minimum
+     - 4
+
+The synchronizer rows guard against a stale level. If the core side left
+reset while its synchronizer still showed a request that had already ended, it
+would raise a spurious acknowledge, and the register-port side could take it
+for the acknowledge of its next request.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A ``core_rst_n`` alone returns the core domain to its reset state. Open and
+flushing batches are dropped, the batch table's valid flags are cleared and
+its memory keeps its contents. The AXI4 fabric port must be reset with it, as
+the integration notes require. The core side of the bridge returns to idle
+with its acknowledge low. If the register-port side still holds a request,
+the core side sees it after the release and performs it, possibly a second
+time. This is harmless because every register write is idempotent, and the
+transfer completes on the register port.
+
+A ``reg_rst_n`` alone returns the register-port side to idle with ``csr_ack``
+and its request low. The core side sees the request fall and lowers its
+acknowledge. A request that the core side had already seen is performed in
+full with the held address and data, and one that it had not seen is never
+performed. The register-port side takes no new request while the synchronized
+acknowledge is still high.
+
+The slices leave reset one cycle after the top. They hold ``bin_ready`` low in
+reset, and the intake broadcasts nothing until all four are high, so a
+primitive taken in the first cycle after the release waits in the intake.
+``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low
+while the core domain is in reset, and ``csr_ack`` is low while the
+register-port side is in reset.
+
+Clock gating and idle power
+---------------------------
+
+Each slice clock passes a gate in the top. The gate is open while reset is
+asserted, while a batch is open, while any word is valid in the intake or the
+broadcast stages, and while the slice's ``stat_idle`` is low. After the last
+word leaves the broadcast stages it stays open for as many cycles as
+``stat_idle`` takes to fall at the top, so a bare close into a gated block
+opens the gate before it arrives. Inside a slice, gates stop each buffer block
+with its four macros' clocks, each rectangle set and the encoder. In the top,
+the merger, the AXI master and the staging macros share a gate that is open
+while a batch flushes or a response is outstanding.
+All gates are ``mbin_clock_gate`` cells, and their test pins take ``scan_en``.
+
+Idle means clocks running and no batch open. Only the intake's input stage, the
+core side of the register block and the gate enables are then clocked, about
+400 of about 17,000 flops, together with the top's tree up to the gates. The
+standard-cell idle power is therefore expected near 4% of full load (estimate)
+against the 15% limit. It is measured over the idle window of the sustained
+workload, as standard-cell power in the window over standard-cell power while
+the batches run.
+
+Throughput and latency
+----------------------
+
+The sustained workload uses a screen of 64 x 32 tiles and at least four
+back-to-back batches of 128 primitives, with ``prim_valid`` always high. The
+boxes have random positions and a width and height of 1 to 4 tiles, and some
+lie partly off the screen. The AXI slave never stalls. The merge rate is::
+
+   merge_rate = (sum over batches of W * H * ceil(P / 32))
+                / (core cycles from the first primitive accepted
+                   to the last B response)
+
+where P is the batch's primitive count. It counts tile columns of 32
+primitives merged per core cycle for the whole block and must be at least 2.0.
+The batches are followed by an idle window of at least 2 us, with the clocks
+running and no batch open. You run it as the testbench's ``workload`` test,
+which prints ``FIGURE merge_rate``.
+
+On this screen each slice holds 512 tiles, and a batch takes four passes of 512
+cycles on each slice's transposer, which gives 8,192 columns in 2,048 cycles,
+a bound of 4.0. Group loads that can't overlap a pass cost up to 32 cycles for
+each of the three binning passes, so about 3.7 is expected (estimate). The
+merger's 1,024 cycles a batch (two tiles a cycle) and the AXI traffic of about
+360 beats a batch stay below the transposer's time.
+
+Flush latency is counted as the interface specification defines it. The
+latency run uses screens at least eight tiles wide, with 8-unit records on
+tiles 0 to 6, and prints the worst case as ``FIGURE flush_latency``, which must
+be at most 20 cycles. You run it as the testbench's ``latency`` test.
+
+Timing plan
+-----------
+
+Setup is closed at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF. The
+uncertainty on ``core_clk`` is 30 ps for setup and 8 ps for hold, and on
+``reg_clk`` 300 ps and 8 ps. The SRAM models are typical-only, so every macro
+timing figure carries a 10% derate, and figures that rest on them are
+estimates until a corner model exists.
+
+Read-modify-write loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from the macro's read data through the half and bank select and
+the lane merge to the same macro's write data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 1.000
+   * - setup uncertainty
+     - -0.030
+   * - macro clock to ``rd_out``, 0.227 plus 10%
+     - -0.250
+   * - macro ``wd_in`` setup, 0.050 plus 10%
+     - -0.055
+   * - left for logic and wire
+     - 0.665
+   * - half and bank select (two levels), lane merge (two levels), write data
+       buffer, about 40 um of wire, with 5% OCV (estimate)
+     - 0.250
+   * - margin (estimate)
+     - 0.415
+
+The kit's model gives 0.218 ns from clock to ``rd_out`` at every load and an
+output transition of up to 0.227 ns. The budget uses the larger figure. The
+loop logic sits in the buffer's channel, between the pin edges of its four
+macros. The address, ``ce_in`` and ``we_in`` come from flops in the channel and
+need hold buffers against the macro's 0.050 ns hold.
+
+Other core paths
+~~~~~~~~~~~~~~~~
+
+The transposer compares each of the 32 rectangles of a set with the tile's
+local column and row (four 6-bit compares and an AND) and registers the
+column in one cycle. The tile's column and row counters fan out to 128
+comparators, and synthesis may replicate them. The broadcast's first stage in
+the west strip drives the second stage for the east slices about 160 um away,
+with repeaters in the centre channel, in one cycle. Repeated wire is planned
+at about 0.12 ns per 100 um at SS (estimate).
+
+Flush latency
+~~~~~~~~~~~~~
+
+The first W beat of a batch is table beat 0. Its entries 0 to 7 need the
+lengths of tiles 0 to 6, and tiles 0, 2, 4 and 6 are the first four tiles of
+slice 0, so the wait for tile 6 has its own row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - intake register and two broadcast stages
+     - 3
+   * - slice input register and fall-through FIFO
+     - 1
+   * - scheduler and compare of tile 0
+     - 2
+   * - read and merge
+     - 2
+   * - count stage and length output register
+     - 2
+   * - three more tiles of slice 0, up to tile 6
+     - 3
+   * - top input register and offset sums, two lengths a cycle
+     - 3
+   * - table beat 0 and W output register
+     - 2
+   * - total (limit 20)
+     - 18
+
+The AW of table beat 0 is issued at the close, so it never delays the beat.
+
+Ports
+~~~~~
+
+Every port of the top is registered next to its pin. The external delay of
+each group applies to inputs and outputs alike, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``prim_*``
+     - ``core_clk``
+     - 0.450 ns
+     - 1.000 - 0.450 - 0.030 = 0.520 ns
+   * - ``axi_*``
+     - ``core_clk``
+     - 0.550 ns
+     - 1.000 - 0.550 - 0.030 = 0.420 ns
+   * - ``csr_*``
+     - ``reg_clk``
+     - 4.0 ns
+     - 10.0 - 4.0 - 0.3 = 5.7 ns
+   * - ``scan_*`` in ``shift``
+     - the chain's clock
+     - 4.0 ns
+     - at least 5.7 ns
+
+Each slice port is registered on both sides, so a path from a top register to
+a slice register, or back, spends one period on wire, clock skew and the two
+registers. The longest runs are the west slices' ``len_*`` and ``flush_*``
+signals, about 200 um to the merger, and the readies that return on them, and
+the budget allows 250 um. The slice's own constraints give the top 0.600 ns of
+the period as the input and output delay on every slice port (minimum 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of a slice port path
+     - ns
+   * - top register clock to output or setup
+     - 0.060
+   * - 250 um of repeated wire (estimate)
+     - 0.300
+   * - residual skew between the top and the slice
+     - 0.080
+   * - top reserve
+     - 0.160
+   * - top side, the slice's input and output delay
+     - 0.600
+   * - uncertainty
+     - 0.030
+   * - slice side, pin to port register and setup, or clock to pin
+     - 0.370
+
+The top is timed flat with each slice's timing model, so the whole path is
+checked once the slices are built.
+
+Clock crossings and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``reg_clk`` are asynchronous, and only the bridge crosses
+between them, through ``mbin_sync`` on the request and the acknowledge. The
+request's address, data and direction are stable from before the request is
+synchronized, so their paths into the core side carry a datapath-only maximum
+delay of 1.0 ns (one core period). The core side's read data is stable while
+its acknowledge is high, and its path to ``csr_rdata`` carries a datapath-only
+maximum delay of 10.0 ns (one ``reg_clk`` period). The reset ports are false
+paths into their synchronizers' asynchronous inputs only, because assertion is
+asynchronous by design and release is timed through the synchronizer.
+``scan_en`` is held at 0 in ``func``. There is no other exception.
+
+SLVT cells may make up at most 32% of the cells of each level. The share is
+counted on the placed and on the routed design.
+
+Floorplan
+---------
+
+Utilization, here and in every check of the project, is placed standard-cell
+area, taps included and fill and decap excluded, over core area less the
+macros' footprints. The core fills the die at both levels. Macros are placed
+FIXED.
+
+Slice
+~~~~~
+
+The outline is sized from the synthesized area at the target utilization. The
+estimate is 28,000 cells at 0.136 um2, 3,808 um2, which grows by 24% to about
+4,722 um2 with repair buffers, scan flops and taps. At 54% this needs
+8,744 um2 of core besides the 5,618 um2 of the eight macros (16.72 x 42 um
+each), or 14,362 um2. At about 1.4:1 the height is 372 rows (100.44 um), and
+the width rounds up to 331 x 0.432 um, so the outline is 142.992 x 100.44 um
+(1.42:1, estimate).
+
+Buffer 0 is a 2 x 2 block of macros at the west edge and buffer 1 the same at
+the east edge. In each block bank 0 is the west column (MY) and bank 1 the east
+column (R0), so both pin edges open into one channel of 10.064 um. The east
+column sits 26.784 um (62 x 0.432) east of the west column. The hi row sits at
+the south edge and the lo row on top of it at y = 42.0 um, so the blocks are
+84 um tall. Every macro has a 2 um halo where it faces rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Contents
+     - Cells (um2, estimate)
+     - Density (estimate)
+   * - two channels, 6.064 x 84 um each
+     - 1,019
+     - loop logic, macro input registers, hold buffers
+     - 600
+     - 59%
+   * - middle band, 55.984 um wide, full height
+     - 5,287
+     - transposer, scheduler, bank writer control, encoder count stage, clock
+       gates
+     - 3,362
+     - 64%
+   * - north strip over buffer 0, 43.504 x 14.44 um
+     - 628
+     - slice input registers and bin FIFO
+     - 360
+     - 57%
+   * - north strip over buffer 1
+     - 628
+     - encoder extraction and packing, ``len_*`` and ``flush_*`` registers
+     - 400
+     - 64%
+   * - total
+     - 7,562
+     -
+     - 4,722
+     - 62%
+
+The rows run near 62% on average at 54% utilization, and the plan keeps every
+region near that average. Channels are widened where the placement run's
+density map asks for it.
+
+``bin_*`` pins are on the west edge at its north end, on M4 only. All other
+signal pins are on the north edge on M5, every fourth track: the scan pins over
+the middle band's west part, then ``cfg_slice``, ``core_clk`` and
+``core_rst_n``, and the ``len_*``, ``flush_*`` and ``stat_idle`` group over
+the north strip of buffer 1. The slice routes on M1 to M6 and has its supply
+pins on M6.
+
+Top
+~~~
+
+The slices form a 2 x 2 cluster, the north row placed MX so that all four
+north edges face the horizontal centre channel. The centre channel is
+11.88 um tall, the largest height up to 12 um that keeps the north row at y a
+multiple of 2.16 um, since 100.44 um is 46.5 x 2.16 um. The vertical channel
+is 10.8 um (25 x 0.432 um), which holds the east slices' second broadcast stage
+and their scan wires. The cluster is 296.784 x 212.76 um. A west strip of
+30.24 um holds the intake, and an east strip holds the merger, the AXI master,
+the staging macros and the register block. The top is 425.736 um wide
+(1,971 x 0.216 um), which gives 2.00:1 and an east strip of 98.712 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Location (um)
+     - Orientation
+     - Tiles
+   * - ``u_slice0``
+     - 30.240, 0.000
+     - R0
+     - x even, y even
+   * - ``u_slice1``
+     - 184.032, 0.000
+     - R0
+     - x odd, y even
+   * - ``u_slice2``
+     - 30.240, 112.320
+     - MX
+     - x even, y odd
+   * - ``u_slice3``
+     - 184.032, 112.320
+     - MX
+     - x odd, y odd
+
+The staging macros form a block like a slice's buffer in the east strip,
+centred on the centre channel, with room between them and the east edge for the
+W output registers. The batch table sits at the south end next to the register
+block. The bank map page gives their locations. The top's own cells, about
+2,530 um2 (estimate), fill about 8% of the top's 31,639 um2 of free core
+(estimate). The sparse east strip takes decap and spare cells.
+
+The centre channel carries every slice's flush side (78 wires a slice), the
+broadcast from the west strip to the junction, and the east slices' scan
+chains, which enter from the south edge through the vertical channel. The
+busiest cut, just west of the east strip, carries about 310 wires against about
+430 horizontal tracks on M4 and M6 (estimate). The top routes on M1 to M7 and
+only on M7 over the slices. M8 and M9 carry power.
+
+The primitive port, ``core_clk`` and ``core_rst_n`` are on the west edge at the
+height of the centre channel. The AXI4 ports are on the east edge. The
+register port, ``reg_clk`` and ``reg_rst_n`` are on the south edge at the
+south end of the east strip, and the scan ports on the south edge under the
+west strip, the vertical channel and the east strip. The 64 scan ports of the
+east slices fit under the 10.8 um vertical channel on every second M5 track.
+
+Pin rules
+~~~~~~~~~
+
+M4 tracks lie at y = 0.012 + 0.048 n and M5 tracks at x = 0.012 + 0.048 n. MX
+maps a pin at y to H - y and MY maps a pin at x to W - x, so a mirrored copy
+keeps its pins on track only when that size is 0.024 um more than a multiple
+of 0.048 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value
+   * - slice height
+     - whole 0.27 um rows, 0.024 um over a multiple of 0.048 um
+     - 100.44 um, 372 rows
+   * - slice width
+     - multiple of 0.432 um (8 sites, 9 M5 pitches)
+     - 142.992 um (estimate)
+   * - slice placement
+     - x a multiple of 0.432 um, y a multiple of 2.16 um (8 rows, 45 M4
+       pitches), R0 or MX
+     - see the table above
+   * - slice pins
+     - west edge M4, north edge M5
+     -
+   * - top height
+     - as the slice height
+     - 212.76 um, 788 rows
+   * - top width
+     - odd multiple of 0.216 um, so MY copies keep the south-edge M5 pins on
+       track
+     - 425.736 um
+   * - top copies
+     - x a multiple of 0.432 um, y a multiple of 2.16 um
+     -
+   * - top pins
+     - west and east edges M4, south edge M5
+     -
+
+When you change an outline, keep these rules. The abstract's pin test checks
+every pin of the top in R0, MX, MY and R180, and every pin of the slice in R0
+and MX, against the top's tracks.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% per rail is split between the levels, since their
+drops add. The slice gets 1.0%, measured from its M6 supply pins, and the top
+2.0%, measured from the bump sites on M9 to the slice pins and to its own
+cells. Each 256x64 counts 2.0 mW and the 64x28 0.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Standard cells (estimate)
+     - Total (estimate)
+   * - slice
+     - 16.0 mW
+     - 14 mW
+     - 30 mW
+   * - top, own
+     - 4.6 mW
+     - 7 mW
+     - 11.6 mW
+   * - block
+     - 68.6 mW
+     - 63 mW
+     - 131.6 mW
+
+The slice grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and M6
+straps 0.288 um wide every 5.4 um, and M5 straps every 2.7 um over the macros
+to cross their M4 supply bars. The M6 straps are the slice's supply pins. The
+top drops M7 straps onto the slice pins and its own rows and feeds them from an
+M8 and M9 mesh, with M7 straps every 10.8 um over the slices.
+
+A hand estimate of the slice at 3 uA/um2 (30 mW over its area at 0.7 V) gives
+about 1.3 mV from an M6 pin to a cell: 0.1 mV on the rails, 0.3 mV in the via
+stack up to M5, 0.2 mV on M5, 0.4 mV in the vias from M5 to M6 and 0.2 mV on
+M6 between the top's M7 straps. That is about 0.2% against the 1.0% share
+(estimate). The slice's pins cover its whole area, so most of the drop belongs
+to the top's longer path from the bumps, which carries the whole block's
+190 mA (estimate).
+
+Scan
+----
+
+Scan flops replace every flop except the synchronizers' first stages and the
+reset synchronizers. A chain holds flops of one clock and at most about 300
+flops, and it is stitched by location after global placement. The clock gates
+take ``scan_en`` on their test pins, so a chain can pass through gated
+branches of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops (estimate)
+     - Chains
+     - Flops a chain (estimate)
+   * - slice
+     - 3,800
+     - 16 on ``core_clk``
+     - 240
+   * - top, own
+     - 1,800
+     - 7 on ``core_clk``, 1 on ``reg_clk``
+     - 240 and 80
+
+The slice chains are brought to the top's ports, so the top has 72 chains
+(``scan_in[71:0]``, ``scan_out[71:0]``) in the order given by the interface
+specification. A scan shift simulation runs through every chain.
+
+Design choices
+--------------
+
+Some parts of the RTL differ from what a first reading of the function would
+suggest.
+
+* A bank conflict at a pass wrap stalls the scan one cycle, and the read then
+  returns the written word. The block has no forward register, which keeps the
+  forward select out of the one-cycle loop.
+* The screen size travels in band on ``bin_*`` with every broadcast word, and
+  the ``cfg_*`` ports carry no size. A slice can't take a size meant for a
+  different batch.
+* Each batch table entry has a valid flag, and ``prim_ready`` is held until
+  the next entry is valid. No batch is written at a stale or unknown address.
+* Table beat 0 is a burst of its own, so its AW can go out at the close and
+  the latency budget holds.
+* Every other burst is issued only when all of its beats are held. A burst on
+  the bus never waits for the merger, which rules out the deadlock of a table
+  burst issued ahead of its data.
+* The staging macros take only the beats that W can't take. Beats normally go
+  straight to W, so dense batches keep the full W rate.

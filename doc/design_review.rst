@@ -1,0 +1,155 @@
+Mataro-BIN design review
+========================
+
+Rows 1 to 9 are the findings of the review of the architecture plan, made
+before any design work. Rows 10 to 13 come from a second review, of the design
+plan. Each case was worked through step by step, and the design carries the
+fix given. Bench runs are those of the top-level testbench, selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 36 7 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A full batch leaves lanes 1 and 2 set in buffer 0. Two batches later a
+       batch of 22 primitives, or an empty batch after an automatic close,
+       uses buffer 0. Its only group is its final group, pass 0 never runs,
+       and the final pass reads the stale lanes out as records. After reset
+       the lanes are unknown, and so are ``axi_awlen`` and ``axi_wlast``.
+     - high
+     - The final pass takes lanes below p from the macros, lane p from the
+       column and zeros above p. With p = 0 it reads nothing.
+     - short_batches (0, 1, 31, 32, 33 and 127 primitives, each after a full
+       batch in the same buffer and as the first batch after reset), the
+       four-state reset simulation (tests/four_state)
+   * - 2
+     - Flush latency misses 20 cycles. Table beat 0 needs the lengths of
+       tiles 0 to 6, and tile 6 is slice 0's fourth tile, three cycles after
+       tile 0, which gives 21 cycles. Lengths taken from two-transfer records
+       push it to 25.
+     - high
+     - The encoder sends each length from its count stage on ``len_*``, the
+       merger adds two lengths a cycle and the bin FIFO falls through. The
+       budget counts tile 6 on its own row and comes to 18 cycles.
+     - latency (``FIGURE flush_latency``)
+   * - 3
+     - Issuing a batch's table AW at its close deadlocks. Batch B issues its
+       first table burst at its close, and batch B+1 of 22 primitives closes
+       soon after and issues its own. W must follow AW order, B+1's beats need
+       B's final pass to end, and B's remaining beats fill the 256-beat
+       staging buffer, so the merger, the final pass and the primitive port
+       stop.
+     - high
+     - AWs go out in batch order, and a batch's first burst follows the
+       previous batch's last. Only table beat 0, a burst of one beat, is
+       issued ahead of its data, and every other burst waits until all of its
+       beats are held. The latency condition includes the previous batch's
+       bursts having been issued.
+     - backpressure (a second batch closing while the first flushes, dense
+       records, with and without W stalls, under the watchdog)
+   * - 4
+     - The slice clock gate closes with a close in flight. After a batch of
+       32 primitives ``stat_idle`` is 1, and a bare close word ends the batch.
+       The enable falls at c+1, the clock stops at c+2, and the close reaches
+       a stopped slice at c+3 and is lost while the table AW is already out. A
+       bare close into a block that is already gated never opens the gate.
+     - high
+     - The gate is open during reset, while a batch is open, while any word
+       is valid in the intake or broadcast stages and while the slice is not
+       idle, and for the cycles ``stat_idle`` takes to fall.
+     - gating (a bare close into a gated block, a close after every group has
+       merged), workload (the idle window shows the gates closed)
+   * - 5
+     - A core reset alone cuts an AXI burst. Five beats of a 16-beat burst are
+       out when ``core_rst_n`` asserts. The fabric waits for eleven more,
+       takes the next batch's beats for them and counts late responses
+       against the new batch.
+     - high
+     - ``core_rst_n`` is the reset of the AXI interface, and the integration
+       notes require the fabric's port to be reset with it, as AXI4 has one
+       reset for both sides of an interface.
+     - core_reset (a reset at each beat of a burst and with responses
+       outstanding, the fabric model reset alongside), integration notes
+   * - 6
+     - A screen-size write lands on a flushing batch. A 64 x 32 batch flushes
+       with its table bursts issued, and a write of 32 x 32 in cycle 100 ends
+       the slices' final passes at k = 255 and changes the merger's walk. The
+       issued bursts wait for beats that never come.
+     - medium
+     - The screen size is captured when a batch opens and travels with it. A
+       write applies from the next batch to open.
+     - screens (a write in every cycle of a flush and in the cycle before a
+       batch's first primitive)
+   * - 7
+     - The slice is denser than 54% where the cells go. In 142 x 101 um the
+       halos and 6 um channel rows leave about 7,350 um2 of rows for about
+       4,710 um2 of cells (64%), and the middle band alone would run near
+       80%.
+     - medium
+     - Utilization is defined once, as cell area over core area less the
+       macro footprints. The floorplan puts the bin FIFO and the encoder's
+       extraction in the strips above the macro blocks and widens channels
+       where the density map asks.
+     - the slice placement run with its density map (runs/), the floorplan
+       check in CI
+   * - 8
+     - Mirrored slices put their west-edge pins off track. With a height that
+       is a multiple of 0.048 um, MX maps M4 pins to 0.036 um modulo
+       0.048 um, half a pitch off, and one shift can't correct M4 and M6
+       together.
+     - medium
+     - West-edge pins on M4 only. The height is a whole number of rows and
+       0.024 um over a multiple of 0.048 um (100.44 um), and copies are
+       placed at y a multiple of 2.16 um.
+     - the abstract's pin test, every pin in R0 and MX on the top's tracks
+       (not built yet)
+   * - 9
+     - The bank row was given as k[9:1]. With 512 tiles in two banks it is
+       k[8:1].
+     - low
+     - Corrected.
+     - the bank map, screens (64 x 32 and 32 x 64 use every row of both
+       banks)
+   * - 10
+     - A ``SCREEN`` write reaches the slices on ``cfg_*`` after the top has
+       opened a batch at the old size. The merger walks 64 x 32 while the
+       slices scan 32 x 32, and it waits for lengths that never come, which
+       hangs the block.
+     - high
+     - The size travels in band on ``bin_*`` with every word, and ``cfg_*``
+       carries no size.
+     - screens
+   * - 11
+     - Stale or never-written batch table entries overwrite output. After
+       reset, batch 0 takes entry 0 before the driver has written it and is
+       written at the macro's unknown contents. A driver that has renewed
+       only some entries finds batch 64 written over batch 0's output.
+     - high
+     - Each entry has a valid flag, set by a ``BATCH_BASE`` write and cleared
+       by reset and when a batch opens on it. ``prim_ready`` is held until
+       the next entry is valid.
+     - table, core_reset
+   * - 12
+     - A top copy mirrored left to right puts its south-edge M5 pins half a
+       pitch off track. With the width a multiple of 0.432 um, MY maps a pin
+       at 0.012 + 0.048 n um to 0.036 um modulo 0.048 um.
+     - medium
+     - The top width is an odd multiple of 0.216 um, copies are placed at x
+       a multiple of 0.432 um, and the pin test covers MY and R180 as well.
+     - the abstract's pin test in R0, MX, MY and R180 (not built yet)
+   * - 13
+     - All data beats passing through the single-port staging buffer hold
+       dense batches below 2.0 columns a cycle. A 64 x 32 batch of dense
+       tiles has 2,048 data beats and 257 table beats, which leave at most
+       every second cycle, so 8,192 columns take 4,610 cycles (1.78 a cycle).
+     - medium
+     - Bursts other than table beat 0 are issued only when all of their beats
+       are held. Beats go straight to W, and the macros take only the
+       overflow, drained while the merger pauses.
+     - backpressure (``dense_merge_rate`` figure)
