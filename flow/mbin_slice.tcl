@@ -1,0 +1,51 @@
+# Slice settings
+
+# Synthesis
+set synth_blackboxes {}
+set extra_lefs {}
+set extra_libs {}
+
+# Floorplan
+# The growth factor covers taps, scan flops and repair on top of the synthesized area, as measured at placement.
+set aspect_ratio 1.4
+set target_utilization 0.54
+set growth_factor 1.13
+set core_margin_x 0.432
+set core_margin_y 0.54
+set macro_halo 2.0
+set macro_channel 10.0
+set macro_pattern {u_buf([01])_bank([01])_(lo|hi)[./]u_macro$}
+set west_pin_layer M4
+set north_pin_layer M5
+set pin_pitch_tracks 4
+set min_routing_layer M2
+set max_routing_layer M6
+set routing_layers {M1 M2 M3 M4 M5 M6}
+
+# Power grid
+set supply_pin_layer M6
+
+# Scan
+set scan_exclude_pattern {sync_stage1|rst_stage[12]_n}
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_chains [list scan_in\[$chain\] scan_out\[$chain\]]
+}
+set scan_chains_by_clock [list core_clk $scan_chains]
+
+# Placement
+# Taps every 25 um keep every cell within the kit's 30 um of a tap, beside macros too.
+set tap_pitch 25
+set place_density 0.62
+set setup_margin 0.0
+
+# Checks
+set utilization_min_pct 50.0
+set utilization_max_pct 58.0
+set expected_orientations {{u_buf[01]_bank0_} MY {u_buf[01]_bank1_} R0}
+set pin_rules {bin_* west M4 * north M5}
+# Slices are mirrored about x only (MX), the top about either axis.
+set mirrored_pin_layers {M4}
+set max_chain_length 300
+set hardened_blocks {}
+set max_block_channel 12.0

@@ -1,0 +1,55 @@
+# Top settings
+
+# Synthesis
+set synth_blackboxes {mbin_slice}
+set extra_lefs {build/mbin_slice/mbin_slice.lef}
+set extra_libs {build/mbin_slice/mbin_slice_CORNER.lib}
+
+# Floorplan
+# The slice channels are 10.8 um across and 9.72 or 11.88 um along, so that copies land at x = k 0.432 and y = k 2.16 um.
+set aspect_ratio 2.0
+set target_utilization 0.54
+set growth_factor 1.13
+set core_margin 2.16
+set slice_channel_x 10.8
+set slice_channel_y_max 12.0
+set min_west_strip 21.6
+set macro_halo 2.0
+set slice_pattern {^u_slice([0-3])$}
+set staging_pattern {u_staging_(lo|hi)[./]u_macro$}
+set table_pattern {u_batch_table[./]u_macro$}
+set edge_pin_layer M4
+set south_pin_layer M5
+set pin_pitch_tracks 4
+set min_routing_layer M2
+set max_routing_layer M7
+set routing_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Power grid
+set supply_pin_layer M9
+
+# Scan
+# The top's own chains are scan_in[64] to [71]; the last one is the reg_clk chain.
+set scan_exclude_pattern {sync_stage1|rst_stage[12]_n}
+set core_chains {}
+for {set chain 64} {$chain < 71} {incr chain} {
+  lappend core_chains [list scan_in\[$chain\] scan_out\[$chain\]]
+}
+set scan_chains_by_clock [list core_clk $core_chains reg_clk [list [list {scan_in[71]} {scan_out[71]}]]]
+
+# Placement
+# Taps every 25 um keep every cell within the kit's 30 um of a tap, beside macros too.
+set tap_pitch 25
+set place_density 0.55
+set setup_margin 0.0
+
+# Checks
+# The 2:1 outline leaves the strips sparse, so only a ceiling applies.
+set utilization_min_pct 0.0
+set utilization_max_pct 70.0
+set expected_orientations {{^u_slice[01]$} R0 {^u_slice[23]$} MX {u_staging_} R0 {u_batch_table} R0}
+set pin_rules {prim_* west M4 core_* west M4 axi_* east M4 * south M5}
+set mirrored_pin_layers {M4 M5}
+set max_chain_length 300
+set hardened_blocks {mbin_slice}
+set max_block_channel 12.0

@@ -1,0 +1,131 @@
+# Top outline, slices, macros and pins
+
+# Find the slices and the macros by master and name
+array unset slice
+set staging {}
+set table {}
+set intake_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[regexp {^u_intake[./]} $name]} {
+    set intake_area [expr {$intake_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "mbin_slice" && [regexp $slice_pattern $name -> index]} {
+    set slice($index) $inst
+  } elseif {[$master getName] eq "fakeram_256x64" && [regexp $staging_pattern $name -> half]} {
+    dict set staging $half $inst
+  } elseif {[$master getName] eq "fakeram7_64x28" && [regexp $table_pattern $name]} {
+    set table $inst
+  } else {
+    flow_error "unexpected macro $name of [$master getName]"
+  }
+}
+if {[array size slice] != 4 || [dict size $staging] != 2 || $table eq {}} {
+  flow_error "expected 4 slices, 2 staging macros and the batch table"
+}
+
+# Size the slice cluster
+set slice_master [[ord::get_db] findMaster mbin_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set slice_channel_y [expr {floor(($slice_height + $slice_channel_y_max) / 2.16 + 1e-6) * 2.16 - $slice_height}]
+set cluster_width [expr {2 * $slice_width + $slice_channel_x}]
+set cluster_height [expr {2 * $slice_height + $slice_channel_y}]
+
+# Size the outline at 2:1, the height as for the slice, the width an odd multiple of 0.216 um
+set rows [expr {int(ceil(($cluster_height + 2 * $core_margin) / 0.27))}]
+while {$rows % 8 != 4} {
+  incr rows
+}
+set die_height [expr {$rows * 0.27}]
+set die_width [expr {(2 * int(round(($aspect_ratio * $die_height / 0.216 - 1) / 2.0)) + 1) * 0.216}]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
+set west_strip [expr {max($min_west_strip, $intake_area * $growth_factor / $target_utilization / ($core_y1 - $core_y0))}]
+set cluster_x [expr {ceil(($core_x0 + $west_strip) / 0.432) * 0.432}]
+set cluster_y [expr {ceil($core_y0 / 2.16) * 2.16}]
+set east_strip [expr {$core_x1 - $cluster_x - $cluster_width}]
+puts [format "floorplan: outline %.3f x %.3f um (%d rows), slice channels %.3f and %.3f um, west strip %.3f um, east strip %.3f um" \
+  $die_width $die_height $rows $slice_channel_x $slice_channel_y [expr {$cluster_x - $core_x0}] $east_strip]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the slices as a 2 x 2 cluster, the north row mirrored so that its pin edge faces the centre channel
+set slice_x(0) $cluster_x
+set slice_x(1) [expr {$cluster_x + $slice_width + $slice_channel_x}]
+set slice_place(0) [list $slice_x(0) $cluster_y R0]
+set slice_place(1) [list $slice_x(1) $cluster_y R0]
+set slice_place(2) [list $slice_x(0) [expr {$cluster_y + $slice_height + $slice_channel_y}] MX]
+set slice_place(3) [list $slice_x(1) [expr {$cluster_y + $slice_height + $slice_channel_y}] MX]
+foreach index {0 1 2 3} {
+  lassign $slice_place($index) x y orient
+  $slice($index) setOrient $orient
+  $slice($index) setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $slice($index) setPlacementStatus FIRM
+}
+
+# Place the staging macros in the east strip, lo over hi, pins facing the merger
+set macro_x [expr {ceil(($cluster_x + $cluster_width + $east_strip / 2.0) / 0.432) * 0.432}]
+set staging_height [expr {[[[dict get $staging lo] getMaster] getHeight] / double($dbu)}]
+set middle_y [expr {round($die_height / 2.0 / 0.048) * 0.048}]
+[dict get $staging lo] setLocation [expr {round($macro_x * $dbu)}] [expr {round($middle_y * $dbu)}]
+[dict get $staging hi] setLocation [expr {round($macro_x * $dbu)}] [expr {round(($middle_y - $staging_height) * $dbu)}]
+foreach inst [dict values $staging] {
+  $inst setOrient R0
+  $inst setPlacementStatus FIRM
+}
+
+# Place the batch table at the south end beside the register logic
+set table_y [expr {ceil(($core_y0 + 20.0) / 0.048) * 0.048}]
+$table setOrient R0
+$table setLocation [expr {round($macro_x * $dbu)}] [expr {round($table_y * $dbu)}]
+$table setPlacementStatus FIRM
+
+# Place edge pins on M4 tracks, centred on the die height
+proc place_edge_pins {names x layer die_height step length} {
+  set span [expr {[llength $names] * $step}]
+  set y [expr {floor(($die_height - $span) / 2.0 / 0.048) * 0.048 + 0.012}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $length 0.024] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+}
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]] {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set pin_step [expr {$pin_pitch_tracks * 0.048}]
+set pin_length 0.240
+set west_pins [port_names {core_clk core_rst_n prim_*}]
+set east_pins [port_names {axi_*}]
+place_edge_pins $west_pins 0 $edge_pin_layer $die_height $pin_step $pin_length
+place_edge_pins $east_pins $die_width $edge_pin_layer $die_height $pin_step $pin_length
+
+# Place register, reset and scan pins on the south edge under the east strip, on M5 tracks
+set south_pins [port_names {reg_clk reg_rst_n csr_* scan_*}]
+set span [expr {[llength $south_pins] * $pin_step}]
+set east_x0 [expr {$cluster_x + $cluster_width}]
+set x [expr {floor(($east_x0 + ($core_x1 - $east_x0 - $span) / 2.0) / 0.048) * 0.048 + 0.012}]
+foreach name $south_pins {
+  place_pin -pin_name $name -layer $south_pin_layer -location [list $x 0] \
+    -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+  set x [expr {$x + $pin_step}]
+}
+set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $south_pins]}]
+if {$placed != [llength [get_ports *]]} {
+  flow_error "placed $placed pins of [llength [get_ports *]]"
+}
