@@ -25,6 +25,8 @@ FLOW_COMMON := flow/common.tcl flow/checks.tcl
 SLICE_VIEWS := build/mbin_slice/mbin_slice.lef $(foreach corner,SS TT FF,build/mbin_slice/mbin_slice_$(corner).lib)
 
 .PHONY: all setup slice top synth floorplan pdn place abstract check-floorplan clean FORCE
+.PHONY: ci lock function function-mbin_slice function-mbin_top early early-mbin_slice early-mbin_top
+.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth
 
 all: slice top
 
@@ -116,6 +118,55 @@ check-floorplan: check-floorplan-mbin_slice
 
 check-floorplan-%: build/%/place.odb
 	env LEVEL=$* $(OPENROAD) scripts/check_floorplan.tcl
+
+# Sign-off checks on the sources
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 12
+FUNCTION_CHECKS ?= lock,design,bench
+
+lock:
+	$(SIGNOFF) lock
+
+function: function-mbin_slice function-mbin_top
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
+
+# Constraints and taps before routing, on each placed level
+early: early-mbin_slice early-mbin_top
+
+early-mbin_slice: build/mbin_slice/place.odb
+	$(SIGNOFF) run signoff/mbin_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/mbin_slice.early
+
+early-mbin_top: build/mbin_top/place.odb
+	$(SIGNOFF) run signoff/mbin_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/mbin_top.early
+
+early-mbin_top-synth: build/mbin_top/synth.v build/mbin_slice/abstract.done
+	$(SIGNOFF) run signoff/mbin_top.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/mbin_top.early
+
+# Abstract pin test: R0 and MX for the slice copies in the top
+check-pins: build/mbin_slice/abstract.done
+	python3 scripts/check_abstract_pins.py build/mbin_slice/mbin_slice.lef --macro mbin_slice --orient R0,MX
+
+# Own checks seen failing on bad inputs
+check-faults:
+	@echo "== pin test on a top outline that is an even multiple of 0.216 um (must fail)"
+	@! python3 scripts/check_abstract_pins.py tests/cases/pins_off_track_my.lef --orient R0,MX,MY,R180
+	@echo "== pin test on a good outline (must pass)"
+	python3 scripts/check_abstract_pins.py tests/cases/pins_on_track.lef --orient R0,MX,MY,R180
+	@echo "== macro-set check on a netlist naming the withdrawn macro (must fail)"
+	@! scripts/check_macro_set.sh tests/cases/withdrawn_macro.v
+	@echo "check-faults: every own check failed on its bad input"
+
+check-faults-floorplan: build/mbin_slice/place.odb
+	@echo "== floorplan check with a utilization ceiling below the placed figure (must fail)"
+	@! env LEVEL=mbin_slice CHECK_SETTINGS=tests/cases/floorplan_low_ceiling.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "== floorplan check with routing up to M7 in the slice (must fail)"
+	@! env LEVEL=mbin_slice CHECK_SETTINGS=tests/cases/floorplan_route_m7.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
+
+# Continuous integration: sources, the slice through placement, constraints of both levels
+ci: lock check-faults function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
