@@ -1,0 +1,522 @@
+// Mataro-BIN top level
+
+module mbin_top (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+
+  input  logic         prim_valid,
+  output logic         prim_ready,
+  input  logic [63:0]  prim_data,
+
+  output logic [31:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic [3:0]   axi_awcache,
+  output logic [2:0]   axi_awprot,
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [127:0] axi_wdata,
+  output logic [15:0]  axi_wstrb,
+  output logic         axi_wlast,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  input  logic [1:0]   axi_bresp,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+
+  input  logic         csr_req,
+  output logic         csr_ack,
+  input  logic         csr_we,
+  input  logic [7:0]   csr_addr,
+  input  logic [31:0]  csr_wdata,
+  output logic [31:0]  csr_rdata,
+
+  input  logic         scan_en,
+  // Inputs of the top chains are read only once the chains are stitched
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [71:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [71:0]  scan_out
+);
+
+  // Resets
+  logic core_rst_sync_n;
+  logic reg_rst_sync_n;
+
+  mbin_reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  mbin_reset_sync u_reg_reset_sync (
+    .clk       (reg_clk),
+    .rst_in_n  (reg_rst_n),
+    .rst_out_n (reg_rst_sync_n)
+  );
+
+  // Clock gating
+  logic [3:0] slice_clk;
+  logic       flush_clk;
+  logic [3:0] stat_idle;
+  logic       batch_open;
+  logic       word_pending;
+  logic       broadcast_last;
+  logic       context_active;
+
+  mbin_slice_clock u_slice_clock (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .batch_open     (batch_open),
+    .word_pending   (word_pending),
+    .broadcast_last (broadcast_last),
+    .stat_idle      (stat_idle),
+    .context_active (context_active),
+    .slice_clk      (slice_clk),
+    .flush_clk      (flush_clk)
+  );
+
+  // Registers and bridge
+  logic        bridge_req;
+  logic        bridge_ack;
+  logic        hold_we;
+  logic [7:0]  hold_addr;
+  logic [31:0] hold_wdata;
+  logic        csr_ack_reg;
+  logic        access_start;
+  logic        access_we;
+  logic [7:0]  access_addr;
+  logic [31:0] access_wdata;
+  logic        access_done;
+  logic [31:0] access_rdata;
+  logic        cfg_enable;
+  logic [5:0]  cfg_width_m1;
+  logic [5:0]  cfg_height_m1;
+  logic [3:0]  cfg_awcache;
+  logic [2:0]  cfg_awprot;
+  logic        batch_complete;
+  logic [14:0] complete_units;
+  logic        bresp_error;
+  logic        context_flushing;
+  logic [5:0]  next_entry;
+  logic [63:0] entry_valid;
+  logic        table_start;
+  logic        table_we;
+  logic [5:0]  table_index;
+  logic [27:0] table_wdata;
+  logic        table_done;
+  logic [27:0] table_rdata;
+
+  mbin_csr_bridge_reg u_bridge_reg (
+    .clk        (reg_clk),
+    .rst_n      (reg_rst_sync_n),
+    .csr_req    (csr_req),
+    .csr_we     (csr_we),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack_reg),
+    .csr_rdata  (csr_rdata),
+    .bridge_req (bridge_req),
+    .hold_we    (hold_we),
+    .hold_addr  (hold_addr),
+    .hold_wdata (hold_wdata),
+    .bridge_ack (bridge_ack),
+    .core_rdata (access_rdata)
+  );
+
+  mbin_csr_bridge_core u_bridge_core (
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .bridge_req   (bridge_req),
+    .hold_we      (hold_we),
+    .hold_addr    (hold_addr),
+    .hold_wdata   (hold_wdata),
+    .bridge_ack   (bridge_ack),
+    .access_start (access_start),
+    .access_we    (access_we),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
+    .access_done  (access_done)
+  );
+
+  mbin_csr u_csr (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .access_start   (access_start),
+    .access_we      (access_we),
+    .access_addr    (access_addr),
+    .access_wdata   (access_wdata),
+    .access_done    (access_done),
+    .access_rdata   (access_rdata),
+    .cfg_enable     (cfg_enable),
+    .cfg_width_m1   (cfg_width_m1),
+    .cfg_height_m1  (cfg_height_m1),
+    .cfg_awcache    (cfg_awcache),
+    .cfg_awprot     (cfg_awprot),
+    .batch_complete (batch_complete),
+    .complete_units (complete_units),
+    .bresp_error    (bresp_error),
+    .batch_open     (batch_open),
+    .batch_flushing (context_flushing),
+    .next_entry     (next_entry),
+    .entry_valid    (entry_valid),
+    .table_start    (table_start),
+    .table_we       (table_we),
+    .table_index    (table_index),
+    .table_wdata    (table_wdata),
+    .table_done     (table_done),
+    .table_rdata    (table_rdata)
+  );
+
+  // Batch table and context
+  logic        open_fire;
+  logic        close_fire;
+  logic [5:0]  open_width_m1;
+  logic [5:0]  open_height_m1;
+  logic [3:0]  open_awcache;
+  logic [2:0]  open_awprot;
+  logic        entry_ready;
+  logic [27:0] open_base;
+  logic        context_room;
+  logic        merge_valid;
+  logic [5:0]  merge_width_m1;
+  logic [5:0]  merge_height_m1;
+  logic        merge_end;
+  logic [14:0] merge_units;
+  logic        issue_valid;
+  logic        issue_slot;
+  logic        issue_closed;
+  logic        issue_merged;
+  logic [14:0] issue_units;
+  logic [27:0] issue_base;
+  logic [3:0]  issue_awcache;
+  logic [2:0]  issue_awprot;
+  logic [5:0]  issue_width_m1;
+  logic [5:0]  issue_height_m1;
+  logic        issue_end;
+  logic        complete_slot;
+
+  mbin_batch_table u_table_control (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .open_fire     (open_fire),
+    .entry_ready   (entry_ready),
+    .open_base     (open_base),
+    .next_entry    (next_entry),
+    .entry_valid   (entry_valid),
+    .access_start  (table_start),
+    .access_we     (table_we),
+    .access_index  (table_index),
+    .access_wdata  (table_wdata),
+    .access_done   (table_done),
+    .access_rdata  (table_rdata)
+  );
+
+  mbin_batch_context u_batch_context (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .open_fire        (open_fire),
+    .close_fire       (close_fire),
+    .cfg_width_m1     (open_width_m1),
+    .cfg_height_m1    (open_height_m1),
+    .cfg_awcache      (open_awcache),
+    .cfg_awprot       (open_awprot),
+    .table_base       (open_base),
+    .context_room     (context_room),
+    .context_active   (context_active),
+    .context_flushing (context_flushing),
+    .merge_valid      (merge_valid),
+    .merge_width_m1   (merge_width_m1),
+    .merge_height_m1  (merge_height_m1),
+    .merge_end        (merge_end),
+    .merge_units      (merge_units),
+    .issue_valid      (issue_valid),
+    .issue_slot       (issue_slot),
+    .issue_closed     (issue_closed),
+    .issue_merged     (issue_merged),
+    .issue_units      (issue_units),
+    .issue_base       (issue_base),
+    .issue_awcache    (issue_awcache),
+    .issue_awprot     (issue_awprot),
+    .issue_width_m1   (issue_width_m1),
+    .issue_height_m1  (issue_height_m1),
+    .issue_end        (issue_end),
+    .complete_slot    (complete_slot),
+    .complete_units   (complete_units),
+    .complete         (batch_complete)
+  );
+
+  // Intake and broadcast
+  logic        prim_ready_reg;
+  logic [3:0]  bin_ready;
+  logic [3:0]  bin_valid;
+  logic [38:0] bin_word [4];
+
+  mbin_intake u_intake (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .prim_valid     (prim_valid),
+    .prim_data      (prim_data),
+    .prim_ready     (prim_ready_reg),
+    .cfg_enable     (cfg_enable),
+    .cfg_width_m1   (cfg_width_m1),
+    .cfg_height_m1  (cfg_height_m1),
+    .cfg_awcache    (cfg_awcache),
+    .cfg_awprot     (cfg_awprot),
+    .entry_ready    (entry_ready),
+    .context_room   (context_room),
+    .open_fire      (open_fire),
+    .close_fire     (close_fire),
+    .open_width_m1  (open_width_m1),
+    .open_height_m1 (open_height_m1),
+    .open_awcache   (open_awcache),
+    .open_awprot    (open_awprot),
+    .bin_ready      (bin_ready),
+    .bin_valid      (bin_valid),
+    .bin_word       (bin_word),
+    .batch_open     (batch_open),
+    .word_pending   (word_pending),
+    .broadcast_last (broadcast_last)
+  );
+
+  // Slices
+  // The merger walks each batch from its own screen size, so len_last is
+  // left open.
+  // verilator lint_off PINCONNECTEMPTY
+  logic [3:0]  len_valid;
+  logic [3:0]  len_ready;
+  logic [3:0]  len_units [4];
+  logic [3:0]  flush_valid;
+  logic [3:0]  flush_ready;
+  logic [63:0] flush_data [4];
+  logic [2:0]  flush_units [4];
+  logic [3:0]  flush_last;
+
+  mbin_slice u_slice0 (
+    .core_clk      (slice_clk[0]),
+    .core_rst_n    (core_rst_sync_n),
+    .cfg_slice     (2'd0),
+    .bin_valid     (bin_valid[0]),
+    .bin_ready     (bin_ready[0]),
+    .bin_x_min     (bin_word[0][38:33]),
+    .bin_x_max     (bin_word[0][32:27]),
+    .bin_y_min     (bin_word[0][26:21]),
+    .bin_y_max     (bin_word[0][20:15]),
+    .bin_hit       (bin_word[0][14]),
+    .bin_prim      (bin_word[0][13]),
+    .bin_close     (bin_word[0][12]),
+    .bin_width_m1  (bin_word[0][11:6]),
+    .bin_height_m1 (bin_word[0][5:0]),
+    .len_valid     (len_valid[0]),
+    .len_ready     (len_ready[0]),
+    .len_units     (len_units[0]),
+    .len_last      (),
+    .flush_valid   (flush_valid[0]),
+    .flush_ready   (flush_ready[0]),
+    .flush_data    (flush_data[0]),
+    .flush_units   (flush_units[0]),
+    .flush_last    (flush_last[0]),
+    .stat_idle     (stat_idle[0]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[15:0]),
+    .scan_out      (scan_out[15:0])
+  );
+
+  mbin_slice u_slice1 (
+    .core_clk      (slice_clk[1]),
+    .core_rst_n    (core_rst_sync_n),
+    .cfg_slice     (2'd1),
+    .bin_valid     (bin_valid[1]),
+    .bin_ready     (bin_ready[1]),
+    .bin_x_min     (bin_word[1][38:33]),
+    .bin_x_max     (bin_word[1][32:27]),
+    .bin_y_min     (bin_word[1][26:21]),
+    .bin_y_max     (bin_word[1][20:15]),
+    .bin_hit       (bin_word[1][14]),
+    .bin_prim      (bin_word[1][13]),
+    .bin_close     (bin_word[1][12]),
+    .bin_width_m1  (bin_word[1][11:6]),
+    .bin_height_m1 (bin_word[1][5:0]),
+    .len_valid     (len_valid[1]),
+    .len_ready     (len_ready[1]),
+    .len_units     (len_units[1]),
+    .len_last      (),
+    .flush_valid   (flush_valid[1]),
+    .flush_ready   (flush_ready[1]),
+    .flush_data    (flush_data[1]),
+    .flush_units   (flush_units[1]),
+    .flush_last    (flush_last[1]),
+    .stat_idle     (stat_idle[1]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[31:16]),
+    .scan_out      (scan_out[31:16])
+  );
+
+  mbin_slice u_slice2 (
+    .core_clk      (slice_clk[2]),
+    .core_rst_n    (core_rst_sync_n),
+    .cfg_slice     (2'd2),
+    .bin_valid     (bin_valid[2]),
+    .bin_ready     (bin_ready[2]),
+    .bin_x_min     (bin_word[2][38:33]),
+    .bin_x_max     (bin_word[2][32:27]),
+    .bin_y_min     (bin_word[2][26:21]),
+    .bin_y_max     (bin_word[2][20:15]),
+    .bin_hit       (bin_word[2][14]),
+    .bin_prim      (bin_word[2][13]),
+    .bin_close     (bin_word[2][12]),
+    .bin_width_m1  (bin_word[2][11:6]),
+    .bin_height_m1 (bin_word[2][5:0]),
+    .len_valid     (len_valid[2]),
+    .len_ready     (len_ready[2]),
+    .len_units     (len_units[2]),
+    .len_last      (),
+    .flush_valid   (flush_valid[2]),
+    .flush_ready   (flush_ready[2]),
+    .flush_data    (flush_data[2]),
+    .flush_units   (flush_units[2]),
+    .flush_last    (flush_last[2]),
+    .stat_idle     (stat_idle[2]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[47:32]),
+    .scan_out      (scan_out[47:32])
+  );
+
+  mbin_slice u_slice3 (
+    .core_clk      (slice_clk[3]),
+    .core_rst_n    (core_rst_sync_n),
+    .cfg_slice     (2'd3),
+    .bin_valid     (bin_valid[3]),
+    .bin_ready     (bin_ready[3]),
+    .bin_x_min     (bin_word[3][38:33]),
+    .bin_x_max     (bin_word[3][32:27]),
+    .bin_y_min     (bin_word[3][26:21]),
+    .bin_y_max     (bin_word[3][20:15]),
+    .bin_hit       (bin_word[3][14]),
+    .bin_prim      (bin_word[3][13]),
+    .bin_close     (bin_word[3][12]),
+    .bin_width_m1  (bin_word[3][11:6]),
+    .bin_height_m1 (bin_word[3][5:0]),
+    .len_valid     (len_valid[3]),
+    .len_ready     (len_ready[3]),
+    .len_units     (len_units[3]),
+    .len_last      (),
+    .flush_valid   (flush_valid[3]),
+    .flush_ready   (flush_ready[3]),
+    .flush_data    (flush_data[3]),
+    .flush_units   (flush_units[3]),
+    .flush_last    (flush_last[3]),
+    .stat_idle     (stat_idle[3]),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[63:48]),
+    .scan_out      (scan_out[63:48])
+  );
+
+  // verilator lint_on PINCONNECTEMPTY
+
+  // Flush merger and AXI master, on the gated flush clock
+  logic         table_valid;
+  logic [127:0] table_data;
+  logic         table_ready;
+  logic         data_valid;
+  logic [127:0] data_data;
+  logic         data_ready;
+  logic         walk_valid;
+  logic         axi_awvalid_reg;
+  logic         axi_wvalid_reg;
+
+  mbin_merge u_merge (
+    .clk             (flush_clk),
+    .rst_n           (core_rst_sync_n),
+    .len_valid       (len_valid),
+    .len_units       (len_units),
+    .len_ready       (len_ready),
+    .flush_valid     (flush_valid),
+    .flush_data      (flush_data),
+    .flush_units     (flush_units),
+    .flush_last      (flush_last),
+    .flush_ready     (flush_ready),
+    .merge_valid     (merge_valid),
+    .merge_width_m1  (merge_width_m1),
+    .merge_height_m1 (merge_height_m1),
+    .merge_end       (merge_end),
+    .merge_units     (merge_units),
+    .walk_valid      (walk_valid),
+    .table_valid     (table_valid),
+    .table_data      (table_data),
+    .table_ready     (table_ready),
+    .data_valid      (data_valid),
+    .data_data       (data_data),
+    .data_ready      (data_ready)
+  );
+
+  mbin_axi_wr u_axi_wr (
+    .clk             (flush_clk),
+    .rst_n           (core_rst_sync_n),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awcache     (axi_awcache),
+    .axi_awprot      (axi_awprot),
+    .axi_awvalid     (axi_awvalid_reg),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wlast       (axi_wlast),
+    .axi_wvalid      (axi_wvalid_reg),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .issue_valid     (issue_valid),
+    .issue_slot      (issue_slot),
+    .issue_closed    (issue_closed),
+    .issue_merged    (issue_merged),
+    .issue_units     (issue_units),
+    .issue_base      (issue_base),
+    .issue_awcache   (issue_awcache),
+    .issue_awprot    (issue_awprot),
+    .issue_width_m1  (issue_width_m1),
+    .issue_height_m1 (issue_height_m1),
+    .issue_end       (issue_end),
+    .walk_valid      (walk_valid),
+    .walk_units      (merge_units),
+    .complete_slot   (complete_slot),
+    .complete        (batch_complete),
+    .bresp_error     (bresp_error),
+    .table_valid     (table_valid),
+    .table_data      (table_data),
+    .table_ready     (table_ready),
+    .data_valid      (data_valid),
+    .data_data       (data_data),
+    .data_ready      (data_ready)
+  );
+
+  // Port handshakes
+  // The synchronous-reset flops behind these ports clear only at the next
+  // edge, so each is also held low by the asynchronously asserted reset.
+  logic bready_reg;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      bready_reg <= 1'b0;
+    end else begin
+      bready_reg <= 1'b1;
+    end
+  end
+
+  assign prim_ready = prim_ready_reg && core_rst_sync_n;
+  assign axi_awvalid = axi_awvalid_reg && core_rst_sync_n;
+  assign axi_wvalid = axi_wvalid_reg && core_rst_sync_n;
+  assign axi_bready = bready_reg && core_rst_sync_n;
+  assign csr_ack = csr_ack_reg && reg_rst_sync_n;
+
+  assign axi_awsize = 3'd4;
+  assign axi_awburst = 2'b01;
+  assign axi_wstrb = 16'hFFFF;
+
+  // Top chains are tied low until stitching
+  assign scan_out[71:64] = 8'd0;
+
+endmodule
