@@ -83,9 +83,9 @@ set_output_delay {*}$reg_reference -max 4000 $csr_outputs
 set_output_delay {*}$reg_reference -min 0 $csr_outputs
 
 # Scan chains, at a tenth of each clock's period on the tester side
-# Chain 71 holds the register port's flops on reg_clk, and every other chain is on core_clk.
-set reg_scan_in [get_ports {scan_in[71]}]
-set reg_scan_out [get_ports {scan_out[71]}]
+# Chain 87 holds the register port's flops on reg_clk, and every other chain is on core_clk.
+set reg_scan_in [get_ports {scan_in[87]}]
+set reg_scan_out [get_ports {scan_out[87]}]
 set core_scan_in [delete_from_list [get_ports scan_in*] $reg_scan_in]
 set core_scan_out [delete_from_list [get_ports scan_out*] $reg_scan_out]
 set_input_delay {*}$core_reference -max [expr {$core_period_ps / 10}] $core_scan_in

@@ -120,7 +120,8 @@ is handled as follows:
   screen, or with ``x_min`` > ``x_max``) still takes its bit index.
 * ``close`` = 1 closes the batch after the word's own primitive, if any.
 * The batch also closes after its 128th primitive. The word after that opens
-  a new batch.
+  a new batch. A 128th primitive with ``close`` set closes its batch once, and
+  no empty batch follows it.
 * ``has_prim`` = 0 and ``close`` = 1 with no batch open opens and closes an
   empty batch, which is written like any other. A close right after an
   automatic close therefore gives an empty batch.
@@ -409,11 +410,11 @@ Scan port
    * - ``scan_en``
      - in
      - shift enable; 0 in functional mode
-   * - ``scan_in[71:0]``
+   * - ``scan_in[87:0]``
      - in
-     - chain inputs: 64 chains of the slices (16 each, slice 0 first), then 8
-       of the top
-   * - ``scan_out[71:0]``
+     - chain inputs: 64 chains of the slices (16 each, slice 0 first), then 24
+       of the top (23 on ``core_clk``, the last on ``reg_clk``)
+   * - ``scan_out[87:0]``
      - out
      - chain outputs, in the same order
 

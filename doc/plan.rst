@@ -862,12 +862,12 @@ branches of its clock.
      - 16 on ``core_clk``
      - 240
    * - top, own
-     - 1,800
-     - 7 on ``core_clk``, 1 on ``reg_clk``
-     - 240 and 80
+     - 5,460 (first synthesis)
+     - 23 on ``core_clk``, 1 on ``reg_clk``
+     - 230 and 120
 
-The slice chains are brought to the top's ports, so the top has 72 chains
-(``scan_in[71:0]``, ``scan_out[71:0]``) in the order given by the interface
+The slice chains are brought to the top's ports, so the top has 88 chains
+(``scan_in[87:0]``, ``scan_out[87:0]``) in the order given by the interface
 specification. A scan shift simulation runs through every chain.
 
 Design choices

@@ -29,13 +29,13 @@ set routing_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_pin_layer M9
 
 # Scan
-# The top's own chains are scan_in[64] to [71]; the last one is the reg_clk chain.
+# The top's own chains are scan_in[64] to [87]; the last one is the reg_clk chain.
 set scan_exclude_pattern {sync_stage1|rst_stage[12]_n}
 set core_chains {}
-for {set chain 64} {$chain < 71} {incr chain} {
+for {set chain 64} {$chain < 87} {incr chain} {
   lappend core_chains [list scan_in\[$chain\] scan_out\[$chain\]]
 }
-set scan_chains_by_clock [list core_clk $core_chains reg_clk [list [list {scan_in[71]} {scan_out[71]}]]]
+set scan_chains_by_clock [list core_clk $core_chains reg_clk [list [list {scan_in[87]} {scan_out[87]}]]]
 
 # Placement
 # Taps every 25 um keep every cell within the kit's 30 um of a tap, beside macros too.

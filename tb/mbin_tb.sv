@@ -46,8 +46,8 @@ module mbin_tb;
   logic [31:0]  csr_rdata;
 
   logic         scan_en;
-  logic [71:0]  scan_in;
-  logic [71:0]  scan_out;
+  logic [87:0]  scan_in;
+  logic [87:0]  scan_out;
 
   mbin_top dut (
     .core_clk    (core_clk),
@@ -456,7 +456,6 @@ module mbin_tb;
              board.errors);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Sustained workload
   task automatic test_workload();
     int first;
@@ -494,7 +493,6 @@ module mbin_tb;
     check_counters("after workload");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Flush latency
   int worst_latency;
 
@@ -562,7 +560,6 @@ module mbin_tb;
     check_counters("after latency batches");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Screen sizes
   task automatic test_screens();
     int widths [12] = '{1, 64, 1, 64, 64, 32, 63, 33, 2, 3, 17, 5};
@@ -690,7 +687,6 @@ module mbin_tb;
     check_counters("after screen sizes");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Short batches after full ones in the same buffer, and right after reset
   task automatic test_short_batches();
     int sizes [6] = '{0, 1, 31, 32, 33, 127};
@@ -728,7 +724,6 @@ module mbin_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Backpressure and dense throughput
   task automatic test_backpressure();
     int first;
@@ -750,7 +745,8 @@ module mbin_tb;
     drain(1000);
     rate = merge_rate(first, first + 2, start_cycle, end_cycle);
     $display("FIGURE dense_merge_rate %0.3f", rate);
-    $display("FIGURE dense_beat_rate %0.3f", real'(dense_beats) / real'(end_cycle - start_cycle));
+    $display("FIGURE dense_beat_rate %0.3f",
+             real'(dense_beats) / real'(end_cycle - board.completed[first].first_w_cycle));
     if (rate < 2.0) board.fail($sformatf("dense_merge_rate %0.3f is below 2.0", rate));
 
     progress("dense batches back to back under random stalls");
@@ -791,7 +787,6 @@ module mbin_tb;
     check_counters("after backpressure");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Error responses
   task automatic test_bresp_error();
     watchdog_ns = 80000.0;
@@ -831,7 +826,6 @@ module mbin_tb;
     check_counters("after clearing");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Core reset alone
   task automatic restart_after_core_reset(int width, int height);
     bit [31:0] value;
@@ -923,7 +917,6 @@ module mbin_tb;
     check_counters("after core resets");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Register reset alone, with core traffic running
   bit traffic_on;
   int traffic_width;
@@ -1014,7 +1007,6 @@ module mbin_tb;
     check_counters("after register resets");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Both resets together from a random state
   bit register_noise;
 
@@ -1103,7 +1095,6 @@ module mbin_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Clock gating around closes and gaps
   task automatic test_gating();
     watchdog_ns = 80000.0;
@@ -1146,7 +1137,6 @@ module mbin_tb;
     check_counters("after gating cases");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Batch table
   task automatic test_table();
     bit [31:0] value;
@@ -1232,7 +1222,6 @@ module mbin_tb;
     check_counters("after table wrap");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Registers
   task automatic test_registers();
     bit [7:0] unlisted [14] = '{8'h0A, 8'h0B, 8'h0F, 8'h10, 8'h21, 8'h3F, 8'h80, 8'h81, 8'h82, 8'h83, 8'h86,
@@ -1334,7 +1323,6 @@ module mbin_tb;
     check_counters("after status checks");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   initial begin
     finishing = 1'b0;
     core_rst_n = 1'b0;

@@ -37,9 +37,9 @@ module mbin_top (
   input  logic         scan_en,
   // Inputs of the top chains are read only once the chains are stitched
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [71:0]  scan_in,
+  input  logic [87:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [71:0]  scan_out
+  output logic [87:0]  scan_out
 );
 
   // Resets
@@ -481,7 +481,7 @@ module mbin_top (
     .issue_height_m1 (issue_height_m1),
     .issue_end       (issue_end),
     .walk_valid      (walk_valid),
-    .walk_units      (merge_units),
+    .walk_beats      (merge_units[14:3]),
     .complete_slot   (complete_slot),
     .complete        (batch_complete),
     .bresp_error     (bresp_error),
@@ -496,20 +496,32 @@ module mbin_top (
   // Port handshakes
   // The synchronous-reset flops behind these ports clear only at the next
   // edge, so each is also held low by the asynchronously asserted reset.
-  logic bready_reg;
+  // Each edge takes it from its own flop instead of the synchronizer, whose
+  // output fans out to every control flop. The west flop holds the inverse,
+  // so that synthesis does not merge the two.
+  logic west_rst_busy;
+  logic east_rst_done;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      bready_reg <= 1'b0;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      west_rst_busy <= 1'b1;
     end else begin
-      bready_reg <= 1'b1;
+      west_rst_busy <= !core_rst_sync_n;
     end
   end
 
-  assign prim_ready = prim_ready_reg && core_rst_sync_n;
-  assign axi_awvalid = axi_awvalid_reg && core_rst_sync_n;
-  assign axi_wvalid = axi_wvalid_reg && core_rst_sync_n;
-  assign axi_bready = bready_reg && core_rst_sync_n;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      east_rst_done <= 1'b0;
+    end else begin
+      east_rst_done <= core_rst_sync_n;
+    end
+  end
+
+  assign prim_ready = prim_ready_reg && !west_rst_busy;
+  assign axi_awvalid = axi_awvalid_reg && east_rst_done;
+  assign axi_wvalid = axi_wvalid_reg && east_rst_done;
+  assign axi_bready = east_rst_done;
   assign csr_ack = csr_ack_reg && reg_rst_sync_n;
 
   assign axi_awsize = 3'd4;
@@ -517,6 +529,6 @@ module mbin_top (
   assign axi_wstrb = 16'hFFFF;
 
   // Top chains are tied low until stitching
-  assign scan_out[71:64] = 8'd0;
+  assign scan_out[87:64] = 24'd0;
 
 endmodule

@@ -34,8 +34,8 @@ module mbin_four_state_tb;
   reg  [31:0]  csr_wdata;
   wire [31:0]  csr_rdata;
   reg          scan_en;
-  reg  [71:0]  scan_in;
-  wire [71:0]  scan_out;
+  reg  [87:0]  scan_in;
+  wire [87:0]  scan_out;
 
   mbin_top dut (
     .core_clk    (core_clk),
@@ -145,8 +145,7 @@ module mbin_four_state_tb;
         bursts_open = bursts_open - 1;
         bursts_done = bursts_done + 1;
       end
-      axi_bvalid <= bursts_open > (axi_bvalid && axi_bready === 1'b1 ? 1 : 0) ||
-                    (bursts_open > 0 && !(axi_bvalid && axi_bready === 1'b1));
+      axi_bvalid <= bursts_open > 0;
       axi_bresp <= 2'b00;
     end
   end
@@ -234,7 +233,7 @@ module mbin_four_state_tb;
     csr_addr = 8'h0;
     csr_wdata = 32'h0;
     scan_en = 1'b0;
-    scan_in = 72'h0;
+    scan_in = 88'h0;
 
     // Both resets at their minimum length, or none for the failing case
     core_rst_n = no_reset;

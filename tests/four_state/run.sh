@@ -1,7 +1,5 @@
 #!/bin/sh
 # Four-state reset simulation of mbin_top under Icarus
-# Usage: tests/four_state/run.sh [--no-reset]
-# --no-reset never asserts either reset, so the check must fail.
 
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -31,6 +29,7 @@ iverilog -g2012 -o "$out/four_state.vvp" -s mbin_four_state_tb \
   "$out/mbin_top.v" "$cells" tests/four_state/mbin_four_state_tb.v > "$out/iverilog.log" 2>&1 || {
   cat "$out/iverilog.log"; echo "FOUR STATE FAIL"; exit 1; }
 
+# Never assert either reset with --no-reset, so that the check is seen to fail
 plusargs=""
 [ "$1" = "--no-reset" ] && plusargs="+no_reset"
 echo "four-state: simulating $plusargs"
