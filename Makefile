@@ -25,7 +25,7 @@ FLOW_COMMON := flow/common.tcl flow/checks.tcl
 SLICE_VIEWS := build/mbin_slice/mbin_slice.lef $(foreach corner,SS TT FF,build/mbin_slice/mbin_slice_$(corner).lib)
 
 .PHONY: all setup slice top synth floorplan pdn place abstract check-floorplan clean FORCE
-.PHONY: ci lock function function-mbin_slice function-mbin_top early early-mbin_slice early-mbin_top
+.PHONY: ci lock function early early-mbin_slice early-mbin_top
 .PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth
 
 all: slice top

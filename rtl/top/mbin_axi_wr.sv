@@ -29,7 +29,7 @@ module mbin_axi_wr (
   input  logic [5:0]   issue_height_m1,
   output logic         issue_end,
   input  logic         walk_valid,
-  input  logic [14:0]  walk_units,
+  input  logic [11:0]  walk_beats,
 
   input  logic         complete_slot,
   output logic         complete,
@@ -49,10 +49,12 @@ module mbin_axi_wr (
     PLAN_COUNT,
     PLAN_SIZE,
     PLAN_BASE,
+    PLAN_CARRY,
     PLAN_RUN
   } plan_state_t;
 
   plan_state_t plan_state;
+  logic        issue_all;
 
   // Batch size by shift and add: tiles = W x H
   logic [12:0] multiplicand;
@@ -79,10 +81,13 @@ module mbin_axi_wr (
           plan_state <= PLAN_BASE;
         end
         PLAN_BASE: begin
+          plan_state <= PLAN_CARRY;
+        end
+        PLAN_CARRY: begin
           plan_state <= PLAN_RUN;
         end
         default: begin
-          if (issue_end) begin
+          if (issue_all) begin
             plan_state <= PLAN_IDLE;
           end
         end
@@ -112,92 +117,179 @@ module mbin_axi_wr (
   end
 
   // Burst planning
-  logic [27:0]        table_addr;
-  logic [9:0]         table_left;
-  logic [27:0]        data_addr;
-  logic [11:0]        data_issued;
-  logic               first_issued;
-  logic signed [5:0]  table_held;
-  logic [11:0]        data_known;
-  logic [11:0]        data_beats;
-  logic [11:0]        data_left;
-  logic [4:0]         table_boundary;
-  logic [4:0]         table_len;
-  logic [4:0]         data_boundary;
-  logic [4:0]         data_len;
-  logic               running;
-  logic               first_ok;
-  logic               table_ok;
-  logic               data_ok;
-  logic               all_issued;
-  logic               aw_free;
-  logic               wq_room;
-  logic               issue_first;
-  logic               issue_table;
-  logic               issue_data;
-  logic               issue_any;
-  logic               table_push;
+  // Every burst decision is taken from registered flags and lengths, and
+  // the two cycles after a burst is planned let them settle again. A burst
+  // therefore takes three cycles to plan, which a 16-beat burst hides.
+  // Addresses are kept as a 24-bit upper part with its increment registered
+  // beside it and a 4-bit beat index, so no long carry chain is in a cycle.
+  logic [23:0] table_upper;
+  logic [23:0] table_upper_next;
+  logic [3:0]  table_lower;
+  logic        table_carry;
+  logic [9:0]  table_left;
+  logic [23:0] data_upper;
+  logic [23:0] data_upper_next;
+  logic [3:0]  data_lower;
+  logic        data_carry;
+  logic [11:0] data_issued;
+  logic [11:0] data_beats;
+  logic [11:0] data_left;
+  logic [11:0] data_end;
+  logic [1:0]  merged_delay;
+  logic        first_issued;
+  logic signed [5:0] table_held;
+  logic [1:0]  plan_wait;
+  logic [4:0]  table_boundary;
+  logic [4:0]  table_len_now;
+  logic [4:0]  table_len;
+  logic        table_go;
+  logic [4:0]  data_boundary;
+  logic [4:0]  data_len;
+  logic        data_go;
+  logic        data_live;
+  logic        running;
+  logic        plan_ok;
+  logic        first_ok;
+  logic        issue_first;
+  logic        issue_table;
+  logic        issue_data;
+  logic        issue_any;
+  logic        table_push;
+  logic [4:0]  burst_len;
+  logic [2:0]  wq_count;
 
   assign running = (plan_state == PLAN_RUN);
-  assign data_beats = 12'((16'(issue_units) + 16'd7) >> 3);
-  assign data_left = data_beats - data_issued;
-  assign table_boundary = 5'd16 - {1'b0, table_addr[3:0]};
-  assign table_len = (table_left < 10'(table_boundary)) ? table_left[4:0] : table_boundary;
-  assign data_boundary = 5'd16 - {1'b0, data_addr[3:0]};
-  assign data_len = (issue_merged && (data_left < 12'(data_boundary))) ? data_left[4:0] : data_boundary;
+  // Cut table bursts at eight beats, so that the table FIFO still has room
+  // for the merger while a full burst waits for W
+  assign table_boundary = 5'd8 - {2'b0, table_lower[2:0]};
+  assign table_len_now = (table_left < 10'(table_boundary)) ? table_left[4:0] : table_boundary;
+  assign data_boundary = 5'd16 - {1'b0, data_lower};
 
-  assign first_ok = running && !first_issued && issue_closed;
-  assign table_ok = running && first_issued && (table_left != 10'd0) && (table_held >= $signed({1'b0, table_len}));
-  assign data_known = walk_valid ? 12'(walk_units >> 3) : 12'd0;
-  assign data_ok = running && first_issued && (issue_merged ? (data_left != 12'd0) : ((data_issued + 12'(data_len)) <= data_known));
-  assign all_issued = running && first_issued && (table_left == 10'd0) && issue_merged && (data_left == 12'd0);
+  // Register the sums that the decisions compare
+  always_ff @(posedge clk) begin
+    table_upper_next <= table_upper + 24'd1;
+    data_upper_next <= data_upper + 24'd1;
+    data_beats <= 12'((16'(issue_units) + 16'd7) >> 3);
+    data_left <= data_beats - data_issued;
+    data_end <= data_issued + 12'(data_boundary);
+    table_len <= table_len_now;
+    if (merged_delay[1] && (data_left < 12'(data_boundary))) begin
+      data_len <= data_left[4:0];
+    end else begin
+      data_len <= data_boundary;
+    end
+  end
+
+  // Delay the merged flag until the data lengths behind it are registered
+  always_ff @(posedge clk) begin
+    if (plan_state == PLAN_IDLE) begin
+      merged_delay <= 2'b00;
+    end else begin
+      merged_delay <= {merged_delay[0], issue_merged};
+    end
+  end
+
+  // Register the burst flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_go <= 1'b0;
+      data_go <= 1'b0;
+    end else begin
+      table_go <= running && first_issued && (table_left != 10'd0) && (table_held >= $signed({1'b0, table_len_now}));
+      data_go <= running && first_issued && merged_delay[1] && (data_left != 12'd0);
+    end
+  end
 
   // Table beat 0 goes out alone at close. A later table burst waits until
   // all its beats are held. A data burst waits until the length walk has
   // fixed all its units, because those beats then depend on nothing behind
   // W, and waiting for a whole staged burst would stall W every 16 beats.
-  assign issue_first = aw_free && wq_room && first_ok;
-  assign issue_table = aw_free && wq_room && !first_ok && table_ok;
-  assign issue_data = aw_free && wq_room && !first_ok && !table_ok && data_ok;
+  // The merger's offset belongs to this batch only while the batch is not
+  // merged. It is compared straight from its register, because a data
+  // burst planned a cycle late leaves W idle in a dense batch.
+  assign data_live = running && first_issued && walk_valid && !issue_merged && (data_end <= walk_beats);
+  assign plan_ok = (plan_wait == 2'd0) && !axi_awvalid && (wq_count != 3'd4);
+  assign first_ok = (plan_state != PLAN_IDLE) && !first_issued && issue_closed;
+  assign issue_first = plan_ok && first_ok;
+  assign issue_table = plan_ok && !first_ok && table_go;
+  assign issue_data = plan_ok && !first_ok && !table_go && (data_go || data_live);
   assign issue_any = issue_first || issue_table || issue_data;
-  assign issue_end = all_issued && !issue_any;
+  assign issue_all = running && (plan_wait == 2'd0) && first_issued && !table_go && !data_go && (table_left == 10'd0) && merged_delay[1] && (data_left == 12'd0);
+  assign issue_end = issue_all;
 
   assign table_push = table_valid && table_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      plan_wait <= 2'd0;
       table_held <= 6'sd0;
     end else begin
+      if (issue_any) begin
+        plan_wait <= 2'd2;
+      end else if (plan_wait != 2'd0) begin
+        plan_wait <= plan_wait - 2'd1;
+      end
       table_held <= table_held + $signed({5'd0, table_push}) - $signed({5'd0, issue_first}) - (issue_table ? $signed({1'b0, table_len}) : 6'sd0);
     end
   end
 
+  // Region addresses
+  // The base sums are split over two planning cycles: the low bits in
+  // PLAN_BASE and the carry into the upper part in PLAN_CARRY.
+  logic [4:0]  table_lower_sum;
+  logic [10:0] data_start_sum;
+  logic [4:0]  table_step;
+  logic [4:0]  data_step;
+
+  assign table_lower_sum = {1'b0, issue_base[3:0]} + 5'd1;
+  assign data_start_sum = {1'b0, issue_base[9:0]} + {1'b0, table_beats};
+  assign table_step = {1'b0, table_lower} + table_len;
+  assign data_step = {1'b0, data_lower} + data_len;
+
   always_ff @(posedge clk) begin
-    if (plan_state == PLAN_BASE) begin
-      table_addr <= issue_base + 28'd1;
-      table_left <= table_beats - 10'd1;
-      data_addr <= issue_base + 28'(table_beats);
-      data_issued <= 12'd0;
+    if (plan_state == PLAN_IDLE) begin
       first_issued <= 1'b0;
-    end else begin
-      if (issue_first) begin
-        first_issued <= 1'b1;
+    end else if (issue_first) begin
+      first_issued <= 1'b1;
+    end
+
+    if (plan_state == PLAN_BASE) begin
+      table_upper <= issue_base[27:4];
+      table_lower <= table_lower_sum[3:0];
+      table_carry <= table_lower_sum[4];
+      table_left <= table_beats - 10'd1;
+      data_upper <= {issue_base[27:10], data_start_sum[9:4]};
+      data_lower <= data_start_sum[3:0];
+      data_carry <= data_start_sum[10];
+      data_issued <= 12'd0;
+    end else if (plan_state == PLAN_CARRY) begin
+      if (table_carry) begin
+        table_upper <= table_upper + 24'd1;
       end
+      if (data_carry) begin
+        data_upper[23:6] <= data_upper[23:6] + 18'd1;
+      end
+    end else begin
       if (issue_table) begin
-        table_addr <= table_addr + 28'(table_len);
+        table_lower <= table_step[3:0];
+        if (table_step[4]) begin
+          table_upper <= table_upper_next;
+        end
         table_left <= table_left - 10'(table_len);
       end
       if (issue_data) begin
-        data_addr <= data_addr + 28'(data_len);
+        data_lower <= data_step[3:0];
+        if (data_step[4]) begin
+          data_upper <= data_upper_next;
+        end
         data_issued <= data_issued + 12'(data_len);
       end
     end
   end
 
   // Write address register
-  logic [4:0] burst_len;
-
-  assign aw_free = !axi_awvalid || axi_awready;
+  // A burst is planned only into a free register, so axi_awready clears
+  // the valid flag and nothing else.
   assign burst_len = issue_first ? 5'd1 : (issue_table ? table_len : data_len);
 
   always_ff @(posedge clk) begin
@@ -217,7 +309,13 @@ module mbin_axi_wr (
       axi_awcache <= 4'd0;
       axi_awprot <= 3'd0;
     end else if (issue_any) begin
-      axi_awaddr <= {(issue_first ? issue_base : (issue_table ? table_addr : data_addr)), 4'd0};
+      if (issue_first) begin
+        axi_awaddr <= {issue_base, 4'd0};
+      end else if (issue_table) begin
+        axi_awaddr <= {table_upper, table_lower, 4'd0};
+      end else begin
+        axi_awaddr <= {data_upper, data_lower, 4'd0};
+      end
       axi_awlen <= {4'd0, 4'(burst_len - 5'd1)};
       axi_awcache <= issue_awcache;
       axi_awprot <= issue_awprot;
@@ -229,10 +327,7 @@ module mbin_axi_wr (
   logic [3:0] wq_last_beat [4];
   logic [1:0] wq_read;
   logic [1:0] wq_write;
-  logic [2:0] wq_count;
   logic       wq_pop;
-
-  assign wq_room = (wq_count != 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,9 +335,17 @@ module mbin_axi_wr (
       wq_write <= 2'd0;
       wq_count <= 3'd0;
     end else begin
-      wq_read <= wq_read + {1'b0, wq_pop};
-      wq_write <= wq_write + {1'b0, issue_any};
-      wq_count <= wq_count + {2'd0, issue_any} - {2'd0, wq_pop};
+      if (wq_pop) begin
+        wq_read <= wq_read + 2'd1;
+      end
+      if (issue_any) begin
+        wq_write <= wq_write + 2'd1;
+      end
+      if (wq_pop && !issue_any) begin
+        wq_count <= wq_count - 3'd1;
+      end else if (!wq_pop && issue_any) begin
+        wq_count <= wq_count + 3'd1;
+      end
     end
   end
 
@@ -268,9 +371,17 @@ module mbin_axi_wr (
       table_write <= 4'd0;
       table_count <= 5'd0;
     end else begin
-      table_read <= table_read + {3'd0, table_pop};
-      table_write <= table_write + {3'd0, table_push};
-      table_count <= table_count + {4'd0, table_push} - {4'd0, table_pop};
+      if (table_pop) begin
+        table_read <= table_read + 4'd1;
+      end
+      if (table_push) begin
+        table_write <= table_write + 4'd1;
+      end
+      if (table_pop && !table_push) begin
+        table_count <= table_count - 5'd1;
+      end else if (!table_pop && table_push) begin
+        table_count <= table_count + 5'd1;
+      end
     end
   end
 
@@ -297,18 +408,22 @@ module mbin_axi_wr (
   );
 
   // Write data register
-  logic       w_source;
-  logic [3:0] w_beat;
-  logic       w_source_ready;
-  logic       w_free;
-  logic       w_load;
-  logic       w_last;
+  // Everything but the final load enables is taken from registers, so that
+  // axi_wready, which arrives late, only selects between holding and loading.
+  logic         w_source;
+  logic [3:0]   w_beat;
+  logic         w_ready;
+  logic         w_free;
+  logic         w_load;
+  logic         w_last;
+  logic [127:0] w_next;
 
   assign w_source = wq_source[wq_read];
-  assign w_source_ready = w_source ? staged_valid : (table_count != 5'd0);
-  assign w_free = !axi_wvalid || axi_wready;
-  assign w_load = (wq_count != 3'd0) && w_source_ready && w_free;
+  assign w_ready = (wq_count != 3'd0) && (w_source ? staged_valid : (table_count != 5'd0));
   assign w_last = (w_beat == wq_last_beat[wq_read]);
+  assign w_next = w_source ? staged_data : table_entry[table_read];
+  assign w_free = !axi_wvalid || axi_wready;
+  assign w_load = w_free && w_ready;
   assign wq_pop = w_load && w_last;
   assign table_pop = w_load && !w_source;
   assign staged_pop = w_load && w_source;
@@ -316,32 +431,24 @@ module mbin_axi_wr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
+      axi_wlast <= 1'b0;
       w_beat <= 4'd0;
     end else begin
+      if (w_free) begin
+        axi_wvalid <= w_ready;
+      end
       if (w_load) begin
-        axi_wvalid <= 1'b1;
-      end else if (axi_wready) begin
-        axi_wvalid <= 1'b0;
-      end
-      if (wq_pop) begin
-        w_beat <= 4'd0;
-      end else if (w_load) begin
-        w_beat <= w_beat + 4'd1;
+        axi_wlast <= w_last;
+        w_beat <= w_last ? 4'd0 : w_beat + 4'd1;
       end
     end
   end
 
+  // Load the data whenever the register is free, because the valid flag
+  // covers a beat loaded with nothing behind it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_wlast <= 1'b0;
-    end else if (w_load) begin
-      axi_wlast <= w_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (w_load) begin
-      axi_wdata <= w_source ? staged_data : table_entry[table_read];
+    if (w_free) begin
+      axi_wdata <= w_next;
     end
   end
 

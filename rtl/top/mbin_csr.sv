@@ -160,15 +160,21 @@ module mbin_csr (
 
   // Status and error registers
   // A hardware event wins over a write-one-to-clear in the same cycle.
+  // The count keeps its increment in a register beside it, so that the
+  // completion decision only selects it.
+  logic [31:0] done_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_count <= 32'd0;
+      done_next <= 32'd1;
       last_length <= 16'd0;
       error_bresp <= 1'b0;
       error_screen <= 1'b0;
     end else begin
       if (batch_complete) begin
-        done_count <= done_count + 32'd1;
+        done_count <= done_next;
+        done_next <= done_next + 32'd1;
         last_length <= {1'b0, complete_units};
       end
       if (bresp_error) begin
