@@ -30,9 +30,15 @@ module mbin_rect_set #(
   end
 
   // Store the box
+  // Decode the entry instead of indexing the part-select with it. Yosys turns an
+  // indexed write into a select at a negative base, which Verilator reads as zero.
   always_ff @(posedge clk) begin
     if (capture) begin
-      rects[entry*24 +: 24] <= rect;
+      for (int i = 0; i < GROUP_WIDTH; i++) begin
+        if (entry == ENTRY_BITS'(i)) begin
+          rects[i*24 +: 24] <= rect;
+        end
+      end
     end
   end
 
