@@ -24,7 +24,7 @@ TOP_SDC ?= constraints/mbin_top.sdc
 FLOW_COMMON := flow/common.tcl flow/checks.tcl
 SLICE_VIEWS := build/mbin_slice/mbin_slice.lef $(foreach corner,SS TT FF,build/mbin_slice/mbin_slice_$(corner).lib)
 
-.PHONY: all setup slice top synth floorplan pdn place abstract check-floorplan clean FORCE
+.PHONY: all setup slice top synth floorplan pdn place abstract cts grt route check-floorplan clean FORCE
 .PHONY: ci lock function early early-mbin_slice early-mbin_top
 .PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth
 
@@ -106,12 +106,36 @@ $(eval $(abstract_rules))
 
 $(SLICE_VIEWS): build/mbin_slice/abstract.done ;
 
+# Clock tree and routing of the slice
+ROUTE_TIMEOUT ?= 3h
+
+build/mbin_slice/cts.sha: build/mbin_slice/place.odb $(SLICE_SDC) flow/cts.tcl $(FLOW_COMMON) flow/mbin_slice.tcl FORCE
+	@$(STAMP) $@ "$(SIGNOFF_MODE)" $(filter-out FORCE,$^)
+
+build/mbin_slice/cts.odb: build/mbin_slice/cts.sha
+	$(call run_stage,mbin_slice,cts,env LEVEL=mbin_slice SDC_FILE=$(SLICE_SDC) $(OPENROAD) flow/cts.tcl)
+
+build/mbin_slice/grt.sha: build/mbin_slice/cts.odb $(SLICE_SDC) flow/route.tcl $(FLOW_COMMON) flow/mbin_slice.tcl FORCE
+	@$(STAMP) $@ "$(SIGNOFF_MODE)" $(filter-out FORCE,$^)
+
+build/mbin_slice/grt.odb: build/mbin_slice/grt.sha
+	$(call run_stage,mbin_slice,grt,env LEVEL=mbin_slice SDC_FILE=$(SLICE_SDC) ROUTE_STAGE=grt $(OPENROAD) flow/route.tcl)
+
+build/mbin_slice/route.sha: build/mbin_slice/grt.odb $(SLICE_SDC) flow/route.tcl $(FLOW_COMMON) flow/mbin_slice.tcl FORCE
+	@$(STAMP) $@ "$(SIGNOFF_MODE)" $(filter-out FORCE,$^)
+
+build/mbin_slice/route.odb: build/mbin_slice/route.sha
+	$(call run_stage,mbin_slice,route,env LEVEL=mbin_slice SDC_FILE=$(SLICE_SDC) ROUTE_STAGE=route timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/route.tcl)
+
 # Stage shortcuts for the slice
 synth: build/mbin_slice/synth.v
 floorplan: build/mbin_slice/floorplan.odb
 pdn: build/mbin_slice/pdn.odb
 place: build/mbin_slice/place.odb
 abstract: build/mbin_slice/abstract.done
+cts: build/mbin_slice/cts.odb
+grt: build/mbin_slice/grt.odb
+route: build/mbin_slice/route.odb
 
 # Floorplan and scan targets on the placed databases
 check-floorplan: check-floorplan-mbin_slice
@@ -122,12 +146,14 @@ check-floorplan-%: build/%/place.odb
 # Sign-off checks on the sources
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 12
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 lock:
 	$(SIGNOFF) lock
 
-function: function-mbin_slice function-mbin_top
+# Both levels side by side, each with half the cores
+function:
+	$(MAKE) -j2 function-mbin_slice function-mbin_top SIGNOFF_JOBS=7
 
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.function

@@ -80,9 +80,10 @@ Bank writer
    loop. Consecutive tiles of a pass alternate banks, so each macro reads in
    one cycle and writes in the next.
 
-   The first tile of a pass falls in the bank that is still being written when
-   the number of tiles K is odd, and K = 1 makes it the same tile. In that
-   case the scan stalls one cycle and the read then returns the written word.
+   The first tile of a pass falls in the bank written last when the number of
+   tiles K is odd, and K = 1 makes it the same tile. The next group's words are
+   loaded between two passes of one buffer, so the next pass starts at least
+   two cycles after the last write and its read returns the written word.
 
 Final pass
    The pass of the batch's last group p is the flush, and the group may be
@@ -125,14 +126,26 @@ in batch order, and a batch's first burst waits until the previous batch's
 last burst has been issued.
 
 Table beat 0 is a burst of its own, and its AW goes out at the close once the
-previous batch's bursts are out. Every other burst is issued only when all of
-its beats are held by the master, so a burst on the bus never waits for the
-merger. AWs go out in the order of their bursts on W, and ``axi_wvalid`` may
-lead ``axi_awvalid`` as the interface allows. Beats go straight to the W
-output register whenever W can take them. A beat that can't go is written to
-the staging buffer (``u_staging_lo``, ``u_staging_hi``, 256 beats), and the
-staging buffer is drained in the cycles in which the merger delivers no beat,
-because a single-port macro can't write and read in one cycle.
+previous batch's bursts are out. The other table beats form bursts of at most
+8 beats, cut at 128-byte address boundaries and at the table's end, and each
+is issued only when all its beats wait in the 16-beat table FIFO. Cutting at 8
+beats keeps the FIFO from filling and stalling the merger's length walk. A data
+burst (at most 16 beats, cut at 256-byte boundaries and at the region's end)
+is issued once the merger's running offset shows that all its units are fixed.
+Its beats then depend only on records of tiles whose lengths have already been
+taken, which the slices deliver whatever the state of the length channel, so W
+never waits on data that is itself held behind W. The burst decision is made
+from registered state over three cycles, which a burst of 8 or 16 beats hides.
+AWs go out in the order of their bursts on W, and ``axi_wvalid`` may lead
+``axi_awvalid`` as the interface allows.
+
+Data beats go through a 4-beat flop FIFO in front of W. A beat bypasses the
+staging buffer (``u_staging_lo``, ``u_staging_hi``, 256 beats) whenever the
+buffer is empty, and is written to it only when the flop FIFO is full. While
+the buffer holds beats, the merger pauses in each cycle in which the buffer is
+read, so the buffer drains at one beat a cycle, because a single-port macro
+can't write and read in one cycle. A dense batch therefore keeps W near one
+beat a cycle (``dense_beat_rate`` 0.962 in the backpressure run).
 
 The master counts the responses of each batch. A batch is complete when the
 response to its last burst arrives, and that response updates ``DONE_COUNT``
@@ -876,18 +889,25 @@ Design choices
 Some parts of the RTL differ from what a first reading of the function would
 suggest.
 
-* A bank conflict at a pass wrap stalls the scan one cycle, and the read then
-  returns the written word. The block has no forward register, which keeps the
-  forward select out of the one-cycle loop.
+* The scan needs neither a forward register nor a stall. A buffer's next pass
+  starts at least two cycles after its previous pass's last tile, because a
+  group word is loaded in between, so a read never meets the write of the same
+  macro. The forward select stays out of the one-cycle loop. If group loading
+  is ever overlapped with a running pass, a one-cycle stall is needed; the
+  slice's own scratch bench checks for a macro read and written in one cycle.
 * The screen size travels in band on ``bin_*`` with every broadcast word, and
   the ``cfg_*`` ports carry no size. A slice can't take a size meant for a
   different batch.
 * Each batch table entry has a valid flag, and ``prim_ready`` is held until
   the next entry is valid. No batch is written at a stale or unknown address.
+  A word that may open a batch is taken only when the open is allowed, and the
+  batch opens in the next cycle.
 * Table beat 0 is a burst of its own, so its AW can go out at the close and
   the latency budget holds.
-* Every other burst is issued only when all of its beats are held. A burst on
-  the bus never waits for the merger, which rules out the deadlock of a table
-  burst issued ahead of its data.
-* The staging macros take only the beats that W can't take. Beats normally go
-  straight to W, so dense batches keep the full W rate.
+* Data bursts are issued once their units are fixed, not once their beats are
+  held, and the staging macros take only the beats that the flop FIFO can't.
+  Dense batches keep nearly the full W rate.
+* ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are held
+  low by flops of their own that ``core_rst_n`` clears asynchronously, so these
+  outputs are low from the moment reset is asserted without a long reset net in
+  the output paths. These flops are not scan flops.

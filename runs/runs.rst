@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS, 0.63 V, 100 C, with
+5% OCV and 30 ps setup uncertainty, ideal clocks before the tree. Hold is not
+judged before the tree. Overflow and DRC count are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - first synthesis, G = 32 and 16
+     - slice
+     - synthesis
+     - +68 (no wires)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 3,150
+     - 27,014
+     - slice_first_synthesis.rst
+   * - first placement
+     - slice
+     - placement
+     - -13.3
+     - -545.6
+     - not judged
+     - not run
+     - not run
+     - 3,498
+     - 25,541
+     - slice_placement.rst
+   * - placement of an intermediate slice RTL
+     - slice
+     - placement
+     - -10.6
+     - -400.9
+     - not judged
+     - not run
+     - not run
+     - 3,643
+     - 26,435
+     - slice_placement.rst
+   * - placement at commit 75bb730 (CI, clean clone)
+     - slice
+     - placement
+     - -11.8
+     - -267.3
+     - not judged
+     - not run
+     - not run
+     - 3,562
+     - 25,072
+     - slice_placement.rst
+   * - first placement
+     - top
+     - placement
+     - -163.6
+     - -31,385
+     - not judged
+     - not run
+     - not run
+     - 4,676
+     - 31,833
+     - top_placement.rst
+   * - AXI burst planning from registered state
+     - top
+     - placement
+     - -49.2
+     - -75.3
+     - not judged
+     - not run
+     - not run
+     - 4,789
+     - 32,536
+     - top_placement.rst
+   * - first bench run on the integrated RTL
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_bring_up.rst
+
+Cell area counts standard cells with taps. Cells are placed standard cells
+without taps, or mapped cells after synthesis.

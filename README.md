@@ -1,0 +1,110 @@
+# Mataro-BIN
+
+Mataro-BIN is the bitmask binning writer of a tile-based phone GPU. For every
+batch of up to 128 primitives it records, for each 32 x 32 pixel screen tile,
+one bit per primitive whose bounding box touches the tile, and writes each
+closed batch to memory as an offset table and one dense or run-length record
+per tile, through an AXI4 write master. Four hardened slices (`mbin_slice`)
+bin the tiles under one top (`mbin_top`), on ASAP7 at 1.0 GHz, with 35 SRAM
+macros of the new memory release (no `fakeram_256x128`).
+
+![Placed top](runs/mbin_top_place_small.png)
+
+The placed top after the trial netlist (`runs/mbin_top_place.png`): four
+slices in a 2 x 2 cluster, the intake in the centre channel, merger, AXI master,
+staging macros and registers in the east strip.
+
+## Targets and results
+
+Each figure names the commit and the run that gave it (records in `runs/`). Nothing is signed off yet: placement figures
+use ideal clocks and no extracted parasitics, and rest on the typical-only
+SRAM timing views, so they are estimates.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice -11.8 ps, top -49.2 ps after placement, ideal clocks | `runs/slice_placement.rst` (75bb730), `runs/top_placement.rst` (75bb730) |
+| hold at SS and FF | slack >= 0 | not measured: no clock tree yet | |
+| clock uncertainty, port budgets, derates | locked limits | SDC passes sign-off's `sdc`, `constrained` and `exceptions` checks in the early runs of both levels | `make ci` on 75bb730 |
+| flush latency | <= 20 core cycles | 18 | bench run `latency` (f1ced27) |
+| merge rate, sustained workload | >= 2.0 columns a cycle | 3.586 | bench run `workload` (f1ced27) |
+| merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` (f1ced27) |
+| slice size | about 28,000 cells | 25,072 placed cells and 2,192 taps (24,794 after synthesis, macros included) | `runs/slice_placement.rst` |
+| top's own size | about 15,000 cells | 31,382 after synthesis, 32,536 placed: open | `runs/top_placement.rst` |
+| slice outline and utilization | about 1.4:1 at 54% | 130.464 x 93.960 um (1.39:1), 55.5% | `runs/slice_placement.rst` |
+| top outline | about 2:1, channels <= 12 um | 408.456 x 204.120 um (2.00:1), channels 10.8 and 11.88 um | floorplan check, 75bb730 |
+| SLVT share | <= 32% of cells | slice 10.6%, top 7.8% after placement | placement logs |
+| idle power | <= 15% of full load | not measured | |
+| static IR drop | <= 1.0% slice, 2.0% top | not measured | |
+| withdrawn macro | absent everywhere | absent from both synthesized netlists and the installed macro set | `scripts/check_macro_set.sh` in `make ci` |
+| testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top), 86.7% and 85% (slice) | `runs/mutants.rst` (f1ced27) |
+| slice pins on the top's tracks | every pin in R0 and MX | 156 pins, 936 placements on track | `make check-pins` in `make ci` (75bb730) |
+
+## Status
+
+The design is not signed off. This is the trial netlist: specification,
+reference model, full RTL and testbench, constraints by mode, and both levels
+placed at 1.0 GHz.
+
+Closed:
+- RTL of every unit at full size, with all 35 macros; the withdrawn
+  `fakeram_256x128` is removed from the installed macro set and checked
+  absent from every netlist.
+- The twelve bench runs pass on the RTL and on the netlist that the mutation
+  check reads; coverage and mutant bars are met at both levels.
+- Both levels placed within 50 ps of the period at the slow corner.
+- The four-state reset simulation (`tests/four_state/run.sh`) passes and fails
+  without reset.
+
+Open (each with its figure in `signoff/pending`):
+- Clock trees, routing, GDS, extraction and every sign-off check that needs
+  them, at both levels. Hold is not judged yet.
+- The top's own cell count is twice the plan.
+- Idle power, IR drop, the scan shift simulation, flat timing, the top's
+  abstract and its pin test in MY and R180.
+- Seven slice-level mutant survivors are listed in `runs/mutants.rst` without
+  analysis.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/slice`, `rtl/top` | the RTL, one module per file |
+| `rtl/lib` | wrappers of the SRAM macros, the clock gate and the synchronizers |
+| `rtl/macros` | simulation models of the two SRAM macros (not synthesized) |
+| `model/` | reference model of the block, used by the testbench |
+| `tb/` | self-checking top-level testbench, twelve runs |
+| `tests/four_state` | four-state reset simulation in Icarus |
+| `tests/cases` | inputs that the project's own checks are shown failing on |
+| `constraints/` | SDC of each level, both modes (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | set-up of the installed macro set and the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
+| `doc/` | specification (`plan.rst`), interface, design review table, bank map |
+| `runs/` | the run table, run records, layout pictures |
+
+## Tools
+
+The flow uses the tools installed on the chip-design machine: Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3,
+with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The `signoff`
+command installed on the machine is the project's sign-off and is required:
+`make function`, `make early` and CI call it.
+
+## Use
+
+```
+make slice             # slice: synthesis, floorplan, power grid, placement, abstract
+make top               # top through placement, reading the slice's abstract
+make function          # sign-off's lock, design and bench checks at both levels
+make ci                # what CI runs (.ci/run)
+```
+
+`build/` holds every result and is rebuilt from the committed files. Stages
+rerun when the content of their inputs changes. `THREADS` (default 4) pins the
+thread count of each tool run.
+
+The test command, run by `.ci/run`, is `make ci`. It runs the locked-limits
+comparison, the own checks on their failing inputs, sign-off's `lock`,
+`design` and `bench` checks at both levels, the slice flow through
+placement with its floorplan check and the abstract pin test, and
+`signoff run --early` on the placed slice and the synthesized top.
