@@ -107,8 +107,8 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - West-edge pins on M4 only. The height is a whole number of rows and
        0.024 um over a multiple of 0.048 um (100.44 um), and copies are
        placed at y a multiple of 2.16 um.
-     - the abstract's pin test, every pin in R0 and MX on the top's tracks
-       (not built yet)
+     - the abstract's pin test (``make check-pins``), every pin of the placed
+       slice's LEF in R0 and MX on the top's tracks
    * - 9
      - The bank row was given as k[9:1]. With 512 tiles in two banks it is
        k[8:1].
@@ -142,14 +142,17 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - medium
      - The top width is an odd multiple of 0.216 um, copies are placed at x
        a multiple of 0.432 um, and the pin test covers MY and R180 as well.
-     - the abstract's pin test in R0, MX, MY and R180 (not built yet)
+     - the pin test in R0, MX, MY and R180, seen failing on a test outline of
+       an even multiple of 0.216 um (``make check-faults``); the top's own
+       abstract is not written yet, so the test has not run on it
    * - 13
      - All data beats passing through the single-port staging buffer hold
        dense batches below 2.0 columns a cycle. A 64 x 32 batch of dense
        tiles has 2,048 data beats and 257 table beats, which leave at most
        every second cycle, so 8,192 columns take 4,610 cycles (1.78 a cycle).
      - medium
-     - Bursts other than table beat 0 are issued only when all of their beats
-       are held. Beats go straight to W, and the macros take only the
-       overflow, drained while the merger pauses.
+     - Data bursts are issued once their units are fixed and table bursts
+       once their beats are held. Beats go straight to W through a small flop
+       FIFO, and the macros take only the overflow, drained one beat a cycle
+       while the merger pauses.
      - backpressure (``dense_merge_rate`` figure)
