@@ -159,8 +159,7 @@ module mbin_axi_wr (
   logic [2:0]  wq_count;
 
   assign running = (plan_state == PLAN_RUN);
-  // Cut table bursts at eight beats, so that the table FIFO still has room
-  // for the merger while a full burst waits for W
+  // Cut table bursts at eight beats, which the table FIFO holds whole
   assign table_boundary = 5'd8 - {2'b0, table_lower[2:0]};
   assign table_len_now = (table_left < 10'(table_boundary)) ? table_left[4:0] : table_boundary;
   assign data_boundary = 5'd16 - {1'b0, data_lower};
@@ -357,30 +356,32 @@ module mbin_axi_wr (
   end
 
   // Table beat FIFO
-  logic [127:0] table_entry [16];
-  logic [3:0]   table_read;
-  logic [3:0]   table_write;
-  logic [4:0]   table_count;
+  // Eight beats hold the longest table burst, which is all that planning
+  // waits for.
+  logic [127:0] table_entry [8];
+  logic [2:0]   table_read;
+  logic [2:0]   table_write;
+  logic [3:0]   table_count;
   logic         table_pop;
 
-  assign table_ready = (table_count != 5'd16);
+  assign table_ready = (table_count != 4'd8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_read <= 4'd0;
-      table_write <= 4'd0;
-      table_count <= 5'd0;
+      table_read <= 3'd0;
+      table_write <= 3'd0;
+      table_count <= 4'd0;
     end else begin
       if (table_pop) begin
-        table_read <= table_read + 4'd1;
+        table_read <= table_read + 3'd1;
       end
       if (table_push) begin
-        table_write <= table_write + 4'd1;
+        table_write <= table_write + 3'd1;
       end
       if (table_pop && !table_push) begin
-        table_count <= table_count - 5'd1;
+        table_count <= table_count - 4'd1;
       end else if (!table_pop && table_push) begin
-        table_count <= table_count + 5'd1;
+        table_count <= table_count + 4'd1;
       end
     end
   end
@@ -419,7 +420,7 @@ module mbin_axi_wr (
   logic [127:0] w_next;
 
   assign w_source = wq_source[wq_read];
-  assign w_ready = (wq_count != 3'd0) && (w_source ? staged_valid : (table_count != 5'd0));
+  assign w_ready = (wq_count != 3'd0) && (w_source ? staged_valid : (table_count != 4'd0));
   assign w_last = (w_beat == wq_last_beat[wq_read]);
   assign w_next = w_source ? staged_data : table_entry[table_read];
   assign w_free = !axi_wvalid || axi_wready;

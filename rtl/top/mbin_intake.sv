@@ -3,6 +3,7 @@
 module mbin_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
 
   input  logic        prim_valid,
   input  logic [63:0] prim_data,
@@ -64,11 +65,12 @@ module mbin_intake (
   assign open_awprot = awprot_copy;
 
   // Pin register
+  logic        ready_held;
   logic        accept;
   logic        pin_valid;
   logic [63:0] pin_word;
 
-  assign accept = prim_valid && prim_ready;
+  assign accept = prim_valid && ready_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +82,7 @@ module mbin_intake (
 
   // Load the word whenever ready, so that prim_valid drives no enables
   always_ff @(posedge clk) begin
-    if (prim_ready) begin
+    if (ready_held) begin
       pin_word <= prim_data;
     end
   end
@@ -242,9 +244,22 @@ module mbin_intake (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready_held <= 1'b0;
+    end else begin
+      ready_held <= ready_next;
+    end
+  end
+
+  // Drive the port from a flop of its own
+  // This copy feeds nothing but the pin, so it is placed next to it. Its
+  // clear follows core_rst_n asynchronously, which keeps the port low from
+  // the moment reset is asserted and also keeps synthesis from merging it
+  // with ready_held. Both hold the same value out of reset.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       prim_ready <= 1'b0;
     end else begin
-      prim_ready <= ready_next;
+      prim_ready <= rst_n && ready_next;
     end
   end
 

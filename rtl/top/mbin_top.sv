@@ -251,7 +251,6 @@ module mbin_top (
   );
 
   // Intake and broadcast
-  logic        prim_ready_reg;
   logic [3:0]  bin_ready;
   logic [3:0]  bin_valid;
   logic [38:0] bin_word [4];
@@ -259,9 +258,10 @@ module mbin_top (
   mbin_intake u_intake (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .pin_rst_n      (core_rst_n),
     .prim_valid     (prim_valid),
     .prim_data      (prim_data),
-    .prim_ready     (prim_ready_reg),
+    .prim_ready     (prim_ready),
     .cfg_enable     (cfg_enable),
     .cfg_width_m1   (cfg_width_m1),
     .cfg_height_m1  (cfg_height_m1),
@@ -496,19 +496,9 @@ module mbin_top (
   // Port handshakes
   // The synchronous-reset flops behind these ports clear only at the next
   // edge, so each is also held low by the asynchronously asserted reset.
-  // Each edge takes it from its own flop instead of the synchronizer, whose
-  // output fans out to every control flop. The west flop holds the inverse,
-  // so that synthesis does not merge the two.
-  logic west_rst_busy;
+  // It is taken from a flop of its own instead of the synchronizer, whose
+  // output fans out to every control flop.
   logic east_rst_done;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      west_rst_busy <= 1'b1;
-    end else begin
-      west_rst_busy <= !core_rst_sync_n;
-    end
-  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -518,7 +508,6 @@ module mbin_top (
     end
   end
 
-  assign prim_ready = prim_ready_reg && !west_rst_busy;
   assign axi_awvalid = axi_awvalid_reg && east_rst_done;
   assign axi_wvalid = axi_wvalid_reg && east_rst_done;
   assign axi_bready = east_rst_done;
