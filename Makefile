@@ -198,3 +198,21 @@ clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
 
 FORCE:
+
+# Scan shift through each level's own chains
+.PHONY: scan-shift-mbin_slice scan-shift-mbin_top scan-shift-fault
+
+scan-shift-mbin_slice: build/mbin_slice/place.odb
+	scripts/scan_shift.sh mbin_slice 0:15
+
+scan-shift-mbin_top: build/mbin_top/place.odb
+	scripts/scan_shift.sh mbin_top 64:87
+
+# Cut slice chain 3 at its input (must fail on that chain)
+scan-shift-fault: build/mbin_slice/place.odb
+	@mkdir -p build/scan/fault
+	sed 's/\.SI(scan_in\[3\])/.SI(1'"'"'b0)/' build/mbin_slice/place.v > build/scan/fault/place.v
+	@grep -q "\.SI(1'b0)" build/scan/fault/place.v || { echo "scan-shift-fault: no chain cut"; exit 1; }
+	@! scripts/scan_shift.sh mbin_slice 0:15 build/scan/fault/place.v fault
+	@grep -q '^chain 3: .*FAIL' build/scan/fault/vvp.log || { echo "scan-shift-fault: chain 3 not reported"; exit 1; }
+	@echo "scan-shift-fault: the scan shift failed on the cut chain"

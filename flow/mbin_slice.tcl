@@ -39,6 +39,21 @@ set tap_pitch 25
 set place_density 0.62
 set setup_margin 0.0
 
+# Clock tree
+# Hold is repaired 6 ps beyond zero at both corners, because flat timing at the top reads hold inside a block a few ps worse.
+set timing_corners {SS FF}
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_tag
+set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag]
+set sram_clock_buffer BUFx8_ASAP7_75t_$primary_tag
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set clock_setup_margin 0.0
+set hold_margin 6.0
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
 # Checks
 set utilization_min_pct 50.0
 set utilization_max_pct 58.0
