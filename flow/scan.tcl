@@ -79,6 +79,39 @@ proc clock_root {iterm} {
 }
 
 # Stitch chains of one clock each by location, serpentine over columns
+# Remove the RTL's tie-off of a scan output once the chain drives the port.
+# Left in place, its buffer still drives the port's old net, which the written
+# netlist merges with the port, so each scan output had two drivers.
+proc scan_remove_tie_off {block net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  foreach driver $drivers {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      if {[llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+        set tie [[lindex [$input getITerms] 0] getInst]
+        if {[[$tie getMaster] getName] ne "" && [string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $input
+        }
+      }
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 proc scan_stitch {block chains_by_clock} {
   set flops {}
   foreach inst [$block getInsts] {
@@ -123,8 +156,12 @@ proc scan_stitch {block chains_by_clock} {
         }
       }
       set out_term [$block findBTerm $out_port]
+      set placeholder [$out_term getNet]
       $out_term disconnect
       $out_term connect $previous
+      if {$placeholder ne "NULL" && $placeholder ne $previous} {
+        scan_remove_tie_off $block $placeholder
+      }
       lappend report "$in_port [llength $slice]"
     }
   }

@@ -85,6 +85,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,789
      - 32,536
      - top_placement.rst
+   * - clock tree and global route at f1ced27's RTL
+     - slice
+     - global route
+     - -10.8
+     - -37.9
+     - +6.1 SS, +6.0 FF
+     - 0
+     - 4 (detailed route stopped)
+     - not recorded
+     - 25,294
+     - slice_cts_grt.rst
+   * - prim_ready from its own flop, 8-beat table FIFO
+     - top
+     - placement
+     - -4.2
+     - -14.8
+     - not judged
+     - not run
+     - not run
+     - 4,132
+     - 27,909
+     - top_placement.rst
    * - first bench run on the integrated RTL
      - top
      - RTL simulation

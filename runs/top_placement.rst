@@ -55,6 +55,36 @@ holds it low in reset and about 71 fF of wire, which repair did not buffer in
 this run. The next fix is a flop that drives the pin alone. The merger's
 record-packing ring follows at -3 ps.
 
-The top's own cell count (31,382 after synthesis) is twice the plan's 15,000.
-The 16 x 128-bit table FIFO and the four receive FIFOs of the merger are the
-largest items and the next reductions.
+A last round drove ``prim_ready`` from a flop of its own, cleared
+asynchronously by ``core_rst_n`` and loaded with the next ready value, and cut
+the table FIFO from 16 to 8 beats, since table bursts hold at most 8. The top
+then synthesizes to 26,626 cells (from 31,382) and places at -4.2 ps, TNS
+-14.8 ps, with the worst path in the merger's receive FIFO read pointer into
+its unit count. The workload ends 32 ns later (merge_rate 3.576).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Synthesized cells
+     - Placed cells
+   * - before
+     - -49.2
+     - -75.3
+     - 31,382
+     - 32,536
+   * - ``prim_ready`` from its own flop
+     - -5.6
+     - -113.5
+     - 31,368
+     - 32,509
+   * - table FIFO of 8 beats
+     - -4.2
+     - -14.8
+     - 26,626
+     - 27,909
+
+The top's own cell count is still almost twice the plan's 15,000; the merger's
+four receive FIFOs are the next reduction.
