@@ -107,6 +107,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,132
      - 27,909
      - top_placement.rst
+   * - placement at 65ba26f (scan tie-off removed)
+     - slice
+     - placement
+     - -14.0
+     - -427.4
+     - not judged
+     - not run
+     - not run
+     - 3,486
+     - 24,375
+     - slice_placement.rst
+   * - placement at 65ba26f
+     - top
+     - placement
+     - -4.2
+     - -14.8
+     - not judged
+     - not run
+     - not run
+     - 4,130
+     - 27,885
+     - top_placement.rst
    * - first bench run on the integrated RTL
      - top
      - RTL simulation

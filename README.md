@@ -10,7 +10,7 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Placed top](runs/mbin_top_place_small.png)
 
-The placed top after the trial netlist (`runs/mbin_top_place.png`): four
+The placed top at commit 65ba26f (`runs/mbin_top_place.png`): four
 slices in a 2 x 2 cluster, the intake in the centre channel, merger, AXI master,
 staging macros and registers in the east strip.
 
@@ -22,22 +22,23 @@ SRAM timing views, so they are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice -11.8 ps, top -49.2 ps after placement, ideal clocks | `runs/slice_placement.rst` (75bb730), `runs/top_placement.rst` (75bb730) |
-| hold at SS and FF | slack >= 0 | not measured: no clock tree yet | |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | placement, ideal clocks: slice -14.0 ps, top -4.2 ps; slice after clock tree and global route: -10.8 ps | `make slice top` on 65ba26f; `runs/slice_cts_grt.rst` (f1ced27's RTL) |
+| hold at SS and FF | slack >= 0 | slice after global route: +6.1 ps SS, +6.0 ps FF; top not measured | `runs/slice_cts_grt.rst` |
 | clock uncertainty, port budgets, derates | locked limits | SDC passes sign-off's `sdc`, `constrained` and `exceptions` checks in the early runs of both levels | `make ci` on 75bb730 |
 | flush latency | <= 20 core cycles | 18 | bench run `latency` (f1ced27) |
-| merge rate, sustained workload | >= 2.0 columns a cycle | 3.586 | bench run `workload` (f1ced27) |
+| merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` (45b2d78) |
 | merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` (f1ced27) |
-| slice size | about 28,000 cells | 25,072 placed cells and 2,192 taps (24,794 after synthesis, macros included) | `runs/slice_placement.rst` |
-| top's own size | about 15,000 cells | 31,382 after synthesis, 32,536 placed: open | `runs/top_placement.rst` |
-| slice outline and utilization | about 1.4:1 at 54% | 130.464 x 93.960 um (1.39:1), 55.5% | `runs/slice_placement.rst` |
+| slice size | about 28,000 cells | 24,375 placed cells and 2,192 taps | `make slice` on 65ba26f |
+| top's own size | about 15,000 cells | 26,626 after synthesis, 27,885 placed: open | `make top` on 65ba26f, `runs/top_placement.rst` |
+| slice outline and utilization | about 1.4:1 at 54% | 128.736 x 93.960 um (1.37:1), 55.7% | `make slice` on 65ba26f |
 | top outline | about 2:1, channels <= 12 um | 408.456 x 204.120 um (2.00:1), channels 10.8 and 11.88 um | floorplan check, 75bb730 |
-| SLVT share | <= 32% of cells | slice 10.6%, top 7.8% after placement | placement logs |
+| SLVT share | <= 32% of cells | slice 9.8%, top 8.5% after placement | `make slice top` on 65ba26f |
 | idle power | <= 15% of full load | not measured | |
 | static IR drop | <= 1.0% slice, 2.0% top | not measured | |
 | withdrawn macro | absent everywhere | absent from both synthesized netlists and the installed macro set | `scripts/check_macro_set.sh` in `make ci` |
-| testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top), 86.7% and 85% (slice) | `runs/mutants.rst` (f1ced27) |
+| testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top, also on 45b2d78), 86.7% and 85% (slice) | `runs/mutants.rst` (f1ced27) |
 | slice pins on the top's tracks | every pin in R0 and MX | 156 pins, 936 placements on track | `make check-pins` in `make ci` (75bb730) |
+| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift | `make scan-shift-mbin_slice` on 65ba26f |
 
 ## Status
 
@@ -51,13 +52,18 @@ Closed:
   absent from every netlist.
 - The twelve bench runs pass on the RTL and on the netlist that the mutation
   check reads; coverage and mutant bars are met at both levels.
-- Both levels placed within 50 ps of the period at the slow corner.
+- Both levels placed within 50 ps of the period at the slow corner (slice
+  -14.0 ps, top -4.2 ps).
+- The slice's clock tree and global route: no overflow, -10.8 ps setup, hold
+  met at SS and FF. Detailed routing was stopped with 4 violations left.
+- The scan shift simulation passes through all 16 slice chains.
 - The four-state reset simulation (`tests/four_state/run.sh`) passes and fails
   without reset.
 
 Open (each with its figure in `signoff/pending`):
-- Clock trees, routing, GDS, extraction and every sign-off check that needs
-  them, at both levels. Hold is not judged yet.
+- Detailed routing, GDS, extraction and every sign-off check that needs them,
+  at both levels; the top's clock tree. The slice's `scan_en` needs a buffer
+  tree.
 - The top's own cell count is twice the plan.
 - Idle power, IR drop, the scan shift simulation, flat timing, the top's
   abstract and its pin test in MY and R180.
@@ -94,6 +100,7 @@ command installed on the machine is the project's sign-off and is required:
 
 ```
 make slice             # slice: synthesis, floorplan, power grid, placement, abstract
+make cts grt route     # slice: clock tree, global route, detailed route
 make top               # top through placement, reading the slice's abstract
 make function          # sign-off's lock, design and bench checks at both levels
 make ci                # what CI runs (.ci/run)
