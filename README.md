@@ -38,7 +38,7 @@ SRAM timing views, so they are estimates.
 | withdrawn macro | absent everywhere | absent from both synthesized netlists and the installed macro set | `scripts/check_macro_set.sh` in `make ci` |
 | testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top, also on 45b2d78), 86.7% and 85% (slice) | `runs/mutants.rst` (f1ced27) |
 | slice pins on the top's tracks | every pin in R0 and MX | 156 pins, 936 placements on track | `make check-pins` in `make ci` (75bb730) |
-| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift | `make scan-shift-mbin_slice` on 65ba26f |
+| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 shift; top: 24 own chains of 113 to 197 flops, all 4,627 shift | `make scan-shift-mbin_slice scan-shift-mbin_top` on 65ba26f |
 
 ## Status
 
@@ -56,7 +56,8 @@ Closed:
   -14.0 ps, top -4.2 ps).
 - The slice's clock tree and global route: no overflow, -10.8 ps setup, hold
   met at SS and FF. Detailed routing was stopped with 4 violations left.
-- The scan shift simulation passes through all 16 slice chains.
+- The scan shift simulation passes through every chain of each level's own
+  flops (the slices' chains are not simulated through the top).
 - The four-state reset simulation (`tests/four_state/run.sh`) passes and fails
   without reset.
 
