@@ -77,16 +77,135 @@ and 107, was not tried.
 Survivors at the slice level
 ----------------------------
 
-Listed by sign-off and not yet analysed:
+The slice is mutated as ``u_slice0`` inside the top's testbench, so only the
+top's ports are checked. The run below uses the RTL of commit d09f807 (the
+last RTL change is 45b2d78, which leaves the slice as in f1ced27). Two steps
+were added to ``tb/mbin_tb.sv`` within existing runs, because the bench
+already has the twelve runs that sign-off allows:
 
-* 2: ``mbin_slice.sv:147``, ``buffer_busy[1]`` stuck at 0 in a box-set clock
-  gate enable.
-* 9: ``mbin_clock_gate.sv:10``, the test enable of the encoder's gate inverted
-  (shows only with ``scan_en``, which the bench holds at 0).
-* 10: ``u_buf0_bank0_hi`` write data bit 46 stuck at 1. Bit 46 of the hi
-  half is lane 3, which is never read back, as for mutant 18 above.
-* 13: ``mbin_run_encoder.sv:190``, bit 1 of a run-end rank stuck at 0.
-* 104: ``mbin_slice.sv:436``, ``word_last`` of buffer 0's writer stuck at 0.
-* 105: ``mbin_slice.sv:136``, ``u_bin_input.u_queue.reset`` stuck at 1.
-* 110: ``mbin_flush_output.sv:74``, a ``len_last`` value stuck at 0
-  (``len_last`` is not read by the top).
+* ``test=screens`` ends with two batches on a 32 x 2 screen that put four
+  single-bit runs into every byte of a tile word, one byte for each column
+  pair, and then three runs behind a run in the byte below. Then 24 batches
+  on a 2 x 2 screen follow in which tile (0, 0) gets one to eight short runs
+  at random places.
+* ``test=table`` ends with six batches whose base lies up to one offset
+  table below a 16 KB boundary, so that the data region's start address
+  carries above bit 13. This is for coverage (see below), not for a
+  mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+   * - d09f807
+     - 26 of 30 (86.7%), two proved equivalent, one set aside
+     - 17 of 20 (85%), one set aside
+   * - d09f807 with the two steps
+     - 27 of 30 (90%), two proved equivalent, one set aside
+     - 17 of 20 (85%), one set aside
+
+Mutant 13 is now caught by ``test=screens``. The mutated bit is read only
+when a word of four to seven runs has its fourth run end in byte 12 (bits 96
+to 103) as the third or fourth end of that byte, and no tile of slice 0 had
+such a word before. With the bit stuck, that run is written as length 253
+instead of 1::
+
+   CHECK FAIL cycle 75170: batch 166 (32x2 at 0x01980080, 128 primitives) data beat 12
+   (units 96 to 103) at 0x019801d0: expected 01660164016201600166016401620160,
+   seen fd66016401620160fd66016401620160
+
+The other six survive. Each was also run against all twelve runs with seeds
+2, 3 and 5 and random start values (216 runs, all passing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Why no port fails
+   * - 2
+     - ``mbin_slice.sv:147``, ``buffer_busy[1]`` stuck at 0 in the clock
+       enable of box set 1
+     - Set 1 then clocks only in the cycle after a word for buffer 1 was
+       waiting. A word that reaches buffer 1 after an idle cycle, while the
+       buffer holds an open group, is taken one cycle later. Nothing else
+       changes, and the one cycle reaches the ports as flush latency. In
+       ``test=latency`` the batches binned in buffer 1 reach their first W
+       beat 18 cycles after the close instead of 17. The worst case stays 18
+       against the specified 20, so only a bench that held the latency to an
+       exact count would fail, and the specification gives a bound, not a
+       count.
+   * - 9
+     - ``mbin_clock_gate.sv:10``, test enable of the encoder's gate inverted
+     - The encoder and output buffers run on an always-open clock. The gate
+       is closed only when every valid flag and count in them is clear and no
+       final tile or word is on its way in, so the extra edges keep the flags
+       clear. The data registers that load on those edges are loaded again,
+       together with their valid flag, before they are used.
+   * - 10
+     - ``u_buf0_bank0_hi`` write data bit 46 stuck at 1
+     - Bit 46 of the hi half is lane 3. The top closes every batch at its
+       128th primitive, so lane 3 is always taken in a final pass, which
+       writes nothing and takes lane 3 from the column. The bit is written
+       only in passes over lanes 0 to 2 and is never read back, as for top
+       mutant 18.
+   * - 104
+     - ``mbin_slice.sv:436``, ``word_last`` of buffer 0's writer stuck at 0
+       at the encoder's input
+     - ``word_last`` reaches only the slice's ``len_last`` output, which the
+       top leaves open.
+   * - 105
+     - named as ``u_bin_input.u_queue.reset`` stuck at 1
+     - The mutated netlist forces the reset term of ``encoder_clock_on``, one
+       of the loads of the slice's reset net, and not the queue's reset. The
+       encoder's gate then stays open, which is mutant 9.
+   * - 110
+     - ``mbin_flush_output.sv:74``, ``len_last`` loaded from the length
+       queue stuck at 0
+     - Changes only ``len_last``, which the top leaves open.
+
+Mutants 104 and 110 would fail a bench that reads ``len_last`` at the slice's
+pins. The only bench is the top's, which can't reach inside ``dut``, so they
+stay. Mutants 9 and 105 change only the encoder's clock power.
+
+Top level and coverage on d09f807
+---------------------------------
+
+The top's mutation check with the same bench finds the same five survivors
+as above (6, 14, 18, 94 and 107), with 27 of 30 (90%) over all modules, one
+more proved equivalent, and 18 of 20 (90%) in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+   * - ``mbin_top``
+     - d09f807
+     - 99.8% (984 of 986)
+     - 99.8% (489 of 490)
+   * - ``mbin_top``
+     - d09f807 with the two steps
+     - 100% (986 of 986)
+     - 100% (490 of 490)
+   * - ``mbin_slice``
+     - d09f807 with the two steps
+     - 100% (333 of 333)
+     - 100% (123 of 123)
+
+The branch that was missed is the carry of the data region's start address
+into ``data_upper`` (``mbin_axi_wr.sv``, line 268). The bench placed its
+bases within the first 256 beats of a 16 KB block, from where no offset table
+reaches the boundary. Only ``test=registers`` writes bases at random, and its
+four-beat offset tables make a carry unlikely. A copy of ``mbin_axi_wr.sv``
+without that carry fails the new step in ``test=table``::
+
+   CHECK FAIL cycle 22500: AW 0x021a0840 awlen 11 is not within one region of
+   64x32 at 0x021a3830, 86 primitives
+
+All twelve runs pass at both levels with the two steps (``bench_merge_rate``
+3.576, ``bench_flush_latency`` 18, ``bench_dense_merge_rate`` 2.77).

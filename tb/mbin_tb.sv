@@ -560,6 +560,76 @@ module mbin_tb;
     check_counters("after latency batches");
   endtask
 
+  // Run-length records whose run edges crowd into single bytes
+  function automatic bit [127:0] short_runs(int runs);
+    bit [127:0] word;
+    int position;
+    word = '0;
+    position = random_range(0, 48);
+    for (int r = 0; r < runs; r++) begin
+      int length;
+      length = random_range(1, 3);
+      for (int b = 0; b < length; b++) begin
+        word[position] = 1'b1;
+        position++;
+      end
+      position += random_range(1, 3);
+    end
+    return word;
+  endfunction
+
+  // Tile (0, 0) of a 2 x 2 screen follows the word, the other tiles take random boxes
+  task automatic queue_pattern_batch(bit [127:0] word);
+    int count;
+    count = 1;
+    for (int k = 0; k < 128; k++) if (word[k]) count = k + 1;
+    count = random_range(count, 128);
+    for (int k = 0; k < count; k++) begin
+      bit [63:0] box;
+      if (word[k]) box = prim_word(0, random_range(0, 1), 0, random_range(0, 1));
+      else begin
+        case (random_range(0, 3))
+          0: box = prim_word(1, 1, 0, random_range(0, 1));
+          1: box = prim_word(0, 1, 1, 1);
+          2: box = prim_word(2, 5, 0, 1);
+          default: box = prim_word(1, 0, 0, 1);
+        endcase
+      end
+      if (k == count - 1 && count < 128) box = with_close(box);
+      u_prim.push(box);
+    end
+  endtask
+
+  task automatic test_run_edges();
+    // Give each column pair four runs in its own byte, then three behind a run in the byte below
+    progress("run edges packed into one byte, every byte");
+    set_screen(32, 2);
+    for (int k = 0; k < 128; k++) begin
+      if (k % 2 == 0) u_prim.push(prim_word(2 * (k / 8), 2 * (k / 8) + 1, 0, 1));
+      else u_prim.push(prim_word(32, 33, 0, 1));
+    end
+    for (int k = 0; k < 128; k++) begin
+      case (k % 8)
+        1, 3, 5: u_prim.push(prim_word(2 * (k / 8), 2 * (k / 8) + 1, 0, 1));
+        7: u_prim.push(prim_word(2 * (k / 8) + 2, 2 * (k / 8) + 3, 0, 1));
+        default: u_prim.push(prim_word(5, 4, 0, 1));
+      endcase
+    end
+    drain(10000);
+    renew_table();
+
+    // Short runs and gaps at random places, one to eight runs
+    progress("short runs at random places");
+    set_screen(2, 2);
+    for (int b = 0; b < 24; b++) begin
+      queue_pattern_batch(short_runs(random_range(1, 8)));
+      if (b % 8 == 7) begin
+        drain(10000);
+        renew_table();
+      end
+    end
+  endtask
+
   // Screen sizes
   task automatic test_screens();
     int widths [12] = '{1, 64, 1, 64, 64, 32, 63, 33, 2, 3, 17, 5};
@@ -684,6 +754,7 @@ module mbin_tb;
       drain(5000);
       renew_table();
     end
+    test_run_edges();
     check_counters("after screen sizes");
   endtask
 
@@ -1220,6 +1291,24 @@ module mbin_tb;
     end
     drain(5000);
     check_counters("after table wrap");
+
+    // Start the data region on or just past a 16 KB boundary, so that its address carries above bit 13
+    progress("offset table ending at a 16 KB boundary");
+    for (int k = 0; k < 6; k++) begin
+      int table_beats;
+      bit [31:0] address;
+      width = k % 3 == 0 ? 64 : k % 3 == 1 ? 8 : 33;
+      height = k % 3 == 0 ? 32 : k % 3 == 1 ? 4 : 31;
+      table_beats = (width * height + 1 + 7) / 8;
+      entry = board.next_entry;
+      address = 32'h0200_0000 + 32'(entry) * 32'h0001_0000 + 32'h4000 - 32'(16 * random_range(1, table_beats));
+      base_written[entry] = address[31:4];
+      csr_write(REG_BATCH_BASE + 8'(entry), {4'h0, base_written[entry]});
+      set_screen(width, height);
+      queue_batch(width, height, random_range(1, 128), CLOSE_BARE, BOX_RANDOM, 6);
+      drain(10000);
+    end
+    check_counters("after bases at a 16 KB boundary");
   endtask
 
   // Registers

@@ -36,7 +36,7 @@ SRAM timing views, so they are estimates.
 | idle power | <= 15% of full load | not measured | |
 | static IR drop | <= 1.0% slice, 2.0% top | not measured | |
 | withdrawn macro | absent everywhere | absent from both synthesized netlists and the installed macro set | `scripts/check_macro_set.sh` in `make ci` |
-| testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top, also on 45b2d78), 86.7% and 85% (slice) | `runs/mutants.rst` (f1ced27) |
+| testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst` (RTL of d09f807 with the bench of the next commit) |
 | slice pins on the top's tracks | every pin in R0 and MX | 156 pins, 936 placements on track | `make check-pins` in `make ci` (75bb730) |
 | scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 shift; top: 24 own chains of 113 to 197 flops, all 4,627 shift | `make scan-shift-mbin_slice scan-shift-mbin_top` on 65ba26f |
 
@@ -68,8 +68,9 @@ Open (each with its figure in `signoff/pending`):
 - The top's own cell count is twice the plan.
 - Idle power, IR drop, the scan shift simulation, flat timing, the top's
   abstract and its pin test in MY and R180.
-- Seven slice-level mutant survivors are listed in `runs/mutants.rst` without
-  analysis.
+- Six slice-level mutant survivors stay, each with its reason in
+  `runs/mutants.rst`; two of them change only `len_last`, which the top leaves
+  unconnected, so only a slice-level bench could catch them.
 
 ## Layout of the repository
 
