@@ -12,8 +12,10 @@ if {$sdc_mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $sdc_mode"
 }
 
-# Select the Liberty view variant
+# Select the Liberty view variant and the flow's own variant
 set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW) eq "1"}]
+set flow_view [expr {[info exists ::env(FLOW_VIEW)] && $::env(FLOW_VIEW) eq "1"}]
+set scan_en_free [expr {$timing_view || $flow_view}]
 
 # Core clock, gated at the top
 set core_period_ps [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
@@ -24,7 +26,8 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Scan enable
 # Hold scan_en at 0 in functional mode and at 1 in shift mode, because each mode times only its own path through the scan muxes and clock gates.
 # Leave it free while the flow writes the Liberty view, so that the one view keeps the arcs of both modes.
-if {!$timing_view} {
+# Leave it free in the flow too, so that repair buffers its fanout and fixes hold on the shift paths.
+if {!$scan_en_free} {
   set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
@@ -79,7 +82,9 @@ set_input_delay {*}$core_reference -max $scan_budget_ps [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max $scan_budget_ps [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
-if {$timing_view} {
-  set_input_delay {*}$core_reference -max 450 [get_ports scan_en]
+# The flow times scan_en against the functional period with no input delay. Shift mode gives it 10 ns, so this only
+# keeps repair from sizing the enable tree for a path that never runs at 1 GHz.
+if {$scan_en_free} {
+  set_input_delay {*}$core_reference -max [expr {$timing_view ? 450 : 0}] [get_ports scan_en]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }

@@ -12,8 +12,10 @@ if {$sdc_mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $sdc_mode"
 }
 
-# Select the Liberty view variant
+# Select the Liberty view variant and the flow's own variant
 set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW) eq "1"}]
+set flow_view [expr {[info exists ::env(FLOW_VIEW)] && $::env(FLOW_VIEW) eq "1"}]
+set scan_en_free [expr {$timing_view || $flow_view}]
 
 # Core clock, west edge
 set core_period_ps [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
@@ -29,7 +31,8 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # Scan enable
 # Hold scan_en at 0 in functional mode and at 1 in shift mode, because each mode times only its own path through the scan muxes and clock gates.
 # Leave it free while the flow writes the Liberty view, so that the one view keeps the arcs of both modes.
-if {!$timing_view} {
+# Leave it free in the flow too, so that repair buffers its fanout and fixes hold on the shift paths.
+if {!$scan_en_free} {
   set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
@@ -96,9 +99,15 @@ set_input_delay {*}$reg_reference -max 1000 $reg_scan_in
 set_input_delay {*}$reg_reference -min 0 $reg_scan_in
 set_output_delay {*}$reg_reference -max 1000 $reg_scan_out
 set_output_delay {*}$reg_reference -min 0 $reg_scan_out
-if {$timing_view} {
+if {$scan_en_free} {
   set_input_delay {*}$core_reference -max [expr {$core_period_ps / 10}] [get_ports scan_en]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+}
+
+# Drop setup from scan_en in the flow's variant, because sign-off holds scan_en constant in both modes and the
+# enable only ever changes between shift and capture. The flow leaves it free for buffering and for hold on the shift paths.
+if {$flow_view && !$timing_view} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Register bridge crossings

@@ -649,19 +649,27 @@ Slice
 ~~~~~
 
 The outline is sized from the synthesized area at the target utilization. The
-estimate is 28,000 cells at 0.136 um2, 3,808 um2, which grows by 24% to about
-4,722 um2 with repair buffers, scan flops and taps. At 54% this needs
-8,744 um2 of core besides the 5,618 um2 of the eight macros (16.72 x 42 um
-each), or 14,362 um2. At about 1.4:1 the height is 372 rows (100.44 um), and
-the width rounds up to 331 x 0.432 um, so the outline is 142.992 x 100.44 um
-(1.42:1, estimate).
+planning estimate was 28,000 cells at 0.136 um2, 3,808 um2, growing by 24% to
+about 4,722 um2 with repair buffers, scan flops and taps, which gave an outline
+of 142.992 x 100.44 um.
+
+The outline now follows the frozen netlist. It synthesizes to 24,094 cells and
+3,085.8 um2, and placement measured a growth of 14.1% to 3,522 um2 with scan
+flops, port buffers, repair buffers and taps. At 54% this needs 6,522 um2 of
+rows besides the 5,617.9 um2 of the eight macros (16.72 x 42 um each), or
+12,140 um2. At about 1.4:1 the height is 348 rows (93.96 um), and the width
+rounds up to 300 x 0.432 um, so the outline is 129.6 x 93.96 um (1.38:1).
+The core is inset by one site and two rows on each side, which takes 1.6 points,
+so placement reads 55.6% (``make slice`` at the commit that records this).
 
 Buffer 0 is a 2 x 2 block of macros at the west edge and buffer 1 the same at
 the east edge. In each block bank 0 is the west column (MY) and bank 1 the east
 column (R0), so both pin edges open into one channel of 10.064 um. The east
 column sits 26.784 um (62 x 0.432) east of the west column. The hi row sits at
-the south edge and the lo row on top of it at y = 42.0 um, so the blocks are
-84 um tall. Every macro has a 2 um halo where it faces rows.
+the south edge and the lo row 0.96 um above it, so the blocks are 84.96 um
+tall. The gap keeps a wire into the lo macro's lowest pin (``rd_out[0]``, 0.048 um
+above its edge) at M4 spacing from the hi macro, which it broke when the rows
+abutted. Every macro has a 2 um halo where it faces rows.
 
 .. list-table::
    :header-rows: 1
@@ -911,3 +919,12 @@ suggest.
   low by flops of their own that ``core_rst_n`` clears asynchronously, so these
   outputs are low from the moment reset is asserted without a long reset net in
   the output paths. These flops are not scan flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 45b2d78, the last commit that changed ``rtl/``.
+The bench, coverage and mutant figures in ``runs/mutants.rst`` are taken on
+it, and CI runs coverage from the freeze on. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+names that reason.

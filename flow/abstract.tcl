@@ -4,16 +4,34 @@ source flow/common.tcl
 source flow/$level.tcl
 source flow/checks.tcl
 
+# Read the placed database for early views, or the final one with its tree and extracted wires
 set corner $::env(VIEW_CORNER)
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "place"}]
+set view_dir [expr {$source eq "final" ? "$build_dir/views" : $build_dir}]
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+file mkdir $view_dir
 set ::env(TIMING_VIEW) 1
-read_db $build_dir/place.odb
+read_db $build_dir/$source.odb
 read_libraries $corner
-read_constraints
-estimate_parasitics -placement
+if {$source eq "place"} {
+  read_constraints
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  if {$source eq "final"} {
+    read_spef $build_dir/final.spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 # Write the timing model of this corner alone
-write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
-puts "abstract: timing model $build_dir/${level}_$corner.lib"
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+puts "abstract: timing model $view_dir/${level}_$corner.lib from $source.odb"
 if {$corner ne $slow_corner} {
   exit
 }
@@ -21,7 +39,7 @@ if {$corner ne $slow_corner} {
 # Write the LEF abstract, then block every routing layer but the pin access
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set draft $build_dir/${level}_draft.lef
+set draft $view_dir/${level}_draft.lef
 write_abstract_lef -bloat_occupied_layers $draft
 
 set die [$block getDieArea]
@@ -33,7 +51,8 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      set spacing [[$box getTechLayer] getSpacing]
+      # Clear each pin by the wide-metal spacing (three times the minimum), because the slabs around it are wide metal.
+      set spacing [expr {3 * [[$box getTechLayer] getSpacing]}]
       dict lappend cutouts $layer [list \
         [expr {max([$die xMin], [$box xMin] - $spacing)}] [expr {max([$die yMin], [$box yMin] - $spacing)}] \
         [expr {min([$die xMax], [$box xMax] + $spacing)}] [expr {min([$die yMax], [$box yMax] + $spacing)}]]
@@ -90,6 +109,6 @@ if {$start < 0 || $stop < 0} {
   flow_error "no OBS section in $draft"
 }
 set text "[string range $text 0 $start][join $obs_lines \n][string range $text [expr {$stop + 6}] end]"
-write_report $build_dir/$level.lef [string trimright $text]
+write_report $view_dir/$level.lef [string trimright $text]
 file delete $draft
-puts "abstract: LEF $build_dir/$level.lef, [expr {[llength $obs_lines] - 2 - [llength $routing_layers]}] obstruction rectangles"
+puts "abstract: LEF $view_dir/$level.lef, [expr {[llength $obs_lines] - 2 - [llength $routing_layers]}] obstruction rectangles"

@@ -3,6 +3,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_dir build/platform
 set level $::env(LEVEL)
+
+# Read the constraints with scan_en free, as the flow's variant
+set ::env(FLOW_VIEW) 1
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 
 # Threshold voltages, the first one giving flops, clock buffers and taps

@@ -3,18 +3,13 @@
 source flow/common.tcl
 source flow/$level.tcl
 source flow/checks.tcl
+source flow/timing.tcl
 
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
 
 # Read the slow and fast corners
-source $platform_dir/liberty_suppressions.tcl
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-  foreach lib [concat [cell_libs $corner] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corners
 read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -22,9 +17,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Take the SRAM clock pins off their gated nets
 # The builder would put the SRAMs on a tree of their own that arrives well before the flops they exchange data with,
 # so they are connected to the flops' leaf nets once the tree stands.
+# Hardened blocks stay on the builder's macro tree, which allows for their own insertion delay.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macro_names} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
@@ -39,7 +35,7 @@ foreach inst [$block getInsts] {
 if {[llength $macro_clocks] == 0} {
   flow_error "no SRAM clock pin found"
 }
-puts "report: [llength $macro_clocks] SRAM clock pins set aside"
+puts "report: [llength $macro_clocks] SRAM clock pins set aside, on [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]]"
 
 # Build the tree through the clock gates
 # Dummy loads are left out, because the builder finds no layout for them with two corners loaded (CTS-0118).
@@ -56,9 +52,14 @@ proc clock_leaves {block net_name} {
     lassign [lindex $pending 0] net parent
     set pending [lrange $pending 1 end]
     set buffered 0
+    set registers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![[$inst getMaster] isCore] || ![string match "clkbuf*" [$inst getName]]} {
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        incr registers
         continue
       }
       foreach output [$inst getITerms] {
@@ -68,8 +69,11 @@ proc clock_leaves {block net_name} {
         }
       }
     }
-    if {!$buffered} {
-      lassign [[$net getFirstOutput] getAvgXY] found x y
+
+    # Keep only leaves that clock registers, so that an SRAM never joins a hardened block's branch
+    set driver [$net getFirstOutput]
+    if {!$buffered && $registers > 0 && $driver ne "NULL"} {
+      lassign [$driver getAvgXY] found x y
       lappend leaves [list $net $parent $x $y]
     }
   }
@@ -104,6 +108,10 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    set loads [lmap iterm [[$block findNet $net_name] getITerms] {list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]}]
+    flow_error "no clock leaf found below $net_name, whose loads are $loads"
+  }
   $iterm connect $best
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] \
@@ -125,28 +133,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Report the tree and slack before repair
-proc report_stage {label} {
-  global timing_corners
-  foreach corner $timing_corners {
-    puts [format "report: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-}
 foreach corner $timing_corners {
   puts "report: clock skew and latency at $corner"
   report_clock_skew -setup -scenes $corner -digits 1
   report_clock_skew -hold -scenes $corner -digits 1
   report_clock_latency -scenes $corner -digits 1
 }
-report_stage "after tree"
+report_corners "after tree"
 
 # Repair setup, then hold at both corners
 # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
-report_stage "after repair"
+report_corners "after repair"
 
 # Legalize the repair buffers
 detailed_placement
@@ -166,7 +166,7 @@ foreach corner $timing_corners {
     > $build_dir/cts_paths_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $build_dir/cts_hold_$corner.rpt
 }
-report_stage "cts"
+report_corners "cts"
 puts [report_cell_usage $block]
 
 write_db $build_dir/cts.odb

@@ -9,7 +9,7 @@ set extra_libs {}
 # The growth factor covers taps, scan flops and repair on top of the synthesized area, as measured at placement.
 set aspect_ratio 1.4
 set target_utilization 0.54
-set growth_factor 1.13
+set growth_factor 1.141
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0

@@ -64,7 +64,10 @@ set block_width [expr {$east_column_offset + $macro_width}]
 set block_x(0) $core_x0
 set block_x(1) [expr {$core_x1 - $block_width}]
 set row_y(hi) [expr {ceil($core_y0 / 0.048) * 0.048}]
-set row_y(lo) [expr {$row_y(hi) + $macro_height}]
+# Leave 0.96 um between the rows, because the lo macro's lowest pin (rd_out[0]) sits 0.048 um above its edge
+# and a wire into it broke M4 spacing to an abutted hi macro.
+set stack_gap 0.96
+set row_y(lo) [expr {$row_y(hi) + $macro_height + $stack_gap}]
 foreach buffer {0 1} {
   foreach bank {0 1} {
     foreach half {lo hi} {

@@ -2,8 +2,12 @@
 
 # Synthesis
 set synth_blackboxes {mbin_slice}
-set extra_lefs {build/mbin_slice/mbin_slice.lef}
-set extra_libs {build/mbin_slice/mbin_slice_CORNER.lib}
+
+# Slice views
+# Placement reads the placed slice's views, and the clock tree on reads the routed slice's, named by SLICE_VIEWS.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/mbin_slice"}]
+set extra_lefs [list $slice_views/mbin_slice.lef]
+set extra_libs [list $slice_views/mbin_slice_CORNER.lib]
 
 # Floorplan
 # The slice channels are 10.8 um across and 9.72 or 11.88 um along, so that copies land at x = k 0.432 and y = k 2.16 um.
@@ -42,6 +46,21 @@ set scan_chains_by_clock [list core_clk $core_chains reg_clk [list [list {scan_i
 set tap_pitch 25
 set place_density 0.55
 set setup_margin 0.0
+
+# Clock tree
+# The slices sit on the builder's macro tree, which reaches their clock pins early by their own insertion delay.
+set timing_corners {SS FF}
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_tag
+set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag]
+set sram_clock_buffer BUFx8_ASAP7_75t_$primary_tag
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set clock_setup_margin 0.0
+set hold_margin 6.0
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Checks
 # The 2:1 outline leaves the strips sparse, so only a ceiling applies.

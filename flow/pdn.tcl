@@ -7,6 +7,12 @@ source flow/checks.tcl
 read_db $build_dir/floorplan.odb
 set block [ord::get_db_block]
 
+# Insert taps, beside macros too
+# Taps come before the grid, because tapcell cuts the rows at the macros and the rails must follow the cut rows.
+tapcell -distance $tap_pitch \
+  -tapcell_master TAPCELL_ASAP7_75t_$primary_tag -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # Connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

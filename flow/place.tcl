@@ -9,11 +9,6 @@ read_db $build_dir/pdn.odb
 read_libraries $slow_corner
 set block [ord::get_db_block]
 
-# Insert taps, beside macros too
-tapcell -distance $tap_pitch \
-  -tapcell_master TAPCELL_ASAP7_75t_$primary_tag -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
 # Swap flops for scan flops and connect supplies
 # The swap comes before the constraints are read, because it replaces instances that they may name.
 scan_replace $block
@@ -32,6 +27,9 @@ scan_stitch $block $scan_chains_by_clock
 check_constrained
 check_macros $block
 check_supplies $block
+
+# Buffer every input and output port, so that the level's edges see one cell each
+buffer_ports
 
 # Repair electrical limits and setup at the slow corner
 estimate_parasitics -placement

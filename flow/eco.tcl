@@ -1,0 +1,115 @@
+# Timing ECO on the routed database
+
+source flow/common.tcl
+source flow/$level.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+
+# Read both corners with the routed wires extracted
+read_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/eco_before.spef
+}
+report_corners "routed"
+
+# Record each instance's master and place, and each net's pins
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set net_pins [$net getName] [net_signature $net]
+}
+
+# Port register alignment
+# Registers within 20 ps of the mean stay, inside the 30 ps that sign-off allows on this kit.
+set port_clocks {core_clk}
+set port_skew_tolerance 20.0
+set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
+
+# Bring the port registers to the clock's mean arrival, then repair setup, then hold at both corners
+# The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
+global_route -start_incremental
+foreach clock $port_clocks {
+  align_port_registers $clock $slow_corner $port_skew_tolerance $port_clock_buffer 3
+}
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+
+# Legalize the new and resized cells only, holding the rest where they are routed
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before [$inst getName]] master location
+    if {$master eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins, or whose cells' masters or places, changed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "report: ECO rewires [dict size $changed] nets"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "report: [detailed_route_num_drvs] router violations left after the ECO"
+global_connect
+check_supplies $block
+write_db $build_dir/eco.odb

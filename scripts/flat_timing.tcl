@@ -1,0 +1,232 @@
+# Flat timing of the top with its four slices
+
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set slice_netlist $::env(SLICE_NETLIST)
+set top_netlist $::env(TOP_NETLIST)
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/mbin_top.sdc"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flat_timing"}]
+set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 5}]
+set estimate [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
+set session "$mode $corner"
+set slice_count 4
+
+set problems {}
+proc fail {message} {
+  global session
+  puts "flat_timing: $session: FAIL, $message"
+  exit 1
+}
+proc problem {message} {
+  global problems session
+  puts "flat_timing: $session: problem, $message"
+  lappend problems $message
+}
+
+# Run a command and keep what it reports
+proc capture {command} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $command} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$code} {
+    fail "$command: $result"
+  }
+  return $text
+}
+
+# Check the inputs
+if {$corner ni {SS FF}} {
+  fail "CORNER must be SS or FF, not $corner"
+}
+set inputs [list $slice_netlist $top_netlist $sdc_file]
+if {$estimate} {
+  puts "flat_timing: $session: no parasitics and ideal clocks, so every figure is an estimate"
+} else {
+  set slice_spef $::env(SLICE_SPEF)
+  set top_spef $::env(TOP_SPEF)
+  lappend inputs $slice_spef $top_spef
+}
+foreach path $inputs {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "$path missing or empty"
+  }
+}
+file mkdir $report_dir
+
+# Read the corner's cell libraries and the installed macros' views
+# The flow reads its constraints with scan_en free, which sign-off timing must not do.
+set ::env(LEVEL) mbin_top
+source flow/common.tcl
+unset -nocomplain ::env(FLOW_VIEW) ::env(TIMING_VIEW)
+suppress_msg 1212
+puts "flat_timing: $session: reading [llength [cell_libs $corner]] $corner cell libraries and [llength $macro_libs] macro views"
+foreach lib [concat [cell_libs $corner] $macro_libs] {
+  if {$lib eq "" || ![file exists $lib]} {
+    fail "library '$lib' missing"
+  }
+  read_liberty $lib
+}
+
+# Link the top flat over the slice netlist
+puts "flat_timing: $session: reading $slice_netlist and $top_netlist"
+read_verilog $slice_netlist
+read_verilog $top_netlist
+capture {link_design mbin_top}
+if {[catch {get_cells *} top_cells] || [llength $top_cells] == 0} {
+  fail "mbin_top did not link"
+}
+
+# Check that the four slice copies are the slice netlist's module
+set slices {}
+foreach cell $top_cells {
+  if {[get_property $cell ref_name] eq "mbin_slice"} {
+    lappend slices $cell
+  }
+}
+set slice_names [lsort [lmap cell $slices {get_full_name $cell}]]
+set planned_names {}
+for {set index 0} {$index < $slice_count} {incr index} {
+  lappend planned_names u_slice$index
+}
+if {$slice_names ne $planned_names} {
+  problem "slice copies are {$slice_names}, planned {$planned_names}"
+}
+foreach cell $slices {
+  if {![get_property $cell is_hierarchical]} {
+    problem "[get_full_name $cell] is a black box, so $slice_netlist holds no mbin_slice"
+  }
+}
+
+# Check that every leaf instance has a timing view
+# Taps, fill and decap have none and carry no timing, so they may stay black boxes.
+set physical 0
+set unlinked {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  if {[get_property $cell liberty_cell] in {NULL {}}} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name]]} {
+      incr physical
+    } else {
+      lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+    }
+  }
+}
+puts "flat_timing: $session: [llength [get_cells -hierarchical *]] instances, $physical taps, fill and decap without timing"
+if {[llength $unlinked] > 0} {
+  problem "[llength $unlinked] instances unlinked, first [lindex $unlinked 0]"
+}
+
+# Annotate the top and each slice copy
+# The top is read first, because OpenSTA joins a slice's port nets only onto top nets that already have parasitics.
+if {!$estimate} {
+  puts "flat_timing: $session: reading $top_spef"
+  capture [list read_spef $top_spef]
+  foreach cell $slices {
+    puts "flat_timing: $session: reading $slice_spef into [get_full_name $cell]"
+    capture [list read_spef -path [get_full_name $cell] $slice_spef]
+  }
+  set annotation [capture {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no unannotated driver count in report_parasitic_annotation"
+  }
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no partially unannotated driver count in report_parasitic_annotation"
+  }
+
+  # Pass over drivers without loads, such as unused macro outputs, which extraction skips
+  # The list is cut out with string searches, because a regexp over a long report takes minutes in Tcl.
+  set first [expr {[string first "unannotated drivers." $annotation] + [string length "unannotated drivers."]}]
+  set last [string first "Found $partial partially" $annotation $first]
+  set listing [string range $annotation $first [expr {$last - 1}]]
+  set loaded {}
+  set unloaded 0
+  foreach name [split [string trim $listing] \n] {
+    set name [string trim $name]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      problem "unannotated driver $name not found in the netlist"
+      break
+    }
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set has_load [$edges has_next]
+    $edges finish
+    if {$has_load} {
+      set loaded $name
+      break
+    }
+    incr unloaded
+  }
+  if {$loaded ne ""} {
+    problem "$unannotated drivers unannotated, among them $loaded, which has loads"
+  } else {
+    puts "flat_timing: $session: $unloaded unannotated drivers, none with a load"
+  }
+  if {$partial > 0} {
+    problem "$partial drivers partially annotated"
+  }
+}
+
+# Read the constraints of the mode
+if {!$estimate} {
+  set ::clock_tree_built 1
+}
+set sdc_log [capture [list read_sdc $sdc_file]]
+set unmatched [regexp -all -line -inline {^.*(?:not found|matches no|no matches).*$} $sdc_log]
+if {[llength $unmatched] > 0} {
+  problem "constraints name [llength $unmatched] objects that do not exist, first [lindex $unmatched 0]"
+}
+if {!$estimate} {
+  set_propagated_clock [all_clocks]
+}
+
+# Check that every endpoint and register clock pin is timed
+set setup_log [capture {check_setup -verbose -unconstrained_endpoints -no_clock}]
+set findings [regexp -all -line -inline {^Warning:.*$} $setup_log]
+if {[llength $findings] > 0} {
+  problem "timing setup incomplete: [join $findings {; }]"
+}
+
+# Report slack of the whole design
+set figures {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  dict set figures $check [list $worst $total]
+  puts [format "flat_timing: %s: %s WNS %.1f ps, TNS %.1f ps" $session $check $worst $total]
+  if {$worst < 0} {
+    problem [format "%s WNS %.1f ps" $check $worst]
+  }
+  report_checks -path_delay $side -group_path_count $path_count -fields {slew cap fanout} -digits 1 \
+    > $report_dir/${mode}_${corner}_$check.rpt
+}
+
+# Report the worst paths through the slice boundaries
+set boundary [get_pins -of_objects $slices]
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count $path_count -sort_by_slack]
+  if {[llength $ends] == 0} {
+    problem "no $check path crosses a slice boundary"
+    continue
+  }
+  puts "flat_timing: $session: worst $check paths through a slice boundary"
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    puts [format "  %8.1f ps  %s -> %s" [get_property $end slack] $start $finish]
+  }
+  report_checks -through $boundary -path_delay $side -group_path_count $path_count -fields {slew cap fanout} \
+    -digits 1 > $report_dir/${mode}_${corner}_${check}_boundary.rpt
+}
+
+# Give the verdict
+set verdict [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
+lassign [dict get $figures setup] setup_wns setup_tns
+lassign [dict get $figures hold] hold_wns hold_tns
+puts [format "flat_timing: %s: %s%s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $session $verdict \
+  [expr {$estimate ? " (estimate)" : ""}] $setup_wns $setup_tns $hold_wns $hold_tns]
+if {$verdict ne "PASS"} {
+  exit 1
+}
