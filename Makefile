@@ -107,6 +107,7 @@ $(eval $(abstract_rules))
 $(SLICE_VIEWS): build/mbin_slice/abstract.done ;
 
 # Clock tree, routing, fill and GDS of one level
+# The timing ECO (eco.odb) stands apart: its detailed route on the routed slice broke the wiring, so fill reads route.odb.
 # $(1) level, $(2) SDC file, $(3) views from other levels, $(4) environment, $(5) layouts merged into the GDS
 ROUTE_TIMEOUT ?= 3h
 
@@ -136,7 +137,7 @@ build/$(1)/eco.sha: build/$(1)/route.odb $(2) $(3) flow/eco.tcl flow/timing.tcl 
 build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),eco,env LEVEL=$(1) SDC_FILE=$(2) $(4) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/eco.tcl)
 
-build/$(1)/final.sha: build/$(1)/eco.odb $(2) $(3) flow/final.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+build/$(1)/final.sha: build/$(1)/route.odb $(2) $(3) flow/final.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(4)" $$(filter-out FORCE,$$^)
 
 build/$(1)/final.odb: build/$(1)/final.sha
@@ -380,6 +381,12 @@ check-faults-own:
 	@echo "== macro-set check on a slice netlist with seven macros (must fail)"
 	@! scripts/check_macro_set.sh --slice tests/cases/slice_seven_macros.v | tee $(CASES)/seven_macros.log
 	@grep -q 'fakeram_256x64     7, planned 8  FAIL' $(CASES)/seven_macros.log
+	@echo "== idle-power check with idle cell power at 20.8% of full load (must fail)"
+	@! python3 scripts/idle_power.py tests/cases/idle_power/full.json tests/cases/idle_power/idle_high.json 2>&1 | tee $(CASES)/idle_high.log
+	@grep -q 'FAIL, idle power 20.8% of full load' $(CASES)/idle_high.log
+	@echo "== idle-power check on a report without the macro figure (must fail)"
+	@! python3 scripts/idle_power.py tests/cases/idle_power/full.json tests/cases/idle_power/idle_partial.json 2>&1 | tee $(CASES)/idle_partial.log
+	@grep -q 'has no macro_power_mw' $(CASES)/idle_partial.log
 	@echo "check-faults-own: every check failed on its bad input"
 
 check-faults-layout: build/mbin_slice/place.odb build/mbin_slice/place.v build/mbin_top/place.v
@@ -417,3 +424,17 @@ check-faults-flat-spef: $(FLAT_INPUTS)
 	  --modes func --corners SS --out $(CASES)/flat_one_net
 	@grep -q 'problem, [0-9]* drivers unannotated, among them' $(CASES)/flat_one_net/func_SS.log
 	@echo "check-faults-flat-spef: flat timing failed on the partial SPEF"
+
+# Idle power against full load, standard cells only
+# Sign-off's power check measures the bench's idle window (clocks running, no batch open) in a run of its own,
+# and the level's whole run gives the full load.
+.PHONY: idle-power idle-power-mbin_slice idle-power-mbin_top
+
+idle-power: idle-power-mbin_slice idle-power-mbin_top
+
+define idle_power_rule
+idle-power-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only power -D power_window=idle -j $$(SIGNOFF_JOBS) --out build/signoff/$(1).idle
+	python3 scripts/idle_power.py build/signoff/$(1)/report.json build/signoff/$(1).idle/report.json
+endef
+$(foreach level,mbin_slice mbin_top,$(eval $(call idle_power_rule,$(level))))

@@ -18,6 +18,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
+
+# Estimate from placement, then annotate every net with the extracted wires
+estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
@@ -56,8 +59,29 @@ foreach clock $port_clocks {
   align_port_registers $clock $slow_corner $port_skew_tolerance $port_clock_buffer 3
 }
 unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+# Repair, holding back each net whose route the resizer can't rebuild
+# On the routed database the resizer stops on a few nets with RSZ-0074; such a net is set dont_touch and the repair runs again.
+proc repair_around_routes {args} {
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+      return
+    }
+    if {![regexp {and net '([^']+)'} $output -> net_name] && ![regexp {and net '([^']+)'} $message -> net_name]} {
+      flow_error "repair_timing failed: $message"
+    }
+    puts "report: net $net_name held back from repair (RSZ-0074)"
+    set_dont_touch [get_nets $net_name]
+  }
+  flow_error "repair_timing stopped on RSZ-0074 twenty times"
+}
+# Setup repair only resizes and swaps Vt here, so that the routed database keeps its buffers.
+repair_around_routes -setup -setup_margin $clock_setup_margin -repair_tns 100 \
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
+repair_around_routes -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
 
 # Legalize the new and resized cells only, holding the rest where they are routed
 set held {}

@@ -5,12 +5,17 @@ source flow/$level.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 
-read_db $build_dir/eco.odb
+read_db $build_dir/route.odb
 set block [ord::get_db_block]
 
 # Fill every row gap
 # Plain fillers only, because decap cells placed after routing can break spacing to the signal wires.
-filler_placement [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+# Each Vt gets fillers of its own implant, which the placer matches to the neighbours.
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies $block

@@ -140,6 +140,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 
      - 
      - bench_bring_up.rst
+   * - slice to GDS, lo macros 0.96 um higher, taps before the grid
+     - slice
+     - detailed route, fill, GDS
+     - -75.4 (flow's variant, scan enable included)
+     - -2,905
+     - -8.0 at FF
+     - 0
+     - 0 router violations
+     - 3,632
+     - 25,412
+     - slice_route.rst
+   * - first sign-off run of the slice
+     - slice
+     - sign-off
+     - -65.0
+     - not given
+     - -8.0 at FF
+     - 0
+     - 0 (DRC and router)
+     - 3,568
+     - 25,412
+     - signoff_first.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -1,6 +1,10 @@
 include = "signoff/mbin_slice.limits.toml"
 design = "designs/mbin_slice.json"
 
+# Power window of the workload run; the idle-power script takes -D power_window=idle
+[vars]
+power_window = "workload"
+
 [files]
 synth = "build/mbin_slice/synth.v"
 odb = "build/mbin_slice/final.odb"
@@ -50,5 +54,5 @@ reason = "scan flops are swapped in after floorplan and the chains stitched afte
 # Power on the top's workload, fed at the slice's own M6 supply pins
 [power]
 workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+from_ns = "${power_window}_start_ns"
+to_ns = "${power_window}_end_ns"

@@ -16,61 +16,63 @@ staging macros and registers in the east strip.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it (records in `runs/`). Nothing is signed off yet: placement figures
-use ideal clocks and no extracted parasitics, and rest on the typical-only
-SRAM timing views, so they are estimates.
+Each figure names the commit and the run that gave it (records in `runs/`).
+Nothing is signed off yet. The slice has been routed and run through sign-off
+once (`SIGNOFF OPEN`); the top has a clock tree and no routing. Placement
+figures use ideal clocks, and every figure rests on the typical-only SRAM
+timing views, so they are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | placement, ideal clocks: slice -14.0 ps, top -4.2 ps; slice after clock tree and global route: -10.8 ps | `make slice top` on 65ba26f; `runs/slice_cts_grt.rst` (f1ced27's RTL) |
-| hold at SS and FF | slack >= 0 | slice after global route: +6.1 ps SS, +6.0 ps FF; top not measured | `runs/slice_cts_grt.rst` |
-| clock uncertainty, port budgets, derates | locked limits | SDC passes sign-off's `sdc`, `constrained` and `exceptions` checks in the early runs of both levels | `make ci` on 75bb730 |
-| flush latency | <= 20 core cycles | 18 | bench run `latency` (f1ced27) |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice, routed and extracted: -65.0 ps (sign-off); top after its clock tree: -31.2 ps | `runs/signoff_first.rst`; `make top-gds` (stopped in global route) |
+| hold at every corner | slack >= 0 | slice, routed: -8.0 ps at FF, -2.9 ps at TT, one shift path (sign-off); top after its clock tree: +6.0 ps at FF | `runs/signoff_first.rst` |
+| clock uncertainty, port budgets, derates | locked limits | slice: sign-off's `sdc`, `constrained` and `exceptions` pass on the routed slice; top: pass in the early run | `runs/signoff_first.rst`; `make ci` |
+| flush latency | <= 20 core cycles | 18 | bench run `latency`, also in `runs/signoff_first.rst` |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` (45b2d78) |
-| merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` (f1ced27) |
-| slice size | about 28,000 cells | 24,375 placed cells and 2,192 taps | `make slice` on 65ba26f |
-| top's own size | about 15,000 cells | 26,626 after synthesis, 27,885 placed: open | `make top` on 65ba26f, `runs/top_placement.rst` |
-| slice outline and utilization | about 1.4:1 at 54% | 128.736 x 93.960 um (1.37:1), 55.7% | `make slice` on 65ba26f |
-| top outline | about 2:1, channels <= 12 um | 408.456 x 204.120 um (2.00:1), channels 10.8 and 11.88 um | floorplan check, 75bb730 |
-| SLVT share | <= 32% of cells | slice 9.8%, top 8.5% after placement | `make slice top` on 65ba26f |
-| idle power | <= 15% of full load | not measured | |
-| static IR drop | <= 1.0% slice, 2.0% top | not measured | |
-| withdrawn macro | absent everywhere | absent from both synthesized netlists and the installed macro set | `scripts/check_macro_set.sh` in `make ci` |
-| testbench | passes on RTL | 12 of 12 runs; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst` (RTL of d09f807 with the bench of the next commit) |
-| slice pins on the top's tracks | every pin in R0 and MX | 156 pins, 936 placements on track | `make check-pins` in `make ci` (75bb730) |
-| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 shift; top: 24 own chains of 113 to 197 flops, all 4,627 shift | `make scan-shift-mbin_slice scan-shift-mbin_top` on 65ba26f |
+| merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` |
+| slice size | about 28,000 cells | 24,094 synthesized, 25,412 placed and routed with 2,200 taps | `runs/signoff_first.rst` |
+| top's own size | about 15,000 cells | 26,619 after synthesis, 28,835 after the clock tree: open | `make top-gds` |
+| slice outline and utilization | about 1.4:1 at 54% | 129.6 x 93.96 um (1.38:1), 55.6% placed, 57.3% routed | `runs/slice_route.rst`, `make check-utilization-mbin_slice` |
+| top outline | about 2:1, channels <= 12 um | 408.456 x 204.120 um (2.00:1), channels 10.8 and 11.88 um | `make top` floorplan check |
+| SLVT share | <= 32% of cells | slice 10.5% of logic cells on the final netlist; top 9.3% after its clock tree | `make check-slvt-mbin_slice SLVT_STAGE=final` |
+| idle power | <= 15% of full load, standard cells | slice at full load 5.53 mW of standard cells (37.08 mW with macros); idle window not yet run | `runs/signoff_first.rst`; `make idle-power` |
+| static IR drop | <= 1.0% slice, 2.0% top | slice 0.35% (2.45 mV) from its M6 pins; top not measured | `runs/signoff_first.rst` |
+| withdrawn macro | absent everywhere | absent from both synthesized netlists, the slice's final netlist, LEF and GDS, and the installed macro set | `scripts/check_macro_set.sh` |
+| DRC, LVS, routing | clean | slice: 0 DRC violations, LVS clean, 0 router violations | `runs/signoff_first.rst` |
+| testbench | passes on RTL | 12 of 12 runs, also on the slice's synthesized and final netlists; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst`, `runs/signoff_first.rst` |
+| slice pins on the top's tracks | every pin in R0 and MX | on track; `bin_close` now has an access point at the top | `make check-pins` in `make ci` |
+| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops; top: 24 own chains of 113 to 197 flops | `make scan-shift-mbin_slice scan-shift-mbin_top` |
+
+The figures above come from the commit that adds `runs/signoff_first.rst`.
 
 ## Status
 
-The design is not signed off. This is the trial netlist: specification,
-reference model, full RTL and testbench, constraints by mode, and both levels
-placed at 1.0 GHz.
+The design is not signed off. The RTL is frozen at 45b2d78 (see
+`doc/plan.rst`). The slice is routed and streamed, and its first sign-off run
+is open on three checks. The top has its clock tree; its global route had not
+converged when this commit landed.
 
 Closed:
 - RTL of every unit at full size, with all 35 macros; the withdrawn
-  `fakeram_256x128` is removed from the installed macro set and checked
-  absent from every netlist.
-- The twelve bench runs pass on the RTL and on the netlist that the mutation
-  check reads; coverage and mutant bars are met at both levels.
-- Both levels placed within 50 ps of the period at the slow corner (slice
-  -14.0 ps, top -4.2 ps).
-- The slice's clock tree and global route: no overflow, -10.8 ps setup, hold
-  met at SS and FF. Detailed routing was stopped with 4 violations left.
-- The scan shift simulation passes through every chain of each level's own
-  flops (the slices' chains are not simulated through the top).
-- The four-state reset simulation (`tests/four_state/run.sh`) passes and fails
-  without reset.
+  `fakeram_256x128` is absent from the installed macro set and every netlist,
+  LEF and GDS built.
+- Bench, coverage and mutant bars at both levels; coverage runs in CI.
+- Slice sign-off: 24 checks pass on the routed slice, among them DRC, LVS,
+  routing, power, IR (0.35%), equivalence, gate-level simulation and crossings.
+- Own scripts, each seen failing on a bad input (`make check-faults-own`,
+  `make check-faults-layout`): SLVT share, utilization and outline, macro set,
+  flat timing, clock tree report, idle power, scan shift, four-state reset.
 
 Open (each with its figure in `signoff/pending`):
-- Detailed routing, GDS, extraction and every sign-off check that needs them,
-  at both levels; the top's clock tree. The slice's `scan_en` needs a buffer
-  tree.
+- Slice: setup -65.0 ps at SS, hold -8.0 ps at FF, clock slew 78 ps at TT on
+  two pins, and 316 scan-enable pins over the slew limit. The post-route ECO
+  stage (`flow/eco.tcl`) exists but its detailed route broke the wiring, so
+  the layout has no ECO.
+- Top: global route, detailed route, GDS, its abstract and pin test, and its
+  sign-off run; flat timing and idle power wait for it.
 - The top's own cell count is twice the plan.
-- Idle power, IR drop, the scan shift simulation, flat timing, the top's
-  abstract and its pin test in MY and R180.
 - Six slice-level mutant survivors stay, each with its reason in
-  `runs/mutants.rst`; two of them change only `len_last`, which the top leaves
-  unconnected, so only a slice-level bench could catch them.
+  `runs/mutants.rst`.
 
 ## Layout of the repository
 
@@ -96,14 +98,26 @@ The flow uses the tools installed on the chip-design machine: Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3,
 with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The `signoff`
 command installed on the machine is the project's sign-off and is required:
-`make function`, `make early` and CI call it.
+`make function`, `make early`, `make signoff` and CI call it. The idle-power
+figure uses sign-off's own power check over the bench's idle window
+(`make idle-power`, `-D power_window=idle`), and `scripts/idle_power.py`
+compares its standard-cell power with the whole run's.
+
+The own checks (`make check-slvt`, `check-utilization`, `check-macro-set`,
+`flat-timing`, `report-clock-tree`, `idle-power`, `scan-shift-*`) cover the
+targets that sign-off does not measure. Flat timing in shift mode is known to
+fail in OpenSTA, which passes no clock edge through a clock gate whose test
+enable is held at 1, so the registers behind the gates are unconstrained there.
 
 ## Use
 
 ```
-make slice             # slice: synthesis, floorplan, power grid, placement, abstract
-make cts grt route     # slice: clock tree, global route, detailed route
-make top               # top through placement, reading the slice's abstract
+make slice             # slice: synthesis, floorplan, power grid, placement, early abstract
+make slice-gds         # slice: clock tree, routes, fill, GDS and the routed views
+make top               # top through placement, reading the slice's early abstract
+make top-gds           # top: clock tree to GDS, reading the routed slice's views
+make signoff           # sign-off runs of the slice, then the top
+make handoff           # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
 make function          # sign-off's lock, design and bench checks at both levels
 make ci                # what CI runs (.ci/run)
 ```
@@ -114,6 +128,6 @@ thread count of each tool run.
 
 The test command, run by `.ci/run`, is `make ci`. It runs the locked-limits
 comparison, the own checks on their failing inputs, sign-off's `lock`,
-`design` and `bench` checks at both levels, the slice flow through
+`design`, `bench`, `coverage` and `mutants` checks at both levels, the slice flow through
 placement with its floorplan check and the abstract pin test, and
 `signoff run --early` on the placed slice and the synthesized top.
