@@ -56,5 +56,9 @@ Own scripts on the same layout: SLVT share 10.5% of logic cells
 1.38:1 (``make check-utilization-mbin_slice``), macro set as planned in the
 final netlist, the routed LEF and the GDS (``scripts/check_macro_set.sh``),
 clock tree on the tree stage's database 161.3 ps mean insertion and 24.0 ps
-skew at FF (``make report-clock-tree-mbin_slice``). Not run on it: flat timing
-and idle power, which need the routed top.
+skew at FF (``make report-clock-tree-mbin_slice``), idle power 1.0% of full
+load for the standard cells (0.056 mW in the bench's idle window against
+5.53 mW, ``make idle-power-mbin_slice``; the top gates the slice's clock while
+no batch is open), and the scan shift through all 16 chains of the placed
+netlist (``make scan-shift-mbin_slice``). Not run on it: flat timing, which
+needs the routed top.

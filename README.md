@@ -35,13 +35,13 @@ timing views, so they are estimates.
 | slice outline and utilization | about 1.4:1 at 54% | 129.6 x 93.96 um (1.38:1), 55.6% placed, 57.3% routed | `runs/slice_route.rst`, `make check-utilization-mbin_slice` |
 | top outline | about 2:1, channels <= 12 um | 408.456 x 204.120 um (2.00:1), channels 10.8 and 11.88 um | `make top` floorplan check |
 | SLVT share | <= 32% of cells | slice 10.5% of logic cells on the final netlist; top 9.3% after its clock tree | `make check-slvt-mbin_slice SLVT_STAGE=final` |
-| idle power | <= 15% of full load, standard cells | slice at full load 5.53 mW of standard cells (37.08 mW with macros); idle window not yet run | `runs/signoff_first.rst`; `make idle-power` |
+| idle power | <= 15% of full load, standard cells | slice 1.0% (0.056 mW idle against 5.53 mW at full load; the top gates the slice's clock when no batch is open); top not measured | `make idle-power-mbin_slice`, `runs/signoff_first.rst` |
 | static IR drop | <= 1.0% slice, 2.0% top | slice 0.35% (2.45 mV) from its M6 pins; top not measured | `runs/signoff_first.rst` |
 | withdrawn macro | absent everywhere | absent from both synthesized netlists, the slice's final netlist, LEF and GDS, and the installed macro set | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | slice: 0 DRC violations, LVS clean, 0 router violations | `runs/signoff_first.rst` |
 | testbench | passes on RTL | 12 of 12 runs, also on the slice's synthesized and final netlists; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst`, `runs/signoff_first.rst` |
 | slice pins on the top's tracks | every pin in R0 and MX | on track; `bin_close` now has an access point at the top | `make check-pins` in `make ci` |
-| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops; top: 24 own chains of 113 to 197 flops | `make scan-shift-mbin_slice scan-shift-mbin_top` |
+| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift (placed netlist); top: 24 own chains of 113 to 197 flops, all 4,627 shift at 65ba26f | `make scan-shift-mbin_slice`; `make scan-shift-mbin_top` at 65ba26f |
 
 The figures above come from the commit that adds `runs/signoff_first.rst`.
 
