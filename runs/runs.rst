@@ -162,6 +162,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 3,568
      - 25,412
      - signoff_first.rst
+   * - top clock tree on the routed slice's views
+     - top
+     - clock tree; global route stopped, not converging
+     - -31.2
+     - -167.4
+     - +6.0 at FF
+     - not converged
+     - not run
+     - 4,321
+     - 28,835
+     - top_cts.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

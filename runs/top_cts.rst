@@ -58,6 +58,12 @@ the mean arrival, and the tree clocks those counters about 70 ps earlier, so
 the path loses that much of its 550 ps budget. The ECO stage's port-register
 step is meant for this, and has not run on the top.
 
-The first global route of the top needed more than 20 of the router's extra
-iterations to remove overflow and had not finished when this record was
-written.
+The first global route of the top did not converge. The router ran its 50
+extra iterations to remove overflow, then started again with the clock nets'
+non-default rules disabled (``GRT-0273 Disabled NDR (to reduce congestion) for
+net: flush_clk``), and the run was stopped after about 70 minutes, in the
+second round. Its capacity table shows the 25% adjustments on M2 to M7 and
+about 28 to 33% fewer resources after blockages. The top is 14% utilized, so
+the overflow is local. Not yet examined: the congestion map. The places to
+look first are the slices' west pin edges, 156 pins on M4 at 0.192 um pitch
+facing 10.8 um channels, and the east strip around the staging SRAMs.

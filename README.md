@@ -24,7 +24,7 @@ timing views, so they are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice, routed and extracted: -65.0 ps (sign-off); top after its clock tree: -31.2 ps | `runs/signoff_first.rst`; `make top-gds` (stopped in global route) |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice, routed and extracted: -65.0 ps (sign-off); top after its clock tree: -31.2 ps | `runs/signoff_first.rst`; `make top-gds` (stopped in global route, `runs/top_cts.rst`) |
 | hold at every corner | slack >= 0 | slice, routed: -8.0 ps at FF, -2.9 ps at TT, one shift path (sign-off); top after its clock tree: +6.0 ps at FF | `runs/signoff_first.rst` |
 | clock uncertainty, port budgets, derates | locked limits | slice: sign-off's `sdc`, `constrained` and `exceptions` pass on the routed slice; top: pass in the early run | `runs/signoff_first.rst`; `make ci` |
 | flush latency | <= 20 core cycles | 18 | bench run `latency`, also in `runs/signoff_first.rst` |
@@ -49,8 +49,8 @@ The figures above come from the commit that adds `runs/signoff_first.rst`.
 
 The design is not signed off. The RTL is frozen at 45b2d78 (see
 `doc/plan.rst`). The slice is routed and streamed, and its first sign-off run
-is open on three checks. The top has its clock tree; its global route had not
-converged when this commit landed.
+is open on three checks. The top has its clock tree; its first global route
+did not converge and was stopped (`runs/top_cts.rst`).
 
 Closed:
 - RTL of every unit at full size, with all 35 macros; the withdrawn
