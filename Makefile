@@ -107,7 +107,7 @@ $(eval $(abstract_rules))
 $(SLICE_VIEWS): build/mbin_slice/abstract.done ;
 
 # Clock tree, routing, fill and GDS of one level
-# The timing ECO (eco.odb) stands apart: its detailed route on the routed slice broke the wiring, so fill reads route.odb.
+# The timing ECO repairs on the extracted routed wires and routes every signal net again; fill reads its database.
 # $(1) level, $(2) SDC file, $(3) views from other levels, $(4) environment, $(5) layouts merged into the GDS
 ROUTE_TIMEOUT ?= 3h
 
@@ -137,7 +137,7 @@ build/$(1)/eco.sha: build/$(1)/route.odb $(2) $(3) flow/eco.tcl flow/timing.tcl 
 build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),eco,env LEVEL=$(1) SDC_FILE=$(2) $(4) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/eco.tcl)
 
-build/$(1)/final.sha: build/$(1)/route.odb $(2) $(3) flow/final.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+build/$(1)/final.sha: build/$(1)/eco.odb $(2) $(3) flow/final.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(4)" $$(filter-out FORCE,$$^)
 
 build/$(1)/final.odb: build/$(1)/final.sha

@@ -82,9 +82,15 @@ set_input_delay {*}$core_reference -max $scan_budget_ps [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max $scan_budget_ps [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
-# The flow times scan_en against the functional period with no input delay. Shift mode gives it 10 ns, so this only
-# keeps repair from sizing the enable tree for a path that never runs at 1 GHz.
 if {$scan_en_free} {
-  set_input_delay {*}$core_reference -max [expr {$timing_view ? 450 : 0}] [get_ports scan_en]
+  set_input_delay {*}$core_reference -max [expr {$timing_view ? 450 : $scan_budget_ps}] [get_ports scan_en]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+}
+
+# Drop setup from scan_en in the flow's variant, because sign-off holds scan_en constant in both modes and the
+# enable only ever changes between shift and capture. The flow leaves it free for buffering and for hold on the shift paths.
+# Timed at 1 GHz, its setup misses led the repair at global route to strip the enable tree's buffers (316 pins over
+# the slew limit on the first routed slice, runs/signoff_first.rst).
+if {$flow_view && !$timing_view} {
+  set_false_path -setup -from [get_ports scan_en]
 }

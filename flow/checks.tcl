@@ -301,3 +301,51 @@ proc save_pictures {block dir stage} {
   puts $summary
   return $summary
 }
+
+# Hold register groups in areas of the core while the global placer runs
+# Each anchor is {pattern x0 y0 x1 y1} in um: the registers whose names match are set in a grid of legal rows and sites
+# spread over the area, fixed for the global placer, so that the logic between them follows. They are freed after it.
+proc anchor_register_groups {block anchors} {
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width 0.054
+  set row_height 0.27
+  set anchored {}
+  foreach anchor $anchors {
+    lassign $anchor pattern x0 y0 x1 y1
+    set group {}
+    set width 0.0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend group $inst
+        set width [expr {max($width, [[$inst getMaster] getWidth] / double($dbu))}]
+      }
+    }
+    if {[llength $group] == 0} {
+      flow_error "no register matches the anchor pattern $pattern"
+    }
+    set group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group]
+    set step_x [expr {ceil(2.0 * $width / $site_width) * $site_width}]
+    set columns [expr {max(1, int(($x1 - $x0) / $step_x))}]
+    set rows [expr {int(ceil([llength $group] / double($columns)))}]
+    set step_y [expr {max(1, int(($y1 - $y0) / $row_height / $rows)) * $row_height}]
+    set index 0
+    foreach inst $group {
+      set x [expr {ceil($x0 / $site_width) * $site_width + ($index % $columns) * $step_x}]
+      set y [expr {ceil($y0 / $row_height) * $row_height + ($index / $columns) * $step_y}]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr index
+    }
+    puts [format "report: %d registers matching %s held in %.1f %.1f %.1f %.1f um for global placement" \
+      [llength $group] $pattern $x0 $y0 $x1 $y1]
+  }
+  return $anchored
+}
+
+# Legalize placement, letting a cell move as far as the level allows
+# At the top, repair buffers can fall beside a slice with the nearest legal site 50 um away, in the centre channel.
+proc legalize {} {
+  global legalize_displacement
+  detailed_placement -max_displacement $legalize_displacement
+}

@@ -123,7 +123,7 @@ foreach entry $macro_clocks {
 }
 
 # Legalize the tree buffers
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Read the constraints again against the built tree
@@ -149,7 +149,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin 
 report_corners "after repair"
 
 # Legalize the repair buffers
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

@@ -78,10 +78,11 @@ proc repair_around_routes {args} {
   }
   flow_error "repair_timing stopped on RSZ-0074 twenty times"
 }
-# Setup repair only resizes and swaps Vt here, so that the routed database keeps its buffers.
-repair_around_routes -setup -setup_margin $clock_setup_margin -repair_tns 100 \
-  -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
+# Every signal wire is routed again below, so the repair may buffer and clone as at global route.
+repair_design
+repair_around_routes -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_around_routes -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+report_corners "eco repaired on the routed wires"
 
 # Legalize the new and resized cells only, holding the rest where they are routed
 set held {}
@@ -94,7 +95,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-detailed_placement
+legalize
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -122,18 +123,37 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-dict for {name net} $changed {
+puts "report: the ECO changed the pins or cells of [dict size $changed] nets"
+
+# Take the wires off every signal net, keeping the global routes as guides
+# A detailed route over the old wires rerouted every net beside them and left over a million markers
+# (runs/signoff_first.rst), so every signal net is routed again inside the guides, as the routed stage did.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "report: ECO rewires [dict size $changed] nets"
+puts "report: wires taken off $destroyed signal nets"
 
-# Route the changed nets
+# Route the changed nets globally, then every net in detail
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 puts "report: [detailed_route_num_drvs] router violations left after the ECO"
+
+# Extract the new wires and report slack as the final stage will see it
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/eco_after.spef
+}
+report_corners "eco routed"
 global_connect
 check_supplies $block
 write_db $build_dir/eco.odb

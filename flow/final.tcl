@@ -5,7 +5,7 @@ source flow/$level.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # Fill every row gap

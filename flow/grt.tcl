@@ -29,24 +29,27 @@ estimate_parasitics -global_routing
 report_corners "grt before repair"
 
 # Repair slew and capacitance on the routed wires, then reroute what moved
-repair_design
 global_route -start_incremental
-detailed_placement
+repair_design
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
 
-# Repair setup, then hold at both corners, then reroute what moved
+# Repair setup, then hold at both corners, then slew again where timing repair moved buffers, then reroute what moved
 # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
 unset_dont_use $hold_cells
+global_route -start_incremental
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
-global_route -start_incremental
-detailed_placement
+repair_design
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt -allow_congestion
 check_placement -verbose
 
 # Route every net again with the router's full rip-up iterations
 # The incremental router leaves some overflow after repair where the first full route had none. This route stops on any overflow, since it runs without -allow_congestion.
+# Repair after it stops with EST-0104 (inconsistent parasitics state) in this OpenROAD, so what it gives back is left to
+# the ECO stage, which repairs on the extracted routed wires.
 global_route -congestion_report_file $build_dir/grt_congestion_final.rpt
 global_connect
 check_supplies $block

@@ -37,18 +37,29 @@ set scan_chains_by_clock [list core_clk $scan_chains]
 # Taps every 25 um keep every cell within the kit's 30 um of a tap, beside macros too.
 set tap_pitch 25
 set place_density 0.62
+# The legalizer's reach in sites and rows: the placer's default.
+set legalize_displacement {500 100}
+
+# The global placer places every register freely.
+proc register_anchors {block} {
+  return {}
+}
 set setup_margin 0.0
 
 # Clock tree
-# Hold is repaired 6 ps beyond zero at both corners, because flat timing at the top reads hold inside a block a few ps worse.
+# Hold is repaired 8 ps beyond zero at both corners, because flat timing at the top reads hold inside a block a few ps
+# worse. The first routed slice lost 11 ps of hold from global to detailed route (runs/signoff_first.rst); the ECO stage
+# repairs that on the extracted wires.
 set timing_corners {SS FF}
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_tag
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag]
 set sram_clock_buffer BUFx8_ASAP7_75t_$primary_tag
-set clock_cluster_size 20
-set clock_cluster_diameter 50
+# Leaf clusters of 30 um at most, because a 50 um leaf of 21 flops gave 78 ps of clock slew at TT (limit 60) on the first
+# routed slice.
+set clock_cluster_size 16
+set clock_cluster_diameter 30
 set clock_setup_margin 0.0
-set hold_margin 6.0
+set hold_margin 8.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing

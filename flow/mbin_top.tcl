@@ -45,6 +45,36 @@ set scan_chains_by_clock [list core_clk $core_chains reg_clk [list [list {scan_i
 # Taps every 25 um keep every cell within the kit's 30 um of a tap, beside macros too.
 set tap_pitch 25
 set place_density 0.55
+
+# The legalizer's reach in um: 65 um either way, because the vertical channel has no rows beside the slices and a
+# repair buffer that falls there has its nearest legal site in the centre channel or a strip.
+set legalize_displacement {65 65}
+
+# Register groups held in their strips while the global placer runs
+# With the channels kept free of logic, the placer put the intake in the east strip, so that the primitive port and the
+# four bin words crossed the centre channel, and the receive length FIFOs of slices 0 and 2 in the west strip, 300 um
+# from the merger (-537 ps at placement). The intake's registers are held in the west strip beside the west slices' bin
+# pins, the length FIFOs' registers in the east strip beside the merger.
+proc register_anchors {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set cluster_x0 1e12
+  set cluster_x1 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mbin_slice"} {
+      set cluster_x0 [expr {min($cluster_x0, [[$inst getBBox] xMin])}]
+      set cluster_x1 [expr {max($cluster_x1, [[$inst getBBox] xMax])}]
+    }
+  }
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set west_x0 [expr {[$core xMin] / double($dbu) + 1.0}]
+  set west_x1 [expr {$cluster_x0 / double($dbu) - 1.0}]
+  set east_x0 [expr {$cluster_x1 / double($dbu) + 1.0}]
+  return [list \
+    [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
+    [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
+      [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]]]
+}
 set setup_margin 0.0
 
 # Clock tree
@@ -53,14 +83,16 @@ set timing_corners {SS FF}
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_tag
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag]
 set sram_clock_buffer BUFx8_ASAP7_75t_$primary_tag
-set clock_cluster_size 20
-set clock_cluster_diameter 50
+# Leaf clusters of 30 um at most, as in the slice, where 50 um leaves broke the 60 ps clock slew limit at TT.
+set clock_cluster_size 16
+set clock_cluster_diameter 30
 set clock_setup_margin 0.0
 set hold_margin 6.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The upper layers keep more of their tracks, because the centre channel is the only horizontal way past the slices.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 
 # Checks
 # The 2:1 outline leaves the strips sparse, so only a ceiling applies.

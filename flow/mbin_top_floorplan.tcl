@@ -115,8 +115,44 @@ set east_pins [port_names {axi_*}]
 place_edge_pins $west_pins 0 $edge_pin_layer $die_height $pin_step $pin_length
 place_edge_pins $east_pins $die_width $edge_pin_layer $die_height $pin_step $pin_length
 
-# Place register, reset and scan pins on the south edge under the east strip, on M5 tracks
-set south_pins [port_names {reg_clk reg_rst_n csr_* scan_*}]
+# Place each slice's scan ports on the south edge under its column, below its own scan pins, on M5 tracks
+# The slices' scan pins face the centre channel, so these nets leave it upright on M7 over the slices, and the channel keeps its
+# horizontal tracks for the flush streams. Slices 0 and 2 share the west column, 1 and 3 the east one.
+set scan_mterm [$slice_master findMTerm {scan_in[0]}]
+if {$scan_mterm eq "NULL"} {
+  flow_error "the slice view has no scan_in\[0\]"
+}
+set slice_scan_pin_x [expr {[[$scan_mterm getBBox] xMin] / double($dbu)}]
+set slice_scan_pins {}
+foreach column {0 1} {
+  set names {}
+  foreach index [list $column [expr {$column + 2}]] {
+    set first [expr {16 * $index}]
+    set last [expr {$first + 15}]
+    foreach direction {scan_in scan_out} {
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$direction\[$bit\]"
+      }
+    }
+  }
+  set scan_pin_x [expr {$slice_x($column) + $slice_scan_pin_x}]
+  set span [expr {[llength $names] * $pin_step}]
+  set x [expr {floor(($scan_pin_x - $span / 2.0) / 0.048) * 0.048 + 0.012}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $south_pin_layer -location [list $x 0] \
+      -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+    lappend slice_scan_pins $name
+    set x [expr {$x + $pin_step}]
+  }
+}
+
+# Place register, reset, scan enable and the top's own scan ports on the south edge under the east strip, on M5 tracks
+set south_pins {}
+foreach name [port_names {reg_clk reg_rst_n csr_* scan_*}] {
+  if {$name ni $slice_scan_pins} {
+    lappend south_pins $name
+  }
+}
 set span [expr {[llength $south_pins] * $pin_step}]
 set east_x0 [expr {$cluster_x + $cluster_width}]
 set x [expr {floor(($east_x0 + ($core_x1 - $east_x0 - $span) / 2.0) / 0.048) * 0.048 + 0.012}]
@@ -125,7 +161,55 @@ foreach name $south_pins {
     -pin_size [list 0.024 $pin_length] -force_to_die_boundary
   set x [expr {$x + $pin_step}]
 }
-set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $south_pins]}]
+set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $slice_scan_pins] + [llength $south_pins]}]
 if {$placed != [llength [get_ports *]]} {
   flow_error "placed $placed pins of [llength [get_ports *]]"
 }
+
+# Keep logic out of the slice channels
+# The centre channel is the only horizontal way from the west column to the east strip, since the slices block M1 to M6
+# and M7 runs upright. Logic placed in it took the tracks that the flush streams need (first top global route,
+# runs/top_grt.rst). Its blockage is soft, so repair buffers and repeaters still legalize into it.
+# The vertical channel has no rows beside the slices: a repair buffer there at mid-height left a net that could only
+# run straight across a slice, where no horizontal layer is free, and the router found no way round it.
+set slice_bottom [lindex $slice_place(0) 1]
+set channel_y0 [expr {$slice_bottom + $slice_height}]
+set channel_y1 [expr {$channel_y0 + $slice_channel_y}]
+set channel_x0 [expr {$slice_x(0) + $slice_width}]
+set channel_x1 $slice_x(1)
+set blockage [odb::dbBlockage_create $block [expr {round($slice_x(0) * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+  [expr {round(($cluster_x + $cluster_width) * $dbu)}] [expr {round($channel_y1 * $dbu)}]]
+$blockage setSoft
+puts [format "floorplan: soft placement blockage %.3f %.3f %.3f %.3f um" \
+  $slice_x(0) $channel_y0 [expr {$cluster_x + $cluster_width}] $channel_y1]
+
+# Cut the rows out of the vertical channel beside the slices, before the taps, so that the row ends get their end caps
+set cut_x0 [expr {round($channel_x0 * $dbu)}]
+set cut_x1 [expr {round($channel_x1 * $dbu)}]
+set keep_y0 [expr {round($channel_y0 * $dbu)}]
+set keep_y1 [expr {round($channel_y1 * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keep_y0 && [$box yMax] <= $keep_y1} {
+    continue
+  }
+  if {[$box xMin] >= $cut_x0 || [$box xMax] <= $cut_x1} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_x0 - $x0) / $site_width}]
+  set east_start [expr {$x0 + int(ceil(($cut_x1 - $x0) / double($site_width))) * $site_width}]
+  set east_sites [expr {($x1 - $east_start) / $site_width}]
+  odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  incr cut
+}
+puts [format "floorplan: %d rows cut between x = %.3f and %.3f um beside the slices" $cut $channel_x0 $channel_x1]

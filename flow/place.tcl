@@ -16,9 +16,13 @@ global_connect
 read_constraints
 set_dont_use $dont_use_cells
 
-# Place globally
+# Place globally, with any register groups that the level anchors held in their areas
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set anchored [anchor_register_groups $block [register_anchors $block]]
 global_placement -density $place_density -timing_driven -skip_io
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # Stitch chains by location
 scan_stitch $block $scan_chains_by_clock
@@ -35,7 +39,7 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
