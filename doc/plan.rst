@@ -653,14 +653,16 @@ planning estimate was 28,000 cells at 0.136 um2, 3,808 um2, growing by 24% to
 about 4,722 um2 with repair buffers, scan flops and taps, which gave an outline
 of 142.992 x 100.44 um.
 
-The outline now follows the frozen netlist. It synthesizes to 24,094 cells and
-3,085.8 um2, and placement measured a growth of 14.1% to 3,522 um2 with scan
-flops, port buffers, repair buffers and taps. At 54% this needs 6,522 um2 of
-rows besides the 5,617.9 um2 of the eight macros (16.72 x 42 um each), or
-12,140 um2. At about 1.4:1 the height is 348 rows (93.96 um), and the width
-rounds up to 300 x 0.432 um, so the outline is 129.6 x 93.96 um (1.38:1).
-The core is inset by one site and two rows on each side, which takes 1.6 points,
-so placement reads 55.6% (``make slice`` at the commit that records this).
+The outline now follows the frozen netlist and the routed slice's growth. It
+synthesizes to 24,094 cells and 3,085.8 um2. Placement first measured a growth
+of 14.1%, which gave 129.6 x 93.96 um; routed with its clock tree, hold buffers
+and ECO, that slice reached 3,760.7 um2 (a growth of 21.9%) and 59.3%. The
+sizing now uses a factor of 1.25: the routed growth and the 1.6 points that the
+core's inset takes. At 54% this needs 12,761 um2 of core with the eight macros
+(5,617.9 um2, 16.72 x 42 um each). At about 1.4:1 the height is 356 rows
+(96.12 um) and the width 308 x 0.432 um, so the outline is 133.056 x 96.12 um
+(1.38:1). Global route reads 54.1% (``make slice-gds`` at the commit that
+records this).
 
 Buffer 0 is a 2 x 2 block of macros at the west edge and buffer 1 the same at
 the east edge. In each block bank 0 is the west column (MY) and bank 1 the east
@@ -774,6 +776,25 @@ register port, ``reg_clk`` and ``reg_rst_n`` are on the south edge at the
 south end of the east strip, and the scan ports on the south edge under the
 west strip, the vertical channel and the east strip. The 64 scan ports of the
 east slices fit under the 10.8 um vertical channel on every second M5 track.
+
+As built, the top follows the slice's outline: 417.096 x 208.44 um (772 rows,
+2.00:1), with the slices at x = 24.192 and 168.048 um and y = 2.16 (R0) and
+110.16 um (MX), a centre channel of 11.88 um, a vertical channel of 10.8 um, a
+west strip of 22.032 um and an east strip of 113.832 um (``make top``). The
+first global route of the top did not converge, and the reading of its
+congestion changed the plan in five ways (``runs/top_grt.rst``):
+
+- Each slice's 32 scan ports sit on the south edge under its column, below the
+  slice's own scan pins, so that scan wires leave the centre channel upright on
+  M7 over the slices rather than along it.
+- A soft placement blockage keeps the placer's logic out of the centre channel;
+  repair buffers and repeaters still legalize there.
+- The vertical channel has no rows beside the slices, so that no repair buffer
+  sits where its only way east or west is straight across a slice.
+- The intake's registers are held in the west strip, and the receive length
+  FIFOs' and the AXI write data registers in the east strip, while the global
+  placer runs; the logic between them follows.
+- M4 and M5 keep 85% of their tracks in global routing and M6 and M7 90%.
 
 Pin rules
 ~~~~~~~~~

@@ -126,11 +126,12 @@ foreach entry $macro_clocks {
 legalize
 estimate_parasitics -placement
 
-# Read the constraints again against the built tree
+# Read the constraints again against the built tree and its wires
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets
 
 # Report the tree and slack before repair
 foreach corner $timing_corners {

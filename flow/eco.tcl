@@ -24,9 +24,10 @@ estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
+read_port_budgets
 report_corners "routed"
 
-# Record each instance's master and place, and each net's pins
+# Record a net's pins
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -34,31 +35,7 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set net_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set net_pins [$net getName] [net_signature $net]
-}
 
-# Port register alignment
-# Registers within 20 ps of the mean stay, inside the 30 ps that sign-off allows on this kit.
-set port_clocks {core_clk}
-set port_skew_tolerance 20.0
-set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
-
-# Bring the port registers to the clock's mean arrival, then repair setup, then hold at both corners
-# The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
-global_route -start_incremental
-foreach clock $port_clocks {
-  align_port_registers $clock $slow_corner $port_skew_tolerance $port_clock_buffer 3
-}
-unset_dont_use $hold_cells
 # Repair, holding back each net whose route the resizer can't rebuild
 # On the routed database the resizer stops on a few nets with RSZ-0074; such a net is set dont_touch and the repair runs again.
 proc repair_around_routes {args} {
@@ -78,82 +55,127 @@ proc repair_around_routes {args} {
   }
   flow_error "repair_timing stopped on RSZ-0074 twenty times"
 }
-# Every signal wire is routed again below, so the repair may buffer and clone as at global route.
-repair_design
-repair_around_routes -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_around_routes -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
-report_corners "eco repaired on the routed wires"
 
-# Legalize the new and resized cells only, holding the rest where they are routed
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $before [$inst getName]] master location
-    if {$master eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+# Port register alignment
+# Registers within 20 ps of the mean stay, inside the 30 ps that sign-off allows on this kit, unless the level asks
+# for less: the top's budgets count from a register about 40 ps after the mean (runs/top_grt.rst).
+set port_clocks {core_clk}
+set port_skew_tolerance [expr {[info exists port_register_tolerance] ? $port_register_tolerance : 20.0}]
+set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
+
+# One round: repair on the extracted wires, legalize what changed, take every signal wire off, route again, extract
+# Every signal wire is routed again, so the repair may buffer and clone as at global route. A detailed route over the
+# old wires rerouted every net beside them and left over a million markers (runs/signoff_first.rst), so every signal
+# net is routed again inside the guides, as the routed stage did. The reroute gives back 17 to 30 ps of setup on the
+# slice (runs/slice_eco.rst), so the repair aims 40 ps above zero at least, and a second round repairs what is still
+# missed.
+# Vt swaps after the reroute left 33 nets open, since the flavours' pin shapes differ, so nothing changes after it.
+proc eco_round {round} {
+  global block build_dir hold_cells hold_margin clock_setup_margin eco_setup_margin timing_corners platform_dir
+  global min_routing_layer max_routing_layer port_clocks slow_corner port_skew_tolerance port_clock_buffer
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set net_pins [$net getName] [net_signature $net]
     }
   }
-}
-legalize
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Take the wires off every net whose pins, or whose cells' masters or places, changed
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
+  # Bring the port registers to the clock's mean arrival, then repair slew, setup, then hold at both corners
+  # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
+  # The slew margin keeps pins off the limit, which one port register's input missed by 0.3 ps after a reroute.
+  global_route -start_incremental
+  foreach clock $port_clocks {
+    align_port_registers $clock $slow_corner $port_skew_tolerance $port_clock_buffer 3
+  }
+  unset_dont_use $hold_cells
+  repair_design -slew_margin 10
+  repair_around_routes -setup -setup_margin [expr {max($eco_setup_margin, 40.0)}] -repair_tns 100
+  repair_around_routes -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+  report_corners "eco round $round repaired on the routed wires"
+
+  # Legalize the new and resized cells only, holding the rest where they are routed
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $before [$inst getName]] master location
+      if {$master eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
       }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  legalize
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net]} {
-    dict set changed $name $net
-  }
-}
-puts "report: the ECO changed the pins or cells of [dict size $changed] nets"
+  check_placement -verbose
 
-# Take the wires off every signal net, keeping the global routes as guides
-# A detailed route over the old wires rerouted every net beside them and left over a million markers
-# (runs/signoff_first.rst), so every signal net is routed again inside the guides, as the routed stage did.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+  # Count the nets whose pins, or whose cells' masters or places, changed
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} &&
+        (![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net])} {
+      dict set changed $name 1
+    }
+  }
+  puts "report: ECO round $round changed the pins or cells of [dict size $changed] nets"
+
+  # Take the wires off every signal net, keeping the global routes as guides, and route again
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "report: wires taken off $destroyed signal nets"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "report: [detailed_route_num_drvs] router violations left after ECO round $round"
+
+  # Write the routed database before extraction, which drops the router's patches: written after it, the slice lost
+  # its min-area and via-enclosure patches (hundreds of Min_Area and 9,547 V1.M2.EN.2 faults at sign-off).
+  global_connect
+  check_supplies $block
+  write_db $build_dir/eco.odb
+
+  # Extract the new wires and report slack as the final stage will see it
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_after.spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $build_dir/eco_after.spef
+  }
+  read_port_budgets
+  report_corners "eco round $round routed"
+}
+
+# Run rounds until setup and hold are met on the new wires, two at most
+for {set round 1} {$round <= 2} {incr round} {
+  eco_round $round
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    break
   }
 }
-puts "report: wires taken off $destroyed signal nets"
 
-# Route the changed nets globally, then every net in detail
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "report: [detailed_route_num_drvs] router violations left after the ECO"
-
-# Extract the new wires and report slack as the final stage will see it
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_after.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/eco_after.spef
-}
-report_corners "eco routed"
-global_connect
-check_supplies $block
-write_db $build_dir/eco.odb
+puts "report: eco.odb holds the last round's routed database"

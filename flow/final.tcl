@@ -20,6 +20,24 @@ global_connect
 check_placement -verbose
 check_supplies $block
 
+# Give a net of its own name to each net that carries a port's name but is not on that port
+# A Verilog netlist reads a net of a port's name as the port. Once the synthesis buffers were removed, the slice's
+# tie-low net kept the name scan_out[0] while the port sat on the scan chain's output net, and the netlist then drove
+# the port from both (sign-off's structure check: drivers that can fight on scan_out[0]).
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL" && $port_net ne "NULL" && [$other getId] != [$port_net getId]} {
+    set new_name "[$bterm getName]_internal"
+    regsub -all {[\[\]]} $new_name _ new_name
+    $other rename $new_name
+    puts "report: net [$bterm getName] is not on its port; renamed $new_name"
+    incr renamed
+  }
+}
+puts "report: $renamed nets renamed off port names"
+
 # Write the hand-off database, DEF and netlist before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
@@ -39,6 +57,7 @@ set_propagated_clock [all_clocks]
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/final.spef
 }
+read_port_budgets
 report_corners "final"
 foreach corner $timing_corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \

@@ -26,22 +26,25 @@ pin_access
 set overflow [global_route_overflow -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion -verbose]
 puts "report: global route overflow $overflow before repair"
 estimate_parasitics -global_routing
+read_port_budgets
 report_corners "grt before repair"
 
 # Repair slew and capacitance on the routed wires, then reroute what moved
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
 
 # Repair setup, then hold at both corners, then slew again where timing repair moved buffers, then reroute what moved
 # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
+# Timing repair runs outside an incremental routing session: inside one, the top's stopped on GRT-0228 (a horizontal
+# edge usage of 65535, an underflow) in its first iteration.
 unset_dont_use $hold_cells
-global_route -start_incremental
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
-repair_design
+repair_design -slew_margin 10
+global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt -allow_congestion
 check_placement -verbose
@@ -54,6 +57,7 @@ global_route -congestion_report_file $build_dir/grt_congestion_final.rpt
 global_connect
 check_supplies $block
 estimate_parasitics -global_routing
+read_port_budgets
 
 # Report slack, cells and the layout
 report_corners "grt"

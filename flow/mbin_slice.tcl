@@ -6,10 +6,11 @@ set extra_lefs {}
 set extra_libs {}
 
 # Floorplan
-# The growth factor covers taps, scan flops and repair on top of the synthesized area, as measured at placement.
+# The growth factor covers taps, scan flops, the clock tree and every repair on top of the synthesized area, as measured
+# on the routed slice after its ECO (3,085.8 to 3,760.7 um2, 1.219), with 1.6 points more for the core's inset rows.
 set aspect_ratio 1.4
 set target_utilization 0.54
-set growth_factor 1.141
+set growth_factor 1.25
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0
@@ -37,8 +38,8 @@ set scan_chains_by_clock [list core_clk $scan_chains]
 # Taps every 25 um keep every cell within the kit's 30 um of a tap, beside macros too.
 set tap_pitch 25
 set place_density 0.62
-# The legalizer's reach in sites and rows: the placer's default.
-set legalize_displacement {500 100}
+# The legalizer's reach in um: the placer's default of 500 sites and 100 rows.
+set legalize_displacement {27 27}
 
 # The global placer places every register freely.
 proc register_anchors {block} {
@@ -59,6 +60,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_$primary_tag
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_setup_margin 0.0
+set eco_setup_margin 15.0
 set hold_margin 8.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 

@@ -55,6 +55,9 @@ set legalize_displacement {65 65}
 # four bin words crossed the centre channel, and the receive length FIFOs of slices 0 and 2 in the west strip, 300 um
 # from the merger (-537 ps at placement). The intake's registers are held in the west strip beside the west slices' bin
 # pins, the length FIFOs' registers in the east strip beside the merger.
+# The AXI write data registers followed the staging macros' pins over 100 um, so that axi_wready's load enable ran
+# through a chain of twelve buffers (-153 ps at global route, runs/top_grt.rst). They are held in a 44 um band beside
+# the macros, level with the write data pins.
 proc register_anchors {block} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -70,7 +73,15 @@ proc register_anchors {block} {
   set west_x0 [expr {[$core xMin] / double($dbu) + 1.0}]
   set west_x1 [expr {$cluster_x0 / double($dbu) - 1.0}]
   set east_x0 [expr {$cluster_x1 / double($dbu) + 1.0}]
+  set staging_x0 1e12
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set staging_x0 [expr {min($staging_x0, [[$inst getBBox] xMin] / double($dbu))}]
+    }
+  }
   return [list \
+    [list {^axi_w(data|strb)} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
+      [expr {$staging_x0 - 2.0}] [expr {$middle_y + 22.0}]] \
     [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
     [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]]]
@@ -87,6 +98,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_$primary_tag
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_setup_margin 0.0
+set eco_setup_margin 30.0
+# Port registers more than 5 ps before the clock's mean arrival get a clock buffer in the ECO. The AXI registers sat
+# 50 to 80 ps early after the tree, and the port budgets count from a register about 40 ps after the mean.
+set port_register_tolerance 5.0
 set hold_margin 6.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 

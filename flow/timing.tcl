@@ -83,3 +83,12 @@ proc align_port_registers {clock corner tolerance_ps buffer_cell rounds} {
   }
   puts "report: $inserted clock buffers delay port registers"
 }
+
+# Read the constraints again once the wires are annotated
+# The port budgets count from the register nearest the clock's mean arrival, chosen when the SDC is read. Read before
+# any parasitics, the top's reference register sat 40 to 70 ps later than the mean on its wires (runs/top_grt.rst).
+proc read_port_budgets {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}

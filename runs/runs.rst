@@ -173,6 +173,61 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,321
      - 28,835
      - top_cts.rst
+   * - top global route after the channel fixes (five iterations)
+     - top
+     - global route trial
+     - -118.7 (placement)
+     - -9,510
+     - not judged
+     - 0
+     - not run
+     - 4,214
+     - 27,369
+     - top_grt.rst
+   * - slice, ECO in the chain, outline 129.6 x 93.96 um
+     - slice
+     - ECO, fill, GDS
+     - -15.7
+     - -202.9
+     - +6.0 at FF
+     - 0
+     - 0 router violations
+     - 3,761
+     - 25,328
+     - slice_eco.rst
+   * - slice, outline 133.056 x 96.12 um, Vt swaps after the ECO's reroute
+     - slice
+     - sign-off
+     - +9.2 (flow); sign-off passed slack
+     - 0
+     - +7.3 at FF
+     - 0
+     - 33 open nets (lvs)
+     - 3,765
+     - 25,358
+     - slice_eco.rst
+   * - slice, two ECO rounds, database written before extraction
+     - slice
+     - sign-off
+     - -7.8
+     - -62.3
+     - +7.3 at FF
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 3,704
+     - 25,395
+     - slice_eco.rst
+   * - top, first route, GDS and sign-off
+     - top
+     - sign-off
+     - -98.0
+     - -7,616 (flow)
+     - +0.8 at FF (flow)
+     - 0
+     - 1 router violation (M4 spacing at the staging macros)
+     - 4,377
+     - 28,445
+     - top_route.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -7,15 +7,36 @@ mbin_slice,bench_idle_start_ns,12444
 mbin_slice,bench_merge_rate,3.576
 mbin_slice,bench_workload_end_ns,12244
 mbin_slice,bench_workload_start_ns,791
-mbin_slice,cell_area_um2,3567.96
-mbin_slice,core_area_um2,11957
-mbin_slice,die_area_um2,12177.2
+mbin_slice,cell_area_um2,3704.08
+mbin_slice,core_area_um2,12563.5
+mbin_slice,die_area_um2,12789.3
 mbin_slice,excepted_endpoints,0
 mbin_slice,exceptions,1
-mbin_slice,hold_slack_ns,-0.008021
+mbin_slice,hold_slack_ns,0.007337
 mbin_slice,period_ns,1
-mbin_slice,power_mw,37.0754
-mbin_slice,setup_slack_ns,-0.064983
+mbin_slice,power_mw,37.2066
+mbin_slice,setup_slack_ns,-0.007813
 mbin_slice,synth_cells,24094
 mbin_slice,timed_endpoints,17592
-mbin_slice,wire_length_um,207901
+mbin_slice,wire_length_um,156303
+mbin_top,bench_dense_beat_rate,0.962
+mbin_top,bench_dense_merge_rate,2.77
+mbin_top,bench_flush_latency,18
+mbin_top,bench_idle_end_ns,14444
+mbin_top,bench_idle_start_ns,12444
+mbin_top,bench_merge_rate,3.576
+mbin_top,bench_workload_end_ns,12244
+mbin_top,bench_workload_start_ns,791
+mbin_top,cell_area_um2,4223.97
+mbin_top,core_area_um2,84255.8
+mbin_top,die_area_um2,86939.5
+mbin_top,excepted_endpoints,308
+mbin_top,exceptions,9
+mbin_top,hold_slack_ns,0.002704
+mbin_top,max_delays_ns,11
+mbin_top,period_ns,1
+mbin_top,power_mw,23.2566
+mbin_top,setup_slack_ns,-0.098026
+mbin_top,synth_cells,26619
+mbin_top,timed_endpoints,19966
+mbin_top,wire_length_um,284356

@@ -8,72 +8,84 @@ per tile, through an AXI4 write master. Four hardened slices (`mbin_slice`)
 bin the tiles under one top (`mbin_top`), on ASAP7 at 1.0 GHz, with 35 SRAM
 macros of the new memory release (no `fakeram_256x128`).
 
-![Placed top](runs/mbin_top_place_small.png)
+![Routed top](runs/mbin_top_final_small.png)
 
-The placed top at commit 65ba26f (`runs/mbin_top_place.png`): four
-slices in a 2 x 2 cluster, the intake in the centre channel, merger, AXI master,
+The routed top (`runs/mbin_top_final.png`, run recorded in
+`runs/top_route.rst`): four slices in a 2 x 2 cluster, the intake in the west
+strip, the flush streams in the centre channel, and merger, AXI master,
 staging macros and registers in the east strip.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it (records in `runs/`).
-Nothing is signed off yet. The slice has been routed and run through sign-off
-once (`SIGNOFF OPEN`); the top has a clock tree and no routing. Placement
-figures use ideal clocks, and every figure rests on the typical-only SRAM
-timing views, so they are estimates.
+Each figure names the run that gave it (records in `runs/`). Nothing is
+signed off yet: both levels are routed, streamed and run through sign-off
+(`SIGNOFF OPEN` on the slice and the top). Every figure rests on the
+typical-only SRAM timing views, so timing figures are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice, routed and extracted: -65.0 ps (sign-off); top after its clock tree: -31.2 ps | `runs/signoff_first.rst`; `make top-gds` (stopped in global route, `runs/top_cts.rst`) |
-| hold at every corner | slack >= 0 | slice, routed: -8.0 ps at FF, -2.9 ps at TT, one shift path (sign-off); top after its clock tree: +6.0 ps at FF | `runs/signoff_first.rst` |
-| clock uncertainty, port budgets, derates | locked limits | slice: sign-off's `sdc`, `constrained` and `exceptions` pass on the routed slice; top: pass in the early run | `runs/signoff_first.rst`; `make ci` |
-| flush latency | <= 20 core cycles | 18 | bench run `latency`, also in `runs/signoff_first.rst` |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice: -7.8 ps, 12 of 8,703 endpoints (sign-off); top: -98.0 ps, 243 of 9,684 endpoints (sign-off) | `runs/slice_eco.rst`, `runs/top_route.rst` |
+| hold at every corner | slack >= 0 | slice: met at SS, TT and FF, +7.3 ps worst (sign-off); top: met at SS, TT and FF (sign-off) | as above |
+| clock uncertainty, port budgets, derates | locked limits | slice and top: sign-off's `sdc`, `constrained` and `exceptions` pass | as above |
+| flush latency | <= 20 core cycles | 18 | bench run `latency` |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` (45b2d78) |
 | merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` |
-| slice size | about 28,000 cells | 24,094 synthesized, 25,412 placed and routed with 2,200 taps | `runs/signoff_first.rst` |
-| top's own size | about 15,000 cells | 26,619 after synthesis, 28,835 after the clock tree: open | `make top-gds` |
-| slice outline and utilization | about 1.4:1 at 54% | 129.6 x 93.96 um (1.38:1), 55.6% placed, 57.3% routed | `runs/slice_route.rst`, `make check-utilization-mbin_slice` |
-| top outline | about 2:1, channels <= 12 um | 408.456 x 204.120 um (2.00:1), channels 10.8 and 11.88 um | `make top` floorplan check |
-| SLVT share | <= 32% of cells | slice 10.5% of logic cells on the final netlist; top 9.3% after its clock tree | `make check-slvt-mbin_slice SLVT_STAGE=final` |
-| idle power | <= 15% of full load, standard cells | slice 1.0% (0.056 mW idle against 5.53 mW at full load; the top gates the slice's clock when no batch is open); top not measured | `make idle-power-mbin_slice`, `runs/signoff_first.rst` |
-| static IR drop | <= 1.0% slice, 2.0% top | slice 0.35% (2.45 mV) from its M6 pins; top not measured | `runs/signoff_first.rst` |
+| slice size | about 28,000 cells | 24,094 synthesized, 25,395 routed with 2,236 taps | `runs/slice_eco.rst` |
+| top's own size | about 15,000 cells | 26,619 after synthesis, 28,445 routed: open | `runs/top_route.rst` |
+| slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.3% routed | `runs/slice_eco.rst`, own utilization check |
+| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), channels 10.8 and 11.88 um | `runs/top_grt.rst` |
+| SLVT share | <= 32% of cells | slice 5.9% (final netlist); top 7.8% (routed) | own SLVT check |
+| idle power | <= 15% of full load, standard cells | slice 1.0% on the slice of 8bf31b1 (not measured again); top not measured | `runs/signoff_first.rst` |
+| static IR drop | <= 1.0% slice, 2.0% top | slice 0.43% (VDD), 0.36% (VSS); top 3.49% (VDD), 3.25% (VSS): open | sign-off `ir` |
 | withdrawn macro | absent everywhere | absent from both synthesized netlists, the slice's final netlist, LEF and GDS, and the installed macro set | `scripts/check_macro_set.sh` |
-| DRC, LVS, routing | clean | slice: 0 DRC violations, LVS clean, 0 router violations | `runs/signoff_first.rst` |
-| testbench | passes on RTL | 12 of 12 runs, also on the slice's synthesized and final netlists; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst`, `runs/signoff_first.rst` |
-| slice pins on the top's tracks | every pin in R0 and MX | on track; `bin_close` now has an access point at the top | `make check-pins` in `make ci` |
-| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift (placed netlist); top: 24 own chains of 113 to 197 flops, all 4,627 shift at 65ba26f | `make scan-shift-mbin_slice`; `make scan-shift-mbin_top` at 65ba26f |
+| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (sign-off); top: DRC and LVS pass with the final slice's GDS merged (`--only drc,lvs,routing,levels` run); routing: one M4 spacing fault at the abutted staging macros | sign-off `drc`, `lvs`, `routing` |
+| testbench | passes on RTL | 12 of 12 runs, also on both levels' final netlists; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst` |
+| slice pins on the top's tracks | every pin in R0 and MX | on track | `make check-pins` in `make ci` |
+| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift on the final netlist; top: 24 own chains, all 4,627 shift at 65ba26f | `scripts/scan_shift.sh` |
 
-The figures above come from the commit that adds `runs/signoff_first.rst`.
+The figures above come from the commit that adds `runs/top_route.rst`; the
+slice's are from the ECO flow of that commit, the top's from its routed
+database (its ECO did not run to its end, `runs/top_route.rst`).
 
 ## Status
 
 The design is not signed off. The RTL is frozen at 45b2d78 (see
-`doc/plan.rst`). The slice is routed and streamed, and its first sign-off run
-is open on three checks. The top has its clock tree; its first global route
-did not converge and was stopped (`runs/top_cts.rst`).
+`doc/plan.rst`). Both levels are routed and streamed, and each has a whole
+sign-off run with its figures recorded in `runs/signoff.csv`.
 
 Closed:
 - RTL of every unit at full size, with all 35 macros; the withdrawn
   `fakeram_256x128` is absent from the installed macro set and every netlist,
   LEF and GDS built.
 - Bench, coverage and mutant bars at both levels; coverage runs in CI.
-- Slice sign-off: 24 checks pass on the routed slice, among them DRC, LVS,
-  routing, power, IR (0.35%), equivalence, gate-level simulation and crossings.
+- The top's global route: the first one did not converge; the floorplan now
+  keeps logic out of the centre channel and routes with no overflow
+  (`runs/top_grt.rst`).
+- The slice's clock slew, scan-enable slew and hold misses of the first routed
+  slice (`runs/slice_eco.rst`), and its utilization (54.3% against 54%).
 - Own scripts, each seen failing on a bad input (`make check-faults-own`,
   `make check-faults-layout`): SLVT share, utilization and outline, macro set,
   flat timing, clock tree report, idle power, scan shift, four-state reset.
 
 Open (each with its figure in `signoff/pending`):
-- Slice: setup -65.0 ps at SS, hold -8.0 ps at FF, clock slew 78 ps at TT on
-  two pins, and 316 scan-enable pins over the slew limit. The post-route ECO
-  stage (`flow/eco.tcl`) exists but its detailed route broke the wiring, so
-  the layout has no ECO.
-- Top: global route, detailed route, GDS, its abstract and pin test, and its
-  sign-off run; flat timing and idle power wait for it.
+- Slice: setup -7.8 ps at SS (12 endpoints); the ECO's full reroute gives
+  back 48 to 58 ps of what it repairs (`runs/slice_eco.rst`). Every other
+  check of its whole run passes (the run's FAIL verdict names two stale
+  pending rows, removed since; `--only slack,clocks,electrical` then reads
+  OPEN on slack alone).
+- Top: setup -98.0 ps at SS, port skew 67 ps, slew on the reg_rst_n reset
+  synchronizer, IR drop 3.5% at the batch table, one M4 spacing fault at the
+  abutted staging macros, the reset crossing at `prim_ready_reg`, and the
+  levels check (needs the slice's PASS). Its ECO stopped before writing a
+  database, so its final comes from the routed database, built by hand
+  (`runs/top_route.rst`); `make top-gds` rebuilds it from global route.
+- Flat timing fails func setup and hold at SS (`signoff/pending`).
+- Idle power not measured on this commit's levels.
 - The top's own cell count is twice the plan.
 - Six slice-level mutant survivors stay, each with its reason in
   `runs/mutants.rst`.
 
+## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
