@@ -133,6 +133,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_port_budgets
 
+# Clock the registers behind a late input after the mean, where the level asks for it, so that repair works on the
+# skewed tree; the early port registers are brought to the mean with them, and the ECO aligns both again on the routed wires.
+if {[info exists late_port_registers]} {
+  set tolerance [expr {[info exists port_register_tolerance] ? $port_register_tolerance : 20.0}]
+  align_port_registers core_clk $slow_corner $tolerance BUFx4_ASAP7_75t_$primary_tag 3
+  estimate_parasitics -placement
+  read_port_budgets
+}
+
 # Report the tree and slack before repair
 foreach corner $timing_corners {
   puts "report: clock skew and latency at $corner"

@@ -93,7 +93,7 @@ proc eco_round {round} {
     align_port_registers $clock $slow_corner $port_skew_tolerance $port_clock_buffer 3
   }
   unset_dont_use $hold_cells
-  repair_design -slew_margin 10
+  repair_design_level
   repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_around_routes -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
   report_corners "eco round $round repaired on the routed wires"

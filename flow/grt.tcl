@@ -31,7 +31,7 @@ report_corners "grt before repair"
 
 # Repair slew and capacitance on the routed wires, then reroute what moved
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design_level
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
-repair_design -slew_margin 10
+repair_design_level
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt -allow_congestion

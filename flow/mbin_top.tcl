@@ -149,6 +149,14 @@ set eco_rounds 1
 # Port registers more than 5 ps before the clock's mean arrival get a clock buffer in the ECO. The AXI registers sat
 # 50 to 80 ps early after the tree, and the port budgets count from a register about 40 ps after the mean.
 set port_register_tolerance 5.0
+# Useful skew behind axi_wready: the write data register's load enable and the write queue's counts take that input
+# through its fanout of 130 registers and up to 14 logic levels, and missed its 550 ps budget by 50 ps at sign-off on
+# the top of a906073, where those registers sat up to 10 ps before the mean and every path from them had 88 ps or more
+# to spare in the flow's timing of its final database (runs/top_closure.rst). They are clocked up to 40 ps after the mean, inside the 50 ps that sign-off allows
+# port registers on this kit; a register gets a buffer of 25 ps only while it stays at or below 40 ps, and only while
+# its own paths keep 45 ps.
+set late_port_registers {axi_wready 40.0}
+set late_port_step 25.0
 # The raw resets carry no port budget, only a maximum delay to their synchronizers: registers on them are left where
 # the tree puts them. Counted as port registers, the reset synchronizer's output register was delayed with them, and the
 # slice gates' enable paths that it starts lost 80 ps in the ECO (runs/top_route.rst).
@@ -160,6 +168,10 @@ set hold_margin 25.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
+# Repair buffers every 100 um at most: two 160 and 190 um nets that the ECO's reroute put on M2 and M3 reached 0.34 and
+# 0.36 ns of slew at the next buffer against 0.32 ns (wire2473/A, wire2679/A on the top of a906073), where the repair's
+# own longest wire, from the estimated wire RC, had let them pass.
+set max_wire_length_um 100
 # The upper layers keep more of their tracks, because the centre channel is the only horizontal way past the slices.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 

@@ -34,9 +34,29 @@ proc global_route_overflow {args} {
   return $overflow
 }
 
+# The worst setup slack in ps of the paths that start at a register and end outside a set of registers
+# Paths into the set are left out, since their endpoints move with the register. The first 200 paths in slack order
+# are read; where all of them end inside the set, the last one's slack bounds the rest.
+proc launch_slack_outside {instance inside} {
+  set bound 1e9
+  foreach path [find_timing_paths -from [get_cells $instance] -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set bound $slack
+    set pin [get_property $path endpoint]
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] == 0 || ![dict exists $inside [get_full_name $cells]]} {
+      return $slack
+    }
+  }
+  return $bound
+}
+
 # Delay the clock of port registers that the tree reaches early, one buffer a round
 # Sign-off wants the registers on port paths near the clock's mean arrival, and the tree clocks the edge registers early.
 # A buffer goes in front of each early register's clock pin, shared by the early registers of one leaf net.
+# A level may clock the registers behind a late input after the mean, for useful skew: ::late_port_registers lists
+# {port_pattern offset_ps} pairs. Such a register gets a buffer while the buffer's step of ::late_port_step ps keeps
+# it at or below its offset, and only while its paths to other registers and ports keep that step plus 20 ps of setup slack.
 proc align_port_registers {clock corner tolerance_ps buffer_cell rounds} {
   set block [ord::get_db_block]
   set registers {}
@@ -53,13 +73,31 @@ proc align_port_registers {clock corner tolerance_ps buffer_cell rounds} {
     lappend registers [get_full_name $cell]
   }
   set registers [lsort -unique $registers]
+  set late [dict create]
+  if {[info exists ::late_port_registers]} {
+    foreach {pattern offset} $::late_port_registers {
+      set ports [get_ports $pattern]
+      if {[llength $ports] == 0} {
+        flow_error "late port pattern $pattern matches no port"
+      }
+      foreach cell [get_fanout -from $ports -endpoints_only -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {$name in $registers && (![dict exists $late $name] || [dict get $late $name] < $offset)} {
+          dict set late $name $offset
+        }
+      }
+    }
+  }
+  set late_step [expr {[info exists ::late_port_step] ? $::late_port_step : 25.0}]
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set mean [mean_clock_arrival $clock $corner]
     set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
     set early [dict create]
     set worst 0.0
+    set latest 0.0
     set count 0
+    set late_count 0
     dict for {pin corners} $latencies {
       set name [get_full_name $pin]
       set instance [get_full_name [get_cells -of_objects $pin]]
@@ -68,13 +106,22 @@ proc align_port_registers {clock corner tolerance_ps buffer_cell rounds} {
       }
       set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
       set worst [expr {min($worst, $offset)}]
+      set latest [expr {max($latest, $offset)}]
       incr count
-      if {$offset < -$tolerance_ps} {
+      if {[dict exists $late $instance]} {
+        incr late_count
+        set launch [launch_slack_outside $instance $late]
+        set delay [expr {$offset + $late_step <= [dict get $late $instance] && $launch >= $late_step + 20.0}]
+      } else {
+        set delay [expr {$offset < -$tolerance_ps}]
+      }
+      if {$delay} {
         set net [[sta::sta_to_db_pin $pin] getNet]
         dict lappend early [$net getName] $pin
       }
     }
-    puts [format "report: %d port registers, earliest %.1f ps from the mean of %.1f ps at %s" $count $worst $mean $corner]
+    puts [format "report: %d port registers (%d clocked late on purpose), from %.1f to %.1f ps off the mean of %.1f ps at %s" \
+      $count $late_count $worst $latest $mean $corner]
     if {[dict size $early] == 0} {
       break
     }
@@ -86,6 +133,16 @@ proc align_port_registers {clock corner tolerance_ps buffer_cell rounds} {
     puts [format "report: port register round %d, mean %.1f ps at %s, %d leaf nets delayed" $round $mean $corner [dict size $early]]
   }
   puts "report: $inserted clock buffers delay port registers"
+}
+
+# Repair slew, capacitance and fanout, with the level's longest wire where it sets one
+# The slew margin keeps pins off the limit, which one port register's input missed by 0.3 ps after a reroute.
+proc repair_design_level {} {
+  set options [list -slew_margin 10]
+  if {[info exists ::max_wire_length_um]} {
+    lappend options -max_wire_length $::max_wire_length_um
+  }
+  repair_design {*}$options
 }
 
 # Read the constraints again once the wires are annotated
