@@ -58,6 +58,10 @@ set legalize_displacement {65 65}
 # The AXI write data registers followed the staging macros' pins over 100 um, so that axi_wready's load enable ran
 # through a chain of twelve buffers (-153 ps at global route, runs/top_grt.rst). They are held in a 44 um band beside
 # the macros, level with the write data pins.
+# The write channel's control registers (the write queue, beat and table counts, the staging FIFO's count and read
+# pointer, axi_wvalid and axi_wlast) follow axi_wready's load enable. The placer put them with the burst planner at the
+# strip's south end, 150 um of wire from the axi_wready pin (runs/top_closure.rst). They are held beside the write
+# data band, level with the write channel's pins.
 # The AXI reset flag (axi_bready_reg) gates axi_awvalid and axi_wvalid and drives axi_bready: once its set pin had a tie
 # cell of its own, the raw reset's net drew it west and its paths to the east ports missed by 134 ps at placement. It is
 # held beside the east edge's AXI pins.
@@ -85,6 +89,8 @@ proc register_anchors {block} {
   return [list \
     [list {^axi_w(data|strb)} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
       [expr {$staging_x0 - 2.0}] [expr {$middle_y + 22.0}]] \
+    [list {^(u_axi_wr[./](wq_|w_beat|table_count|table_read|u_data_staging[./]fifo_(count|read))|axi_w(valid|last)_reg)} \
+      [expr {$staging_x0 - 34.0}] [expr {$middle_y + 4.0}] [expr {$staging_x0 - 26.0}] [expr {$middle_y + 20.0}]] \
     [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
     [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
