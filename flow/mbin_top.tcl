@@ -174,10 +174,12 @@ set hold_margin 25.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
-# Repair buffers every 100 um at most: two 160 and 190 um nets that the ECO's reroute put on M2 and M3 reached 0.34 and
-# 0.36 ns of slew at the next buffer against 0.32 ns (wire2473/A, wire2679/A on the top of a906073), where the repair's
-# own longest wire, from the estimated wire RC, had let them pass.
-set max_wire_length_um 100
+# Slew is repaired 30% below the limit: two 160 and 190 um nets that the ECO's reroute put on M2 and M3 reached 0.34 and
+# 0.36 ns of slew at the next buffer against 0.32 ns (wire2473/A, wire2679/A on the top of a906073), 27% more than the
+# ECO's repair, with a margin of 10%, had left on their earlier routes. A longest wire of 100 um for the repair instead
+# kept the global route stage in slew repair for over 15 minutes, legalizing the whole top again and again, where the
+# stage had taken 10 minutes in all; that run was stopped.
+set repair_slew_margin 30
 # The upper layers keep more of their tracks, because the centre channel is the only horizontal way past the slices.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 

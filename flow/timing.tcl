@@ -135,14 +135,11 @@ proc align_port_registers {clock corner tolerance_ps buffer_cell rounds} {
   puts "report: $inserted clock buffers delay port registers"
 }
 
-# Repair slew, capacitance and fanout, with the level's longest wire where it sets one
+# Repair slew, capacitance and fanout, with the level's slew margin in percent where it sets one
 # The slew margin keeps pins off the limit, which one port register's input missed by 0.3 ps after a reroute.
 proc repair_design_level {} {
-  set options [list -slew_margin 10]
-  if {[info exists ::max_wire_length_um]} {
-    lappend options -max_wire_length $::max_wire_length_um
-  }
-  repair_design {*}$options
+  set margin [expr {[info exists ::repair_slew_margin] ? $::repair_slew_margin : 10}]
+  repair_design -slew_margin $margin
 }
 
 # Read the constraints again once the wires are annotated
