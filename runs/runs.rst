@@ -250,6 +250,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,846
      - 33,054
      - top_closure.rst
+   * - top, flow of c1fd432 (grid every 2.7 / 7.2 um, useful skew behind axi_wready, write channel registers held, slew margin 30%)
+     - top
+     - sign-off: SIGNOFF OPEN (28 pass, slack open)
+     - -16.7
+     - -97.6 (sign-off)
+     - +11.8 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 4,850
+     - 33,096
+     - top_closure2.rst, top_ir.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -27,17 +27,17 @@ mbin_top,bench_idle_start_ns,12444
 mbin_top,bench_merge_rate,3.576
 mbin_top,bench_workload_end_ns,12244
 mbin_top,bench_workload_start_ns,791
-mbin_top,cell_area_um2,4692.66
+mbin_top,cell_area_um2,4696.67
 mbin_top,core_area_um2,84255.8
 mbin_top,die_area_um2,86939.5
 mbin_top,excepted_endpoints,324
 mbin_top,exceptions,11
-mbin_top,hold_slack_ns,0.018103
+mbin_top,hold_slack_ns,0.011777
 mbin_top,max_delays_ns,11
 mbin_top,multicycles,3
 mbin_top,period_ns,1
-mbin_top,power_mw,171.87
-mbin_top,setup_slack_ns,-0.05002
+mbin_top,power_mw,171.985
+mbin_top,setup_slack_ns,-0.016717
 mbin_top,synth_cells,26619
 mbin_top,timed_endpoints,19966
-mbin_top,wire_length_um,289054
+mbin_top,wire_length_um,291900

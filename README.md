@@ -10,7 +10,7 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of a906073 (run recorded in `runs/top_closure.rst`): four slices in a 2 x 2 cluster, the intake in the west
+The routed top of c1fd432 (run recorded in `runs/top_closure2.rst`): four slices in a 2 x 2 cluster, the intake in the west
 strip, the flush streams in the centre channel, and merger, AXI master,
 staging macros and registers in the east strip.
 
@@ -19,51 +19,61 @@ staging macros and registers in the east strip.
 Each figure names the run that gave it (records in `runs/`). The slice is
 signed off: its whole sign-off run reads `SIGNOFF PASS` at ef09e6f
 (`runs/slice_signoff.rst`). The top is not: its whole run on the top built
-with the flow of a906073 passes 23 checks and stays open on setup, slew on two
-pins and IR drop (`runs/top_closure.rst`). Every figure
+with the flow of c1fd432 passes 28 checks and stays open on setup alone,
+-16.7 ps at SS on 14 endpoints (`runs/top_closure2.rst`); its idle power,
+which sign-off does not judge, misses the 15% target. Every figure
 rests on the typical-only SRAM timing views, so timing figures are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice: +14.1 ps (sign-off, ef09e6f); top: -50.0 ps, 116 of 9,684 endpoints (sign-off, a906073) | `runs/slice_signoff.rst`, `runs/top_closure.rst` |
-| hold at every corner | slack >= 0 | slice: met at SS, TT and FF, +5.9 ps worst (sign-off, ef09e6f); top: met at SS, TT and FF, +18.1 ps worst (sign-off, a906073) | as above |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice: +14.1 ps (sign-off, ef09e6f); top: -16.7 ps, 14 of 9,684 endpoints (sign-off, c1fd432) | `runs/slice_signoff.rst`, `runs/top_closure2.rst` |
+| hold at every corner | slack >= 0 | slice: met at SS, TT and FF, +5.9 ps worst (sign-off, ef09e6f); top: met at SS, TT and FF, +11.8 ps worst (sign-off, c1fd432) | as above |
 | clock uncertainty, port budgets, derates | locked limits | slice and top: sign-off's `sdc`, `constrained` and `exceptions` pass | as above |
 | flush latency | <= 20 core cycles | 18 | bench run `latency` |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` (45b2d78) |
 | merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` |
 | slice size | about 28,000 cells | 24,094 synthesized, 25,412 routed with 2,236 taps | `runs/slice_eco.rst` (ef09e6f) |
-| top's own size | about 15,000 cells | 26,619 after synthesis, 33,054 routed: open | `runs/top_closure.rst` |
+| top's own size | about 15,000 cells | 26,619 after synthesis, 33,096 routed: open | `runs/top_closure2.rst` |
 | slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.3% routed | `runs/slice_signoff.rst`, own utilization check |
 | top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), channels 10.8 and 11.88 um | `runs/top_grt.rst` |
-| SLVT share | <= 32% of cells | slice 6.2% (final netlist, ef09e6f); top 6.7% (final netlist, a906073) | own SLVT check |
-| idle power | <= 15% of full load, standard cells | slice 0.8% (ef09e6f); top not measured | `runs/slice_signoff.rst` |
-| static IR drop | <= 1.0% slice, 2.0% top | slice 0.43% (VDD), 0.36% (VSS) (ef09e6f); top 5.88% (VDD), 6.41% (VSS) at the slices, with the slices' power read at the top for the first time (a906073): open | sign-off `ir` |
-| withdrawn macro | absent everywhere | absent from both synthesized netlists, the slice's final netlist, LEF and GDS, and the installed macro set | `scripts/check_macro_set.sh` |
-| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (sign-off, ef09e6f); top: DRC, LVS and routing pass with the final slice's GDS merged (sign-off, a906073) | sign-off `drc`, `lvs`, `routing` |
+| SLVT share | <= 32% of cells | slice 6.2% (final netlist, ef09e6f); top 5.1% (final netlist, c1fd432) | own SLVT check |
+| idle power | <= 15% of full load, standard cells | slice 0.8% (ef09e6f); top 18.0% (1.816 of 10.091 mW, c1fd432): open | `runs/slice_signoff.rst`, `runs/top_closure2.rst` |
+| static IR drop | <= 1.0% slice, 2.0% top | slice 0.43% (VDD), 0.36% (VSS) (ef09e6f); top 1.65% (VDD), 1.59% (VSS) at the slices (c1fd432) | sign-off `ir`, `runs/top_ir.rst` |
+| withdrawn macro | absent everywhere | absent from both levels' final netlists, the slice's LEF, both GDS and the installed macro set; 35 macros as planned (c1fd432) | `scripts/check_macro_set.sh` |
+| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (sign-off, ef09e6f); top: DRC, LVS and routing pass with the final slice's GDS merged (sign-off, c1fd432) | sign-off `drc`, `lvs`, `routing` |
 | testbench | passes on RTL | 12 of 12 runs, also on both levels' final netlists; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst` |
 | slice pins on the top's tracks | every pin in R0 and MX | on track | `make check-pins` in `make ci` |
-| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift on the final netlist (ef09e6f); top: 24 own chains, all 4,627 shift at 65ba26f | `scripts/scan_shift.sh` |
+| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift on the final netlist (ef09e6f); top: 24 own chains, all 4,627 shift on the final netlist (c1fd432) | `scripts/scan_shift.sh` |
 
 The slice's figures come from the levels built at ef09e6f and recorded at
-ce1c5f0; the top's from the top built with the flow of a906073 (its ECO, final,
-GDS and views run by hand with the Makefile stages' commands after the make
-run's second ECO round crashed, `runs/top_closure.rst`), recorded at the
-commit that adds its sign-off to that record.
+ce1c5f0; the slice rebuilt by make at c1fd432 is byte-equal to it (final
+netlist, DEF, GDS, timing views). The top's figures come from the top built by
+`make -j2 top-gds THREADS=8` at c1fd432 in one run (`runs/top_closure2.rst`),
+recorded at the commit that adds that record.
 
 ## Status
 
-The slice is signed off (`SIGNOFF PASS`, ef09e6f); the top is not. The RTL
-is frozen at 45b2d78 (see `doc/plan.rst`). Both levels are routed and
-streamed, and each has a whole sign-off run with its figures recorded in
-`runs/signoff.csv`.
+The slice is signed off (`SIGNOFF PASS`, ef09e6f, equal layout at c1fd432);
+the top is not. The RTL is frozen at 45b2d78 (see `doc/plan.rst`). Both levels
+are routed and streamed, and each has a whole sign-off run with its figures
+recorded in `runs/signoff.csv`.
 
 Closed:
 - The slice: whole sign-off `SIGNOFF PASS` (27 checks) at ef09e6f, with its
   ECO repairing 60 ps above zero before the reroute (`runs/slice_eco.rst`,
   `runs/slice_signoff.rst`); own checks on its final netlist pass (scan shift,
   SLVT, utilization, idle power).
+- The top's static drop: 1.65% and 1.59% against 2% with M7 straps every
+  2.7 um and M8/M9 straps of 2.0 um every 7.2 um (`runs/top_ir.rst`,
+  `runs/top_closure2.rst`).
+- The top's slew (no pin over, worst 0.287 ns), port skew (33.4 ps against
+  50 ps), routing, DRC, LVS, crossings, equivalence and gate-level simulation
+  at sign-off (c1fd432).
 - The top's reset crossing: the two port registers that the raw reset clears
   are a crossing of their own (`crossings` passes on the routed top).
+- Flat timing hold across the hierarchy: +20.5 ps at SS and +7.3 ps at FF on
+  the levels of c1fd432; the top's scan chains shift all 4,627 flops on its
+  final netlist.
 - RTL of every unit at full size, with all 35 macros; the withdrawn
   `fakeram_256x128` is absent from the installed macro set and every netlist,
   LEF and GDS built.
@@ -78,18 +88,21 @@ Closed:
   flat timing, clock tree report, idle power, scan shift, four-state reset, and the reset-release proof behind the top's one multicycle path (`make prove-release`).
 
 Open (each with its figure in `signoff/pending`):
-- Top (a906073): setup -50.0 ps at SS (116 endpoints, `axi_wready` through
-  14 logic levels of the write queue count behind the 550 ps input budget),
-  slew on two repeater inputs (0.365 ns against 0.32), and static drop of
-  5.9% and 6.4% at the slices against 2%, now that sign-off reads the slices'
-  power at the top. Clocks, routing, levels, DRC, LVS and crossings pass. A
-  second ECO round stopped with signal 11 in OpenROAD's incremental global
-  route, so the top runs one round.
-- Flat timing, the top's scan shift and idle power not run on the top of
-  a906073; flat timing failed on the levels of a54f3bb (`signoff/pending`).
+- Top (c1fd432): setup -16.7 ps at SS on 14 endpoints, in the intake
+  (`open_height_m1[4]_reg` to `u_intake.stage1_word[14]_reg`) and from a
+  register behind `axi_wready` through a chain of seven repair buffers into
+  the write data register; the ECO repairs to +7.3 ps and its reroute of
+  every signal net gives 24 ps back. Flat timing reads the same -16.7 ps.
+- Top idle power 18.0% of full load against 15%: the free-running core_clk
+  tree and the registers it clocks while no batch is open; gating them is an
+  RTL change not yet made.
 - The top's own cell count is twice the plan.
+- The slices' scan chains are not simulated through the top; flat timing's
+  shift mode stays unconstrained behind the clock gates (OpenSTA).
 - Six slice-level mutant survivors stay, each with its reason in
   `runs/mutants.rst`.
+- A second ECO round of the top stopped with signal 11 in OpenROAD's
+  incremental global route on the top of a906073, so the top runs one round.
 
 ## Layout of the repository
 
