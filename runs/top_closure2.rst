@@ -154,7 +154,12 @@ What stays open
 
 - Setup -16.7 ps at SS on 14 endpoints. The worst is in the intake
   (``open_height_m1[4]_reg`` to ``u_intake.stage1_word[14]_reg``), which led
-  at placement too. The next is a register behind ``axi_wready`` that
+  at placement too. Read from sign-off's path and the final netlist: the
+  register's output first passes a hold cell (``hold8622``, HB4xp67, 129 ps at
+  SS) in front of an inverter whose output feeds both a local OA21
+  (``_39539_``) and the three repeaters that carry the path 250 ps west to the
+  intake. Hold repair put the delay where the two branches still share a net,
+  so the setup-critical branch pays for the other one's hold. The next is a register behind ``axi_wready`` that
   synthesis left unnamed (``_48043_``), whose path into the write data
   register starts with a chain of seven repair buffers, each driving 8 to 13
   loads; that register missed by 10 ps at sign-off on the top of a906073 as

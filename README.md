@@ -89,7 +89,8 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Top (c1fd432): setup -16.7 ps at SS on 14 endpoints, in the intake
-  (`open_height_m1[4]_reg` to `u_intake.stage1_word[14]_reg`) and from a
+  (`open_height_m1[4]_reg` to `u_intake.stage1_word[14]_reg`, behind a 129 ps
+  hold cell that hold repair put on a net shared with a local branch) and from a
   register behind `axi_wready` through a chain of seven repair buffers into
   the write data register; the ECO repairs to +7.3 ps and its reroute of
   every signal net gives 24 ps back. Flat timing reads the same -16.7 ps.
