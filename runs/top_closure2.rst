@@ -170,5 +170,9 @@ What stays open
   gets one buffer more than its capture register loses that buffer's delay.
   Not seen as a cause in this run; noted as a weakness of the guard.
 - Idle power 18.0% against 15% (above).
-- A trial second ECO round on this top's ECO database, outside the flow, had
-  not finished when this record was written; its figures are not part of it.
+- A trial second ECO round, outside the flow (``flow/eco.tcl`` on a copy of
+  this top's ECO database as its routed input, 8 threads), read -22.9 ps on
+  126 endpoints at its start and stopped in its first setup repair with
+  GRT-0703 (no routing segment connects to a pin position) from OpenROAD's
+  incremental global route. A second round on the top of a906073 had stopped
+  with signal 11 in the same router; the top keeps one round.
