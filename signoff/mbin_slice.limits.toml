@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+# outline at RTL freeze: 133.056 x 96.12 um (1.38:1) at 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 12790

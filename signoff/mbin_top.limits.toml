@@ -62,3 +62,8 @@ min = 2.0
 [[goal]]
 figure = "bench_flush_latency"
 max = 20
+
+# outline at RTL freeze: 417.096 x 208.44 um (2.00:1) around the 2 x 2 slice cluster, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 86940
