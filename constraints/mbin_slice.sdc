@@ -63,7 +63,7 @@ set_output_delay {*}$core_reference -max 400 [get_ports bin_ready]
 set_output_delay {*}$core_reference -min 0 [get_ports bin_ready]
 
 # Length and flush outputs, north edge
-set flush_outputs [get_ports {len_valid len_units* len_last flush_valid flush_data* flush_units* flush_last}]
+set flush_outputs [get_ports {len_valid len_units* flush_valid flush_data* flush_units* flush_last}]
 set_output_delay {*}$core_reference -max 400 $flush_outputs
 set_output_delay {*}$core_reference -min 0 $flush_outputs
 set_input_delay {*}$core_reference -max 450 [get_ports {len_ready flush_ready}]

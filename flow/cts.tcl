@@ -155,7 +155,7 @@ report_corners "after tree"
 # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -repair_tns 100
 report_corners "after repair"
 
 # Legalize the repair buffers

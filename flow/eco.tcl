@@ -72,7 +72,7 @@ set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
 # the first iteration on the slice, where that trial was stopped: the router routes every net again beside the wires left in place.
 # Vt swaps after the reroute left 33 nets open, since the flavours' pin shapes differ, so nothing changes after it.
 proc eco_round {round} {
-  global block build_dir hold_cells hold_margin clock_setup_margin eco_setup_margin timing_corners platform_dir
+  global block build_dir hold_cells hold_margin hold_setup_margin eco_setup_margin timing_corners platform_dir
   global min_routing_layer max_routing_layer port_clocks slow_corner port_skew_tolerance port_clock_buffer
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -95,7 +95,7 @@ proc eco_round {round} {
   unset_dont_use $hold_cells
   repair_design_level
   repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100
-  repair_around_routes -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+  repair_around_routes -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -repair_tns 100
   report_corners "eco round $round repaired on the routed wires"
 
   # Legalize the new and resized cells only, holding the rest where they are routed

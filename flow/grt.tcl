@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 # edge usage of 65535, an underflow) in its first iteration.
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -repair_tns 100
 repair_design_level
 global_route -start_incremental
 legalize

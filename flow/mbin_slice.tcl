@@ -2,6 +2,7 @@
 
 # Synthesis
 set synth_blackboxes {}
+set synth_options {}
 set extra_lefs {}
 set extra_libs {}
 

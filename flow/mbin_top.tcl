@@ -2,6 +2,9 @@
 
 # Synthesis
 set synth_blackboxes {mbin_slice}
+# Registers stay out of the memories' read ports: merged into the write data FIFO's read port, the read pointer came
+# back from memory mapping as an unnamed copy that drove all 128 write data bits (_48043_ on the top of c1fd432).
+set synth_options {-nordff}
 
 # Slice views
 # Placement reads the placed slice's views, and the clock tree on reads the routed slice's, named by SLICE_VIEWS.
@@ -62,6 +65,12 @@ set legalize_displacement {65 65}
 # pointer, axi_wvalid and axi_wlast) follow axi_wready's load enable. The placer put them with the burst planner at the
 # strip's south end, 150 um of wire from the axi_wready pin (runs/top_closure.rst). They are held beside the write
 # data band, level with the write channel's pins.
+# The intake's copies of the screen size (open_width_m1, open_height_m1) also feed the batch context in the east strip,
+# which drew them east: their paths to the intake's first broadcast stage crossed back west through 250 ps of wire and
+# three repeaters (-16.7 ps at sign-off on the top of c1fd432). They are held with the intake, and the batch context
+# takes them once a batch, over a whole cycle.
+# The write data FIFO's read pointer copies (u_axi_wr.table_select) each select 32 bits of write data and are held
+# in the write data band.
 # The AXI reset flag (axi_bready_reg) gates axi_awvalid and axi_wvalid and drives axi_bready: once its set pin had a tie
 # cell of its own, the raw reset's net drew it west and its paths to the east ports missed by 134 ps at placement. It is
 # held beside the east edge's AXI pins.
@@ -87,11 +96,11 @@ proc register_anchors {block} {
     }
   }
   return [list \
-    [list {^axi_w(data|strb)} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
+    [list {^(axi_w(data|strb)|u_axi_wr[./]table_select)} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
       [expr {$staging_x0 - 2.0}] [expr {$middle_y + 22.0}]] \
     [list {^(u_axi_wr[./](wq_|w_beat|table_count|table_read|u_data_staging[./]fifo_(count|read))|axi_w(valid|last)_reg)} \
       [expr {$staging_x0 - 34.0}] [expr {$middle_y + 4.0}] [expr {$staging_x0 - 26.0}] [expr {$middle_y + 20.0}]] \
-    [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
+    [list {^(u_intake[./]|open_(width|height)_m1\[)} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
     [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
     [list {^axi_bready_reg$} [expr {[$core xMax] / double($dbu) - 10.0}] [expr {$middle_y - 10.0}] \
@@ -171,6 +180,10 @@ set unbudgeted_ports {core_rst_n reg_rst_n}
 # input registers 17.7 ps short at SS and 4.6 ps at FF where the top, timed against the slice's Liberty view with 6 ps
 # of margin, read them met (scripts/flat_timing.sh on the levels of a54f3bb).
 set hold_margin 25.0
+# Hold repair leaves 30 ps of setup on every path it delays, more than the 24 ps that the ECO's reroute gave back. A
+# 129 ps hold cell that the ECO put where a setup-critical branch shares its net with a local branch that needed hold
+# (hold8622 on the top of c1fd432, repaired with no setup margin) left that path -16.7 ps after the reroute.
+set hold_setup_margin 30.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing

@@ -19,8 +19,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# Keep the flops of registers marked keep, which are copies made for fanout
+# Without the attribute on the flop cells, opt_merge folds each copy back into the register it repeats.
+yosys proc -noopt
+setattr -set keep 1 a:keep %ci1:+\$dff\[Q\] t:\$dff %i
+
 # Map to generic gates
-synth -top $level -flatten -noabc
+synth -top $level -flatten -noabc {*}$synth_options
 opt -purge
 
 # Name flops after the registers they hold

@@ -1,5 +1,10 @@
 # Corners and routing reports
 
+# Setup slack that hold repair leaves on every path it delays, the clock tree's setup margin unless the level sets more
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin $clock_setup_margin
+}
+
 # Read the slow and fast corners, macros and hardened blocks included
 proc read_corners {} {
   global platform_dir timing_corners macro_libs extra_libs

@@ -36,7 +36,38 @@ gds=()
 for tag in L R SL; do
   gds+=("$kit/gds/asap7sc7p5t_28_${tag}_220121a.gds")
 done
-gds+=("${extra_gds[@]}")
+
+# Clear the cells in each block's GDS that this level's layout also makes: the kit's cells, and the via cells of the
+# vias that this level's DEF names. KLayout adds the shapes of a cell read twice, so the cells that both levels use held
+# every shape twice. A generated via's name gives its rule, cut, rows and columns, so the same name is the same via.
+for block_gds in "${extra_gds[@]}"; do
+  cleared=$out/$(basename "${block_gds%.gds}")_blocks.gds
+  "$PYTHON_EXE" - "$def" "$block_gds" "$cleared" "${gds[@]}" <<'PYTHON' || { echo "stream: cannot clear kit cells in $block_gds" >&2; exit 1; }
+import re
+import sys
+import klayout.db as db
+
+def_path, block_path, cleared_path, *kit_paths = sys.argv[1:]
+with open(def_path) as handle:
+    def_words = set(re.findall(r"[A-Za-z0-9_]+", handle.read()))
+kit_names = set()
+for path in kit_paths:
+    kit = db.Layout()
+    kit.read(path)
+    kit_names.update(cell.name for cell in kit.each_cell())
+block = db.Layout()
+block.read(block_path)
+count = 0
+for cell in block.each_cell():
+    if cell.name in kit_names or (cell.name.startswith("VIA_") and cell.name[4:] in def_words):
+        cell.clear_shapes()
+        cell.clear_insts()
+        count += 1
+block.write(cleared_path)
+print(f"stream: {count} kit and via cells cleared in {cleared_path}")
+PYTHON
+  gds+=("$cleared")
+done
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$level" -rd in_def="$def" -rd in_files="${gds[*]}" \
   -rd seal_file="" -rd out_file="$out/final.gds" -rd tech_file="$out/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$out/gds.log"

@@ -11,7 +11,6 @@ module mbin_bank_writer #(
   input  logic [8:0]                tile_index,
   input  logic [LANE_BITS-1:0]      tile_lane,
   input  logic                      tile_final,
-  input  logic                      tile_last,
   input  logic                      tile_write,
   input  logic                      tile_half,
   input  logic                      tile_read_lo,
@@ -26,7 +25,6 @@ module mbin_bank_writer #(
 
   output logic                      merge_valid,
   output logic                      word_valid,
-  output logic                      word_last,
   output logic [127:0]              word
 );
 
@@ -51,7 +49,6 @@ module mbin_bank_writer #(
 
   always_ff @(posedge clk) begin
     merge_final <= tile_final;
-    word_last <= tile_last;
     merge_write <= tile_write;
     merge_bank <= tile_index[0];
     merge_half <= tile_half;

@@ -6,7 +6,6 @@ module mbin_flush_output (
 
   input  logic         length_valid,
   input  logic [3:0]   length_units,
-  input  logic         length_last,
 
   input  logic         record_valid,
   input  logic [3:0]   record_units,
@@ -15,7 +14,6 @@ module mbin_flush_output (
   output logic         len_valid,
   input  logic         len_ready,
   output logic [3:0]   len_units,
-  output logic         len_last,
 
   output logic         flush_valid,
   input  logic         flush_ready,
@@ -34,7 +32,7 @@ module mbin_flush_output (
   logic         length_bypass;
   logic         length_push;
   logic         length_pop;
-  logic [4:0]   length_head;
+  logic [3:0]   length_head;
   logic [3:0]   length_count;
 
   logic         flush_free;
@@ -52,13 +50,13 @@ module mbin_flush_output (
   assign length_pop = len_free && (length_count != 4'd0);
 
   mbin_queue #(
-    .WIDTH (5),
+    .WIDTH (4),
     .DEPTH (DEPTH)
   ) u_length_queue (
     .clk       (clk),
     .reset     (reset),
     .push      (length_push),
-    .push_data ({length_last, length_units}),
+    .push_data (length_units),
     .pop       (length_pop),
     .head      (length_head),
     .count     (length_count)
@@ -69,15 +67,13 @@ module mbin_flush_output (
     if (reset) begin
       len_valid <= 1'b0;
       len_units <= '0;
-      len_last <= 1'b0;
     end else if (len_free) begin
       if (length_count != 4'd0) begin
         len_valid <= 1'b1;
-        {len_last, len_units} <= length_head;
+        len_units <= length_head;
       end else if (length_valid) begin
         len_valid <= 1'b1;
         len_units <= length_units;
-        len_last <= length_last;
       end else begin
         len_valid <= 1'b0;
       end

@@ -5,12 +5,10 @@ module mbin_run_encoder (
   input  logic         reset,
 
   input  logic         word_valid,
-  input  logic         word_last,
   input  logic [127:0] word,
 
   output logic         length_valid,
   output logic [3:0]   length_units,
-  output logic         length_last,
 
   output logic         record_valid,
   output logic         record_drop,
@@ -24,11 +22,9 @@ module mbin_run_encoder (
   localparam int CHUNKS = 16;
 
   logic         word_stage_valid;
-  logic         word_stage_last;
   logic [127:0] word_stage;
 
   logic         count_valid;
-  logic         count_last;
   logic [127:0] count_word;
   logic [63:0]  count_starts;
   logic [63:0]  count_ends;
@@ -124,7 +120,6 @@ module mbin_run_encoder (
   end
 
   always_ff @(posedge clk) begin
-    word_stage_last <= word_last;
     word_stage <= word;
   end
 
@@ -152,7 +147,6 @@ module mbin_run_encoder (
   end
 
   always_ff @(posedge clk) begin
-    count_last <= word_stage_last;
     count_word <= word_stage;
     count_starts <= chunk_starts;
     count_ends <= chunk_ends;
@@ -163,7 +157,6 @@ module mbin_run_encoder (
   assign end_sums = prefix_levels(count_ends, 3, 1);
   assign length_valid = count_valid;
   assign length_units = start_sums[63:60];
-  assign length_last = count_last;
 
   // Locate the chunk, rank and byte of the first seven starts and ends
   assign count_word_starts = count_word & ~{count_word[126:0], 1'b0};

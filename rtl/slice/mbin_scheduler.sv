@@ -30,7 +30,6 @@ module mbin_scheduler #(
   output logic [4:0]            tile_y,
   output logic [LANE_BITS-1:0]  tile_lane,
   output logic                  tile_final,
-  output logic                  tile_last,
   output logic                  tile_write,
   output logic                  tile_half,
   output logic                  tile_read_lo,
@@ -227,7 +226,6 @@ module mbin_scheduler #(
     tile_y <= scan_y[issue_buffer];
     tile_lane <= lane[issue_buffer];
     tile_final <= (state[issue_buffer] == FINAL);
-    tile_last <= last[issue_buffer];
     tile_write <= (state[issue_buffer] != FINAL);
     tile_half <= upper_half[issue_buffer];
     tile_read_lo <= read_lo[issue_buffer];

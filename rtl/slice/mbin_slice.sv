@@ -22,7 +22,6 @@ module mbin_slice #(
   output logic        len_valid,
   input  logic        len_ready,
   output logic [3:0]  len_units,
-  output logic        len_last,
 
   output logic        flush_valid,
   input  logic        flush_ready,
@@ -81,7 +80,6 @@ module mbin_slice #(
   logic [4:0]           tile_y;
   logic [LANE_BITS-1:0] tile_lane;
   logic                 tile_final;
-  logic                 tile_last;
   logic                 tile_write;
   logic                 tile_half;
   logic                 tile_read_lo;
@@ -104,13 +102,11 @@ module mbin_slice #(
 
   logic [1:0]           merge_valid;
   logic [1:0]           word_valid;
-  logic [1:0]           word_last;
   logic [127:0]         buf0_word;
   logic [127:0]         buf1_word;
 
   logic         length_valid;
   logic [3:0]   length_units;
-  logic         length_last;
   logic         record_valid;
   logic         record_drop;
   logic [3:0]   record_units;
@@ -242,7 +238,6 @@ module mbin_slice #(
     .tile_y         (tile_y),
     .tile_lane      (tile_lane),
     .tile_final     (tile_final),
-    .tile_last      (tile_last),
     .tile_write     (tile_write),
     .tile_half      (tile_half),
     .tile_read_lo   (tile_read_lo),
@@ -311,7 +306,6 @@ module mbin_slice #(
     .tile_index   (tile_index),
     .tile_lane    (tile_lane),
     .tile_final   (tile_final),
-    .tile_last    (tile_last),
     .tile_write   (tile_write),
     .tile_half    (tile_half),
     .tile_read_lo (tile_read_lo),
@@ -324,7 +318,6 @@ module mbin_slice #(
     .macro_rdata  (buf0_rdata),
     .merge_valid  (merge_valid[0]),
     .word_valid   (word_valid[0]),
-    .word_last    (word_last[0]),
     .word         (buf0_word)
   );
 
@@ -337,7 +330,6 @@ module mbin_slice #(
     .tile_index   (tile_index),
     .tile_lane    (tile_lane),
     .tile_final   (tile_final),
-    .tile_last    (tile_last),
     .tile_write   (tile_write),
     .tile_half    (tile_half),
     .tile_read_lo (tile_read_lo),
@@ -350,7 +342,6 @@ module mbin_slice #(
     .macro_rdata  (buf1_rdata),
     .merge_valid  (merge_valid[1]),
     .word_valid   (word_valid[1]),
-    .word_last    (word_last[1]),
     .word         (buf1_word)
   );
 
@@ -433,11 +424,9 @@ module mbin_slice #(
     .clk          (encoder_clk),
     .reset        (reset),
     .word_valid   (|word_valid),
-    .word_last    (word_valid[0] ? word_last[0] : word_last[1]),
     .word         (word_valid[0] ? buf0_word : buf1_word),
     .length_valid (length_valid),
     .length_units (length_units),
-    .length_last  (length_last),
     .record_valid (record_valid),
     .record_drop  (record_drop),
     .record_units (record_units),
@@ -450,14 +439,12 @@ module mbin_slice #(
     .reset        (reset),
     .length_valid (length_valid),
     .length_units (length_units),
-    .length_last  (length_last),
     .record_valid (record_valid),
     .record_units (record_units),
     .record       (record),
     .len_valid    (len_valid),
     .len_ready    (len_ready),
     .len_units    (len_units),
-    .len_last     (len_last),
     .flush_valid  (flush_valid),
     .flush_ready  (flush_ready),
     .flush_data   (flush_data),

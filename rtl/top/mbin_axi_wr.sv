@@ -364,16 +364,24 @@ module mbin_axi_wr (
   logic [3:0]   table_count;
   logic         table_pop;
 
+  // Read pointer copies, one for each 32 bits of write data
+  // A single pointer drove all 128 bits of the write data select through
+  // seven buffers and missed setup by 16.5 ps at SS on the routed top
+  // (runs/top_closure2.rst). Synthesis keeps the copies apart.
+  (* keep *) logic [3:0][2:0] table_select;
+
   assign table_ready = (table_count != 4'd8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_read <= 3'd0;
+      table_select <= '0;
       table_write <= 3'd0;
       table_count <= 4'd0;
     end else begin
       if (table_pop) begin
         table_read <= table_read + 3'd1;
+        table_select <= {4{table_read + 3'd1}};
       end
       if (table_push) begin
         table_write <= table_write + 3'd1;
@@ -422,7 +430,11 @@ module mbin_axi_wr (
   assign w_source = wq_source[wq_read];
   assign w_ready = (wq_count != 3'd0) && (w_source ? staged_valid : (table_count != 4'd0));
   assign w_last = (w_beat == wq_last_beat[wq_read]);
-  assign w_next = w_source ? staged_data : table_entry[table_read];
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      w_next[32 * group +: 32] = w_source ? staged_data[32 * group +: 32] : table_entry[table_select[group]][32 * group +: 32];
+    end
+  end
   assign w_free = !axi_wvalid || axi_wready;
   assign w_load = w_free && w_ready;
   assign wq_pop = w_load && w_last;

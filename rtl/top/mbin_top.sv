@@ -284,9 +284,6 @@ module mbin_top (
   );
 
   // Slices
-  // The merger walks each batch from its own screen size, so len_last is
-  // left open.
-  // verilator lint_off PINCONNECTEMPTY
   logic [3:0]  len_valid;
   logic [3:0]  len_ready;
   logic [3:0]  len_units [4];
@@ -314,7 +311,6 @@ module mbin_top (
     .len_valid     (len_valid[0]),
     .len_ready     (len_ready[0]),
     .len_units     (len_units[0]),
-    .len_last      (),
     .flush_valid   (flush_valid[0]),
     .flush_ready   (flush_ready[0]),
     .flush_data    (flush_data[0]),
@@ -344,7 +340,6 @@ module mbin_top (
     .len_valid     (len_valid[1]),
     .len_ready     (len_ready[1]),
     .len_units     (len_units[1]),
-    .len_last      (),
     .flush_valid   (flush_valid[1]),
     .flush_ready   (flush_ready[1]),
     .flush_data    (flush_data[1]),
@@ -374,7 +369,6 @@ module mbin_top (
     .len_valid     (len_valid[2]),
     .len_ready     (len_ready[2]),
     .len_units     (len_units[2]),
-    .len_last      (),
     .flush_valid   (flush_valid[2]),
     .flush_ready   (flush_ready[2]),
     .flush_data    (flush_data[2]),
@@ -404,7 +398,6 @@ module mbin_top (
     .len_valid     (len_valid[3]),
     .len_ready     (len_ready[3]),
     .len_units     (len_units[3]),
-    .len_last      (),
     .flush_valid   (flush_valid[3]),
     .flush_ready   (flush_ready[3]),
     .flush_data    (flush_data[3]),
@@ -416,7 +409,6 @@ module mbin_top (
     .scan_out      (scan_out[63:48])
   );
 
-  // verilator lint_on PINCONNECTEMPTY
 
   // Flush merger and AXI master, on the gated flush clock
   logic         table_valid;
