@@ -175,22 +175,133 @@ $(eval $(call view_rules,mbin_slice,$(SLICE_SDC),))
 $(eval $(call view_rules,mbin_top,$(TOP_SDC),SLICE_VIEWS=build/mbin_slice/views))
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF := build/handoff
+# HANDOFF_SOURCE names the run and HANDOFF_COMMIT the commit whose constraints and flow scripts made it; a run other
+# than build/ goes to a folder of its own, for example
+#   make handoff HANDOFF_SOURCE=/var/cache/mataro-bin/snap_c1fd432 HANDOFF_COMMIT=c1fd432 HANDOFF=build/handoff_c1fd432
+HANDOFF_SOURCE ?= build
+HANDOFF_COMMIT ?=
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work/$(notdir $(HANDOFF))
+HANDOFF_TREE := $(if $(HANDOFF_COMMIT),$(HANDOFF_WORK)/tree,.)
+HANDOFF_TREE_DONE := $(if $(HANDOFF_COMMIT),$(HANDOFF_WORK)/tree.done)
+HANDOFF_RUN := env HANDOFF_PLATFORM=$(abspath $(HANDOFF_SOURCE)/platform) SLICE_VIEWS=$(abspath $(HANDOFF_SOURCE)/mbin_slice/views)
+HANDOFF_LOGS = $(abspath $(HANDOFF_WORK))
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_OBS_mbin_slice := M1,M2,M3,M4,M5,M6
+HANDOFF_OBS_mbin_top := M1,M2,M3,M4,M5,M6,M7
+HANDOFF_SUPPLY_mbin_slice := M6
+HANDOFF_SUPPLY_mbin_top := M9,M8
+HANDOFF_VIEWS := $(HANDOFF)/mbin_top.gds $(HANDOFF)/mbin_slice.gds \
+  $(foreach level,mbin_slice mbin_top,$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef \
+    $(foreach corner,SS TT FF,$(HANDOFF)/$(level)_$(corner).lib) $(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
 
-handoff: build/mbin_slice/final.gds build/mbin_slice/views.done build/mbin_top/final.gds build/mbin_top/views.done
+handoff: $(HANDOFF)/MANIFEST
+
+# Constraints and flow scripts of the named commit
+$(HANDOFF_WORK)/tree.done:
+	@rm -rf $(HANDOFF_WORK)/tree && mkdir -p $(HANDOFF_WORK)/tree
+	git archive $(HANDOFF_COMMIT) constraints flow scripts/stamp.sh scripts/stream_gds.sh | tar -x -C $(HANDOFF_WORK)/tree
+	git rev-parse $(HANDOFF_COMMIT) > $@
+
+# Views of one level
+# $(1) level
+define handoff_rules
+
+$(HANDOFF)/$(1).lef: $(HANDOFF_SOURCE)/$(1)/final.odb scripts/handoff_lef.tcl scripts/handoff_check_lef.py $(HANDOFF_TREE_DONE)
+	@mkdir -p $(HANDOFF_WORK)
+	cd $(HANDOFF_TREE) && $(HANDOFF_RUN) LEVEL=$(1) BUILD_DIR=$(abspath $(HANDOFF_SOURCE)/$(1)) HANDOFF_LEF=$$(abspath $$@) \
+	  $$(OPENROAD) $(CURDIR)/scripts/handoff_lef.tcl > $$(HANDOFF_LOGS)/$(1)_lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_lef.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/$(1)_lef.log
+	python3 scripts/handoff_check_lef.py $$@ --macro $(1) --tech-lef $(TECH_LEF) \
+	  --obs $(HANDOFF_OBS_$(1)) --supply $(HANDOFF_SUPPLY_$(1))
+
+$(HANDOFF)/$(1)_%.lib: $(HANDOFF_SOURCE)/$(1)/views.done
 	@mkdir -p $(HANDOFF)
-	for level in mbin_slice mbin_top; do \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/ && \
-	  for view in build/$$level/views/*.lef build/$$level/views/*.lib; do cp $$view $(HANDOFF)/; done && \
-	  mv $(HANDOFF)/final.gds $(HANDOFF)/$$level.gds && mv $(HANDOFF)/final.v $(HANDOFF)/$$level.v && \
-	  mv $(HANDOFF)/final.spef $(HANDOFF)/$$level.spef || exit 1; \
-	done
-	cp $(SLICE_SDC) $(TOP_SDC) $(HANDOFF)/
-	@ls $(HANDOFF)
+	cp $(HANDOFF_SOURCE)/$(1)/views/$(1)_$$*.lib $$@
+	@grep -q '^ *library *( *$(1)_$$* *)' $$@ || { echo "handoff: $$@ is not the $$* view"; exit 1; }
 
-# Pin test of the top's own abstract in every orientation
-check-pins-top: build/mbin_top/views.done
-	python3 scripts/check_abstract_pins.py build/mbin_top/views/mbin_top.lef --macro mbin_top --orient R0,MX,MY,R180
+$(HANDOFF_SOURCE)/$(1)/final.v $(HANDOFF_SOURCE)/$(1)/final.spef: $(HANDOFF_SOURCE)/$(1)/final.odb ;
+
+$(HANDOFF)/$(1).v: $(HANDOFF_SOURCE)/$(1)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $$< $$@
+
+$(HANDOFF)/$(1).spef: $(HANDOFF_SOURCE)/$(1)/final.spef
+	@mkdir -p $(HANDOFF)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_SOURCE)/$(1)/final.odb $(HANDOFF_SOURCE)/$(1)/final.spef $(HANDOFF_TREE_DONE) \
+  scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef $(HANDOFF)/mbin_slice_SS.lib
+	@mkdir -p $(HANDOFF_WORK)
+	cd $(HANDOFF_TREE) && $(HANDOFF_RUN) LEVEL=$(1) BUILD_DIR=$(abspath $(HANDOFF_SOURCE)/$(1)) SIGNOFF_MODE=$$* \
+	  SDC_FILE=constraints/$(1).sdc HANDOFF_SDC=$$(abspath $$@) HANDOFF_ENDPOINTS=$$(HANDOFF_LOGS)/$(1)_$$*.untimed \
+	  $$(OPENROAD) $(CURDIR)/scripts/handoff_sdc.tcl > $$(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$$*_sdc.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/$(1)_$$*_sdc.log
+	$(HANDOFF_RUN) LEVEL=$(1) HANDOFF=$(HANDOFF) SIGNOFF_MODE=$$* CHECK_SDC=$$@ HANDOFF_ENDPOINTS=$(HANDOFF_WORK)/$(1)_$$*.untimed \
+	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)_$$*_check.log 2>&1 \
+	  || { grep '^sdc check' $(HANDOFF_WORK)/$(1)_$$*_check.log; exit 1; }
+	@grep '^sdc check' $(HANDOFF_WORK)/$(1)_$$*_check.log
+
+endef
+$(foreach level,mbin_slice mbin_top,$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF)/mbin_slice.gds: $(HANDOFF_SOURCE)/mbin_slice/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The top's layout holds each standard cell that both levels use twice over; the check writes it with one copy
+$(HANDOFF)/mbin_top.gds: $(HANDOFF_SOURCE)/mbin_top/final.gds $(HANDOFF_SOURCE)/mbin_slice/final.gds scripts/handoff_gds.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_gds.py $< $(HANDOFF_SOURCE)/mbin_slice/final.gds --write $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(foreach level,mbin_slice mbin_top,$(HANDOFF_SOURCE)/$(level)/final.odb) \
+  scripts/handoff_manifest.sh scripts/handoff_stamps.sh $(HANDOFF_TREE_DONE)
+	scripts/handoff_manifest.sh $(HANDOFF_SOURCE) $(HANDOFF) "$(HANDOFF_COMMIT)" $(HANDOFF_TREE)
+
+# Pin test of the hand-off abstracts: the top in every orientation, the slice as the top places it
+check-pins-top: $(HANDOFF)/mbin_top.lef
+	python3 scripts/check_abstract_pins.py $< --macro mbin_top --orient R0,MX,MY,R180
+
+check-pins-slice-handoff: $(HANDOFF)/mbin_slice.lef
+	python3 scripts/check_abstract_pins.py $< --macro mbin_slice --orient R0,MX
+
+# Hand-off checks seen failing on bad inputs
+.PHONY: check-pins-slice-handoff check-faults-handoff check-faults-handoff-views
+HANDOFF_CASES := build/handoff_work/cases
+
+check-faults-handoff:
+	@mkdir -p $(HANDOFF_CASES)
+	@echo "== pin test on an outline off the manufacturing grid (must fail)"
+	@! python3 scripts/check_abstract_pins.py tests/cases/pins_outline_off_grid.lef --orient R0,MX | tee $(HANDOFF_CASES)/outline_off_grid.log
+	@grep -q 'miss: outline off the manufacturing grid' $(HANDOFF_CASES)/outline_off_grid.log
+	@echo "== LEF check on a top abstract with its supply pins on M9 alone (must fail)"
+	@! python3 scripts/handoff_check_lef.py tests/cases/handoff_top_no_m8.lef --macro supply_case --tech-lef $(TECH_LEF) \
+	  --obs $(HANDOFF_OBS_mbin_top) --supply $(HANDOFF_SUPPLY_mbin_top) | tee $(HANDOFF_CASES)/supply_no_m8.log
+	@grep -q 'miss: VDD on M9, expected M8, M9' $(HANDOFF_CASES)/supply_no_m8.log
+	@echo "== GDS check on a top whose slice copies are empty (must fail)"
+	python3 tests/cases/handoff_empty_block_gds.py $(HANDOFF_CASES)/empty_block
+	@! python3 scripts/handoff_gds.py $(HANDOFF_CASES)/empty_block/top.gds $(HANDOFF_CASES)/empty_block/block.gds | tee $(HANDOFF_CASES)/empty_block.log
+	@grep -q 'miss: cell mbin_slice differs' $(HANDOFF_CASES)/empty_block.log
+	@echo "check-faults-handoff: every hand-off check failed on its bad input"
+
+# Needs the hand-off slice views and the run's stamps
+check-faults-handoff-views: $(HANDOFF)/mbin_slice_func.sdc $(HANDOFF_TREE_DONE)
+	@mkdir -p $(HANDOFF_CASES)
+	@echo "== SDC read-back without the slice's output delays (must fail)"
+	grep -v '^set_output_delay' $(HANDOFF)/mbin_slice_func.sdc > $(HANDOFF_CASES)/slice_no_outputs.sdc
+	@! $(HANDOFF_RUN) LEVEL=mbin_slice HANDOFF=$(HANDOFF) SIGNOFF_MODE=func CHECK_SDC=$(HANDOFF_CASES)/slice_no_outputs.sdc \
+	  HANDOFF_ENDPOINTS=$(HANDOFF_WORK)/mbin_slice_func.untimed sta -no_init -no_splash -threads 1 -exit \
+	  scripts/handoff_sdc_check.tcl > $(HANDOFF_CASES)/slice_no_outputs.log 2>&1
+	@grep 'sdc check: FAIL, [0-9]* unconstrained endpoints beyond the original' $(HANDOFF_CASES)/slice_no_outputs.log
+	@echo "== stamps of a run whose slice views stamp differs (must fail)"
+	@rm -rf $(HANDOFF_CASES)/stale_run && mkdir -p $(HANDOFF_CASES)/stale_run
+	cp -rs $(abspath $(HANDOFF_SOURCE))/mbin_slice $(abspath $(HANDOFF_SOURCE))/mbin_top $(HANDOFF_CASES)/stale_run/
+	rm $(HANDOFF_CASES)/stale_run/mbin_slice/views.sha && echo 0 > $(HANDOFF_CASES)/stale_run/mbin_slice/views.sha
+	@! scripts/handoff_stamps.sh $(HANDOFF_CASES)/stale_run $(HANDOFF_TREE) | tee $(HANDOFF_CASES)/stale_run.log
+	@grep -q 'FAIL, mbin_slice/views.sha differs' $(HANDOFF_CASES)/stale_run.log
+	@echo "check-faults-handoff-views: the SDC read-back and the stamps check failed on their bad inputs"
 
 $(SLICE_FINAL_VIEWS): build/mbin_slice/views.done ;
 
@@ -293,14 +404,34 @@ scan-shift-mbin_slice: build/mbin_slice/place.odb
 scan-shift-mbin_top: build/mbin_top/place.odb
 	scripts/scan_shift.sh mbin_top 64:87
 
-# Cut slice chain 3 at its input (must fail on that chain)
+# Cut slice chain 3 at its input, whether a flop or an input buffer takes it (must fail on that chain)
 scan-shift-fault: build/mbin_slice/place.odb
 	@mkdir -p build/scan/fault
-	sed 's/\.SI(scan_in\[3\])/.SI(1'"'"'b0)/' build/mbin_slice/place.v > build/scan/fault/place.v
-	@grep -q "\.SI(1'b0)" build/scan/fault/place.v || { echo "scan-shift-fault: no chain cut"; exit 1; }
+	sed -E 's/\.(SI|A)\(scan_in\[3\]\)/.\1(1'"'"'b0)/' build/mbin_slice/place.v > build/scan/fault/place.v
+	@grep -qE "\.(SI|A)\(1'b0\)" build/scan/fault/place.v || { echo "scan-shift-fault: no chain cut"; exit 1; }
 	@! scripts/scan_shift.sh mbin_slice 0:15 build/scan/fault/place.v fault
 	@grep -q '^chain 3: .*FAIL' build/scan/fault/vvp.log || { echo "scan-shift-fault: chain 3 not reported"; exit 1; }
 	@echo "scan-shift-fault: the scan shift failed on the cut chain"
+
+# Scan shift through the whole block, the final slice netlist in each slice copy.
+# The netlists are read as they stand and are not prerequisites, so that this
+# check never starts a flow stage.
+.PHONY: scan-shift-block scan-shift-block-fault
+
+SCAN_SLICE_NETLIST ?= build/mbin_slice/final.v
+SCAN_TOP_NETLIST ?= build/mbin_top/final.v
+
+scan-shift-block:
+	scripts/scan_shift.sh --out build/scan_block/block --slice $(SCAN_SLICE_NETLIST) mbin_top 0:87 $(SCAN_TOP_NETLIST)
+
+# Cut slice chain 5 in u_slice2 alone (must fail on top chain 37 and no other)
+scan-shift-block-fault:
+	tests/cases/scan_cut_slice_copy.sh $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) build/scan_block/cut_netlists
+	@! scripts/scan_shift.sh --out build/scan_block/fault --slice build/scan_block/cut_netlists/slice.v mbin_top 0:87 build/scan_block/cut_netlists/top.v
+	@grep -q '^chain 37: .*FAIL' build/scan_block/fault/vvp.log || { echo "scan-shift-block-fault: chain 37 not reported"; exit 1; }
+	@test $$(grep -c '^chain [0-9]*: .*FAIL' build/scan_block/fault/vvp.log) = 1 || { echo "scan-shift-block-fault: chains other than 37 failed"; exit 1; }
+	@grep -q '^scan chains: chain 37: FAIL, u_slice2: ' build/scan_block/fault/trace.log || { echo "scan-shift-block-fault: the trace did not find the cut in u_slice2"; exit 1; }
+	@echo "scan-shift-block-fault: the block scan shift failed on top chain 37 alone"
 
 # Own checks of the targets that sign-off does not measure
 
@@ -336,12 +467,52 @@ check-macro-set: build/mbin_slice/$(MACRO_STAGE).v build/mbin_top/$(MACRO_STAGE)
 	  build/mbin_slice/mbin_slice.lef $(wildcard build/mbin_slice/views/*.lef build/platform/lef/*.lef) $(MACRO_LAYOUTS)
 
 # Flat timing of the top over four slice copies, one sta session a mode and corner
+# FLAT_SLICE, FLAT_TOP and FLAT_PLATFORM may point at the level folders of another build.
 FLAT_STAGE ?= final
-FLAT_INPUTS := $(foreach level,mbin_slice mbin_top,build/$(level)/$(FLAT_STAGE).v build/$(level)/$(FLAT_STAGE).spef)
+FLAT_SLICE ?= build/mbin_slice
+FLAT_TOP ?= build/mbin_top
+FLAT_PLATFORM ?= build/platform
+FLAT_OUT ?= build/flat_timing
+FLAT_INPUTS := $(foreach level,$(FLAT_SLICE) $(FLAT_TOP),$(level)/$(FLAT_STAGE).v $(level)/$(FLAT_STAGE).spef)
 
 flat-timing: $(FLAT_INPUTS)
-	scripts/flat_timing.sh --slice-netlist build/mbin_slice/$(FLAT_STAGE).v --top-netlist build/mbin_top/$(FLAT_STAGE).v \
-	  --slice-spef build/mbin_slice/$(FLAT_STAGE).spef --top-spef build/mbin_top/$(FLAT_STAGE).spef --out build/flat_timing
+	scripts/flat_timing.sh --slice-netlist $(FLAT_SLICE)/$(FLAT_STAGE).v --top-netlist $(FLAT_TOP)/$(FLAT_STAGE).v \
+	  --slice-spef $(FLAT_SLICE)/$(FLAT_STAGE).spef --top-spef $(FLAT_TOP)/$(FLAT_STAGE).spef \
+	  --platform $(FLAT_PLATFORM) --sdc $(TOP_SDC) --threads $(THREADS) --out $(FLAT_OUT)
+
+# Arrival of scan_en at every scan enable and clock gate test enable in shift mode, at the slice, the top and flat
+SCAN_ENABLE_OUT ?= build/scan_enable_timing
+SCAN_ENABLE_TIMING = SLICE_DIR=$(FLAT_SLICE) TOP_DIR=$(FLAT_TOP) MACRO_DIR=$(FLAT_PLATFORM) STAGE=$(FLAT_STAGE) \
+  SLICE_SDC=$(SLICE_SDC) TOP_SDC=$(TOP_SDC) sta -no_init -no_splash -threads $(THREADS) -exit scripts/scan_enable_timing.tcl
+
+.PHONY: scan-enable-timing check-faults-flat-shift
+
+scan-enable-timing: $(FLAT_INPUTS) $(FLAT_SLICE)/views/mbin_slice_SS.lib
+	@mkdir -p $(SCAN_ENABLE_OUT)
+	@status=0; \
+	for level in mbin_slice mbin_top flat; do \
+	  echo "== scan enable timing, $$level, log $(SCAN_ENABLE_OUT)/$$level.log"; \
+	  env SCAN_LEVEL=$$level REPORT_DIR=$(SCAN_ENABLE_OUT) $(SCAN_ENABLE_TIMING) > $(SCAN_ENABLE_OUT)/$$level.log 2>&1 || status=1; \
+	  grep '^scan_enable_timing: ' $(SCAN_ENABLE_OUT)/$$level.log; \
+	  grep -q "^scan_enable_timing: $$level: PASS" $(SCAN_ENABLE_OUT)/$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Bad inputs for flat timing in shift mode and for the scan enable timing (need both levels' final views)
+check-faults-flat-shift: $(FLAT_INPUTS) $(FLAT_SLICE)/views/mbin_slice_SS.lib
+	@mkdir -p $(CASES)
+	@echo "== flat timing in shift mode with the flush clock stopped at its gate (must fail)"
+	@! scripts/flat_timing.sh --slice-netlist $(FLAT_SLICE)/$(FLAT_STAGE).v --top-netlist $(FLAT_TOP)/$(FLAT_STAGE).v \
+	  --slice-spef $(FLAT_SLICE)/$(FLAT_STAGE).spef --top-spef $(FLAT_TOP)/$(FLAT_STAGE).spef \
+	  --platform $(FLAT_PLATFORM) --sdc tests/cases/flush_clock_stopped.sdc --threads $(THREADS) \
+	  --modes shift --corners SS --out $(CASES)/flat_flush_clock_stopped
+	@grep -Eq '^flat_timing: shift SS: [1-9][0-9]* unconstrained endpoints$$' $(CASES)/flat_flush_clock_stopped/shift_SS.log
+	@grep -q 'problem, timing setup incomplete' $(CASES)/flat_flush_clock_stopped/shift_SS.log
+	@echo "== scan enable timing of the slice against a shift cycle of 2 ns (must fail)"
+	@! env SCAN_LEVEL=mbin_slice SHIFT_CYCLE_PS=2000 REPORT_DIR=$(CASES)/scan_enable_short_cycle $(SCAN_ENABLE_TIMING) \
+	  2>&1 | tee $(CASES)/scan_enable_short_cycle.log | grep '^scan_enable_timing: '
+	@grep -q 'FAIL, worst arrival .* exceeds the budget of' $(CASES)/scan_enable_short_cycle.log
+	@echo "check-faults-flat-shift: flat timing and the scan enable timing failed on their bad inputs"
 
 # Placed netlists without parasitics and with ideal clocks give an estimate only
 flat-timing-estimate: build/mbin_slice/place.v build/mbin_top/place.v

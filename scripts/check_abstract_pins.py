@@ -77,7 +77,7 @@ def main():
 
     # Check the outline against the placement steps
     misses = []
-    if to_nm(width) % GRID_NM or to_nm(height) % GRID_NM:
+    if any(abs(value * 1000 / GRID_NM - round(value * 1000 / GRID_NM)) > 1e-6 for value in (width, height)):
         misses.append("outline off the manufacturing grid")
 
     origins = [(0.0, 0.0), ORIGIN_STEP, (7 * ORIGIN_STEP[0], 3 * ORIGIN_STEP[1])]

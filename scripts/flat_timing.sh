@@ -8,6 +8,7 @@ usage() {
 usage: flat_timing.sh --slice-netlist FILE --top-netlist FILE
                       (--slice-spef FILE --top-spef FILE | --no-spef)
                       [--out DIR] [--modes func,shift] [--corners SS,FF] [--sdc FILE]
+                      [--platform DIR] [--threads N]
 EOF
   exit 1
 }
@@ -22,6 +23,8 @@ out=build/flat_timing
 modes=func,shift
 corners=SS,FF
 sdc=constraints/mbin_top.sdc
+platform=build/platform
+threads=4
 while [ $# -gt 0 ]; do
   case "$1" in
     --slice-netlist) slice_netlist=${2:-}; shift 2 ;;
@@ -33,6 +36,8 @@ while [ $# -gt 0 ]; do
     --modes) modes=${2:-}; shift 2 ;;
     --corners) corners=${2:-}; shift 2 ;;
     --sdc) sdc=${2:-}; shift 2 ;;
+    --platform) platform=${2:-}; shift 2 ;;
+    --threads) threads=${2:-}; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -54,13 +59,13 @@ for mode in ${modes//,/ }; do
     echo "== flat timing, $mode at $corner, log $log"
     if env CORNER="$corner" SIGNOFF_MODE="$mode" SDC_FILE="$sdc" REPORT_DIR="$out" \
         SLICE_NETLIST="$slice_netlist" TOP_NETLIST="$top_netlist" \
-        SLICE_SPEF="$slice_spef" TOP_SPEF="$top_spef" NO_SPEF="$no_spef" \
-        sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1; then
+        SLICE_SPEF="$slice_spef" TOP_SPEF="$top_spef" NO_SPEF="$no_spef" MACRO_DIR="$platform" \
+        sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$log" 2>&1; then
       :
     else
       status=1
     fi
-    grep -E '^flat_timing: .*(problem|FAIL)' "$log" || true
+    grep -E '^flat_timing: .*(unconstrained endpoints$|problem|FAIL)' "$log" | cut -c1-300 || true
     verdict=$(grep -E '^flat_timing: [a-z]+ [A-Z]+: (PASS|FAIL)' "$log" | tail -1 || true)
     if [ -z "$verdict" ]; then
       verdict="flat_timing: $mode $corner: FAIL, no verdict, see $log"

@@ -59,12 +59,51 @@ file mkdir $report_dir
 set ::env(LEVEL) mbin_top
 source flow/common.tcl
 unset -nocomplain ::env(FLOW_VIEW) ::env(TIMING_VIEW)
+if {[info exists ::env(MACRO_DIR)] && $::env(MACRO_DIR) ne ""} {
+  set macro_libs [lmap macro $macro_names {file join $::env(MACRO_DIR) lib $macro.lib}]
+}
 suppress_msg 1212
 puts "flat_timing: $session: reading [llength [cell_libs $corner]] $corner cell libraries and [llength $macro_libs] macro views"
 foreach lib [concat [cell_libs $corner] $macro_libs] {
   if {$lib eq "" || ![file exists $lib]} {
     fail "library '$lib' missing"
   }
+}
+
+# Copy the sequential libraries without the test-mode condition on the clock gates' falling GCLK arc
+# The kit's ICG gives GCLK a rising edge only in its arc without a condition. With SE held at 1 the falling arc's
+# condition (ENA) + (!ENA * SE) is true, so the timer drops that default arc and no rising edge passes a gate, which
+# leaves every register behind one unconstrained in shift mode. Sign-off's timing reads the arc without the condition too.
+set liberty_dir $report_dir/liberty/${mode}_$corner
+file mkdir $liberty_dir
+set libs {}
+set gate_count 0
+foreach lib [cell_libs $corner] {
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    lappend libs $lib
+    continue
+  }
+  set channel [open $lib]
+  if {[file extension $lib] eq ".gz"} {
+    zlib push gunzip $channel
+  }
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {\ycell \(ICG} $text]
+  set pattern {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
+  set dropped [regsub -all $pattern $text {\1} text]
+  if {$gates == 0 || $dropped != $gates} {
+    fail "[file tail $lib]: test-mode condition dropped on $dropped of $gates clock gate cells"
+  }
+  set copy $liberty_dir/[file tail [string map {.gz {}} $lib]]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  lappend libs $copy
+  incr gate_count $gates
+}
+puts "flat_timing: $session: test-mode condition dropped from the falling GCLK arc of $gate_count clock gate cells"
+foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 
@@ -184,7 +223,10 @@ if {!$estimate} {
 
 # Check that every endpoint and register clock pin is timed
 set setup_log [capture {check_setup -verbose -unconstrained_endpoints -no_clock}]
-set findings [regexp -all -line -inline {^Warning:.*$} $setup_log]
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $setup_log -> unconstrained
+puts "flat_timing: $session: $unconstrained unconstrained endpoints"
+set findings [regexp -all -line -inline {^Warning.*$} $setup_log]
 if {[llength $findings] > 0} {
   problem "timing setup incomplete: [join $findings {; }]"
 }
@@ -225,8 +267,8 @@ foreach {check side} {setup max hold min} {
 set verdict [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
 lassign [dict get $figures setup] setup_wns setup_tns
 lassign [dict get $figures hold] hold_wns hold_tns
-puts [format "flat_timing: %s: %s%s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $session $verdict \
-  [expr {$estimate ? " (estimate)" : ""}] $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "flat_timing: %s: %s%s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps, %d unconstrained endpoints" $session \
+  $verdict [expr {$estimate ? " (estimate)" : ""}] $setup_wns $setup_tns $hold_wns $hold_tns $unconstrained]
 if {$verdict ne "PASS"} {
   exit 1
 }

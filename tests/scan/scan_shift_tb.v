@@ -38,7 +38,7 @@ module scan_shift_tb;
   localparam integer FIRST = `FIRST_CHAIN;
   localparam integer LAST = `LAST_CHAIN;
   localparam integer FLOPS = `SCAN_FLOPS;
-  localparam integer CYCLES = FLOPS + 128;
+  localparam integer CYCLES = `SHIFT_CYCLES;
   localparam integer MIN_COMPARED = 64;
 
   reg              clock;
@@ -46,6 +46,8 @@ module scan_shift_tb;
   wire [WIDTH-1:0] scan_out;
   reg  [WIDTH-1:0] pattern [0:CYCLES-1];
   reg  [WIDTH-1:0] observed [0:CYCLES-1];
+  reg  [31:0]      netlist_length [FIRST:LAST];
+  reg              netlist_parity [FIRST:LAST];
 
   integer seed;
   integer cycle;
@@ -73,6 +75,8 @@ module scan_shift_tb;
   always #5 clock = ~clock;
 
   initial begin
+    $readmemh(`LENGTH_FILE, netlist_length);
+    $readmemh(`PARITY_FILE, netlist_parity);
     seed = 20;
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1)
       pattern[cycle] = {$random(seed), $random(seed), $random(seed), $random(seed)};
@@ -85,11 +89,12 @@ module scan_shift_tb;
       observed[cycle] = scan_out;
       @(posedge clock);
       @(negedge clock);
-      if (cycle % 1000 == 999)
+      if (cycle % 100 == 99)
         $display("scan shift: %0d cycles shifted", cycle + 1);
     end
 
-    // Take each chain's length from its first known output bit, then compare the whole pattern
+    // Take each chain's length from its first known output bit, compare the whole pattern,
+    // then hold length and inversion to the chain traced in the netlist
     total_length = 0;
     failures = 0;
     for (chain = FIRST; chain <= LAST; chain = chain + 1) begin
@@ -116,8 +121,13 @@ module scan_shift_tb;
           end
         end
         total_length = total_length + length;
-        if (errors == 0) begin
+        if (errors == 0 && length == netlist_length[chain] && parity[0] == netlist_parity[chain]) begin
           $display("chain %0d: length %0d, %0s, PASS", chain, length, parity ? "inverting" : "non-inverting");
+        end else if (errors == 0) begin
+          $display("chain %0d: length %0d, %0s, FAIL, the netlist chain has %0d flops, %0s",
+                   chain, length, parity ? "inverting" : "non-inverting", netlist_length[chain],
+                   netlist_parity[chain] ? "inverting" : "non-inverting");
+          failures = failures + 1;
         end else begin
           $display("chain %0d: length %0d, FAIL, %0d of %0d bits wrong, first at cycle %0d",
                    chain, length, errors, CYCLES - length, first_error);
