@@ -1,43 +1,42 @@
 Mataro-BIN bank map
 ===================
 
-Each slice keeps two batch buffers of 512 tile words of 128 bits in eight
-fakeram_256x64 macros. Batches use the buffers in turn, starting with buffer 0
-after reset. A tile at slice-local column ``lx`` and row ``ly`` has scan index
-k = ``ly`` Ws + ``lx`` (0 to 511). Its word is held in bank k[0] at row k[8:1]
-and spans two macros of that bank. The lo macro holds word bits 63:0 and the hi
-macro word bits 127:64, so macro bit j is primitive j in lo and primitive
-64 + j in hi.
+Each slice holds two batch buffers of 512 tile words of 128 bits in eight
+fakeram_256x64 macros. Batches take the buffers in turn, buffer 0 first after
+reset. The tile at slice-local column ``lx`` and row ``ly`` has scan index
+k = ``ly`` Ws + ``lx`` (0 to 511), and its word sits in one bank of its
+buffer:
 
 .. list-table::
    :header-rows: 1
 
-   * - Half
-     - Word bits
-     - Lanes at ``GROUP_WIDTH`` 32
-     - Macro bits
-   * - lo
-     - 63:0
-     - lane 0 (primitives 0 to 31), lane 1 (32 to 63)
-     - 31:0, 63:32
-   * - hi
-     - 127:64
-     - lane 2 (primitives 64 to 95), lane 3 (96 to 127)
-     - 31:0, 63:32
+   * - Item
+     - Value for tile k
+   * - bank
+     - k[0]
+   * - row (macro address)
+     - k[8:1]
+   * - lo half
+     - word bits 63:0, lanes 0 and 1 (primitives 0 to 63), macro bit j is
+       primitive j
+   * - hi half
+     - word bits 127:64, lanes 2 and 3 (primitives 64 to 127), macro bit j
+       is primitive 64 + j
 
-At ``GROUP_WIDTH`` 16 the lo half holds lanes 0 to 3 and the hi half lanes 4
-to 7, with the same instances and rows.
+A pass over lane p reads and writes only the half that holds lane p. Passes 0
+and 2 write their half without reading it, and the final pass reads the halves
+below its lane. This is the mapping of the bank writer RTL (bank from
+``tile_index[0]``, row from ``tile_index[8:1]``, lo write data from word bits
+63:0), which the testbench's ``screens`` run exercises on every row of both
+banks with 64 x 32 and 32 x 64 screens.
 
 Slice macros
 ------------
 
-Each instance is an ``mbin_sram_256x64`` wrapper, and the macro inside it is
-``u_macro``. Buffer 0 is the west block and buffer 1 the east block. In each
-block bank 0 is the west column (MY) and bank 1 the east column (R0), so both
-pin edges face the block's channel. The lo row is the north row and the hi row
-the south row. Locations are the lower-left corners in the slice, in um. The
-east block sits against the east edge, so its x follows the outline
-(142.992 um, estimate).
+Each macro is ``u_macro`` inside an ``mbin_sram_256x64`` wrapper, and the
+names below are those of the slice's final netlist and DEF at c1fd432 (equal
+to ef09e6f). Locations are the placed lower-left corners in um, from that DEF,
+in the 133.056 x 96.12 um slice. MY is the DEF's FN.
 
 .. list-table::
    :header-rows: 1
@@ -46,105 +45,93 @@ east block sits against the east edge, so its x follows the outline
      - Buffer
      - Bank (tiles)
      - Half
-     - Column, row
      - Orientation
      - Location
-   * - ``u_buf0_bank0_lo``
+   * - ``u_buf0_bank0_lo.u_macro``
      - 0
      - 0 (k even)
      - lo
-     - west, north
      - MY
-     - 0.000, 42.000
-   * - ``u_buf0_bank0_hi``
+     - 0.432, 43.536
+   * - ``u_buf0_bank0_hi.u_macro``
      - 0
      - 0 (k even)
      - hi
-     - west, south
      - MY
-     - 0.000, 0.000
-   * - ``u_buf0_bank1_lo``
+     - 0.432, 0.576
+   * - ``u_buf0_bank1_lo.u_macro``
      - 0
      - 1 (k odd)
      - lo
-     - east, north
      - R0
-     - 26.784, 42.000
-   * - ``u_buf0_bank1_hi``
+     - 27.216, 43.536
+   * - ``u_buf0_bank1_hi.u_macro``
      - 0
      - 1 (k odd)
      - hi
-     - east, south
      - R0
-     - 26.784, 0.000
-   * - ``u_buf1_bank0_lo``
+     - 27.216, 0.576
+   * - ``u_buf1_bank0_lo.u_macro``
      - 1
      - 0 (k even)
      - lo
-     - west, north
      - MY
-     - 99.488, 42.000
-   * - ``u_buf1_bank0_hi``
+     - 89.120, 43.536
+   * - ``u_buf1_bank0_hi.u_macro``
      - 1
      - 0 (k even)
      - hi
-     - west, south
      - MY
-     - 99.488, 0.000
-   * - ``u_buf1_bank1_lo``
+     - 89.120, 0.576
+   * - ``u_buf1_bank1_lo.u_macro``
      - 1
      - 1 (k odd)
      - lo
-     - east, north
      - R0
-     - 126.272, 42.000
-   * - ``u_buf1_bank1_hi``
+     - 115.904, 43.536
+   * - ``u_buf1_bank1_hi.u_macro``
      - 1
      - 1 (k odd)
      - hi
-     - east, south
      - R0
-     - 126.272, 0.000
+     - 115.904, 0.576
 
-Note that the row is k[8:1]. The architecture plan first gave k[9:1], which
-the Mataro-BIN design review corrected (row 9), since 512 tiles in two banks
-need only 256 rows.
+Buffer 0 is the west block and buffer 1 the east block. In each block bank 0
+is the west column and bank 1 the east column, and their pin edges face a
+10.064 um channel between them. The hi row sits at the south edge and the lo
+row 0.96 um above it, so each block is 43.504 x 84.96 um. The middle band
+between the blocks (x = 43.936 to 89.120 um) and the strip above them hold the
+rest of the slice.
 
 Top macros
 ----------
 
-The staging pair holds up to 256 AXI beats at one row per beat. The batch
-table holds one entry per row. Locations are in the top, in um.
+Locations are in the 417.096 x 208.44 um top, from its final DEF at c1fd432.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Macro
-     - Row
-     - Bits
+     - Rows and bits
      - Orientation
      - Location
-   * - ``u_staging_lo``
+   * - ``u_axi_wr.u_data_staging.u_staging_lo.u_macro``
      - fakeram_256x64
-     - staging slot 0 to 255
-     - beat bits 63:0
-     - MY
-     - 362.880, 86.400
-   * - ``u_staging_hi``
-     - fakeram_256x64
-     - staging slot 0 to 255
-     - beat bits 127:64
+     - staging slot 0 to 255, beat bits 63:0
      - R0
-     - 389.664, 86.400
-   * - ``u_batch_table``
+     - 358.128, 104.688
+   * - ``u_axi_wr.u_data_staging.u_staging_hi.u_macro``
+     - fakeram_256x64
+     - staging slot 0 to 255, beat bits 127:64
+     - R0
+     - 358.128, 61.728
+   * - ``u_table_control.u_batch_table.u_macro``
      - fakeram7_64x28
-     - entry 0 to 63
-     - base address bits 31:4
+     - entry 0 to 63, base address bits 31:4
      - R0
-     - 388.800, 4.320
+     - 358.128, 22.176
 
-The staging pair faces one channel, like a slice's buffer block, and sits in
-the east strip at the height of the centre channel where the flush streams
-arrive. The batch table sits at the south end of the east strip, with its pins
-toward the register block.
+The staging pair stands lo over hi, 0.96 um apart, in the east strip at the
+height of the centre channel, and the batch table at the south end of the
+strip beside the register block.

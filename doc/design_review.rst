@@ -4,18 +4,27 @@ Mataro-BIN design review
 Rows 1 to 9 are the findings of the review of the architecture plan, made
 before any design work. Rows 10 to 13 come from a second review, of the design
 plan. Each case was worked through step by step, and the design carries the
-fix given. Bench runs are those of the top-level testbench, selected with
-``+test=NAME``.
+fix given.
+
+Bench runs are those of the top-level testbench, selected with
+``+test=NAME``. A bench run is counted as passed when it passes in both whole
+sign-off runs of record: the top's at c1fd432, whose ``bench`` check runs the
+twelve runs on the RTL and whose ``gatesim`` check runs them on the
+synthesized and final netlists from four start states (record "Top run at
+c1fd432"), and the slice's at ef09e6f, which does the same with the slice in
+place of ``u_slice0`` (record "Slice sign-off at ef09e6f"). The RTL of both is
+the frozen RTL of 45b2d78.
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 36 7 30 24
+   :widths: 3 30 6 24 20 17
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - 1
      - A full batch leaves lanes 1 and 2 set in buffer 0. Two batches later a
        batch of 22 primitives, or an empty batch after an automatic close,
@@ -25,9 +34,11 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - high
      - The final pass takes lanes below p from the macros, lane p from the
        column and zeros above p. With p = 0 it reads nothing.
-     - short_batches (0, 1, 31, 32, 33 and 127 primitives, each after a full
-       batch in the same buffer and as the first batch after reset), the
-       four-state reset simulation (tests/four_state)
+     - ``short_batches`` (0, 1, 31, 32, 33 and 127 primitives, each after a
+       full batch in the same buffer and as the first batch after reset), the
+       four-state reset simulation (``tests/four_state/run.sh``)
+     - passed: ``short_batches`` at c1fd432 and ef09e6f; four-state
+       simulation ``FOUR STATE PASS`` on the frozen RTL (run at bd35607)
    * - 2
      - Flush latency misses 20 cycles. Table beat 0 needs the lengths of
        tiles 0 to 6, and tile 6 is slice 0's fourth tile, three cycles after
@@ -37,7 +48,9 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - The encoder sends each length from its count stage on ``len_*``, the
        merger adds two lengths a cycle and the bin FIFO falls through. The
        budget counts tile 6 on its own row and comes to 18 cycles.
-     - latency (``FIGURE flush_latency``)
+     - ``latency`` (``FIGURE flush_latency``), held to at most 20 by the
+       top's sign-off goal
+     - passed: 18 cycles at c1fd432 and ef09e6f
    * - 3
      - Issuing a batch's table AW at its close deadlocks. Batch B issues its
        first table burst at its close, and batch B+1 of 22 primitives closes
@@ -48,11 +61,12 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - high
      - AWs go out in batch order, and a batch's first burst follows the
        previous batch's last. Only table beat 0, a burst of one beat, is
-       issued ahead of its data, and every other burst waits until all of its
-       beats are held. The latency condition includes the previous batch's
-       bursts having been issued.
-     - backpressure (a second batch closing while the first flushes, dense
-       records, with and without W stalls, under the watchdog)
+       issued ahead of its data. A table burst waits until all its beats are
+       held, and a data burst until all its units are fixed. The latency
+       condition includes the previous batch's bursts having been issued.
+     - ``backpressure`` (a second batch closing while the first flushes,
+       dense records, with and without W stalls, under the watchdog)
+     - passed at c1fd432 and ef09e6f
    * - 4
      - The slice clock gate closes with a close in flight. After a batch of
        32 primitives ``stat_idle`` is 1, and a bare close word ends the batch.
@@ -63,19 +77,25 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - The gate is open during reset, while a batch is open, while any word
        is valid in the intake or broadcast stages and while the slice is not
        idle, and for the cycles ``stat_idle`` takes to fall.
-     - gating (a bare close into a gated block, a close after every group has
-       merged), workload (the idle window shows the gates closed)
+     - ``gating`` (a bare close into a gated block, a close after every group
+       has merged), ``workload`` (the idle window shows the slice gates
+       closed)
+     - passed at c1fd432 and ef09e6f; the slice's idle power is 0.8% of full
+       load over the idle window (ef09e6f)
    * - 5
      - A core reset alone cuts an AXI burst. Five beats of a 16-beat burst are
        out when ``core_rst_n`` asserts. The fabric waits for eleven more,
        takes the next batch's beats for them and counts late responses
        against the new batch.
      - high
-     - ``core_rst_n`` is the reset of the AXI interface, and the integration
-       notes require the fabric's port to be reset with it, as AXI4 has one
-       reset for both sides of an interface.
-     - core_reset (a reset at each beat of a burst and with responses
-       outstanding, the fabric model reset alongside), integration notes
+     - ``core_rst_n`` is the reset of the AXI interface, and the fabric's
+       port must be reset with it, as AXI4 has one reset for both sides of an
+       interface.
+     - ``core_reset`` (a reset at each beat of a burst and with responses
+       outstanding, the fabric model reset alongside), the integration notes
+       (section Resets)
+     - passed at c1fd432 and ef09e6f; the rule stands in the integration
+       notes
    * - 6
      - A screen-size write lands on a flushing batch. A 64 x 32 batch flushes
        with its table bursts issued, and a write of 32 x 32 in cycle 100 ends
@@ -84,8 +104,9 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - medium
      - The screen size is captured when a batch opens and travels with it. A
        write applies from the next batch to open.
-     - screens (a write in every cycle of a flush and in the cycle before a
-       batch's first primitive)
+     - ``screens`` (a write in every cycle of a flush and in the cycle before
+       a batch's first primitive)
+     - passed at c1fd432 and ef09e6f
    * - 7
      - The slice is denser than 54% where the cells go. In 142 x 101 um the
        halos and 6 um channel rows leave about 7,350 um2 of rows for about
@@ -96,8 +117,12 @@ fix given. Bench runs are those of the top-level testbench, selected with
        macro footprints. The floorplan puts the bin FIFO and the encoder's
        extraction in the strips above the macro blocks and widens channels
        where the density map asks.
-     - the slice placement run with its density map (runs/), the floorplan
-       check in CI
+     - the slice placement run with its density map, the floorplan check in
+       CI (``make check-floorplan-mbin_slice``), the utilization check on
+       the routed slice
+     - passed: no 5 um bin above 1.2 times the average at 75bb730 (record
+       "Slice placement and density map"); the routed slice of ef09e6f reads
+       54.3% and routes with no overflow and no DRC error
    * - 8
      - Mirrored slices put their west-edge pins off track. With a height that
        is a multiple of 0.048 um, MX maps M4 pins to 0.036 um modulo
@@ -105,17 +130,21 @@ fix given. Bench runs are those of the top-level testbench, selected with
        together.
      - medium
      - West-edge pins on M4 only. The height is a whole number of rows and
-       0.024 um over a multiple of 0.048 um (100.44 um), and copies are
-       placed at y a multiple of 2.16 um.
-     - the abstract's pin test (``make check-pins``), every pin of the placed
+       0.024 um over a multiple of 0.048 um (96.12 um as built), and copies
+       are placed at y a multiple of 2.16 um.
+     - the abstract's pin test (``make check-pins``), every pin of the
        slice's LEF in R0 and MX on the top's tracks
+     - passed: the routed slice's LEF of c1fd432, 156 pins in R0 and MX on
+       track; the top routes the two MX slices with no DRC error
    * - 9
      - The bank row was given as k[9:1]. With 512 tiles in two banks it is
        k[8:1].
      - low
      - Corrected.
-     - the bank map, screens (64 x 32 and 32 x 64 use every row of both
+     - the bank map, checked against the bank writer RTL and the slice's
+       final DEF, and ``screens`` (64 x 32 and 32 x 64 use every row of both
        banks)
+     - passed: ``screens`` at c1fd432 and ef09e6f
    * - 10
      - A ``SCREEN`` write reaches the slices on ``cfg_*`` after the top has
        opened a batch at the old size. The merger walks 64 x 32 while the
@@ -124,7 +153,8 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - high
      - The size travels in band on ``bin_*`` with every word, and ``cfg_*``
        carries no size.
-     - screens
+     - ``screens``
+     - passed at c1fd432 and ef09e6f
    * - 11
      - Stale or never-written batch table entries overwrite output. After
        reset, batch 0 takes entry 0 before the driver has written it and is
@@ -134,17 +164,21 @@ fix given. Bench runs are those of the top-level testbench, selected with
      - Each entry has a valid flag, set by a ``BATCH_BASE`` write and cleared
        by reset and when a batch opens on it. ``prim_ready`` is held until
        the next entry is valid.
-     - table, core_reset
+     - ``table``, ``core_reset``
+     - passed at c1fd432 and ef09e6f
    * - 12
      - A top copy mirrored left to right puts its south-edge M5 pins half a
        pitch off track. With the width a multiple of 0.432 um, MY maps a pin
        at 0.012 + 0.048 n um to 0.036 um modulo 0.048 um.
      - medium
-     - The top width is an odd multiple of 0.216 um, copies are placed at x
-       a multiple of 0.432 um, and the pin test covers MY and R180 as well.
-     - the pin test in R0, MX, MY and R180, seen failing on a test outline of
-       an even multiple of 0.216 um (``make check-faults``); the top's own
-       abstract is not written yet, so the test has not run on it
+     - The top width is an odd multiple of 0.216 um (417.096 um as built),
+       copies are placed at x a multiple of 0.432 um, and the pin test covers
+       MY and R180 as well.
+     - the pin test in R0, MX, MY and R180 (``make check-pins-top``), seen
+       failing on a test outline of an even multiple of 0.216 um (``make
+       check-faults``)
+     - passed: the top's LEF of c1fd432, 527 pins in all four orientations
+       on track
    * - 13
      - All data beats passing through the single-port staging buffer hold
        dense batches below 2.0 columns a cycle. A 64 x 32 batch of dense
@@ -155,4 +189,9 @@ fix given. Bench runs are those of the top-level testbench, selected with
        once their beats are held. Beats go straight to W through a small flop
        FIFO, and the macros take only the overflow, drained one beat a cycle
        while the merger pauses.
-     - backpressure (``dense_merge_rate`` figure)
+     - ``backpressure`` (``FIGURE dense_merge_rate``)
+     - passed: 2.77 columns and 0.962 W beats a cycle at c1fd432 and ef09e6f
+
+The two pin tests of rows 8 and 12 ran on the views of c1fd432 with
+``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
+check-pins`` run it. No row is open.

@@ -43,11 +43,15 @@ argued from the RTL, not proved.
    * - 6
      - ``mbin_scheduler.sv``, bit 1 of the issuing buffer's state inverted in
        the final-pass write enable
-     - Slice 0 writes its merged word back during the final pass. The write
-       never meets a read of the same macro, and every later read of the
-       buffer follows that batch's own lane-0 or lane-2 write of the half,
-       with lanes at or above the pass masked, so no extra bit reaches
-       ``axi_wdata``.
+     - A final pass in slice 0 now writes its merged word back, to the row and
+       half that hold the pass's lane. The bank writer has one merge stage and
+       the tiles of a pass alternate banks, so the write never meets a read of
+       the same macro. The word is never read either. The buffer's next batch
+       writes the lower half of every tile in its lane-0 pass and the upper
+       half in its lane-2 pass before any of its passes reads that half, and
+       every tile goes through the same fixed pipeline in issue order, so these
+       writes land after the extra one. Stalls at the ports delay only the
+       issue of tiles.
    * - 14
      - ``mbin_slice_clock.sv``, reset term of the merger and AXI gate's enable
        stuck inactive
@@ -61,18 +65,92 @@ argued from the RTL, not proved.
        from the column, so the bit is never read back.
    * - 94
      - ``mbin_batch_context.sv``, condition of the ready-flag update inverted
-     - The AXI master has always taken the waiting batch at least two cycles
-       before the flag would be cleared wrongly.
+     - The ready flag (``based``) of the slot that the next batch will open in
+       is now cleared in every cycle without an open instead of at the open.
+       Two opens are never in consecutive cycles, so a slot's flag is clear
+       when a batch opens in it, and the base sets it two cycles later as
+       before. What changes is that the older of two open batches loses its
+       flag two cycles after the newer one opens. The AXI master reads the
+       flag only while idle. It takes the older batch in the cycle after it
+       ends issuing the batch before, or two cycles after the older batch
+       opens if that is later. The newer batch opens at least three cycles
+       after the older one and after the batch before has completed, so the
+       master has taken the older batch at least two cycles before its flag
+       would read clear.
    * - 107
      - slice 1 encoder, reset of ``count_valid`` removed
      - The reset opens the encoder's clock gate and clears the stage before,
        so ``count_valid`` is cleared by the fourth slice clock edge of a
        16-cycle reset.
 
-Three of these are masked only by a margin (the minimum reset length for 14
-and 107, pipeline timing for 6 and 94), so a later RTL change could make them
-observable. A reset shorter than the specified minimum, which would show 14
-and 107, was not tried.
+Three of these are masked only by a margin: the minimum reset length for 14
+and 107, and two cycles of slack between the master's take and the next open
+for 94. A later RTL change could make them observable. Mutant 6 is masked by
+the order of the bank writer's pipeline, which no stall at the ports moves. A
+reset shorter than the specified minimum, which would show 14 and 107, was not
+tried.
+
+Stall search on mutants 6 and 94
+--------------------------------
+
+Mutants 6 and 94 were also run with stall patterns that the twelve runs lack,
+on sign-off's mutated netlist, from a copy of the bench with one more test.
+Each episode of that test sets a screen of 1 x 1 to 64 x 32 tiles, queues two
+to seven batches back to back and drains them. The batches hold mostly 0, 1,
+2, 5, 31 to 33, 63 to 65, 96, 97, 127 or 128 primitives, and close on their
+last word, with a bare close word or automatically. Every close starts three
+windows, each 0 to 25 cycles after the close: ``axi_awready`` low for up to 40
+cycles, ``axi_wready`` low for up to 40 cycles, and the B response held back
+for up to 80 cycles. Under these windows run random AW and W stalls of up to
+95%, an early-beat limit of 0 to 16 beats or none, and response delays of up
+to 80 cycles. Each run has 200 episodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Mutant
+     - Runs (seeds)
+     - Batches
+     - Failing runs
+   * - bd35607
+     - 6
+     - 150
+     - 135,333
+     - 0
+   * - bd35607
+     - 94
+     - 100
+     - 90,007
+     - 0
+   * - bd35607
+     - none
+     - 20
+     - 17,938
+     - 0
+   * - bd35607 with the edits below
+     - 6
+     - 40
+     - 36,085
+     - 0
+   * - bd35607 with the edits below
+     - 94
+     - 40
+     - 36,085
+     - 0
+
+The same test catches mutant 101 (``finished`` set on the wrong condition) in
+every seed tried, so the mutant selection is live. A run of the test on the
+RTL itself, with the 20 seeds of the unmutated row, also watched what masks
+the two mutants. In 13,444 opens the other slot still held a batch, and the
+master had taken that batch at least three cycles before the open's clear of
+its flag would take effect, exactly three in 517 of them. That is the two
+cycles of slack argued above, reached by a one-word batch followed at once by
+the next. All 586,853 reads of slice 0's batch buffers returned a word that
+the same batch had written.
+
+Neither mutant fails, so the test was not added to the bench, which keeps its
+twelve runs. Both stay listed above.
 
 Survivors at the slice level
 ----------------------------
@@ -209,3 +287,50 @@ without that carry fails the new step in ``test=table``::
 
 All twelve runs pass at both levels with the two steps (``bench_merge_rate``
 3.576, ``bench_flush_latency`` 18, ``bench_dense_merge_rate`` 2.77).
+
+Checks after the stall search
+-----------------------------
+
+The bench is unchanged by the stall search. The checks below ran on commit
+bd35607 with the RTL edits then in the working tree: the slice's unused
+``len_last`` path removed, and the write data select of ``mbin_axi_wr.sv``
+driven from four copies of the table read pointer. Each ran as
+``signoff run signoff/LEVEL.toml --only CHECK --out build/tb_mutants/NAME -j N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Result
+     - Time
+   * - ``mbin_top``
+     - bench (``top_bench``, ``-j 3``)
+     - 16 of 16 items pass
+     - 44 s
+   * - ``mbin_slice``
+     - bench (``slice_bench``, ``-j 3``)
+     - 15 of 15 items pass
+     - 40 s
+   * - ``mbin_top``
+     - coverage (``top_coverage``, ``-j 4``)
+     - lines 100% (984 of 984), branches 100% (490 of 490)
+     - 47 s
+   * - ``mbin_slice``
+     - coverage (``slice_coverage``, ``-j 4``)
+     - lines 100% (327 of 327), branches 100% (123 of 123)
+     - 42 s
+   * - ``mbin_top``
+     - mutants (``top_mutants``, ``-j 4``)
+     - 27 of 30 (90%) with one more proved equivalent, and 18 of 20 (90%)
+       in control logic
+     - 314 s
+
+The bench figures are as before (``bench_merge_rate`` 3.576,
+``bench_flush_latency`` 18, ``bench_dense_merge_rate`` 2.77). The top's
+mutation check draws the same 50 mutants with the same verdicts as on bd35607
+alone (306 s), so the survivors are still 6, 14, 18, 94 and 107. Only the line
+numbers of 6 (``mbin_scheduler.sv`` line 229) and 107
+(``mbin_run_encoder.sv`` line 143) moved. The slice's mutation check was not
+rerun, and its draw will move with the removal of ``len_last``, which mutants
+104 and 110 sat on.

@@ -1,0 +1,250 @@
+Mataro-BIN integration notes
+============================
+
+``mbin_top`` is a hard block of 417.096 x 208.44 um on ASAP7. It holds four
+hardened slices and 35 SRAM macros, routes its signals on M1 to M7, and
+carries its power grid up to M9, where its supply pins are. The primitive
+port, ``core_clk`` and ``core_rst_n`` are on the west edge, the AXI4 write
+master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
+the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
+Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
+
+The block is not signed off. The top built at c1fd432 misses setup by 16.7 ps
+at SS on 14 endpoints inside the top (the intake and the AXI write data
+registers) and meets hold at every corner (+11.8 ps at
+FF), and its idle power is above the limit (see Idle power). Every slack in
+this page rests on the typical-only SRAM timing views and is an estimate.
+
+Placement
+---------
+
+The GPU places two copies, one in each geometry pipe. The first copy is placed
+R0 and the second MY, so that both AXI4 edges face L2 between them and each
+primitive port faces its own pipe's geometry setup. Both register ports stay
+on the south edge. You place each copy with its lower-left corner at x a
+multiple of 0.432 um and y a multiple of 2.16 um, as the floorplan script
+sizes the outline for:
+
+=====================  =============================  ===========================
+Item                   Rule                           Value as built (c1fd432)
+=====================  =============================  ===========================
+x step                 8 sites of 0.054 um, 9 M5      0.432 um
+                       pitches of 0.048 um
+y step                 8 rows of 0.27 um, 45 M4       2.16 um
+                       pitches of 0.048 um
+width                  odd multiple of 0.216 um       417.096 um (1,931 x 0.216)
+height                 rows = 4 modulo 8              208.44 um (772 rows)
+=====================  =============================  ===========================
+
+Signal pins sit on the kit's tracks (M4 at y = 0.012 + 0.048 n, M5 at x =
+0.012 + 0.048 n). Both outline sizes are 0.024 um over a multiple of
+0.048 um, so a mirrored copy keeps every pin on track. The pin test
+(``scripts/check_abstract_pins.py``) passes for all 527 signal pins in R0,
+MX, MY and R180.
+
+Use the abstract that ``make handoff`` writes. It obstructs M1 to M7 outside
+the pins and carries the block's M8 and M9 straps as its supply pins. The
+flow's own abstract in the build folder names only the M9 straps, so a chip
+router reading it would see M8 free over the block and could short to the
+grid. The pin test passes on both abstracts of c1fd432.
+
+Power
+-----
+
+The supply pins are the block's vertical M9 straps, 2.0 um wide and 7.2 um
+apart for each rail, from y = 2.151 to 206.289 um, and its horizontal M8
+straps of the same size (28 for VDD and 29 for VSS). They and M7 straps every
+2.7 um join the bumps to the slices' M6 pins and the top's rows
+(``flow/mbin_top_pdn.tcl``). Sign-off feeds each rail at 40 sites on these
+straps, ten columns 43.2 um apart by four rows 50.4 um apart. In a MY copy a
+strap or site at x moves to 417.096 - x.
+
+====  ===================  ===================  =====================
+Rail  M9 centres, R0       M9 centres, MY       Sites (x, y), R0
+====  ===================  ===================  =====================
+VDD   7.16 + 7.2 n (57)    409.936 - 7.2 n      7.16 + 43.2 i,
+                                                14.751 + 50.4 j
+VSS   4.16 + 7.2 n (58)    412.936 - 7.2 n      4.16 + 43.2 i,
+                                                39.951 + 50.4 j
+====  ===================  ===================  =====================
+
+The drop is measured with ideal supplies at those sites, so your bumps or grid
+must reach every site. The specification's 3% per rail is shared between the
+levels, since their drops add. The drops rest on the specification's power
+counts of 2.0 mW for each 256x64 and 0.6 mW for the 64x28.
+
+=========  =======  ================================  ================================
+Level      Share    VDD                               VSS
+=========  =======  ================================  ================================
+slice      1.0%     0.43% (3.0 mV), sign-off ef09e6f  0.36% (2.5 mV), sign-off ef09e6f
+top        2.0%     1.65% (11.5 mV at ``u_slice3``)   1.59% (11.1 mV at ``u_slice1``)
+sum        3.0%     2.08%                             1.95%
+=========  =======  ================================  ================================
+
+The top's figures come from its sign-off at c1fd432 (records "Top run at
+c1fd432" and "Top power grid over the slices"). Sign-off's power check reads
+172.0 mW for one copy over the workload window, 37.2 mW of it in each slice,
+about 246 mA at 0.7 V.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to it.
+In scan shift both run at 100 MHz. The port budgets below count from the mean
+clock arrival at the block's port registers, so your tree must clock the
+neighbouring flops (geometry setup and the L2 fabric port, and the register
+master) that much after the block's clock pin.
+
+=========================================  =========  =========  =========
+``core_clk`` from its pin                  SS         TT         FF
+=========================================  =========  =========  =========
+port registers, mean (sign-off)            441.5 ps   334.1 ps   274.5 ps
+port registers, spread (sign-off)          33.4 ps    32.3 ps    33.4 ps
+all top sinks, mean / latest               471 / 508  not run    292 / 328
+slice clock pins, earliest                 213 ps     not run    136 ps
+slice port registers, from the slice pin   249 ps     181 ps     144 ps
+slice sinks, from the pin, mean / latest   284 / 316  not run    161 / 180
+=========================================  =========  =========  =========
+
+``reg_clk`` reaches its 72 port registers at 79.5 ps (SS), 58.2 ps (TT) and
+46.6 ps (FF) on average, within 3.4 ps, and all 116 of its sinks by 90.4 ps at
+SS.
+
+The sign-off rows come from the top's sign-off at c1fd432 and the slice's at
+ef09e6f. The top's other rows come from ``scripts/report_clock_tree.tcl`` on
+the top's final database and SPEF of c1fd432 at SS and FF. The last row is
+that script's report on the slice's clock tree database at c1fd432 with wires
+estimated from placement, so it is an estimate. The tree reaches the
+slice pins early by the slices' own insertion delay, so the slices' registers
+line up with the top's. It holds 427 buffers and 5 clock gates on
+``core_clk`` and 17 buffers on ``reg_clk``.
+
+Note that the top's Liberty view does not give this insertion delay at SS.
+Its ``max_clock_tree_path`` for ``core_clk`` reads 208.6 ps (rise) at SS, near
+the slice pins' arrival, against 301.3 ps at FF. If your clock tree tool
+balances the block from its Liberty, balance it to the table above instead.
+The cause is not yet examined.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so you need not synchronize it. You must hold
+it asserted with its clock running for its minimum length.
+
+==============  =======  ===================  ============================================
+Reset           Edge     Minimum assertion    Clears
+==============  =======  ===================  ============================================
+``core_rst_n``  west     16 ``core_clk``      the core domain, the slices, the AXI4
+                         cycles               master and the batch table's valid flags
+``reg_rst_n``   south    4 ``reg_clk``        the register port side of the bridge
+                         cycles
+==============  =======  ===================  ============================================
+
+``core_rst_n`` is also the reset of the AXI4 interface. You must reset the
+fabric's port of this link with it whenever it is asserted, alone or with
+``reg_rst_n``, because AXI4 has one reset for both sides of an interface and
+a burst cut by the reset is never continued. ``prim_ready``, ``axi_awvalid``,
+``axi_wvalid`` and ``axi_bready`` fall as soon as ``core_rst_n`` is asserted,
+and ``csr_ack`` as soon as ``reg_rst_n`` is. The constraints bound the
+assertion path of ``core_rst_n`` to 1.0 ns and of ``reg_rst_n`` to 10 ns. The
+release needs no timing to the clock.
+
+Ports
+-----
+
+Every port is registered next to its pin. Positions are pin centres along the
+edge in the R0 copy, and in the MY copy west and east swap and a south pin at
+x moves to 417.096 - x. The budget is the external delay, inputs and outputs
+alike, with a minimum of 0.
+
+=====================================  ======  =====  ================  ============  =========
+Ports                                  Edge    Layer  Position (um)     Clock         Budget
+=====================================  ======  =====  ================  ============  =========
+``core_clk``, ``core_rst_n``           west    M4     y 97.692, 97.884  \-            \-
+``prim_*`` (valid, 64 data, ready)     west    M4     y 98.076 to       ``core_clk``  0.450 ns
+                                                      110.556
+``axi_*`` (AW, W and B channels)       east    M4     y 84.540 to       ``core_clk``  0.550 ns
+                                                      123.708
+``reg_clk``, ``reg_rst_n``, ``csr_*``  south   M5     x 345.900 to      ``reg_clk``   4.0 ns
+                                                      360.492
+``scan_en``, ``scan_*[87:64]``         south   M5     x 360.684 to      chain clock   10% of
+                                                      369.900                         period
+``scan_*`` of slices 0 and 2           south   M5     x 89.484 to       ``core_clk``  10% of
+                                                      101.580                         period
+``scan_*`` of slices 1 and 3           south   M5     x 233.340 to      ``core_clk``  10% of
+                                                      245.436                         period
+=====================================  ======  =====  ================  ============  =========
+
+The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
+output with 5 fF, so you must drive and load the pins no worse. The AXI4
+master uses one ID, writes only, and holds ``axi_awsize`` at 4,
+``axi_awburst`` at 1, ``axi_wstrb`` at all ones and ``axi_awaddr[3:0]`` and
+``axi_awlen[7:4]`` at 0.
+
+Scan
+----
+
+The block has 88 chains, each on one clock. Chains 0 to 63 run through the
+slices (16 a slice, slice 0 first) and chains 64 to 87 through the top. You
+shift with ``scan_en`` at 1 and both clocks at 100 MHz. The clock gates take
+``scan_en`` on their test pins, so every gated branch shifts. A full load
+takes 254 shift cycles (2.54 us).
+
+==========================  ============  =============  =========  ====================
+Chains                      Clock         Flops a chain  Inverting  Scan shift run
+==========================  ============  =============  =========  ====================
+16 s to 16 s + 14, slice s  ``core_clk``  254            no         slice final, ef09e6f
+16 s + 15, slice s          ``core_clk``  246            no         slice final, ef09e6f
+64 to 85                    ``core_clk``  197            yes        top final, c1fd432
+86                          ``core_clk``  180            no         top final, c1fd432
+87                          ``reg_clk``   113            yes        top final, c1fd432
+==========================  ============  =============  =========  ====================
+
+The figures come from ``scripts/scan_shift.sh`` on each level's final netlist,
+which shifted all 4,056 flops of the slice and all 4,627 of the top. The
+slices' chains have not been simulated through the top, where the slices are
+black boxes.
+
+Register programming
+--------------------
+
+After both resets are released, you program the block in this order:
+
+#. ``SCREEN`` and ``AXI_ATTR``, if their reset values do not fit.
+#. ``BATCH_BASE[0]`` and as many further entries as you have batches ready.
+   Each write sets the entry's valid flag.
+#. ``CTRL.ENABLE`` = 1.
+
+Batch n after reset takes entry n mod 64. A word that would open a batch is
+held (``prim_ready`` low) until ``CTRL.ENABLE`` is set and the next entry is
+valid. The flag clears when a batch opens on the entry, so you renew each
+entry before the block comes back to it (``STATUS`` gives the next entry, and
+``TABLE_VALID_LO`` and ``TABLE_VALID_HI`` the flags). A ``core_rst_n`` clears
+every flag, so you write the entries again after it. ``SCREEN``, ``AXI_ATTR``
+and ``CTRL`` apply from the next batch to open. A register transfer takes
+about 2 ``core_clk`` cycles plus 4 ``reg_clk`` cycles.
+
+Idle power
+----------
+
+The specification allows standard-cell power with clocks running and no batch
+open of at most 15% of full load. The slice reads 0.8% (0.047 of 5.659 mW,
+``make idle-power-mbin_slice``, ef09e6f). The top's own cells read 18.0%
+(1.816 of 10.091 mW, ``make idle-power-mbin_top``, c1fd432), which misses the
+limit. Most of it is the free-running ``core_clk`` tree (0.71 mW) and the
+registers that it clocks while no batch is open (the intake's queue and pin
+words, the batch context and the register block's counters). The figure is
+being derived again, and gating those registers is an RTL change not yet
+made.
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing views, so every path that touches a
+macro is derated by 10% and its slack is an estimate. This covers the slack
+of both levels (top -16.7 ps at SS, slice +14.1 ps at SS), the slice's timing
+model that the top reads, the top's Liberty view, and the macros' minimum
+period (0.843 ns). The clock arrivals, pin positions, scan chains and the
+drop above do not rest on those views. The drop and the power rest on the
+specification's macro power counts instead.
