@@ -321,11 +321,29 @@ route: build/mbin_slice/route.odb
 eco: build/mbin_slice/eco.odb
 final: build/mbin_slice/final.odb
 
-# Whole sign-off runs, slice first, since the top's levels check reads the slice's run
-.PHONY: signoff signoff-mbin_slice signoff-mbin_top
+# Whole sign-off runs, slice first, since the top's levels check reads the slice's run, then the own checks
+# Every part runs whatever an earlier one gave, and the target fails if any part failed.
+.PHONY: signoff signoff-mbin_slice signoff-mbin_top own-checks four-state
 
-signoff: signoff-mbin_slice
-	$(MAKE) signoff-mbin_top
+signoff: build/mbin_slice/final.gds build/mbin_slice/views.done build/mbin_top/final.gds build/mbin_top/views.done
+	@status=0; \
+	$(MAKE) signoff-mbin_slice || status=1; \
+	$(MAKE) signoff-mbin_top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: both levels and every own check pass"; \
+	else echo "signoff: a level or an own check failed, see above"; fi; \
+	exit $$status
+
+# Own checks on the final databases of both levels
+own-checks: scan-shift-block four-state flat-timing scan-enable-timing check-utilization idle-ratio \
+  check-pins-top check-pins-slice-handoff
+	@status=0; \
+	$(MAKE) check-slvt SLVT_STAGE=final || status=1; \
+	$(MAKE) check-macro-set MACRO_STAGE=final || status=1; \
+	exit $$status
+
+four-state:
+	sh tests/four_state/run.sh
 
 signoff-mbin_slice: build/mbin_slice/final.gds build/mbin_slice/views.done
 	$(SIGNOFF) run signoff/mbin_slice.toml -j $(SIGNOFF_JOBS)
@@ -617,3 +635,27 @@ idle-power-$(1):
 	python3 scripts/idle_power.py build/signoff/$(1)/report.json build/signoff/$(1).idle/report.json
 endef
 $(foreach level,mbin_slice mbin_top,$(eval $(call idle_power_rule,$(level))))
+
+# Idle ratio of the whole block: the top flat over four slice copies, with the activity of one gate-level
+# workload run. Point IDLE_SLICE, IDLE_TOP and IDLE_MACRO_LIBS at a stored database to measure it instead.
+.PHONY: idle-ratio check-faults-idle-ratio
+
+IDLE_STAGE ?= final
+IDLE_SLICE ?= build/mbin_slice
+IDLE_TOP ?= build/mbin_top
+IDLE_MACRO_LIBS ?= build/platform/lib
+IDLE_OUT ?= build/idle_ratio/run
+IDLE_INPUTS = --slice-netlist $(IDLE_SLICE)/$(IDLE_STAGE).v --top-netlist $(IDLE_TOP)/$(IDLE_STAGE).v \
+  --slice-spef $(IDLE_SLICE)/$(IDLE_STAGE).spef --top-spef $(IDLE_TOP)/$(IDLE_STAGE).spef --macro-libs $(IDLE_MACRO_LIBS)
+
+idle-ratio:
+	scripts/idle_ratio.sh $(IDLE_INPUTS) --jobs 3 --out $(IDLE_OUT)
+
+# Activity files that annotate nothing in the design (must fail)
+check-faults-idle-ratio:
+	@mkdir -p $(CASES)
+	@echo "== idle ratio with activity that annotates nothing (must fail)"
+	@! scripts/idle_ratio.sh $(IDLE_INPUTS) --jobs 3 --activity tests/cases/idle_ratio \
+	  --out $(CASES)/idle_ratio_no_activity | tee $(CASES)/idle_ratio_no_activity.log
+	@grep -q 'idle_ratio: FAIL, workload window has no activity for port' $(CASES)/idle_ratio_no_activity.log
+	@echo "check-faults-idle-ratio: the idle ratio failed without activity"
