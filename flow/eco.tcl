@@ -63,6 +63,12 @@ set port_clocks {core_clk}
 set port_skew_tolerance [expr {[info exists port_register_tolerance] ? $port_register_tolerance : 20.0}]
 set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
 
+# Setup repair on the top removes no buffers
+# Removing a buffer merges two nets' global routes at its pins, and routes rebuilt from the saved guides need not end
+# there: the merge stopped with GRT-0703 in the first round on the top of 8a3b462 and in a second round on the top of
+# c1fd432. The slice's repair has never met it and keeps its full move set.
+set setup_repair_options [expr {$level eq "mbin_top" ? {-skip_buffer_removal} : {}}]
+
 # One round: repair on the extracted wires, legalize what changed, take every signal wire off, route again, extract
 # Every signal wire is routed again, so the repair may buffer and clone as at global route. A detailed route over the
 # old wires rerouted every net beside them and left over a million markers (runs/signoff_first.rst), so every signal
@@ -74,6 +80,7 @@ set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
 proc eco_round {round} {
   global block build_dir hold_cells hold_margin hold_setup_margin eco_setup_margin timing_corners platform_dir
   global min_routing_layer max_routing_layer port_clocks slow_corner port_skew_tolerance port_clock_buffer
+  global setup_repair_options
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -94,7 +101,7 @@ proc eco_round {round} {
   }
   unset_dont_use $hold_cells
   repair_design_level
-  repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_repair_options
   repair_around_routes -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -repair_tns 100
   report_corners "eco round $round repaired on the routed wires"
 
