@@ -659,3 +659,47 @@ check-faults-idle-ratio:
 	  --out $(CASES)/idle_ratio_no_activity | tee $(CASES)/idle_ratio_no_activity.log
 	@grep -q 'idle_ratio: FAIL, workload window has no activity for port' $(CASES)/idle_ratio_no_activity.log
 	@echo "check-faults-idle-ratio: the idle ratio failed without activity"
+
+# Cells of the top by unit, synthesized with the hierarchy kept, for the unit table of the specification's sizes
+# CELL_COMMIT synthesizes the rtl/ and flow/ of that commit instead of the checkout's, reading the files that the
+# checkout lists, for example
+#   make cell-accounting CELL_COMMIT=HEAD
+# CELL_UNITS names a Tcl file that sets the unit list in place of the one in scripts/synth_units.tcl.
+.PHONY: cell-accounting check-faults-cell-accounting
+
+CELL_COMMIT ?=
+CELL_OUT ?= build/cell_accounting
+CELL_PLATFORM ?= build/platform
+CELL_RTL ?= $(TOP_RTL)
+CELL_TREE = $(if $(CELL_COMMIT),$(CELL_OUT)/tree,.)
+CELL_ENV = LEVEL=mbin_top BUILD_DIR=$(abspath $(CELL_OUT)) MACRO_DIR=$(abspath $(CELL_PLATFORM)) RTL_FILES="$(CELL_RTL)" \
+  $(if $(CELL_UNITS),UNITS_FILE=$(abspath $(CELL_UNITS)))
+
+cell-accounting:
+	@mkdir -p $(CELL_OUT)/flat
+	@echo "== cells of mbin_top by unit$(if $(CELL_COMMIT), at $(CELL_COMMIT))"
+	$(if $(CELL_COMMIT),rm -rf $(CELL_OUT)/tree && mkdir -p $(CELL_OUT)/tree/build && git archive $(CELL_COMMIT) rtl flow \
+	  | tar -x -C $(CELL_OUT)/tree && ln -s $(abspath $(CELL_PLATFORM)) $(CELL_OUT)/tree/build/platform)
+	$(if $(CELL_COMMIT),note="commit $$(git rev-parse --short $(CELL_COMMIT))" &&) cd $(CELL_TREE) && \
+	  env $(CELL_ENV) $(if $(CELL_COMMIT),SOURCE_NOTE="$$note") $(YOSYS) -c $(abspath scripts/synth_units.tcl) 2>&1 \
+	  | tee $(abspath $(CELL_OUT))/synth_units.log | grep -E '^(synth_units:|ERROR)'
+	@cat $(CELL_OUT)/units.txt
+	@echo "== the flow's flat synthesis of the same sources, for comparison"
+	cd $(CELL_TREE) && env LEVEL=mbin_top BUILD_DIR=$(abspath $(CELL_OUT))/flat RTL_FILES="$(CELL_RTL)" \
+	  $(YOSYS) -c flow/synth.tcl > $(abspath $(CELL_OUT))/flat/synth.log 2>&1 || { tail -20 $(CELL_OUT)/flat/synth.log; exit 1; }
+	@grep '^synth:' $(CELL_OUT)/flat/synth.log
+
+# A unit list that names an instance the top does not hold, and RTL without the merger (must fail)
+check-faults-cell-accounting:
+	@mkdir -p $(CASES)
+	@echo "== cell accounting with a unit list naming a fifth receive FIFO (must fail)"
+	@! $(MAKE) --no-print-directory cell-accounting CELL_UNITS=tests/cases/cell_units_fifth_fifo.tcl \
+	  CELL_OUT=$(CASES)/cell_units_fifth_fifo 2>&1 | tee $(CASES)/cell_units_fifth_fifo.log
+	@grep -q 'synth_units: FAIL, unit "receive data FIFOs, five" names u_merge.g_receive\[4\].u_data_fifo, which mbin_top does not hold' \
+	  $(CASES)/cell_units_fifth_fifo.log
+	@echo "== cell accounting on RTL without the merger (must fail)"
+	@! $(MAKE) --no-print-directory cell-accounting CELL_RTL="$(filter-out rtl/top/mbin_merge.sv,$(TOP_RTL))" \
+	  CELL_OUT=$(CASES)/cell_units_no_merger 2>&1 | tee $(CASES)/cell_units_no_merger.log
+	@grep -q 'ERROR' $(CASES)/cell_units_no_merger.log
+	@! test -e $(CASES)/cell_units_no_merger/units.txt
+	@echo "check-faults-cell-accounting: the cell accounting failed on both bad inputs"

@@ -73,12 +73,14 @@ Bank writer
    Tile k is held in bank k[0] at row k[8:1], and each word spans two
    fakeram_256x64 macros. The lo macro holds bits 63:0 (lanes 0 and 1), and
    the hi macro bits 127:64 (lanes 2 and 3). The bank map page gives every
-   instance. Pass 0 writes its column into lane 0 and zeros into the other
-   lanes of both halves, without a read. A later pass p reads the half that
-   holds lane p, merges the column into lane p in the next cycle and writes
-   the half back in that same cycle. This is the one-cycle read-modify-write
-   loop. Consecutive tiles of a pass alternate banks, so each macro reads in
-   one cycle and writes in the next.
+   instance. Pass p writes only the half that holds lane p. The first pass
+   into a half (p = 0 into lo, p = 2 into hi) writes the column into lane p
+   and zeros into the half's other lane, without a read. The other half is
+   not written, so the hi macro keeps whatever it held until pass 2. The
+   second pass into a half (p = 1 or 3) reads that half, merges the column
+   into lane p in the next cycle and writes the half back in that same cycle.
+   This is the one-cycle read-modify-write loop. Consecutive tiles of a pass
+   alternate banks, so each macro reads in one cycle and writes in the next.
 
    The first tile of a pass falls in the bank written last when the number of
    tiles K is odd, and K = 1 makes it the same tile. The next group's words are
@@ -128,8 +130,9 @@ last burst has been issued.
 Table beat 0 is a burst of its own, and its AW goes out at the close once the
 previous batch's bursts are out. The other table beats form bursts of at most
 8 beats, cut at 128-byte address boundaries and at the table's end, and each
-is issued only when all its beats wait in the 16-beat table FIFO. Cutting at 8
-beats keeps the FIFO from filling and stalling the merger's length walk. A data
+is issued only when all its beats wait in the 8-beat table FIFO. Cutting at 8
+beats lets the FIFO hold the longest table burst whole, so a burst never waits
+for beats that a full FIFO holds back in the merger. A data
 burst (at most 16 beats, cut at 256-byte boundaries and at the region's end)
 is issued once the merger's running offset shows that all its units are fixed.
 Its beats then depend only on records of tiles whose lengths have already been
@@ -140,7 +143,7 @@ AWs go out in the order of their bursts on W, and ``axi_wvalid`` may lead
 ``axi_awvalid`` as the interface allows.
 
 Data beats go through a 4-beat flop FIFO in front of W. A beat bypasses the
-staging buffer (``u_staging_lo``, ``u_staging_hi``, 256 beats) whenever the
+staging buffer (``u_data_staging``, two macros, 256 beats) whenever the
 buffer is empty, and is written to it only when the flop FIFO is full. While
 the buffer holds beats, the merger pauses in each cycle in which the buffer is
 read, so the buffer drains at one beat a cycle, because a single-port macro
@@ -156,10 +159,11 @@ Registers and the bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register block (``mbin_csr``, south end of the east strip) holds the
-registers listed in the interface specification and the 64-entry batch table
-in the 64x28 macro (``u_batch_table``, one entry of base address bits 31:4 per
-row). The entries' valid flags are flops next to the intake, which reads them.
-A batch opening reads its entry from the macro, and a register access that
+registers listed in the interface specification. The 64-entry batch table is
+kept beside it by its own control (``mbin_batch_table``, instance
+``u_table_control``) in the 64x28 macro, one entry of base address bits 31:4
+per row. The entries' valid flags are flops next to the intake, which reads
+them. A batch opening reads its entry from the macro, and a register access that
 meets it on the macro is served one cycle later.
 
 The bridge has a register-port side on ``reg_clk`` and a core side on
@@ -227,9 +231,6 @@ Every slice port is registered next to its pin. ``GROUP_WIDTH`` (G) is 32.
    * - ``len_units[3:0]``
      - out
      - record length of the next tile in the slice's raster order, 0 to 8
-   * - ``len_last``
-     - out
-     - the slice's last tile of the batch
    * - ``flush_valid``, ``flush_ready``
      - out, in
      - record data channel, valid/ready
@@ -261,6 +262,16 @@ Length and data follow the local raster order, which is the global raster
 order restricted to the slice. Tiles with a length of 0 send no data
 transfer. Valid/ready transfers happen at a rising edge where both are high.
 
+The length channel carries no last-tile flag. The top walks each batch from its
+own copy of the screen size and never read the slice's ``len_last`` output, so
+that port and the logic behind it were removed at commit 8a3b462: the
+scheduler's ``tile_last``, the ``word_last`` of both bank writers, the
+encoder's last flags, one bit of the eight-entry length queue and the
+``len_last`` flop. The slice now synthesizes to 24,079 cells instead of 24,094.
+It was rebuilt from synthesis at 8a3b462 and signed off again (SIGNOFF PASS,
+28 checks, setup +7.4 ps, hold +7.4 ps, recorded in the sign-off table of the
+runs). The top was rebuilt as well, because the slice abstract changed.
+
 Memories
 --------
 
@@ -278,17 +289,18 @@ bank map page places every instance.
      - Count
      - Use
      - Power for IR
-   * - ``u_buf<b>_bank<n>_<lo|hi>`` in each slice
+   * - ``u_buf<b>_bank<n>_<lo|hi>.u_macro`` in each slice
      - fakeram_256x64
      - 8 per slice, 32 in all
      - batch buffer b, bank n, bits 63:0 (lo) or 127:64 (hi)
      - 2.0 mW each
-   * - ``u_staging_lo``, ``u_staging_hi`` in the top
+   * - ``u_axi_wr.u_data_staging.u_staging_lo.u_macro`` and
+       ``u_axi_wr.u_data_staging.u_staging_hi.u_macro`` in the top
      - fakeram_256x64
      - 2
      - staging buffer, bits 63:0 and 127:64 of a beat
      - 2.0 mW each
-   * - ``u_batch_table`` in the top
+   * - ``u_table_control.u_batch_table.u_macro`` in the top
      - fakeram7_64x28
      - 1
      - batch table, base address bits 31:4
@@ -436,13 +448,91 @@ the merger, the AXI master and the staging macros share a gate that is open
 while a batch flushes or a response is outstanding.
 All gates are ``mbin_clock_gate`` cells, and their test pins take ``scan_en``.
 
-Idle means clocks running and no batch open. Only the intake's input stage, the
-core side of the register block and the gate enables are then clocked, about
-400 of about 17,000 flops, together with the top's tree up to the gates. The
-standard-cell idle power is therefore expected near 4% of full load (estimate)
-against the 15% limit. It is measured over the idle window of the sustained
-workload, as standard-cell power in the window over standard-cell power while
-the batches run.
+Idle means clocks running and no batch open. The slice gates and the top's
+flush gate are then closed. What is still clocked is the top's ``core_clk``
+tree up to the gates and the top's registers that ``core_clk`` reaches without
+a gate (the intake's pin words and queue, the batch context, the register
+block and the gate enables), together with the register-port side of the
+bridge on ``reg_clk``. The idle ratio is measured for the whole block over the
+idle window of the sustained workload, as described below. It reads 6.3%
+against the 15% limit on the routed levels of c1fd432.
+
+Idle ratio of the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit applies to the whole block, since the SoC's standby budget counts
+the block and not its levels. The ratio is::
+
+   R = (P_top,idle + sum over i of P_slice_i,idle)
+       / (P_top,full + sum over i of P_slice_i,full)
+
+Each P is the standard-cell power (internal, switching and leakage) of the
+top's own cells or of slice copy ``u_slice<i>``, at the typical corner with the
+extracted parasitics of both levels. Macros are left out. Both windows come
+from one run of the testbench's ``workload`` test. Full load is the window from
+``workload_start_ns`` to ``workload_end_ns``, from the first primitive
+accepted to the last B response. Idle is the window from ``idle_start_ns`` to
+``idle_end_ns``, the 2 us that start 200 ns after that response.
+
+Each slice copy takes its own activity from that run. The copies hold
+different tiles, so their load depends on where the primitives fall, and each
+copy's clock gate closes on its own ``stat_idle``. A slice bench run, or one
+copy counted four times, would bring traffic and windows that the top never
+saw. The levels' own ratios can't be added either, because their full-load
+powers differ, so only the sums above are divided.
+
+You measure it with ``make idle-ratio``. The RTL testbench run gives the window
+markers. A gate-level run of the whole block (Verilator, the final netlists of
+both levels, cell models made from the kit's Liberty) then dumps one activity
+file per window and must print the same markers. OpenSTA reads the top's final
+netlist over four copies of the slice's, both SPEFs and each window's
+activity, and sums the power of every standard cell. The check fails when a
+slice copy is missing, when less than 95% of the cell pins of the top or of a
+copy take their activity from the simulation, and when R is above 15%. No
+clock is defined in that session, because OpenSTA would give every clock pin
+the full clock rate and ignore the gates. OpenSTA keeps no activity on a
+macro's outputs, so the cell pins that macros drive (0.5% of the top's and
+0.4% of a slice's) count without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells
+     - Idle (mW)
+     - Full load (mW)
+     - Ratio
+   * - top
+     - 1.824
+     - 10.047
+     - 18.2%
+   * - ``u_slice0``
+     - 0.052
+     - 5.537
+     - 0.9%
+   * - ``u_slice1``
+     - 0.052
+     - 5.532
+     - 0.9%
+   * - ``u_slice2``
+     - 0.052
+     - 5.612
+     - 0.9%
+   * - ``u_slice3``
+     - 0.052
+     - 5.612
+     - 0.9%
+   * - block
+     - 2.034
+     - 32.341
+     - 6.3%
+
+These figures are from ``make idle-ratio`` on the routed levels of commit
+c1fd432. The block meets the limit. The top alone would not, because the
+``core_clk`` tree up to the slice gates (0.837 mW) and the registers that
+``core_clk`` reaches without a gate (0.936 mW) keep running with no batch open.
+Those registers are mainly the intake's pin words and queue, the batch context
+and the register block. The top's figures agree with sign-off's power check of
+the top within 0.5%.
 
 Throughput and latency
 ----------------------
@@ -563,8 +653,11 @@ The AW of table beat 0 is issued at the close, so it never delays the beat.
 Ports
 ~~~~~
 
-Every port of the top is registered next to its pin. The external delay of
-each group applies to inputs and outputs alike, with a minimum of 0.
+Every port of the top is registered next to its pin. Only ``axi_awvalid``,
+``axi_wvalid`` and ``csr_ack`` pass one AND gate after their registers, with
+the reset flag of their domain (see the design choices), and ``axi_awsize``,
+``axi_awburst`` and ``axi_wstrb`` are constants. The external delay of each
+group applies to inputs and outputs alike, with a minimum of 0.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +678,17 @@ each group applies to inputs and outputs alike, with a minimum of 0.
      - ``reg_clk``
      - 4.0 ns
      - 10.0 - 4.0 - 0.3 = 5.7 ns
-   * - ``scan_*`` in ``shift``
-     - the chain's clock
-     - 4.0 ns
-     - at least 5.7 ns
+   * - ``scan_in[86:0]``, ``scan_out[86:0]`` in ``shift``
+     - ``core_clk``
+     - 1.0 ns
+     - 10.0 - 1.0 - 0.03 = 8.97 ns
+   * - ``scan_in[87]``, ``scan_out[87]`` in ``shift``
+     - ``reg_clk``
+     - 1.0 ns
+     - 10.0 - 1.0 - 0.3 = 8.7 ns
+
+The scan ports take a tenth of their clock's period on the tester side. In
+``func`` the ``core_clk`` chains' ports therefore take 0.100 ns.
 
 Each slice port is registered on both sides, so a path from a top register to
 a slice register, or back, spends one period on wire, clock skew and the two
@@ -626,16 +726,197 @@ Clock crossings and exceptions
 ``core_clk`` and ``reg_clk`` are asynchronous, and only the bridge crosses
 between them, through ``mbin_sync`` on the request and the acknowledge. The
 request's address, data and direction are stable from before the request is
-synchronized, so their paths into the core side carry a datapath-only maximum
-delay of 1.0 ns (one core period). The core side's read data is stable while
-its acknowledge is high, and its path to ``csr_rdata`` carries a datapath-only
-maximum delay of 10.0 ns (one ``reg_clk`` period). The reset ports are false
-paths into their synchronizers' asynchronous inputs only, because assertion is
-asynchronous by design and release is timed through the synchronizer.
-``scan_en`` is held at 0 in ``func``. There is no other exception.
+synchronized, and the core side's read data is stable while its acknowledge is
+high. Every register-to-register path between the two clocks is therefore
+bounded by one core period as a datapath-only maximum delay, in both
+directions.
+
+The top's constraints hold these exceptions and no other. Each one carries its
+reason beside it in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Paths
+     - Reason
+   * - maximum delay 1.0 ns, datapath only, no hold check
+     - every register-to-register path from ``reg_clk`` to ``core_clk``: the
+       request into its synchronizer and the held address, write flag and
+       data
+     - the held values are stable from before the request is synchronized,
+       and ``reg_clk`` clocks only the register-port side of the bridge
+   * - maximum delay 1.0 ns, datapath only, no hold check
+     - every register-to-register path from ``core_clk`` to ``reg_clk``: the
+       acknowledge into its synchronizer and the read data into the register
+       that drives ``csr_rdata``
+     - the read data is held while the acknowledge is high
+   * - maximum delay 1.0 ns, datapath only, no hold (removal) check
+     - from ``core_rst_n``
+     - the reset is asserted asynchronously. The assertion reaches the clear of
+       its two-flop synchronizer and the flops behind ``prim_ready`` and the
+       AXI handshakes within one ``core_clk`` period
+   * - maximum delay 10.0 ns, datapath only, no hold (removal) check
+     - from ``reg_rst_n``
+     - as for ``core_rst_n``, within one ``reg_clk`` period
+   * - multicycle path, setup 2 cycles, hold at the launch edge
+     - from the core reset synchronizer's output register
+       (``core_rst_sync_n_reg``) to the enable pins of the four slice clock
+       gates
+     - in the cycle after the synchronized reset rises, the gates' common
+       enable is 1 with the new reset value as with the old one, because the
+       reset loads the hold-off count. ``make prove-release`` proves it
+   * - setup false path, in the flow's variant only
+     - from ``scan_en``
+     - sign-off holds ``scan_en`` constant in both modes, and it only changes
+       between shift and capture. The flow leaves it free, so that repair
+       buffers its fanout and fixes hold on the shift paths
+
+``scan_en`` is held by case analysis at 0 in ``func`` and at 1 in ``shift``,
+so that each mode times only its own path through the scan multiplexers and
+clock gates. It is left free in the flow and while the flow writes the Liberty
+view, which then keeps the arcs of both modes. The slice's constraints hold
+the same case analysis and the same setup false path from ``scan_en`` in the
+flow's variant, and no other exception.
 
 SLVT cells may make up at most 32% of the cells of each level. The share is
 counted on the placed and on the routed design.
+
+Sizes
+-----
+
+The specification estimated each slice at about 28,000 cells and the top's own
+logic at about 15,000. The planned sizes now follow the synthesized netlists of
+commit 8a3b462 (``make synth`` and ``make top``, Yosys through
+``flow/synth.tcl``), and the routed sizes are those of c1fd432. Each level's
+``cells`` setting in its sign-off limits is a ceiling at twice the
+specification's estimate, because synthesis settings alone move the count by
+about half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned (synthesized at 8a3b462)
+     - Routed (c1fd432)
+     - Ceiling (``cells``)
+   * - slice, ``GROUP_WIDTH`` 32
+     - 28,000
+     - 24,100 (24,079)
+     - 25,412
+     - 56,000
+   * - top, own cells
+     - 15,000
+     - 26,600 (26,594)
+     - 33,096
+     - 30,000
+
+The slice lands close to its estimate. The top is nearly twice its estimate
+because about 3,400 bits of queues and packing registers are built from flops,
+each with its write enable and read multiplexer: the merger's four receive data
+FIFOs (4 x 4 x 68 bits), the AXI master's table beat FIFO (8 x 128 bits), the
+staging flop FIFO in front of W (4 x 128 bits), the merger's table and data
+slots (2 x 16 x 16 bits) and the intake's queue. The AXI master, the receive
+data FIFOs and the staging FIFO alone hold about 17,500 of the top's cells. The
+routed top of c1fd432 carries another 6,500 repair buffers, clock buffers and
+hold cells.
+
+The top's cells are counted by unit in a synthesis that keeps the hierarchy.
+``make cell-accounting`` runs the synthesis steps of ``flow/synth.tcl`` without
+the flatten step (``scripts/synth_units.tcl``), reads each instance's flops,
+clock gates and other cells back from the netlist and sums them by unit. It
+fails when the synthesis fails, when a unit names an instance that the top
+doesn't hold, and when the netlist's counts don't add up to the synthesis
+statistics. It then runs the flow's flat synthesis of the same sources for
+comparison. The table below was generated by
+``make cell-accounting CELL_COMMIT=9e527ec``. It gives 27,505 cells against
+26,617 of the flat synthesis of 9e527ec, because the flat synthesis optimizes
+across the unit boundaries. Other cells are logic, buffers and the five clock
+gates. A unit's count can move by a few percent when only another unit
+changes. The register block, whose RTL is the same at both commits, reads 948
+cells with ``CELL_COMMIT=8a3b462`` and 919 with ``CELL_COMMIT=9e527ec``.
+
+.. Generated by make cell-accounting (scripts/synth_units.tcl), commit 9e527ec
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Flops
+     - Other cells
+     - Total
+   * - AXI write master, table beat FIFO and burst control
+     - ``mbin_axi_wr``
+     - 1,498
+     - 6,056
+     - 7,554
+   * - receive data FIFOs, four
+     - ``mbin_rx_fifo``
+     - 1,120
+     - 5,060
+     - 6,180
+   * - merger, offsets and beat packing
+     - ``mbin_merge``
+     - 605
+     - 4,295
+     - 4,900
+   * - staging flop FIFO and staging macro control
+     - ``mbin_staging``
+     - 551
+     - 3,206
+     - 3,757
+   * - intake and broadcast
+     - ``mbin_intake``
+     - 314
+     - 1,255
+     - 1,569
+   * - registers
+     - ``mbin_csr``
+     - 138
+     - 781
+     - 919
+   * - batch context
+     - ``mbin_batch_context``
+     - 140
+     - 635
+     - 775
+   * - batch table control
+     - ``mbin_batch_table``
+     - 74
+     - 542
+     - 616
+   * - receive length FIFOs, four
+     - ``mbin_rx_fifo``
+     - 96
+     - 464
+     - 560
+   * - bridge, register-port side with its synchronizer
+     - ``mbin_csr_bridge_reg``
+     - 122
+     - 260
+     - 382
+   * - bridge, core side with its synchronizer
+     - ``mbin_csr_bridge_core``
+     - 48
+     - 155
+     - 203
+   * - top level, slice clock gates and reset synchronizers
+     - ``mbin_reset_sync``, ``mbin_slice_clock``, ``mbin_top``
+     - 9
+     - 81
+     - 90
+   * - total
+     -
+     - 4,715
+     - 22,790
+     - 27,505
+
+Every cell of the flow's flat netlist of c1fd432 lies in the input cone of a
+top output, a macro or a slice input, so no cell is left without a load path.
+Note that this doesn't find logic that has a load but no effect on the
+outputs.
 
 Floorplan
 ---------
@@ -653,16 +934,18 @@ planning estimate was 28,000 cells at 0.136 um2, 3,808 um2, growing by 24% to
 about 4,722 um2 with repair buffers, scan flops and taps, which gave an outline
 of 142.992 x 100.44 um.
 
-The outline now follows the frozen netlist and the routed slice's growth. It
-synthesizes to 24,094 cells and 3,085.8 um2. Placement first measured a growth
-of 14.1%, which gave 129.6 x 93.96 um; routed with its clock tree, hold buffers
-and ECO, that slice reached 3,760.7 um2 (a growth of 21.9%) and 59.3%. The
-sizing now uses a factor of 1.25: the routed growth and the 1.6 points that the
+The outline now follows the frozen netlist and the routed slice's growth. At
+c1fd432 it synthesized to 24,094 cells and 3,085.8 um2. Placement first
+measured a growth of 14.1%, which gave 129.6 x 93.96 um; routed with its clock
+tree, hold buffers and ECO, that slice reached 3,760.7 um2 (a growth of
+21.9%) and 59.3%. The sizing now uses a factor of 1.25: the routed growth and the 1.6 points that the
 core's inset takes. At 54% this needs 12,761 um2 of core with the eight macros
 (5,617.9 um2, 16.72 x 42 um each). At about 1.4:1 the height is 356 rows
 (96.12 um) and the width 308 x 0.432 um, so the outline is 133.056 x 96.12 um
 (1.38:1). Global route reads 54.1% (``make slice-gds`` at the commit that
-records this).
+records this). The slice of 8a3b462 synthesizes to 24,079 cells and
+3,081.0 um2, and the same sizing gives the same outline (``make slice`` at
+8a3b462, floorplan log).
 
 Buffer 0 is a 2 x 2 block of macros at the west edge and buffer 1 the same at
 the east edge. In each block bank 0 is the west column (MY) and bank 1 the east
@@ -713,11 +996,11 @@ region near that average. Channels are widened where the placement run's
 density map asks for it.
 
 ``bin_*`` pins are on the west edge at its north end, on M4 only. All other
-signal pins are on the north edge on M5, every fourth track: the scan pins over
-the middle band's west part, then ``cfg_slice``, ``core_clk`` and
-``core_rst_n``, and the ``len_*``, ``flush_*`` and ``stat_idle`` group over
-the north strip of buffer 1. The slice routes on M1 to M6 and has its supply
-pins on M6.
+signal pins are on the north edge on M5, every fourth track, in one group of
+about 22 um centred over the middle band. From west to east they are
+``cfg_slice``, the ``len_*`` and ``flush_*`` groups, ``core_clk``,
+``core_rst_n``, ``stat_idle``, ``scan_en``, ``scan_in`` and ``scan_out``. The
+slice routes on M1 to M6 and has its supply pins on M6.
 
 Top
 ~~~
@@ -725,12 +1008,14 @@ Top
 The slices form a 2 x 2 cluster, the north row placed MX so that all four
 north edges face the horizontal centre channel. The centre channel is
 11.88 um tall, the largest height up to 12 um that keeps the north row at y a
-multiple of 2.16 um, since 100.44 um is 46.5 x 2.16 um. The vertical channel
-is 10.8 um (25 x 0.432 um), which holds the east slices' second broadcast stage
-and their scan wires. The cluster is 296.784 x 212.76 um. A west strip of
-30.24 um holds the intake, and an east strip holds the merger, the AXI master,
-the staging macros and the register block. The top is 425.736 um wide
-(1,971 x 0.216 um), which gives 2.00:1 and an east strip of 98.712 um.
+multiple of 2.16 um, since 96.12 um is 44.5 x 2.16 um. The vertical channel
+is 10.8 um (25 x 0.432 um), and its junction with the centre channel holds the
+east slices' second broadcast stage. The cluster is 276.912 x 204.12 um. A
+west strip of 22.032 um holds the intake, and an east strip of 113.832 um holds
+the merger, the AXI master, the staging macros and the register block. The top
+is 417.096 x 208.44 um (1,931 x 0.216 um by 772 rows), which gives 2.00:1.
+These are the figures of the floorplan that ``make top`` builds from the slice
+of 8a3b462, and the routed top of c1fd432 has the same ones.
 
 .. list-table::
    :header-rows: 1
@@ -738,51 +1023,61 @@ the staging macros and the register block. The top is 425.736 um wide
    * - Instance
      - Location (um)
      - Orientation
-     - Tiles
+     - Contents
    * - ``u_slice0``
-     - 30.240, 0.000
+     - 24.192, 2.160
      - R0
-     - x even, y even
+     - tiles with x even, y even
    * - ``u_slice1``
-     - 184.032, 0.000
+     - 168.048, 2.160
      - R0
-     - x odd, y even
+     - tiles with x odd, y even
    * - ``u_slice2``
-     - 30.240, 112.320
+     - 24.192, 110.160
      - MX
-     - x even, y odd
+     - tiles with x even, y odd
    * - ``u_slice3``
-     - 184.032, 112.320
+     - 168.048, 110.160
      - MX
-     - x odd, y odd
+     - tiles with x odd, y odd
+   * - ``u_axi_wr.u_data_staging.u_staging_lo.u_macro``
+     - 358.128, 104.688
+     - R0
+     - staging buffer, bits 63:0
+   * - ``u_axi_wr.u_data_staging.u_staging_hi.u_macro``
+     - 358.128, 61.728
+     - R0
+     - staging buffer, bits 127:64
+   * - ``u_table_control.u_batch_table.u_macro``
+     - 358.128, 22.176
+     - R0
+     - batch table
 
-The staging macros form a block like a slice's buffer in the east strip,
-centred on the centre channel, with room between them and the east edge for the
-W output registers. The batch table sits at the south end next to the register
-block. The bank map page gives their locations. The top's own cells, about
-2,530 um2 (estimate), fill about 8% of the top's 31,639 um2 of free core
-(estimate). The sparse east strip takes decap and spare cells.
+The staging macros stand lo over hi in the middle of the east strip, 0.96 um
+apart about the die's mid-height as the slice's buffer macros are, with their
+pins facing west toward the merger. The AXI write data registers are held in a
+band beside those pins. The batch table stands below them at the south end,
+beside the register block. The top's own cells, 4,696.7 um2 on the routed top
+of c1fd432, fill about 15% of the 31,606 um2 of core outside the slices and
+macros. The sparse east strip takes decap and spare cells.
 
-The centre channel carries every slice's flush side (78 wires a slice), the
-broadcast from the west strip to the junction, and the east slices' scan
-chains, which enter from the south edge through the vertical channel. The
-busiest cut, just west of the east strip, carries about 310 wires against about
-430 horizontal tracks on M4 and M6 (estimate). The top routes on M1 to M7 and
-only on M7 over the slices. M8 and M9 carry power.
+The centre channel carries every slice's flush side (77 wires a slice) and the
+broadcast from the west strip to the junction. The busiest cut, just west of
+the east strip, carries about 310 wires against about 430 horizontal tracks
+on M4 and M6 (estimate). The top routes on M1 to M7 and only on M7 over the
+slices. M8 and M9 carry power.
 
-The primitive port, ``core_clk`` and ``core_rst_n`` are on the west edge at the
-height of the centre channel. The AXI4 ports are on the east edge. The
-register port, ``reg_clk`` and ``reg_rst_n`` are on the south edge at the
-south end of the east strip, and the scan ports on the south edge under the
-west strip, the vertical channel and the east strip. The 64 scan ports of the
-east slices fit under the 10.8 um vertical channel on every second M5 track.
+The primitive port, ``core_clk`` and ``core_rst_n`` are on the west edge and
+the AXI4 ports on the east edge, each group centred on the die's height at the
+centre channel, on M4. The south edge has its pins on M5. The 32 scan ports of
+each slice sit under the slice's column, below its own scan pins, so that the
+two slices of a column share a group of 64. The register port, ``reg_clk``,
+``reg_rst_n``, ``scan_en`` and the top's own chains (``scan_in[87:64]``,
+``scan_out[87:64]``) sit under the east strip.
 
-As built, the top follows the slice's outline: 417.096 x 208.44 um (772 rows,
-2.00:1), with the slices at x = 24.192 and 168.048 um and y = 2.16 (R0) and
-110.16 um (MX), a centre channel of 11.88 um, a vertical channel of 10.8 um, a
-west strip of 22.032 um and an east strip of 113.832 um (``make top``). The
-first global route of the top did not converge, and the reading of its
-congestion changed the plan in five ways (``runs/top_grt.rst``):
+The first global route of the top did not converge, and the reading of its
+congestion changed the plan in five ways (run record *Top global route: the
+centre channel*):
 
 - Each slice's 32 scan ports sit on the south edge under its column, below the
   slice's own scan pins, so that scan wires leave the centre channel upright on
@@ -812,10 +1107,10 @@ of 0.048 um.
      - Value
    * - slice height
      - whole 0.27 um rows, 0.024 um over a multiple of 0.048 um
-     - 100.44 um, 372 rows
+     - 96.12 um, 356 rows
    * - slice width
      - multiple of 0.432 um (8 sites, 9 M5 pitches)
-     - 142.992 um (estimate)
+     - 133.056 um
    * - slice placement
      - x a multiple of 0.432 um, y a multiple of 2.16 um (8 rows, 45 M4
        pitches), R0 or MX
@@ -825,11 +1120,11 @@ of 0.048 um.
      -
    * - top height
      - as the slice height
-     - 212.76 um, 788 rows
+     - 208.44 um, 772 rows
    * - top width
      - odd multiple of 0.216 um, so MY copies keep the south-edge M5 pins on
        track
-     - 425.736 um
+     - 417.096 um (1,931 x 0.216 um)
    * - top copies
      - x a multiple of 0.432 um, y a multiple of 2.16 um
      -
@@ -871,9 +1166,18 @@ cells. Each 256x64 counts 2.0 mW and the 64x28 0.6 mW.
 
 The slice grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and M6
 straps 0.288 um wide every 5.4 um, and M5 straps every 2.7 um over the macros
-to cross their M4 supply bars. The M6 straps are the slice's supply pins. The
-top drops M7 straps onto the slice pins and its own rows and feeds them from an
-M8 and M9 mesh, with M7 straps every 10.8 um over the slices.
+to cross their M4 supply bars. The M6 straps are the slice's supply pins.
+
+The top has the same rails and M5 and M6 straps on its own rows. M7 straps
+0.544 um wide every 2.7 um run over the whole core, on the slice pins and on
+the top's own M6 straps, and an M8 and M9 mesh of 2.0 um straps every 7.2 um
+feeds them from the M9 supply pins. The staging macros get M5 straps every
+2.7 um, and the batch table M5 straps every 1.08 um and M6 straps every
+1.35 um of its own. With M7 straps every 10.8 um and M8 and M9 straps of
+1.6 um every 21.6 um, sign-off of the top of a906073 read 5.9% on VDD and 6.4%
+on VSS at the slices' M6 pins (run record *Top power grid over the slices*).
+The grid as built reads 1.65% on VDD and 1.59% on VSS on the routed top of
+c1fd432 (run record *Top run at c1fd432*).
 
 A hand estimate of the slice at 3 uA/um2 (30 mW over its area at 0.7 V) gives
 about 1.3 mV from an M6 pin to a cell: 0.1 mV on the rails, 0.3 mV in the via
@@ -936,16 +1240,24 @@ suggest.
 * Data bursts are issued once their units are fixed, not once their beats are
   held, and the staging macros take only the beats that the flop FIFO can't.
   Dense batches keep nearly the full W rate.
-* ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are held
-  low by flops of their own that ``core_rst_n`` clears asynchronously, so these
-  outputs are low from the moment reset is asserted without a long reset net in
-  the output paths. These flops are not scan flops.
+* ``prim_ready`` comes from a flop of its own that ``core_rst_n`` clears
+  asynchronously. ``axi_bready`` comes from a reset flag (``east_rst_done``)
+  that ``core_rst_n`` clears asynchronously and that follows the synchronized
+  reset, and ``axi_awvalid`` and ``axi_wvalid`` are the AND of their own
+  registers with that flag. These outputs are therefore low from the moment
+  reset is asserted, without the synchronizer's long reset net in the output
+  paths. The two flops with an asynchronous clear are not scan flops.
+  ``csr_ack`` is the AND of its register with the synchronized
+  ``reg_rst_n`` in the same way.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 45b2d78, the last commit that changed ``rtl/``.
-The bench, coverage and mutant figures in ``runs/mutants.rst`` are taken on
-it, and CI runs coverage from the freeze on. After the freeze an RTL change
-needs a reason from a report, a review or a failing test, and its commit
-names that reason.
+The RTL was frozen at commit 45b2d78. The bench, coverage and mutant figures
+in the run record *Mutant survivors* are taken on it, and CI runs coverage
+from the freeze on. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason. Commit 8a3b462 changed the RTL
+after the freeze for two such reasons: it removed the slice's unused
+``len_last`` output (see the slice ports), and it copied the table beat FIFO's
+read pointer once for each 32 bits of write data, after the single pointer
+missed setup at SS on the routed top of c1fd432.
