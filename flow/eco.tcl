@@ -63,12 +63,6 @@ set port_clocks {core_clk}
 set port_skew_tolerance [expr {[info exists port_register_tolerance] ? $port_register_tolerance : 20.0}]
 set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
 
-# Setup repair on the top removes no buffers
-# Removing a buffer merges two nets' global routes at its pins, and routes rebuilt from the saved guides need not end
-# there: the merge stopped with GRT-0703 in the first round on the top of 8a3b462 and in a second round on the top of
-# c1fd432. The slice's repair has never met it and keeps its full move set.
-set setup_repair_options [expr {$level eq "mbin_top" ? {-skip_buffer_removal} : {}}]
-
 # One round: repair on the extracted wires, legalize what changed, take every signal wire off, route again, extract
 # Every signal wire is routed again, so the repair may buffer and clone as at global route. A detailed route over the
 # old wires rerouted every net beside them and left over a million markers (runs/signoff_first.rst), so every signal
@@ -77,10 +71,13 @@ set setup_repair_options [expr {$level eq "mbin_top" ? {-skip_buffer_removal} : 
 # Taking the wires off the changed nets only, and routing them beside the others, showed 300,690 router violations 30% into
 # the first iteration on the slice, where that trial was stopped: the router routes every net again beside the wires left in place.
 # Vt swaps after the reroute left 33 nets open, since the flavours' pin shapes differ, so nothing changes after it.
+# The global route is made anew after the repair, since every net is routed again anyway. An incremental global route
+# around the repair starts from the guides saved by the global route stage, and the repair's first move stopped in it
+# with GRT-0703, no segment at a pin position (first round on the top of 8a3b462, also with -skip_buffer_removal, and a
+# second round on the top of c1fd432).
 proc eco_round {round} {
   global block build_dir hold_cells hold_margin hold_setup_margin eco_setup_margin timing_corners platform_dir
   global min_routing_layer max_routing_layer port_clocks slow_corner port_skew_tolerance port_clock_buffer
-  global setup_repair_options
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -95,13 +92,12 @@ proc eco_round {round} {
   # Bring the port registers to the clock's mean arrival, then repair slew, setup, then hold at both corners
   # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
   # The slew margin keeps pins off the limit, which one port register's input missed by 0.3 ps after a reroute.
-  global_route -start_incremental
   foreach clock $port_clocks {
     align_port_registers $clock $slow_corner $port_skew_tolerance $port_clock_buffer 3
   }
   unset_dont_use $hold_cells
   repair_design_level
-  repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_repair_options
+  repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_around_routes -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -repair_tns 100
   report_corners "eco round $round repaired on the routed wires"
 
@@ -157,7 +153,7 @@ proc eco_round {round} {
     }
   }
   puts "report: wires taken off $destroyed signal nets"
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+  global_route -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
   puts "report: [detailed_route_num_drvs] router violations left after ECO round $round"
