@@ -158,9 +158,9 @@ set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_setup_margin 0.0
 set eco_setup_margin 40.0
-# One ECO round: the second round of the run after ef09e6f stopped with signal 11 in the incremental global route that
-# follows its repair, after the first round had routed clean (runs/top_closure.rst).
-set eco_rounds 1
+# Up to two ECO rounds, the second for what the first round's reroute gave back. Second rounds had stopped in the
+# incremental global route (signal 11 after ef09e6f, GRT-0703 on c1fd432), which the ECO no longer runs.
+set eco_rounds 2
 # Port registers more than 5 ps before the clock's mean arrival get a clock buffer in the ECO. The AXI registers sat
 # 50 to 80 ps early after the tree, and the port budgets count from a register about 40 ps after the mean.
 set port_register_tolerance 5.0
