@@ -9,11 +9,12 @@ master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-The block is not signed off. The top built at c1fd432 misses setup by 16.7 ps
-at SS on 14 endpoints inside the top (the intake and the AXI write data
-registers) and meets hold at every corner (+11.8 ps at
-FF), and its idle power is above the limit (see Idle power). Every slack in
-this page rests on the typical-only SRAM timing views and is an estimate.
+The block is not signed off. The top built by make at 12f8b51 misses setup
+after its ECO (``runs/release_1_0.rst``); the top of 8a3b462 taken through the
+ECO script of 8b2d714 by hand passes sign-off with +6.4 ps of setup and
++21.1 ps of hold (``runs/top_closure3.rst``). The figures below are of the
+levels built at c1fd432 unless a row names another build. Every slack on this
+page rests on the typical-only SRAM timing views and is an estimate.
 
 Placement
 ---------

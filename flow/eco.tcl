@@ -165,8 +165,11 @@ proc eco_round {round} {
   write_db $build_dir/eco.odb
 
   # Extract the new wires and report slack as the final stage will see it
+  # The placement estimate is made again before the SPEF is read, as at the start: after the round's global route, a
+  # second round's repair stopped with EST-0104, inconsistent parasitics state, on the top of 12f8b51.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_after.spef
+  estimate_parasitics -placement
   foreach corner $timing_corners {
     read_spef -corner $corner $build_dir/eco_after.spef
   }

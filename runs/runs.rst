@@ -261,6 +261,50 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,850
      - 33,096
      - top_closure2.rst, top_ir.rst
+   * - top of 8a3b462 by make (intake copies held west, read pointer copies, hold repair with 30 ps of setup)
+     - top
+     - route; ECO stopped with GRT-0703
+     - -16.4 (routed)
+     - -112.0
+     - +20.1 / +6.6
+     - not kept
+     - 0 (router)
+     - not measured
+     - not measured
+     - top_closure3.rst
+   * - top of 8a3b462, ECO script of 8b2d714 (global route anew), final stage by hand
+     - top
+     - sign-off: SIGNOFF PASS (29 checks)
+     - +6.4
+     - 0
+     - +21.1 (sign-off)
+     - not kept
+     - 0 (DRC, LVS, routing)
+     - 4,715
+     - 33,230
+     - top_closure3.rst
+   * - release run of 12f8b51, make -j2 signoff THREADS=8 from a clean checkout
+     - slice
+     - sign-off and release: SIGNOFF PASS (29 checks)
+     - +35.3
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 3,729
+     - not measured
+     - release_1_0.rst
+   * - release run of 12f8b51, make -j2 signoff THREADS=8 from a clean checkout
+     - top
+     - ECO round 2 stopped with EST-0104
+     - -47.3 (ECO round 1)
+     - -1,134.3
+     - +20.1 / +14.6
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
+     - release_1_0.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -209,4 +209,33 @@ What is not covered
 Scan enable timing
 ------------------
 
-The figures for ``scan_en`` are in the record of the shift-mode timing.
+``make scan-enable-timing`` times ``scan_en`` into every scan flop's SE pin
+and every clock gate's test enable at SS, against one shift cycle less the
+input delay that the shift constraints give ``scan_en`` (9,000 ps). Neither
+sign-off mode times it, since both hold ``scan_en`` constant. The method and
+the worst path are in ``runs/flat_timing_shift.rst``.
+
+.. list-table:: Arrival of scan_en at SS, routed levels of c1fd432 (ps)
+   :header-rows: 1
+
+   * - Level
+     - Enable pins
+     - Worst arrival
+     - Worst at a clock gate
+     - Margin to 9,000 ps
+   * - slice
+     - 4,056 flops, 5 gates
+     - 1,502.7 (``set1_rects[1]_reg``)
+     - 914.1 (``u_set0_gate``)
+     - 7,497.3
+   * - top alone
+     - 4,627 flops, 5 gates
+     - 1,838.3 (``u_merge``, receive FIFO 2)
+     - 1,341.3 (``g_slice_gate[2]``)
+     - 7,161.7
+   * - flat
+     - 20,851 flops, 25 gates
+     - 2,861.4 (``u_slice2/set1_rects[1]_reg``)
+     - 2,272.9 (``u_slice2/u_set0_gate``)
+     - 6,138.6
+

@@ -12,13 +12,13 @@ mbin_slice,core_area_um2,12563.5
 mbin_slice,die_area_um2,12789.3
 mbin_slice,excepted_endpoints,0
 mbin_slice,exceptions,1
-mbin_slice,hold_slack_ns,0.007422
+mbin_slice,hold_slack_ns,0.007251
 mbin_slice,period_ns,1
-mbin_slice,power_mw,37.1947
-mbin_slice,setup_slack_ns,0.007383
+mbin_slice,power_mw,37.1975
+mbin_slice,setup_slack_ns,0.035296
 mbin_slice,synth_cells,24079
 mbin_slice,timed_endpoints,17534
-mbin_slice,wire_length_um,157562
+mbin_slice,wire_length_um,157552
 mbin_top,bench_dense_beat_rate,0.962
 mbin_top,bench_dense_merge_rate,2.77
 mbin_top,bench_flush_latency,18
@@ -27,17 +27,17 @@ mbin_top,bench_idle_start_ns,12444
 mbin_top,bench_merge_rate,3.576
 mbin_top,bench_workload_end_ns,12244
 mbin_top,bench_workload_start_ns,791
-mbin_top,cell_area_um2,4696.67
+mbin_top,cell_area_um2,4714.73
 mbin_top,core_area_um2,84255.8
 mbin_top,die_area_um2,86939.5
 mbin_top,excepted_endpoints,324
 mbin_top,exceptions,11
-mbin_top,hold_slack_ns,0.011777
+mbin_top,hold_slack_ns,0.021055
 mbin_top,max_delays_ns,11
 mbin_top,multicycles,3
 mbin_top,period_ns,1
-mbin_top,power_mw,171.985
-mbin_top,setup_slack_ns,-0.016717
-mbin_top,synth_cells,26619
-mbin_top,timed_endpoints,19966
-mbin_top,wire_length_um,291900
+mbin_top,power_mw,171.933
+mbin_top,setup_slack_ns,0.006424
+mbin_top,synth_cells,26594
+mbin_top,timed_endpoints,19958
+mbin_top,wire_length_um,291912

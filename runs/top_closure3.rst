@@ -149,6 +149,105 @@ round that 12f8b51 allows is there for a reroute that gives back more than
 the repair reached. The trial was not taken through the final stage or
 sign-off, and the staging FIFO's copies are not in it.
 
+The top of 8a3b462 with that ECO at sign-off
+--------------------------------------------
+
+The trial's ECO database went on through the final stage, the three timing
+views and the GDS with the scripts of 8a3b462, run by hand in a worktree of
+8a3b462 whose ``build/`` held the levels built there (the slice signed off at
+8a3b462, the top's stages to routing). Its whole sign-off run, with the stale
+``mbin_top:slack`` row taken out of that worktree's pending list and the
+figures recorded (``--record``), reads:
+
+::
+
+   PASS  slack        42 of 42 items passed, 221 s
+   PASS  ir           2 of 2 items passed, 552 s
+   PASS  routing      6 of 6 items passed, 710 s
+   SIGNOFF PASS mbin_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - c1fd432
+     - 8a3b462 with the ECO of 8b2d714
+   * - verdict
+     - OPEN, 28 checks pass
+     - PASS, 29 checks pass
+   * - setup at SS
+     - -16.7 ps
+     - +6.4 ps
+   * - hold, worst corner
+     - +11.8 ps
+     - +21.1 ps
+   * - static drop, worst rail
+     - 1.65%
+     - 1.65%
+   * - port skew
+     - 33.4 ps
+     - 35.9 ps
+   * - placed cells
+     - 33,096
+     - 33,230
+   * - power
+     - 171.99 mW
+     - 171.93 mW
+
+Worst setup paths of that run's final stage (flow's report at SS):
+
+::
+
+   u_intake.has_prim_reg  u_intake.ready_held_reg        +6.4 ps
+   axi_wready (port)      write channel registers       +13.6 ps
+   u_merge.order_read[0]  u_merge.data_slot[8][6]       +15.4 ps
+
+This database is not what ``make`` gives at any commit. Its ECO ran with 6
+threads where make pins 8, it lacks the staging FIFO's copies of 9e527ec, and
+its final stage, views and GDS were run by hand, so the hand-off's stamp check
+fails on it (``make handoff HANDOFF_SOURCE=... HANDOFF_COMMIT=8a3b462``:
+``stamps: FAIL, .../mbin_top/synth.sha missing``); every view but the manifest
+was written. The design is signed off only when one ``make signoff`` from a
+clean checkout passes, which the run at 12f8b51 did not
+(``runs/release_1_0.rst``).
+
+Own checks on that database
+---------------------------
+
+The project's own checks ran on the same two databases (the slice signed off
+at 8a3b462 and the top above), with the scripts of 12f8b51 pointed at them
+(``SCAN_*_NETLIST``, ``FLAT_*``, ``IDLE_*`` overrides, outputs in
+``build/own_8a3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through the block (``make scan-shift-block``)
+     - PASS, 88 of 88 chains, 20,793 of 20,793 scan flops (4,042 in each
+       slice, 4,625 in the top), 238 s
+   * - flat timing (``make flat-timing``)
+     - PASS, 0 unconstrained endpoints in both modes; func setup +6.4 ps at
+       SS, +154.1 ps at FF, hold +23.6 / +7.4 ps; shift setup +688.2 ps, hold
+       +23.6 / +7.4 ps
+   * - scan enable timing (``make scan-enable-timing``)
+     - PASS, worst arrival 1,622.2 ps (slice), 1,994.3 ps (top), 3,131.1 ps
+       (flat) against 9,000 ps
+   * - idle ratio of the block (``make idle-ratio``)
+     - PASS, 6.3% (2.031 of 32.265 mW); top alone 18.1%, each slice 1.0%
+   * - SLVT share (``scripts/check_slvt.py``)
+     - PASS, top 6.1%, slice 6.1% of logic cells
+   * - utilization and outline (``scripts/check_utilization.tcl``)
+     - PASS, top 15.4% at 2.00:1, slice 54.6% at 1.38:1
+   * - macro set (``scripts/check_macro_set.sh``)
+     - PASS, 35 macros, no ``fakeram_256x128`` in netlists, LEFs or GDS
+   * - four-state reset (``make four-state``, RTL of 12f8b51)
+     - PASS
+   * - pin test of the hand-off abstracts
+     - PASS, top in R0, MX, MY and R180 (6,324 placements), slice in R0 and
+       MX (930 placements)
+
 Not done
 --------
 

@@ -10,100 +10,93 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of c1fd432 (run recorded in `runs/top_closure2.rst`): four slices in a 2 x 2 cluster, the intake in the west
-strip, the flush streams in the centre channel, and merger, AXI master,
-staging macros and registers in the east strip.
-
-## Targets and results
-
-Each figure names the run that gave it (records in `runs/`). The slice is
-signed off: its whole sign-off run reads `SIGNOFF PASS` at ef09e6f
-(`runs/slice_signoff.rst`). The top is not: its whole run on the top built
-with the flow of c1fd432 passes 28 checks and stays open on setup alone,
--16.7 ps at SS on 14 endpoints (`runs/top_closure2.rst`); its idle power,
-which sign-off does not judge, misses the 15% target. Every figure
-rests on the typical-only SRAM timing views, so timing figures are estimates.
-
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice: +14.1 ps (sign-off, ef09e6f); top: -16.7 ps, 14 of 9,684 endpoints (sign-off, c1fd432) | `runs/slice_signoff.rst`, `runs/top_closure2.rst` |
-| hold at every corner | slack >= 0 | slice: met at SS, TT and FF, +5.9 ps worst (sign-off, ef09e6f); top: met at SS, TT and FF, +11.8 ps worst (sign-off, c1fd432) | as above |
-| clock uncertainty, port budgets, derates | locked limits | slice and top: sign-off's `sdc`, `constrained` and `exceptions` pass | as above |
-| flush latency | <= 20 core cycles | 18 | bench run `latency` |
-| merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` (45b2d78) |
-| merge rate, dense batches | (second review, case 4) | 2.77, 0.962 W beats a cycle | bench run `backpressure` |
-| slice size | about 28,000 cells | 24,094 synthesized, 25,412 routed with 2,236 taps | `runs/slice_eco.rst` (ef09e6f) |
-| top's own size | about 15,000 cells | 26,619 after synthesis, 33,096 routed: open | `runs/top_closure2.rst` |
-| slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.3% routed | `runs/slice_signoff.rst`, own utilization check |
-| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), channels 10.8 and 11.88 um | `runs/top_grt.rst` |
-| SLVT share | <= 32% of cells | slice 6.2% (final netlist, ef09e6f); top 5.1% (final netlist, c1fd432) | own SLVT check |
-| idle power | <= 15% of full load, standard cells | slice 0.8% (ef09e6f); top 18.0% (1.816 of 10.091 mW, c1fd432): open | `runs/slice_signoff.rst`, `runs/top_closure2.rst` |
-| static IR drop | <= 1.0% slice, 2.0% top | slice 0.43% (VDD), 0.36% (VSS) (ef09e6f); top 1.65% (VDD), 1.59% (VSS) at the slices (c1fd432) | sign-off `ir`, `runs/top_ir.rst` |
-| withdrawn macro | absent everywhere | absent from both levels' final netlists, the slice's LEF, both GDS and the installed macro set; 35 macros as planned (c1fd432) | `scripts/check_macro_set.sh` |
-| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (sign-off, ef09e6f); top: DRC, LVS and routing pass with the final slice's GDS merged (sign-off, c1fd432) | sign-off `drc`, `lvs`, `routing` |
-| testbench | passes on RTL | 12 of 12 runs, also on both levels' final netlists; lines and branches 100% at both levels; mutants 90% and 90% (top), 90% and 85% (slice) | `runs/mutants.rst` |
-| slice pins on the top's tracks | every pin in R0 and MX | on track | `make check-pins` in `make ci` |
-| scan chains | one clock each, about 300 flops at most | slice: 16 chains of 246 to 254 flops, all 4,056 flops shift on the final netlist (ef09e6f); top: 24 own chains, all 4,627 shift on the final netlist (c1fd432) | `scripts/scan_shift.sh` |
-
-The slice's figures come from the levels built at ef09e6f and recorded at
-ce1c5f0; the slice rebuilt by make at c1fd432 is byte-equal to it (final
-netlist, DEF, GDS, timing views). The top's figures come from the top built by
-`make -j2 top-gds THREADS=8` at c1fd432 in one run (`runs/top_closure2.rst`),
-recorded at the commit that adds that record.
+The routed top that passes sign-off (the top of 8a3b462 with the ECO script
+of 8b2d714, `runs/top_closure3.rst`): four slices in a 2 x 2 cluster, the
+intake in the west strip, the flush streams in the centre channel, and
+merger, AXI master, staging macros and registers in the east strip.
 
 ## Status
 
-The slice is signed off (`SIGNOFF PASS`, ef09e6f, equal layout at c1fd432);
-the top is not. The RTL is frozen at 45b2d78 (see `doc/plan.rst`). Both levels
-are routed and streamed, and each has a whole sign-off run with its figures
-recorded in `runs/signoff.csv`.
+Release 1.0 is not made. Its run, `make -j2 signoff THREADS=8` from a clean
+checkout of 12f8b51, stopped in the top's ECO (`runs/release_1_0.rst`).
 
-Closed:
-- The slice: whole sign-off `SIGNOFF PASS` (27 checks) at ef09e6f, with its
-  ECO repairing 60 ps above zero before the reroute (`runs/slice_eco.rst`,
-  `runs/slice_signoff.rst`); own checks on its final netlist pass (scan shift,
-  SLVT, utilization, idle power).
-- The top's static drop: 1.65% and 1.59% against 2% with M7 straps every
-  2.7 um and M8/M9 straps of 2.0 um every 7.2 um (`runs/top_ir.rst`,
-  `runs/top_closure2.rst`).
-- The top's slew (no pin over, worst 0.287 ns), port skew (33.4 ps against
-  50 ps), routing, DRC, LVS, crossings, equivalence and gate-level simulation
-  at sign-off (c1fd432).
-- The top's reset crossing: the two port registers that the raw reset clears
-  are a crossing of their own (`crossings` passes on the routed top).
-- Flat timing hold across the hierarchy: +20.5 ps at SS and +7.3 ps at FF on
-  the levels of c1fd432; the top's scan chains shift all 4,627 flops on its
-  final netlist.
-- RTL of every unit at full size, with all 35 macros; the withdrawn
-  `fakeram_256x128` is absent from the installed macro set and every netlist,
-  LEF and GDS built.
-- Bench, coverage and mutant bars at both levels; coverage runs in CI.
-- The top's global route: the first one did not converge; the floorplan now
-  keeps logic out of the centre channel and routes with no overflow
-  (`runs/top_grt.rst`).
-- The slice's clock slew, scan-enable slew and hold misses of the first routed
-  slice (`runs/slice_eco.rst`), and its utilization (54.3% against 54%).
-- Own scripts, each seen failing on a bad input (`make check-faults-own`,
-  `make check-faults-layout`): SLVT share, utilization and outline, macro set,
-  flat timing, clock tree report, idle power, scan shift, four-state reset, and the reset-release proof behind the top's one multicycle path (`make prove-release`).
+- The slice is signed off. The slice built by that run at 12f8b51 reads
+  `SIGNOFF PASS` in a whole sign-off run and in the release run (29 checks,
+  setup +35.3 ps, hold +7.3 ps).
+- The top is signed off on one database only: the top built by make at
+  8a3b462 through routing, then taken through the ECO script of 8b2d714, the
+  final stage, the views and the GDS by hand. Its whole sign-off run reads
+  `SIGNOFF PASS` (29 checks, setup +6.4 ps, hold +21.1 ps). Make does not
+  rebuild that database at any commit, so the design is not signed off: the
+  top that make builds at 12f8b51 reads -47.3 ps after the ECO's first round,
+  and the second round stopped with EST-0104.
+- Own checks on the signed-off top's database and the RTL of 12f8b51 are
+  listed in the table below; `runs/release_1_0.rst` says what the release run
+  did not reach.
 
-Open (each with its figure in `signoff/pending`):
-- Top (c1fd432): setup -16.7 ps at SS on 14 endpoints, in the intake
-  (`open_height_m1[4]_reg` to `u_intake.stage1_word[14]_reg`, behind a 129 ps
-  hold cell that hold repair put on a net shared with a local branch) and from a
-  register behind `axi_wready` through a chain of seven repair buffers into
-  the write data register; the ECO repairs to +7.3 ps and its reroute of
-  every signal net gives 24 ps back. Flat timing reads the same -16.7 ps.
-- Top idle power 18.0% of full load against 15%: the free-running core_clk
-  tree and the registers it clocks while no batch is open; gating them is an
-  RTL change not yet made.
-- The top's own cell count is twice the plan.
-- The slices' scan chains are not simulated through the top; flat timing's
-  shift mode stays unconstrained behind the clock gates (OpenSTA).
-- Six slice-level mutant survivors stay, each with its reason in
-  `runs/mutants.rst`.
-- A second ECO round of the top stopped with signal 11 in OpenROAD's
-  incremental global route on the top of a906073, so the top runs one round.
+Closed since c1fd432:
+- The causes of the top's -16.7 ps at c1fd432: the intake's screen-size
+  copies are held with the intake, hold repair leaves 30 ps of setup on the
+  paths it delays, and the write data selects of both FIFOs have one read
+  pointer copy for each 32 bits (`runs/top_closure3.rst`).
+- The ECO's stop in the incremental global route (GRT-0703): the ECO makes
+  the global route anew after its repair, and its reroute gives back 10 to
+  25 ps where it gave back 24 to 53 ps.
+- The slice's unused `len_last` output and the logic behind it are removed
+  (`doc/plan.rst`).
+- The block's idle ratio is measured as the specification defines it, on one
+  gate-level run of the whole block (`make idle-ratio`).
+- Scan shift through all 88 chains of the block, scan enable timing against
+  the shift cycle, and flat timing in shift mode with no unconstrained
+  endpoint. The earlier claim that OpenSTA passes no edge through a clock
+  gate held in test mode was wrong: the kit's ICG model turns its rising arc
+  off when SE is 1, and the flat run reads copies of the cell models without
+  that condition, as sign-off does.
+- Hand-off views (`make handoff`), the pin test of the top's abstract in R0,
+  MX, MY and R180, integration notes (`doc/integration.rst`), the one-page
+  bank map and the design review table.
+- The top's GDS held each standard cell and via that both levels use twice;
+  the stream now clears them in the slice's GDS before merging.
+
+Every timing figure rests on the typical-only SRAM timing views and is an
+estimate. The `signoff` command installed on the machine is the project's
+sign-off and a tool that the project needs (see Tools).
+
+## Targets and results
+
+"Top (8a3b462)" is the signed-off top database named above; "slice
+(12f8b51)" is the slice of the release run. Records are in `runs/`.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice (12f8b51) +35.3 ps; top (8a3b462) +6.4 ps; top built by make at 12f8b51 -47.3 ps (flow, after one ECO round) | sign-off `slack`; `runs/release_1_0.rst`, `runs/top_closure3.rst` |
+| hold at every corner | slack >= 0 | slice (12f8b51) +7.3 ps; top (8a3b462) +21.1 ps | sign-off `slack` |
+| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; port skew 35.9 ps of 50 ps (top, 8a3b462) | sign-off |
+| flush latency | <= 20 core cycles | 18 | bench run `latency` (sign-off `bench`, both runs above) |
+| merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` |
+| slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized (12f8b51) | `doc/plan.rst`, Sizes |
+| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 26,594 synthesized, 33,230 placed (8a3b462); 26,617 synthesized at 12f8b51 | `doc/plan.rst`, Sizes; `make cell-accounting` |
+| slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.6% (8a3b462) | sign-off `goals`, `scripts/check_utilization.tcl` |
+| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
+| SLVT share | <= 32% of cells | top 6.1%, slice 6.1% of logic cells (8a3b462) | `scripts/check_slvt.py`, `runs/top_closure3.rst` |
+| idle power, standard cells, whole block | <= 15% of full load | 6.3% (2.031 of 32.265 mW); top alone 18.1%, each slice 1.0% (8a3b462) | `make idle-ratio`, `doc/plan.rst` |
+| static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail (8a3b462); slice passes (12f8b51) | sign-off `ir`, `runs/top_ir.rst` |
+| withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros (8a3b462) | `scripts/check_macro_set.sh` |
+| DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once (8a3b462, 12f8b51) | sign-off `drc`, `lvs`, `routing` |
+| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; top mutants 90% (27 of 30) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
+| scan shift | every chain | 88 of 88 chains, 20,793 scan flops shifted through the top's ports (8a3b462) | `make scan-shift-block`, `runs/scan.rst` |
+| flat timing | both modes, no unconstrained endpoint | pass: func setup +6.4 ps, shift +688.2 ps, hold +7.4 ps worst, 0 unconstrained (8a3b462) | `make flat-timing`, `runs/flat_timing_shift.rst` |
+| scan enable | within a 100 MHz shift cycle | worst arrival 3,131 ps flat against 9,000 ps (8a3b462) | `make scan-enable-timing`, `runs/scan.rst` |
+| four-state reset | no unknown control output | pass (12f8b51 RTL) | `make four-state` |
+| pin test of the abstracts | on the top's tracks | slice in R0 and MX; top in R0, MX, MY and R180 (hand-off of 8a3b462) | `make check-pins`, `make check-pins-top`, `runs/handoff.rst` |
+
+Open items, each with its figure in `signoff/pending`:
+- The top's setup in the build that make gives: -47.3 ps at 12f8b51, from
+  the intake's batch-open decode into the east strip; the ECO's second round
+  stopped with EST-0104, and its fix is not yet proved by a whole round.
+- Release 1.0: `make signoff` from a clean checkout has not passed.
+- Top mutants 6 and 94 survive; no legal stall pattern reaches them
+  (`runs/mutants.rst`).
 
 ## Layout of the repository
 
@@ -129,16 +122,15 @@ The flow uses the tools installed on the chip-design machine: Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3,
 with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The `signoff`
 command installed on the machine is the project's sign-off and is required:
-`make function`, `make early`, `make signoff` and CI call it. The idle-power
-figure uses sign-off's own power check over the bench's idle window
-(`make idle-power`, `-D power_window=idle`), and `scripts/idle_power.py`
-compares its standard-cell power with the whole run's.
+`make function`, `make early`, `make signoff` and CI call it. Each level's
+own idle ratio also comes from sign-off's power check over the bench's idle
+window (`make idle-power`); the block's ratio comes from `make idle-ratio`.
 
-The own checks (`make check-slvt`, `check-utilization`, `check-macro-set`,
-`flat-timing`, `report-clock-tree`, `idle-power`, `scan-shift-*`) cover the
-targets that sign-off does not measure. Flat timing in shift mode is known to
-fail in OpenSTA, which passes no clock edge through a clock gate whose test
-enable is held at 1, so the registers behind the gates are unconstrained there.
+The own checks cover the targets that sign-off does not measure: `make
+scan-shift-block`, `four-state`, `flat-timing`, `scan-enable-timing`,
+`check-utilization`, `check-slvt`, `check-macro-set`, `idle-ratio`,
+`check-pins-top` and `cell-accounting`. `make signoff` runs them after both
+sign-off runs. Each is seen failing on a bad input (`make check-faults*`).
 
 ## Use
 
@@ -147,7 +139,7 @@ make slice             # slice: synthesis, floorplan, power grid, placement, ear
 make slice-gds         # slice: clock tree, routes, fill, GDS and the routed views
 make top               # top through placement, reading the slice's early abstract
 make top-gds           # top: clock tree to GDS, reading the routed slice's views
-make signoff           # sign-off runs of the slice, then the top
+make signoff           # sign-off runs of the slice, then the top, then every own check
 make handoff           # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
 make function          # sign-off's lock, design and bench checks at both levels
 make ci                # what CI runs (.ci/run)
