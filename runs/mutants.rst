@@ -334,3 +334,30 @@ numbers of 6 (``mbin_scheduler.sv`` line 229) and 107
 (``mbin_run_encoder.sv`` line 143) moved. The slice's mutation check was not
 rerun, and its draw will move with the removal of ``len_last``, which mutants
 104 and 110 sat on.
+
+Slice draw after the len_last removal
+-------------------------------------
+
+Removing the slice's ``len_last`` output at 8a3b462 took away the logic of
+slice survivors 104 and 110 above, and it changed the slice's mutant draw.
+The mutants check in CI at 3c9337a (``signoff run signoff/mbin_slice.toml
+--only lock,design,bench,coverage,mutants``) passes with 90% of all mutants
+(27 of 30, at least 85%) and 95% of control mutants (19 of 20, at least 70%).
+Its survivors have not been analysed and have no new test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutated line
+   * - all, 2
+     - ``mbin_slice.sv:143``, ``u_scheduler.buffer_busy[1]`` stuck at 0 in the
+       slice clock gate's enable
+   * - all, 9
+     - ``mbin_clock_gate.sv:10``, test enable inverted at the encoder gate's SE
+       pin
+   * - all, 10
+     - ``mbin_sram_256x64.sv:12``, one write data bit of ``u_buf0_bank0_hi``
+       stuck at 1
+   * - control, 105
+     - ``mbin_slice.sv:132``, ``u_bin_input.u_queue.reset`` stuck at 1

@@ -99,8 +99,20 @@ The second round is new at 12f8b51, and it had never run with the global
 route that 8b2d714 makes anew after each repair. The first command of the
 round's repair stopped on the parasitics state that the round's global route,
 extraction and SPEF read had left. The round now makes the placement estimate
-again before it reads the new SPEF, as the stage does at its start. That
-change is not yet proved by a whole second round.
+again before it reads the new SPEF, as the stage does at its start (3c9337a).
+A trial of that script on a copy of this run's routed top
+(``build/explore/eco_r2``, 8 threads as make pins) repeated the first round
+to the same figures and went through the second round's repair:
+
+::
+
+   report: eco round 1 routed SS setup WNS -47.3 ps, TNS -1134.3 ps, hold WNS 20.1 ps, TNS 0.0 ps
+   report: eco round 2 repaired on the routed wires SS setup WNS -50.5 ps, TNS -1865.0 ps, hold WNS 40.4 ps, TNS 0.0 ps
+   report: ECO round 2 changed the pins or cells of 485 nets
+
+A second round cannot close this top: its repair stops 50 ps short, as the
+first did, because the miss lies in where the batch-open decode and the
+intake's clock branch sit.
 
 What was not run
 ----------------

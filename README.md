@@ -83,7 +83,7 @@ sign-off and a tool that the project needs (see Tools).
 | static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail (8a3b462); slice passes (12f8b51) | sign-off `ir`, `runs/top_ir.rst` |
 | withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros (8a3b462) | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once (8a3b462, 12f8b51) | sign-off `drc`, `lvs`, `routing` |
-| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; top mutants 90% (27 of 30) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
+| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice) (CI at 3c9337a) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
 | scan shift | every chain | 88 of 88 chains, 20,793 scan flops shifted through the top's ports (8a3b462) | `make scan-shift-block`, `runs/scan.rst` |
 | flat timing | both modes, no unconstrained endpoint | pass: func setup +6.4 ps, shift +688.2 ps, hold +7.4 ps worst, 0 unconstrained (8a3b462) | `make flat-timing`, `runs/flat_timing_shift.rst` |
 | scan enable | within a 100 MHz shift cycle | worst arrival 3,131 ps flat against 9,000 ps (8a3b462) | `make scan-enable-timing`, `runs/scan.rst` |
@@ -96,7 +96,8 @@ Open items, each with its figure in `signoff/pending`:
   stopped with EST-0104, and its fix is not yet proved by a whole round.
 - Release 1.0: `make signoff` from a clean checkout has not passed.
 - Top mutants 6 and 94 survive; no legal stall pattern reaches them
-  (`runs/mutants.rst`).
+  (`runs/mutants.rst`). The slice's new draw after the `len_last` removal
+  leaves four survivors that have no new test yet.
 
 ## Layout of the repository
 
