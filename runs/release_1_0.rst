@@ -110,9 +110,14 @@ to the same figures and went through the second round's repair:
    report: eco round 2 repaired on the routed wires SS setup WNS -50.5 ps, TNS -1865.0 ps, hold WNS 40.4 ps, TNS 0.0 ps
    report: ECO round 2 changed the pins or cells of 485 nets
 
-A second round cannot close this top: its repair stops 50 ps short, as the
-first did, because the miss lies in where the batch-open decode and the
-intake's clock branch sit.
+   report: 0 router violations left after ECO round 2
+   report: eco round 2 routed SS setup WNS -81.3 ps, TNS -3479.4 ps, hold WNS 41.5 ps, TNS 0.0 ps
+
+The second round ran to its end, so EST-0104 is cleared, but it cannot close
+this top: its repair stops 50 ps short, as the first did, because the miss
+lies in where the batch-open decode and the intake's clock branch sit, and its
+reroute left -81.3 ps. The ECO keeps the last round's database, not the best
+one, so this top would leave the stage worse than its first round left it.
 
 What was not run
 ----------------
