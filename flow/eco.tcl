@@ -162,7 +162,7 @@ proc eco_round {round} {
   # its min-area and via-enclosure patches (hundreds of Min_Area and 9,547 V1.M2.EN.2 faults at sign-off).
   global_connect
   check_supplies $block
-  write_db $build_dir/eco.odb
+  write_db $build_dir/eco_round$round.odb
 
   # Extract the new wires and report slack as the final stage will see it
   # The placement estimate is made again before the SPEF is read, as at the start: after the round's global route, a
@@ -177,12 +177,30 @@ proc eco_round {round} {
   report_corners "eco round $round routed"
 }
 
-# Run rounds until setup and hold are met on the new wires, as many as the level allows
+# Run rounds until setup and hold are met on the new wires, as many as the level allows, and keep the best round
+# Each round routes every signal net again, so a later round can end worse than an earlier one: on the top of 12f8b51
+# the second round repaired the first round's -47.3 ps and its reroute ended at -81.3 ps (runs/release_1_0.rst).
+# A round's score is its worst setup or hold slack at any corner on its own extracted wires.
+set best_round 0
+set best_score {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_round $round
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set score [expr {min($setup, $hold)}]
+  puts [format "report: eco round %d scores %.1f ps (setup %.1f ps, hold %.1f ps)" $round \
+    $score $setup $hold]
+  if {$best_score eq {} || $score > $best_score} {
+    set best_round $round
+    set best_score $score
+  }
+  if {$setup >= 0 && $hold >= 0} {
     break
   }
 }
-
-puts "report: eco.odb holds the last round's routed database"
+file copy -force $build_dir/eco_round$best_round.odb $build_dir/eco.odb
+for {set other 1} {$other <= $eco_rounds} {incr other} {
+  file delete $build_dir/eco_round$other.odb
+}
+puts [format "report: eco.odb holds round %d of %d, the best at %.1f ps" $best_round [expr {min($round, $eco_rounds)}] \
+  $best_score]

@@ -69,8 +69,10 @@ set legalize_displacement {65 65}
 # which drew them east: their paths to the intake's first broadcast stage crossed back west through 250 ps of wire and
 # three repeaters (-16.7 ps at sign-off on the top of c1fd432). They are held with the intake, and the batch context
 # takes them once a batch, over a whole cycle.
-# The read pointer copies of the table beat FIFO and of the staging FIFO (u_axi_wr.table_select,
-# u_axi_wr.u_data_staging.fifo_select) each select 32 bits of write data and are held in the write data band.
+# The write data FIFO's read pointer copies (u_axi_wr.table_select) each select 32 bits of write data and are held
+# in the write data band. The staging FIFO keeps its one read pointer: copies of it (9e527ec) moved the placement so
+# that the intake's batch-open decode went to the east strip, and the top of 12f8b51 read -98.9 ps at global route
+# from u_intake.has_prim_reg to entry_ready_reg (runs/release_1_0.rst), against -16.4 ps after routing without them.
 # The AXI reset flag (axi_bready_reg) gates axi_awvalid and axi_wvalid and drives axi_bready: once its set pin had a tie
 # cell of its own, the raw reset's net drew it west and its paths to the east ports missed by 134 ps at placement. It is
 # held beside the east edge's AXI pins.
@@ -96,7 +98,7 @@ proc register_anchors {block} {
     }
   }
   return [list \
-    [list {^(axi_w(data|strb)|u_axi_wr[./](table_select|u_data_staging[./]fifo_select))} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
+    [list {^(axi_w(data|strb)|u_axi_wr[./]table_select)} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
       [expr {$staging_x0 - 2.0}] [expr {$middle_y + 22.0}]] \
     [list {^(u_axi_wr[./](wq_|w_beat|table_count|table_read|u_data_staging[./]fifo_(count|read))|axi_w(valid|last)_reg)} \
       [expr {$staging_x0 - 34.0}] [expr {$middle_y + 4.0}] [expr {$staging_x0 - 26.0}] [expr {$middle_y + 20.0}]] \

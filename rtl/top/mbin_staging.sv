@@ -28,12 +28,6 @@ module mbin_staging #(
   logic [COUNT_BITS-1:0] fifo_count;
   logic [COUNT_BITS-1:0] fifo_reserved;
 
-  // Read pointer copies, one for each 32 bits of output data
-  // A single pointer drove all 128 bits of the output select through
-  // seven buffers and missed setup by 16.4 ps at SS on the routed top of
-  // 8a3b462 (runs/top_closure3.rst). Synthesis keeps the copies apart.
-  (* keep *) logic [3:0][PTR_BITS-1:0] fifo_select;
-
   // Overflow ring in the macros
   logic [7:0]   ring_read;
   logic [7:0]   ring_write;
@@ -94,7 +88,6 @@ module mbin_staging #(
       ring_count <= 9'd0;
       read_landing <= 1'b0;
       fifo_read <= '0;
-      fifo_select <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
     end else begin
@@ -108,7 +101,6 @@ module mbin_staging #(
       ring_count <= ring_count + {8'd0, ring_write_now} - {8'd0, ring_read_now};
       if (out_pop) begin
         fifo_read <= next_ptr(fifo_read);
-        fifo_select <= {4{next_ptr(fifo_read)}};
       end
       if (read_landing && bypass) begin
         fifo_write <= next_ptr(fifo_write_second);
@@ -131,11 +123,6 @@ module mbin_staging #(
   end
 
   assign out_valid = (fifo_count != '0);
-
-  always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      out_data[32 * group +: 32] = fifo_entry[fifo_select[group]][32 * group +: 32];
-    end
-  end
+  assign out_data = fifo_entry[fifo_read];
 
 endmodule
