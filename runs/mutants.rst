@@ -339,25 +339,172 @@ Slice draw after the len_last removal
 -------------------------------------
 
 Removing the slice's ``len_last`` output at 8a3b462 took away the logic of
-slice survivors 104 and 110 above, and it changed the slice's mutant draw.
-The mutants check in CI at 3c9337a (``signoff run signoff/mbin_slice.toml
---only lock,design,bench,coverage,mutants``) passes with 90% of all mutants
-(27 of 30, at least 85%) and 95% of control mutants (19 of 20, at least 70%).
-Its survivors have not been analysed and have no new test yet:
+slice survivors 104 and 110 above, and it changed the slice's mutant draw. On
+commit 3bf9f06 the slice's mutation check (``signoff run
+signoff/mbin_slice.toml --only lock,design,bench,coverage,mutants --out
+build/mut_slice/base -j 3``, 4 min) catches 27 of 30 mutants (90%, at least
+85%) with two more proved equivalent and one set aside, and 19 of 20 in
+control logic (95%, at least 70%) with one set aside. Four mutants survive.
+
+Each survivor was made by hand in a copy of ``rtl/`` under
+``build/mut_slice/hand/``, with one edit in ``mbin_slice.sv`` that does what
+sign-off's mutated netlist does. The bench was built with sign-off's Verilator
+command and run as sign-off runs it, all twelve runs with seed 1 and a start
+of all ones, then with seeds 2, 3 and 5 from a start of zeros and from random
+values (72 runs). Every run passes on each of the four copies, as on the
+unedited copy. Only mutant 2 moves a figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
-     - Mutated line
-   * - all, 2
-     - ``mbin_slice.sv:143``, ``u_scheduler.buffer_busy[1]`` stuck at 0 in the
-       slice clock gate's enable
-   * - all, 9
-     - ``mbin_clock_gate.sv:10``, test enable inverted at the encoder gate's SE
-       pin
-   * - all, 10
-     - ``mbin_sram_256x64.sv:12``, one write data bit of ``u_buf0_bank0_hi``
-       stuck at 1
-   * - control, 105
-     - ``mbin_slice.sv:132``, ``u_bin_input.u_queue.reset`` stuck at 1
+   * - Mutant
+     - Hand-made edit
+     - ``flush_latency``
+     - ``merge_rate``
+     - Failing runs
+   * - none
+     - none
+     - 18
+     - 3.576
+     - 0 of 84
+   * - 2
+     - ``set_clock_on[1]`` loses its ``buffer_busy[1]`` term
+     - 18
+     - 3.574
+     - 0 of 84
+   * - 9
+     - ``u_encoder_gate`` takes ``!scan_en`` on its test enable
+     - 18
+     - 3.576
+     - 0 of 84
+   * - 10
+     - ``u_buf0_bank0_hi`` writes ``buf0_wdata[1] | (64'd1 << 46)``
+     - 18
+     - 3.576
+     - 0 of 84
+   * - 105
+     - ``encoder_clock_on`` loads 1 outside reset
+     - 18
+     - 3.576
+     - 0 of 84
+
+No legal stimulus at the top's ports shows any of the four, and the
+specification supports no check that would. The bench is unchanged and all
+four stay listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Cause of survival
+     - Argument
+     - Run that shows it
+   * - all 2, ``mbin_slice.sv:143``, ``u_scheduler.buffer_busy[1]`` stuck
+       at 0 in the enable of rectangle set 1's gate
+     - Set 1 is then clocked only in the cycle after a word for buffer 1 was
+       waiting. While buffer 1 holds an open batch, a word that arrives after
+       a cycle without one waits one cycle longer in the bin FIFO. Boxes,
+       records and their order are unchanged.
+     - The delay is one cycle and can't add up, because the waiting word
+       keeps the set's clock running for every word behind it. A close into
+       buffer 1 that follows a cycle without a word reaches its first W beat
+       18 cycles after the close instead of 17. The design itself takes 18
+       for a batch whose one word opens and closes it, since the set's clock
+       is stopped while its buffer is idle. The worst case therefore stays 18, and the specification
+       bounds flush latency at 20 cycles and the merge rate at 2.0 without
+       giving an exact count.
+     - 84 hand-made runs pass. ``test=latency`` prints 18 instead of 17 for
+       seven of its 15 batches and still ``FIGURE flush_latency 18``
+   * - all 9, ``mbin_clock_gate.sv:10``, test enable inverted at the SE pin
+       of ``u_encoder_gate``
+     - With ``scan_en`` at 0 the encoder's gate stays open. Its enable
+       already covers every change of a valid flag or count in the encoder
+       and output buffers, and the data registers that load on the extra
+       edges are loaded again with their valid flag before use, so the
+       slice's pins are unchanged in every cycle.
+     - In functional mode only clock power changes, and only while a batch
+       bins with no final tile on its way. In idle the top's gate stops the
+       whole slice clock, so the idle ratio can't see it either. In shift
+       mode the gate follows ``encoder_clock_on``, which is itself on a
+       chain, so the encoder's flops miss shift edges. The RTL has no scan
+       flops, so no RTL bench can shift. The scan shift simulation of the
+       netlist catches it (below).
+     - 84 hand-made runs pass. ``scripts/scan_shift.sh`` on the slice's final
+       netlist with an inverter before that SE pin fails 13 of 16 chains
+   * - all 10, ``mbin_sram_256x64.sv:12``, ``u_buf0_bank0_hi`` write data
+       bit 46 stuck at 1
+     - Bit 46 of the hi half is bit 110 of the tile word, in lane 3. Only
+       binning passes write, and they write lane 3 as zeros. The 128th
+       primitive closes its batch, so lane 3 always falls in the final pass,
+       which writes nothing.
+     - The final pass over lane 3 reads the hi half for lane 2 and takes
+       lane 3 from the column. A final pass over a lower lane clears lane 3.
+       The stored bit is never used, as for top mutant 18.
+     - 84 hand-made runs pass
+   * - control 105, ``mbin_slice.sv:132``, named
+       ``u_bin_input.u_queue.reset`` stuck at 1
+     - Sign-off's mutated netlist forces one load of the retimed reset, the
+       reset term of ``encoder_clock_on``'s next value, and not the queue's
+       reset. The encoder's gate enable is then always 1.
+     - In functional mode this is the effect of mutant 9. In shift mode the
+       test pin opens the gate anyway, so the scan shift simulation can't
+       see it either. Only clock power while a batch bins changes.
+     - 84 hand-made runs pass
+
+Scan shift on mutant 9
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's final netlist in ``build/mbin_slice`` (stamp ``487d6167``, built
+from the slice RTL of 8a3b462, which 3bf9f06 leaves unchanged) was copied to
+``build/mut_slice/scan/final.v``. A second copy puts an ``INVx1`` between the
+buffered ``scan_en`` net and the SE pin of ``u_encoder_gate.u_icg``. Both were
+run through the scan shift simulation, ``scripts/scan_shift.sh --out
+build/mut_slice/scan/NAME mbin_slice 0:15 NETLIST`` (20 s each). The
+unedited copy passes all 16 chains with 4,042 flops. The edited copy gives::
+
+   chain 1: length 457, FAIL, 86 of 177 bits wrong, first at cycle 459
+   chain 4: FAIL, scan_out[4] never known
+   SCAN SHIFT FAIL (14)
+   scan shift: mbin_slice, chains 0 to 15, 4354 flops counted, 3 of 16 chains pass
+
+This is the project's scan shift simulation through every chain, the check
+for shift mode, in which every chain must shift. It runs on netlists and
+sign-off's mutants run only on the RTL, so the mutant's verdict there is
+unchanged. The edited netlist is a copy under ``build/`` and no make target
+repeats this run.
+
+Checks after the analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is unchanged, so the draw is the same. Both levels were rerun on
+3bf9f06 with ``-j 3``, and the slice's rerun gives every mutant the verdict
+of the first run. Its two mutants set aside are 31 (``tile_valid`` stuck at 1
+in ``buffer_clock_on``) and 104 (``lane[2]`` stuck at 1 in ``read_hi``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Command
+     - Result
+     - Time
+   * - ``mbin_slice``
+     - ``signoff run signoff/mbin_slice.toml --only
+       lock,design,bench,coverage,mutants --out build/mut_slice/run -j 3``
+     - SIGNOFF PARTIAL, all five checks pass. 27 of 30 (90%) with two more
+       proved equivalent and one set aside, 19 of 20 (95%) in control logic
+       with one set aside, lines 100% (327 of 327), branches 100% (123 of
+       123)
+     - 4 min
+   * - ``mbin_top``
+     - ``signoff run signoff/mbin_top.toml --only
+       lock,design,bench,coverage,mutants --out build/mut_top/run -j 3``
+     - SIGNOFF PARTIAL, all five checks pass. 27 of 30 (90%) with one more
+       proved equivalent, 18 of 20 (90%) in control logic, lines 100% (984 of
+       984), branches 100% (490 of 490)
+     - 8 min
+
+The top's survivors are still 6, 14, 18, 94 and 107, as analysed above. The
+bench figures are as before at both levels (``bench_merge_rate`` 3.576,
+``bench_flush_latency`` 18, ``bench_dense_merge_rate`` 2.77). A gate-level
+power run of mutants 9 and 105 was not made.
