@@ -67,10 +67,10 @@ set legalize_displacement {65 65}
 # data band, level with the write channel's pins.
 # The intake's copies of the screen size (open_width_m1, open_height_m1) also feed the batch context in the east strip,
 # which drew them east: their paths to the intake's first broadcast stage crossed back west through 250 ps of wire and
-# three repeaters (-16.7 ps at sign-off on the top of c1fd432). They are held just south of the intake, and the batch
-# context takes them once a batch, over a whole cycle. They form a group of their own, so that a pattern that matches
-# nothing stops the placement: the database escapes their brackets (open_height_m1\[2\]_reg), which the intake's
-# pattern had missed, and they stayed in the east strip (-36.8 ps at global route on the top of 3bf9f06).
+# three repeaters (-16.7 ps at sign-off on the top of c1fd432). They are placed freely: the database escapes their
+# brackets (open_height_m1\[2\]_reg), so a rule written for open_height_m1[ never held them, and a group of their own
+# next to the intake (113dfe3) left the top 6.2 ps of setup but broke the slow corner's slew limit on one wire at
+# sign-off (runs/top_closure4.rst).
 # The write data FIFO's read pointer copies (u_axi_wr.table_select) each select 32 bits of write data and are held
 # in the write data band. The staging FIFO keeps its one read pointer: copies of it (9e527ec) moved the placement so
 # that the intake's batch-open decode went to the east strip, and the top of 12f8b51 read -98.9 ps at global route
@@ -105,7 +105,6 @@ proc register_anchors {block} {
     [list {^(u_axi_wr[./](wq_|w_beat|table_count|table_read|u_data_staging[./]fifo_(count|read))|axi_w(valid|last)_reg)} \
       [expr {$staging_x0 - 34.0}] [expr {$middle_y + 4.0}] [expr {$staging_x0 - 26.0}] [expr {$middle_y + 20.0}]] \
     [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
-    [list {^open_(width|height)_m1\\?\[} $west_x0 [expr {$middle_y - 48.0}] $west_x1 [expr {$middle_y - 41.0}]] \
     [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
     [list {^axi_bready_reg$} [expr {[$core xMax] / double($dbu) - 10.0}] [expr {$middle_y - 10.0}] \
