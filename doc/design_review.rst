@@ -13,7 +13,9 @@ twelve runs on the RTL and whose ``gatesim`` check runs them on the
 synthesized and final netlists from four start states (record "Top run at
 c1fd432"), and the slice's at ef09e6f, which does the same with the slice in
 place of ``u_slice0`` (record "Slice sign-off at ef09e6f"). The RTL of both is
-the frozen RTL of 45b2d78.
+the frozen RTL of 45b2d78. The release run of 9af8dfa
+(``runs/release_1_0.rst``) ran both sign-off runs again on the RTL of 1.0, and
+every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +83,8 @@ the frozen RTL of 45b2d78.
        has merged), ``workload`` (the idle window shows the slice gates
        closed)
      - passed at c1fd432 and ef09e6f; the slice's idle power is 0.8% of full
-       load over the idle window (ef09e6f)
+       load over the idle window (ef09e6f), and the block's idle ratio is 6.3% in
+       the release run of 9af8dfa
    * - 5
      - A core reset alone cuts an AXI burst. Five beats of a 16-beat burst are
        out when ``core_rst_n`` asserts. The fabric waits for eleven more,
@@ -135,7 +138,7 @@ the frozen RTL of 45b2d78.
      - the abstract's pin test (``make check-pins``), every pin of the
        slice's LEF in R0 and MX on the top's tracks
      - passed: the routed slice's LEF of c1fd432, 156 pins in R0 and MX on
-       track; the top routes the two MX slices with no DRC error
+       track, and the hand-off LEF of release 1.0, 930 placements; the top routes the two MX slices with no DRC error
    * - 9
      - The bank row was given as k[9:1]. With 512 tiles in two banks it is
        k[8:1].
@@ -178,7 +181,7 @@ the frozen RTL of 45b2d78.
        failing on a test outline of an even multiple of 0.216 um (``make
        check-faults``)
      - passed: the top's LEF of c1fd432, 527 pins in all four orientations
-       on track
+       on track, and the hand-off LEF of release 1.0, 6,324 placements
    * - 13
      - All data beats passing through the single-port staging buffer hold
        dense batches below 2.0 columns a cycle. A 64 x 32 batch of dense
@@ -192,6 +195,7 @@ the frozen RTL of 45b2d78.
      - ``backpressure`` (``FIGURE dense_merge_rate``)
      - passed: 2.77 columns and 0.962 W beats a cycle at c1fd432 and ef09e6f
 
-The two pin tests of rows 8 and 12 ran on the views of c1fd432 with
+The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
+hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
 check-pins`` run it. No row is open.

@@ -9,12 +9,12 @@ master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-The block is not signed off. The top built by make at 12f8b51 misses setup
-after its ECO (``runs/release_1_0.rst``); the top of 8a3b462 taken through the
-ECO script of 8b2d714 by hand passes sign-off with +6.4 ps of setup and
-+21.1 ps of hold (``runs/top_closure3.rst``). The figures below are of the
-levels built at c1fd432 unless a row names another build. Every slack on this
-page rests on the typical-only SRAM timing views and is an estimate.
+This page describes release 1.0, commit 9af8dfa, which one ``make signoff``
+from a clean checkout signed off at both levels (``runs/release_1_0.rst``):
+the top with +3.8 ps of setup and +21.5 ps of hold, the slice with +35.3 ps
+and +7.3 ps. A figure comes from that release build unless its table or row
+names another build. Every slack on this page rests on the typical-only SRAM
+timing views and is an estimate.
 
 Placement
 ---------
@@ -27,7 +27,7 @@ multiple of 0.432 um and y a multiple of 2.16 um, as the floorplan script
 sizes the outline for:
 
 =====================  =============================  ===========================
-Item                   Rule                           Value as built (c1fd432)
+Item                   Rule                           Value as built (1.0)   
 =====================  =============================  ===========================
 x step                 8 sites of 0.054 um, 9 M5      0.432 um
                        pitches of 0.048 um
@@ -47,7 +47,8 @@ Use the abstract that ``make handoff`` writes. It obstructs M1 to M7 outside
 the pins and carries the block's M8 and M9 straps as its supply pins. The
 flow's own abstract in the build folder names only the M9 straps, so a chip
 router reading it would see M8 free over the block and could short to the
-grid. The pin test passes on both abstracts of c1fd432.
+grid. The pin test passes on the hand-off abstract of release 1.0, 6,324
+pin placements in the four orientations.
 
 Power
 -----
@@ -82,8 +83,10 @@ top        2.0%     1.65% (11.5 mV at ``u_slice3``)   1.59% (11.1 mV at ``u_slic
 sum        3.0%     2.08%                             1.95%
 =========  =======  ================================  ================================
 
-The top's figures come from its sign-off at c1fd432 (records "Top run at
-c1fd432" and "Top power grid over the slices"). Sign-off's power check reads
+The table's figures come from the top's sign-off at c1fd432 (records "Top
+run at c1fd432" and "Top power grid over the slices") and the slice's at
+ef09e6f. In the release run, sign-off reads 1.65% on the top's worst rail and
+0.48% on the slice's, inside both shares. Sign-off's power check reads
 172.0 mW for one copy over the workload window, 37.2 mW of it in each slice,
 about 246 mA at 0.7 V.
 
@@ -112,7 +115,8 @@ slice sinks, from the pin, mean / latest   284 / 316  not run    161 / 180
 SS.
 
 The sign-off rows come from the top's sign-off at c1fd432 and the slice's at
-ef09e6f. The top's other rows come from ``scripts/report_clock_tree.tcl`` on
+ef09e6f. In the release run, sign-off reads the mean at 442.4 ps (SS),
+335.2 ps (TT) and 275.6 ps (FF), and a port skew of 32.9 ps. The top's other rows come from ``scripts/report_clock_tree.tcl`` on
 the top's final database and SPEF of c1fd432 at SS and FF. The last row is
 that script's report on the slice's clock tree database at c1fd432 with wires
 estimated from placement, so it is an estimate. The tree reaches the
@@ -190,22 +194,21 @@ The block has 88 chains, each on one clock. Chains 0 to 63 run through the
 slices (16 a slice, slice 0 first) and chains 64 to 87 through the top. You
 shift with ``scan_en`` at 1 and both clocks at 100 MHz. The clock gates take
 ``scan_en`` on their test pins, so every gated branch shifts. A full load
-takes 254 shift cycles (2.54 us).
+takes 253 shift cycles (2.53 us).
 
 ==========================  ============  =============  =========  ====================
 Chains                      Clock         Flops a chain  Inverting  Scan shift run
 ==========================  ============  =============  =========  ====================
-16 s to 16 s + 14, slice s  ``core_clk``  254            no         slice final, ef09e6f
-16 s + 15, slice s          ``core_clk``  246            no         slice final, ef09e6f
-64 to 85                    ``core_clk``  197            yes        top final, c1fd432
-86                          ``core_clk``  180            no         top final, c1fd432
-87                          ``reg_clk``   113            yes        top final, c1fd432
+16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.0
+16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.0
+64 to 85                    ``core_clk``  197            yes        block final, 1.0
+86                          ``core_clk``  178            no         block final, 1.0
+87                          ``reg_clk``   113            yes        block final, 1.0
 ==========================  ============  =============  =========  ====================
 
-The figures come from ``scripts/scan_shift.sh`` on each level's final netlist,
-which shifted all 4,056 flops of the slice and all 4,627 of the top. The
-slices' chains have not been simulated through the top, where the slices are
-black boxes.
+The figures come from ``make scan-shift-block`` in the release run, which
+shifted all 20,793 scan flops through the top's ports, with the four slices'
+final netlists in place: 4,042 in each slice and 4,625 in the top.
 
 Register programming
 --------------------
@@ -229,15 +232,24 @@ about 2 ``core_clk`` cycles plus 4 ``reg_clk`` cycles.
 Idle power
 ----------
 
-The specification allows standard-cell power with clocks running and no batch
-open of at most 15% of full load. The slice reads 0.8% (0.047 of 5.659 mW,
-``make idle-power-mbin_slice``, ef09e6f). The top's own cells read 18.0%
-(1.816 of 10.091 mW, ``make idle-power-mbin_top``, c1fd432), which misses the
-limit. Most of it is the free-running ``core_clk`` tree (0.71 mW) and the
-registers that it clocks while no batch is open (the intake's queue and pin
-words, the batch context and the register block's counters). The figure is
-being derived again, and gating those registers is an RTL change not yet
-made.
+The specification allows the block's standard-cell power with clocks running
+and no batch open of at most 15% of its power at full load. The block reads
+6.3% (2.034 of 32.283 mW, ``make idle-ratio`` in the release run), each
+slice with its own activity from the same gate-level run of the whole block.
+
+=========  ========  ========  =======
+Part       Idle mW   Full mW   Ratio
+=========  ========  ========  =======
+top        1.819     10.022    18.2%
+each slice 0.054     5.53-5.61 1.0%
+block      2.034     32.283    6.3%
+=========  ========  ========  =======
+
+The slices draw almost nothing in idle, since the top's gates stop their
+clocks. Most of the top's idle power is the free-running ``core_clk`` tree
+(0.831 mW) and the registers that it clocks while no batch is open
+(0.930 mW), such as the intake's queue and pin words, the batch context and
+the register block's counters.
 
 Estimates
 ---------

@@ -16,6 +16,9 @@ columns merged per cycle. The ports and registers are specified in the
 Mataro-BIN interface specification, and this plan gives the design behind
 them, its clocking, timing and floorplan.
 
+This plan describes release 1.0, commit 9af8dfa, which one ``make signoff``
+from a clean checkout signed off at both levels (``runs/release_1_0.rst``).
+
 Data flow
 ---------
 

@@ -305,6 +305,50 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - not measured
      - not measured
      - release_1_0.rst
+   * - clean run of 3bf9f06, make -j2 signoff THREADS=8
+     - top
+     - sign-off: every item but the stale pending row passes; own checks pass
+     - +3.8 (ECO round 2)
+     - 0
+     - +21.5 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 4,879
+     - 33,282
+     - top_closure4.rst
+   * - top of 113dfe3 by make, THREADS=8, screen-size copies held west
+     - top
+     - sign-off: fails the SS slew limit on one pin
+     - +6.2 (ECO round 1)
+     - 0
+     - +21.7 (flow, FF)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 4,881
+     - 33,273
+     - top_closure4.rst
+   * - release run of 9af8dfa, make -j2 signoff THREADS=8 from a clean checkout
+     - slice
+     - sign-off and release: SIGNOFF PASS (29 checks)
+     - +35.3
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 3,794
+     - 25,654
+     - release_1_0.rst
+   * - release run of 9af8dfa, make -j2 signoff THREADS=8 from a clean checkout
+     - top
+     - sign-off and release: SIGNOFF PASS (30 checks); every own check passes
+     - +3.8 (ECO round 2)
+     - 0
+     - +21.5 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 4,879
+     - 33,282
+     - release_1_0.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

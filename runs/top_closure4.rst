@@ -134,8 +134,23 @@ on the stale pending row for its slack:
            fail pending/*: nothing fails under the pending row mbin_top:slack: remove the row
    SIGNOFF FAIL mbin_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
 
-56e9c62 empties the pending list. The release run of that commit is in
-``runs/release_1_0.rst``.
+The top of 113dfe3, with the slice of that run, passed every timing item at
+sign-off too (``make signoff-mbin_top`` in the working tree, setup +6.2 ps),
+and failed the slew limit at SS on one pin:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 466 s
+           fail slew/func/SS: 1 pins over; worst wire1772/A 0.3373 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst wire1772/A 0.3373 ns (at most 0.32)
+   SIGNOFF FAIL mbin_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The release therefore goes back to the top flow of 3bf9f06 (9af8dfa), with an
+empty pending list, and its run is in ``runs/release_1_0.rst``. The flow saw the
+slew miss of 113dfe3 and went on: the final stage's report lists the same pin
+(``wire1772/A``, 337.34 ps against 320 ps), but the ECO repairs slew before
+its reroute only, its choice of round looks at setup and hold alone, and the
+final stage does not stop on a slew miss. The wire's cause was not traced.
 
 What was not run
 ----------------

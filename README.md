@@ -10,94 +10,86 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top that passes sign-off (the top of 8a3b462 with the ECO script
-of 8b2d714, `runs/top_closure3.rst`): four slices in a 2 x 2 cluster, the
-intake in the west strip, the flush streams in the centre channel, and
-merger, AXI master, staging macros and registers in the east strip.
+The routed top of release 1.0: four slices in a 2 x 2 cluster, the intake in
+the west strip, the flush streams in the centre channel, and merger, AXI
+master, staging macros and registers in the east strip.
 
 ## Status
 
-Release 1.0 is not made. Its run, `make -j2 signoff THREADS=8` from a clean
-checkout of 12f8b51, stopped in the top's ECO (`runs/release_1_0.rst`).
+Release 1.0 is commit 9af8dfa. One `make -j2 signoff THREADS=8` from a clean
+checkout of that commit, with `build/` empty, built both levels, signed both
+off and passed every own check (`runs/release_1_0.rst`). Every figure below
+comes from that run unless its row names another.
 
-- The slice is signed off. The slice built by that run at 12f8b51 reads
-  `SIGNOFF PASS` in a whole sign-off run and in the release run (29 checks,
-  setup +35.3 ps, hold +7.3 ps).
-- The top is signed off on one database only: the top built by make at
-  8a3b462 through routing, then taken through the ECO script of 8b2d714, the
-  final stage, the views and the GDS by hand. Its whole sign-off run reads
-  `SIGNOFF PASS` (29 checks, setup +6.4 ps, hold +21.1 ps). Make does not
-  rebuild that database at any commit, so the design is not signed off: the
-  top that make builds at 12f8b51 reads -47.3 ps after the ECO's first round,
-  and the second round stopped with EST-0104.
-- Own checks on the signed-off top's database and the RTL of 12f8b51 are
-  listed in the table below; `runs/release_1_0.rst` says what the release run
-  did not reach.
-
-Closed since c1fd432:
-- The causes of the top's -16.7 ps at c1fd432: the intake's screen-size
-  copies are held with the intake, hold repair leaves 30 ps of setup on the
-  paths it delays, and the write data selects of both FIFOs have one read
-  pointer copy for each 32 bits (`runs/top_closure3.rst`).
-- The ECO's stop in the incremental global route (GRT-0703): the ECO makes
-  the global route anew after its repair, and its reroute gives back 10 to
-  25 ps where it gave back 24 to 53 ps.
-- The slice's unused `len_last` output and the logic behind it are removed
-  (`doc/plan.rst`).
-- The block's idle ratio is measured as the specification defines it, on one
-  gate-level run of the whole block (`make idle-ratio`).
-- Scan shift through all 88 chains of the block, scan enable timing against
-  the shift cycle, and flat timing in shift mode with no unconstrained
-  endpoint. The earlier claim that OpenSTA passes no edge through a clock
-  gate held in test mode was wrong: the kit's ICG model turns its rising arc
-  off when SE is 1, and the flat run reads copies of the cell models without
-  that condition, as sign-off does.
-- Hand-off views (`make handoff`), the pin test of the top's abstract in R0,
-  MX, MY and R180, integration notes (`doc/integration.rst`), the one-page
-  bank map and the design review table.
-- The top's GDS held each standard cell and via that both levels use twice;
-  the stream now clears them in the slice's GDS before merging.
+- `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
+  and `signoff run --release` passes.
+- `mbin_top`: `SIGNOFF PASS` (30 checks), setup +3.8 ps, hold +21.5 ps, and
+  `signoff run --release` passes.
+- The own checks pass: scan shift through all 88 chains, four-state reset,
+  flat timing in both modes, scan enable timing, utilization, idle ratio,
+  SLVT share, macro set and the pin tests of both abstracts.
+- `make handoff` builds every hand-off view from that build
+  (`runs/release_1_0.rst`, Hand-off).
 
 Every timing figure rests on the typical-only SRAM timing views and is an
 estimate. The `signoff` command installed on the machine is the project's
 sign-off and a tool that the project needs (see Tools).
 
-## Targets and results
+Closed since 12f8b51:
+- The top that make builds closes: the staging FIFO's read pointer copies
+  that moved the intake's batch-open decode east are taken back, and the ECO
+  keeps its best round (`runs/top_closure4.rst`).
+- The slice's four mutant survivors of its new draw are analysed; no legal
+  stimulus reaches them (`runs/mutants.rst`).
+- The slice's region table in `doc/plan.rst` is the outline as built, and
+  the top's unit table is regenerated at 3bf9f06.
 
-"Top (8a3b462)" is the signed-off top database named above; "slice
-(12f8b51)" is the slice of the release run. Records are in `runs/`.
+## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice (12f8b51) +35.3 ps; top (8a3b462) +6.4 ps; top built by make at 12f8b51 -47.3 ps (flow, after one ECO round) | sign-off `slack`; `runs/release_1_0.rst`, `runs/top_closure3.rst` |
-| hold at every corner | slack >= 0 | slice (12f8b51) +7.3 ps; top (8a3b462) +21.1 ps | sign-off `slack` |
-| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; port skew 35.9 ps of 50 ps (top, 8a3b462) | sign-off |
-| flush latency | <= 20 core cycles | 18 | bench run `latency` (sign-off `bench`, both runs above) |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +3.8 ps | sign-off `slack` |
+| hold at every corner | slack >= 0 | slice +7.3 ps; top +21.5 ps | sign-off `slack` |
+| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 32.9 ps of 50 ps | sign-off |
+| flush latency | <= 20 core cycles | 18 | bench run `latency` (sign-off `bench`) |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` |
-| slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized (12f8b51) | `doc/plan.rst`, Sizes |
-| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 26,594 synthesized, 33,230 placed (8a3b462); 26,617 synthesized at 12f8b51 | `doc/plan.rst`, Sizes; `make cell-accounting` |
-| slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.6% (8a3b462) | sign-off `goals`, `scripts/check_utilization.tcl` |
-| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
-| SLVT share | <= 32% of cells | top 6.1%, slice 6.1% of logic cells (8a3b462) | `scripts/check_slvt.py`, `runs/top_closure3.rst` |
-| idle power, standard cells, whole block | <= 15% of full load | 6.3% (2.031 of 32.265 mW); top alone 18.1%, each slice 1.0% (8a3b462) | `make idle-ratio`, `doc/plan.rst` |
-| static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail (8a3b462); slice passes (12f8b51) | sign-off `ir`, `runs/top_ir.rst` |
-| withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros (8a3b462) | `scripts/check_macro_set.sh` |
-| DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once (8a3b462, 12f8b51) | sign-off `drc`, `lvs`, `routing` |
-| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice) (CI at 3c9337a) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
-| scan shift | every chain | 88 of 88 chains, 20,793 scan flops shifted through the top's ports (8a3b462) | `make scan-shift-block`, `runs/scan.rst` |
-| flat timing | both modes, no unconstrained endpoint | pass: func setup +6.4 ps, shift +688.2 ps, hold +7.4 ps worst, 0 unconstrained (8a3b462) | `make flat-timing`, `runs/flat_timing_shift.rst` |
-| scan enable | within a 100 MHz shift cycle | worst arrival 3,131 ps flat against 9,000 ps (8a3b462) | `make scan-enable-timing`, `runs/scan.rst` |
-| four-state reset | no unknown control output | pass (12f8b51 RTL) | `make four-state` |
-| pin test of the abstracts | on the top's tracks | slice in R0 and MX; top in R0, MX, MY and R180 (hand-off of 8a3b462) | `make check-pins`, `make check-pins-top`, `runs/handoff.rst` |
+| slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized | `doc/plan.rst`, Sizes |
+| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 26,594 synthesized, 33,282 placed | `doc/plan.rst`, Sizes; `make cell-accounting` |
+| slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.6% | sign-off `goals`, `scripts/check_utilization.tcl` |
+| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), 15.4%, channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
+| SLVT share | <= 32% of cells | top 6.1%, slice 6.1% of logic cells | `scripts/check_slvt.py` |
+| idle power, standard cells, whole block | <= 15% of full load | 6.3% (2.034 of 32.283 mW); top alone 18.2%, each slice 1.0% | `make idle-ratio`, `doc/plan.rst` |
+| static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail; slice 0.48% | sign-off `ir`, `runs/top_ir.rst` |
+| withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros | `scripts/check_macro_set.sh` |
+| DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
+| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
+| scan shift | every chain | 88 of 88 chains, 20,793 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
+| flat timing | both modes, no unconstrained endpoint | func setup +3.8 ps, shift +696.7 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/flat_timing_shift.rst` |
+| scan enable | within a 100 MHz shift cycle | worst arrival 3,195.6 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
+| four-state reset | no unknown control output | pass | `make four-state` |
+| pin test of the abstracts | on the top's tracks | slice in R0 and MX; top in R0, MX, MY and R180 | `make check-pins-top`, `make check-pins-slice-handoff`, `runs/handoff.rst` |
 
-Open items, each with its figure in `signoff/pending`:
-- The top's setup in the build that make gives: -47.3 ps at 12f8b51, from
-  the intake's batch-open decode into the east strip; the ECO's second round
-  stopped with EST-0104, and its fix is not yet proved by a whole round.
-- Release 1.0: `make signoff` from a clean checkout has not passed.
-- Top mutants 6 and 94 survive; no legal stall pattern reaches them
-  (`runs/mutants.rst`). The slice's new draw after the `len_last` removal
-  leaves four survivors that have no new test yet.
+Open items and known weaknesses (`signoff/pending` is empty):
+- The top closes with +3.8 ps, and only in the ECO's second round: the first
+  round's reroute gave back 48.6 ps (`runs/top_closure4.rst`).
+- The intake's screen-size copies (`open_width_m1`, `open_height_m1`) are
+  placed freely. Held beside the intake (113dfe3) they gave +6.2 ps in one
+  ECO round but broke the slow corner's slew limit on one wire.
+- Top mutants 6, 14, 18, 94 and 107 and slice mutants 2, 9, 10 and 105
+  survive, each with its argument in `runs/mutants.rst`; no legal stimulus
+  at the ports reaches them. Slice mutant 9 is caught by the scan shift of a
+  netlist, which no make target repeats.
+- The top alone idles at 18.2%, from the free-running `core_clk` tree and the
+  registers on it; the block figure is 6.3%.
+- The hand-off SDC read back in plain OpenSTA leaves shift endpoints
+  unconstrained, because of the kit's ICG model (`runs/handoff.rst`).
+- `make scan-shift-mbin_slice` on the placed slice fails chain 0, because the
+  tie-low net is named `scan_out[0]` until the final stage (`runs/scan.rst`).
+- The ECO repairs slew only before its reroute, its choice of round looks at
+  setup and hold alone, and the final stage reports a slew miss without
+  stopping on it; the top of 113dfe3 showed one pin over at SS.
+- The top's SS Liberty view gives `max_clock_tree_path` as 208.6 ps, near the
+  slice pins' arrival rather than the registers' (`doc/integration.rst`).
 
 ## Layout of the repository
 
