@@ -32,6 +32,113 @@ if {$source eq "place"} {
 # Write the timing model of this corner alone
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 puts "abstract: timing model $view_dir/${level}_$corner.lib from $source.odb"
+
+# Take each clock's insertion again from its sinks, with a hardened block's own tree added
+# write_timing_model picks the latest sink by a latency that counts a block's own clock tree, but writes the arrival at
+# that block's clock pin alone: the top's SS view gave about 210 ps for core_clk, whose registers are clocked at 442 ps.
+# A value that agrees with the sinks within 0.01 ps stays as written.
+proc block_clock_trees {libs} {
+  set trees [dict create]
+  foreach lib $libs {
+    set handle [open $lib r]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> cell]} {
+      flow_error "no cell in $lib"
+    }
+    foreach span [regexp -all -indices -inline {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;} $text] {
+      set head [string range $text 0 [lindex $span 0]]
+      set tail [string range $text [lindex $span 0] end]
+      if {![regexp {.*pin\("?([^")]+)"?\)} $head -> pin] ||
+          ![regexp {^timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-\d.]+)"\);} $tail -> bound rise fall]} {
+        flow_error "clock tree path in $lib not understood"
+      }
+      dict set trees $cell $pin $bound [list $rise $fall]
+    }
+  }
+  return $trees
+}
+
+proc sink_insertion {clock trees} {
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  set found [dict create]
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set port [get_property $pin lib_pin_name]
+    incr count
+    foreach bound {min max} {
+      foreach edge {rise fall} offset [list 0.0 $fall_edge] index {0 1} {
+        set arrival [get_property $pin arrival_${bound}_$edge]
+        if {![string is double -strict $arrival]} {
+          continue
+        }
+        set value [expr {$arrival - $offset}]
+        if {[dict exists $trees $cell $port $bound]} {
+          set value [expr {$value + [lindex [dict get $trees $cell $port $bound] $index]}]
+        }
+        set key $bound/$edge
+        if {![dict exists $found $key] ||
+            ($bound eq "min" && $value < [dict get $found $key]) || ($bound eq "max" && $value > [dict get $found $key])} {
+          dict set found $key $value
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    flow_error "clock [get_property $clock name] reaches no sink"
+  }
+  return $found
+}
+
+proc correct_clock_insertion {model_file} {
+  global extra_libs corner
+  set handle [open $model_file r]
+  set model [read $handle]
+  close $handle
+  set block_trees [block_clock_trees [lmap lib $extra_libs {string map [list CORNER $corner] $lib}]]
+  # Time the sinks without the on-chip variation derates, as the written clock tree paths are
+  unset_timing_derate
+  set corrected 0
+  foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    set insertion [sink_insertion $clock $block_trees]
+    set pin_start [string first "\n    pin(\"$port\") \{" $model]
+    if {$pin_start < 0} {
+      flow_error "no pin $port in $model_file"
+    }
+    foreach bound {min max} {
+      set arc_start [string first "timing_type : ${bound}_clock_tree_path;" $model $pin_start]
+      set next_pin [string first "\n    pin(" $model [expr {$pin_start + 1}]]
+      if {$arc_start < 0 || ($next_pin >= 0 && $arc_start > $next_pin)} {
+        flow_error "no ${bound}_clock_tree_path on $port in $model_file"
+      }
+      foreach edge {rise fall} {
+        set value_start [expr {[string first {values("} $model $arc_start] + 8}]
+        if {$edge eq "fall"} {
+          set value_start [expr {[string first {values("} $model $value_start] + 8}]
+        }
+        set value_end [expr {[string first {"} $model $value_start] - 1}]
+        set written [string range $model $value_start $value_end]
+        set sinks [dict get $insertion $bound/$edge]
+        if {abs($written - $sinks) > 0.01} {
+          set model [string replace $model $value_start $value_end [format %.5f $sinks]]
+          incr corrected
+        }
+        puts [format "abstract: %s %s_clock_tree_path %s %.2f ps written, %.2f ps from the sinks" $port $bound $edge \
+          $written $sinks]
+      }
+    }
+  }
+  if {$corrected > 0} {
+    write_report $model_file [string trimright $model]
+  }
+  puts "abstract: $corrected clock insertion values corrected in $model_file"
+}
+
+if {$source eq "final"} {
+  correct_clock_insertion $view_dir/${level}_$corner.lib
+}
 if {$corner ne $slow_corner} {
   exit
 }
@@ -109,6 +216,50 @@ if {$start < 0 || $stop < 0} {
   flow_error "no OBS section in $draft"
 }
 set text "[string range $text 0 $start][join $obs_lines \n][string range $text [expr {$stop + 6}] end]"
+# Add the supply straps above the routing layers to the supply pins
+# write_abstract_lef gives the supply pins the straps of the pin layer alone, so that a chip router would see the top's
+# M8 free over the whole top. Each supply pin gets its straps on every layer above the routing layers.
+set tech [[ord::get_db] getTech]
+set top_routing_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set straps [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$box isVia] || [$layer getRoutingLevel] <= $top_routing_level || [$layer getName] eq $supply_pin_layer} {
+        continue
+      }
+      dict lappend straps [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[dict size $straps] == 0} {
+    continue
+  }
+  set name [$net getName]
+  set pin_start [string first "\n  PIN $name\n" $text]
+  set port_end [string first "\n    END\n  END $name\n" $text $pin_start]
+  if {$pin_start < 0 || $port_end < 0} {
+    flow_error "no supply pin $name in the abstract"
+  }
+  set lines {}
+  foreach layer [lsort [dict keys $straps]] {
+    lappend lines "      LAYER $layer ;"
+    set boxes [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique [dict get $straps $layer]]]]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+        flow_error "$name strap on $layer reaches outside the die"
+      }
+      lappend lines [format "        RECT %.3f %.3f %.3f %.3f ;" \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+    puts "abstract: $name [llength $boxes] straps on $layer"
+  }
+  set text [string replace $text $port_end $port_end "\n[join $lines \n]\n"]
+}
 write_report $view_dir/$level.lef [string trimright $text]
 file delete $draft
 puts "abstract: LEF $view_dir/$level.lef, [expr {[llength $obs_lines] - 2 - [llength $routing_layers]}] obstruction rectangles"

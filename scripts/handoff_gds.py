@@ -16,43 +16,6 @@ def read(path):
     return layout
 
 
-def shape_counts(layout, cell):
-    counts = {}
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        for shape in cell.shapes(layer).each():
-            key = (info.layer, info.datatype, str(shape))
-            counts[key] = counts.get(key, 0) + 1
-    return counts
-
-
-def drop_second_copies(layout, block_layout, block):
-    """Erase one of each pair of shapes in every cell that holds the block layout's cell of that name twice"""
-    cells = 0
-    for index in block_layout.cell(block).called_cells():
-        name = block_layout.cell(index).name
-        cell = layout.cell(name)
-        if cell is None:
-            continue
-        own = shape_counts(block_layout, block_layout.cell(index))
-        if not own or shape_counts(layout, cell) != {key: 2 * count for key, count in own.items()}:
-            continue
-        for layer in layout.layer_indexes():
-            info = layout.get_info(layer)
-            shapes = cell.shapes(layer)
-            kept = {}
-            second = []
-            for shape in shapes.each():
-                key = (info.layer, info.datatype, str(shape))
-                kept[key] = kept.get(key, 0) + 1
-                if kept[key] > own[key]:
-                    second.append(shape)
-            for shape in second:
-                shapes.erase(shape)
-        cells += 1
-    return cells
-
-
 def contents(layout, name):
     """Shapes per layer and child instances of every cell under name, by cell name"""
     root = layout.cell(name)
@@ -82,22 +45,12 @@ def main():
     parser.add_argument("--top", default="mbin_top")
     parser.add_argument("--block", default="mbin_slice")
     parser.add_argument("--copies", type=int, default=4)
-    parser.add_argument("--write", help="write the top's layout without repeated shapes here, and check that")
     args = parser.parse_args()
 
     print(f"gds check: {args.block} from {args.block_gds} in {args.top_gds}")
     top_layout = read(args.top_gds)
     block_layout = read(args.block_gds)
     misses = []
-
-    # Drop the second copy of each standard cell's shapes
-    # Streaming the top adds the block layout's standard cells to the kit's cells of the same name, so that a cell used
-    # at both levels holds every shape twice. The union of shapes on each layer stays the same.
-    if args.write:
-        cells = drop_second_copies(top_layout, block_layout, args.block)
-        print(f"gds check: dropped the second copy of {cells} standard cells' shapes")
-        top_layout.write(args.write)
-        print(f"gds check: wrote {args.write}")
 
     # Count the block's copies under the top cell
     top = top_layout.cell(args.top)

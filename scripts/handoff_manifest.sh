@@ -65,6 +65,20 @@ for view in mbin_top.gds mbin_slice.gds mbin_top.lef mbin_slice.lef \
   count=$((count + 1))
 done
 
+# Compare each layout with the file that sign-off read
+{
+  echo
+  echo "Layouts against sign-off's files"
+  echo
+  printf '%-24s %-64s  %-24s %s\n' file sha256 "sign-off's file" sha256
+} >> "$draft"
+for level in mbin_top mbin_slice; do
+  handed=$(sha256sum < "$handoff/$level.gds" | cut -d' ' -f1)
+  signed=$(sha256sum < "$source_dir/$level/final.gds" | cut -d' ' -f1)
+  printf '%-24s %-64s  %-24s %s\n' "$level.gds" "$handed" "$level/final.gds" "$signed" >> "$draft"
+  [ "$handed" = "$signed" ] || { echo "manifest: FAIL, $level.gds differs from $source_dir/$level/final.gds"; exit 1; }
+done
+
 # Record the databases and the stage stamps of the run
 {
   echo
