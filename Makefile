@@ -131,13 +131,13 @@ build/$(1)/route.sha: build/$(1)/grt.odb flow/route.tcl $(FLOW_COMMON) flow/$(1)
 build/$(1)/route.odb: build/$(1)/route.sha
 	$$(call run_stage,$(1),route,env LEVEL=$(1) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco.sha: build/$(1)/route.odb $(2) $(3) flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+build/$(1)/eco.sha: build/$(1)/route.odb $(2) $(3) flow/eco.tcl flow/electrical.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(4)" $$(filter-out FORCE,$$^)
 
 build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),eco,env LEVEL=$(1) SDC_FILE=$(2) $(4) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/eco.tcl)
 
-build/$(1)/final.sha: build/$(1)/eco.odb $(2) $(3) flow/final.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+build/$(1)/final.sha: build/$(1)/eco.odb $(2) $(3) flow/final.tcl flow/electrical.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(4)" $$(filter-out FORCE,$$^)
 
 build/$(1)/final.odb: build/$(1)/final.sha
@@ -207,12 +207,9 @@ $(HANDOFF_WORK)/tree.done:
 # $(1) level
 define handoff_rules
 
-$(HANDOFF)/$(1).lef: $(HANDOFF_SOURCE)/$(1)/final.odb scripts/handoff_lef.tcl scripts/handoff_check_lef.py $(HANDOFF_TREE_DONE)
-	@mkdir -p $(HANDOFF_WORK)
-	cd $(HANDOFF_TREE) && $(HANDOFF_RUN) LEVEL=$(1) BUILD_DIR=$(abspath $(HANDOFF_SOURCE)/$(1)) HANDOFF_LEF=$$(abspath $$@) \
-	  $$(OPENROAD) $(CURDIR)/scripts/handoff_lef.tcl > $$(HANDOFF_LOGS)/$(1)_lef.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)_lef.log; exit 1; }
-	@grep '^handoff:' $(HANDOFF_WORK)/$(1)_lef.log
+$(HANDOFF)/$(1).lef: $(HANDOFF_SOURCE)/$(1)/views.done scripts/handoff_check_lef.py
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_SOURCE)/$(1)/views/$(1).lef $$@
 	python3 scripts/handoff_check_lef.py $$@ --macro $(1) --tech-lef $(TECH_LEF) \
 	  --obs $(HANDOFF_OBS_$(1)) --supply $(HANDOFF_SUPPLY_$(1))
 
@@ -243,6 +240,11 @@ $(HANDOFF)/$(1)_%.sdc: $(HANDOFF_SOURCE)/$(1)/final.odb $(HANDOFF_SOURCE)/$(1)/f
 	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)_$$*_check.log 2>&1 \
 	  || { grep '^sdc check' $(HANDOFF_WORK)/$(1)_$$*_check.log; exit 1; }
 	@grep '^sdc check' $(HANDOFF_WORK)/$(1)_$$*_check.log
+	$(HANDOFF_RUN) LEVEL=$(1) HANDOFF=$(HANDOFF) SIGNOFF_MODE=$$* CHECK_SDC=$$@ HANDOFF_ENDPOINTS=$(HANDOFF_WORK)/$(1)_$$*.untimed \
+	  ICG_CONDITION=dropped LIBERTY_COPY=$(HANDOFF_WORK)/liberty_$(1)_$$* \
+	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)_$$*_check_dropped.log 2>&1 \
+	  || { grep '^sdc check' $(HANDOFF_WORK)/$(1)_$$*_check_dropped.log; exit 1; }
+	@grep '^sdc check' $(HANDOFF_WORK)/$(1)_$$*_check_dropped.log
 
 endef
 $(foreach level,mbin_slice mbin_top,$(eval $(call handoff_rules,$(level))))
@@ -251,24 +253,66 @@ $(HANDOFF)/mbin_slice.gds: $(HANDOFF_SOURCE)/mbin_slice/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# The top's layout holds each standard cell that both levels use twice over; the check writes it with one copy
+# Check the slices merged into the top's layout, then hand off the layout that sign-off read
 $(HANDOFF)/mbin_top.gds: $(HANDOFF_SOURCE)/mbin_top/final.gds $(HANDOFF_SOURCE)/mbin_slice/final.gds scripts/handoff_gds.py
 	@mkdir -p $(HANDOFF)
-	python3 scripts/handoff_gds.py $< $(HANDOFF_SOURCE)/mbin_slice/final.gds --write $@
+	python3 scripts/handoff_gds.py $< $(HANDOFF_SOURCE)/mbin_slice/final.gds
+	cp $< $@
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(foreach level,mbin_slice mbin_top,$(HANDOFF_SOURCE)/$(level)/final.odb) \
   scripts/handoff_manifest.sh scripts/handoff_stamps.sh $(HANDOFF_TREE_DONE)
 	scripts/handoff_manifest.sh $(HANDOFF_SOURCE) $(HANDOFF) "$(HANDOFF_COMMIT)" $(HANDOFF_TREE)
 
-# Pin test of the hand-off abstracts: the top in every orientation, the slice as the top places it
-check-pins-top: $(HANDOFF)/mbin_top.lef
-	python3 scripts/check_abstract_pins.py $< --macro mbin_top --orient R0,MX,MY,R180
+# Pin test and LEF check of each level's abstract, the file that sign-off reads and the hand-off copies
+# The top is tested in every orientation, the slice as the top places it.
+check-pins-top: build/mbin_top/views.done
+	python3 scripts/check_abstract_pins.py build/mbin_top/views/mbin_top.lef --macro mbin_top --orient R0,MX,MY,R180
 
-check-pins-slice-handoff: $(HANDOFF)/mbin_slice.lef
-	python3 scripts/check_abstract_pins.py $< --macro mbin_slice --orient R0,MX
+check-pins-slice-handoff: build/mbin_slice/views.done
+	python3 scripts/check_abstract_pins.py build/mbin_slice/views/mbin_slice.lef --macro mbin_slice --orient R0,MX
+
+.PHONY: check-lef
+check-lef: build/mbin_slice/views.done build/mbin_top/views.done
+	python3 scripts/handoff_check_lef.py build/mbin_slice/views/mbin_slice.lef --macro mbin_slice --tech-lef $(TECH_LEF) \
+	  --obs $(HANDOFF_OBS_mbin_slice) --supply $(HANDOFF_SUPPLY_mbin_slice)
+	python3 scripts/handoff_check_lef.py build/mbin_top/views/mbin_top.lef --macro mbin_top --tech-lef $(TECH_LEF) \
+	  --obs $(HANDOFF_OBS_mbin_top) --supply $(HANDOFF_SUPPLY_mbin_top)
 
 # Hand-off checks seen failing on bad inputs
 .PHONY: check-pins-slice-handoff check-faults-handoff check-faults-handoff-views
+
+# Timing models of both levels against their routed timing, one sta session a level, corner, side and operating point
+# MODEL_SOURCE names the build, for example make check-models MODEL_SOURCE=/var/cache/mataro-bin/release_build3
+.PHONY: check-models check-faults-models
+MODEL_SOURCE ?= build
+MODEL_OUT ?= build/models
+MODEL_CASES := build/models/cases
+MODEL_SLICE_SS := $(MODEL_SOURCE)/mbin_slice/views/mbin_slice_SS.lib
+MODEL_CHECK := python3 scripts/check_models.py --source $(MODEL_SOURCE)
+
+check-models:
+	$(MODEL_CHECK) --out $(MODEL_OUT)
+
+check-faults-models:
+	@mkdir -p $(MODEL_CASES)
+	@echo "== slice model with the setup arc of bin_valid 50 ps early (must fail)"
+	python3 tests/cases/model_arc_moved.py $(MODEL_SLICE_SS) $(MODEL_CASES)/setup_moved.lib --pin bin_valid --arc setup_rising \
+	  --shift -50
+	@! $(MODEL_CHECK) --out $(MODEL_CASES)/setup_moved --levels mbin_slice --corners SS \
+	  --model-lib mbin_slice:SS=$(MODEL_CASES)/setup_moved.lib | tee $(MODEL_CASES)/setup_moved.log
+	@grep 'miss: mbin_slice SS: setup of bin_\* inputs (core_clk) differs by [5-9][0-9]\.[0-9] ps at bin_valid' $(MODEL_CASES)/setup_moved.log
+	@echo "== slice model with the clock to output arc of len_valid 50 ps late (must fail)"
+	python3 tests/cases/model_arc_moved.py $(MODEL_SLICE_SS) $(MODEL_CASES)/output_moved.lib --pin len_valid --arc rising_edge
+	@! $(MODEL_CHECK) --out $(MODEL_CASES)/output_moved --levels mbin_slice --corners SS \
+	  --model-lib mbin_slice:SS=$(MODEL_CASES)/output_moved.lib | tee $(MODEL_CASES)/output_moved.log
+	@grep 'miss: mbin_slice SS: clock to output max of len_\* outputs (core_clk) differs by [5-9][0-9]\.[0-9] ps at len_valid' $(MODEL_CASES)/output_moved.log
+	@echo "== build without a routed slice (must fail)"
+	@rm -rf $(MODEL_CASES)/empty_build && mkdir -p $(MODEL_CASES)/empty_build
+	@! python3 scripts/check_models.py --source $(MODEL_CASES)/empty_build --out $(MODEL_CASES)/empty --levels mbin_slice \
+	  --corners SS | tee $(MODEL_CASES)/empty.log
+	@grep -q 'models: FAIL, mbin_slice SS routed session .* failed (FLOW-ERROR: .*final.v not found)' $(MODEL_CASES)/empty.log
+	@echo "check-faults-models: the model check failed on each moved arc and on a missing build"
+
 HANDOFF_CASES := build/handoff_work/cases
 
 check-faults-handoff:
@@ -287,7 +331,7 @@ check-faults-handoff:
 	@echo "check-faults-handoff: every hand-off check failed on its bad input"
 
 # Needs the hand-off slice views and the run's stamps
-check-faults-handoff-views: $(HANDOFF)/mbin_slice_func.sdc $(HANDOFF_TREE_DONE)
+check-faults-handoff-views: $(HANDOFF)/mbin_slice_func.sdc $(HANDOFF)/mbin_slice_shift.sdc $(HANDOFF_TREE_DONE)
 	@mkdir -p $(HANDOFF_CASES)
 	@echo "== SDC read-back without the slice's output delays (must fail)"
 	grep -v '^set_output_delay' $(HANDOFF)/mbin_slice_func.sdc > $(HANDOFF_CASES)/slice_no_outputs.sdc
@@ -295,13 +339,27 @@ check-faults-handoff-views: $(HANDOFF)/mbin_slice_func.sdc $(HANDOFF_TREE_DONE)
 	  HANDOFF_ENDPOINTS=$(HANDOFF_WORK)/mbin_slice_func.untimed sta -no_init -no_splash -threads 1 -exit \
 	  scripts/handoff_sdc_check.tcl > $(HANDOFF_CASES)/slice_no_outputs.log 2>&1
 	@grep 'sdc check: FAIL, [0-9]* unconstrained endpoints beyond the original' $(HANDOFF_CASES)/slice_no_outputs.log
+	@echo "== shift SDC read-back without the output delays of the ports behind clock gates (must fail with the ICG condition dropped)"
+	awk 'NR == FNR { if ($$0 !~ /\//) gated[$$0] = 1; next } \
+	  /^set_output_delay/ && match($$0, /\[get_ports \{[^}]*\}\]$$/) && (substr($$0, RSTART + 12, RLENGTH - 14) in gated) { next } { print }' \
+	  $(HANDOFF_WORK)/mbin_slice_shift.untimed $(HANDOFF)/mbin_slice_shift.sdc > $(HANDOFF_CASES)/slice_shift_gated_outputs.sdc
+	@! cmp -s $(HANDOFF)/mbin_slice_shift.sdc $(HANDOFF_CASES)/slice_shift_gated_outputs.sdc || { echo "check-faults-handoff-views: no output delay dropped"; exit 1; }
+	$(HANDOFF_RUN) LEVEL=mbin_slice HANDOFF=$(HANDOFF) SIGNOFF_MODE=shift CHECK_SDC=$(HANDOFF_CASES)/slice_shift_gated_outputs.sdc \
+	  HANDOFF_ENDPOINTS=$(HANDOFF_WORK)/mbin_slice_shift.untimed sta -no_init -no_splash -threads 1 -exit \
+	  scripts/handoff_sdc_check.tcl > $(HANDOFF_CASES)/slice_shift_gated_outputs_kept.log 2>&1 \
+	  || { grep '^sdc check' $(HANDOFF_CASES)/slice_shift_gated_outputs_kept.log; exit 1; }
+	@grep '^sdc check: PASS' $(HANDOFF_CASES)/slice_shift_gated_outputs_kept.log
+	@! $(HANDOFF_RUN) LEVEL=mbin_slice HANDOFF=$(HANDOFF) SIGNOFF_MODE=shift CHECK_SDC=$(HANDOFF_CASES)/slice_shift_gated_outputs.sdc \
+	  HANDOFF_ENDPOINTS=$(HANDOFF_WORK)/mbin_slice_shift.untimed ICG_CONDITION=dropped LIBERTY_COPY=$(HANDOFF_CASES)/liberty \
+	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_CASES)/slice_shift_gated_outputs.log 2>&1
+	@grep 'sdc check: FAIL, [0-9]* endpoints unconstrained with the ICG test-mode condition dropped' $(HANDOFF_CASES)/slice_shift_gated_outputs.log
 	@echo "== stamps of a run whose slice views stamp differs (must fail)"
 	@rm -rf $(HANDOFF_CASES)/stale_run && mkdir -p $(HANDOFF_CASES)/stale_run
 	cp -rs $(abspath $(HANDOFF_SOURCE))/mbin_slice $(abspath $(HANDOFF_SOURCE))/mbin_top $(HANDOFF_CASES)/stale_run/
 	rm $(HANDOFF_CASES)/stale_run/mbin_slice/views.sha && echo 0 > $(HANDOFF_CASES)/stale_run/mbin_slice/views.sha
 	@! scripts/handoff_stamps.sh $(HANDOFF_CASES)/stale_run $(HANDOFF_TREE) | tee $(HANDOFF_CASES)/stale_run.log
 	@grep -q 'FAIL, mbin_slice/views.sha differs' $(HANDOFF_CASES)/stale_run.log
-	@echo "check-faults-handoff-views: the SDC read-back and the stamps check failed on their bad inputs"
+	@echo "check-faults-handoff-views: both SDC read-backs and the stamps check failed on their bad inputs"
 
 $(SLICE_FINAL_VIEWS): build/mbin_slice/views.done ;
 
@@ -336,7 +394,7 @@ signoff: build/mbin_slice/final.gds build/mbin_slice/views.done build/mbin_top/f
 
 # Own checks on the final databases of both levels
 own-checks: scan-shift-block four-state flat-timing scan-enable-timing check-utilization idle-ratio \
-  check-pins-top check-pins-slice-handoff
+  check-pins-top check-pins-slice-handoff check-lef
 	@status=0; \
 	$(MAKE) check-slvt SLVT_STAGE=final || status=1; \
 	$(MAKE) check-macro-set MACRO_STAGE=final || status=1; \
@@ -413,23 +471,36 @@ clean:
 
 FORCE:
 
-# Scan shift through each level's own chains
+# Scan shift through each level's own chains, on the placed netlist or with SCAN_STAGE=final on the final one
+# SCAN_SOURCE names the run, for example SCAN_SOURCE=/var/cache/mataro-bin/release_build3 SCAN_OUT=build/scan_release.
 .PHONY: scan-shift-mbin_slice scan-shift-mbin_top scan-shift-fault
 
-scan-shift-mbin_slice: build/mbin_slice/place.odb
-	scripts/scan_shift.sh mbin_slice 0:15
+SCAN_SOURCE ?= build
+SCAN_STAGE ?= place
+SCAN_OUT ?= build/scan
 
-scan-shift-mbin_top: build/mbin_top/place.odb
-	scripts/scan_shift.sh mbin_top 64:87
+scan-shift-mbin_slice: $(SCAN_SOURCE)/mbin_slice/$(SCAN_STAGE).odb
+	scripts/scan_shift.sh --out $(SCAN_OUT)/mbin_slice_$(SCAN_STAGE) mbin_slice 0:15 $(SCAN_SOURCE)/mbin_slice/$(SCAN_STAGE).v
 
-# Cut slice chain 3 at its input, whether a flop or an input buffer takes it (must fail on that chain)
-scan-shift-fault: build/mbin_slice/place.odb
-	@mkdir -p build/scan/fault
-	sed -E 's/\.(SI|A)\(scan_in\[3\]\)/.\1(1'"'"'b0)/' build/mbin_slice/place.v > build/scan/fault/place.v
-	@grep -qE "\.(SI|A)\(1'b0\)" build/scan/fault/place.v || { echo "scan-shift-fault: no chain cut"; exit 1; }
-	@! scripts/scan_shift.sh mbin_slice 0:15 build/scan/fault/place.v fault
-	@grep -q '^chain 3: .*FAIL' build/scan/fault/vvp.log || { echo "scan-shift-fault: chain 3 not reported"; exit 1; }
-	@echo "scan-shift-fault: the scan shift failed on the cut chain"
+scan-shift-mbin_top: $(SCAN_SOURCE)/mbin_top/$(SCAN_STAGE).odb
+	scripts/scan_shift.sh --out $(SCAN_OUT)/mbin_top_$(SCAN_STAGE) --slice-ports $(SCAN_SOURCE)/mbin_slice/place.v \
+	  mbin_top 64:87 $(SCAN_SOURCE)/mbin_top/$(SCAN_STAGE).v
+
+# Cut slice chain 3 at its input, whether a flop or an input buffer takes it (must fail on that chain alone)
+# Drop the assignment that puts scan_out[0] on the chain's net, so that the tie-low cell drives the port (must fail on chain 0 alone)
+scan-shift-fault: $(SCAN_SOURCE)/mbin_slice/place.odb
+	@mkdir -p $(SCAN_OUT)/fault $(SCAN_OUT)/fault_tie
+	sed -E 's/\.(SI|A)\(scan_in\[3\]\)/.\1(1'"'"'b0)/' $(SCAN_SOURCE)/mbin_slice/place.v > $(SCAN_OUT)/fault/place.v
+	@grep -qE "\.(SI|A)\(1'b0\)" $(SCAN_OUT)/fault/place.v || { echo "scan-shift-fault: no chain cut"; exit 1; }
+	@! scripts/scan_shift.sh --out $(SCAN_OUT)/fault mbin_slice 0:15 $(SCAN_OUT)/fault/place.v
+	@grep -q '^chain 3: .*FAIL' $(SCAN_OUT)/fault/vvp.log || { echo "scan-shift-fault: chain 3 not reported"; exit 1; }
+	@test $$(grep -c '^chain [0-9]*: .*FAIL' $(SCAN_OUT)/fault/vvp.log) = 1 || { echo "scan-shift-fault: chains other than 3 failed"; exit 1; }
+	grep -v '^ *assign scan_out\[0\] = ' $(SCAN_SOURCE)/mbin_slice/place.v > $(SCAN_OUT)/fault_tie/place.v
+	@! cmp -s $(SCAN_SOURCE)/mbin_slice/place.v $(SCAN_OUT)/fault_tie/place.v || { echo "scan-shift-fault: scan_out[0] has no assignment to drop"; exit 1; }
+	@! scripts/scan_shift.sh --out $(SCAN_OUT)/fault_tie mbin_slice 0:15 $(SCAN_OUT)/fault_tie/place.v
+	@grep -q '^scan chains: chain 0: FAIL, scan path driven by TIELO' $(SCAN_OUT)/fault_tie/trace.log || { echo "scan-shift-fault: the tie on chain 0 not reported"; exit 1; }
+	@test $$(grep -c '^chain [0-9]*: .*FAIL' $(SCAN_OUT)/fault_tie/vvp.log) = 1 || { echo "scan-shift-fault: chains other than 0 failed"; exit 1; }
+	@echo "scan-shift-fault: the scan shift failed on the cut chain and on the tied port, and on no other chain"
 
 # Scan shift through the whole block, the final slice netlist in each slice copy.
 # The netlists are read as they stand and are not prerequisites, so that this
@@ -621,6 +692,18 @@ check-faults-flat-spef: $(FLAT_INPUTS)
 	  --modes func --corners SS --out $(CASES)/flat_one_net
 	@grep -q 'problem, [0-9]* drivers unannotated, among them' $(CASES)/flat_one_net/func_SS.log
 	@echo "check-faults-flat-spef: flat timing failed on the partial SPEF"
+
+# The final stage stops on a pin over its electrical limit: the routed slice against a slew limit of 150 ps
+.PHONY: check-faults-electrical
+check-faults-electrical: build/mbin_slice/eco.odb
+	@rm -rf $(CASES)/electrical && mkdir -p $(CASES)/electrical/mbin_slice
+	cp build/mbin_slice/eco.odb $(CASES)/electrical/mbin_slice/
+	@echo "== final stage on the routed slice with tests/cases/electrical_tight_slew.sdc (must fail)"
+	@! env LEVEL=mbin_slice BUILD_DIR=$(CASES)/electrical/mbin_slice SDC_FILE=tests/cases/electrical_tight_slew.sdc \
+	  $(OPENROAD) flow/final.tcl > $(CASES)/electrical/final.log 2>&1
+	@grep '^report: final .* electrical violations' $(CASES)/electrical/final.log
+	@grep -q '^FLOW-ERROR: [0-9]* electrical violations on the final database' $(CASES)/electrical/final.log
+	@echo "check-faults-electrical: the final stage stopped on the tightened slew limit"
 
 # Idle power against full load, standard cells only
 # Sign-off's power check measures the bench's idle window (clocks running, no batch open) in a run of its own,

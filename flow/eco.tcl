@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/$level.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/electrical.tcl
 
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
@@ -177,30 +178,37 @@ proc eco_round {round} {
   report_corners "eco round $round routed"
 }
 
-# Run rounds until setup and hold are met on the new wires, as many as the level allows, and keep the best round
+# Run rounds until setup, hold and the electrical limits are met on the new wires, as many as the level allows, and keep the best round
 # Each round routes every signal net again, so a later round can end worse than an earlier one: on the top of 12f8b51
 # the second round repaired the first round's -47.3 ps and its reroute ended at -81.3 ps (runs/release_1_0.rst).
-# A round's score is its worst setup or hold slack at any corner on its own extracted wires.
+# A round's score is its worst setup or hold slack at any corner on its own extracted wires. A round that leaves a pin
+# over its slew, capacitance or fanout limit at any corner is rejected, since its repair ran before the reroute: the top
+# of 113dfe3 ended its second round with one pin over the slow corner's slew limit (runs/top_closure4.rst).
 set best_round 0
 set best_score {}
+set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   eco_round $round
+  set rounds_run $round
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
+  set electrical [electrical_violations "eco round $round routed"]
   set score [expr {min($setup, $hold)}]
-  puts [format "report: eco round %d scores %.1f ps (setup %.1f ps, hold %.1f ps)" $round \
-    $score $setup $hold]
-  if {$best_score eq {} || $score > $best_score} {
+  puts [format "report: eco round %d scores %.1f ps (setup %.1f ps, hold %.1f ps), %d electrical violations" $round \
+    $score $setup $hold $electrical]
+  if {$electrical == 0 && ($best_score eq {} || $score > $best_score)} {
     set best_round $round
     set best_score $score
   }
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     break
   }
+}
+if {$best_round == 0} {
+  flow_error "each of the $rounds_run ECO rounds left electrical violations; their databases are eco_round*.odb"
 }
 file copy -force $build_dir/eco_round$best_round.odb $build_dir/eco.odb
 for {set other 1} {$other <= $eco_rounds} {incr other} {
   file delete $build_dir/eco_round$other.odb
 }
-puts [format "report: eco.odb holds round %d of %d, the best at %.1f ps" $best_round [expr {min($round, $eco_rounds)}] \
-  $best_score]
+puts [format "report: eco.odb holds round %d of %d, the best at %.1f ps" $best_round $rounds_run $best_score]

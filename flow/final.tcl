@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/$level.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/electrical.tcl
 
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
@@ -68,9 +69,16 @@ foreach corner $timing_corners {
   report_clock_latency -scenes $corner -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [electrical_violations "final"]
 puts [report_cell_usage $block]
 
 # Write the pictures
 save_image -resolution 0.1 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $build_dir/final_layout.png
 puts "report: layout picture $build_dir/final_layout.png"
+
+# Stop on any pin over its slew, capacitance or fanout limit
+if {$electrical > 0} {
+  flow_error "$electrical electrical violations on the final database"
+}
+puts "report: no electrical violation at any corner"
