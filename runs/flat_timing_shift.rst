@@ -136,6 +136,72 @@ worst shift paths across a slice boundary are ``scan_in[30]`` into
 timing as a whole still fails, on the top's own functional setup miss at SS
 (TNS -97.6 ps).
 
+Hand-off SDC read-back
+----------------------
+
+The read-back of each hand-off SDC (``scripts/handoff_sdc_check.tcl``, run by
+``make handoff``) reads the kit's Liberty as installed, as an integrator
+would. It compared the unconstrained endpoints with those of the original
+constraints on the same files, so the top's shift SDC passed with 6,923 of
+them and the slice's with 5,240, and neither count said whether the SDC would
+constrain those registers under a clock gate model that passes the rising
+edge.
+
+The make rule now runs the check twice for each level and mode. The second
+session (``ICG_CONDITION=dropped``) writes the same copies of the three SS
+sequential libraries as flat timing, without the condition on the falling
+GCLK arc, and fails if any endpoint is left unconstrained. Both sessions end
+with the count in their verdict:
+
+::
+
+   sdc check: PASS mbin_top shift, 6923 endpoints unconstrained with the kit's Liberty as installed
+   sdc check: PASS mbin_top shift, 0 endpoints unconstrained with the ICG test-mode condition dropped
+
+.. list-table:: Unconstrained endpoints of the hand-off SDCs at SS, release build of 9af8dfa
+   :header-rows: 1
+
+   * - Level and mode
+     - Kit's Liberty
+     - Condition dropped
+     - Setup WNS, both readings (ps)
+   * - top, func
+     - 0
+     - 0
+     - +3.78
+   * - top, shift
+     - 6,923
+     - 0
+     - +696.69
+   * - slice, func
+     - 0
+     - 0
+     - +35.30
+   * - slice, shift
+     - 5,240
+     - 0
+     - +8,707.81
+
+The figures come from ``make`` on the four SDC views with
+``HANDOFF_SOURCE=/var/cache/mataro-bin/release_build3 HANDOFF_COMMIT=9af8dfa
+HANDOFF=build/small/handoff HANDOFF_WORK=build/small/handoff_work THREADS=2``
+(178 s for all four, eight check sessions of 8 to 14 s). The written SDCs
+equal those of the release's own hand-off below their title line, though the
+top's two timing derates of the 64x28 SRAM come out in another order. The top
+is read with the slice's Liberty view, so its counts leave out the slices'
+own registers.
+
+``make check-faults-handoff-views`` still fails the slice's functional SDC
+without its output delays (92 endpoints beyond the original). It now also
+reads the slice's shift SDC without the output delays of the 88 ports behind
+clock gates. The first reading passes, since those ports were already
+unconstrained there, and the second fails:
+
+::
+
+   sdc check: PASS mbin_slice shift, 5240 endpoints unconstrained with the kit's Liberty as installed
+   sdc check: FAIL, 88 endpoints unconstrained with the ICG test-mode condition dropped, first {flush_data[0]} {flush_data[10]} {flush_data[11]} {flush_data[12]} {flush_data[13]}
+
 Scan enable timing
 ------------------
 
@@ -193,6 +259,8 @@ Not checked
   restore the kit's condition, since the script reads only its own copies.
 - ``scan_en`` is timed for setup at SS only. Its hold at FF and its arrival
   at the slices' ``scan_en`` pins in the top alone are not reported.
+- The hand-off read-back judges unconstrained endpoints and setup at SS. It
+  reports no hold figure and reads no FF corner, in either reading.
 - The run times were 262 s for ``make flat-timing`` (four sessions), 56 s
   for ``make scan-enable-timing`` and 65 to 75 s for
   ``make check-faults-flat-shift``.

@@ -171,6 +171,104 @@ no pins: 770,988 in the top's final netlist and 71,440 in the slice's.
      - 138 s
      - 2.1 GB
 
+Placed netlists
+---------------
+
+``make scan-shift-mbin_slice`` and ``make scan-shift-mbin_top`` shift each
+level's own chains. They read the placed netlist, or the final one with
+``SCAN_STAGE=final``, of the run that ``SCAN_SOURCE`` names (``build`` by
+default). On the slice's placed netlist the script failed chain 0, on the
+release build of 9af8dfa as on c1fd432:
+
+.. code-block:: text
+
+   scan chains: chain 0: FAIL, net scan_out[0] in mbin_slice has more than one driver after 0 flops (no flops)
+   chain 0: length 253, FAIL, 186 of 381 bits wrong, first at cycle 254
+   scan shift: mbin_slice, chains 1 to 15, 3789 flops counted, 15 of 15 chains pass
+
+The placed database is correct, but Verilog reads its netlist differently. The
+RTL ties ``scan_out`` low until the chains are stitched, and when the flow
+removes the synthesis buffers, the tie-low net takes the port's name
+``scan_out[0]``. It still feeds six flops, so stitching leaves it in place and
+puts the port on chain 0's output net ``\scan_out[0]138``. OpenROAD writes the
+port as ``assign scan_out[0] = \scan_out[0]138 ;`` and the tie as
+``TIELOx1_ASAP7_75t_L _43053_ (.L(scan_out[0]))``, so a Verilog reader sees
+the tie drive the port against the chain. The final stage renames the net to
+``scan_out_0__internal`` before it writes ``final.v``.
+
+``scripts/scan_shift.sh`` now does the same before the trace and the
+simulation. Where a port is assigned from another net and a net of the port's
+name is still connected, it renames that net in a copy of the netlist
+(``named.v`` in the output folder) and says so:
+
+.. code-block:: text
+
+   scan shift: net scan_out[0] in mbin_slice is not on its port, which is assigned from \scan_out[0]138; renamed scan_out_0__internal
+   scan chains: chain 0: 253 flops, inverting (253 in mbin_slice)
+   SCAN SHIFT PASS
+   scan shift: mbin_slice, chains 0 to 15, 4042 flops counted, 16 of 16 chains pass
+
+The copy differs from the placed netlist only in that name. A tie that drives
+the port net itself is still a second driver and fails, as the failure case
+below shows. The runs below read the release build of 9af8dfa
+(``SCAN_SOURCE=/var/cache/mataro-bin/release_build3``), one core each.
+
+.. list-table:: Own chains of each level, release build of 9af8dfa
+   :header-rows: 1
+
+   * - Netlist
+     - Script
+     - Nets renamed
+     - Chains passed
+     - Flops shifted
+     - Wall time
+   * - slice, placed
+     - before (273d9c2)
+     - none
+     - 15 of 16
+     - 3,789 of 4,042
+     - 21 s
+   * - slice, placed
+     - now
+     - 1
+     - 16 of 16
+     - 4,042
+     - 29 s
+   * - slice, final
+     - now
+     - 0
+     - 16 of 16
+     - 4,042
+     - 24 s
+   * - top, placed
+     - now
+     - 0
+     - 24 of 24
+     - 4,625
+     - 23 s
+   * - top, final
+     - now
+     - 0
+     - 24 of 24
+     - 4,625
+     - 28 s
+   * - block, final
+     - now
+     - 0
+     - 88 of 88
+     - 20,793
+     - 204 s
+
+The times are those of ``make scan-shift-mbin_slice`` and ``make
+scan-shift-mbin_top`` with ``SCAN_OUT=build/small/scan_make``. The first row
+ran the script of 273d9c2 alone, and the last ran the script as
+``make scan-shift-block`` does, with ``--out build/small/scan_block``, in
+2.1 GB. The renaming took under a second on the top's final netlist. The
+block's simulation took 192 s against 141 s at c1fd432, on a shared machine,
+and the difference was not examined further. The top's runs used the slice's
+placed netlist for the empty slice boxes. The script of 273d9c2 was not run on
+the other netlists.
+
 Failure case
 ------------
 
@@ -186,6 +284,20 @@ intact. On c1fd432 (142 s) both steps report top chain 37 and no other:
    SCAN SHIFT FAIL (2)
    scan shift: u_slice2, chains 32 to 47, 3929 flops counted, 15 of 16 chains pass
 
+``make scan-shift-fault`` must fail twice on the slice's placed netlist. It
+first ties the input of slice chain 3 low, and then drops the line
+``assign scan_out[0] = ...``, which leaves the tie-low cell as the port's only
+driver, so no net is renamed. On the release build of 9af8dfa (43 s) each
+case fails on its own chain and no other:
+
+.. code-block:: text
+
+   chain 3: length 253, FAIL, 197 of 381 bits wrong, first at cycle 255
+   scan shift: 0 nets renamed
+   scan chains: chain 0: FAIL, scan path driven by TIELOx1_ASAP7_75t_L _43053_.L in mbin_slice after 0 flops (no flops)
+   chain 0: length 0, FAIL, 319 of 634 bits wrong, first at cycle 1
+   scan-shift-fault: the scan shift failed on the cut chain and on the tied port, and on no other chain
+
 What is not covered
 -------------------
 
@@ -200,11 +312,10 @@ What is not covered
   not modelled.
 - The SRAM macros and the top's eight flops without scan are not on any
   chain and are not tested by the shift.
-- ``make scan-shift-mbin_slice`` reads the placed netlist. The slice's placed
-  netlist of c1fd432 fails chain 0 there, because the tie-low net carries the
-  name ``scan_out[0]`` and fights the port until the final stage renames it.
-  The trace reports ``net scan_out[0] in mbin_slice has more than one driver``.
-  Only the final netlists were simulated for this record.
+- The renaming of a net that carries a port's name (see "Placed netlists")
+  reads the netlist as OpenROAD writes it. A hand-written netlist in which a
+  port is assigned from one net and also driven under its own name would be
+  shifted as if the second driver were a separate net.
 
 Scan enable timing
 ------------------

@@ -54,6 +54,77 @@ convert() {
     "$1" > "$2" || fail "cannot convert $1"
 }
 
+# Rename each net that carries a port's name but is not on that port.
+# OpenROAD writes a port whose net has another name as "assign port = net", yet still writes any other net of the
+# port's name under that name, so Verilog reads it as the port. Before the final stage renames it, the slice's
+# tie-low net is such a net (scan_out[0]) and would drive the port against the chain.
+rename_port_nets() {
+  awk -v netlist="$1" -v report="$3" '
+    function renamed(net,    name) {
+      name = net "_internal"
+      gsub(/[][]/, "_", name)
+      return name
+    }
+    FNR == 1 { pass++ }
+    /^module / { module = $2 }
+    pass == 1 && /^ *(input|output|inout) / { name = $NF; sub(/;$/, "", name); port[module, name] = 1 }
+    pass == 1 && /^ *assign [^ ]+ = [^ ]+ ?;$/ {
+      base = $2
+      sub(/\[[0-9]+\]$/, "", base)
+      net = $4
+      sub(/;$/, "", net)
+      if ($2 != net && ((module, base) in port)) source[module, $2] = net
+    }
+    pass == 2 && !/^ *assign / {
+      for (key in source) {
+        split(key, part, SUBSEP)
+        if (part[1] == module && index($0, "(" part[2] ")")) stale[key] = 1
+        if (index($0, renamed(part[2]))) taken[key] = 1
+      }
+    }
+    pass == 3 && FNR == 1 {
+      for (key in stale) {
+        split(key, part, SUBSEP)
+        if (key in taken) {
+          print "scan shift: " renamed(part[2]) " is already a net of " netlist > report
+          exit 2
+        }
+        printf "scan shift: net %s in %s is not on its port, which is assigned from %s; renamed %s\n", part[2], part[1], source[key], renamed(part[2]) > report
+      }
+    }
+    pass == 3 {
+      line = $0
+      if (!/^ *assign /) {
+        for (key in stale) {
+          split(key, part, SUBSEP)
+          if (part[1] != module) continue
+          target = "(" part[2] ")"
+          while ((at = index(line, target))) line = substr(line, 1, at) renamed(part[2]) substr(line, at + length(target) - 1)
+        }
+      }
+      print line
+      if (/^ *(input|output|inout) /) {
+        name = $NF
+        sub(/;$/, "", name)
+        for (key in stale) {
+          split(key, part, SUBSEP)
+          base = part[2]
+          sub(/\[[0-9]+\]$/, "", base)
+          if (part[1] == module && base == name) print " wire " renamed(part[2]) ";"
+        }
+      }
+    }' "$1" "$1" "$1" > "$2"
+}
+
+echo "scan shift: checking for nets named after a port they are not on"
+: > "$out/renamed.log"
+rename_port_nets "$netlist" "$out/named.v" "$out/renamed.log"
+rename_status=$?
+cat "$out/renamed.log"
+((rename_status == 0)) || fail "cannot rename the nets on port names in $netlist"
+echo "scan shift: $(grep -c 'renamed' "$out/renamed.log") nets renamed"
+netlist=$out/named.v
+
 convert "$netlist" "$out/netlist.v"
 module=$(sed -n -E 's/^module ([A-Za-z0-9_]+) .*/\1/p' "$out/netlist.v" | tail -1)
 width=$(sed -n -E 's/^ *input \[([0-9]+):0\] scan_in;/\1/p' "$out/netlist.v")
