@@ -130,6 +130,101 @@ the slice pins' arrival, against 301.3 ps at FF. If your clock tree tool
 balances the block from its Liberty, balance it to the table above instead.
 The cause is not yet examined.
 
+Timing models
+-------------
+
+The Liberty view of each level is a timing model that OpenSTA writes from the
+routed and extracted level, one corner a session. Each input has a setup and
+a hold value against its clock, each output a clock-to-output table over
+load, and each clock port its earliest and latest insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``). ``make check-models``
+times every model beside its routed level at SS, TT and FF and compares them
+port group by port group. Set ``MODEL_SOURCE`` to check another build.
+
+Both sides get the same constraints. Each clock is on its port with a 0 ps
+transition, as the views leave the clock ports undriven, and is propagated.
+Inputs and outputs have delays of 0, there is no uncertainty, and the level's
+5% OCV and SRAM derates apply. In the top, the raw resets have no removal
+check, as in its constraints. On the model side the derates reach the
+clock-to-output tables but not the setup and hold values, as in the session
+of a parent level that reads the model. Every input is driven with a
+transition of 10 ps and of 60 ps and every output loaded with 2 fF and 20 fF,
+around the ``BUFx4_ASAP7_75t_R`` driver and 5 fF load of the constraints.
+Setup is the period less the setup slack, hold the negative hold slack, and
+clock to output the arrival at the port. The routed insertion delay is the
+earliest and latest clock arrival over the level's sinks, clock gates left
+out. A sink that is a macro with its own clock tree (a slice in the top) adds
+that tree to the arrival at its clock pin. Insertion is compared without
+derates, because the models' clock tree paths carry none and a clock tree
+tool reads them as nominal delays.
+
+A figure fails when the model and the routed level differ by more than its
+tolerance at any port of the group:
+
+===================  =========  ==============================================
+Figure               Tolerance  Reason
+===================  =========  ==============================================
+setup                20 ps      The model gives one value, written at the
+                                slew of the constraints' driver, so it cannot
+                                follow the input slew. From 10 to 60 ps the
+                                routed figure moves by up to 19 ps.
+hold                 20 ps      As for setup, up to 17 ps.
+clock to output max  10 ps      The table follows the load, so only its
+                                interpolation and the output wire remain.
+clock to output min  8 ps       The hold uncertainty of ``core_clk``. A model
+                                that puts the earliest output change later by
+                                more is optimistic for hold at your flop.
+insertion max        10 ps      A third of the setup uncertainty of
+                                ``core_clk``, for a tree balanced to it.
+insertion min        10 ps      As for insertion max.
+===================  =========  ==============================================
+
+On the release 1.0 build the check fails at both levels. The largest
+difference of each figure over the three corners is:
+
+===================  ==============================  ==============================
+Figure               Slice                           Top
+===================  ==============================  ==============================
+setup                101.4 ps, ``scan_en``, SS       93.8 ps, ``scan_en``, SS
+hold                 22.6 ps, ``flush_ready``, SS    57.3 ps, ``scan_in[47]``, SS
+clock to output max  1.9 ps, passes                  26.4 ps, ``scan_out[38]``, FF
+clock to output min  22.8 ps, ``flush_valid``, SS    113.2 ps, ``axi_awvalid``, SS
+insertion max        0.0 ps, passes                  277.0 ps, ``core_clk``, SS
+insertion min        0.0 ps, passes                  202.6 ps, ``core_clk``, SS
+===================  ==============================  ==============================
+
+The models carry no derates. Timed without derates on both sides, the
+clock-to-output tables agree within 2.5 ps and the slice's insertion delay
+within 0.1 ps, and the setup and hold values within 8 ps at a 10 ps input
+slew, apart from the cases below. Your derates scale the clock-to-output
+tables as they scale the routed level, but the setup and hold values are
+checks and stay as written. A setup or hold value is therefore optimistic by
+about 5% of the clock and data paths inside the block behind it. At SS and a
+10 ps input slew this is up to 26 ps at the slice's inputs, up to 42 ps at
+the top's, and up to 85 ps for the setup from ``scan_en``, whose tree takes
+1.5 ns.
+Allow for this in your margins at the block's inputs.
+
+Each output has one clock-to-output table, written from its latest path, and
+your tool reads the same table for the earliest change. The earliest change
+of ``axi_awvalid`` comes 113 ps sooner at SS, through the short path from the
+AXI reset flag, and the other outputs' up to 30 ps sooner. Check hold at your
+receiving flops with that allowance.
+
+The slice chains' scan outputs of the top have 6 to 23 fF of wire behind
+their last buffer. At 20 fF their routed delay is up to 26 ps longer than
+their tables give, and at 2 fF they agree within 3 ps. The top's inputs that
+go straight to a slice (``scan_in[0]`` to ``scan_in[63]``) differ by up to
+40 ps at SS even without derates, while the top's other inputs agree within
+8 ps. That cause is not yet examined.
+
+The top's ``max_clock_tree_path`` for ``core_clk`` (202.4 ps at SS) is the
+arrival at the slice clock pins alone. The latest sinks lie inside the
+slices, 254.9 ps behind their pins by the slice model, so the top's routed
+insertion runs from 354.6 to 457.3 ps at SS, 273.2 to 356.4 ps at TT and
+225.8 to 298.6 ps at FF, rising edges without derates. Take these figures
+until the views are written again.
+
 Resets
 ------
 
@@ -209,6 +304,48 @@ Chains                      Clock         Flops a chain  Inverting  Scan shift r
 The figures come from ``make scan-shift-block`` in the release run, which
 shifted all 20,793 scan flops through the top's ports, with the four slices'
 final netlists in place: 4,042 in each slice and 4,625 in the top.
+
+Shift-mode constraints and the kit's clock gate model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift-mode SDC (``mbin_top_shift.sdc``, ``mbin_slice_shift.sdc``) clocks
+``core_clk`` and ``reg_clk`` at 100 MHz and holds ``scan_en`` at 1 by case
+analysis. Every clock gate takes ``scan_en`` on its SE pin, so in shift mode
+each gate passes the clock whatever its enable.
+
+If you time shift mode with the kit's Liberty as installed, OpenSTA leaves the
+registers behind the clock gates untimed, for setup and hold alike. The kit's
+ICG cells give GCLK a rising edge only in their arc without a condition. Their
+falling arc carries the condition ``(ENA) + (!ENA * SE)``, which is true with
+SE at 1, so the timer turns the default arc off and no rising edge passes the
+gate. In the top that leaves 6,923 endpoints unconstrained: the scan and data
+inputs of the gated registers (3,781 and 2,735), 148 SRAM inputs, 8 slice
+pins and 251 output ports. The slice alone leaves 5,240. In functional mode SE
+is 0, the default arc stays on and no endpoint is unconstrained.
+
+The constraints are not the cause. The project's flat timing reads a copy of
+the kit's sequential libraries in which that condition is removed from the
+falling GCLK arc of each ICG cell, and sign-off's timing reads the arc without
+the condition too. Time shift mode with such a copy, or with a clock gate model
+of your own that passes the rising edge with SE at 1. If you keep the kit's
+files, compare your timer's count with the table below to be sure that it
+skipped only the gated registers and what they drive.
+
+=====  =====  ======================  ===========================
+Level  Mode   Kit's Liberty           Test-mode condition dropped
+=====  =====  ======================  ===========================
+top    func   0                       0
+top    shift  6,923                   0
+slice  func   0                       0
+slice  shift  5,240                   0
+=====  =====  ======================  ===========================
+
+The hand-off check (``scripts/handoff_sdc_check.tcl``, run by ``make
+handoff`` for each level and mode) reads each SDC back in OpenSTA at SS in
+both ways, reports both counts and fails if the copy leaves any endpoint
+unconstrained. The table comes from that check on the release build, with
+``HANDOFF_COMMIT=9af8dfa``. The top was read with the slice's Liberty view, so
+its counts do not include the slices' own registers.
 
 Register programming
 --------------------
