@@ -195,7 +195,9 @@ HANDOFF_VIEWS := $(HANDOFF)/mbin_top.gds $(HANDOFF)/mbin_slice.gds \
   $(foreach level,mbin_slice mbin_top,$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef \
     $(foreach corner,SS TT FF,$(HANDOFF)/$(level)_$(corner).lib) $(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
 
+# Build every view, then compare the timing models with the routed levels
 handoff: $(HANDOFF)/MANIFEST
+	$(MAKE) check-models MODEL_SOURCE=$(HANDOFF_SOURCE) MODEL_OUT=$(HANDOFF_WORK)/models
 
 # Constraints and flow scripts of the named commit
 $(HANDOFF_WORK)/tree.done:

@@ -33,6 +33,79 @@ if {$source eq "place"} {
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 puts "abstract: timing model $view_dir/${level}_$corner.lib from $source.odb"
 
+# Put the on-chip variation derates into the setup and hold values
+# write_timing_model ignores derates, and a parent's derates scale a model's delay arcs but not its checks, so the
+# slice's setup and hold read up to 26 ps better at SS than the routed slice. Each check value gets the change that
+# the derates make to the data delay and the clock arrival of its port's worst path to that clock's registers.
+proc path_delays {port edge clock bound} {
+  set paths [find_timing_paths -${edge}_from $port -to $clock -path_delay $bound -group_path_count 1]
+  if {[llength $paths] == 0} {
+    flow_error "no $bound path from [get_full_name $port] $edge to [get_property $clock name]"
+  }
+  set path [lindex $paths 0]
+  set points [get_property $path points]
+  set start [get_property [lindex $points 0] arrival]
+  set end [get_property [lindex $points end] arrival]
+  set slack [get_property $path slack]
+  set required [expr {$bound eq "max" ? $end + $slack : $end - $slack}]
+  return [list [expr {$end - $start}] $required]
+}
+
+proc correct_check_arcs {model_file} {
+  set handle [open $model_file r]
+  set model [read $handle]
+  close $handle
+  set pattern {related_pin : "([^"]+)";\s*timing_type : (setup|hold)_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);}
+  set arcs {}
+  foreach {span clock_span check_span rise_span fall_span} [regexp -all -indices -inline $pattern $model] {
+    if {![regexp {.*pin\("([^"]+)"\)} [string range $model 0 [lindex $span 0]] -> port]} {
+      flow_error "check arc without a pin in $model_file"
+    }
+    lappend arcs [list $port [string range $model {*}$clock_span] [string range $model {*}$check_span] $rise_span $fall_span]
+  }
+  if {[llength $arcs] == 0} {
+    flow_error "no setup or hold arc in $model_file"
+  }
+  set clocks [dict create]
+  foreach clock [all_clocks] {
+    dict set clocks [get_full_name [get_property $clock sources]] $clock
+  }
+  set delays [dict create]
+  foreach pass {derated nominal} {
+    if {$pass eq "nominal"} {
+      unset_timing_derate
+    }
+    foreach arc $arcs {
+      lassign $arc port clock_port check
+      if {![dict exists $clocks $clock_port]} {
+        flow_error "no clock on $clock_port"
+      }
+      set bound [expr {$check eq "setup" ? "max" : "min"}]
+      foreach edge {rise fall} {
+        dict set delays $pass $port $clock_port $check $edge \
+          [path_delays [get_ports $port] $edge [dict get $clocks $clock_port] $bound]
+      }
+    }
+  }
+  set largest 0.0
+  foreach arc [lreverse $arcs] {
+    lassign $arc port clock_port check rise_span fall_span
+    foreach edge {fall rise} span [list $fall_span $rise_span] {
+      lassign [dict get $delays derated $port $clock_port $check $edge] data required
+      lassign [dict get $delays nominal $port $clock_port $check $edge] nominal_data nominal_required
+      set shift [expr {($data - $nominal_data) - ($required - $nominal_required)}]
+      if {$check eq "hold"} {
+        set shift [expr {-$shift}]
+      }
+      set largest [expr {max($largest, abs($shift))}]
+      set value [expr {[string range $model {*}$span] + $shift}]
+      set model [string replace $model {*}$span [format %.5f $value]]
+    }
+  }
+  write_report $model_file [string trimright $model]
+  puts [format "abstract: %d setup and hold arcs take the derates, the largest change %.1f ps" [llength $arcs] $largest]
+}
+
 # Take each clock's insertion again from its sinks, with a hardened block's own tree added
 # write_timing_model picks the latest sink by a latency that counts a block's own clock tree, but writes the arrival at
 # that block's clock pin alone: the top's SS view gave about 210 ps for core_clk, whose registers are clocked at 442 ps.
@@ -137,6 +210,7 @@ proc correct_clock_insertion {model_file} {
 }
 
 if {$source eq "final"} {
+  correct_check_arcs $view_dir/${level}_$corner.lib
   correct_clock_insertion $view_dir/${level}_$corner.lib
 }
 if {$corner ne $slow_corner} {
