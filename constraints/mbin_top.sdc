@@ -38,11 +38,22 @@ if {!$scan_en_free} {
 
 # Drivers and loads
 # Leave the clock ports undriven while the flow writes the block's Liberty view, because the timing model would count the driver into every arc.
+# The routed views leave every input undriven at a 35 ps transition, since the parent drives the pins with its own
+# cells: written with the driver, the top's model counted 47 ps of BUFx4 delay into the setup and hold of each input
+# with a long wire. The transition lies midway in the 10 to 60 ps that the model comparison covers, as the setup and
+# hold values are single numbers. The placed views keep their drivers, so that the top's floorplan and placement read
+# the slice's view as at release 1.0.
 set driven_ports [all_inputs]
 if {$timing_view} {
   set driven_ports [all_inputs -no_clocks]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_ports
+if {$timing_view && [info exists ::env(VIEW_INPUTS)] && $::env(VIEW_INPUTS) eq "undriven"} {
+  set_input_transition 35 $driven_ports
+  set driven_ports {}
+}
+if {[llength $driven_ports] > 0} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_ports
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -13,6 +13,9 @@ if {[info exists ::env(VIEW_DIR)]} {
 }
 file mkdir $view_dir
 set ::env(TIMING_VIEW) 1
+if {$source eq "final"} {
+  set ::env(VIEW_INPUTS) undriven
+}
 read_db $build_dir/$source.odb
 read_libraries $corner
 if {$source eq "place"} {
