@@ -3,17 +3,17 @@ Mataro-BIN integration notes
 
 ``mbin_top`` is a hard block of 417.096 x 208.44 um on ASAP7. It holds four
 hardened slices and 35 SRAM macros, routes its signals on M1 to M7, and
-carries its power grid up to M9, where its supply pins are. The primitive
+carries its power grid up to M9. Its supply pins are its M8 and M9 straps. The primitive
 port, ``core_clk`` and ``core_rst_n`` are on the west edge, the AXI4 write
 master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-This page describes release 1.0, commit 9af8dfa, which one ``make signoff``
-from a clean checkout signed off at both levels (``runs/release_1_0.rst``):
-the top with +3.8 ps of setup and +21.5 ps of hold, the slice with +35.3 ps
-and +7.3 ps. A figure comes from that release build unless its table or row
-names another build. Every slack on this page rests on the typical-only SRAM
+This page describes release 1.0.1, commit 56b9fb9, which one ``make
+signoff`` from a clean checkout signed off at both levels
+(``runs/release_1_0_1.rst``): the top with +0.5 ps of setup and +20.4 ps of
+hold, the slice with +35.3 ps and +7.3 ps. A figure comes from that release
+build unless its table or row names another build. Every slack on this page rests on the typical-only SRAM
 timing views and is an estimate.
 
 Placement
@@ -43,12 +43,12 @@ Signal pins sit on the kit's tracks (M4 at y = 0.012 + 0.048 n, M5 at x =
 (``scripts/check_abstract_pins.py``) passes for all 527 signal pins in R0,
 MX, MY and R180.
 
-Use the abstract that ``make handoff`` writes. It obstructs M1 to M7 outside
-the pins and carries the block's M8 and M9 straps as its supply pins. The
-flow's own abstract in the build folder names only the M9 straps, so a chip
-router reading it would see M8 free over the block and could short to the
-grid. The pin test passes on the hand-off abstract of release 1.0, 6,324
-pin placements in the four orientations.
+Use the abstract that ``make handoff`` writes. It is the flow's own abstract
+of the routed top (``build/mbin_top/views/mbin_top.lef``), the file that the
+LEF check and the pin tests read as well. It obstructs M1 to M7 outside the
+pins and carries the block's M8 and M9 straps as its supply pins, so that a
+chip router sees the whole grid. The pin test passes on it in the release
+1.0.1 run, 6,324 pin placements in the four orientations.
 
 Power
 -----
@@ -115,8 +115,8 @@ slice sinks, from the pin, mean / latest   284 / 316  not run    161 / 180
 SS.
 
 The sign-off rows come from the top's sign-off at c1fd432 and the slice's at
-ef09e6f. In the release run, sign-off reads the mean at 442.4 ps (SS),
-335.2 ps (TT) and 275.6 ps (FF), and a port skew of 32.9 ps. The top's other rows come from ``scripts/report_clock_tree.tcl`` on
+ef09e6f. In the release 1.0.1 run, sign-off reads the mean at 436.5 ps (SS),
+329.9 ps (TT) and 270.8 ps (FF), and a port skew of 36.1 ps. The top's other rows come from ``scripts/report_clock_tree.tcl`` on
 the top's final database and SPEF of c1fd432 at SS and FF. The last row is
 that script's report on the slice's clock tree database at c1fd432 with wires
 estimated from placement, so it is an estimate. The tree reaches the
@@ -124,11 +124,14 @@ slice pins early by the slices' own insertion delay, so the slices' registers
 line up with the top's. It holds 427 buffers and 5 clock gates on
 ``core_clk`` and 17 buffers on ``reg_clk``.
 
-Note that the top's Liberty view does not give this insertion delay at SS.
-Its ``max_clock_tree_path`` for ``core_clk`` reads 208.6 ps (rise) at SS, near
-the slice pins' arrival, against 301.3 ps at FF. If your clock tree tool
-balances the block from its Liberty, balance it to the table above instead.
-The cause is not yet examined.
+The top's Liberty views give this insertion delay as ``min_clock_tree_path``
+and ``max_clock_tree_path`` of ``core_clk``, counted to the slices' latest
+and earliest registers without derates: 354.6 to 457.3 ps at SS (rising
+edge), 273.2 to 356.4 ps at TT and 225.8 to 298.6 ps at FF. If your clock
+tree tool balances the block from its Liberty, it reads these figures.
+OpenSTA's ``write_timing_model`` wrote only the arrival at the latest slice
+clock pin (202.4 ps at SS) until release 1.0.1, and the views stage now takes
+each clock's insertion again from its sinks, with a slice's own tree added.
 
 Timing models
 -------------
@@ -155,8 +158,15 @@ clock to output the arrival at the port. The routed insertion delay is the
 earliest and latest clock arrival over the level's sinks, clock gates left
 out. A sink that is a macro with its own clock tree (a slice in the top) adds
 that tree to the arrival at its clock pin. Insertion is compared without
-derates, because the models' clock tree paths carry none and a clock tree
-tool reads them as nominal delays.
+derates, because a clock tree tool reads the clock tree paths as nominal
+delays.
+
+The views stage writes each model so that it reads like the routed level
+under your derates. The setup and hold values carry the derates of the paths
+behind them, since your derates scale a model's delay arcs but not its
+checks, and they are written with the inputs undriven at a 35 ps transition,
+since your cells drive the pins. The clock tree paths are taken from the
+sinks, a slice's own tree included, without derates.
 
 A figure fails when the model and the routed level differ by more than its
 tolerance at any port of the group:
@@ -164,10 +174,10 @@ tolerance at any port of the group:
 ===================  =========  ==============================================
 Figure               Tolerance  Reason
 ===================  =========  ==============================================
-setup                20 ps      The model gives one value, written at the
-                                slew of the constraints' driver, so it cannot
-                                follow the input slew. From 10 to 60 ps the
-                                routed figure moves by up to 19 ps.
+setup                20 ps      The model gives one value, written at a 35 ps
+                                input transition, so it cannot follow the
+                                input slew. From 10 to 60 ps the routed
+                                figure moves by up to 19 ps.
 hold                 20 ps      As for setup, up to 17 ps.
 clock to output max  10 ps      The table follows the load, so only its
                                 interpolation and the output wire remain.
@@ -179,51 +189,54 @@ insertion max        10 ps      A third of the setup uncertainty of
 insertion min        10 ps      As for insertion max.
 ===================  =========  ==============================================
 
-On the release 1.0 build the check fails at both levels. The largest
-difference of each figure over the three corners is:
+In the release 1.0.1 run (``make handoff``, ``runs/release_1_0_1.rst``) the
+check fails 30 of its 150 figures. Every setup and hold value of both levels
+lies within 10 ps of the routed level, but for the top's ``core_rst_n``, and
+the insertion delays agree within 0.1 ps. The largest difference of each
+figure over the three corners is:
 
 ===================  ==============================  ==============================
 Figure               Slice                           Top
 ===================  ==============================  ==============================
-setup                101.4 ps, ``scan_en``, SS       93.8 ps, ``scan_en``, SS
-hold                 22.6 ps, ``flush_ready``, SS    57.3 ps, ``scan_in[47]``, SS
-clock to output max  1.9 ps, passes                  26.4 ps, ``scan_out[38]``, FF
-clock to output min  22.8 ps, ``flush_valid``, SS    113.2 ps, ``axi_awvalid``, SS
-insertion max        0.0 ps, passes                  277.0 ps, ``core_clk``, SS
-insertion min        0.0 ps, passes                  202.6 ps, ``core_clk``, SS
+setup                10.0 ps, passes                 38.1 ps, ``core_rst_n``, SS
+hold                 9.1 ps, passes                  9.1 ps, passes
+clock to output max  1.9 ps, passes                  26.7 ps, ``scan_out[42]``, FF
+clock to output min  22.8 ps, ``flush_valid``, SS    119.9 ps, ``axi_awvalid``, SS
+insertion max        0.0 ps, passes                  0.0 ps, passes
+insertion min        0.0 ps, passes                  0.0 ps, passes
 ===================  ==============================  ==============================
 
-The models carry no derates. Timed without derates on both sides, the
-clock-to-output tables agree within 2.5 ps and the slice's insertion delay
-within 0.1 ps, and the setup and hold values within 8 ps at a 10 ps input
-slew, apart from the cases below. Your derates scale the clock-to-output
-tables as they scale the routed level, but the setup and hold values are
-checks and stay as written. A setup or hold value is therefore optimistic by
-about 5% of the clock and data paths inside the block behind it. At SS and a
-10 ps input slew this is up to 26 ps at the slice's inputs, up to 42 ps at
-the top's, and up to 85 ps for the setup from ``scan_en``, whose tree takes
-1.5 ns.
-Allow for this in your margins at the block's inputs.
-
 Each output has one clock-to-output table, written from its latest path, and
-your tool reads the same table for the earliest change. The earliest change
-of ``axi_awvalid`` comes 113 ps sooner at SS, through the short path from the
-AXI reset flag, and the other outputs' up to 30 ps sooner. Check hold at your
-receiving flops with that allowance.
+your tool reads the same table for the earliest change. OpenSTA's models have
+no separate table for the earliest change. Check hold at your receiving flops
+against the routed figures below, at 2 fF, instead of the tables:
 
-The slice chains' scan outputs of the top have 6 to 23 fF of wire behind
-their last buffer. At 20 fF their routed delay is up to 26 ps longer than
-their tables give, and at 2 fF they agree within 3 ps. The top's inputs that
-go straight to a slice (``scan_in[0]`` to ``scan_in[63]``) differ by up to
-40 ps at SS even without derates, while the top's other inputs agree within
-8 ps. That cause is not yet examined.
+=====  ==================  ===========  ===========
+Level  Outputs             SS           FF
+=====  ==================  ===========  ===========
+top    ``prim_ready``      525.9 ps     331.4 ps
+top    ``axi_*``           542.7 ps     326.5 ps
+top    ``csr_*``           169.0 ps     93.0 ps
+top    ``scan_out``        169.1 ps     93.4 ps
+slice  ``bin_ready``       394.1 ps     229.2 ps
+slice  ``len_*``           391.0 ps     219.8 ps
+slice  ``flush_*``         324.8 ps     184.6 ps
+slice  ``stat_idle``       379.2 ps     214.5 ps
+slice  ``scan_out``        315.4 ps     180.8 ps
+=====  ==================  ===========  ===========
 
-The top's ``max_clock_tree_path`` for ``core_clk`` (202.4 ps at SS) is the
-arrival at the slice clock pins alone. The latest sinks lie inside the
-slices, 254.9 ps behind their pins by the slice model, so the top's routed
-insertion runs from 354.6 to 457.3 ps at SS, 273.2 to 356.4 ps at TT and
-225.8 to 298.6 ps at FF, rising edges without derates. Take these figures
-until the views are written again.
+These are the earliest changes in each group after the clock edge at the
+block's pin, with derates, at 2 fF. ``csr_*`` counts from ``reg_clk``.
+
+The top's ``core_rst_n`` is budgeted by a maximum delay that ignores clock
+latency, and its setup value reads up to 38 ps below the routed top timed
+against ``core_clk`` at SS and a 60 ps input transition. Keep to the
+constraints' budget for it, which is the maximum delay. The slice chains'
+scan outputs of the top (``scan_out[0]`` to ``scan_out[63]``) have 6 to
+23 fF of wire behind their last buffer, which a table over the pin's load
+does not model. At 20 fF their routed delay is up to 27 ps longer than their
+tables, and at 2 fF they agree within 3 ps. They matter in scan shift only,
+at 100 MHz.
 
 Resets
 ------
@@ -325,8 +338,8 @@ is 0, the default arc stays on and no endpoint is unconstrained.
 
 The constraints are not the cause. The project's flat timing reads a copy of
 the kit's sequential libraries in which that condition is removed from the
-falling GCLK arc of each ICG cell, and sign-off's timing reads the arc without
-the condition too. Time shift mode with such a copy, or with a clock gate model
+falling GCLK arc of each ICG cell, and sign-off times those registers in
+shift mode as well. Time shift mode with such a copy, or with a clock gate model
 of your own that passes the rising edge with SE at 1. If you keep the kit's
 files, compare your timer's count with the table below to be sure that it
 skipped only the gated registers and what they drive.
@@ -343,8 +356,8 @@ slice  shift  5,240                   0
 The hand-off check (``scripts/handoff_sdc_check.tcl``, run by ``make
 handoff`` for each level and mode) reads each SDC back in OpenSTA at SS in
 both ways, reports both counts and fails if the copy leaves any endpoint
-unconstrained. The table comes from that check on the release build, with
-``HANDOFF_COMMIT=9af8dfa``. The top was read with the slice's Liberty view, so
+unconstrained. The table comes from that check on the release 1.0 build, with
+``HANDOFF_COMMIT=9af8dfa``, and the release 1.0.1 run read the same counts. The top was read with the slice's Liberty view, so
 its counts do not include the slices' own registers.
 
 Register programming
@@ -371,20 +384,20 @@ Idle power
 
 The specification allows the block's standard-cell power with clocks running
 and no batch open of at most 15% of its power at full load. The block reads
-6.3% (2.034 of 32.283 mW, ``make idle-ratio`` in the release run), each
+6.3% (2.030 of 32.269 mW, ``make idle-ratio`` in the release run), each
 slice with its own activity from the same gate-level run of the whole block.
 
-=========  ========  ========  =======
-Part       Idle mW   Full mW   Ratio
-=========  ========  ========  =======
-top        1.819     10.022    18.2%
-each slice 0.054     5.53-5.61 1.0%
-block      2.034     32.283    6.3%
-=========  ========  ========  =======
+==========  ========  =========  =======
+Part        Idle mW   Full mW    Ratio
+==========  ========  =========  =======
+top         1.816     10.008     18.1%
+each slice  0.054     5.52-5.61  1.0%
+block       2.030     32.269     6.3%
+==========  ========  =========  =======
 
 The slices draw almost nothing in idle, since the top's gates stop their
 clocks. Most of the top's idle power is the free-running ``core_clk`` tree
-(0.831 mW) and the registers that it clocks while no batch is open
+(0.828 mW) and the registers that it clocks while no batch is open
 (0.930 mW), such as the intake's queue and pin words, the batch context and
 the register block's counters.
 
@@ -393,7 +406,7 @@ Estimates
 
 The SRAM macros have typical-only timing views, so every path that touches a
 macro is derated by 10% and its slack is an estimate. This covers the slack
-of both levels (top -16.7 ps at SS, slice +14.1 ps at SS), the slice's timing
+of both levels (top +0.5 ps at SS, slice +35.3 ps at SS), the slice's timing
 model that the top reads, the top's Liberty view, and the macros' minimum
 period (0.843 ns). The clock arrivals, pin positions, scan chains and the
 drop above do not rest on those views. The drop and the power rest on the

@@ -16,8 +16,10 @@ columns merged per cycle. The ports and registers are specified in the
 Mataro-BIN interface specification, and this plan gives the design behind
 them, its clocking, timing and floorplan.
 
-This plan describes release 1.0, commit 9af8dfa, which one ``make signoff``
-from a clean checkout signed off at both levels (``runs/release_1_0.rst``).
+This plan describes release 1.0.1, commit 56b9fb9, which one ``make
+signoff`` from a clean checkout signed off at both levels
+(``runs/release_1_0_1.rst``). Release 1.0.1 changes the views and the flow's
+guards after routing, and the design is that of release 1.0 (9af8dfa).
 
 Data flow
 ---------

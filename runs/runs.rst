@@ -349,6 +349,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,879
      - 33,282
      - release_1_0.rst
+   * - release run of 56b9fb9, make -j2 signoff THREADS=8 from a clean checkout
+     - slice
+     - sign-off and release: SIGNOFF PASS (29 checks)
+     - +35.3
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 3,794
+     - 25,654
+     - release_1_0_1.rst
+   * - release run of 56b9fb9, make -j2 signoff THREADS=8 from a clean checkout
+     - top
+     - sign-off and release: SIGNOFF PASS (30 checks); every own check passes
+     - +0.5 (ECO round 1)
+     - 0
+     - +20.4 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 4,869
+     - 33,213
+     - release_1_0_1.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

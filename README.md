@@ -10,68 +10,89 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of release 1.0: four slices in a 2 x 2 cluster, the intake in
+The routed top of release 1.0.1: four slices in a 2 x 2 cluster, the intake in
 the west strip, the flush streams in the centre channel, and merger, AXI
 master, staging macros and registers in the east strip.
 
 ## Status
 
-Release 1.0 is commit 9af8dfa. One `make -j2 signoff THREADS=8` from a clean
+Release 1.0.1 is commit 56b9fb9. One `make -j2 signoff THREADS=8` from a clean
 checkout of that commit, with `build/` empty, built both levels, signed both
-off and passed every own check (`runs/release_1_0.rst`). Every figure below
-comes from that run unless its row names another.
+off and passed every own check in 8,094 s (`runs/release_1_0_1.rst`). Every
+figure below comes from that run unless its row names another.
 
 - `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
   and `signoff run --release` passes.
-- `mbin_top`: `SIGNOFF PASS` (30 checks), setup +3.8 ps, hold +21.5 ps, and
+- `mbin_top`: `SIGNOFF PASS` (30 checks), setup +0.5 ps, hold +20.4 ps, and
   `signoff run --release` passes.
 - The own checks pass: scan shift through all 88 chains, four-state reset,
   flat timing in both modes, scan enable timing, utilization, idle ratio,
-  SLVT share, macro set and the pin tests of both abstracts.
-- `make handoff` builds every hand-off view from that build
-  (`runs/release_1_0.rst`, Hand-off).
+  SLVT share, macro set, and the pin tests and LEF check of both abstracts.
+- `make handoff` builds every hand-off view from that build, and each
+  layout that it hands off is the file that sign-off read, checksum for
+  checksum. Its model comparison fails 30 of 150 figures (see the open items).
 
 Every timing figure rests on the typical-only SRAM timing views and is an
 estimate. The `signoff` command installed on the machine is the project's
 sign-off and a tool that the project needs (see Tools).
 
-Closed since 12f8b51:
-- The top that make builds closes: the staging FIFO's read pointer copies
-  that moved the intake's batch-open decode east are taken back, and the ECO
-  keeps its best round (`runs/top_closure4.rst`).
-- The slice's four mutant survivors of its new draw are analysed; no legal
-  stimulus reaches them (`runs/mutants.rst`).
-- The slice's region table in `doc/plan.rst` is the outline as built, and
-  the top's unit table is regenerated at 3bf9f06.
+Closed since release 1.0 (9af8dfa):
+- One abstract per level, written by the views stage with the top's M8 and
+  M9 straps as supply pins, is what sign-off, the LEF check, the pin tests
+  and the hand-off read (`make check-lef`).
+- `make handoff` copies both layouts unchanged, and `scripts/handoff_gds.py`
+  only checks.
+- The top's Liberty views give the clock insertion of its registers inside
+  the slices (354.6 to 457.3 ps at SS), not the slice clock pins' arrival
+  (202.4 ps), and the models' setup and hold values carry the derates and no
+  input driver (`runs/models.rst`).
+- The ECO rejects a round that leaves a pin over its slew, capacitance or
+  fanout limit, and the final stage stops on such a pin (`make
+  check-faults-electrical`).
+- `make scan-shift-mbin_slice` shifts all 16 chains of the placed slice, and
+  the hand-off SDC check reports its unconstrained endpoints in each mode.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +3.8 ps | sign-off `slack` |
-| hold at every corner | slack >= 0 | slice +7.3 ps; top +21.5 ps | sign-off `slack` |
-| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 32.9 ps of 50 ps | sign-off |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +0.5 ps | sign-off `slack` |
+| hold at every corner | slack >= 0 | slice +7.3 ps; top +20.4 ps | sign-off `slack` |
+| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 36.1 ps of 50 ps | sign-off |
 | flush latency | <= 20 core cycles | 18 | bench run `latency` (sign-off `bench`) |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` |
 | slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized | `doc/plan.rst`, Sizes |
-| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 26,594 synthesized, 33,282 placed | `doc/plan.rst`, Sizes; `make cell-accounting` |
+| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 26,594 synthesized, 33,213 placed | `doc/plan.rst`, Sizes; `make cell-accounting` |
 | slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.6% | sign-off `goals`, `scripts/check_utilization.tcl` |
 | top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), 15.4%, channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
-| SLVT share | <= 32% of cells | top 6.1%, slice 6.1% of logic cells | `scripts/check_slvt.py` |
-| idle power, standard cells, whole block | <= 15% of full load | 6.3% (2.034 of 32.283 mW); top alone 18.2%, each slice 1.0% | `make idle-ratio`, `doc/plan.rst` |
+| SLVT share | <= 32% of cells | top 6.2%, slice 6.1% of logic cells | `scripts/check_slvt.py` |
+| idle power, standard cells, whole block | <= 15% of full load | 6.3% (2.030 of 32.269 mW); top alone 18.1%, each slice 1.0% | `make idle-ratio`, `doc/plan.rst` |
 | static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail; slice 0.48% | sign-off `ir`, `runs/top_ir.rst` |
 | withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
 | testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
 | scan shift | every chain | 88 of 88 chains, 20,793 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
-| flat timing | both modes, no unconstrained endpoint | func setup +3.8 ps, shift +696.7 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/flat_timing_shift.rst` |
-| scan enable | within a 100 MHz shift cycle | worst arrival 3,195.6 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
+| flat timing | both modes, no unconstrained endpoint | func setup +0.5 ps, shift +737.9 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/flat_timing_shift.rst` |
+| scan enable | within a 100 MHz shift cycle | worst arrival 3,239.7 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
 | four-state reset | no unknown control output | pass | `make four-state` |
-| pin test of the abstracts | on the top's tracks | slice in R0 and MX; top in R0, MX, MY and R180 | `make check-pins-top`, `make check-pins-slice-handoff`, `runs/handoff.rst` |
+| pin test and LEF check of the abstracts | on the top's tracks, every supply layer as pins | slice in R0 and MX; top in R0, MX, MY and R180; supplies on M6 (slice), M8 and M9 (top) | `make check-pins-top`, `make check-pins-slice-handoff`, `make check-lef` |
+| timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
 Open items and known weaknesses (`signoff/pending` is empty):
-- The top closes with +3.8 ps, and only in the ECO's second round: the first
-  round's reroute gave back 48.6 ps (`runs/top_closure4.rst`).
+- The top closes with +0.5 ps at SS, decided by the ECO's reroute, which gave
+  back 20.0 ps of its repair (1.0: +3.8 ps in a second round). Release 1.1
+  is to give it margin at its causes.
+- The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
+  output has one clock-to-output table, from its latest path, so a parent
+  reads the earliest change too late, up to 119.9 ps at the top's
+  `axi_awvalid` (SS) and 22.8 ps at the slice's `flush_valid`; the
+  integration notes give the routed figures to check hold against. The top's
+  `core_rst_n`, budgeted by a maximum delay that ignores clock latency, reads
+  38.1 ps below the routed top, and the top's `scan_out[0]` to `[63]` run up
+  to 26.7 ps later than their tables at 20 fF, from the wire behind their
+  last buffer.
+- The ECO's rejection of a round was not seen on a database that breaks a
+  limit; the final stage's stop was shown on a tightened slew limit.
 - The intake's screen-size copies (`open_width_m1`, `open_height_m1`) are
   placed freely. Held beside the intake (113dfe3) they gave +6.2 ps in one
   ECO round but broke the slow corner's slew limit on one wire.
@@ -79,17 +100,14 @@ Open items and known weaknesses (`signoff/pending` is empty):
   survive, each with its argument in `runs/mutants.rst`; no legal stimulus
   at the ports reaches them. Slice mutant 9 is caught by the scan shift of a
   netlist, which no make target repeats.
-- The top alone idles at 18.2%, from the free-running `core_clk` tree and the
+- The top alone idles at 18.1%, from the free-running `core_clk` tree and the
   registers on it; the block figure is 6.3%.
-- The hand-off SDC read back in plain OpenSTA leaves shift endpoints
-  unconstrained, because of the kit's ICG model (`runs/handoff.rst`).
-- `make scan-shift-mbin_slice` on the placed slice fails chain 0, because the
-  tie-low net is named `scan_out[0]` until the final stage (`runs/scan.rst`).
-- The ECO repairs slew only before its reroute, its choice of round looks at
-  setup and hold alone, and the final stage reports a slew miss without
-  stopping on it; the top of 113dfe3 showed one pin over at SS.
-- The top's SS Liberty view gives `max_clock_tree_path` as 208.6 ps, near the
-  slice pins' arrival rather than the registers' (`doc/integration.rst`).
+- Read with the kit's Liberty as installed, the shift-mode SDCs leave 6,923
+  (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA, because
+  of the kit's ICG model; with the test-mode condition dropped they leave
+  none (`doc/integration.rst`, Scan).
+- The placed slice's netlist still names its tie-low net `scan_out[0]`; the
+  scan shift renames it in a copy (`runs/scan.rst`).
 
 ## Layout of the repository
 
@@ -122,8 +140,9 @@ window (`make idle-power`); the block's ratio comes from `make idle-ratio`.
 The own checks cover the targets that sign-off does not measure: `make
 scan-shift-block`, `four-state`, `flat-timing`, `scan-enable-timing`,
 `check-utilization`, `check-slvt`, `check-macro-set`, `idle-ratio`,
-`check-pins-top` and `cell-accounting`. `make signoff` runs them after both
-sign-off runs. Each is seen failing on a bad input (`make check-faults*`).
+`check-pins-top`, `check-lef` and `cell-accounting`. `make signoff` runs
+them after both sign-off runs, and `make handoff` runs `check-models`. Each
+is seen failing on a bad input (`make check-faults*`).
 
 ## Use
 
@@ -133,7 +152,7 @@ make slice-gds         # slice: clock tree, routes, fill, GDS and the routed vie
 make top               # top through placement, reading the slice's early abstract
 make top-gds           # top: clock tree to GDS, reading the routed slice's views
 make signoff           # sign-off runs of the slice, then the top, then every own check
-make handoff           # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
+make handoff           # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff, then the model comparison
 make function          # sign-off's lock, design and bench checks at both levels
 make ci                # what CI runs (.ci/run)
 ```
