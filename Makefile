@@ -619,6 +619,13 @@ report-clock-tree-%: build/%/cts.odb
 	env LEVEL=$* ODB=$< SDC_FILE=constraints/$*.sdc CORNER=FF $(OPENROAD) scripts/report_clock_tree.tcl \
 	  | tee build/$*/clock_tree_FF.rpt
 
+# Clock arrival of the routed top's regions at SS; SPREAD_SOURCE names another build
+SPREAD_SOURCE ?= build
+.PHONY: clock-spread
+clock-spread:
+	env LEVEL=mbin_top SDC_FILE=$(TOP_SDC) SPREAD_SOURCE=$(SPREAD_SOURCE) SLICE_VIEWS=$(SPREAD_SOURCE)/mbin_slice/views \
+	  $(OPENROAD) scripts/clock_spread.tcl | tee build/clock_spread_SS.rpt
+
 # Bad inputs for the checks above, each of which must fail for the stated reason
 CASES := build/cases
 

@@ -81,7 +81,8 @@ Closed since release 1.0 (9af8dfa):
 Open items and known weaknesses (`signoff/pending` is empty):
 - The top closes with +0.5 ps at SS, decided by the ECO's reroute, which gave
   back 20.0 ps of its repair (1.0: +3.8 ps in a second round). Release 1.1
-  is to give it margin at its causes.
+  is to give it margin at its causes; `runs/top_margin.rst` holds the worst
+  paths and the clock spread of 1.0.1 that it starts from.
 - The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
   reads the earliest change too late, up to 119.9 ps at the top's
