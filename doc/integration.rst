@@ -307,11 +307,11 @@ takes 253 shift cycles (2.53 us).
 ==========================  ============  =============  =========  ====================
 Chains                      Clock         Flops a chain  Inverting  Scan shift run
 ==========================  ============  =============  =========  ====================
-16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.0
-16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.0
-64 to 85                    ``core_clk``  197            yes        block final, 1.0
-86                          ``core_clk``  178            no         block final, 1.0
-87                          ``reg_clk``   113            yes        block final, 1.0
+16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.0.1
+16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.0.1
+64 to 85                    ``core_clk``  197            yes        block final, 1.0.1
+86                          ``core_clk``  178            no         block final, 1.0.1
+87                          ``reg_clk``   113            yes        block final, 1.0.1
 ==========================  ============  =============  =========  ====================
 
 The figures come from ``make scan-shift-block`` in the release run, which

@@ -79,6 +79,11 @@ derates gives the same 202.4 ps at that pin:
    70.4  201.3 ^ u_slice_clock.g_slice_gate[2].u_gate.u_icg/GCLK (ICGx5_ASAP7_75t_L)
     1.0  202.4 ^ u_slice2/core_clk (mbin_slice)
 
+The 1.0 views give 202.4 ps at SS and 145.2 ps at FF for the rising edge,
+so the slow corner's figure lies above the fast one's there. The 208.6 and
+301.3 ps that the 1.0 integration notes quoted match neither view of the
+release build, and their source was not found.
+
 The slice model puts its latest sink 254.9 ps behind that pin, so the top's
 latest sink is at 457.3 ps. The minimum is the earliest slice pin
 (166.1 ps) in the same way, against 354.6 ps. ``reg_clk`` reaches no slice,

@@ -226,6 +226,11 @@ Each layout in the hand-off is the file that sign-off read:
    mbin_top.gds     beba463e339553cfeef6daa4ed0224f9b0ce2c5078d40c27a45fbf42248d4ce5  mbin_top/final.gds  beba463e...4ce5
    mbin_slice.gds   afab24dac5a1ca2673ae9c731df411827a142be202509ad695dfb00253da7e71  mbin_slice/final.gds afab24da...7e71
 
+The streaming stage has written each cell that both levels use once since
+8a3b462: on the 1.0 build, the hand-off's former rewrite of the top's layout
+dropped the second copy of 0 cells. The hand-off had nothing left to fix, and
+now copies the file.
+
 The unconstrained endpoints of the hand-off SDCs in plain OpenSTA are 0 in
 functional mode at both levels, 6,923 (top) and 5,240 (slice) in shift mode
 with the kit's Liberty as installed, and 0 with the ICG test-mode condition
