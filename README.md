@@ -85,6 +85,12 @@ Open items and known weaknesses (`signoff/pending` is empty):
   back 20.0 ps of its repair (1.0: +3.8 ps in a second round). Release 1.1
   is to give it margin at its causes; `runs/top_margin.rst` holds the worst
   paths and the clock spread of 1.0.1 that it starts from.
+- The ECO routes every signal net again. On copies of the 1.0.1 slice,
+  `runs/eco_wires.rst` shows why keeping the unchanged nets' wires failed
+  before (extraction in the same session rewrites every wire) and an
+  incremental route that keeps them, which gave back 49.6 ps of setup
+  against the full reroute's 24.7 ps. The flow does not use it yet, and the
+  comment in `flow/eco.tcl` that blames the router is wrong.
 - The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
   reads the earliest change too late, up to 119.9 ps at the top's
