@@ -20,8 +20,8 @@ Release 1.0.1 is commit 56b9fb9. One `make -j2 signoff THREADS=8` from a clean
 checkout of that commit, with `build/` empty, built both levels, signed both
 off and passed every own check in 8,094 s (`runs/release_1_0_1.rst`). Every
 figure below comes from that run unless its row names another. The commits
-after 56b9fb9 add records and the `make clock-spread` report, and change no
-flow stage, constraint or RTL.
+after 56b9fb9 add records, trial scripts and the `make clock-spread` report,
+and change no flow stage, constraint or RTL.
 
 - `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
   and `signoff run --release` passes.
