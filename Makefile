@@ -26,7 +26,7 @@ SLICE_VIEWS := build/mbin_slice/mbin_slice.lef $(foreach corner,SS TT FF,build/m
 
 .PHONY: all setup slice top synth floorplan pdn place abstract cts grt route eco final slice-gds top-gds check-floorplan clean FORCE
 .PHONY: ci lock function early early-mbin_slice early-mbin_top handoff check-pins-top
-.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth prove-release
+.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth prove-reset-tree prove-intake-table check-faults-assertions
 
 all: slice top
 
@@ -466,7 +466,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
-ci: lock check-faults check-faults-own prove-release function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own prove-reset-tree prove-intake-table function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -656,15 +656,42 @@ check-faults-own:
 	@echo "== idle-power check on a report without the macro figure (must fail)"
 	@! python3 scripts/idle_power.py tests/cases/idle_power/full.json tests/cases/idle_power/idle_partial.json 2>&1 | tee $(CASES)/idle_partial.log
 	@grep -q 'has no macro_power_mw' $(CASES)/idle_partial.log
-	@echo "== reset-release proof on an RTL whose reset clears the hold-off count (must fail)"
-	@sed "0,/holdoff <= HOLDOFF_CYCLES;/s//holdoff <= 3'd0;/" rtl/top/mbin_slice_clock.sv > $(CASES)/slice_clock_no_holdoff.sv
-	@! scripts/prove_release.sh $(CASES)/slice_clock_no_holdoff.sv | tee $(CASES)/release_no_holdoff.log
-	@grep -q 'prove_release: FAIL on' $(CASES)/release_no_holdoff.log
+	@echo "== reset-tree proof on a tree that releases its regions one edge apart (must fail)"
+	@sed 's/region_rst_n <= rst_sync_n;/region_rst_n <= (i == 0) ? rst_sync_n : rst_out_n[(i == 0) ? 0 : i - 1];/' rtl/top/mbin_reset_tree.sv > $(CASES)/reset_tree_skewed.sv
+	@! cmp -s rtl/top/mbin_reset_tree.sv $(CASES)/reset_tree_skewed.sv || { echo "check-faults-own: the skewed tree was not written"; exit 1; }
+	@! scripts/prove_reset_tree.sh $(CASES)/reset_tree_skewed.sv | tee $(CASES)/reset_tree_skewed.log
+	@grep -q 'prove_reset_tree: FAIL on' $(CASES)/reset_tree_skewed.log
+	@echo "== intake proof on an intake that waits two cycles after an open (must fail)"
+	@sed "s/OPEN_ROUND_TRIP = 2'd3;/OPEN_ROUND_TRIP = 2'd2;/" rtl/top/mbin_intake.sv > $(CASES)/intake_short_wait.sv
+	@! cmp -s rtl/top/mbin_intake.sv $(CASES)/intake_short_wait.sv || { echo "check-faults-own: the intake was not changed"; exit 1; }
+	@! scripts/prove_intake_table.sh $(CASES)/intake_short_wait.sv | tee $(CASES)/intake_short_wait.log
+	@grep -q 'prove_intake_table: FAIL on' $(CASES)/intake_short_wait.log
+	@echo "== intake proof on an intake that counts three context slots (must fail)"
+	@sed "s/CONTEXT_SLOTS = 2'd2;/CONTEXT_SLOTS = 2'd3;/" rtl/top/mbin_intake.sv > $(CASES)/intake_three_slots.sv
+	@! cmp -s rtl/top/mbin_intake.sv $(CASES)/intake_three_slots.sv || { echo "check-faults-own: the intake was not changed"; exit 1; }
+	@! scripts/prove_intake_table.sh $(CASES)/intake_three_slots.sv | tee $(CASES)/intake_three_slots.log
+	@grep -q 'prove_intake_table: FAIL on' $(CASES)/intake_three_slots.log
 	@echo "check-faults-own: every check failed on its bad input"
 
-# Proof behind the multicycle path to the slice clock gates' enables (constraints/mbin_top.sdc)
-prove-release:
-	scripts/prove_release.sh
+# Proof that every region of the core reset tree leaves reset on the same edge
+prove-reset-tree:
+	scripts/prove_reset_tree.sh
+
+# Proof that every batch open that reaches the east strip finds its table entry valid and its context slot free
+prove-intake-table:
+	scripts/prove_intake_table.sh
+
+# The RTL's assertions on the bench, each seen failing on a changed copy of the intake
+check-faults-assertions:
+	@echo "== bench on an intake that ignores the table's entry flag (must fail an assertion)"
+	@! tests/assertions/run.sh entry_ignored "s/assign open_allowed = enable_copy \&\& entry_seen \&\&/assign open_allowed = enable_copy \&\&/" \
+	  rtl/top/mbin_intake.sv table | tee $(CASES)/assert_entry_ignored.log
+	@grep -q 'an assertion failed on entry_ignored' $(CASES)/assert_entry_ignored.log
+	@echo "== bench on an intake that counts three context slots (must fail an assertion)"
+	@! tests/assertions/run.sh three_slots "s/CONTEXT_SLOTS = 2'd2;/CONTEXT_SLOTS = 2'd3;/" rtl/top/mbin_intake.sv \
+	  workload short_batches | tee $(CASES)/assert_three_slots.log
+	@grep -q 'an assertion failed on three_slots' $(CASES)/assert_three_slots.log
+	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes"
 
 check-faults-layout: build/mbin_slice/place.odb build/mbin_slice/place.v build/mbin_top/place.v
 	@mkdir -p $(CASES)

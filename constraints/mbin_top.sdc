@@ -143,13 +143,3 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# Reset release into the slice clock gates
-# The synchronized core reset enters each slice gate's enable as !rst_n || batch_open || word_pending || holdoff != 0,
-# and reset loads the hold-off count. In the cycle after the synchronized reset rises, the enable is therefore 1 with
-# the new value as with the old one, so the rise may reach the gates' enable pins a cycle late: its setup check moves
-# to the second edge and its hold check stays at the launch edge. Proof: scripts/prove_release.sh on
-# tests/formal/slice_clock_release.sv. The reset's fall is asynchronous and bound above from core_rst_n.
-set release_launch [get_pins core_rst_sync_n_reg/CLK]
-set release_gates [get_pins u_slice_clock.g_slice_gate*u_icg/ENA]
-set_multicycle_path 2 -setup -from $release_launch -to $release_gates
-set_multicycle_path 1 -hold -from $release_launch -to $release_gates

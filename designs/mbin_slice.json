@@ -40,6 +40,7 @@
       "rtl/top/mbin_csr_bridge_reg.sv",
       "rtl/top/mbin_intake.sv",
       "rtl/top/mbin_merge.sv",
+      "rtl/top/mbin_reset_tree.sv",
       "rtl/top/mbin_rx_fifo.sv",
       "rtl/top/mbin_slice_clock.sv",
       "rtl/top/mbin_staging.sv",

@@ -45,9 +45,9 @@ running:
      - Reason
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - two synchronizer stages, the retiming stage inside each slice, the
-       slice clock gates opening and the deepest pipeline clearing (12 cycles),
-       with margin
+     - two synchronizer stages, the core reset tree's register, the slice
+       clock gates opening, the retiming stage inside each slice and the
+       deepest pipeline clearing (13 cycles), with margin
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - two synchronizer stages and the bridge state register
@@ -130,7 +130,10 @@ is handled as follows:
 A word that would open a batch is held (``prim_ready`` low) until the batch
 table entry that the batch will take is valid and ``CTRL.ENABLE`` is set.
 ``prim_ready`` is also low while the intake has no room, which happens when
-two batches are still flushing. A batch takes its screen size, AXI attributes
+two batches are still open or flushing. It rises for a word that opens a
+batch no earlier than four edges after the edge where the last write
+response of the older batch is taken. The words that open two batches are
+taken at least six cycles apart. A batch takes its screen size, AXI attributes
 and batch table entry in the cycle that it opens.
 
 Screen and tiles

@@ -16,10 +16,12 @@ columns merged per cycle. The ports and registers are specified in the
 Mataro-BIN interface specification, and this plan gives the design behind
 them, its clocking, timing and floorplan.
 
-This plan describes release 1.0.1, commit 56b9fb9, which one ``make
-signoff`` from a clean checkout signed off at both levels
-(``runs/release_1_0_1.rst``). Release 1.0.1 changes the views and the flow's
-guards after routing, and the design is that of release 1.0 (9af8dfa).
+This plan describes release 1.1, which registers every signal between the
+top's strips, releases the core reset through a tree of registers and gives
+the top a designed clock tree. Release 1.0.1 (commit 56b9fb9) was signed off
+at both levels by one ``make signoff`` from a clean checkout
+(``runs/release_1_0_1.rst``). Figures in this plan name the run that made
+them, and those from before release 1.1 are for the design of release 1.0.
 
 Data flow
 ---------
@@ -30,11 +32,83 @@ Intake and broadcast
 The intake (``mbin_intake``, west strip of the top) registers the primitive
 port and decides where each word belongs. A word that would open a batch is
 held until ``CTRL.ENABLE`` is set, the next batch table entry is valid and
-fewer than two batches are flushing. Every word waits for all four
-``bin_ready`` before it is broadcast. When a batch
-opens, the intake captures the screen size and the AXI attributes for it and
-clears the entry's valid flag. It counts primitives and closes the batch on
-``close`` or after the 128th primitive.
+a context slot is free, which it is unless two batches are still open or
+flushing. Every word waits for all four ``bin_ready`` before it is broadcast.
+When a batch opens, the intake captures the screen size and the AXI
+attributes for it, and the batch table clears the entry's valid flag two
+cycles later. The intake counts primitives and closes the batch on ``close``
+or after the 128th primitive.
+
+Every signal between the intake and the east strip leaves a register and
+arrives at one, with only repeaters between them. The intake sends the open
+and the close of a batch, the batch's screen size and AXI attributes and its
+batch flag from registers of its own. The top takes the open, the close and
+the flag again in the east strip, so the batch table and the batch context
+see an open or a close two cycles after the intake decides it. The completion
+that frees a context slot comes back the same way. The intake therefore keeps
+its own count of free context slots, taken at each open and given back two
+cycles after each completion, and its own copy of the table's flag for the
+next entry. After an open it waits three cycles, until that copy shows the
+next entry, before it lets the next open through. The intake's copies of the
+``CTRL``, ``SCREEN`` and ``AXI_ATTR`` registers, loaded from the registers and
+not from the write data, trail each register write by one cycle, and the
+clipping and the opening batch read only those copies. A word that the port
+has taken opens its batch even if the ``CTRL.ENABLE`` copy falls in the next
+cycle.
+
+``make prove-intake-table`` proves, on the intake, the batch table and the
+batch context joined by these registers, that every open reaches the table on
+a valid entry and the context on a free slot, and that each context slot is
+counted exactly once, as free in the intake, on its way between the strips or
+allocated. The proof runs 48 cycles from reset and then proves the induction
+step, which closes at eight cycles. The context's completion is left free in
+it, except that it comes only for the oldest allocated slot and not in reset.
+The batch table and the batch context also assert these conditions in every
+bench run.
+
+.. list-table:: Cycles added between the strips in release 1.1
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Added cycles
+   * - open and close of a batch, with its settings
+     - intake
+     - batch table and batch context
+     - 2
+   * - completion of a batch
+     - AXI master
+     - the intake's count of free context slots
+     - 2
+   * - flag of the next table entry
+     - batch table
+     - the intake's copy
+     - 1
+   * - batch open flag
+     - intake
+     - ``STATUS`` bit 8
+     - 2, so that it changes on the edge where the batch context takes the
+       open or the close
+   * - wake of the slice clocks
+     - intake
+     - slice clock gate enables
+     - 1, counted from the word that the port accepts
+   * - release of the core reset
+     - synchronizer
+     - every register of the core domain
+     - 1
+
+The words that open two batches are taken at least six cycles apart,
+against two before: an open in cycle t lets the intake decide again in cycle
+t + 4, and ``prim_ready`` then takes the next opening word in cycle t + 5, so
+that it opens in cycle t + 6. A freed context slot reaches the intake's count
+three cycles after the edge where the last write response of its batch is
+taken, and ``prim_ready`` can rise for an opening word on the edge after
+that. A batch holds its context slot for far longer than either, so the rate
+of opens is bound by the two slots as before. The flush latency is unchanged,
+because the close reaches the batch context before the closing word's first
+tile reaches the merger.
 
 The intake clips each box to the screen and sends it in global tile
 coordinates of 6 bits, with ``bin_hit`` low when nothing of the box is left.
@@ -167,9 +241,11 @@ The register block (``mbin_csr``, south end of the east strip) holds the
 registers listed in the interface specification. The 64-entry batch table is
 kept beside it by its own control (``mbin_batch_table``, instance
 ``u_table_control``) in the 64x28 macro, one entry of base address bits 31:4
-per row. The entries' valid flags are flops next to the intake, which reads
-them. A batch opening reads its entry from the macro, and a register access that
-meets it on the macro is served one cycle later.
+per row. The entries' valid flags, the next entry and the macro belong to the
+batch table alone, so a register write and a batch opening on one entry are
+ordered in one place. The table sends the intake the flag of its next entry
+from a register. A batch opening reads its entry from the macro, and a
+register access that meets it on the macro is served one cycle later.
 
 The bridge has a register-port side on ``reg_clk`` and a core side on
 ``core_clk``. The register-port side captures ``csr_we``, ``csr_addr`` and
@@ -356,8 +432,12 @@ top-level gate placed next to the slice's clock pin.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``mbin_reset_sync``) in its own domain. Everything else uses a
-synchronous reset, because ASAP7's scan flops have none. The slices take the
-top's synchronized ``core_rst_n`` and retime it by one flop. Data registers
+synchronous reset, because ASAP7's scan flops have none. The core reset's
+synchronizer feeds one register for each region (``mbin_reset_tree``): the
+west strip, the slices with their clock gate enables, and the east strip.
+Every region therefore enters and leaves reset on the same edge, one cycle
+after the synchronizer, and ``make prove-reset-tree`` proves it. The slices
+take their region's reset and retime it by one flop. Data registers
 carry no reset where a reset valid flag guards them, and the request holding
 registers of the bridge have none so that a reset can't change a request that
 the other side may still perform.
@@ -378,6 +458,8 @@ follows.
    * - the core side's request synchronizer shows the present level of
        ``csr_req`` before the core side leaves reset (two stages)
      - 2
+   * - the region reset registers
+     - 1
    * - the gate enable registers open every slice clock gate
      - 1
    * - the retiming flop inside each slice
@@ -387,9 +469,9 @@ follows.
        the RTL)
      - 8
    * - total
-     - 12
+     - 13
    * - margin
-     - 4
+     - 3
    * - minimum
      - 16
 
@@ -442,15 +524,20 @@ register-port side is in reset.
 Clock gating and idle power
 ---------------------------
 
-Each slice clock passes a gate in the top. The gate is open while reset is
-asserted, while a batch is open, while any word is valid in the intake or the
-broadcast stages, and while the slice's ``stat_idle`` is low. After the last
-word leaves the broadcast stages it stays open for as many cycles as
-``stat_idle`` takes to fall at the top, so a bare close into a gated block
-opens the gate before it arrives. Inside a slice, gates stop each buffer block
+Every clock gate is open while its region is in reset. Each slice clock
+passes a gate in the top. The gate's enable is a register
+beside the gate, which takes the intake's wake register and the slice's
+``stat_idle``, so both reach the gate from registers. The wake is high while
+reset is asserted, while a batch is open, from the cycle that the port
+accepts a word while any word is valid in the intake or the broadcast stages,
+and for four cycles after the last word leaves them. The gate therefore opens
+one edge before a word's first slice edge, stays open while the slice's
+``stat_idle`` is low, and a bare close into a gated block opens it before the
+close arrives. Inside a slice, gates stop each buffer block
 with its four macros' clocks, each rectangle set and the encoder. In the top,
 the merger, the AXI master and the staging macros share a gate that is open
-while a batch flushes or a response is outstanding.
+while the east strip is in reset, while a context slot is allocated, and for
+one cycle after the last one is freed.
 All gates are ``mbin_clock_gate`` cells, and their test pins take ``scan_en``.
 
 Idle means clocks running and no batch open. The slice gates and the top's
@@ -764,13 +851,6 @@ reason beside it in the constraints.
    * - maximum delay 10.0 ns, datapath only, no hold (removal) check
      - from ``reg_rst_n``
      - as for ``core_rst_n``, within one ``reg_clk`` period
-   * - multicycle path, setup 2 cycles, hold at the launch edge
-     - from the core reset synchronizer's output register
-       (``core_rst_sync_n_reg``) to the enable pins of the four slice clock
-       gates
-     - in the cycle after the synchronized reset rises, the gates' common
-       enable is 1 with the new reset value as with the old one, because the
-       reset loads the hold-off count. ``make prove-release`` proves it
    * - setup false path, in the flow's variant only
      - from ``scan_en``
      - sign-off holds ``scan_en`` constant in both modes, and it only changes

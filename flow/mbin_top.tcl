@@ -65,16 +65,15 @@ set legalize_displacement {65 65}
 # pointer, axi_wvalid and axi_wlast) follow axi_wready's load enable. The placer put them with the burst planner at the
 # strip's south end, 150 um of wire from the axi_wready pin (runs/top_closure.rst). They are held beside the write
 # data band, level with the write channel's pins.
-# The intake's copies of the screen size (open_width_m1, open_height_m1) also feed the batch context in the east strip,
-# which drew them east: their paths to the intake's first broadcast stage crossed back west through 250 ps of wire and
-# three repeaters (-16.7 ps at sign-off on the top of c1fd432). They are placed freely: the database escapes their
-# brackets (open_height_m1\[2\]_reg), so a rule written for open_height_m1[ never held them, and a group of their own
-# next to the intake (113dfe3) left the top 6.2 ps of setup but broke the slow corner's slew limit on one wire at
-# sign-off (runs/top_closure4.rst).
-# The write data FIFO's read pointer copies (u_axi_wr.table_select) each select 32 bits of write data and are held
-# in the write data band. The staging FIFO keeps its one read pointer: copies of it (9e527ec) moved the placement so
-# that the intake's batch-open decode went to the east strip, and the top of 12f8b51 read -98.9 ps at global route
-# from u_intake.has_prim_reg to entry_ready_reg (runs/release_1_0.rst), against -16.4 ps after routing without them.
+# The write data FIFO's and the staging FIFO's read pointer copies (u_axi_wr.table_select,
+# u_axi_wr.u_data_staging.fifo_select) each select 32 bits of write data and are held in the write data band.
+# The east strip's registers of the intake's open, close and batch flag, and those of the completion and the table's
+# entry flag that go back to the intake, are held at the strip's west edge, level with the centre channel. Free, the
+# completion's register and the table's flag followed the intake's copies into the west strip, so that the logic in
+# front of them crossed the top (-79.9 ps and -62.6 ps at placement, runs/top_margin.rst).
+# The primitive port's ready register and the core reset's synchronizer are held beside the west edge's pins. Free,
+# the raw reset's net drew them to the east edge with axi_bready_reg, and the intake's ready logic reached its
+# register through 280 ps of wire (-20.3 ps at placement).
 # The AXI reset flag (axi_bready_reg) gates axi_awvalid and axi_wvalid and drives axi_bready: once its set pin had a tie
 # cell of its own, the raw reset's net drew it west and its paths to the east ports missed by 134 ps at placement. It is
 # held beside the east edge's AXI pins.
@@ -100,13 +99,17 @@ proc register_anchors {block} {
     }
   }
   return [list \
-    [list {^(axi_w(data|strb)|u_axi_wr[./]table_select)} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
+    [list {^(axi_w(data|strb)|u_axi_wr[./](table_select|u_data_staging[./]fifo_select))} [expr {$staging_x0 - 24.0}] [expr {$middle_y - 22.0}] \
       [expr {$staging_x0 - 2.0}] [expr {$middle_y + 22.0}]] \
     [list {^(u_axi_wr[./](wq_|w_beat|table_count|table_read|u_data_staging[./]fifo_(count|read))|axi_w(valid|last)_reg)} \
       [expr {$staging_x0 - 34.0}] [expr {$middle_y + 4.0}] [expr {$staging_x0 - 26.0}] [expr {$middle_y + 20.0}]] \
     [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
     [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
+    [list {^(open_fire|close_fire|open_seen|open_status|slot_free|entry_ready)_reg$} $east_x0 [expr {$middle_y - 20.0}] \
+      [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
+    [list {^(prim_ready_reg|core_rst_sync_n_reg|u_core_reset_tree[./]u_sync[./].*)$} [expr {[$core xMin] / double($dbu) + 1.0}] \
+      [expr {$middle_y - 10.0}] [expr {[$core xMin] / double($dbu) + 10.0}] [expr {$middle_y + 10.0}]] \
     [list {^axi_bready_reg$} [expr {[$core xMax] / double($dbu) - 10.0}] [expr {$middle_y - 10.0}] \
       [expr {[$core xMax] / double($dbu) - 1.0}] [expr {$middle_y + 10.0}]]]
 }

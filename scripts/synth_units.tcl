@@ -27,7 +27,7 @@ set units {
     u_merge.g_receive[2].u_len_fifo u_merge.g_receive[3].u_len_fifo}
   {bridge, register-port side with its synchronizer} {u_bridge_reg}
   {bridge, core side with its synchronizer} {u_bridge_core}
-  {top level, slice clock gates and reset synchronizers} {. u_slice_clock u_core_reset_sync u_reg_reset_sync}
+  {top level, slice clock gates, reset tree and synchronizer} {. u_slice_clock u_core_reset_tree u_reg_reset_sync}
 }
 if {[info exists ::env(UNITS_FILE)]} {
   puts "synth_units: units from $::env(UNITS_FILE)"

@@ -12,7 +12,6 @@ module mbin_batch_context (
   input  logic [2:0]  cfg_awprot,
   input  logic [27:0] table_base,
 
-  output logic        context_room,
   output logic        context_active,
   output logic        context_flushing,
 
@@ -123,7 +122,13 @@ module mbin_batch_context (
     end
   end
 
-  assign context_room = (allocated != 2'b11);
+  // Check that every open finds its slot free
+  always_ff @(posedge clk) begin
+    if (rst_n && open_fire) begin
+      assert (!allocated[open_slot]);
+    end
+  end
+
   assign context_active = (allocated != 2'b00);
   assign context_flushing = |(allocated & closed);
 

@@ -76,6 +76,13 @@ module mbin_batch_table (
     end
   end
 
+  // Check that every open finds its entry valid
+  always_ff @(posedge clk) begin
+    if (rst_n && open_fire) begin
+      assert (entry_valid[next_entry]);
+    end
+  end
+
   assign open_base = macro_rdata;
   assign access_done = write_done || read_wait;
   assign access_rdata = macro_rdata;

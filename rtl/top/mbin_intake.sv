@@ -16,21 +16,20 @@ module mbin_intake (
   input  logic [2:0]  cfg_awprot,
 
   input  logic        entry_ready,
-  input  logic        context_room,
-  output logic        open_fire,
-  output logic        close_fire,
+  input  logic        slot_free,
+  output logic        open_event,
+  output logic        close_event,
   output logic [5:0]  open_width_m1,
   output logic [5:0]  open_height_m1,
   output logic [3:0]  open_awcache,
   output logic [2:0]  open_awprot,
+  output logic        open_flag,
 
   input  logic [3:0]  bin_ready,
   output logic [3:0]  bin_valid,
   output logic [38:0] bin_word [4],
 
-  output logic        batch_open,
-  output logic        word_pending,
-  output logic        broadcast_last
+  output logic        slice_wake
 );
 
   // Copy the batch settings next to the intake
@@ -58,11 +57,6 @@ module mbin_intake (
       awprot_copy <= cfg_awprot;
     end
   end
-
-  assign open_width_m1 = width_copy;
-  assign open_height_m1 = height_copy;
-  assign open_awcache = awcache_copy;
-  assign open_awprot = awprot_copy;
 
   // Pin register
   logic        ready_held;
@@ -105,8 +99,11 @@ module mbin_intake (
   // Open and close in the cycle after the word is taken
   // A batch opens with the word that the port took, so the open is never
   // held here: prim_ready has already made sure that it may happen.
+  (* keep *) logic batch_open;
   logic       take;
   logic       opening;
+  logic       open_fire;
+  logic       close_fire;
   logic [6:0] prim_count;
   logic [6:0] count_base;
   logic       word_close;
@@ -135,8 +132,8 @@ module mbin_intake (
   end
 
   // Batch screen size
-  logic [5:0] batch_width_m1;
-  logic [5:0] batch_height_m1;
+  (* keep *) logic [5:0] batch_width_m1;
+  (* keep *) logic [5:0] batch_height_m1;
   logic [5:0] width_m1;
   logic [5:0] height_m1;
 
@@ -149,6 +146,39 @@ module mbin_intake (
       batch_height_m1 <= height_copy;
     end
   end
+
+  // Send the open and close to the east strip from registers
+  // The batch context and the batch table take them a cycle later, through a register of their own, so that nothing
+  // but repeaters lies between the strips. The batch's settings go in registers of their own, apart from the ones
+  // that the clipping reads, so that their loads in the east don't draw those away from the intake.
+  (* keep *) logic [5:0] event_width_m1;
+  (* keep *) logic [5:0] event_height_m1;
+  (* keep *) logic       event_open_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_event <= 1'b0;
+      close_event <= 1'b0;
+      event_open_flag <= 1'b0;
+    end else begin
+      open_event <= open_fire;
+      close_event <= close_fire;
+      event_open_flag <= open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_fire) begin
+      event_width_m1 <= width_copy;
+      event_height_m1 <= height_copy;
+      open_awcache <= awcache_copy;
+      open_awprot <= awprot_copy;
+    end
+  end
+
+  assign open_width_m1 = event_width_m1;
+  assign open_height_m1 = event_height_m1;
+  assign open_flag = event_open_flag;
 
   // Clip the box to the screen
   logic       x_right_off;
@@ -229,6 +259,52 @@ module mbin_intake (
     end
   end
 
+  // Take the batch table's flag and the freed context slots from the east strip
+  logic entry_seen;
+  logic slot_freed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_seen <= 1'b0;
+      slot_freed <= 1'b0;
+    end else begin
+      entry_seen <= entry_ready;
+      slot_freed <= slot_free;
+    end
+  end
+
+  // Count the free context slots
+  // A slot is taken here when its batch opens and given back once the east strip has seen the batch complete, so
+  // the count never shows more slots than the batch context has free.
+  localparam logic [1:0] CONTEXT_SLOTS = 2'd2;
+
+  logic [1:0] context_credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_credits <= CONTEXT_SLOTS;
+    end else begin
+      context_credits <= context_credits - {1'b0, open_fire} + {1'b0, slot_freed};
+    end
+  end
+
+  // Wait out the round trip of an open
+  // The table's flag shows the entry after this open only four cycles later: the open's two registers, the table's
+  // flag and its copy here. Until then the copy still shows the entry that the open took.
+  localparam logic [1:0] OPEN_ROUND_TRIP = 2'd3;
+
+  logic [1:0] open_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_wait <= 2'd0;
+    end else if (open_fire) begin
+      open_wait <= OPEN_ROUND_TRIP;
+    end else if (open_wait != 2'd0) begin
+      open_wait <= open_wait - 2'd1;
+    end
+  end
+
   // Raise prim_ready for the next edge
   // The word being taken now is still unseen, so it may close the batch,
   // and the word after it may then open one. Such a word may come only when
@@ -238,7 +314,7 @@ module mbin_intake (
   logic room;
   logic ready_next;
 
-  assign open_allowed = enable_copy && entry_ready && context_room && !open_fire;
+  assign open_allowed = enable_copy && entry_seen && (context_credits != 2'd0) && (open_wait == 2'd0) && !open_fire;
   assign room = ({1'b0, queue_count_next} + {2'd0, accept}) < 3'(QUEUE_DEPTH);
   assign ready_next = room && (accept ? (open_next && open_allowed) : (open_next || open_allowed));
 
@@ -301,7 +377,30 @@ module mbin_intake (
     end
   end
 
-  assign word_pending = pin_valid || !queue_empty || stage1_valid || (bin_valid != 4'd0);
-  assign broadcast_last = bin_valid[0];
+  // Wake the slice clocks
+  // The wake leaves a register here and is taken again beside each slice clock gate, so it starts with the word
+  // that the port accepts. That opens the gates one edge ahead of the word's first slice edge. The hold-off
+  // after the last delivered word covers the slice input register, its bin FIFO and its registered idle flag, with
+  // one cycle of margin, and reset loads it, so that the slices' own reset stage runs with the clock on.
+  localparam logic [2:0] HOLDOFF_CYCLES = 3'd4;
+
+  logic [2:0] holdoff;
+  logic       word_pending;
+
+  assign word_pending = accept || pin_valid || !queue_empty || stage1_valid || (bin_valid != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff <= HOLDOFF_CYCLES;
+      slice_wake <= 1'b1;
+    end else begin
+      if (bin_valid[0]) begin
+        holdoff <= HOLDOFF_CYCLES;
+      end else if (holdoff != 3'd0) begin
+        holdoff <= holdoff - 3'd1;
+      end
+      slice_wake <= batch_open || word_pending || (holdoff != 3'd0);
+    end
+  end
 
 endmodule

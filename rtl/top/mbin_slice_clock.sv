@@ -2,12 +2,11 @@
 
 module mbin_slice_clock (
   input  logic       clk,
+  input  logic       slice_rst_n,
   input  logic       rst_n,
   input  logic       scan_en,
 
-  input  logic       batch_open,
-  input  logic       word_pending,
-  input  logic       broadcast_last,
+  input  logic       slice_wake,
   input  logic [3:0] stat_idle,
   input  logic       context_active,
 
@@ -15,36 +14,21 @@ module mbin_slice_clock (
   output logic       flush_clk
 );
 
-  // Hold-off after the last delivered word, which covers the slice input
-  // register, its bin FIFO and its registered idle flag, with one cycle of margin.
-  localparam logic [2:0] HOLDOFF_CYCLES = 3'd4;
-
-  logic [2:0] holdoff;
-  logic       common_enable;
-  logic       context_seen;
+  // Slice gate enables
+  // Each enable is a register beside its gate, so that the intake's wake and the slice's idle flag reach the gate
+  // from registers. Reset holds the gates open, so that the slices see their reset with the clock running.
   logic [3:0] slice_enable;
-  logic       flush_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      holdoff <= HOLDOFF_CYCLES;
-      context_seen <= 1'b1;
+    if (!slice_rst_n) begin
+      slice_enable <= 4'hF;
     end else begin
-      context_seen <= context_active;
-      if (broadcast_last) begin
-        holdoff <= HOLDOFF_CYCLES;
-      end else if (holdoff != 3'd0) begin
-        holdoff <= holdoff - 3'd1;
-      end
+      slice_enable <= {4{slice_wake}} | ~stat_idle;
     end
   end
 
-  assign common_enable = !rst_n || batch_open || word_pending || (holdoff != 3'd0);
-
   // Slice gates
   for (genvar i = 0; i < 4; i++) begin : g_slice_gate
-    assign slice_enable[i] = common_enable || !stat_idle[i];
-
     mbin_clock_gate u_gate (
       .clk         (clk),
       .enable      (slice_enable[i]),
@@ -55,6 +39,17 @@ module mbin_slice_clock (
 
   // Merger and AXI gate, held one cycle past the last context so that
   // every pulse leaving that domain has cleared before its clock stops
+  logic context_seen;
+  logic flush_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_seen <= 1'b1;
+    end else begin
+      context_seen <= context_active;
+    end
+  end
+
   assign flush_enable = !rst_n || context_active || context_seen;
 
   mbin_clock_gate u_flush_gate (

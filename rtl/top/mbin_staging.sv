@@ -23,6 +23,10 @@ module mbin_staging #(
   // Output FIFO in flops
   logic [127:0]          fifo_entry [FIFO_DEPTH];
   logic [PTR_BITS-1:0]   fifo_read;
+  // Read pointer copies, one for each 32 bits of the output
+  // A single pointer drove the 128-bit output select through seven buffers behind axi_wready and left the top of
+  // release 1.0.1 0.5 ps of setup (runs/top_margin.rst). Synthesis keeps the copies apart.
+  (* keep *) logic [3:0][PTR_BITS-1:0] fifo_select;
   logic [PTR_BITS-1:0]   fifo_write;
   logic [PTR_BITS-1:0]   fifo_write_second;
   logic [COUNT_BITS-1:0] fifo_count;
@@ -88,6 +92,7 @@ module mbin_staging #(
       ring_count <= 9'd0;
       read_landing <= 1'b0;
       fifo_read <= '0;
+      fifo_select <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
     end else begin
@@ -101,6 +106,7 @@ module mbin_staging #(
       ring_count <= ring_count + {8'd0, ring_write_now} - {8'd0, ring_read_now};
       if (out_pop) begin
         fifo_read <= next_ptr(fifo_read);
+        fifo_select <= {4{next_ptr(fifo_read)}};
       end
       if (read_landing && bypass) begin
         fifo_write <= next_ptr(fifo_write_second);
@@ -123,6 +129,8 @@ module mbin_staging #(
   end
 
   assign out_valid = (fifo_count != '0);
-  assign out_data = fifo_entry[fifo_read];
+  for (genvar q = 0; q < 4; q++) begin : g_out_quarter
+    assign out_data[32*q +: 32] = fifo_entry[fifo_select[q]][32*q +: 32];
+  end
 
 endmodule

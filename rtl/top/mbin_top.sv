@@ -43,14 +43,27 @@ module mbin_top (
 );
 
   // Resets
-  logic core_rst_sync_n;
-  logic reg_rst_sync_n;
+  // The core reset is released in each region, the west strip, the slices and their gates, and the east strip,
+  // from a register of its own.
+  logic       core_rst_sync_n;
+  logic [2:0] region_rst_n;
+  logic       west_rst_n;
+  logic       slice_rst_n;
+  logic       east_rst_n;
+  logic       reg_rst_sync_n;
 
-  mbin_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (core_rst_sync_n)
+  mbin_reset_tree #(
+    .REGIONS (3)
+  ) u_core_reset_tree (
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .rst_sync_n (core_rst_sync_n),
+    .rst_out_n  (region_rst_n)
   );
+
+  assign west_rst_n = region_rst_n[0];
+  assign slice_rst_n = region_rst_n[1];
+  assign east_rst_n = region_rst_n[2];
 
   mbin_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
@@ -62,23 +75,44 @@ module mbin_top (
   logic [3:0] slice_clk;
   logic       flush_clk;
   logic [3:0] stat_idle;
-  logic       batch_open;
-  logic       word_pending;
-  logic       broadcast_last;
+  logic       slice_wake;
   logic       context_active;
 
   mbin_slice_clock u_slice_clock (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .slice_rst_n    (slice_rst_n),
+    .rst_n          (east_rst_n),
     .scan_en        (scan_en),
-    .batch_open     (batch_open),
-    .word_pending   (word_pending),
-    .broadcast_last (broadcast_last),
+    .slice_wake     (slice_wake),
     .stat_idle      (stat_idle),
     .context_active (context_active),
     .slice_clk      (slice_clk),
     .flush_clk      (flush_clk)
   );
+
+  // Intake events, taken again in the east strip
+  // The intake sends the open, the close and its batch flag from registers, and these registers take them again
+  // here, a cycle later, so that nothing but repeaters lies on the way across. The completion that frees a context
+  // slot goes back the same way. None has a reset, which would draw it towards the reset's register: each takes a
+  // register that reset clears, so each is clear a cycle later. The batch flag passes a second register, so that
+  // STATUS shows it change on the edge where the batch context takes the open or the close.
+  logic        open_event;
+  logic        close_event;
+  logic        open_flag;
+  logic        open_fire;
+  logic        close_fire;
+  logic        open_seen;
+  logic        open_status;
+  logic        slot_free;
+  logic        batch_complete;
+
+  always_ff @(posedge core_clk) begin
+    open_fire <= open_event;
+    close_fire <= close_event;
+    open_seen <= open_flag;
+    open_status <= open_seen;
+    slot_free <= batch_complete;
+  end
 
   // Registers and bridge
   logic        bridge_req;
@@ -98,7 +132,6 @@ module mbin_top (
   logic [5:0]  cfg_height_m1;
   logic [3:0]  cfg_awcache;
   logic [2:0]  cfg_awprot;
-  logic        batch_complete;
   logic [14:0] complete_units;
   logic        bresp_error;
   logic        context_flushing;
@@ -130,7 +163,7 @@ module mbin_top (
 
   mbin_csr_bridge_core u_bridge_core (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (east_rst_n),
     .bridge_req   (bridge_req),
     .hold_we      (hold_we),
     .hold_addr    (hold_addr),
@@ -145,7 +178,7 @@ module mbin_top (
 
   mbin_csr u_csr (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (east_rst_n),
     .access_start   (access_start),
     .access_we      (access_we),
     .access_addr    (access_addr),
@@ -160,7 +193,7 @@ module mbin_top (
     .batch_complete (batch_complete),
     .complete_units (complete_units),
     .bresp_error    (bresp_error),
-    .batch_open     (batch_open),
+    .batch_open     (open_status),
     .batch_flushing (context_flushing),
     .next_entry     (next_entry),
     .entry_valid    (entry_valid),
@@ -173,15 +206,12 @@ module mbin_top (
   );
 
   // Batch table and context
-  logic        open_fire;
-  logic        close_fire;
   logic [5:0]  open_width_m1;
   logic [5:0]  open_height_m1;
   logic [3:0]  open_awcache;
   logic [2:0]  open_awprot;
   logic        entry_ready;
   logic [27:0] open_base;
-  logic        context_room;
   logic        merge_valid;
   logic [5:0]  merge_width_m1;
   logic [5:0]  merge_height_m1;
@@ -202,7 +232,7 @@ module mbin_top (
 
   mbin_batch_table u_table_control (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (east_rst_n),
     .open_fire     (open_fire),
     .entry_ready   (entry_ready),
     .open_base     (open_base),
@@ -218,7 +248,7 @@ module mbin_top (
 
   mbin_batch_context u_batch_context (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (east_rst_n),
     .open_fire        (open_fire),
     .close_fire       (close_fire),
     .cfg_width_m1     (open_width_m1),
@@ -226,7 +256,6 @@ module mbin_top (
     .cfg_awcache      (open_awcache),
     .cfg_awprot       (open_awprot),
     .table_base       (open_base),
-    .context_room     (context_room),
     .context_active   (context_active),
     .context_flushing (context_flushing),
     .merge_valid      (merge_valid),
@@ -257,7 +286,7 @@ module mbin_top (
 
   mbin_intake u_intake (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (west_rst_n),
     .pin_rst_n      (core_rst_n),
     .prim_valid     (prim_valid),
     .prim_data      (prim_data),
@@ -268,19 +297,18 @@ module mbin_top (
     .cfg_awcache    (cfg_awcache),
     .cfg_awprot     (cfg_awprot),
     .entry_ready    (entry_ready),
-    .context_room   (context_room),
-    .open_fire      (open_fire),
-    .close_fire     (close_fire),
+    .slot_free      (slot_free),
+    .open_event     (open_event),
+    .close_event    (close_event),
     .open_width_m1  (open_width_m1),
     .open_height_m1 (open_height_m1),
     .open_awcache   (open_awcache),
     .open_awprot    (open_awprot),
+    .open_flag      (open_flag),
     .bin_ready      (bin_ready),
     .bin_valid      (bin_valid),
     .bin_word       (bin_word),
-    .batch_open     (batch_open),
-    .word_pending   (word_pending),
-    .broadcast_last (broadcast_last)
+    .slice_wake     (slice_wake)
   );
 
   // Slices
@@ -295,7 +323,7 @@ module mbin_top (
 
   mbin_slice u_slice0 (
     .core_clk      (slice_clk[0]),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (slice_rst_n),
     .cfg_slice     (2'd0),
     .bin_valid     (bin_valid[0]),
     .bin_ready     (bin_ready[0]),
@@ -324,7 +352,7 @@ module mbin_top (
 
   mbin_slice u_slice1 (
     .core_clk      (slice_clk[1]),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (slice_rst_n),
     .cfg_slice     (2'd1),
     .bin_valid     (bin_valid[1]),
     .bin_ready     (bin_ready[1]),
@@ -353,7 +381,7 @@ module mbin_top (
 
   mbin_slice u_slice2 (
     .core_clk      (slice_clk[2]),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (slice_rst_n),
     .cfg_slice     (2'd2),
     .bin_valid     (bin_valid[2]),
     .bin_ready     (bin_ready[2]),
@@ -382,7 +410,7 @@ module mbin_top (
 
   mbin_slice u_slice3 (
     .core_clk      (slice_clk[3]),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (slice_rst_n),
     .cfg_slice     (2'd3),
     .bin_valid     (bin_valid[3]),
     .bin_ready     (bin_ready[3]),
@@ -423,7 +451,7 @@ module mbin_top (
 
   mbin_merge u_merge (
     .clk             (flush_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (east_rst_n),
     .len_valid       (len_valid),
     .len_units       (len_units),
     .len_ready       (len_ready),
@@ -448,7 +476,7 @@ module mbin_top (
 
   mbin_axi_wr u_axi_wr (
     .clk             (flush_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (east_rst_n),
     .axi_awaddr      (axi_awaddr),
     .axi_awlen       (axi_awlen),
     .axi_awcache     (axi_awcache),
@@ -490,7 +518,7 @@ module mbin_top (
   // edge, so each is also held low by the asynchronously asserted reset.
   // It is taken from a flop of its own instead of the synchronizer, whose
   // output fans out to every control flop.
-  logic east_rst_done;
+  (* keep *) logic east_rst_done;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
