@@ -3,8 +3,10 @@ Mataro-BIN design review
 
 Rows 1 to 9 are the findings of the review of the architecture plan, made
 before any design work. Rows 10 to 13 come from a second review, of the design
-plan. Each case was worked through step by step, and the design carries the
-fix given.
+plan. Rows 14 to 23 come from a third review, of the plan as changed for
+release 1.1, made from the requirements, the changed plan and the interface
+specification alone. Each case was worked through step by step, and the
+design carries the fix given.
 
 Bench runs are those of the top-level testbench, selected with
 ``+test=NAME``. A bench run is counted as passed when it passes in both whole
@@ -194,8 +196,114 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
        while the merger pauses.
      - ``backpressure`` (``FIGURE dense_merge_rate``)
      - passed: 2.77 columns and 0.962 W beats a cycle at c1fd432 and ef09e6f
+   * - 14
+     - The intake opens a batch on an invalid table entry. The plan let two
+       opens stand five cycles apart, while the intake's copy of the table's
+       flag shows the next entry only four cycles after an open: after reset
+       with only ``BATCH_BASE[0]`` written, two bare closes in a row would
+       open batch 1 on entry 1.
+     - high
+     - The intake waits three cycles after each open, until its copy shows
+       the next entry, and decides the next open only then, so that the
+       words that open two batches are taken at least six cycles apart. The
+       plan's figure of five was wrong and is corrected, and the interface
+       gives the six.
+     - ``make prove-intake-table`` (the intake, the table and the context
+       joined by the registers between the strips), seen failing with a wait
+       of two cycles (``make check-faults-own``); the batch table's
+       assertion in every bench run, seen failing on an intake that ignores
+       the flag (``make check-faults-assertions``)
+     - passed: proof at induction length 8 with 48 cycles from reset, waits
+       of 0, 1 and 2 cycles fail it; bench 16 of 16 with the assertions in
+       (``signoff run --only design,bench`` on the RTL of 34572b2)
+   * - 15
+     - The plan put the valid flags next to the intake in one section and in
+       the batch table in another. With the flags in the west strip, a
+       ``BATCH_BASE`` write that meets an open could leave the flag set after
+       the batch took the new base.
+     - high
+     - The batch table alone holds the flags, the next entry and the macro,
+       so a write and an open are ordered in one place; the old sentences
+       are gone.
+     - ``table`` (an entry write meeting a batch opening), the proof of row 14
+     - passed: ``table`` on the RTL of 34572b2
+   * - 16
+     - The plan opened no clock gate in reset: the flush gate only while a
+       batch flushes, and the slices' own gates were not in the reset table.
+     - high
+     - The flush gate's enable has always held the east strip's reset (the
+       RTL was not changed for this); the plan now says so, and that every
+       gate is open while its region is in reset. The slices' inner gates
+       were not reviewed again, since the slice is unchanged.
+     - the four-state reset simulation (``make four-state``), ``core_reset``,
+       ``both_resets``
+     - passed: ``FOUR STATE PASS`` and both bench runs on the RTL of 34572b2
+   * - 17
+     - The interface's reason for the 16-cycle reset still counted 12 cycles
+       and left out the reset tree's register.
+     - medium
+     - The reason counts 13 cycles, the tree's register included, with three
+       of margin; the minimum stays at 16.
+     - ``core_reset``, ``both_resets`` (resets at the minimum length)
+     - passed on the RTL of 34572b2
+   * - 18
+     - ``STATUS`` could read neither open nor flushing for one cycle after a
+       close, since bit 8 took one register in the east strip and the close
+       two.
+     - medium
+     - Bit 8 passes two registers in the east strip, so it changes on the
+       edge where the batch context takes the open or the close, as bits 5:0
+       and 9 do.
+     - no dedicated test: the bench is locked as it stood at release 1.0,
+       and ``registers`` reads ``STATUS`` without a close in flight
+     - open: shown only by the cycle count in the plan
+   * - 19
+     - The interface's figures for ``prim_ready`` after a completion and
+       after an open were those of release 1.0.
+     - medium
+     - The interface gives the release 1.1 figures: four edges after the last
+       write response at the earliest, and six cycles between opening words.
+     - the proof of row 14 shows that no open comes earlier than allowed; no
+       bench run checks the bounds (the bench is locked)
+     - open for the bounds, passed for safety
+   * - 20
+     - An opening word that meets a freed slot in one cycle could lose a
+       slot if the intake's count applied only one of the two changes.
+     - medium
+     - The count takes both in one update, and the completion is the same
+       one-cycle pulse that frees the context slot.
+     - the proof of row 14, which checks that each slot is counted once
+       (free in the intake, between the strips or allocated), seen failing
+       with three slots (``make check-faults-own``); the context's assertion
+       in every bench run, seen failing with three slots (``make
+       check-faults-assertions``)
+     - passed on the RTL of 34572b2
+   * - 21
+     - A copy of ``SCREEN`` that loads the write data would take a write
+       that breaks the size rule. An open could meet a ``CTRL.ENABLE`` write.
+     - low
+     - The copies load the registers, not the write data, and a word that the
+       port has taken opens its batch even if the ``ENABLE`` copy falls in
+       the next cycle. The plan says both.
+     - ``screens``, ``registers``
+     - passed on the RTL of 34572b2
+   * - 22
+     - The slice clock gates open only one edge before a word's first slice
+       edge.
+     - low
+     - None: the wake starts from the port's handshake, which leaves that
+       edge, and the review found the case working.
+     - ``gating``, ``workload``
+     - passed on the RTL of 34572b2
+   * - 23
+     - The plan still described release 1.0.1 and its idle figures.
+     - low
+     - The plan names release 1.1; the idle ratio is measured again by the
+       top's sign-off run of release 1.1.
+     - ``make idle-ratio``
+     - open until that run
 
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
-check-pins`` run it. No row is open.
+check-pins`` run it. Rows 18, 19 and 23 are open.

@@ -98,6 +98,10 @@ bench run.
      - synchronizer
      - every register of the core domain
      - 1
+   * - lengths and data beats of the slices
+     - each slice's ``len_*`` and ``flush_*`` ports
+     - the merger's receive FIFOs, through a landing register each
+     - 1
 
 The words that open two batches are taken at least six cycles apart,
 against two before: an open in cycle t lets the intake decide again in cycle
@@ -106,9 +110,11 @@ that it opens in cycle t + 6. A freed context slot reaches the intake's count
 three cycles after the edge where the last write response of its batch is
 taken, and ``prim_ready`` can rise for an opening word on the edge after
 that. A batch holds its context slot for far longer than either, so the rate
-of opens is bound by the two slots as before. The flush latency is unchanged,
-because the close reaches the batch context before the closing word's first
-tile reaches the merger.
+of opens is bound by the two slots as before. The close reaches the batch
+context before the closing word's first tile reaches the merger, and the
+landing registers of the receive FIFOs add one cycle to the flush latency,
+which comes to 19 cycles. The receive FIFOs keep a place for a word in their
+landing register, so each holds three words and the landing one.
 
 The intake clips each box to the screen and sends it in global tile
 coordinates of 6 bits, with ``bin_hit`` low when nothing of the box is left.
@@ -733,12 +739,13 @@ slice 0, so the wait for tile 6 has its own row.
      - 2
    * - three more tiles of slice 0, up to tile 6
      - 3
-   * - top input register and offset sums, two lengths a cycle
-     - 3
+   * - landing register, top input register and offset sums, two lengths a
+       cycle
+     - 4
    * - table beat 0 and W output register
      - 2
    * - total (limit 20)
-     - 18
+     - 19
 
 The AW of table beat 0 is issued at the close, so it never delays the beat.
 

@@ -22,11 +22,33 @@ module mbin_rx_fifo #(
   logic [2:0]       count_next;
   logic             push;
 
-  assign push = in_valid && in_ready;
+  // Land each word in a register first
+  // The word comes from a slice across the centre channel, so it and its valid are taken into registers ahead of
+  // the write select, and the ready that went with it is kept beside them.
+  logic             land_valid;
+  logic             land_ready;
+  logic [WIDTH-1:0] land_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+      land_ready <= 1'b0;
+    end else begin
+      land_valid <= in_valid;
+      land_ready <= in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_data <= in_data;
+  end
+
+  assign push = land_valid && land_ready;
   assign count_next = count + {2'b00, push} - {1'b0, pop_count};
 
   // Pointers and ready
-  // Ready is registered, so it is raised only while a word can still be taken after the next edge.
+  // Ready is registered, so it is raised only while a word can still be taken after the next edge. A word taken
+  // while ready is high spends a cycle in the landing register, so that ready keeps a place for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= 2'd0;
@@ -37,14 +59,14 @@ module mbin_rx_fifo #(
       read_ptr <= read_ptr + pop_count;
       write_ptr <= write_ptr + {1'b0, push};
       count <= count_next;
-      in_ready <= (count_next < 3'd4);
+      in_ready <= ((count_next + {2'b00, in_ready}) < 3'd4);
     end
   end
 
   // Storage
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_ptr] <= in_data;
+      entry[write_ptr] <= land_data;
     end
   end
 
