@@ -26,7 +26,7 @@ SLICE_VIEWS := build/mbin_slice/mbin_slice.lef $(foreach corner,SS TT FF,build/m
 
 .PHONY: all setup slice top synth floorplan pdn place abstract cts grt route eco final slice-gds top-gds check-floorplan clean FORCE
 .PHONY: ci lock function early early-mbin_slice early-mbin_top handoff check-pins-top
-.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth prove-reset-tree prove-intake-table check-faults-assertions
+.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth prove-reset-tree prove-intake-table check-faults-assertions clock-trunk-trial check-faults-clock-trunk
 
 all: slice top
 
@@ -155,6 +155,9 @@ SLICE_FINAL_VIEWS := build/mbin_slice/views/mbin_slice.lef $(foreach corner,SS T
 
 $(eval $(call layout_rules,mbin_slice,$(SLICE_SDC),,,))
 $(eval $(call layout_rules,mbin_top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),SLICE_VIEWS=build/mbin_slice/views,build/mbin_slice/views/mbin_slice.lef build/mbin_slice/final.gds))
+
+# The top's clock trunk, which flow/mbin_top.tcl builds in place of the builder's whole tree
+build/mbin_top/cts.sha: flow/clock_trunk.tcl
 
 # Views of each routed and extracted level, one session a corner
 # $(1) level, $(2) SDC file, $(3) environment
@@ -680,6 +683,16 @@ prove-reset-tree:
 # Proof that every batch open that reaches the east strip finds its table entry valid and its context slot free
 prove-intake-table:
 	scripts/prove_intake_table.sh
+
+# Clock trunk trials on the placed top of a release run, the builder's tree against the trunk
+clock-trunk-trial:
+	RELEASE_BUILD=$(RELEASE_BUILD) THREADS=2 tests/clock_trunk/run.sh
+
+check-faults-clock-trunk: build/mbin_top/place.odb
+	@mkdir -p $(CASES)
+	@echo "== clock trunk on a top whose slices close the centre channel (must fail)"
+	@! env LEVEL=mbin_top TRIAL_INPUT=build/mbin_top/place.odb $(OPENROAD) tests/clock_trunk/closed_channel.tcl | tee $(CASES)/clock_trunk_closed_channel.log
+	@grep -q 'a slice spans the middle of the core' $(CASES)/clock_trunk_closed_channel.log
 
 # The RTL's assertions on the bench, each seen failing on a changed copy of the intake
 check-faults-assertions:

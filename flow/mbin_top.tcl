@@ -213,3 +213,20 @@ set mirrored_pin_layers {M4 M5}
 set max_chain_length 300
 set hardened_blocks {mbin_slice}
 set max_block_channel 12.0
+
+# Build the clock tree on the top's own trunk
+# flow/cts.tcl calls the builder once for the whole clock. At the top that call builds the trunk of flow/clock_trunk.tcl
+# instead, which runs the builder only below the trunk's taps (runs/clock_tree.rst). The trunk's balancing leaves the
+# placement parasitics updated edit by edit, and insert_buffer then stops on the next net that the stage connects
+# (EST-0104), so each later insert_buffer of the stage estimates them again first.
+if {[info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
+  rename clock_tree_synthesis builder_clock_tree_synthesis
+  proc clock_tree_synthesis {args} {
+    uplevel #0 {source flow/clock_trunk.tcl}
+    rename ::insert_buffer ::builder_insert_buffer
+    proc ::insert_buffer {args} {
+      estimate_parasitics -placement
+      builder_insert_buffer {*}$args
+    }
+  }
+}
