@@ -219,7 +219,8 @@ set max_block_channel 12.0
 # instead, which runs the builder only below the trunk's taps (runs/clock_tree.rst). The trunk's balancing leaves the
 # placement parasitics updated edit by edit, and insert_buffer then stops on the next net that the stage connects
 # (EST-0104), so each later insert_buffer of the stage estimates them again first.
-if {[info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
+set clock_trunk 1
+if {$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
   rename clock_tree_synthesis builder_clock_tree_synthesis
   proc clock_tree_synthesis {args} {
     uplevel #0 {source flow/clock_trunk.tcl}

@@ -8,9 +8,11 @@ release 1.0.1 and rules out a metal-only ECO. Two earlier trials that kept the
 wires of the unchanged nets were stopped with 300,690 violations on the slice
 and 972,003 on the top ("Slice closure at global route and in the ECO",
 Runs; "Top closure after c1fd432", Causes and fixes). This record traces that
-failure on copies of the routed slice of release 1.0.1 (56b9fb9) and measures
-an incremental route that works. Nothing in the flow was changed, and the top
-was not run.
+failure on copies of the routed slice of release 1.0.1 (56b9fb9), measures
+an incremental route that works, traces why that route gave back more setup
+than the full reroute, and tries the ECO script that keeps the wires,
+``flow/eco_keep.tcl``, on a copy of the routed top. The ECO stage still runs
+``flow/eco.tcl``.
 
 Cause
 -----
@@ -293,22 +295,162 @@ changed the wires of 13 kept nets. Its timing came out 25 ps worse than with
 the full reroute on this repair, from one rerouted fan-out net. The ECO's
 60 ps margin still left +10.4 ps at SS.
 
+Cause of the larger giveback
+----------------------------
+
+The giveback comes from two touched fan-out nets whose new routes put a
+critical load at the end of a resistive branch. It is not a general
+lengthening of the touched nets. Read with their own SPEF in a separate
+session, the same repair gives the worst setup paths below on trial 7 and on
+the release's slice ECO. Eight of the nine worst endpoints of trial 7 run
+through ``net1220``, and the release's worst path runs through it too.
+
+.. list-table:: Worst setup paths at SS, trial 7 against the release's slice ECO, from ``tests/eco_wires/endpoint_slack.tcl``
+   :header-rows: 1
+
+   * - Endpoint
+     - Touched net on the path
+     - Release (ps)
+     - Trial 7 (ps)
+   * - ``flush_data[41]_reg/D``
+     - ``net1220``
+     - 35.3
+     - 10.4
+   * - ``flush_data[34]_reg/D``
+     - ``net1220``
+     - 40.8
+     - 14.9
+   * - ``flush_data[47]_reg/D``
+     - ``net1220``
+     - 55.8
+     - 23.5
+   * - ``column[30]_reg/D``
+     - ``net2948``
+     - 64.3
+     - 33.9
+
+The load that matters on each net sees about twice the wire delay and half
+again the slew:
+
+.. list-table:: Stage into the critical load, from the SPEF by ``tests/eco_wires/spef_net.py`` and the timing report
+   :header-rows: 1
+
+   * - Net, load
+     - Release
+     - Trial 7
+   * - ``net1220`` (32 loads), ``wire2968/A``
+     - 1,439 ohm, Elmore 9.0 ps, 26.9 ps wire delay, 87.0 ps slew
+     - 2,241 ohm, Elmore 15.4 ps, 44.0 ps wire delay, 135.4 ps slew
+   * - ``net2948`` (73 loads), ``clone3194/A``
+     - 1,893 ohm, Elmore 4.1 ps, 27.8 ps wire delay, 114.1 ps slew
+     - 1,964 ohm, Elmore 7.5 ps, 59.2 ps wire delay, 186.0 ps slew
+
+Both nets are about as long as after the full reroute (84.7 against 82.8 um,
+114.3 against 115.7 um). Their trunks run beside kept wires and climb a layer
+or two above their guides to pass them. ``net1220`` jogs four times from M4 to
+M6 and back, and ``net2948`` takes 24.3 um of M4 where its guides stop at M3.
+That puts more resistance ahead of a load that sits at the far end of the tree.
+
+Over all 652 touched nets, the incremental route is no worse. Their summed
+worst Elmore delay is 488.1 ps against 528.9 ps, 11 nets are more than 1 ps
+slower and 19 more than 1 ps faster, the wire totals 7,514 um against
+7,522 um, and 255 nets against 256 use a layer above their top guide. On the
+264 of the 300 worst endpoints that do not pass ``net1220``, the median
+change in slack is 0.0 ps.
+
+These were ruled out:
+
+- Stale guides. The incremental global route gave ``net1220`` new guides for
+  its 33 pins, on M1 to M4. The detailed router left them to reach M5 and M6.
+- The put-back rule. Neither net carries one, and the 29 clock nets keep their
+  wires exactly.
+- The timing read. The SPEF that trial 7 wrote, read in a separate session,
+  gives the same +10.4 ps.
+
+The detailed router does not see timing, so which load ends up behind the
+detours is chance. The full reroute had the same freedom and happened to route
+these two nets well. No router setting fixes that. What the keep-wires route
+does change is the cost of a second round. Each round routes only the nets that
+its repair changes, so a later round repairs the giveback on the new wires and
+leaves the rest of the route alone, where a full reroute moves every net
+again. On the top, the ECO allows two rounds.
+
+The ECO script that keeps the wires
+-----------------------------------
+
+``flow/eco_keep.tcl`` reads the same ``route.odb``, runs the same port
+register alignment and repairs, scores each round the same way, rejects a
+round with electrical violations, and writes ``eco.odb``, ``eco_before.spef``
+and ``eco_after.spef`` as ``flow/eco.tcl`` does. To use it, run it in place of
+``flow/eco.tcl`` in the ECO stage's rule. It differs in these ways:
+
+- Each extraction and each round runs in a session of its own, started from
+  the same script. No session both extracts and routes, and each round's
+  incremental global route starts from the guides of the database written
+  before it. The driving session copies each step's report lines into its log.
+- Each round starts ``global_route -start_incremental`` before the repair,
+  takes the wires off the changed nets only, and routes them with
+  ``-end_incremental`` and ``detailed_route``, the non-default rules lifted
+  off the kept nets.
+- A setup repair that stops with GRT-0703 runs again without buffer removal.
+- The detailed route takes the wires off a kept net whose pin has no access
+  point (DRT-1231) and runs again, three times at most.
+- A round stops with an error when a signal net of two or more pins is left
+  without a wire.
+
+The comment in ``flow/eco.tcl`` that blames the router for the 300,690
+violations of the earlier trial is wrong. The router routes only the nets that
+carry no wire, and then those at a violation. The earlier trial extracted in
+the session before it routed, and that extraction had rewritten every kept
+wire and dropped the router's patches, so every kept net read as broken.
+
+Three things turned up while the script was made.
+
+#. Started before the repair, the incremental global route stopped the
+   top's first setup move, a buffer removal, with
+   ``[ERROR GRT-0703] No segment was found in the routing that connects to the
+   pin position``, as it merged the two nets' routes. The slice's repair
+   removes no buffer this way and did not stop.
+#. Started after the repair, the incremental global route does not reroute a
+   net when a pin is only disconnected and connected again, since its pins do
+   not change. On the slice, the 90 new nets got no guides and no wires, the
+   router still reported 0 violations, and extraction read each of them as
+   its pin capacitance. The round read +14.4 ps at SS and -7.1 ps of hold at
+   FF, into ``u_bin_input.in_word[21]_reg`` through ``wire3177``, whose
+   output net read 0.6 fF against 13.2 fF when routed. The check on unwired
+   nets was added after this. It counts 90 nets on that database and none on
+   the routed slice or top of release 1.0.1.
+#. With one pin taken off each changed net before the incremental global
+   route started, so that every changed net was rerouted, the slice's
+   detailed route stopped in its third iteration with DRT-1231 on
+   ``set1_rects\[476\]_reg/D``, as trial 8 had. The top then stopped the same
+   way with the global route started before the repair (next section).
+
+On the slice, the script in its first form reproduced trial 7 exactly: the
+same 652 changed nets, 1,517, 81, 23, 1, 1 and 0 violations, 441 s of
+detailed route on 4 threads, +10.4 ps at SS and +7.1 ps of hold at FF. The
+final form was not run on the slice.
+
+@@TOP@@
+
 Not checked
 -----------
 
-- No trial ran on the top, and no trial's database went through sign-off or a
-  GDS. The put-back rule leaves the clock nets' wires marked TAPER in the DEF,
-  and how sign-off reads that was not checked.
-- Why the kept clock wires break their rule when read anew was not traced
-  into the router, and the released slice, whose clock nets the ECO routed
-  again, was not read this way.
-- The top's trial is taken to share the cause, since its ECO also extracts
-  in the session, but it was not run again.
+- No trial's database went through sign-off or a GDS, and the figures above
+  are the flow's own timing on extracted wires. The put-back rule leaves the
+  clock nets' wires marked TAPER in the DEF, and how sign-off reads that was
+  not checked.
+- Why the kept clock wires break their rule when read anew, and why the
+  router finds no access point on a kept net's pin (DRT-1231), were not traced
+  into the router.
 - Trial 2 stopped before the router wrote its report, so its violations are
   known by count only.
 - Trial 1's hand buffers left one pin over its slew limit at SS. That change
   only exercises the router.
-- The repair ran without port register alignment, which added no clock buffer
-  on the release's slice.
-- Why ``net1220`` takes M3 and climbs to M6 in the incremental route was not
-  traced, and no second round was tried.
+- No second round with kept wires was run to the end. The check on unwired
+  nets, the retry after DRT-1231 and the fallback after GRT-0703 were seen on
+  the runs named above only, and no test case in the repository makes them
+  fail.
+- ``flow/eco_keep.tcl`` in its final form ran on the top only. Whether the
+  slice's incremental global route, started before the repair, reproduces
+  trial 7 with the driving session was not rerun.
