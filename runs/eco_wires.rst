@@ -292,7 +292,7 @@ stopped the detailed route with DRT-1231 on an untouched net.
 With the recipe and both conditions, the ECO's own repair routed clean in
 280 s against 821 s, and
 changed the wires of 13 kept nets. Its timing came out 25 ps worse than with
-the full reroute on this repair, from one rerouted fan-out net. The ECO's
+the full reroute on this repair, from two rerouted fan-out nets. The ECO's
 60 ps margin still left +10.4 ps at SS.
 
 Cause of the larger giveback
@@ -346,15 +346,17 @@ again the slew:
      - 1,964 ohm, Elmore 7.5 ps, 59.2 ps wire delay, 186.0 ps slew
 
 Both nets are about as long as after the full reroute (84.7 against 82.8 um,
-114.3 against 115.7 um). Their trunks run beside kept wires and climb a layer
-or two above their guides to pass them. ``net1220`` jogs four times from M4 to
-M6 and back, and ``net2948`` takes 24.3 um of M4 where its guides stop at M3.
-That puts more resistance ahead of a load that sits at the far end of the tree.
+114.3 against 115.7 um), but their trunks climb a layer or two above their
+guides. ``net1220`` leaves M4 four times for M5 and twice for M6, where its
+guides stop at M4, and ``net2948`` takes 24.3 um of M4 where its guides stop
+at M3. Each jog adds vias and short resistive segments ahead of a load at the
+far end of the tree. The kept wires that the jogs pass were not identified.
 
 Over all 652 touched nets, the incremental route is no worse. Their summed
 worst Elmore delay is 488.1 ps against 528.9 ps, 11 nets are more than 1 ps
 slower and 19 more than 1 ps faster, the wire totals 7,514 um against
-7,522 um, and 255 nets against 256 use a layer above their top guide. On the
+7,522 um, and 255 nets against 256 of the 645 with guides use a layer above
+their top guide. On the
 264 of the 300 worst endpoints that do not pass ``net1220``, the median
 change in slack is 0.0 ps.
 
@@ -431,7 +433,99 @@ same 652 changed nets, 1,517, 81, 23, 1, 1 and 0 violations, 441 s of
 detailed route on 4 threads, +10.4 ps at SS and +7.1 ps of hold at FF. The
 final form was not run on the slice.
 
-@@TOP@@
+The top of release 1.0.1
+------------------------
+
+``flow/eco_keep.tcl`` ran on a copy of the routed top of release 1.0.1 with
+the release's platform and slice views, 4 threads, and the flow and
+constraints of 274249f. It routed the change beside the kept wires but did not
+route clean. It stopped once with DRT-1231 in the third iteration, on
+``u_axi_wr.u_data_staging.fifo_entry\[2\]\[0\]_reg/SE`` of the kept net
+``net2851``, took that net's wires off and routed again. The second detailed
+route then held at 202 violations from its fourth iteration to its 64th. Of
+these, 179 lie between x = 300 and 350 um, at the staging macros, and 137 are
+on M2:
+
+::
+
+   violation type: Lef58EolKeepOut     93
+   violation type: Short               44
+   violation type: Metal Spacing       20
+   violation type: Lef58SpacingEndOfLine 17
+   violation type: Lef58CutSpacingTable  16
+   violation type: Recheck             12
+
+The repair's first setup move, a buffer removal, stopped with GRT-0703 as
+described above, and the repair ran again without buffer removal.
+
+.. list-table:: ECO on the routed top of release 1.0.1
+   :header-rows: 1
+
+   * - Step
+     - Full reroute (release, ``flow/eco.tcl``, 8 threads)
+     - Kept wires (``flow/eco_keep.tcl``, 4 threads)
+   * - Routed, SS setup
+     - -21.1 ps
+     - -21.1 ps
+   * - Setup repair
+     - 76 buffers added, 3 removed, 338 resized
+     - 14 buffers added, none removed, 120 resized
+   * - Repaired on the routed wires, SS setup / SS hold / FF hold
+     - +20.5 / +37.2 / +22.4 ps
+     - +27.8 / +35.3 / +22.4 ps
+   * - Nets changed / wires taken off
+     - 1,194 / 33,748
+     - 1,144 / 959
+   * - Router violations by iteration
+     - 9,179, 1,105, 735, 16, 4, 4, 0
+     - 5,347, 228, then DRT-1231; again 5,579, 430, 332, 202, and 202 to the end
+   * - Detailed route
+     - 1,010 s
+     - 2,068 s in two attempts
+   * - Whole stage, peak memory
+     - 1,292 s, 19.3 GB
+     - 2,323 s, 18.5 GB
+   * - Kept nets whose wires changed
+     - all
+     - 102 of 32,792 (2 clock nets, ``net2851``)
+   * - Routed again, SS setup / SS hold / FF hold
+     - +0.5 / +39.2 / +20.4 ps
+     - +18.1 / +39.7 / +21.0 ps
+   * - Electrical violations after
+     - 0
+     - 0
+
+The kept-wire route gave back 9.7 ps of its repair, against 20.0 ps for the
+full reroute, and ended 17.6 ps better at SS. That figure is of no use until
+the route is clean, since a database with 202 router violations fails sign-off.
+The ECO stage keeps ``flow/eco.tcl``.
+
+The figures come from the logs under ``build/eco_keep/run/build/top``. To
+run it again, set ``RELEASE`` to the build folder of release 1.0.1 and work on
+copies under ``build/eco_keep``:
+
+::
+
+   mkdir -p build/eco_keep/run/build/top
+   git archive HEAD flow constraints | tar -x -C build/eco_keep/run
+   cp $RELEASE/mbin_top/route.odb build/eco_keep/run/build/top/
+   ln -s $RELEASE/platform build/eco_keep/run/build/platform
+   cd build/eco_keep/run
+   env LEVEL=mbin_top SDC_FILE=constraints/mbin_top.sdc SIGNOFF_MODE=func \
+     SLICE_VIEWS=$RELEASE/mbin_slice/views BUILD_DIR=build/top \
+     openroad -no_init -no_splash -threads 4 -exit flow/eco_keep.tcl
+
+The run takes about 39 minutes. The kept nets were compared with
+``tests/eco_wires/write_def.tcl`` and ``tests/eco_wires/compare_wires.py`` on
+the DEF of ``route.odb`` and of ``eco.odb``. The giveback tables come from
+``tests/eco_wires/endpoint_slack.tcl``, ``tests/eco_wires/net_report.tcl``,
+``tests/eco_wires/spef_net.py`` and ``tests/eco_wires/spef_compare.py`` on
+trial 7 and on the release's slice ECO, each read with its own SPEF.
+
+Next steps, in order: trace the 202 violations at the staging macros (kept
+wires that the router will not take up, or the put-back rule), and decide
+whether a round with router violations left should be rejected as one with
+electrical violations is.
 
 Not checked
 -----------
