@@ -51,6 +51,7 @@ puts [format "report: centre channel y %.2f to %.2f um, trunk at y %.2f um from 
 
 # Sort the clock's loads into slice gates, other clock gates and the registers of each strip
 set slice_gates {}
+set channel_pins {}
 set gated_nets {}
 set west_pins {}
 set east_pins {}
@@ -78,13 +79,16 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set x [lindex [$inst getLocation] 0]
-  if {$x < ($cluster_x0 + $cluster_x1) / 2} {
+  if {$x > $cluster_x0 && $x < $cluster_x1} {
+    lappend channel_pins $iterm
+  } elseif {$x < ($cluster_x0 + $cluster_x1) / 2} {
     lappend west_pins $iterm
   } else {
     lappend east_pins $iterm
   }
 }
-puts "report: [llength $west_pins] registers west, [llength $east_pins] east, [llength $gated_nets] gated branches, [llength $slice_gates] slice gates"
+puts "report: [llength $west_pins] registers west, [llength $east_pins] east, [llength $channel_pins] in the channel,\
+  [llength $gated_nets] gated branches, [llength $slice_gates] slice gates"
 if {[llength $west_pins] == 0 || [llength $east_pins] == 0 || [llength $slice_gates] == 0} {
   flow_error "the clock's loads do not fall into both strips and the slice gates"
 }
@@ -140,8 +144,10 @@ foreach x $trunk_stops {
 set split_net $net
 puts [format "report: trunk of %d buffers, split at x %.1f um" [llength $trunk_stops] [lindex $trunk_stops end]]
 
-# Hang each slice gate on the trunk stop beside it
-foreach iterm $slice_gates {
+# Hang each slice gate, and each register in the channel, on the trunk stop beside it
+# The channel's registers are the slice gates' enables. On a strip's local tree, the one beside the gate of slice 3
+# ended a 93 ps slew at TT against the limit of 60 (sign-off of the top of f4cd0ab).
+foreach iterm [concat $slice_gates $channel_pins] {
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach stop $trunk_nets {

@@ -149,6 +149,23 @@ proc place_level_cells {block} {
     $gate setPlacementStatus FIRM
     lappend placed $gate
     puts [format "report: %s held at %.3f %.3f um beside its slice's clock pin" [$gate getName] $x $y]
+
+    # Hold the gate's enable register beside it
+    # Free, the enables of slices 1 and 3 went 120 um east of their gates, onto the east strip's clock tree.
+    set enable ""
+    foreach inst [$block getInsts] {
+      if {[regexp [format {^u_slice_clock[./]g_slice_gate\\?\[%d\\?\][./]u_gate[./]enable_reg$} $index] [$inst getName]]} {
+        set enable $inst
+      }
+    }
+    if {$enable eq ""} {
+      flow_error "no enable register for the clock gate of slice $index"
+    }
+    set enable_width [expr {[[$enable getMaster] getWidth] / double($dbu)}]
+    set enable_x [expr {$x - (ceil($enable_width / $site_width) + 1) * $site_width}]
+    $enable setLocation [expr {round($enable_x * $dbu)}] [expr {round($y * $dbu)}]
+    $enable setPlacementStatus FIRM
+    lappend placed $enable
   }
   return $placed
 }
