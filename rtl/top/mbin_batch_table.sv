@@ -76,9 +76,15 @@ module mbin_batch_table (
     end
   end
 
-  // Check that every open finds its entry valid
+  // Check that every open finds its entry valid, once reset has acted
+  // The flag starts clear, so that a random start state before the first reset trips nothing.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && open_fire) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && open_fire) begin
       assert (entry_valid[next_entry]);
     end
   end
