@@ -469,7 +469,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
-ci: lock check-faults check-faults-own prove-reset-tree prove-intake-table function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform

@@ -226,9 +226,14 @@ The flush gate's enable is the worst endpoint after the tree (-176.3 ps,
 against -161.9 with the builder), because the gate still sits five levels
 above its registers. Repair closes it on both trees.
 
-Not run: global route, routing, the ECO and sign-off on the trunk, so the
-routed balance and the clock slew at TT are unchecked. ``flow/cts.tcl`` does not
-yet source the trunk. When it does, it must estimate placement parasitics
-again after connecting each SRAM's clock pin, because the trunk's balancing
-leaves the estimator tracking edits and ``insert_buffer`` then stops with
-EST-0104. The trial driver does this.
+The trunk was then built into the flow (f4cd0ab), by ``flow/mbin_top.tcl``
+in place of the builder's whole tree, with placement parasitics estimated
+again before each later ``insert_buffer`` of the stage (EST-0104). The
+routed tops of release 1.1 that use it are in ``runs/top_margin.rst``,
+Release 1.1 runs. Routed, the trunk's top read the west strip 25.5 ps after
+the east strip at SS, against 8 ps on placement wires at the tree stage, and
+its sign-off failed on one clock pin: 93.4 ps of slew at TT at the enable
+register of slice 3's gate, which the placer had put 120 um east of its gate
+and the east strip's local tree reached from a high branch. b034979 holds
+each enable register beside its gate and hangs it on the trunk stop there.
+The top of c36add8 built with that (run F) was not signed off.

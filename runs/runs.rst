@@ -371,6 +371,39 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 4,869
      - 33,213
      - release_1_0_1.rst
+   * - release 1.1, run A: registered crossings and reset tree (34572b2), builder's tree
+     - top
+     - GDS, not signed off (RTL since changed)
+     - +15.5 (ECO round 2; placement -8.0, routed -36.5)
+     - 0
+     - +13.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 4,928
+     - 33,580
+     - top_margin.rst
+   * - release 1.1, run B: landing registers and trunk (f4cd0ab)
+     - top
+     - sign-off: FAIL on clock slew at TT (93.4 ps at one enable register) and the record of figures
+     - +4.1 (ECO round 1; routed -13.2; sign-off +5.0)
+     - 0
+     - +20.7 (sign-off)
+     - 0
+     - 0 (DRC, LVS, routing)
+     - 5,076
+     - 34,233
+     - top_margin.rst, clock_tree.rst
+   * - release 1.1, run C: builder's tree (1a281e2 with clock_trunk 0)
+     - top
+     - GDS, not signed off as a release (RTL since changed)
+     - +19.5 (ECO round 1; routed +4.0)
+     - 0
+     - +15.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 5,071
+     - 34,191
+     - top_margin.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -4,7 +4,8 @@ Setup margin at the top
 The top of release 1.0.1 (56b9fb9) signs off with +0.5 ps of setup at SS,
 decided by the ECO's reroute. This record starts from that build, read from
 the release run's folder, and covers the top's worst paths and its clock
-spread before any change. No change has been made yet.
+spread before any change, then the tops built with the changes of release
+1.1.
 
 Worst paths of release 1.0.1
 ----------------------------
@@ -100,9 +101,148 @@ clocked 15.7 ps after the east strip, and any two sinks of the strips lie
 within 53 ps of each other. The tree was built by the clock tree stage's
 defaults, with no trunk of its own.
 
-Not yet run
------------
+Release 1.1 runs
+----------------
 
-Every change that release 1.1 calls for: the registered crossings, the reset
-distribution, the designed clock tree and the ECO that keeps the wires of
-the nets it does not change.
+The changes of release 1.1 went in as commits 34572b2 to c36add8. The intake
+sends the open, the close and its batch flag from registers and the east
+strip takes them again; the table's entry flag and the completion come back
+the same way; the slice gate enables are registers beside the gates; the
+core reset leaves through one register a region; the merger's receive FIFOs
+land each word in a register; and the staging FIFO's read pointer has four
+copies. Each top below was built by ``make top-gds`` in a clone of the named
+commit, with the slice of release 1.0.1 copied in, at 8 threads (A to D) or
+7 (F, G). Slack is the flow's own, at SS, with OCV and uncertainty; the
+sign-off figures are given where a sign-off run was made.
+
+.. list-table:: Setup at SS by stage, in ps
+   :header-rows: 1
+
+   * - Run
+     - Commit, tree
+     - Placement
+     - Clock tree
+     - Global route
+     - Routed
+     - ECO repair, then after its reroute
+     - FF hold after the ECO
+   * - A
+     - 34572b2, builder's tree
+     - -8.0
+     - -6.2
+     - -21.1
+     - -36.5
+     - +2.4, +13.2 (rejected: 8.5 ps hold, two slews); +3.6, +15.5
+     - +13.1
+   * - B
+     - f4cd0ab, trunk
+     - -16.1
+     - -9.2
+     - -4.4
+     - -13.2
+     - +30.7, +4.1
+     - +20.2
+   * - C
+     - 1a281e2, builder's tree
+     - -16.1
+     - -19.8
+     - -3.3
+     - +4.0
+     - +35.3, +19.5
+     - +15.3
+   * - D
+     - b034979, trunk
+     - -7.5
+     - -1.0
+     - -5.6
+     - stopped
+     - stopped
+     - stopped
+   * - F
+     - c36add8, trunk
+     - -9.3
+     - -51.3
+     - -27.1
+     - -20.1
+     - -25.7, -10.1 (round 1)
+     - -0.5 (round 1)
+   * - G
+     - c36add8, builder's tree
+     - -9.3
+     - -46.8
+     - -22.7 (hold -33.6)
+     - -14.3 (hold -32.9)
+     - repair -21.0 with 33.3 ps of hold left; its reroute was killed by the kernel when memory ran out
+     - not reached
+
+The placed top now meets its target of -50 ps in every run, against -97.7 ps
+in release 1.0.1. The first placement of 34572b2 read -79.9 ps, from the
+completion's register following the intake's copy into the west strip, and
+the second -62.6 ps, from the table's entry flag doing the same; both are
+held in the east strip since, together with the ready register and the reset
+synchronizer, which the raw reset's net had drawn to the east edge. At global
+route the worst paths of A were the slices' flush streams into the merger's
+write select (-21.1 ps from ``u_slice2/flush_valid``), which the landing
+registers of 283e5af removed; B and C then read -4.4 and -3.3 ps.
+
+Runs C, F and G differ in little but the netlist's numbering, after
+c36add8 changed only the assertions that synthesis leaves out, and the
+enable registers' placement. F and G lost 30 to 45 ps at the clock tree and
+global route against B, C and D, all on paths from ``axi_wready`` and
+``prim_valid`` through their port budgets, and G's global route left a hold
+miss of 33.6 ps from the east strip's reset register to ``axi_wdata[34]_reg``,
+a write data register clocked late on purpose. The cause of that spread was
+not traced.
+
+Clock spread of release 1.1
+---------------------------
+
+``make clock-spread`` on the routed tops, at SS with their SPEF:
+
+.. list-table:: ``core_clk`` arrival at SS, mean and range in ps
+   :header-rows: 1
+
+   * - Run
+     - West strip
+     - East strip
+     - Slice clock pins
+   * - release 1.0.1
+     - 480.2 (456.0 to 502.7)
+     - 465.2 (449.6 to 500.3)
+     - 227.0
+   * - A, builder's tree
+     - 479.3 (468.4 to 485.3)
+     - 472.4 (425.2 to 508.6)
+     - 231.3
+   * - B, trunk
+     - 492.1 (474.6 to 517.4)
+     - 466.6 (451.1 to 501.8)
+     - 254.0
+   * - C, builder's tree
+     - 464.7 (458.6 to 469.4)
+     - 442.6 (418.2 to 476.3)
+     - 213.3
+
+The trunk of B balanced the strips to 8 ps at the clock tree stage, on
+placement wires, but the routed top reads the west strip 25.5 ps after the
+east. Run C's builder tree reads 22.1 ps between them, and run A's 6.9 ps.
+Neither tree keeps the strips within the 20 ps that release 1.1 asks for
+after routing. Since every signal between the strips now leaves a register
+and arrives at one, with a whole cycle for about 300 um of repeated wire,
+the strips' offset no longer decides the top's worst paths.
+
+Not done
+--------
+
+* No top of release 1.1 has been signed off. Run B failed sign-off only on
+  the clock slew at TT (93.4 ps at the enable register of slice 3's gate,
+  which the placer had put 120 um from its gate) and on the records of
+  figures that a release run writes anew; b034979 holds the enable
+  registers beside their gates and hangs them on the trunk, and run D of it
+  was stopped after global route to make way for F and G.
+* The clock tree does not keep the strips within 20 ps after routing, and
+  the ECO's reroute gave back 15.8 ps (C) and 26.6 ps (B), against the
+  15 ps that release 1.1 allows.
+* The ECO still routes every signal net again: the wire-keeping ECO left
+  202 router violations on the top (``runs/eco_wires.rst``).
+* Two clean builds were not made.

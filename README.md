@@ -16,12 +16,19 @@ master, staging macros and registers in the east strip.
 
 ## Status
 
-Release 1.0.1 is commit 56b9fb9. One `make -j2 signoff THREADS=8` from a clean
-checkout of that commit, with `build/` empty, built both levels, signed both
-off and passed every own check in 8,094 s (`runs/release_1_0_1.rst`). Every
-figure below comes from that run unless its row names another. The commits
-after 56b9fb9 add records, trial scripts and the `make clock-spread` report,
-and change no flow stage, constraint or RTL.
+Release 1.0.1 is commit 56b9fb9 and is the signed-off release. One `make
+-j2 signoff THREADS=8` from a clean checkout of that commit, with `build/`
+empty, built both levels, signed both off and passed every own check in
+8,094 s (`runs/release_1_0_1.rst`). Every figure in the targets table comes
+from that run unless its row names another.
+
+The commits from 34572b2 on carry release 1.1, which is not signed off. They
+change the top's RTL, constraints and flow; the slice's RTL, flow and layout
+are those of 1.0.1. With the RTL of c36add8 the slice passes sign-off
+(`SIGNOFF PASS`, 28 checks, run with `--record`, which wrote the bench's
+new figures into `runs/signoff.csv`), and no top built from it has been
+signed off. The tops
+built on the way are in `runs/top_margin.rst`, Release 1.1 runs.
 
 - `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
   and `signoff run --release` passes.
@@ -37,6 +44,29 @@ and change no flow stage, constraint or RTL.
 Every timing figure rests on the typical-only SRAM timing views and is an
 estimate. The `signoff` command installed on the machine is the project's
 sign-off and a tool that the project needs (see Tools).
+
+Done for release 1.1, not yet in a signed-off top:
+- Every signal between the top's west strip, centre channel and east strip
+  leaves a register and arrives at one: the intake sends the open, the
+  close, the batch's settings and its batch flag from registers and the east
+  strip takes them again, the table's entry flag and the completion come
+  back the same way, the slice gate enables are registers beside the gates,
+  and the merger's receive FIFOs land each word in a register. The intake
+  keeps its own count of free context slots and waits out the round trip of
+  an open. The added cycles are in `doc/plan.rst`, Intake and broadcast.
+- The core reset leaves through one register for each region
+  (`mbin_reset_tree`); `make prove-reset-tree` proves the same-edge release,
+  and the multicycle path to the slice gates and its proof are gone.
+- `make prove-intake-table` proves that every open reaches a valid table
+  entry and a free context slot, and the table and the context assert both
+  in every bench run (`make check-faults-assertions`).
+- The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
+  dense merge rate 2.71 (bench at c36add8).
+- The placed top reads -7.5 to -16.1 ps at SS in every run since 283e5af,
+  against -97.7 ps in 1.0.1; global route -3.3 to -27.1 ps.
+- A trunk clock tree along the centre channel (`flow/clock_trunk.tcl`,
+  `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`.
+- The design review has rows 14 to 23 from a review of the changed plan.
 
 Closed since release 1.0 (9af8dfa):
 - One abstract per level, written by the views stage with the top's M8 and
@@ -81,16 +111,30 @@ Closed since release 1.0 (9af8dfa):
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
 Open items and known weaknesses (`signoff/pending` is empty):
-- The top closes with +0.5 ps at SS, decided by the ECO's reroute, which gave
-  back 20.0 ps of its repair (1.0: +3.8 ps in a second round). Release 1.1
-  is to give it margin at its causes; `runs/top_margin.rst` holds the worst
-  paths and the clock spread of 1.0.1 that it starts from.
-- The ECO routes every signal net again. On copies of the 1.0.1 slice,
-  `runs/eco_wires.rst` shows why keeping the unchanged nets' wires failed
-  before (extraction in the same session rewrites every wire) and an
-  incremental route that keeps them, which gave back 49.6 ps of setup
-  against the full reroute's 24.7 ps. The flow does not use it yet, and the
-  comment in `flow/eco.tcl` that blames the router is wrong.
+- Release 1.1 is not signed off at the top. Of its tops, run B (f4cd0ab,
+  trunk) failed sign-off only on a clock slew at TT, at one gate enable
+  register, and on the record of figures; the fix (b034979) is in the flow,
+  but the top built with it (run F, c36add8) missed setup by about 20 ps
+  after routing on paths from `axi_wready` and `prim_valid`, and the same
+  commit with the builder's tree (run G) left a 33 ps hold miss at global
+  route; G's ECO was then killed by the kernel when memory ran out. Runs B,
+  C, F and G differ by up to 45 ps at the clock tree stage for changes that
+  touch no critical logic, and that spread was not traced
+  (`runs/top_margin.rst`).
+- Release 1.1's other targets are not all met in any run: routed before the
+  ECO at 0 ps or better (only run C, +4.0 ps), signed off at +20 ps (best
+  flow figure +19.5 ps), an ECO giveback of at most 15 ps (C 15.8 ps, B
+  26.6 ps), and the strips within 20 ps after routing (22 to 26 ps with
+  either tree). No clean build of release 1.1 has been made.
+- The ECO routes every signal net again. `flow/eco_keep.tcl` keeps the
+  unchanged nets' wires and works on the slice, but left 202 router
+  violations by the staging macros on the top (`runs/eco_wires.rst`); the
+  flow does not use it. The comment in `flow/eco.tcl` that blames the
+  router is wrong; the file is left as signed off, since it is an input of
+  the slice's stages.
+- Rows 18, 19 and 23 of the design review are open: no bench run checks the
+  `STATUS` flags around a close or the `prim_ready` bounds, because the
+  bench is locked as it stood at 1.0.
 - The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
   reads the earliest change too late, up to 119.9 ps at the top's
@@ -108,7 +152,10 @@ Open items and known weaknesses (`signoff/pending` is empty):
 - Top mutants 6, 14, 18, 94 and 107 and slice mutants 2, 9, 10 and 105
   survive, each with its argument in `runs/mutants.rst`; no legal stimulus
   at the ports reaches them. Slice mutant 9 is caught by the scan shift of a
-  netlist, which no make target repeats.
+  netlist, which no make target repeats. On the RTL of f4cd0ab the top's draw
+  leaves 6, 14, 18, 95 and 107, and 95 (the batch context's open taken as
+  its inverse in the flag that its base is held) has no argument written
+  yet; the bench is locked.
 - The top alone idles at 18.1%, from the free-running `core_clk` tree and the
   registers on it; the block figure is 6.3%.
 - Read with the kit's Liberty as installed, the shift-mode SDCs leave 6,923
@@ -171,7 +218,8 @@ rerun when the content of their inputs changes. `THREADS` (default 4) pins the
 thread count of each tool run.
 
 The test command, run by `.ci/run`, is `make ci`. It runs the locked-limits
-comparison, the own checks on their failing inputs, sign-off's `lock`,
+comparison, the own checks on their failing inputs, the two proofs, the
+bench on two changed intakes that must fail an assertion, sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks at both levels, the slice flow through
 placement with its floorplan check and the abstract pin test, and
 `signoff run --early` on the placed slice and the synthesized top.
