@@ -149,23 +149,6 @@ proc place_level_cells {block} {
     $gate setPlacementStatus FIRM
     lappend placed $gate
     puts [format "report: %s held at %.3f %.3f um beside its slice's clock pin" [$gate getName] $x $y]
-
-    # Hold the gate's enable register beside it
-    # Free, the enables of slices 1 and 3 went 120 um east of their gates, onto the east strip's clock tree.
-    set enable ""
-    foreach inst [$block getInsts] {
-      if {[regexp [format {^u_slice_clock[./]g_slice_gate\\?\[%d\\?\][./]u_gate[./]enable_reg$} $index] [$inst getName]]} {
-        set enable $inst
-      }
-    }
-    if {$enable eq ""} {
-      flow_error "no enable register for the clock gate of slice $index"
-    }
-    set enable_width [expr {[[$enable getMaster] getWidth] / double($dbu)}]
-    set enable_x [expr {$x - (ceil($enable_width / $site_width) + 1) * $site_width}]
-    $enable setLocation [expr {round($enable_x * $dbu)}] [expr {round($y * $dbu)}]
-    $enable setPlacementStatus FIRM
-    lappend placed $enable
   }
   return $placed
 }
@@ -236,7 +219,7 @@ set max_block_channel 12.0
 # instead, which runs the builder only below the trunk's taps (runs/clock_tree.rst). The trunk's balancing leaves the
 # placement parasitics updated edit by edit, and insert_buffer then stops on the next net that the stage connects
 # (EST-0104), so each later insert_buffer of the stage estimates them again first.
-set clock_trunk 1
+set clock_trunk 0
 if {$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
   rename clock_tree_synthesis builder_clock_tree_synthesis
   proc clock_tree_synthesis {args} {
