@@ -436,17 +436,17 @@ slice clock pins early by the slices' own insertion delay, so the registers on
 both sides of a slice port see one balanced clock. Each slice clock passes a
 top-level gate placed next to the slice's clock pin.
 
-The top's tree is built on a trunk of its own (``flow/clock_trunk.tcl``):
-BUFx12 stops about 100 um apart run from the clock pin east along the centre
-channel, and the slice gates and their enable registers hang on the stops
-beside them. At the east end the trunk splits into a tap for the east
-strip's free registers, a tap for the flush gate and a return along the
-channel to the west strip, so that both strips share the whole trunk. The
-tree builder makes only the local trees below the taps, and delay buffers
-balance the branches to each other and the slice pins to 240 ps ahead of the
-top, on placement wires. ``set clock_trunk 0`` in ``flow/mbin_top.tcl``
-gives the builder's own tree instead. The routed tops of release 1.1 read
-the strips 22 to 26 ps apart with either tree (``runs/top_margin.rst``).
+The top's tree is the tree builder's, with sink clustering. A trunk of the
+top's own (``flow/clock_trunk.tcl``, ``set clock_trunk 1`` in
+``flow/mbin_top.tcl``) runs BUFx12 stops about 100 um apart from the clock
+pin east along the centre channel, hangs the slice gates and the registers in
+the channel on the stops beside them, and splits at the east end into a tap
+for the east strip's free registers, a tap for the flush gate and a return
+along the channel to the west strip, so that both strips share the whole
+trunk. Delay buffers then balance the branches on placement wires. Its
+routed tops read the strips 25.5 ps apart, against 22.1 ps with the
+builder's tree, and closed with less setup, so the flow leaves it off
+(``runs/top_margin.rst``, ``runs/clock_tree.rst``).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``mbin_reset_sync``) in its own domain. Everything else uses a

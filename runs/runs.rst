@@ -395,10 +395,10 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - top_margin.rst, clock_tree.rst
    * - release 1.1, run C: builder's tree (1a281e2 with clock_trunk 0)
      - top
-     - GDS, not signed off as a release (RTL since changed)
-     - +19.5 (ECO round 1; routed +4.0)
+     - sign-off: FAIL only on the slice level (its run in that build failed) and the record of figures; 28 checks pass
+     - +19.5 (ECO round 1; routed +4.0; sign-off +19.5)
      - 0
-     - +15.3 (FF, flow)
+     - +15.4 (sign-off)
      - 0
      - 0 (router)
      - 5,071

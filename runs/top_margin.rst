@@ -164,7 +164,7 @@ sign-off figures are given where a sign-off run was made.
      - -51.3
      - -27.1
      - -20.1
-     - -25.7, -10.1 (round 1)
+     - -25.7, -10.1 (round 1, kept); round 2 -35.9
      - -0.5 (round 1)
    * - G
      - c36add8, builder's tree
@@ -184,6 +184,13 @@ synchronizer, which the raw reset's net had drawn to the east edge. At global
 route the worst paths of A were the slices' flush streams into the merger's
 write select (-21.1 ps from ``u_slice2/flush_valid``), which the landing
 registers of 283e5af removed; B and C then read -4.4 and -3.3 ps.
+
+Run C's top was signed off as it stood, with ``signoff run`` on its build
+(1a281e2 with ``clock_trunk 0``). It passed 28 checks, timing, clocks, DRC,
+LVS and IR drop among them, and failed only the slice level, whose own run in
+that build had failed the gate-level bench on the assertions fixed in
+c36add8, and the record of figures. It read setup +19.5 ps and hold +15.4 ps,
+port skew 29.7 ps and IR drop 1.65%.
 
 Runs C, F and G differ in little but the netlist's numbering, after
 c36add8 changed only the assertions that synthesis leaves out, and the

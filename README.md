@@ -66,6 +66,8 @@ Done for release 1.1, not yet in a signed-off top:
   against -97.7 ps in 1.0.1; global route -3.3 to -27.1 ps.
 - A trunk clock tree along the centre channel (`flow/clock_trunk.tcl`,
   `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`.
+  It is off: its routed tops balanced the strips no better than the
+  builder's tree and closed with less setup.
 - The design review has rows 14 to 23 from a review of the changed plan.
 
 Closed since release 1.0 (9af8dfa):
