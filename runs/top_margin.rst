@@ -166,6 +166,14 @@ sign-off figures are given where a sign-off run was made.
      - -20.1
      - -25.7, -10.1 (round 1, kept); round 2 -35.9
      - -0.5 (round 1)
+   * - H
+     - 16348b2, builder's tree (the flow of C, the RTL of c36add8)
+     - -23.5
+     - -47.7
+     - -27.4
+     - stopped
+     - stopped
+     - stopped
    * - G
      - c36add8, builder's tree
      - -9.3
@@ -198,8 +206,16 @@ enable registers' placement. F and G lost 30 to 45 ps at the clock tree and
 global route against B, C and D, all on paths from ``axi_wready`` and
 ``prim_valid`` through their port budgets, and G's global route left a hold
 miss of 33.6 ps from the east strip's reset register to ``axi_wdata[34]_reg``,
-a write data register clocked late on purpose. The cause of that spread was
-not traced.
+a write data register clocked late on purpose. Run H, with the flow of C and
+the RTL of c36add8, fell into the same family (-47.7 ps at the clock tree,
+-27.4 ps at global route) and was stopped during routing. Its worst paths
+all start at ``axi_wready``: after the 550 ps input budget, ten levels of the
+write queue's count logic reach ``u_axi_wr.wq_count[2]_reg`` and
+``u_axi_wr.table_count[3]_reg``. These paths lie inside the east strip, from
+one port, and the registers behind them are the ones that the flow already
+clocks late on purpose. Taking ``axi_wready`` into a register of its own
+ahead of the counts, or counting from a registered copy, is the RTL change
+that they call for. The cause of the spread between runs was not traced.
 
 Clock spread of release 1.1
 ---------------------------

@@ -62,8 +62,8 @@ Done for release 1.1, not yet in a signed-off top:
   in every bench run (`make check-faults-assertions`).
 - The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
   dense merge rate 2.71 (bench at c36add8).
-- The placed top reads -7.5 to -16.1 ps at SS in every run since 283e5af,
-  against -97.7 ps in 1.0.1; global route -3.3 to -27.1 ps.
+- The placed top reads -7.5 to -23.5 ps at SS in every run since 283e5af,
+  against -97.7 ps in 1.0.1; global route -3.3 to -27.4 ps.
 - A trunk clock tree along the centre channel (`flow/clock_trunk.tcl`,
   `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`.
   It is off: its routed tops balanced the strips no better than the
@@ -119,9 +119,15 @@ Open items and known weaknesses (`signoff/pending` is empty):
   but the top built with it (run F, c36add8) missed setup by about 20 ps
   after routing on paths from `axi_wready` and `prim_valid`, and the same
   commit with the builder's tree (run G) left a 33 ps hold miss at global
-  route; G's ECO was then killed by the kernel when memory ran out. Runs B,
-  C, F and G differ by up to 45 ps at the clock tree stage for changes that
-  touch no critical logic, and that spread was not traced
+  route; G's ECO was then killed by the kernel when memory ran out. Run C
+  (1a281e2, builder's tree) passed 28 of the top's sign-off checks, setup
+  +19.5 ps, hold +15.4 ps, port skew 29.7 ps, and failed only the slice
+  level (its slice run in that build failed on the assertions fixed in
+  c36add8) and the record of figures. Run H, with C's flow at 16348b2, read
+  -27.4 ps at global route and was stopped during routing. Runs differ by up
+  to 45 ps at the clock tree stage for changes that touch no critical logic,
+  and that spread was not traced; the worst paths of F, G and H all start at
+  `axi_wready` and run through the write queue's counts
   (`runs/top_margin.rst`).
 - Release 1.1's other targets are not all met in any run: routed before the
   ECO at 0 ps or better (only run C, +4.0 ps), signed off at +20 ps (best
