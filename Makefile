@@ -704,7 +704,11 @@ check-faults-assertions:
 	@! tests/assertions/run.sh three_slots "s/CONTEXT_SLOTS = 2'd2;/CONTEXT_SLOTS = 2'd3;/" rtl/top/mbin_intake.sv \
 	  workload short_batches | tee $(CASES)/assert_three_slots.log
 	@grep -q 'an assertion failed on three_slots' $(CASES)/assert_three_slots.log
-	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes"
+	@echo "== bench on a merger whose head register ignores the pop (must fail an assertion)"
+	@! tests/assertions/run.sh head_unpopped "s/order_head <= order_ahead\[order_pop\];/order_head <= order_ahead[2'd0];/" \
+	  rtl/top/mbin_merge.sv workload | tee $(CASES)/assert_head_unpopped.log
+	@grep -q 'an assertion failed on head_unpopped' $(CASES)/assert_head_unpopped.log
+	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes and on the changed merger"
 
 check-faults-layout: build/mbin_slice/place.odb build/mbin_slice/place.v build/mbin_top/place.v
 	@mkdir -p $(CASES)

@@ -416,16 +416,29 @@ module mbin_axi_wr (
     .out_pop   (staged_pop)
   );
 
-  // Write data register
-  // Everything but the final load enables is taken from registers, so that
-  // axi_wready, which arrives late, only selects between holding and loading.
+  // Write data register and its skid register
+  // The queues hand a beat over whenever the skid register is empty, which
+  // is a registered condition, so that axi_wready reaches no count or
+  // pointer. A beat handed over while the write data register is full and
+  // not taken waits in the skid register, which the next free edge moves
+  // out first. axi_wready then only selects between holding and loading
+  // the write data register, the last flag, the valid flag and the skid's
+  // valid flag. Through the counts and pointers it missed setup by 27.4 ps
+  // at SS after global route (runs/top_margin.rst, run H).
   logic         w_source;
   logic [3:0]   w_beat;
   logic         w_ready;
   logic         w_free;
-  logic         w_load;
+  logic         w_take;
   logic         w_last;
   logic [127:0] w_next;
+  logic         skid_valid;
+  logic         skid_last;
+  logic [127:0] skid_data;
+  // The beat that the write data register loads when free, from registers alone
+  (* keep *) logic [127:0] w_out_data;
+  (* keep *) logic         w_out_last;
+  (* keep *) logic         w_out_valid;
 
   assign w_source = wq_source[wq_read];
   assign w_ready = (wq_count != 3'd0) && (w_source ? staged_valid : (table_count != 4'd0));
@@ -435,25 +448,49 @@ module mbin_axi_wr (
       w_next[32 * group +: 32] = w_source ? staged_data[32 * group +: 32] : table_entry[table_select[group]][32 * group +: 32];
     end
   end
+  assign w_take = !skid_valid && w_ready;
+  assign wq_pop = w_take && w_last;
+  assign table_pop = w_take && !w_source;
+  assign staged_pop = w_take && w_source;
+  assign w_out_data = skid_valid ? skid_data : w_next;
+  assign w_out_last = skid_valid ? skid_last : w_last;
+  assign w_out_valid = skid_valid || w_take;
   assign w_free = !axi_wvalid || axi_wready;
-  assign w_load = w_free && w_ready;
-  assign wq_pop = w_load && w_last;
-  assign table_pop = w_load && !w_source;
-  assign staged_pop = w_load && w_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_beat <= 4'd0;
+    end else if (w_take) begin
+      w_beat <= w_last ? 4'd0 : w_beat + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !w_free;
+    end else begin
+      skid_valid <= w_take && !w_free;
+    end
+  end
+
+  // Load the skid register whenever it is empty, because its valid flag
+  // covers a beat loaded with nothing behind it
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= w_next;
+      skid_last <= w_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
-      w_beat <= 4'd0;
-    end else begin
-      if (w_free) begin
-        axi_wvalid <= w_ready;
-      end
-      if (w_load) begin
-        axi_wlast <= w_last;
-        w_beat <= w_last ? 4'd0 : w_beat + 4'd1;
-      end
+    end else if (w_free) begin
+      axi_wvalid <= w_out_valid;
+      axi_wlast <= w_out_last;
     end
   end
 
@@ -461,7 +498,7 @@ module mbin_axi_wr (
   // covers a beat loaded with nothing behind it
   always_ff @(posedge clk) begin
     if (w_free) begin
-      axi_wdata <= w_next;
+      axi_wdata <= w_out_data;
     end
   end
 

@@ -310,13 +310,18 @@ module mbin_intake (
   // and the word after it may then open one. Such a word may come only when
   // the next open is allowed already. An open in flight takes the entry and
   // the context slot that the flags still show free, so it allows none.
+  // Both outcomes are formed from registers, so that prim_valid only
+  // selects between them: through the room sum it reached ready_held with
+  // -17.5 ps at SS after global route (runs/top_margin.rst, run H).
   logic open_allowed;
-  logic room;
+  (* keep *) logic ready_if_accept;
+  (* keep *) logic ready_if_idle;
   logic ready_next;
 
   assign open_allowed = enable_copy && entry_seen && (context_credits != 2'd0) && (open_wait == 2'd0) && !open_fire;
-  assign room = ({1'b0, queue_count_next} + {2'd0, accept}) < 3'(QUEUE_DEPTH);
-  assign ready_next = room && (accept ? (open_next && open_allowed) : (open_next || open_allowed));
+  assign ready_if_accept = (({1'b0, queue_count_next} + 3'd1) < 3'(QUEUE_DEPTH)) && open_next && open_allowed;
+  assign ready_if_idle = ({1'b0, queue_count_next} < 3'(QUEUE_DEPTH)) && (open_next || open_allowed);
+  assign ready_next = accept ? ready_if_accept : ready_if_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

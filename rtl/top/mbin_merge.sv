@@ -216,8 +216,6 @@ module mbin_merge (
   assign push_a = walk_go && (len_a != 4'd0);
   assign push_b = walk_go && pair && (len_b != 4'd0);
   assign order_push = {1'b0, push_a} + {1'b0, push_b};
-  assign order_head = order_slot[order_read];
-  assign order_second = order_slot[order_read + 4'd1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,6 +226,48 @@ module mbin_merge (
       order_read <= order_read + {2'd0, order_pop};
       order_write <= order_write + {2'd0, order_push};
       order_count <= order_count + {3'd0, order_push} - {3'd0, order_pop};
+    end
+  end
+
+  // Head and second slot in registers of their own
+  // order_head and order_second are always order_slot[order_read] and
+  // order_slot[order_read + 1]. Read through the 16-way select from
+  // order_read, they started every path of the record take: -9.7 ps at SS
+  // after global route on 154 unit ring endpoints (runs/top_margin.rst,
+  // run H). Each is now loaded with the slot that the pop moves it to, taken
+  // from the four slots at the read pointer after this cycle's pushes, so
+  // that only the pop, which comes last, selects among them.
+  logic [1:0] order_ahead [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if ((push_a || push_b) && (order_read + 4'(k) == order_write)) begin
+        order_ahead[k] = push_a ? slice_a : slice_b;
+      end else if (push_a && push_b && (order_read + 4'(k) == order_write + 4'd1)) begin
+        order_ahead[k] = slice_b;
+      end else begin
+        order_ahead[k] = order_slot[order_read + 4'(k)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_head <= order_ahead[order_pop];
+    order_second <= order_ahead[order_pop + 2'd1];
+  end
+
+  // Check the head registers against the queue, once reset has acted and the slots hold what was pushed
+  logic order_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_reset_seen <= 1'b1;
+    end
+    if (order_reset_seen && rst_n && (order_count != 5'd0)) begin
+      assert (order_head == order_slot[order_read]);
+    end
+    if (order_reset_seen && rst_n && (order_count > 5'd1)) begin
+      assert (order_second == order_slot[order_read + 4'd1]);
     end
   end
 
