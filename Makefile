@@ -708,7 +708,15 @@ check-faults-assertions:
 	@! tests/assertions/run.sh head_unpopped "s/order_head <= order_ahead\[order_pop\];/order_head <= order_ahead[2'd0];/" \
 	  rtl/top/mbin_merge.sv workload | tee $(CASES)/assert_head_unpopped.log
 	@grep -q 'an assertion failed on head_unpopped' $(CASES)/assert_head_unpopped.log
-	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes and on the changed merger"
+	@echo "== bench on a receive FIFO whose head register ignores the pop (must fail an assertion)"
+	@! tests/assertions/run.sh rx_head_unpopped "s/head_data <= ahead\[pop_count\];/head_data <= ahead[2'd0];/" \
+	  rtl/top/mbin_rx_fifo.sv workload | tee $(CASES)/assert_rx_head_unpopped.log
+	@grep -q 'an assertion failed on rx_head_unpopped' $(CASES)/assert_rx_head_unpopped.log
+	@echo "== bench on a merger that never takes the batch's width (must fail an assertion)"
+	@! tests/assertions/run.sh width_untaken "s/width_m1 <= merge_width_m1;/width_m1 <= 6'd0;/" \
+	  rtl/top/mbin_merge.sv workload | tee $(CASES)/assert_width_untaken.log
+	@grep -q 'an assertion failed on width_untaken' $(CASES)/assert_width_untaken.log
+	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes, both changed mergers and the changed receive FIFO"
 
 check-faults-layout: build/mbin_slice/place.odb build/mbin_slice/place.v build/mbin_top/place.v
 	@mkdir -p $(CASES)

@@ -161,8 +161,15 @@ module mbin_csr (
   // Status and error registers
   // A hardware event wins over a write-one-to-clear in the same cycle.
   // The count keeps its increment in a register beside it, so that the
-  // completion decision only selects it.
+  // completion decision only selects it. The increment of that register is
+  // kept as a net of its own: synthesis otherwise turned the enable into
+  // the carry in of a 32-bit ripple adder, and the completion decision then
+  // ran through all of it (-9.4 ps at SS after placement, runs/top_margin.rst,
+  // run I).
   logic [31:0] done_next;
+  (* keep *) logic [31:0] done_step;
+
+  assign done_step = done_next + 32'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,7 +181,7 @@ module mbin_csr (
     end else begin
       if (batch_complete) begin
         done_count <= done_next;
-        done_next <= done_next + 32'd1;
+        done_next <= done_step;
         last_length <= {1'b0, complete_units};
       end
       if (bresp_error) begin

@@ -99,11 +99,25 @@ module mbin_merge (
   logic [14:0] entry_a;
   logic [14:0] entry_b;
 
+  // Batch size, taken at start
+  // The batch context's size of the merging slot is written only when the slot opens, and the slot stays allocated
+  // until its merge has ended, so the copy equals it while the merge is active. Selected by the context's merge
+  // slot, it started the length walk's worst paths (-0.4 ps at SS after the clock tree, runs/top_margin.rst, run I).
+  logic [5:0] width_m1;
+  logic [5:0] height_m1;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      width_m1 <= merge_width_m1;
+      height_m1 <= merge_height_m1;
+    end
+  end
+
   assign start = !active && merge_valid;
   assign slice_a = {y[0], 1'b0};
   assign slice_b = {y[0], 1'b1};
-  assign pair = (x != merge_width_m1);
-  assign row_end = ({1'b0, x} + 7'd2) > {1'b0, merge_width_m1};
+  assign pair = (x != width_m1);
+  assign row_end = ({1'b0, x} + 7'd2) > {1'b0, width_m1};
   assign len_a = len_head[slice_a];
   assign len_b = pair ? len_head[slice_b] : 4'd0;
   assign walk_go = active && !walk_done && len_head_valid[slice_a] && (!pair || len_head_valid[slice_b]) && order_room && table_room;
@@ -125,7 +139,7 @@ module mbin_merge (
       walk_done <= 1'b0;
     end else if (merge_end) begin
       active <= 1'b0;
-    end else if (walk_go && row_end && (y == merge_height_m1)) begin
+    end else if (walk_go && row_end && (y == height_m1)) begin
       walk_done <= 1'b1;
     end
   end
@@ -268,6 +282,9 @@ module mbin_merge (
     end
     if (order_reset_seen && rst_n && (order_count > 5'd1)) begin
       assert (order_second == order_slot[order_read + 4'd1]);
+    end
+    if (order_reset_seen && rst_n && active) begin
+      assert ((width_m1 == merge_width_m1) && (height_m1 == merge_height_m1));
     end
   end
 

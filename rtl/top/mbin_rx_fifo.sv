@@ -70,9 +70,46 @@ module mbin_rx_fifo #(
     end
   end
 
+  // Head and second word in registers of their own
+  // head_data and second_data are entry[read_ptr] and entry[read_ptr + 1] whenever the FIFO holds them. Selected
+  // from the entries by read_ptr, they started the merger's worst paths after the head registers of its order queue
+  // went in: -8.9 ps at SS after the clock tree into its unit count (runs/top_margin.rst, run I). Each is now
+  // loaded with the word that the pop moves it to, taken from the four entries at the read pointer after this
+  // cycle's push, so that only the pop, which comes last, selects among them. In the cycle after reset they hold
+  // no word, as the entries then do not either.
+  logic [WIDTH-1:0] ahead [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (push && (read_ptr + 2'(k) == write_ptr)) begin
+        ahead[k] = land_data;
+      end else begin
+        ahead[k] = entry[read_ptr + 2'(k)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_data <= ahead[pop_count];
+    second_data <= ahead[pop_count + 2'd1];
+  end
+
   assign head_valid = (count != 3'd0);
   assign second_valid = (count > 3'd1);
-  assign head_data = entry[read_ptr];
-  assign second_data = entry[read_ptr + 2'd1];
+
+  // Check the head registers against the entries, once reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && head_valid) begin
+      assert (head_data == entry[read_ptr]);
+    end
+    if (reset_seen && rst_n && second_valid) begin
+      assert (second_data == entry[read_ptr + 2'd1]);
+    end
+  end
 
 endmodule
