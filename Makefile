@@ -709,7 +709,7 @@ check-faults-assertions:
 	  rtl/top/mbin_merge.sv workload | tee $(CASES)/assert_head_unpopped.log
 	@grep -q 'an assertion failed on head_unpopped' $(CASES)/assert_head_unpopped.log
 	@echo "== bench on a receive FIFO whose head register ignores the pop (must fail an assertion)"
-	@! tests/assertions/run.sh rx_head_unpopped "s/head_data <= ahead\[pop_count\];/head_data <= ahead[2'd0];/" \
+	@! tests/assertions/run.sh rx_head_unpopped "s/head_held <= ahead\[pop_count\];/head_held <= ahead[2'd0];/" \
 	  rtl/top/mbin_rx_fifo.sv workload | tee $(CASES)/assert_rx_head_unpopped.log
 	@grep -q 'an assertion failed on rx_head_unpopped' $(CASES)/assert_rx_head_unpopped.log
 	@echo "== bench on a merger that never takes the batch's width (must fail an assertion)"

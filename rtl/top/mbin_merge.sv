@@ -62,7 +62,8 @@ module mbin_merge (
     );
 
     mbin_rx_fifo #(
-      .WIDTH (68)
+      .WIDTH (68),
+      .HELD  (4)
     ) u_data_fifo (
       .clk          (clk),
       .rst_n        (rst_n),

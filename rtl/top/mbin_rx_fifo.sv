@@ -1,7 +1,9 @@
 // Slice output receive FIFO
 
 module mbin_rx_fifo #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  // Top bits of the head and second word that are kept in registers
+  parameter int HELD = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -70,28 +72,44 @@ module mbin_rx_fifo #(
     end
   end
 
-  // Head and second word in registers of their own
+  // Head and second word's top bits in registers of their own
   // head_data and second_data are entry[read_ptr] and entry[read_ptr + 1] whenever the FIFO holds them. Selected
-  // from the entries by read_ptr, they started the merger's worst paths after the head registers of its order queue
-  // went in: -8.9 ps at SS after the clock tree into its unit count (runs/top_margin.rst, run I). Each is now
-  // loaded with the word that the pop moves it to, taken from the four entries at the read pointer after this
-  // cycle's push, so that only the pop, which comes last, selects among them. In the cycle after reset they hold
-  // no word, as the entries then do not either.
-  logic [WIDTH-1:0] ahead [4];
+  // from the entries by read_ptr, their flags started the merger's worst paths after the head registers of its order
+  // queue went in: -8.9 ps at SS after the clock tree into its unit count (runs/top_margin.rst, run I). The top HELD
+  // bits of each, the flags that the merger decides on, are now loaded with the word that the pop moves there, taken
+  // from the four entries at the read pointer after this cycle's push, so that only the pop, which comes last, selects
+  // among them. The other bits are still selected by read_ptr, since they only feed the unit ring's data. In the cycle
+  // after reset the held bits hold no word, as the entries then do not either.
+  logic [HELD-1:0] ahead [4];
+  logic [HELD-1:0] head_held;
+  logic [HELD-1:0] second_held;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (push && (read_ptr + 2'(k) == write_ptr)) begin
-        ahead[k] = land_data;
+        ahead[k] = land_data[WIDTH-1 -: HELD];
       end else begin
-        ahead[k] = entry[read_ptr + 2'(k)];
+        ahead[k] = entry[read_ptr + 2'(k)][WIDTH-1 -: HELD];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    head_data <= ahead[pop_count];
-    second_data <= ahead[pop_count + 2'd1];
+    head_held <= ahead[pop_count];
+    second_held <= ahead[pop_count + 2'd1];
+  end
+
+  if (HELD < WIDTH) begin : g_split
+    logic [WIDTH-1:0] head_entry;
+    logic [WIDTH-1:0] second_entry;
+
+    assign head_entry = entry[read_ptr];
+    assign second_entry = entry[read_ptr + 2'd1];
+    assign head_data = {head_held, head_entry[WIDTH-HELD-1:0]};
+    assign second_data = {second_held, second_entry[WIDTH-HELD-1:0]};
+  end else begin : g_whole
+    assign head_data = head_held;
+    assign second_data = second_held;
   end
 
   assign head_valid = (count != 3'd0);
