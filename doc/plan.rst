@@ -194,7 +194,8 @@ Flush encoder
 Merger
 ~~~~~~
 
-The flush merger (``mbin_merge``, east strip) walks the tiles in global raster
+The flush merger (``mbin_merge``, east strip) takes the batch's screen size
+into registers of its own when it starts, and walks the tiles in global raster
 order. Row y comes from slices 2 (y mod 2) and 2 (y mod 2) + 1, which alternate
 along the row, so the merger adds two lengths a cycle, one from each slice of
 the row, to the running offset. It packs the offsets into 128-bit table beats
@@ -202,6 +203,13 @@ of eight entries and the records into data beats, as two streams for the AXI
 master. The final offset is the data region's length and goes to
 ``LAST_LENGTH`` when the batch completes. The merger knows each slice's tile
 count from the batch's screen size, so a slice without tiles costs nothing.
+
+The merger decides which records to take from registers alone. Its queue of
+record slices keeps the head and the second entry in registers, and each
+receive FIFO keeps the last flag and unit count of its head and second word in
+registers; each is loaded with the entry that the cycle's pop moves there, so
+that the pop, decided last, only selects among entries read from registers.
+These registers add no cycle.
 
 AXI write master and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,6 +234,17 @@ never waits on data that is itself held behind W. The burst decision is made
 from registered state over three cycles, which a burst of 8 or 16 beats hides.
 AWs go out in the order of their bursts on W, and ``axi_wvalid`` may lead
 ``axi_awvalid`` as the interface allows.
+
+The write data register has a skid register behind it. The queues hand a beat
+over whenever the skid register is empty, which is a registered condition, and
+a beat handed over while the write data register is full and not taken waits
+there until the next edge with ``axi_wready`` high. ``axi_wready`` therefore
+selects only between holding and loading the write data, last and valid
+registers and the skid's valid flag, and reaches no count or pointer. The skid
+adds no cycle: with the write data register free, a beat goes straight into
+it as before. Under back-pressure the queues run one beat ahead of W, so a
+burst's AW may be planned a cycle earlier than before; the order of AWs and of
+W beats is unchanged.
 
 Data beats go through a 4-beat flop FIFO in front of W. A beat bypasses the
 staging buffer (``u_data_staging``, two macros, 256 beats) whenever the

@@ -71,6 +71,10 @@ set legalize_displacement {65 65}
 # entry flag that go back to the intake, are held at the strip's west edge, level with the centre channel. Free, the
 # completion's register and the table's flag followed the intake's copies into the west strip, so that the logic in
 # front of them crossed the top (-79.9 ps and -62.6 ps at placement, runs/top_margin.rst).
+# The intake's output registers (open_event, close_event, the batch settings and flag, slice_wake) carry the names of
+# the top's nets, not the intake's, and are held with it: free, the open and close registers followed their captures
+# into the east strip, so that the intake's close logic crossed the top in front of them (-26.0 ps at placement on the
+# top of e62f958, runs/top_margin.rst, run J).
 # The primitive port's ready register and the core reset's synchronizer are held beside the west edge's pins. Free,
 # the raw reset's net drew them to the east edge with axi_bready_reg, and the intake's ready logic reached its
 # register through 280 ps of wire (-20.3 ps at placement).
@@ -103,7 +107,8 @@ proc register_anchors {block} {
       [expr {$staging_x0 - 2.0}] [expr {$middle_y + 22.0}]] \
     [list {^(u_axi_wr[./](wq_|w_beat|table_count|table_read|u_data_staging[./]fifo_(count|read))|axi_w(valid|last)_reg)} \
       [expr {$staging_x0 - 34.0}] [expr {$middle_y + 4.0}] [expr {$staging_x0 - 26.0}] [expr {$middle_y + 20.0}]] \
-    [list {^u_intake[./]} $west_x0 [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
+    [list {^(u_intake[./]|(open_(event|flag|width_m1|height_m1|awcache|awprot)|close_event|slice_wake)[^a-z])} $west_x0 \
+      [expr {$middle_y - 40.0}] $west_x1 [expr {$middle_y + 40.0}]] \
     [list {^u_merge[./]g_receive.*[./]u_len_fifo[./]} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
     [list {^(open_fire|close_fire|open_seen|open_status|slot_free|entry_ready)_reg$} $east_x0 [expr {$middle_y - 20.0}] \
