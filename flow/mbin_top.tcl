@@ -225,6 +225,56 @@ set max_block_channel 12.0
 # placement parasitics updated edit by edit, and insert_buffer then stops on the next net that the stage connects
 # (EST-0104), so each later insert_buffer of the stage estimates them again first.
 set clock_trunk 0
+
+# Keep registers off the tree's branch nets
+# The global router keeps a clock net on M4 and above only while it drives no register; a net with a register is routed
+# as a leaf, from M2 up. The builder hung single registers (the slice gates' enable registers, one context register)
+# straight on branch nets that run 110 um from the centre channel to the west strip. Routed on M2, one such net clocked
+# the intake 165 ps late at FF after global route (run J, runs/top_margin.rst). Each such register gets a leaf buffer
+# of its own at its pin, so that every branch net drives buffers and gates alone.
+proc separate_branch_registers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers < 2 || [llength $registers] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found x y
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_branch_$index -net_name clknet_branch_$index
+      puts "report: [get_full_name $pin] moved off branch net [$net getName] behind clkbuf_branch_$index"
+      incr index
+    }
+  }
+  puts "report: $index registers moved off branch nets"
+}
+
+if {!$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
+  rename clock_tree_synthesis builder_clock_tree_synthesis
+  proc clock_tree_synthesis {args} {
+    builder_clock_tree_synthesis {*}$args
+    separate_branch_registers [ord::get_db_block]
+  }
+}
 if {$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
   rename clock_tree_synthesis builder_clock_tree_synthesis
   proc clock_tree_synthesis {args} {
