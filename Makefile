@@ -26,7 +26,7 @@ SLICE_VIEWS := build/mbin_slice/mbin_slice.lef $(foreach corner,SS TT FF,build/m
 
 .PHONY: all setup slice top synth floorplan pdn place abstract cts grt route eco final slice-gds top-gds check-floorplan clean FORCE
 .PHONY: ci lock function early early-mbin_slice early-mbin_top handoff check-pins-top
-.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth prove-reset-tree prove-intake-table check-faults-assertions clock-trunk-trial check-faults-clock-trunk
+.PHONY: check-pins check-faults check-faults-floorplan four-state early-mbin_top-synth prove-reset-tree prove-intake-table prove-rx-heads check-faults-assertions clock-trunk-trial check-faults-clock-trunk
 
 all: slice top
 
@@ -469,7 +469,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -664,6 +664,11 @@ check-faults-own:
 	@! cmp -s rtl/top/mbin_reset_tree.sv $(CASES)/reset_tree_skewed.sv || { echo "check-faults-own: the skewed tree was not written"; exit 1; }
 	@! scripts/prove_reset_tree.sh $(CASES)/reset_tree_skewed.sv | tee $(CASES)/reset_tree_skewed.log
 	@grep -q 'prove_reset_tree: FAIL on' $(CASES)/reset_tree_skewed.log
+	@echo "== receive FIFO head proof on a FIFO whose head registers miss the cycle's push (must fail)"
+	@sed "s/if (push \&\& (read_ptr + 2'(k) == write_ptr)) begin/if (1'b0) begin/" rtl/top/mbin_rx_fifo.sv > $(CASES)/rx_fifo_no_bypass.sv
+	@! cmp -s rtl/top/mbin_rx_fifo.sv $(CASES)/rx_fifo_no_bypass.sv || { echo "check-faults-own: the FIFO was not changed"; exit 1; }
+	@! scripts/prove_rx_heads.sh $(CASES)/rx_fifo_no_bypass.sv | tee $(CASES)/rx_fifo_no_bypass.log
+	@grep -q 'prove_rx_heads: FAIL on' $(CASES)/rx_fifo_no_bypass.log
 	@echo "== intake proof on an intake that waits two cycles after an open (must fail)"
 	@sed "s/OPEN_ROUND_TRIP = 2'd3;/OPEN_ROUND_TRIP = 2'd2;/" rtl/top/mbin_intake.sv > $(CASES)/intake_short_wait.sv
 	@! cmp -s rtl/top/mbin_intake.sv $(CASES)/intake_short_wait.sv || { echo "check-faults-own: the intake was not changed"; exit 1; }
@@ -683,6 +688,10 @@ prove-reset-tree:
 # Proof that every batch open that reaches the east strip finds its table entry valid and its context slot free
 prove-intake-table:
 	scripts/prove_intake_table.sh
+
+# Proof that the receive FIFOs' head registers hold the entries at the read pointer
+prove-rx-heads:
+	scripts/prove_rx_heads.sh
 
 # Clock trunk trials on the placed top of a release run, the builder's tree against the trunk
 clock-trunk-trial:

@@ -5,8 +5,10 @@ Rows 1 to 9 are the findings of the review of the architecture plan, made
 before any design work. Rows 10 to 13 come from a second review, of the design
 plan. Rows 14 to 23 come from a third review, of the plan as changed for
 release 1.1, made from the requirements, the changed plan and the interface
-specification alone. Each case was worked through step by step, and the
-design carries the fix given.
+specification alone. Rows 24 to 36 come from a fourth review, of the plan as
+changed again for release 1.1 (the write data skid register and the merger's
+head registers), made the same way. Each case was worked through step by
+step, and the design carries the fix given.
 
 Bench runs are those of the top-level testbench, selected with
 ``+test=NAME``. A bench run is counted as passed when it passes in both whole
@@ -303,7 +305,124 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - ``make idle-ratio``
      - open until that run
 
+   * - 24
+     - A beat that the queues hand over while the write data register is full
+       and ``axi_wready`` low could be lost, repeated or reordered, or the
+       data and last flag could change while ``axi_wvalid`` is high.
+     - none
+     - None: the skid register fills only while the write data register is
+       full and not taken, so it always holds the younger beat, and the next
+       edge with ``axi_wready`` high moves it out first. The review found
+       the case working.
+     - ``backpressure``, ``workload``; the bench's AXI slave fails a W beat
+       that changes before ``axi_wready`` and passes each beat to the
+       scoreboard
+     - passed on the RTL of a09ea54
+   * - 25
+     - The plan named no last flag in the skid register.
+     - low
+     - The plan says that the skid holds a beat's data and last flag.
+     - ``backpressure``
+     - passed on the RTL of a09ea54
+   * - 26
+     - "Hand a beat over whenever the skid is empty" left out that the beat
+       must belong to the oldest burst whose AW is planned. Read without it,
+       a table beat could leave the table FIFO before its burst is issued,
+       and that burst would then never be issued.
+     - medium
+     - The plan states the condition. The queues hand over only beats of
+       bursts in the write queue, which holds bursts whose AW is planned,
+       oldest first, and the table FIFO's count of held beats is not changed
+       by a pop.
+     - ``backpressure``, ``table``, ``short_batches``
+     - passed on the RTL of a09ea54
+   * - 27
+     - The plan did not say whether reset clears the skid's valid flag.
+     - low
+     - Reset clears both valid flags and ``axi_wlast``; the skid's data and
+       last registers have no reset.
+     - ``core_reset``, ``both_resets``; the four-state reset simulation
+     - passed in the bench on the RTL of a09ea54; the four-state run is that
+       of the sign-off build
+   * - 28
+     - The plan gave ``axi_wready`` no budget after the change.
+     - medium
+     - The plan says where the registers behind ``axi_wready`` sit and how
+       the input reaches them. The layout runs give the slack.
+     - the top's runs (``runs/top_margin.rst``)
+     - open until a signed-off top of release 1.1
+   * - 29
+     - A skid register left full at a close could delay table beat 0.
+     - none
+     - None: with ``axi_wready`` high the skid never fills, and a full one
+       drains in one cycle, long before table beat 0 arrives.
+     - ``latency`` (``FIGURE flush_latency``)
+     - passed: 19 cycles on the RTL of a09ea54 and e62f958
+   * - 30
+     - The plan did not name the source of the merger's screen size. Taken
+       from ``SCREEN`` or the intake's copy, a size written during a flush
+       would change the merge.
+     - medium
+     - The merger copies the size of the batch context's merge slot, which
+       was written when the batch opened and stays until it completes.
+     - ``screens``; an RTL assertion checks the copy against the slot while
+       the merge runs, seen failing on a merger that never takes the width
+       (``make check-faults-assertions``)
+     - passed on the RTL of e62f958
+   * - 31
+     - The plan did not define the merger's start, so a batch's first pair
+       could be summed with the previous batch's width.
+     - medium
+     - The merger starts when idle with an unmerged batch in the merge slot,
+       takes the size on that edge and walks from the next cycle.
+     - ``short_batches``, ``screens``
+     - passed on the RTL of e62f958
+   * - 32
+     - "Loaded with the entry that the pop moves there" read as if the head
+       registers missed a word pushed in the same cycle, which would leave a
+       stale head after a push into an empty FIFO or a push with a pop.
+     - high as written
+     - The plan says that the registers are loaded from the entries after
+       the cycle's pushes, with a pushed word taken from the push. The RTL
+       did so from a09ea54 on.
+     - ``make prove-rx-heads`` proves the receive FIFOs' head registers
+       equal to their entries in every cycle (induction length 2, 12 cycles
+       from reset), and fails on a FIFO without the push bypass (``make
+       check-faults-own``); RTL assertions check the order queue's and the
+       FIFOs' heads in every bench run, seen failing on a head that ignores
+       the pop (``make check-faults-assertions``)
+     - passed for the FIFOs by proof; the order queue is checked by the
+       bench's assertions only
+   * - 33
+     - A FIFO's room taken from a count that includes the cycle's pop would
+       bring the pop back into a long path.
+     - low
+     - None in this change: the receive FIFOs' ready is registered from the
+       next count, as before.
+     - ``backpressure``
+     - passed on the RTL of e62f958
+   * - 34
+     - "Each receive FIFO keeps the last flag" was ambiguous, since the
+       length FIFOs carry no last flag.
+     - low
+     - The plan names the data FIFOs' flags and the length FIFOs' whole
+       lengths.
+     - ``latency``
+     - passed: 19 cycles on the RTL of e62f958
+   * - 35
+     - The merge rate after the changes.
+     - none
+     - None: the transposer, not the merger, bounds the workload's rate.
+     - ``workload`` (``FIGURE merge_rate``)
+     - passed: 3.573 on the RTL of e62f958
+   * - 36
+     - The plan's size and rate figures predate the changes.
+     - low
+     - The plan's figures are those of the release 1.1 build.
+     - sign-off's ``size`` check and ``make cell-accounting``
+     - open until the release 1.1 build
+
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
-check-pins`` run it. Rows 18, 19 and 23 are open.
+check-pins`` run it. Rows 18, 19, 23, 28 and 36 are open.

@@ -194,9 +194,12 @@ Flush encoder
 Merger
 ~~~~~~
 
-The flush merger (``mbin_merge``, east strip) takes the batch's screen size
-into registers of its own when it starts, and walks the tiles in global raster
-order. Row y comes from slices 2 (y mod 2) and 2 (y mod 2) + 1, which alternate
+The flush merger (``mbin_merge``, east strip) starts when it is idle and the
+batch context's merge slot holds an allocated batch that is not yet merged. On
+that edge it takes the slot's screen size into registers of its own, and it
+walks the tiles in global raster order from the next cycle. The slot's size was
+written when the batch opened and stays until the batch completes, so the copy
+equals it for the whole merge. Row y comes from slices 2 (y mod 2) and 2 (y mod 2) + 1, which alternate
 along the row, so the merger adds two lengths a cycle, one from each slice of
 the row, to the running offset. It packs the offsets into 128-bit table beats
 of eight entries and the records into data beats, as two streams for the AXI
@@ -205,11 +208,14 @@ master. The final offset is the data region's length and goes to
 count from the batch's screen size, so a slice without tiles costs nothing.
 
 The merger decides which records to take from registers alone. Its queue of
-record slices keeps the head and the second entry in registers, and each
-receive FIFO keeps the last flag and unit count of its head and second word in
-registers; each is loaded with the entry that the cycle's pop moves there, so
-that the pop, decided last, only selects among entries read from registers.
-These registers add no cycle.
+record slices keeps the head and the second entry in registers, each receive
+data FIFO keeps the last flag and unit count of its head and second word in
+registers, and each receive length FIFO keeps its head and second length in
+registers. Each of these registers is loaded from the entries as they stand
+after the cycle's pushes, with a word pushed in that cycle taken from the push,
+at the place that the cycle's pop moves it to. The pop, decided last, only
+selects among them. They hold the same values as the entries whenever the queue
+holds those entries, and they add no cycle.
 
 AXI write master and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,16 +241,21 @@ from registered state over three cycles, which a burst of 8 or 16 beats hides.
 AWs go out in the order of their bursts on W, and ``axi_wvalid`` may lead
 ``axi_awvalid`` as the interface allows.
 
-The write data register has a skid register behind it. The queues hand a beat
-over whenever the skid register is empty, which is a registered condition, and
-a beat handed over while the write data register is full and not taken waits
-there until the next edge with ``axi_wready`` high. ``axi_wready`` therefore
-selects only between holding and loading the write data, last and valid
-registers and the skid's valid flag, and reaches no count or pointer. The skid
-adds no cycle: with the write data register free, a beat goes straight into
-it as before. Under back-pressure the queues run one beat ahead of W, so a
-burst's AW may be planned a cycle earlier than before; the order of AWs and of
-W beats is unchanged.
+The write data register has a skid register behind it, which holds a beat's
+data and last flag. The queues hand over the next beat of the oldest burst
+whose AW is planned, in W order, whenever the skid register is empty, which is
+a registered condition. A beat handed over while the write data register is
+full and not taken waits in the skid register, and the next edge with
+``axi_wready`` high moves it out first. ``axi_wready`` therefore selects only
+between holding and loading the write data, last and valid registers and the
+skid's valid flag, and reaches no count or pointer. Reset clears both valid
+flags and ``axi_wlast``. The skid adds no cycle: with the write data register
+free, a beat goes straight into it as before. Under back-pressure the queues
+run one beat ahead of W, so a burst's AW may be planned a cycle earlier than
+before; the order of AWs and of W beats is unchanged. The write data, skid and
+write queue registers sit in a band beside the staging macros, about 60 um
+from the AXI pins, and ``axi_wready`` reaches them through its 550 ps input
+budget with a buffer tree and one select.
 
 Data beats go through a 4-beat flop FIFO in front of W. A beat bypasses the
 staging buffer (``u_data_staging``, two macros, 256 beats) whenever the
