@@ -217,6 +217,136 @@ clocks late on purpose. Taking ``axi_wready`` into a register of its own
 ahead of the counts, or counting from a registered copy, is the RTL change
 that they call for. The cause of the spread between runs was not traced.
 
+Second round of release 1.1
+---------------------------
+
+Runs I to K were built the same way as F to H, at 8 threads, with the slice
+of c36add8 copied in. Each change below names the run whose reports called
+for it.
+
+.. list-table:: Changes of the second round
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Cause, from the reports
+   * - a09ea54
+     - The write data register gets a skid register, so that the queues hand
+       over a beat on a registered condition and ``axi_wready`` only selects
+       the output registers.
+     - Run H, global route: ``axi_wready`` through the write queue's and the
+       table FIFO's counts, -27.4 ps.
+   * - a09ea54
+     - The intake forms both outcomes of ``ready_held`` from registers, and
+       ``prim_valid`` selects between them.
+     - Run H, global route: ``prim_valid`` through the room sum, -17.5 ps.
+   * - a09ea54
+     - The merger's record order queue keeps its head and second slot in
+       registers.
+     - Run H, global route: 154 unit ring endpoints behind the 16-way select
+       from ``order_read``, -9.7 ps.
+   * - e62f958
+     - The receive FIFOs keep their head words' flags in registers, the
+       merger copies the batch size at start, and the done count's
+       increment is a kept net.
+     - Run I: the FIFOs' read pointers through the head select into
+       ``units_in`` (-8.9 ps after the clock tree), the context's merge slot
+       through the size select into the walk (-0.4 ps), and the completion
+       through a 32-bit ripple carry into ``done_next`` (-9.4 ps at
+       placement).
+   * - f3a4590
+     - The intake's output registers are held in the west strip with the
+       intake.
+     - Run J, placement: ``u_intake.batch_open_reg`` to ``close_event_reg``
+       in the east strip, -26.0 ps.
+   * - d514378
+     - Registers that the builder hangs on a branch net of the clock tree get
+       a leaf buffer of their own.
+     - Run J, global route: the intake clocked 190 ps late at FF, and
+       ``prim_valid`` 37.9 ps short of hold after repair (below).
+
+.. list-table:: Setup at SS by stage, in ps, flow's own figures
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Placement
+     - Clock tree
+     - Global route, before and after repair
+     - Routed
+     - ECO repair, then after its reroute
+     - Hold at FF after global route
+   * - H
+     - 16348b2
+     - -23.5
+     - -47.7
+     - -27.4 after repair
+     - stopped
+     - stopped
+     - not read
+   * - I
+     - a09ea54
+     - -9.4
+     - -8.9
+     - -71.5, +0.4
+     - -1.7
+     - +40.1, -1.0; round 2 repaired +34.8, then stopped
+     - +15.4
+   * - J
+     - e62f958
+     - -26.0
+     - -0.9
+     - -69.4, -14.5
+     - stopped
+     - stopped
+     - -37.9
+   * - K
+     - d514378
+     - -9.3
+     - -1.5
+     - -43.1, -0.6
+     - +2.2
+     - +40.1, then stopped to leave memory to the clean builds
+     - +22.3
+
+Synthesis gave 27,595 cells on a09ea54 and 28,115 on e62f958, against 27,226
+on c36add8. A first form of e62f958 that held whole head words in the receive
+FIFOs gave 34,961 and was replaced before it was placed.
+
+The clock tree's branch nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run J's global route left the intake's paths from ``prim_valid`` 37.9 ps
+short of hold at FF, and its repair did not mend them. The capture registers
+were clocked 452.8 ps after the edge at FF, against a mean of 288 ps:
+
+::
+
+   245.2 ^ clkbuf_2_1_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   450.2 ^ clkbuf_leaf_9_core_clk_regs/Y (BUFx8_ASAP7_75t_L)   204.9 ps, of which 190 ps wire
+   452.8 ^ prim_ready_reg/CLK (DFFASRHQNx1_ASAP7_75t_L)
+
+The branch net ``clknet_2_1_0_core_clk_regs`` runs from the centre channel at
+x = 122 um to 14 leaf buffers in the west strip, and its global route lay
+on M2 for 77.5 um along the channel (228.6 um on M1 to M3 in all, 9.7 um on
+M4 and above), although the flow sets the clock layers to M4 to M7. The
+global router holds a clock net to those layers only while it drives no
+register. The builder had hung the enable register of slice 2's gate on
+that net, so it was routed as a leaf. Each of the four tops whose clock tree
+databases were read had such a net: ``clknet_2_0_0_core_clk_regs`` carried one or both gate enable
+registers in runs C, H, I and J, and in J ``clknet_2_3_0_core_clk_regs``
+carried a batch context register as well. This is a likely cause of the
+spread between runs that were otherwise alike (C, F, G and H), which was not
+traced before, since the routed wires of such a net decide the latency of a
+whole strip.
+
+Since d514378 the clock tree stage gives each such register a leaf buffer of
+its own (``separate_branch_registers`` in ``flow/mbin_top.tcl``). On run J's
+clock tree database the global route then put the same net on M4 and above
+(225.1 um, against 27.4 um on M1 to M3 for pin access). Run K moved one
+register, the enable register of slice 0's gate, and read +22.3 ps of hold
+at FF after global route.
+
 Clock spread of release 1.1
 ---------------------------
 
