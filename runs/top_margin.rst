@@ -338,7 +338,9 @@ registers in runs C, H, I and J, and in J ``clknet_2_3_0_core_clk_regs``
 carried a batch context register as well. This is a likely cause of the
 spread between runs that were otherwise alike (C, F, G and H), which was not
 traced before, since the routed wires of such a net decide the latency of a
-whole strip.
+whole strip. The global routes of C and H bear it out for that net: C, the
+best of them, had 87.2 um of it on M1 to M3 and 86.6 um on M4 and above, and
+H had 169.3 um on M1 to M3 and 5.7 um above.
 
 Since d514378 the clock tree stage gives each such register a leaf buffer of
 its own (``separate_branch_registers`` in ``flow/mbin_top.tcl``). On run J's
