@@ -251,6 +251,40 @@ if {$step eq "round"} {
   }
   puts "report: [detailed_route_num_drvs] router violations left after ECO round $round,\
     detailed route [expr {[clock seconds] - $start}] s in $attempt attempts"
+
+  # Route the nets at any violation left again from their guides
+  # On the top of release 1.0.1 the route held at 202 violations from its fourth iteration to its 64th, 179 of them at
+  # the staging macros (runs/eco_wires.rst). Each pass takes the wires off every signal net that the router's report
+  # names at a violation and routes again; the kept wires elsewhere stay.
+  for {set pass 1} {$pass <= 3 && [detailed_route_num_drvs] > 0} {incr pass} {
+    set handle [open $build_dir/eco_drc.rpt r]
+    set report [read $handle]
+    close $handle
+    set named [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]]
+    set cleared 0
+    foreach entry $named {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      set index [lsearch -exact $ruled $net]
+      if {$index >= 0} {
+        $net setNonDefaultRule [lindex $ruled [expr {$index + 1}]]
+        set ruled [lreplace $ruled $index [expr {$index + 1}]]
+      }
+      dict set changed [$net getName] 1
+    }
+    if {$cleared == 0} {
+      flow_error "[detailed_route_num_drvs] router violations left on nets that carry no wire to take off"
+    }
+    puts "report: violation pass $pass, wires taken off $cleared nets named at [detailed_route_num_drvs] violations"
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "report: [detailed_route_num_drvs] router violations left after violation pass $pass"
+  }
   foreach {net rule} $ruled {
     $net setNonDefaultRule $rule
   }
