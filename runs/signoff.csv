@@ -19,25 +19,24 @@ mbin_slice,setup_slack_ns,0.035296
 mbin_slice,synth_cells,24079
 mbin_slice,timed_endpoints,17534
 mbin_slice,wire_length_um,157552
-mbin_top,bench_dense_beat_rate,0.962
-mbin_top,bench_dense_merge_rate,2.77
-mbin_top,bench_flush_latency,18
-mbin_top,bench_idle_end_ns,14444
-mbin_top,bench_idle_start_ns,12444
-mbin_top,bench_merge_rate,3.576
-mbin_top,bench_workload_end_ns,12244
+mbin_top,bench_dense_beat_rate,0.937
+mbin_top,bench_dense_merge_rate,2.71
+mbin_top,bench_flush_latency,19
+mbin_top,bench_idle_end_ns,14454
+mbin_top,bench_idle_start_ns,12454
+mbin_top,bench_merge_rate,3.573
+mbin_top,bench_workload_end_ns,12254
 mbin_top,bench_workload_start_ns,791
-mbin_top,cell_area_um2,4714.73
+mbin_top,cell_area_um2,5083.35
 mbin_top,core_area_um2,84255.8
 mbin_top,die_area_um2,86939.5
-mbin_top,excepted_endpoints,324
-mbin_top,exceptions,11
-mbin_top,hold_slack_ns,0.021055
+mbin_top,excepted_endpoints,308
+mbin_top,exceptions,9
+mbin_top,hold_slack_ns,0.016139
 mbin_top,max_delays_ns,11
-mbin_top,multicycles,3
 mbin_top,period_ns,1
-mbin_top,power_mw,171.933
-mbin_top,setup_slack_ns,0.006424
-mbin_top,synth_cells,26594
-mbin_top,timed_endpoints,19958
-mbin_top,wire_length_um,291912
+mbin_top,power_mw,172.969
+mbin_top,setup_slack_ns,0.028844
+mbin_top,synth_cells,28115
+mbin_top,timed_endpoints,22138
+mbin_top,wire_length_um,314286

@@ -308,6 +308,25 @@ for it.
      - +2.2
      - +40.1, then stopped to leave memory to the clean builds
      - +22.3
+   * - clean builds 1 and 2
+     - d514378
+     - -9.3
+     - -1.5
+     - -43.1, -0.6
+     - +2.2
+     - round 1 +40.1, +21.6 (rejected: one slew violation); round 2 +33.4,
+       +28.5 (kept)
+     - +22.3
+
+Two clean builds of d514378 (``make -j2 slice-gds top-gds THREADS=8`` from
+fresh clones with an empty ``build/``) ran side by side and read the same
+figures at every stage; their first ECO rounds, which route every signal net
+again on 8 threads, came out alike to the tenth of a picosecond. Run K is the
+same commit built with the slice of c36add8 copied in, and read the same
+figures up to its ECO. The first ECO round gave back 18.5 ps in its reroute
+and left one pin over the slew limit, so the ECO ran its second round, which
+gave back 4.9 ps. The routed top has 35,183 cells, 24.7% LVT, 70.8% RVT and
+4.5% SLVT, at 16.6% utilization.
 
 Synthesis gave 27,595 cells on a09ea54 and 28,115 on e62f958, against 27,226
 on c36add8. A first form of e62f958 that held whole head words in the receive
@@ -377,6 +396,15 @@ Clock spread of release 1.1
      - 464.7 (458.6 to 469.4)
      - 442.6 (418.2 to 476.3)
      - 213.3
+   * - clean build 1 of d514378, builder's tree with the branch registers moved
+     - 506.1 (484.9 to 521.1)
+     - 483.3 (445.7 to 521.3)
+     - 235.7
+
+In the clean build the intake is clocked 22.3 ps after the east strip's
+mean (505.6 against 483.3 ps), and the east strip's mean includes the 131
+registers behind ``axi_wready`` that the flow clocks up to 40 ps late on
+purpose.
 
 The trunk of B balanced the strips to 8 ps at the clock tree stage, on
 placement wires, but the routed top reads the west strip 25.5 ps after the
