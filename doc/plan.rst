@@ -946,6 +946,11 @@ about half.
      - 33,096
      - 30,000
 
+Release 1.1 adds registers at the top: the crossings between the strips, the
+write data skid register and the merger's head registers. Its synthesized top
+has 28,115 cells and its routed top 35,183 (clean builds of d514378); the
+slice is unchanged.
+
 The slice lands close to its estimate. The top is nearly twice its estimate
 because about 3,400 bits of queues and packing registers are built from flops,
 each with its write enable and read multiplexer: the merger's four receive data

@@ -404,6 +404,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,071
      - 34,191
      - top_margin.rst
+   * - release 1.1, clean builds 1 and 2 of d514378: skid and head registers, branch registers off the clock trunk
+     - top
+     - sign-off: FAIL on one M4 spacing between a VDD via landing and ``_01916_`` (routing and drc); 27 checks pass
+     - +28.5 (ECO round 2; routed +2.2; sign-off +28.8)
+     - 0
+     - +16.1 (sign-off)
+     - 0
+     - 1 (sign-off's routing check and DRC; the router counted 0)
+     - 5,083
+     - 35,183
+     - top_margin.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -332,6 +332,71 @@ Synthesis gave 27,595 cells on a09ea54 and 28,115 on e62f958, against 27,226
 on c36add8. A first form of e62f958 that held whole head words in the receive
 FIFOs gave 34,961 and was replaced before it was placed.
 
+Sign-off of the clean builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In clean build 1 the slice read ``SIGNOFF PASS`` (29 checks, its record
+passed). The top's run, made with ``--record``, passed 27 checks and failed
+two on one place:
+
+::
+
+   FAIL  routing      5 of 7 items passed
+           fail rules/Metal_Spacing/M4: 1 ... VDD and _01916_ at 326.601 97.485 um
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (326.60, 97.49) in mbin_top
+   SIGNOFF FAIL mbin_top (not signed off): 27 passed; failed: routing, drc
+
+The wire of ``_01916_`` passes a VDD via landing under an M5 strap beside
+the staging macros. The ECO's router had counted no violation after either
+round. A fresh ``drt::check_drc`` on the final database marks the same place,
+the only one of its 416 markers that involves a supply net. Routing that net
+again in the final stage, with the other nets' non-default rules lifted, was
+tried on a copy: the router's first pass over the whole top, read anew,
+found 59 violations on M1 and M2 elsewhere and held at 45 from its second
+pass, at 37 GB of memory, so the trial was stopped and the flow was not
+changed. Clean build 2 reads the same figures as build 1 up to the final
+database; its sign-off run is in ``runs/release_1_1.rst``.
+
+.. list-table:: Sign-off figures of clean build 1, mbin_top
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Clean build 1 of d514378
+   * - setup at SS
+     - +0.5 ps
+     - +28.8 ps
+   * - hold (worst corner)
+     - +20.4 ps
+     - +16.1 ps (FF)
+   * - synthesized cells
+     - 26,594
+     - 28,115
+   * - cell area with taps
+     - 4,714.7 um2
+     - 5,083.4 um2
+   * - wire length
+     - 291,912 um
+     - 314,286 um
+   * - power (workload)
+     - 171.9 mW
+     - 173.0 mW
+
+The worst setup paths after sign-off now start at ``axi_wready``: it reaches
+``axi_wdata[62]_reg`` through a 130 ps hold cell, which hold repair put
+there because the flow clocks the registers behind ``axi_wready`` up to 40
+ps after the mean (``late_port_registers`` in ``flow/mbin_top.tcl``). With the
+skid register, the paths from ``axi_wready`` no longer need that skew; taking
+it out is the next change that the reports call for, and was not made.
+
+::
+
+   1.0385 ^ axi_wready (in)
+   1.2895 v hold9203/Y (HB4xp67_ASAP7_75t_R)     130.0 ps
+   1.3728 v axi_wdata[62]_reg/D
+           +0.0288 slack (MET)
+
 The clock tree's branch nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -417,15 +482,17 @@ the strips' offset no longer decides the top's worst paths.
 Not done
 --------
 
-* No top of release 1.1 has been signed off. Run B failed sign-off only on
-  the clock slew at TT (93.4 ps at the enable register of slice 3's gate,
-  which the placer had put 120 um from its gate) and on the records of
-  figures that a release run writes anew; b034979 holds the enable
-  registers beside their gates and hangs them on the trunk, and run D of it
-  was stopped after global route to make way for F and G.
-* The clock tree does not keep the strips within 20 ps after routing, and
-  the ECO's reroute gave back 15.8 ps (C) and 26.6 ps (B), against the
-  15 ps that release 1.1 allows.
-* The ECO still routes every signal net again: the wire-keeping ECO left
-  202 router violations on the top (``runs/eco_wires.rst``).
-* Two clean builds were not made.
+* No top of release 1.1 is signed off. Both clean builds of d514378 fail
+  sign-off on one M4 spacing at the staging macros (above), which the router
+  did not count; every other check passes.
+* The ECO's first round gave back 18.5 ps and left one pin over its slew
+  limit, so the top closed in a second round (+28.5 ps, 4.9 ps given back),
+  against release 1.1's one round with at most 15 ps given back.
+* The strips are 22.3 ps apart after routing (intake against the east
+  strip's mean), against about 20 ps.
+* The ECO still routes every signal net again. ``flow/eco_keep.tcl`` now
+  routes the nets at its violations again from their guides; its trial on
+  run K's routed top was stopped twice to leave memory to the clean builds,
+  so that change is untried.
+* The registers behind ``axi_wready`` are still clocked late on purpose,
+  which costs the worst path a 130 ps hold cell.

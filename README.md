@@ -24,11 +24,17 @@ from that run unless its row names another.
 
 The commits from 34572b2 on carry release 1.1, which is not signed off. They
 change the top's RTL, constraints and flow; the slice's RTL, flow and layout
-are those of 1.0.1. With the RTL of c36add8 the slice passes sign-off
-(`SIGNOFF PASS`, 28 checks, run with `--record`, which wrote the bench's
-new figures into `runs/signoff.csv`), and no top built from it has been
-signed off. The tops
-built on the way are in `runs/top_margin.rst`, Release 1.1 runs.
+are those of 1.0.1. Two clean builds of d514378 (`make -j2 slice-gds top-gds
+THREADS=8` in fresh clones with `build/` empty, side by side) came out alike
+at every stage (`runs/release_1_1.rst`). In build 1 the slice reads `SIGNOFF
+PASS` (29 checks), and the top passes 27 checks, setup +28.8 ps and hold
++16.1 ps at sign-off, but fails `routing` and `drc` on one M4 spacing between
+a VDD via landing and a signal wire that the router did not count
+(`runs/top_margin.rst`, Sign-off of the clean builds). The top's rows of
+`runs/signoff.csv` come from that run (commit 794573f). The tops built on the
+way are in `runs/top_margin.rst`.
+
+The figures below are those of release 1.0.1:
 
 - `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
   and `signoff run --release` passes.
@@ -54,21 +60,31 @@ Done for release 1.1, not yet in a signed-off top:
   and the merger's receive FIFOs land each word in a register. The intake
   keeps its own count of free context slots and waits out the round trip of
   an open. The added cycles are in `doc/plan.rst`, Intake and broadcast.
+- The write data register has a skid register, so `axi_wready` reaches no
+  count or pointer; the intake's ready takes `prim_valid` only at its last
+  select; the merger's order queue and receive FIFOs keep their head entries'
+  flags in registers, and the merger copies the batch size at start. None of
+  these adds a cycle (`doc/plan.rst`, AXI write master and staging, Merger).
+- Registers that the clock tree builder hangs on a branch net get a leaf
+  buffer of their own, so that the global router keeps the branches on M4
+  and above. A branch routed on M2 had clocked the intake 190 ps late at FF.
 - The core reset leaves through one register for each region
   (`mbin_reset_tree`); `make prove-reset-tree` proves the same-edge release,
   and the multicycle path to the slice gates and its proof are gone.
 - `make prove-intake-table` proves that every open reaches a valid table
-  entry and a free context slot, and the table and the context assert both
-  in every bench run (`make check-faults-assertions`).
+  entry and a free context slot, and `make prove-rx-heads` that the receive
+  FIFOs' head registers hold the entries at the read pointer. RTL assertions
+  check the table, the context, the order queue's head and the merger's size
+  copy in every bench run (`make check-faults-assertions`).
 - The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
-  dense merge rate 2.71 (bench at c36add8).
-- The placed top reads -7.5 to -23.5 ps at SS in every run since 283e5af,
-  against -97.7 ps in 1.0.1; global route -3.3 to -27.4 ps.
+  dense merge rate 2.71 (bench of the clean builds).
+- Setup at SS by stage in the clean builds: placement -9.3 ps, clock tree
+  -1.5 ps, global route -0.6 ps after repair, routed +2.2 ps, signed off
+  +28.8 ps (1.0.1: -97.7, -92.1, -36.8, -30.7 and +0.5 ps).
 - A trunk clock tree along the centre channel (`flow/clock_trunk.tcl`,
-  `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`.
-  It is off: its routed tops balanced the strips no better than the
-  builder's tree and closed with less setup.
-- The design review has rows 14 to 23 from a review of the changed plan.
+  `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`,
+  is off: its routed tops balanced the strips no better than the builder's.
+- The design review has rows 14 to 36 from two reviews of the changed plan.
 
 Closed since release 1.0 (9af8dfa):
 - One abstract per level, written by the views stage with the top's M8 and
@@ -113,36 +129,32 @@ Closed since release 1.0 (9af8dfa):
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
 Open items and known weaknesses (`signoff/pending` is empty):
-- Release 1.1 is not signed off at the top. Of its tops, run B (f4cd0ab,
-  trunk) failed sign-off only on a clock slew at TT, at one gate enable
-  register, and on the record of figures; the fix (b034979) is in the flow,
-  but the top built with it (run F, c36add8) missed setup by about 20 ps
-  after routing on paths from `axi_wready` and `prim_valid`, and the same
-  commit with the builder's tree (run G) left a 33 ps hold miss at global
-  route; G's ECO was then killed by the kernel when memory ran out. Run C
-  (1a281e2, builder's tree) passed 28 of the top's sign-off checks, setup
-  +19.5 ps, hold +15.4 ps, port skew 29.7 ps, and failed only the slice
-  level (its slice run in that build failed on the assertions fixed in
-  c36add8) and the record of figures. Run H, with C's flow at 16348b2, read
-  -27.4 ps at global route and was stopped during routing. Runs differ by up
-  to 45 ps at the clock tree stage for changes that touch no critical logic,
-  and that spread was not traced; the worst paths of F, G and H all start at
-  `axi_wready` and run through the write queue's counts
+- Release 1.1 is not signed off at the top. Both clean builds of d514378
+  fail sign-off's `routing` and `drc` on one M4 spacing between a VDD via
+  landing and the signal net `_01916_` beside the staging macros; the ECO's
+  router counted no violation. Routing that net again in the final stage was
+  tried and stopped: the router's first pass over the whole top, read anew,
+  found 59 other violations on M1 and M2 and held at 45
   (`runs/top_margin.rst`).
-- Release 1.1's other targets are not all met in any run: routed before the
-  ECO at 0 ps or better (only run C, +4.0 ps), signed off at +20 ps (best
-  flow figure +19.5 ps), an ECO giveback of at most 15 ps (C 15.8 ps, B
-  26.6 ps), and the strips within 20 ps after routing (22 to 26 ps with
-  either tree). No clean build of release 1.1 has been made.
+- Release 1.1's other targets not met: the ECO's first round gave back
+  18.5 ps and left one pin over its slew limit, so the top closed in a second
+  round (target: one round, at most 15 ps given back); the intake is clocked
+  22.3 ps after the east strip's mean (target: about 20 ps).
+- The registers behind `axi_wready` are still clocked up to 40 ps late on
+  purpose, which put a 130 ps hold cell on the top's worst setup path at
+  sign-off (+28.8 ps); with the skid register that skew is no longer needed.
 - The ECO routes every signal net again. `flow/eco_keep.tcl` keeps the
   unchanged nets' wires and works on the slice, but left 202 router
-  violations by the staging macros on the top (`runs/eco_wires.rst`); the
-  flow does not use it. The comment in `flow/eco.tcl` that blames the
-  router is wrong; the file is left as signed off, since it is an input of
-  the slice's stages.
-- Rows 18, 19 and 23 of the design review are open: no bench run checks the
-  `STATUS` flags around a close or the `prim_ready` bounds, because the
-  bench is locked as it stood at 1.0.
+  violations by the staging macros on the top of 1.0.1
+  (`runs/eco_wires.rst`); its new pass that routes the nets at violations
+  again is untried, and the flow does not use it. The comment in
+  `flow/eco.tcl` that blames the router is wrong; the file is left as signed
+  off, since it is an input of the slice's stages.
+- Rows 18, 19, 23, 28 and 36 of the design review are open: no bench run
+  checks the `STATUS` flags around a close or the `prim_ready` bounds,
+  because the bench is locked as it stood at 1.0, and rows 28 and 36 wait
+  for a signed-off top. The merger's order-queue head and size copy are
+  checked by bench assertions only, not proven.
 - The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
   reads the earliest change too late, up to 119.9 ps at the top's
