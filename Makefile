@@ -108,7 +108,10 @@ $(SLICE_VIEWS): build/mbin_slice/abstract.done ;
 
 # Clock tree, routing, fill and GDS of one level
 # The timing ECO repairs on the extracted routed wires and routes every signal net again; fill reads its database.
-# $(1) level, $(2) SDC file, $(3) views from other levels, $(4) environment, $(5) layouts merged into the GDS
+# $(1) level, $(2) SDC file, $(3) views from other levels, $(4) environment, $(5) layouts merged into the GDS, $(6) ECO script
+# The top's ECO keeps the wires of the nets that it does not change (flow/eco_keep.tcl, runs/eco_wires.rst): routing
+# every signal net again gave back 18.5 ps and left a pin over its slew limit and, after a second round, one spacing
+# fault that the router did not count (runs/top_margin.rst). The slice keeps the ECO that it was signed off with.
 ROUTE_TIMEOUT ?= 3h
 
 define layout_rules
@@ -131,11 +134,11 @@ build/$(1)/route.sha: build/$(1)/grt.odb flow/route.tcl $(FLOW_COMMON) flow/$(1)
 build/$(1)/route.odb: build/$(1)/route.sha
 	$$(call run_stage,$(1),route,env LEVEL=$(1) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco.sha: build/$(1)/route.odb $(2) $(3) flow/eco.tcl flow/electrical.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+build/$(1)/eco.sha: build/$(1)/route.odb $(2) $(3) $(6) flow/electrical.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(4)" $$(filter-out FORCE,$$^)
 
 build/$(1)/eco.odb: build/$(1)/eco.sha
-	$$(call run_stage,$(1),eco,env LEVEL=$(1) SDC_FILE=$(2) $(4) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/eco.tcl)
+	$$(call run_stage,$(1),eco,env LEVEL=$(1) SDC_FILE=$(2) $(4) timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) $(6))
 
 build/$(1)/final.sha: build/$(1)/eco.odb $(2) $(3) flow/final.tcl flow/electrical.tcl flow/timing.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(4)" $$(filter-out FORCE,$$^)
@@ -153,8 +156,8 @@ endef
 
 SLICE_FINAL_VIEWS := build/mbin_slice/views/mbin_slice.lef $(foreach corner,SS TT FF,build/mbin_slice/views/mbin_slice_$(corner).lib)
 
-$(eval $(call layout_rules,mbin_slice,$(SLICE_SDC),,,))
-$(eval $(call layout_rules,mbin_top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),SLICE_VIEWS=build/mbin_slice/views,build/mbin_slice/views/mbin_slice.lef build/mbin_slice/final.gds))
+$(eval $(call layout_rules,mbin_slice,$(SLICE_SDC),,,,flow/eco.tcl))
+$(eval $(call layout_rules,mbin_top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),SLICE_VIEWS=build/mbin_slice/views,build/mbin_slice/views/mbin_slice.lef build/mbin_slice/final.gds,flow/eco_keep.tcl))
 
 # The top's clock trunk, which flow/mbin_top.tcl builds in place of the builder's whole tree
 build/mbin_top/cts.sha: flow/clock_trunk.tcl
