@@ -141,6 +141,40 @@ if {$step eq "round"} {
   # The hold cells are freed here only, because the kit's dont-use list bars them with every other xp67 cell.
   set port_skew_tolerance [expr {[info exists port_register_tolerance] ? $port_register_tolerance : 20.0}]
   align_port_registers core_clk $slow_corner $port_skew_tolerance BUFx4_ASAP7_75t_$primary_tag 3
+
+  # Give each register far from its leaf buffer a clock buffer at its pin
+  # The builder hung slice 2's gate enable register, in the centre channel, on a leaf buffer in the west strip 77 um
+  # away. Kept on the routed leaf wire, its clock pin read 61.6 ps of slew at TT against sign-off's 60 ps (clean build 1
+  # of 34287b0, runs/release_1_1.rst). Leaf nets may run on M2, so a long one is slow.
+  set dbu [$block getDbUnitsPerMicron]
+  set far_sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|INV|ICG|HB)} [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > 40.0} {
+        lappend far_sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+      }
+    }
+  }
+  set far_index 0
+  foreach sink $far_sinks {
+    lassign $sink pin_name x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_tag -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_far_$far_index -net_name clknet_far_$far_index
+    puts "report: $pin_name more than 40 um from its leaf buffer, clocked through clkbuf_far_$far_index"
+    incr far_index
+  }
+  puts "report: $far_index registers given a clock buffer at their pin"
+
   unset_dont_use $hold_cells
   repair_design_level
   repair_around_routes -setup -setup_margin $eco_setup_margin -repair_tns 100

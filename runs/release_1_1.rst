@@ -1,0 +1,61 @@
+Release 1.1 builds
+==================
+
+Release 1.1 changes the top's RTL, constraints, clock tree stage and ECO for
+setup margin (``runs/top_margin.rst``). The slice's RTL, flow and layout are
+those of release 1.0.1.
+
+Clean builds of d514378
+-----------------------
+
+Two clones of d514378 with empty ``build/`` folders ran side by side on this
+machine, each with ``make -j2 slice-gds top-gds THREADS=8`` (build 1 in
+6,524 s, build 2 in 6,359 s, started 21 minutes apart). Both read the same
+figures at every stage that reported them, down to the ECO's rounds:
+
+.. list-table:: Top, flow's own setup at SS in ps, both builds
+   :header-rows: 1
+
+   * - Stage
+     - Build 1
+     - Build 2
+   * - placement
+     - -9.3
+     - -9.3
+   * - clock tree
+     - -1.5
+     - -1.5
+   * - global route, after repair
+     - -0.6
+     - -0.6
+   * - routed
+     - +2.2
+     - +2.2
+   * - ECO round 1, repaired and after its reroute
+     - +40.1, +21.6
+     - +40.1, +21.6
+   * - ECO round 2, repaired and after its reroute
+     - +33.4, +28.5
+     - +33.4, +28.5
+
+The first ECO round left one pin over its slew limit, so the ECO kept its
+second round. Both slices read ``SIGNOFF PASS`` (29 checks, record 22 of
+22). Both tops failed sign-off's ``routing`` check on the same M4 spacing
+between a VDD via landing and the signal net ``_01916_`` at (326.601,
+97.485) um, which the ECO's router had not counted, and build 1's ``drc``
+check on the same place; every other check of build 1 passed, setup +28.8 ps
+and hold +16.1 ps. Build 2's top run was stopped after its ``routing``
+check, once the cause was known. Build 1's top run wrote the top's rows of
+``runs/signoff.csv`` (commit 794573f).
+
+The ECO that keeps the wires
+----------------------------
+
+On run K's routed top, which is the routed database of both clean builds,
+``flow/eco_keep.tcl`` ran on 4 threads. It made the same repair as the
+flow's ECO (+40.1 ps at SS, 577 nets changed), took the wires off 406
+changed nets and kept them on 35,260, and routed clean in one attempt (957 s
+of detailed route). After its one round the top read +22.7 ps at SS, +16.4
+ps of hold at FF and no electrical violation, so it gave back 17.4 ps. Since
+34287b0 the top's ECO stage runs ``flow/eco_keep.tcl``; the slice's still
+runs ``flow/eco.tcl``, and its stamps did not change.
