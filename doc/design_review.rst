@@ -337,13 +337,19 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - ``backpressure``, ``table``, ``short_batches``
      - passed on the RTL of a09ea54
    * - 27
-     - The plan did not say whether reset clears the skid's valid flag.
+     - The plan did not say whether reset clears the skid's valid flag, or
+       what ``axi_wlast`` holds while no beat is loaded.
      - low
-     - Reset clears both valid flags and ``axi_wlast``; the skid's data and
-       last registers have no reset.
+     - Reset clears both valid flags and ``axi_wlast``, and ``axi_wlast``
+       loads only with a beat; the skid's data and last registers have no
+       reset.
      - ``core_reset``, ``both_resets``; the four-state reset simulation
-     - passed in the bench on the RTL of a09ea54; the four-state run is that
-       of the sign-off build
+       (``make four-state``)
+     - failed on the RTL of a09ea54 to f784095: ``axi_wlast`` loaded the
+       unreset last flag whenever the write data register was free, and the
+       four-state run read it unknown from the first cycle after reset until
+       the first beat. Passed on the RTL of the commit after f784095, which
+       loads it only with a beat; that RTL has no layout yet
    * - 28
      - The plan gave ``axi_wready`` no budget after the change.
      - medium

@@ -59,3 +59,28 @@ of detailed route). After its one round the top read +22.7 ps at SS, +16.4
 ps of hold at FF and no electrical violation, so it gave back 17.4 ps. Since
 34287b0 the top's ECO stage runs ``flow/eco_keep.tcl``; the slice's still
 runs ``flow/eco.tcl``, and its stamps did not change.
+
+Clean builds with the wire-keeping ECO (34287b0)
+------------------------------------------------
+
+Both clean builds were brought to 34287b0, and ``make slice-gds top-gds``
+ran the top's ECO and everything after it again, in 971 s and 1,051 s; no
+slice stage ran. Both ECOs matched the trial: +40.1 ps repaired, +22.7 ps at
+SS and +16.4 ps of hold at FF after the round, no electrical violation, one
+round. Build 1's ``make signoff`` read ``SIGNOFF PASS`` for the slice, and
+for the top passed 29 checks, ``routing``, ``drc`` and ``record`` (23 of 23
+against the rows of build 1 of d514378) among them, with setup +22.7 ps and
+hold +16.4 ps. It failed one check:
+
+::
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 61.621 ps (at most 60), u_slice_clock.g_slice_gate[2].u_gate.enable_reg/CLK; 1 of 5178 pins over
+
+The builder had hung that enable register, which sits beside its gate in the
+centre channel at x = 95.9 um, on a leaf buffer in the west strip at x =
+19.4 um. The full reroute of d514378 had routed that leaf net well enough;
+kept from the routing stage, its wire gave the pin 61.6 ps at TT. The flow
+checks slew at SS and FF against the cells' limits, not the clock's 60 ps
+at TT. Build 2's sign-off run was stopped at that point, and build 1's own
+checks were stopped when the ECO was changed.

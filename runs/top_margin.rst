@@ -317,6 +317,14 @@ for it.
      - round 1 +40.1, +21.6 (rejected: one slew violation); round 2 +33.4,
        +28.5 (kept)
      - +22.3
+   * - clean builds 1 and 2, the top's ECO keeping the unchanged wires
+     - f784095
+     - -9.3
+     - -1.5
+     - -43.1, -0.6
+     - +2.2
+     - +40.1, +24.1 (one round)
+     - +22.3
 
 Two clean builds of d514378 (``make -j2 slice-gds top-gds THREADS=8`` from
 fresh clones with an empty ``build/``) ran side by side and read the same
@@ -465,11 +473,20 @@ Clock spread of release 1.1
      - 506.1 (484.9 to 521.1)
      - 483.3 (445.7 to 521.3)
      - 235.7
+   * - clean build 1 of 34287b0, the same tree after the wire-keeping ECO
+     - 500.0 (482.2 to 513.0)
+     - 479.8 (442.6 to 519.2)
+     - 235.6
+   * - clean build 2 of f784095, with two registers given clock buffers
+     - 500.3 (482.2 to 515.0)
+     - 479.8 (442.7 to 519.2)
+     - 235.6
 
-In the clean build the intake is clocked 22.3 ps after the east strip's
-mean (505.6 against 483.3 ps), and the east strip's mean includes the 131
-registers behind ``axi_wready`` that the flow clocks up to 40 ps late on
-purpose.
+In the clean build of d514378 the intake is clocked 22.3 ps after the east
+strip's mean (505.6 against 483.3 ps); after the wire-keeping ECO of 34287b0,
+which leaves the routed clock wires in place, 19.8 ps (499.6 against 479.8
+ps), and 20.0 ps in build 2 of f784095. The east strip's mean includes the 131 registers behind ``axi_wready``
+that the flow clocks up to 40 ps late on purpose.
 
 The trunk of B balanced the strips to 8 ps at the clock tree stage, on
 placement wires, but the routed top reads the west strip 25.5 ps after the
@@ -482,17 +499,13 @@ the strips' offset no longer decides the top's worst paths.
 Not done
 --------
 
-* No top of release 1.1 is signed off. Both clean builds of d514378 fail
-  sign-off on one M4 spacing at the staging macros (above), which the router
-  did not count; every other check passes.
-* The ECO's first round gave back 18.5 ps and left one pin over its slew
-  limit, so the top closed in a second round (+28.5 ps, 4.9 ps given back),
-  against release 1.1's one round with at most 15 ps given back.
-* The strips are 22.3 ps apart after routing (intake against the east
-  strip's mean), against about 20 ps.
-* The ECO still routes every signal net again. ``flow/eco_keep.tcl`` now
-  routes the nets at its violations again from their guides; its trial on
-  run K's routed top was stopped twice to leave memory to the clean builds,
-  so that change is untried.
+* The ECO's round gives back 16.0 ps in the clean builds of f784095 (+40.1
+  ps repaired, +24.1 ps after its route), against the 15 ps that release 1.1
+  allows. Keeping the wires of the 35,260 unchanged nets brought it from
+  18.5 ps (d514378, full reroute) to 17.4 ps (34287b0) and 16.0 ps; the
+  paths that decide it run through the nets that the repair changed.
 * The registers behind ``axi_wready`` are still clocked late on purpose,
-  which costs the worst path a 130 ps hold cell.
+  which costs the worst path of d514378 a 130 ps hold cell.
+* The final stage's trial that routed one net again on the full-reroute
+  database found 59 other violations when the router read the routed top
+  anew; that was not traced.

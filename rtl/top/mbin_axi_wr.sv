@@ -490,7 +490,9 @@ module mbin_axi_wr (
       axi_wlast <= 1'b0;
     end else if (w_free) begin
       axi_wvalid <= w_out_valid;
-      axi_wlast <= w_out_last;
+      if (w_out_valid) begin
+        axi_wlast <= w_out_last;
+      end
     end
   end
 

@@ -22,17 +22,15 @@ empty, built both levels, signed both off and passed every own check in
 8,094 s (`runs/release_1_0_1.rst`). Every figure in the targets table comes
 from that run unless its row names another.
 
-The commits from 34572b2 on carry release 1.1, which is not signed off. They
-change the top's RTL, constraints and flow; the slice's RTL, flow and layout
-are those of 1.0.1. Two clean builds of d514378 (`make -j2 slice-gds top-gds
-THREADS=8` in fresh clones with `build/` empty, side by side) came out alike
-at every stage (`runs/release_1_1.rst`). In build 1 the slice reads `SIGNOFF
-PASS` (29 checks), and the top passes 27 checks, setup +28.8 ps and hold
-+16.1 ps at sign-off, but fails `routing` and `drc` on one M4 spacing between
-a VDD via landing and a signal wire that the router did not count
-(`runs/top_margin.rst`, Sign-off of the clean builds). The top's rows of
-`runs/signoff.csv` come from that run (commit 794573f). The tops built on the
-way are in `runs/top_margin.rst`.
+The commits from 34572b2 on carry release 1.1. They change the top's RTL,
+constraints and flow; the slice's RTL, flow and layout are those of 1.0.1.
+Two clean builds of d514378 (`make -j2 slice-gds top-gds THREADS=8` in fresh
+clones with `build/` empty, side by side) came out alike at every stage, and
+were brought to f784095 by rerunning the top's ECO and what follows it, which
+now keeps the wires of the nets that it does not change
+(`runs/release_1_1.rst`). RELEASE_STATUS_LINE
+
+The figures below are those of release 1.0.1:
 
 The figures below are those of release 1.0.1:
 
@@ -79,8 +77,15 @@ Done for release 1.1, not yet in a signed-off top:
 - The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
   dense merge rate 2.71 (bench of the clean builds).
 - Setup at SS by stage in the clean builds: placement -9.3 ps, clock tree
-  -1.5 ps, global route -0.6 ps after repair, routed +2.2 ps, signed off
-  +28.8 ps (1.0.1: -97.7, -92.1, -36.8, -30.7 and +0.5 ps).
+  -1.5 ps, global route -0.6 ps after repair, routed +2.2 ps, after the ECO's
+  one round +24.1 ps (1.0.1: -97.7, -92.1, -36.8, -30.7 and +0.5 ps after two
+  rounds). Hold after the ECO +16.3 ps at FF.
+- The top's ECO keeps the wires of the nets that it does not change
+  (`flow/eco_keep.tcl`, `runs/eco_wires.rst`) and buffers any register more
+  than 40 um from its leaf buffer; the slice keeps `flow/eco.tcl`.
+- The strips' clocks: the intake is clocked 20.0 ps after the east strip's
+  mean at SS on the routed top of f784095 (`make clock-spread`,
+  `runs/top_margin.rst`).
 - A trunk clock tree along the centre channel (`flow/clock_trunk.tcl`,
   `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`,
   is off: its routed tops balanced the strips no better than the builder's.
@@ -129,27 +134,19 @@ Closed since release 1.0 (9af8dfa):
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
 Open items and known weaknesses (`signoff/pending` is empty):
-- Release 1.1 is not signed off at the top. Both clean builds of d514378
-  fail sign-off's `routing` and `drc` on one M4 spacing between a VDD via
-  landing and the signal net `_01916_` beside the staging macros; the ECO's
-  router counted no violation. Routing that net again in the final stage was
-  tried and stopped: the router's first pass over the whole top, read anew,
-  found 59 other violations on M1 and M2 and held at 45
-  (`runs/top_margin.rst`).
-- Release 1.1's other targets not met: the ECO's first round gave back
-  18.5 ps and left one pin over its slew limit, so the top closed in a second
-  round (target: one round, at most 15 ps given back); the intake is clocked
-  22.3 ps after the east strip's mean (target: about 20 ps).
+- RELEASE_OPEN_LINE
+- Release 1.1's targets not met: the ECO's round gives back 16.0 ps in its
+  route (target at most 15 ps); the full reroute of d514378 gave back 18.5 ps
+  and left one pin over its slew limit and, after a second round, one M4
+  spacing that its router did not count (`runs/top_margin.rst`).
 - The registers behind `axi_wready` are still clocked up to 40 ps late on
-  purpose, which put a 130 ps hold cell on the top's worst setup path at
-  sign-off (+28.8 ps); with the skid register that skew is no longer needed.
-- The ECO routes every signal net again. `flow/eco_keep.tcl` keeps the
-  unchanged nets' wires and works on the slice, but left 202 router
-  violations by the staging macros on the top of 1.0.1
-  (`runs/eco_wires.rst`); its new pass that routes the nets at violations
-  again is untried, and the flow does not use it. The comment in
-  `flow/eco.tcl` that blames the router is wrong; the file is left as signed
-  off, since it is an input of the slice's stages.
+  purpose, which put a 130 ps hold cell on the worst setup path of d514378;
+  with the skid register that skew is no longer needed.
+- The slice's ECO still routes every signal net again (`flow/eco.tcl`); the
+  comment in that file that blames the router is wrong, and the file is left
+  as signed off, since it is an input of the slice's stages. The wire-keeping
+  ECO's pass that routes the nets at violations again has not run, since no
+  route has left a violation.
 - Rows 18, 19, 23, 28 and 36 of the design review are open: no bench run
   checks the `STATUS` flags around a close or the `prim_ready` bounds,
   because the bench is locked as it stood at 1.0, and rows 28 and 36 wait
