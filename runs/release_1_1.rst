@@ -84,3 +84,59 @@ kept from the routing stage, its wire gave the pin 61.6 ps at TT. The flow
 checks slew at SS and FF against the cells' limits, not the clock's 60 ps
 at TT. Build 2's sign-off run was stopped at that point, and build 1's own
 checks were stopped when the ECO was changed.
+
+Clean builds of f784095
+-----------------------
+
+f784095 gives each register more than 40 um from its leaf buffer a clock
+buffer at its pin in the ECO's round, before the repair. Both builds were
+brought to it the same way, in 984 s and 905 s. Each ECO buffered slice 2's
+gate enable register and ``open_seen_reg``, repaired to +40.1 ps and read
++24.1 ps at SS and +16.3 ps of hold at FF after its one round, with no
+electrical violation.
+
+Both top runs read ``SIGNOFF PASS mbin_top: 30 passed``, with setup +24.1 ps,
+hold +16.3 ps and ``record`` 23 of 23 against the rows of build 1 of
+d514378. The slice runs of these builds are those made on 34287b0, which
+read ``SIGNOFF PASS`` (29 checks) on the same slice inputs.
+
+.. list-table:: Sign-off figures of the two builds of f784095, mbin_top
+   :header-rows: 1
+
+   * - Figure
+     - Build 1
+     - Build 2
+   * - setup at SS
+     - +24.1 ps
+     - +24.1 ps
+   * - hold, worst corner
+     - +16.3 ps
+     - +16.3 ps
+   * - cell area with taps
+     - 5,074.1 um2
+     - 5,074.1 um2
+   * - wire length
+     - 314,266 um
+     - 314,266 um
+   * - power, workload
+     - 172.97 mW
+     - 172.97 mW
+
+The two builds' sign-off figures are equal to the last digit that the report gives, IR drop and port skew included. Build 2's own checks passed
+scan shift (88 chains), flat timing in both modes, scan enable timing,
+utilization (top 16.5%, slice 54.6%), idle ratio (6.4%), SLVT share (top
+4.4%, slice 6.1%), the macro set, the pin tests and the LEF check, with IR
+drop 1.65% and port skew 35.4 ps from its sign-off run. The four-state reset
+simulation failed:
+
+::
+
+   FOUR STATE FAIL 59000: awlen 00000000 awsize 100 awburst 01 awcache 0000 awprot 000 wlast x wstrb ffff
+   FOUR STATE FAIL: 531 unknown control outputs seen
+
+Since a09ea54 ``axi_wlast`` loads the skid's or the queue's last flag
+whenever the write data register is free, and those flags have no reset, so
+the output is unknown from the first cycle after reset to the first beat.
+0ce6816 loads it only with a beat; ``make four-state`` and the bench pass on
+that RTL. It has not been built, so release 1.1 is not closed. Build 1's own
+checks were not run.

@@ -28,7 +28,14 @@ Two clean builds of d514378 (`make -j2 slice-gds top-gds THREADS=8` in fresh
 clones with `build/` empty, side by side) came out alike at every stage, and
 were brought to f784095 by rerunning the top's ECO and what follows it, which
 now keeps the wires of the nets that it does not change
-(`runs/release_1_1.rst`). RELEASE_STATUS_LINE
+(`runs/release_1_1.rst`). On f784095 both builds read `SIGNOFF PASS`
+at both levels: each top passed all 30 checks (setup +24.1 ps, hold +16.3 ps,
+record 23 of 23), and each slice 29 (run on 34287b0, whose slice inputs are
+the same). In build 2 every own check passed but the four-state reset
+simulation, which read `axi_wlast` unknown after reset; 0ce6816 fixes that in
+the RTL and has not been built. Release 1.1 is therefore not closed. The
+top's rows of `runs/signoff.csv` come from build 1 of d514378 (794573f), and
+both tops of f784095 matched them.
 
 The figures below are those of release 1.0.1:
 
@@ -134,7 +141,11 @@ Closed since release 1.0 (9af8dfa):
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
 Open items and known weaknesses (`signoff/pending` is empty):
-- RELEASE_OPEN_LINE
+- The four-state reset simulation fails on the layouts of f784095:
+  `axi_wlast` loads the unreset last flag whenever the write data register
+  is free (since a09ea54), so it is unknown from reset to the first W beat.
+  0ce6816 loads it only with a beat; `make four-state` and the bench pass on
+  that RTL, but no layout of it has been built or signed off.
 - Release 1.1's targets not met: the ECO's round gives back 16.0 ps in its
   route (target at most 15 ps); the full reroute of d514378 gave back 18.5 ps
   and left one pin over its slew limit and, after a second round, one M4
