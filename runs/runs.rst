@@ -415,6 +415,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,083
      - 35,183
      - top_margin.rst
+   * - release 1.1, clean builds 1 and 2 brought to f784095: the ECO keeps unchanged wires and buffers far clock sinks
+     - top
+     - sign-off: PASS (30 checks) in both builds; the four-state own check fails on ``axi_wlast``
+     - +24.1 (ECO round 1 of 1; routed +2.2; sign-off +24.1)
+     - 0
+     - +16.3 (sign-off)
+     - 0
+     - 0
+     - 5,074
+     - 35,115
+     - release_1_1.rst, top_margin.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

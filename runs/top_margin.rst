@@ -499,6 +499,9 @@ the strips' offset no longer decides the top's worst paths.
 Not done
 --------
 
+* The layouts of f784095 fail the four-state reset simulation on
+  ``axi_wlast`` (``runs/release_1_1.rst``). The RTL fix, 0ce6816, has not
+  been built.
 * The ECO's round gives back 16.0 ps in the clean builds of f784095 (+40.1
   ps repaired, +24.1 ps after its route), against the 15 ps that release 1.1
   allows. Keeping the wires of the 35,260 unchanged nets brought it from
