@@ -10,9 +10,11 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of release 1.0.1: four slices in a 2 x 2 cluster, the intake in
-the west strip, the flush streams in the centre channel, and merger, AXI
-master, staging macros and registers in the east strip.
+The routed top of clean build 2 of f784095 (release 1.1, not yet closed),
+from its final stage's picture scaled to 960 pixels with ImageMagick: four
+slices in a 2 x 2 cluster, the intake in the west strip, the flush streams in
+the centre channel, and merger, AXI master, staging macros and registers in
+the east strip.
 
 ## Status
 
