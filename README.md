@@ -41,8 +41,6 @@ both tops of f784095 matched them.
 
 The figures below are those of release 1.0.1:
 
-The figures below are those of release 1.0.1:
-
 - `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
   and `signoff run --release` passes.
 - `mbin_top`: `SIGNOFF PASS` (30 checks), setup +0.5 ps, hold +20.4 ps, and
