@@ -472,7 +472,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -695,6 +695,35 @@ prove-intake-table:
 # Proof that the receive FIFOs' head registers hold the entries at the read pointer
 prove-rx-heads:
 	scripts/prove_rx_heads.sh
+
+# Directed port test of STATUS across closes and of prim_ready's bounds at opens
+.PHONY: directed check-faults-directed
+DIRECTED_CASES := build/directed
+
+directed:
+	tests/directed/run.sh
+
+# The directed test on changed copies of the RTL, each of which must fail the check named
+# The shortened open-to-open wait also opens batches on invalid entries, and the batch table's RTL assertion
+# would stop that run first, so that case is built without the RTL's assertions.
+check-faults-directed:
+	@mkdir -p $(DIRECTED_CASES)
+	@echo "== directed test with STATUS bit 8 one register short (must fail on STATUS)"
+	@! tests/directed/run.sh status_early "s/open_status <= open_seen;/open_status <= open_flag;/" \
+	  rtl/top/mbin_top.sv | tee $(DIRECTED_CASES)/status_early.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/status_early.log
+	@grep -q '^directed: [1-9][0-9]* of [0-9]* checked STATUS reads neither open nor flushing' $(DIRECTED_CASES)/status_early.log
+	@echo "== directed test with the freed context slot counted a cycle early (must fail on the completion bound)"
+	@! tests/directed/run.sh slot_early "s/+ {1'b0, slot_freed};/+ {1'b0, slot_free};/" \
+	  rtl/top/mbin_intake.sv | tee $(DIRECTED_CASES)/slot_early.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/slot_early.log
+	@grep -q '^directed: [1-9][0-9]* of [0-9]* opens after a completion with prim_ready up below 4 edges' $(DIRECTED_CASES)/slot_early.log
+	@echo "== directed test with a wait of two cycles after an open (must fail on the open-to-open bound)"
+	@! env DIRECTED_ASSERTIONS=0 tests/directed/run.sh open_early "s/OPEN_ROUND_TRIP = 2'd3;/OPEN_ROUND_TRIP = 2'd2;/" \
+	  rtl/top/mbin_intake.sv | tee $(DIRECTED_CASES)/open_early.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/open_early.log
+	@grep -q '^directed: [1-9][0-9]* of [0-9]* open pairs below 6 cycles apart' $(DIRECTED_CASES)/open_early.log
+	@echo "check-faults-directed: the directed test failed on each changed copy for the reason named"
 
 # Clock trunk trials on the placed top of a release run, the builder's tree against the trunk
 clock-trunk-trial:

@@ -256,18 +256,24 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - Bit 8 passes two registers in the east strip, so it changes on the
        edge where the batch context takes the open or the close, as bits 5:0
        and 9 do.
-     - no dedicated test: the bench is locked as it stood at release 1.0,
-       and ``registers`` reads ``STATUS`` without a close in flight
-     - open: shown only by the cycle count in the plan
+     - ``make directed`` reads ``STATUS`` back to back across closes at the
+       ports (``runs/directed.rst``); ``make check-faults-directed`` shows it
+       failing with bit 8 one register short, as at release 1.0
+     - passed on the RTL of 3dcc81d: none of 4,172 judged reads, 1,335 of
+       them across a close, read neither open nor flushing
    * - 19
      - The interface's figures for ``prim_ready`` after a completion and
        after an open were those of release 1.0.
      - medium
      - The interface gives the release 1.1 figures: four edges after the last
        write response at the earliest, and six cycles between opening words.
-     - the proof of row 14 shows that no open comes earlier than allowed; no
-       bench run checks the bounds (the bench is locked)
-     - open for the bounds, passed for safety
+     - the proof of row 14 shows that no open comes earlier than allowed;
+       ``make directed`` checks both bounds at every open at the ports, and
+       ``make check-faults-directed`` shows each bound failing on a copy
+       that opens a cycle early
+     - passed on the RTL of 3dcc81d: least distances 6 cycles between
+       opening words (7,273 pairs) and 4 edges after a completion (5,096
+       opens)
    * - 20
      - An opening word that meets a freed slot in one cycle could lose a
        slot if the intake's count applied only one of the two changes.
@@ -431,4 +437,4 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
-check-pins`` run it. Rows 18, 19, 23, 28 and 36 are open.
+check-pins`` run it. Rows 23, 28 and 36 are open.

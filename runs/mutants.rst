@@ -508,3 +508,48 @@ The top's survivors are still 6, 14, 18, 94 and 107, as analysed above. The
 bench figures are as before at both levels (``bench_merge_rate`` 3.576,
 ``bench_flush_latency`` 18, ``bench_dense_merge_rate`` 2.77). A gate-level
 power run of mutants 9 and 105 was not made.
+
+Top level in release 1.1
+------------------------
+
+The top's sign-off runs of release 1.1 draw from the changed RTL, so the
+numbers move. On f784095 (``signoff run signoff/mbin_top.toml`` in clean
+build 1, ``runs/release_1_1.rst``) the top catches 27 of 30 (90%) with one
+proved equivalent, and 18 of 20 (90%) in control logic. Mutants 6, 14, 18,
+95 and 107 survive. Mutants 6, 14, 18 and 107 are the changes of the same
+numbers above, with the same reasons, since the slices and the reset terms
+they touch are those of release 1.0.1. Mutant 95 is mutant 94 of release
+1.0, the condition of the ready-flag update in ``mbin_batch_context.sv``
+inverted. Its reason was argued again from the RTL of release 1.1, which
+added registers on the way from a completion to the next open. It was not
+proved, and no stall search was run on it.
+
+The mutant clears ``based`` of the slot that the next batch will open in, in
+every cycle without an open, instead of at the open. ``based`` feeds only
+``issue_valid``, which the AXI master reads only while its plan is idle.
+Three facts of the RTL then mask the mutant.
+
+* A batch X sets its flag two cycles after its open. The slot it does not
+  hold is the one the mutant clears, so its own flag is first cleared two
+  cycles after the next open Y, which comes later than X's open.
+* The master ends issuing the batch W before X in some cycle t and reads the
+  idle plan with ``issue_slot`` on X from cycle t + 1. It takes X in cycle
+  t + 1, or in the cycle after X's flag is set if that is later.
+* Y opens only in a slot whose batch has completed, which ``make
+  prove-intake-table`` proves. Y's slot is W's. W completes no earlier than
+  cycle t + 1, since ``finished`` is a register. The completion then passes
+  the top's ``slot_free`` register, the intake's ``slot_freed`` register, its
+  credit count, the ``prim_ready`` register, the intake's ``open_event``
+  register and the east strip's ``open_fire`` register, so Y reaches the
+  batch context in cycle t + 6 at the earliest.
+
+X's flag therefore reads clear no earlier than cycle t + 8. Where X opens
+after W ends, the master takes X two cycles after X's open, and the intake's
+``open_wait`` count keeps the next open at least four cycles behind X's, so
+the flag reads clear at least four cycles after the take.
+The master has taken X by then, and once taken, a batch is not read again
+before its ``issued`` flag is set. A slot that holds no batch is cleared
+early, which changes nothing, since the base sets the flag of a new batch one
+cycle after its open in both designs.
+
+The bench is locked for release 1.1, so no test was added for mutant 95.

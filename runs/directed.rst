@@ -1,0 +1,141 @@
+Directed port test of STATUS and prim_ready
+===========================================
+
+Two findings of the design review were left without a test, because the
+bench is locked as it stood at release 1.0. Row 18 says that ``STATUS`` could
+read neither open nor flushing for one cycle after a close. Row 19 says that
+the interface now gives the release 1.1 bounds for ``prim_ready``. The
+directed test checks both at the ports of ``mbin_top``, with the rules of the
+interface (Primitive port, Registers) and the plan (Data flow, Intake and
+broadcast).
+
+What runs
+---------
+
+``make directed`` builds ``mbin_top`` with Verilator 5.046 (``--binary
+--timing``, ``-j 2``, one thread) under its own top in ``tests/directed``. The
+bench's primitive driver, AXI4 slave, register requester and scoreboard are
+used unchanged, so every batch's output is also checked against the
+reference model. Seed 1 runs 4,000 episodes of traffic, about 0.98 ms of
+simulated time. The build takes 11 s and the run 4 s.
+
+Each episode is one of three kinds. A burst queues 3 to 8 short batches (bare
+closes, 1 to 20 primitives, or 128 primitives) with no gaps, so that opening
+words wait on both bounds. A single batch of 1 to 128 primitives closes with
+write responses delayed by 10 to 70 cycles, so that reads cover its close
+while nothing else flushes. A pair closes one batch while the other still
+flushes. Half the episodes end with the block idle. The screen size changes
+every 40 episodes, with the block idle.
+
+While the traffic runs, a second process reads ``STATUS`` back to back and
+renews every batch table entry that a batch has used once 16 of them are
+used. ``reg_clk`` runs at 9.990 ns, so that its phase against ``core_clk``
+sweeps a whole core period every microsecond.
+
+How reads are judged
+--------------------
+
+The ports cannot show the edge on which a read samples ``STATUS``. The test
+therefore takes the span from the last ``core_clk`` edge before ``csr_req``
+rises to the last edge before ``csr_ack`` rises, about 50 edges, and judges a
+read only when the whole span lies where the rule holds. For each batch that
+is from its close, or from eight edges after its opening word if that is
+sooner, to the edge before its last write response, and the windows of
+batches that meet are joined. The interface gives no delay from the port to
+``STATUS``. The plan has the intake decide an open one edge after the port
+and the batch context take it two cycles later, so eight edges leave a margin
+over those three.
+
+For row 19 the test keeps ``prim_ready`` after every edge. For each batch it
+checks that the opening word comes at least six cycles after the previous
+batch's. When the batch before that completed while two batches were open or
+flushing, it also checks that ``prim_ready``, from the close of the previous
+batch on, first rises four or more edges after that completion.
+
+Results
+-------
+
+The figures come from ``make directed`` on the RTL of 3dcc81d (last changed
+in 0ce6816), seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - batches completed, scoreboard errors
+     - 7,274, 0
+   * - pairs of opening words, least distance
+     - 7,273, 6 cycles (272 at exactly 6)
+   * - opens after a completion with two batches in flight, least distance
+     - 5,096, 4 edges (3,392 at exactly 4)
+   * - ``STATUS`` reads, judged
+     - 4,852, 4,172
+   * - judged reads whose span holds a close
+     - 1,335, with the close at each of 50 positions in the span
+   * - judged reads that lie after a close, before the last response
+     - 1,380
+   * - judged reads with bits 8 and 9 clear
+     - 0
+
+The run prints::
+
+   directed: 0 of 7273 open pairs below 6 cycles apart
+   directed: 0 of 5096 opens after a completion with prim_ready up below 4 edges
+   directed: 0 of 4172 checked STATUS reads neither open nor flushing
+   DIRECTED PASS
+
+Seeds 2 to 7 on the same build (``build/directed/committed/obj/directed
++seed=N``) also passed. ``tests/directed/run.sh`` fails
+on a missing tool, a build error, a crash, a time-out (300 s), a missing
+final line, or a least distance or count of reads across a close that is not
+above zero.
+
+Changed copies
+--------------
+
+``make check-faults-directed`` runs the test on three copies of the RTL under
+``build/directed``, each changed by one ``sed`` expression, and passes only if
+each prints ``DIRECTED FAIL`` with its own check failing (45 s in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Result
+   * - ``status_early``
+     - ``STATUS`` bit 8 through one register fewer, as at release 1.0
+     - 23 of 4,172 judged reads neither open nor flushing, both bounds held
+   * - ``slot_early``
+     - the intake counts a freed context slot one cycle early
+     - 3,611 of 5,359 opens with ``prim_ready`` up 3 edges after the
+       completion, the other checks held
+   * - ``open_early``
+     - the intake waits two cycles after an open instead of three
+     - 258 of 7,169 pairs of opening words 5 cycles apart, with 31
+       scoreboard errors from batches opened on invalid entries and one
+       judged read neither open nor flushing
+
+The ``open_early`` copy is built without the RTL's assertions, because the
+batch table's assertion stops the run at its first open on an invalid entry
+(row 14), before the bounds are checked. On ``status_early`` seeds 2 to 7 gave
+12 to 16 failing reads each.
+
+What is not covered
+-------------------
+
+* A read samples one edge of its span, so the one-cycle gap of row 18 is
+  caught only by the reads that happen to sample it. On ``status_early`` that
+  was 23 of the 1,335 reads across a close.
+* The first eight edges after an opening word are not judged, nor any read
+  whose span leaves a window. A batch that closes within eight edges of its
+  opening word is judged from its close only.
+* ``STATUS`` bits 5:0, resets in mid-traffic, AW and W stalls and error
+  responses are not part of this test. The bench covers them.
+* ``SCREEN`` is written only with the block idle. An empty batch that opens
+  during the write may take either size, and the bench's scoreboard then
+  settles it on the smaller table once those beats are written, and fails
+  the rest of the larger one (seen in an early run of this test, batch 459).
+* The test runs on the RTL only, with one seed in ``make directed``, and is
+  not part of ``make ci``.

@@ -158,10 +158,12 @@ Open items and known weaknesses (`signoff/pending` is empty):
   as signed off, since it is an input of the slice's stages. The wire-keeping
   ECO's pass that routes the nets at violations again has not run, since no
   route has left a violation.
-- Rows 18, 19, 23, 28 and 36 of the design review are open: no bench run
-  checks the `STATUS` flags around a close or the `prim_ready` bounds,
-  because the bench is locked as it stood at 1.0, and rows 28 and 36 wait
-  for a signed-off top. The merger's order-queue head and size copy are
+- Rows 23, 28 and 36 of the design review wait for a signed-off top of
+  release 1.1. Rows 18 and 19 (the `STATUS` flags around a close and the
+  `prim_ready` bounds) are checked by a directed port test outside the
+  locked bench (`make directed`, `runs/directed.rst`), which judges only the
+  `STATUS` reads that lie wholly in a window and so catches a one-cycle gap
+  in some reads, not all. The merger's order-queue head and size copy are
   checked by bench assertions only, not proven.
 - The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
@@ -181,9 +183,10 @@ Open items and known weaknesses (`signoff/pending` is empty):
   survive, each with its argument in `runs/mutants.rst`; no legal stimulus
   at the ports reaches them. Slice mutant 9 is caught by the scan shift of a
   netlist, which no make target repeats. On the RTL of f4cd0ab the top's draw
-  leaves 6, 14, 18, 95 and 107, and 95 (the batch context's open taken as
-  its inverse in the flag that its base is held) has no argument written
-  yet; the bench is locked.
+  leaves 6, 14, 18, 95 and 107. Mutant 95 is 1.0's mutant 94 (the batch
+  context's ready-flag update on the inverse of the open); its reason is
+  argued again from the release 1.1 RTL in `runs/mutants.rst`, not proved,
+  and the locked bench has no test for it.
 - The top alone idles at 18.1%, from the free-running `core_clk` tree and the
   registers on it; the block figure is 6.3%.
 - Read with the kit's Liberty as installed, the shift-mode SDCs leave 6,923
@@ -246,8 +249,9 @@ rerun when the content of their inputs changes. `THREADS` (default 4) pins the
 thread count of each tool run.
 
 The test command, run by `.ci/run`, is `make ci`. It runs the locked-limits
-comparison, the own checks on their failing inputs, the two proofs, the
-bench on two changed intakes that must fail an assertion, sign-off's `lock`,
+comparison, the own checks on their failing inputs, the proofs, the
+bench on changed copies that must fail an assertion, the directed port test
+and its three changed copies that must fail it, sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks at both levels, the slice flow through
 placement with its floorplan check and the abstract pin test, and
 `signoff run --early` on the placed slice and the synthesized top.
