@@ -114,6 +114,19 @@ if {$step eq "round"} {
   read_timing_setup
   annotate $::env(ECO_SPEF) "eco round $round starts on"
 
+  # Give the nets that the repair changes 1.4 times the kit's wire resistance in their placement estimate
+  # On the top of f784095, the 2,052 sink pins of the 583 nets that the ECO changed read 1.44 times the estimate's wire
+  # delay once routed, at the same wire capacitance (1.04 times), and the worst path gave back 27.6 ps of arrival in the
+  # reroute, 14.4 ps of it on one 18-sink net (runs/top_margin.rst). The kept nets are timed on their extracted wires.
+  set handle [open $platform_dir/setRC.tcl]
+  set found [regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> kit_resistance kit_capacitance]
+  close $handle
+  if {!$found} {
+    flow_error "no signal wire resistance in $platform_dir/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$kit_resistance * 1.4}] -capacitance $kit_capacitance
+  puts "report: nets changed by the repair are estimated at 1.4 times the kit's signal wire resistance"
+
   # Record each cell's master and place, and each net's pins
   set before [dict create]
   foreach inst [$block getInsts] {

@@ -176,13 +176,12 @@ set eco_rounds 2
 # Port registers more than 5 ps before the clock's mean arrival get a clock buffer in the ECO. The AXI registers sat
 # 50 to 80 ps early after the tree, and the port budgets count from a register about 40 ps after the mean.
 set port_register_tolerance 5.0
-# Useful skew behind axi_wready: the write data register's load enable and the write queue's counts take that input
-# through its fanout of 130 registers and up to 14 logic levels, and missed its 550 ps budget by 50 ps at sign-off on
-# the top of a906073, where those registers sat up to 10 ps before the mean and every path from them had 88 ps or more
-# to spare in the flow's timing of its final database (runs/top_closure.rst). They are clocked up to 40 ps after the mean, inside the 50 ps that sign-off allows
-# port registers on this kit; a register gets a buffer of 25 ps only while it stays at or below 40 ps, and only while
-# its own paths keep 45 ps.
-set late_port_registers {axi_wready 40.0}
+# No register is clocked late on purpose. Behind the skid register, axi_wready reaches only the load enables of the
+# write data, last, valid and skid flags, through one gate. The 40 ps of useful skew that the counts once needed there
+# (runs/top_closure.rst) put a 130 ps hold cell on the top's worst setup path after sign-off on d514378, and on 3dcc81d
+# it stopped the ECO's hold repair at +9.7 ps at FF on axi_wdata[68]_reg (runs/top_margin.rst). The empty list keeps
+# the clock tree stage's alignment of the early port registers.
+set late_port_registers {}
 set late_port_step 25.0
 # The raw resets carry no port budget, only a maximum delay to their synchronizers: registers on them are left where
 # the tree puts them. Counted as port registers, the reset synchronizer's output register was delayed with them, and the
