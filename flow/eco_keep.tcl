@@ -299,18 +299,64 @@ if {$step eq "round"} {
   puts "report: [detailed_route_num_drvs] router violations left after ECO round $round,\
     detailed route [expr {[clock seconds] - $start}] s in $attempt attempts"
 
-  # Route the nets at any violation left again from their guides
+  # Route the nets at and around any violation left again from their guides
   # On the top of release 1.0.1 the route held at 202 violations from its fourth iteration to its 64th, 179 of them at
-  # the staging macros (runs/eco_wires.rst). Each pass takes the wires off every signal net that the router's report
-  # names at a violation and routes again; the kept wires elsewhere stay.
-  for {set pass 1} {$pass <= 3 && [detailed_route_num_drvs] > 0} {incr pass} {
+  # the staging macros (runs/eco_wires.rst). On both clean builds of 3dcc81d it held at 68, mostly on M2 in the east
+  # strip, and three passes over the nets that the report names left the same 68. Taking the wires off every net with
+  # a pin on a cell within 1 um of a violation as well cleared all 68 in one pass on that database (runs/top_margin.rst).
+  # Each pass widens the window; the kept wires elsewhere stay.
+  if {[detailed_route_num_drvs] > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set bucket [expr {5 * $dbu}]
+    set cell_grid [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      for {set gx [expr {[$box xMin] / $bucket}]} {$gx <= [$box xMax] / $bucket} {incr gx} {
+        for {set gy [expr {[$box yMin] / $bucket}]} {$gy <= [$box yMax] / $bucket} {incr gy} {
+          dict lappend cell_grid $gx,$gy $inst
+        }
+      }
+    }
+  }
+  foreach {pass window} {1 1.0 2 3.0 3 6.0} {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
     set handle [open $build_dir/eco_drc.rpt r]
     set report [read $handle]
     close $handle
-    set named [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]]
+    set names [dict create]
+    foreach entry [regexp -all -inline {net:[^ \n]+} $report] {
+      dict set names [string range $entry 4 end] 1
+    }
+    set margin [expr {round($window * $dbu)}]
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
+      set left [expr {round($x0 * $dbu) - $margin}]
+      set bottom [expr {round($y0 * $dbu) - $margin}]
+      set right [expr {round($x1 * $dbu) + $margin}]
+      set top [expr {round($y1 * $dbu) + $margin}]
+      for {set gx [expr {$left / $bucket}]} {$gx <= $right / $bucket} {incr gx} {
+        for {set gy [expr {$bottom / $bucket}]} {$gy <= $top / $bucket} {incr gy} {
+          if {![dict exists $cell_grid $gx,$gy]} {
+            continue
+          }
+          foreach inst [dict get $cell_grid $gx,$gy] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+              continue
+            }
+            foreach iterm [$inst getITerms] {
+              if {[set net [$iterm getNet]] ne "NULL"} {
+                dict set names [$net getName] 1
+              }
+            }
+          }
+        }
+      }
+    }
     set cleared 0
-    foreach entry $named {
-      set net [$block findNet [string range $entry 4 end]]
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
       }
@@ -328,9 +374,13 @@ if {$step eq "round"} {
     if {$cleared == 0} {
       flow_error "[detailed_route_num_drvs] router violations left on nets that carry no wire to take off"
     }
-    puts "report: violation pass $pass, wires taken off $cleared nets named at [detailed_route_num_drvs] violations"
+    puts "report: violation pass $pass, wires taken off $cleared nets at or within $window um of\
+      [detailed_route_num_drvs] violations"
     detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
     puts "report: [detailed_route_num_drvs] router violations left after violation pass $pass"
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    flow_error "ECO round $round left [detailed_route_num_drvs] router violations after three passes, see $build_dir/eco_drc.rpt"
   }
   foreach {net rule} $ruled {
     $net setNonDefaultRule $rule
