@@ -309,7 +309,8 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - The plan names release 1.1; the idle ratio is measured again by the
        top's sign-off run of release 1.1.
      - ``make idle-ratio``
-     - open until that run
+     - passed on the clean builds of d80eb23: 6.5% of full load, within 15%,
+       and the plan names release 1.1 (1.0.1 read 6.3%)
 
    * - 24
      - A beat that the queues hand over while the write data register is full
@@ -362,7 +363,8 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - The plan says where the registers behind ``axi_wready`` sit and how
        the input reaches them. The layout runs give the slack.
      - the top's runs (``runs/top_margin.rst``)
-     - open until a signed-off top of release 1.1
+     - passed: sign-off of the clean builds of d80eb23 reads every path from
+       ``axi_wready`` within its budget, with no register clocked late
    * - 29
      - A skid register left full at a close could delay table beat 0.
      - none
@@ -432,9 +434,11 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - low
      - The plan's figures are those of the release 1.1 build.
      - sign-off's ``size`` check and ``make cell-accounting``
-     - open until the release 1.1 build
+     - passed: the plan gives the synthesized and routed sizes of the clean
+       builds of d80eb23 (27,976 and 35,206 cells, from sign-off);
+       ``make cell-accounting`` was not run again
 
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
-check-pins`` run it. Rows 23, 28 and 36 are open.
+check-pins`` run it. No row is open.

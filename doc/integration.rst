@@ -9,11 +9,11 @@ master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-This page describes release 1.0.1, commit 56b9fb9, which one ``make
-signoff`` from a clean checkout signed off at both levels
-(``runs/release_1_0_1.rst``): the top with +0.5 ps of setup and +20.4 ps of
-hold, the slice with +35.3 ps and +7.3 ps. A figure comes from that release
-build unless its table or row names another build. Every slack on this page rests on the typical-only SRAM
+This page describes release 1.1, commit d80eb23, which ``make signoff``
+signed off at both levels in two clean builds (``runs/release_1_1.rst``): the
+top with +19.0 ps of setup and +21.0 ps of hold, the slice with +35.3 ps and
++7.3 ps. A figure comes from build 1 of that release unless its table or row
+names another build. Every slack on this page rests on the typical-only SRAM
 timing views and is an estimate.
 
 Placement
@@ -85,10 +85,10 @@ sum        3.0%     2.08%                             1.95%
 
 The table's figures come from the top's sign-off at c1fd432 (records "Top
 run at c1fd432" and "Top power grid over the slices") and the slice's at
-ef09e6f. In the release run, sign-off reads 1.65% on the top's worst rail and
-0.48% on the slice's, inside both shares. Sign-off's power check reads
-172.0 mW for one copy over the workload window, 37.2 mW of it in each slice,
-about 246 mA at 0.7 V.
+ef09e6f. In the release 1.1 build, sign-off reads 1.65% on the top's worst
+rail and 0.48% on the slice's, inside both shares. Sign-off's power check
+reads 172.9 mW for one copy over the workload window, 37.2 mW of it in each
+slice, about 247 mA at 0.7 V.
 
 Clocks
 ------
@@ -115,8 +115,10 @@ slice sinks, from the pin, mean / latest   284 / 316  not run    161 / 180
 SS.
 
 The sign-off rows come from the top's sign-off at c1fd432 and the slice's at
-ef09e6f. In the release 1.0.1 run, sign-off reads the mean at 436.5 ps (SS),
-329.9 ps (TT) and 270.8 ps (FF), and a port skew of 36.1 ps. The top's other rows come from ``scripts/report_clock_tree.tcl`` on
+ef09e6f. In the release 1.1 build, sign-off reads the mean at 450.8 ps (SS),
+346.4 ps (TT) and 287.3 ps (FF), and a port skew of 47.3 ps (FF), from
+``u_csr.done_count[23]_reg``, which drives ``scan_out[77]`` (1.0.1: 36.1
+ps). The top's other rows come from ``scripts/report_clock_tree.tcl`` on
 the top's final database and SPEF of c1fd432 at SS and FF. The last row is
 that script's report on the slice's clock tree database at c1fd432 with wires
 estimated from placement, so it is an estimate. The tree reaches the
@@ -126,8 +128,9 @@ line up with the top's. It holds 427 buffers and 5 clock gates on
 
 The top's Liberty views give this insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` of ``core_clk``, counted to the slices' latest
-and earliest registers without derates: 354.6 to 457.3 ps at SS (rising
-edge), 273.2 to 356.4 ps at TT and 225.8 to 298.6 ps at FF. If your clock
+and earliest registers without derates: 372.4 to 497.2 ps at SS (rising
+edge), 284.8 to 394.5 ps at TT and 236.4 to 337.1 ps at FF in the release 1.1
+build (1.0.1: 354.6 to 457.3 ps at SS). If your clock
 tree tool balances the block from its Liberty, it reads these figures.
 OpenSTA's ``write_timing_model`` wrote only the arrival at the latest slice
 clock pin (202.4 ps at SS) until release 1.0.1, and the views stage now takes
@@ -189,8 +192,9 @@ insertion max        10 ps      A third of the setup uncertainty of
 insertion min        10 ps      As for insertion max.
 ===================  =========  ==============================================
 
-In the release 1.0.1 run (``make handoff``, ``runs/release_1_0_1.rst``) the
-check fails 30 of its 150 figures. Every setup and hold value of both levels
+In the release 1.1 build (``make handoff`` on build 2 of d80eb23,
+``runs/release_1_1.rst``) the check fails 30 of its 150 figures, as in
+release 1.0.1. Every setup and hold value of both levels
 lies within 10 ps of the routed level, but for the top's ``core_rst_n``, and
 the insertion delays agree within 0.1 ps. The largest difference of each
 figure over the three corners is:
@@ -198,10 +202,10 @@ figure over the three corners is:
 ===================  ==============================  ==============================
 Figure               Slice                           Top
 ===================  ==============================  ==============================
-setup                10.0 ps, passes                 38.1 ps, ``core_rst_n``, SS
+setup                10.0 ps, passes                 41.0 ps, ``core_rst_n``, SS
 hold                 9.1 ps, passes                  9.1 ps, passes
-clock to output max  1.9 ps, passes                  26.7 ps, ``scan_out[42]``, FF
-clock to output min  22.8 ps, ``flush_valid``, SS    119.9 ps, ``axi_awvalid``, SS
+clock to output max  1.9 ps, passes                  26.3 ps, ``scan_out[44]``, FF
+clock to output min  22.8 ps, ``flush_valid``, SS    108.1 ps, ``axi_awvalid``, SS
 insertion max        0.0 ps, passes                  0.0 ps, passes
 insertion min        0.0 ps, passes                  0.0 ps, passes
 ===================  ==============================  ==============================
@@ -214,10 +218,10 @@ against the routed figures below, at 2 fF, instead of the tables:
 =====  ==================  ===========  ===========
 Level  Outputs             SS           FF
 =====  ==================  ===========  ===========
-top    ``prim_ready``      525.9 ps     331.4 ps
-top    ``axi_*``           542.7 ps     326.5 ps
-top    ``csr_*``           169.0 ps     93.0 ps
-top    ``scan_out``        169.1 ps     93.4 ps
+top    ``prim_ready``      525.2 ps     330.8 ps
+top    ``axi_*``           543.5 ps     329.8 ps
+top    ``csr_*``           176.2 ps     96.3 ps
+top    ``scan_out``        181.3 ps     100.5 ps
 slice  ``bin_ready``       394.1 ps     229.2 ps
 slice  ``len_*``           391.0 ps     219.8 ps
 slice  ``flush_*``         324.8 ps     184.6 ps
@@ -229,13 +233,15 @@ These are the earliest changes in each group after the clock edge at the
 block's pin, with derates, at 2 fF. ``csr_*`` counts from ``reg_clk``.
 
 The top's ``core_rst_n`` is budgeted by a maximum delay that ignores clock
-latency, and its setup value reads up to 38 ps below the routed top timed
+latency, and its setup value reads up to 41 ps below the routed top timed
 against ``core_clk`` at SS and a 60 ps input transition. Keep to the
 constraints' budget for it, which is the maximum delay. The slice chains'
 scan outputs of the top (``scan_out[0]`` to ``scan_out[63]``) have 6 to
 23 fF of wire behind their last buffer, which a table over the pin's load
-does not model. At 20 fF their routed delay is up to 27 ps longer than their
-tables, and at 2 fF they agree within 3 ps. They matter in scan shift only,
+does not model. At 20 fF their routed delay is up to 26 ps longer than their
+tables in the release 1.1 build (27 ps in 1.0.1), and at 2 fF they agreed
+within 3 ps in 1.0.1, which was not read again pin by pin for release 1.1.
+They matter in scan shift only,
 at 100 MHz.
 
 Resets

@@ -16,12 +16,14 @@ columns merged per cycle. The ports and registers are specified in the
 Mataro-BIN interface specification, and this plan gives the design behind
 them, its clocking, timing and floorplan.
 
-This plan describes release 1.1, which registers every signal between the
-top's strips, releases the core reset through a tree of registers and gives
-the top a designed clock tree. Release 1.0.1 (commit 56b9fb9) was signed off
-at both levels by one ``make signoff`` from a clean checkout
-(``runs/release_1_0_1.rst``). Figures in this plan name the run that made
-them, and those from before release 1.1 are for the design of release 1.0.
+This plan describes release 1.1 (commit d80eb23), which registers every
+signal between the top's strips, releases the core reset through a tree of
+registers and keeps the top's clock branches on the upper layers. Two clean
+builds of d80eb23 were signed off at both levels by ``make signoff``
+(``runs/release_1_1.rst``); release 1.0.1 (commit 56b9fb9) was the release
+before it (``runs/release_1_0_1.rst``). Figures in this plan name the run
+that made them, and those from before release 1.1 are for the design of
+release 1.0.
 
 Data flow
 ---------
@@ -594,8 +596,9 @@ tree up to the gates and the top's registers that ``core_clk`` reaches without
 a gate (the intake's pin words and queue, the batch context, the register
 block and the gate enables), together with the register-port side of the
 bridge on ``reg_clk``. The idle ratio is measured for the whole block over the
-idle window of the sustained workload, as described below. It reads 6.3%
-against the 15% limit on the routed levels of c1fd432.
+idle window of the sustained workload, as described below. It reads 6.5%
+against the 15% limit on the routed levels of d80eb23 (6.3% on those of
+c1fd432, before release 1.1 added its registers at the top).
 
 Idle ratio of the block
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -948,8 +951,8 @@ about half.
 
 Release 1.1 adds registers at the top: the crossings between the strips, the
 write data skid register and the merger's head registers. Its synthesized top
-has 28,115 cells and its routed top 35,183 (clean builds of d514378); the
-slice is unchanged.
+has 27,976 cells and its routed top 35,206 (clean builds of d80eb23, sign-off's
+``size`` check and ``placed_cells``); the slice is unchanged.
 
 The slice lands close to its estimate. The top is nearly twice its estimate
 because about 3,400 bits of queues and packing registers are built from flops,

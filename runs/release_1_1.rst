@@ -1,9 +1,13 @@
 Release 1.1 builds
 ==================
 
-Release 1.1 changes the top's RTL, constraints, clock tree stage and ECO for
-setup margin (``runs/top_margin.rst``). The slice's RTL, flow and layout are
-those of release 1.0.1.
+Release 1.1 is commit d80eb23. It changes the top's RTL, constraints, clock
+tree stage and ECO for setup margin (``runs/top_margin.rst``). The slice's
+RTL, flow and layout are those of release 1.0.1. Two clean builds of
+d80eb23 signed off at both levels, passed every own check and read the same
+figures, and the release runs and the hand-off were made on them (last
+sections). The sections before them record the earlier builds of release
+1.1 in order.
 
 Clean builds of d514378
 -----------------------
@@ -140,3 +144,120 @@ the output is unknown from the first cycle after reset to the first beat.
 0ce6816 loads it only with a beat; ``make four-state`` and the bench pass on
 that RTL. It has not been built, so release 1.1 is not closed. Build 1's own
 checks were not run.
+
+Clean builds of 3dcc81d
+-----------------------
+
+Two clones of 3dcc81d, which carries 0ce6816, with empty ``build/`` folders
+ran ``make -j2 slice-gds top-gds THREADS=8`` side by side (5,844 s and 6,506
+s; build 2's routing was held for 14 minutes while memory was short). Both
+read the same figures at every stage. Each top's ECO left 68 router
+violations after its three violation passes and still wrote its final
+database, at +6.4 ps of setup and +10.2 ps of hold at FF by the flow's
+timing. Neither build was signed off (``runs/top_margin.rst``, Third round
+of release 1.1).
+
+Clean builds of d80eb23
+-----------------------
+
+Two clones of e9bc1c8 with empty ``build/`` folders started ``make -j2
+slice-gds top-gds THREADS=8`` 45 s apart. While their tops were in global
+route, both clones were brought to d80eb23, which changes only
+``flow/eco_keep.tcl``, a file that the top's ECO stage alone reads, so both
+are builds of d80eb23. They finished in 4,276 s and 4,275 s. The slices and
+the tops read the same figures at every stage; the tops' ECO ran one round,
+repaired to +38.6 ps and read +19.0 ps at SS and +21.0 ps of hold at FF
+after its reroute, with no router violation and no electrical violation.
+
+``make signoff SIGNOFF_JOBS=6 THREADS=8`` then ran in each clone (1,923 s
+and 1,907 s, side by side) and ended with
+``signoff: both levels and every own check pass`` in both:
+
+::
+
+   SIGNOFF PASS mbin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mbin_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS
+   FOUR STATE PASS
+   flat_timing: PASS
+   scan_enable_timing: flat: PASS, worst arrival 3351.2 ps against 9000.0 ps, margin 5648.8 ps
+   check_utilization: PASS
+   idle_ratio: PASS, block idle power 6.5% of full load, at most 15%
+   PIN TEST PASS: 6324 pin placements on track
+   PIN TEST PASS: 930 pin placements on track
+   check_slvt: PASS, SLVT share 6.1% within 32%
+   check_slvt: PASS, SLVT share 4.4% within 32%
+   check_macro_set: PASS
+   signoff: both levels and every own check pass
+
+Of the 112 figures of the top's report and the 104 of the slice's, the two
+builds differ in one each, the bench's RTL simulation time. The top's
+``record`` check passed 23 of 23 against the rows of build 1 of d514378 in
+``runs/signoff.csv``, and the slice's 22 of 22.
+
+.. list-table:: Sign-off figures of both builds of d80eb23
+   :header-rows: 1
+
+   * - Figure
+     - mbin_top
+     - mbin_slice
+   * - setup at SS
+     - +19.0 ps
+     - +35.3 ps
+   * - hold, worst corner
+     - +21.0 ps (FF)
+     - +7.3 ps
+   * - synthesized cells
+     - 27,976
+     - 24,079
+   * - placed cells
+     - 35,206
+     - 25,654
+   * - cell area with taps
+     - 5,101.4 um2
+     - 3,728.9 um2
+   * - wire length
+     - 314,702 um
+     - 157,550 um
+   * - power, workload
+     - 172.94 mW
+     - 37.20 mW
+   * - static IR drop
+     - 1.65%
+     - 0.48%
+   * - port skew of ``core_clk``, worst corner
+     - 47.3 ps (FF)
+     - 21.7 ps
+   * - flush latency, merge rate
+     - 19 cycles, 3.573
+     - 19 cycles, 3.573
+
+The own checks read scan shift through all 88 chains (21,338 scan flops of
+the top and its slices), flat timing in both modes (function setup +19.0 ps
+and hold +7.3 ps worst), utilization 16.6% (top) and 54.6% (slice), idle
+ratio 6.5% of the block's full load (top alone 17.8%), SLVT share 4.4% (top)
+and 6.1% (slice), 35 macros. ``make clock-spread`` reads the intake 6.1 ps
+before the east strip's mean at SS (476.6 against 482.7 ps).
+
+Release runs and hand-off
+-------------------------
+
+Each level's release run was made on a signed-off clean build of d80eb23:
+
+::
+
+   signoff run signoff/mbin_slice.toml --release -j 6 --out build/signoff_release/mbin_slice    (build 2)
+   SIGNOFF PASS mbin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    (361 s)
+   signoff run signoff/mbin_top.toml --release -j 6 --out build/signoff_release/mbin_top        (build 1)
+   SIGNOFF PASS mbin_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults    (982 s)
+
+``make handoff`` on build 2 (146 s) wrote every view to ``build/handoff``.
+Its manifest names d80eb23 with a clean tree, gives each layout the checksum
+of the file that sign-off read, and finds every stage stamp of both levels
+equal to that checkout's scripts and constraints, which also shows that the
+builds are those of d80eb23. The model comparison that ends the target
+fails 30 of its 150 figures, as in release 1.0.1, so ``make handoff`` exits
+with an error after writing the views. The misses are the same kinds as
+before: 24 earliest-change tables, the top's ``core_rst_n`` setup (41.0 ps
+at SS, against 38.1 ps), and the top's ``scan_out`` tables at 20 fF (26.3 ps
+at FF). The figures are in ``doc/integration.rst``, Timing models.

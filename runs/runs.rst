@@ -426,6 +426,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,074
      - 35,115
      - release_1_1.rst, top_margin.rst
+   * - release 1.1, clean builds 1 and 2 of 3dcc81d: ``axi_wlast`` loaded only with a beat
+     - top
+     - ECO: 68 router violations left after three passes; not signed off
+     - +6.4 (ECO round 1; routed -16.9)
+     - 0
+     - +10.2 (FF, flow)
+     - 0
+     - 68 (router)
+     - not read
+     - not read
+     - top_margin.rst
+   * - release 1.1, clean builds 1 and 2 of d80eb23: no late port registers, ECO estimate at 1.4 times the kit's wire resistance, wider violation passes
+     - top
+     - sign-off: PASS (30 checks) and every own check in both builds; ``signoff run --release`` passes
+     - +19.0 (ECO round 1 of 1; routed -5.4; sign-off +19.0)
+     - 0
+     - +21.0 (sign-off)
+     - 0
+     - 0
+     - 5,101
+     - 35,206
+     - release_1_1.rst, top_margin.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

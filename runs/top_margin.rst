@@ -481,12 +481,17 @@ Clock spread of release 1.1
      - 500.3 (482.2 to 515.0)
      - 479.8 (442.7 to 519.2)
      - 235.6
+   * - clean builds 1 and 2 of d80eb23, no register clocked late
+     - 476.4 (444.4 to 492.4)
+     - 482.7 (451.5 to 527.1)
+     - 230.6
 
 In the clean build of d514378 the intake is clocked 22.3 ps after the east
 strip's mean (505.6 against 483.3 ps); after the wire-keeping ECO of 34287b0,
 which leaves the routed clock wires in place, 19.8 ps (499.6 against 479.8
-ps), and 20.0 ps in build 2 of f784095. The east strip's mean includes the 131 registers behind ``axi_wready``
-that the flow clocks up to 40 ps late on purpose.
+ps), and 20.0 ps in build 2 of f784095. The east strip's mean then included the 131 registers behind
+``axi_wready`` that the flow clocked up to 40 ps late on purpose. In the clean builds of d80eb23, which clock no
+register late, the intake (476.6 ps) is clocked 6.1 ps before the east strip's mean.
 
 The trunk of B balanced the strips to 8 ps at the clock tree stage, on
 placement wires, but the routed top reads the west strip 25.5 ps after the
@@ -496,19 +501,240 @@ after routing. Since every signal between the strips now leaves a register
 and arrives at one, with a whole cycle for about 300 um of repeated wire,
 the strips' offset no longer decides the top's worst paths.
 
+Third round of release 1.1
+--------------------------
+
+Clean builds of 3dcc81d
+~~~~~~~~~~~~~~~~~~~~~~~
+
+3dcc81d carries the RTL fix of ``axi_wlast`` (0ce6816) and the flow of
+f784095. Two clones with empty ``build/`` folders ran ``make -j2 slice-gds
+top-gds THREADS=8`` side by side and read the same figures at every stage:
+
+.. list-table:: Top, flow's own setup at SS in ps
+   :header-rows: 1
+
+   * - Stage
+     - f784095
+     - 3dcc81d, both builds
+   * - placement
+     - -9.3
+     - -7.7
+   * - clock tree
+     - -1.5
+     - -0.5
+   * - global route, after repair
+     - -0.6
+     - -8.2
+   * - routed
+     - +2.2
+     - -16.9
+   * - ECO round 1, repaired
+     - +40.1
+     - +36.0 (hold +9.7 at FF)
+   * - ECO round 1, after its reroute
+     - +24.1
+     - +6.4 (hold +10.2 at FF)
+
+The ECO's reroute gave back 29.6 ps, and its detailed route held at 68
+violations, 52 of them on M2 and most within 20 um of (345, 95) um in the
+east strip. The three violation passes each took the wires off the 59 nets
+that the report names and left the same 68. The ECO raises no error on
+violations that it leaves, so both builds went on to a final database with
+them, and neither was signed off.
+
+The hold repair stopped at +9.7 ps at FF on ``axi_wdata[68]_reg/D``
+(``RSZ-0064``, unable to repair all hold checks within margin): the
+registers behind ``axi_wready`` are clocked up to 40 ps late on purpose, so
+their hold paths need that much more delay, and the repair may not take it
+from their setup. The worst setup path after the reroute runs from
+``u_merge.order_second[0]_reg`` through a 61-sink net that the ECO's
+buffering made, whose last wire costs 103.5 ps into ``_30689_`` against the
+estimate that the repair had timed.
+
+The ECO's estimate of the nets it changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO times each net that it changes on the kit's placement estimate and
+every other net on its extracted wires. The ECO of f784095 was run again on
+the routed top of clean build 1 with both sets of slacks written out (same
+result, +40.1 ps repaired and +24.1 ps routed). The worst endpoints, the
+data select of the merger's slots behind ``g_receive[2]``'s read pointer,
+gave back 23.3 ps, of which 27.6 ps is arrival and 4 ps came back on the
+capture clock. Three of the path's nets had been changed, and one of them,
+an 18-sink buffer net, took 26.4 ps of wire delay once routed against 12.0
+ps in the estimate.
+
+Over all 2,052 sink pins of the 583 nets that the ECO changed, the routed
+wire delay, taken as the arrival at the sink less that at the driver at SS,
+was 1.44 times the estimate's, while the routed wire capacitance was 1.04
+times the estimate's. The kit's estimate therefore has about the right
+length and too little resistance for what the router builds on this top.
+
+.. list-table:: Routed wire delay against the estimate, sinks of the nets changed by the ECO of f784095
+   :header-rows: 1
+
+   * - Estimated wire delay
+     - Sinks
+     - Routed over estimated
+     - Largest excess
+   * - below 2 ps
+     - 1,115
+     - 1.83
+     - 5.9 ps
+   * - 2 to 5 ps
+     - 334
+     - 1.55
+     - 11.6 ps
+   * - 5 to 10 ps
+     - 345
+     - 1.67
+     - 12.2 ps
+   * - 10 to 20 ps
+     - 161
+     - 1.46
+     - 14.3 ps
+   * - 20 ps and more
+     - 97
+     - 1.22
+     - 82.0 ps
+
+e9bc1c8 makes two changes, both in files that only the top's stages read.
+The ECO estimates the nets that it changes at 1.4 times the kit's signal
+wire resistance, and the registers behind ``axi_wready`` are no longer
+clocked late (``late_port_registers`` is empty). Behind the skid register,
+``axi_wready`` reaches only load enables through one gate, so its 40 ps of
+useful skew buys nothing and costs hold margin.
+
+The violations that the ECO of 3dcc81d left were taken up on a copy of
+build 1's ECO database by a script that took the wires off the 59 named
+nets and every net with a pin on a cell within 1 um of a violation, 1,895
+nets in all, and routed again in detail. The router started that pass at
+4,810 violations and reached none in its fourth iteration. d80eb23 puts
+that selection into the ECO's violation passes, widening from 1 um to 3 and
+6 um, and makes the ECO stop on any violation left after the third pass.
+The passes, as written in ``flow/eco_keep.tcl``, run only on a route that
+leaves violations, and no build has run them yet.
+
+Clean builds of e9bc1c8 and d80eb23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two clones of e9bc1c8 with empty ``build/`` folders ran ``make -j2
+slice-gds top-gds THREADS=8`` side by side (4,276 s and 4,275 s, started
+45 s apart). While their tops were in global route, both clones were brought
+to d80eb23, whose only change, ``flow/eco_keep.tcl``, is read by the ECO
+stage alone, so both builds are those of d80eb23. They read the same figures
+at every stage:
+
+.. list-table:: Top, flow's own setup at SS in ps
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - 9af8dfa (1.0)
+     - f784095
+     - 3dcc81d
+     - d80eb23, both builds
+   * - placement
+     - -50 or better
+     - -97.7
+     - -9.3
+     - -7.7
+     - -7.7
+   * - clock tree
+     -
+     - -92.1
+     - -1.5
+     - -0.5
+     - -1.3
+   * - global route, after repair
+     - -20 or better
+     - -36.8
+     - -0.6
+     - -8.2
+     - -7.8
+   * - routed, before the ECO
+     - 0 or better
+     - -30.7
+     - +2.2
+     - -16.9
+     - -5.4
+   * - ECO round 1, repaired
+     -
+     - +29.0
+     - +40.1
+     - +36.0
+     - +38.6
+   * - ECO round 1, after its reroute
+     - +20 or better
+     - -19.6 (+3.8 after round 2)
+     - +24.1
+     - +6.4, 68 violations
+     - +19.0
+   * - given back in the reroute
+     - 15 or less
+     - 48.6
+     - 16.0
+     - 29.6
+     - 19.6
+   * - hold at FF after the ECO
+     - +10 or better
+     - not recorded
+     - +16.3
+     - +10.2
+     - +21.0
+
+The ECO changed 762 nets and took the wires off 616 of them; its detailed
+route left no violation, so the new passes did not run. No register is
+clocked late now (``243 port registers (0 clocked late on purpose)``), and
+hold after the ECO is +21.0 ps at FF and +27.8 ps at SS.
+
+With the estimate at 1.4 times the kit's resistance, the 3,205 sink pins of
+the nets that this ECO changed read 1.02 times their estimated wire delay
+once routed, so the calibration holds on average. The reroute still gave
+back 19.6 ps, because the repair brings many endpoints to the same margin
+and the worst of them after the reroute is the one whose estimate erred
+most. The worst path of both builds, at +19.0 ps, starts at
+``u_merge.order_second[0]_reg``, which drives the merger's slot select
+through a tree of 28, 28 and 61 sinks. The 61-sink net, changed by the ECO,
+reads 59.2 ps of wire delay to ``_35179_`` against 41.8 ps in the estimate.
+From ``final_paths_SS.rpt`` of build 1, the worst path after the ECO:
+
+::
+
+       484.4 ^ u_merge.order_second[0]_reg/CLK        clock network delay
+       587.4 ^ wire2367/Y (BUFx10_ASAP7_75t_SL)       28 sinks, 34.4 fF
+       659.6 ^ load_slew2355/Y (BUFx12f_ASAP7_75t_SL)
+       708.8 v wire1875/Y (BUFx16f_ASAP7_75t_SL)      28 sinks, 33.4 fF
+       756.6 v wire9169/Y (BUFx16f_ASAP7_75t_R)       61 sinks, 61.2 fF
+       856.0 v _35179_/Y (AO21x1_ASAP7_75t_SL)        99.4 ps, most of it wire
+      1393.5 v u_merge.data_slot[4][1]_reg/D
+        19.0   slack (MET)
+
+The same register's tree decided 3dcc81d, and the read pointers of the
+receive FIFOs, with trees of the same kind, decided f784095. What limits the
+reroute's giveback and the routed figure is these few high-fanout selects,
+whose wire delay to their farthest sinks no estimate before detailed routing
+gets within 15 ps. Copies of ``order_second`` for groups of slots would
+shorten the trees; that is an RTL change and was not made. Copies of the
+receive FIFOs' read pointers were tried in run L and gained nothing at
+global route.
+
 Not done
 --------
 
-* The layouts of f784095 fail the four-state reset simulation on
-  ``axi_wlast`` (``runs/release_1_1.rst``). The RTL fix, 0ce6816, has not
-  been built.
-* The ECO's round gives back 16.0 ps in the clean builds of f784095 (+40.1
-  ps repaired, +24.1 ps after its route), against the 15 ps that release 1.1
-  allows. Keeping the wires of the 35,260 unchanged nets brought it from
-  18.5 ps (d514378, full reroute) to 17.4 ps (34287b0) and 16.0 ps; the
-  paths that decide it run through the nets that the repair changed.
-* The registers behind ``axi_wready`` are still clocked late on purpose,
-  which costs the worst path of d514378 a 130 ps hold cell.
+* The targets that release 1.1 missed in all three attempts are the routed
+  setup before the ECO, the signed-off +20 ps, the ECO's giveback of 15 ps,
+  and the port skew and idle ratio of 1.0 (d80eb23: -5.4 ps, +19.0 ps,
+  19.6 ps, 47.3 ps and 6.5%). The first three rest on the merger's
+  high-fanout selects, whose RTL was not changed again.
+* Port skew grew from 35.4 ps (f784095) to 47.3 ps at FF, within sign-off's
+  50 ps. Its worst register, ``u_csr.done_count[23]_reg``, drives a scan
+  output; the flow's port register alignment leaves out the scan ports and
+  only delays early registers, so it neither counts nor moves that one.
+* The ECO's violation passes, as written in ``flow/eco_keep.tcl``, have not
+  run in a build. The same selection of nets, run by a separate script on a
+  copy of 3dcc81d's ECO database, cleared its 68 violations.
 * The final stage's trial that routed one net again on the full-reroute
   database found 59 other violations when the router read the routed top
   anew; that was not traced.

@@ -10,7 +10,7 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of clean build 2 of f784095 (release 1.1, not yet closed),
+The routed top of clean build 2 of d80eb23 (release 1.1),
 from its final stage's picture scaled to 960 pixels with ImageMagick: four
 slices in a 2 x 2 cluster, the intake in the west strip, the flush streams in
 the centre channel, and merger, AXI master, staging macros and registers in
@@ -18,45 +18,56 @@ the east strip.
 
 ## Status
 
-Release 1.0.1 is commit 56b9fb9 and is the signed-off release. One `make
--j2 signoff THREADS=8` from a clean checkout of that commit, with `build/`
-empty, built both levels, signed both off and passed every own check in
-8,094 s (`runs/release_1_0_1.rst`). Every figure in the targets table comes
-from that run unless its row names another.
+Release 1.1 is commit d80eb23 and is the signed-off release. Two clean
+builds of it (`make -j2 slice-gds top-gds THREADS=8` in fresh clones with
+`build/` empty, side by side, then `make signoff`) read `SIGNOFF PASS` at
+both levels, passed every own check and gave the same figures, and
+`signoff run --release` passed at both levels on them
+(`runs/release_1_1.rst`). Every figure in the targets table comes from build
+1 of d80eb23 unless its row names another; the commits after d80eb23 change
+only documents, run records and the layout picture. The top's rows of
+`runs/signoff.csv` were recorded on build 1 of d514378 (794573f), and both
+builds of d80eb23 match them (23 of 23). Release 1.0.1 (commit 56b9fb9,
+`runs/release_1_0_1.rst`) is the release before it.
 
-The commits from 34572b2 on carry release 1.1. They change the top's RTL,
-constraints and flow; the slice's RTL, flow and layout are those of 1.0.1.
-Two clean builds of d514378 (`make -j2 slice-gds top-gds THREADS=8` in fresh
-clones with `build/` empty, side by side) came out alike at every stage, and
-were brought to f784095 by rerunning the top's ECO and what follows it, which
-now keeps the wires of the nets that it does not change
-(`runs/release_1_1.rst`). On f784095 both builds read `SIGNOFF PASS`
-at both levels: each top passed all 30 checks (setup +24.1 ps, hold +16.3 ps,
-record 23 of 23), and each slice 29 (run on 34287b0, whose slice inputs are
-the same). In build 2 every own check passed but the four-state reset
-simulation, which read `axi_wlast` unknown after reset; 0ce6816 fixes that in
-the RTL and has not been built. Release 1.1 is therefore not closed. The
-top's rows of `runs/signoff.csv` come from build 1 of d514378 (794573f), and
-both tops of f784095 matched them.
-
-The figures below are those of release 1.0.1:
-
-- `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps,
-  and `signoff run --release` passes.
-- `mbin_top`: `SIGNOFF PASS` (30 checks), setup +0.5 ps, hold +20.4 ps, and
-  `signoff run --release` passes.
+- `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps.
+- `mbin_top`: `SIGNOFF PASS` (30 checks), setup +19.0 ps, hold +21.0 ps at
+  FF (1.0.1: +0.5 ps and +20.4 ps).
 - The own checks pass: scan shift through all 88 chains, four-state reset,
   flat timing in both modes, scan enable timing, utilization, idle ratio,
   SLVT share, macro set, and the pin tests and LEF check of both abstracts.
-- `make handoff` builds every hand-off view from that build, and each
-  layout that it hands off is the file that sign-off read, checksum for
-  checksum. Its model comparison fails 30 of 150 figures (see the open items).
+- `make handoff` builds every hand-off view from build 2; its model
+  comparison is in the open items.
 
-Every timing figure rests on the typical-only SRAM timing views and is an
-estimate. The `signoff` command installed on the machine is the project's
-sign-off and a tool that the project needs (see Tools).
+Release 1.1 was to give the top setup margin with its causes fixed. It met
+some of its targets and missed others after three attempts (f784095,
+3dcc81d and d80eb23, `runs/top_margin.rst`):
 
-Done for release 1.1, not yet in a signed-off top:
+| release 1.1 target | target | d80eb23 | best attempt | what limits it |
+| --- | --- | --- | --- | --- |
+| setup at placement | -50 ps or better | -7.7 ps, met | | |
+| setup after global route and repair | -20 ps or better | -7.8 ps, met | | |
+| setup when routed, before the ECO | 0 ps or better | -5.4 ps, missed | +2.2 ps (f784095) | the high-fanout selects below |
+| setup signed off, one ECO round | +20 ps or better | +19.0 ps, missed | +24.1 ps (f784095, whose RTL fails the four-state check) | the high-fanout selects below |
+| given back by that round's reroute | 15 ps or less | 19.6 ps, missed | 16.0 ps (f784095) | the estimate of the nets that the ECO changes, per net |
+| hold at SS and FF | +10 ps or more | +27.8 and +21.0 ps, met | | |
+| intake against the east strip's clock | within about 20 ps | 6.1 ps, met | | |
+| port skew | 1.0's 36.1 ps or better | 47.3 ps (FF), missed, within the 50 ps limit | 35.4 ps (f784095) | a scan-out register (`u_csr.done_count[23]_reg`) on a late leaf |
+| idle ratio | 1.0's 6.3% or better | 6.5%, missed | 6.4% (f784095) | the registers added on the crossings |
+| flush latency, merge rate | 1.0's 18 and 3.576 or better; at most 20 and at least 2.0 | 19 and 3.573, missed against 1.0, within the limits | 19 and 3.573 | the register on each crossing between the strips |
+| outlines, IR drop, SLVT share, cells | as locked; 1.0's figures or better; within the ceilings | 417.096 x 208.44 um, 1.65%, 4.4%, 27,976 cells (ceiling 30,000), met | | |
+| utilization | 1.0's figure | 16.6% against 1.0's 15.4%, higher from the added registers, inside the check's 70% | | |
+
+The worst paths of each attempt run from one register through a buffer tree
+of up to 61 sinks to the merger's slot selects: the receive FIFOs' read
+pointers in f784095, `u_merge.order_second[0]_reg` in 3dcc81d and d80eb23.
+On the worst path of d80eb23 the routed wire delay to one sink of such a
+tree is 17.4 ps above the ECO's estimate, although the estimate matches the
+routed wires of all the changed nets on average, so the ECO's repair cannot
+hold its margin through the reroute. Copies of those registers for groups of
+slots would shorten the trees; that change to the RTL was not made.
+
+What release 1.1 changes at the top:
 - Every signal between the top's west strip, centre channel and east strip
   leaves a register and arrives at one: the intake sends the open, the
   close, the batch's settings and its batch flag from registers and the east
@@ -83,15 +94,22 @@ Done for release 1.1, not yet in a signed-off top:
   copy in every bench run (`make check-faults-assertions`).
 - The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
   dense merge rate 2.71 (bench of the clean builds).
-- Setup at SS by stage in the clean builds: placement -9.3 ps, clock tree
-  -1.5 ps, global route -0.6 ps after repair, routed +2.2 ps, after the ECO's
-  one round +24.1 ps (1.0.1: -97.7, -92.1, -36.8, -30.7 and +0.5 ps after two
-  rounds). Hold after the ECO +16.3 ps at FF.
+- Setup at SS by stage in the clean builds of d80eb23: placement -7.7 ps,
+  clock tree -1.3 ps, global route -7.8 ps after repair, routed -5.4 ps,
+  after the ECO's one round +19.0 ps (1.0.1: -97.7, -92.1, -36.8, -30.7 and
+  +0.5 ps after two rounds). Hold after the ECO +21.0 ps at FF.
 - The top's ECO keeps the wires of the nets that it does not change
-  (`flow/eco_keep.tcl`, `runs/eco_wires.rst`) and buffers any register more
-  than 40 um from its leaf buffer; the slice keeps `flow/eco.tcl`.
-- The strips' clocks: the intake is clocked 20.0 ps after the east strip's
-  mean at SS on the routed top of f784095 (`make clock-spread`,
+  (`flow/eco_keep.tcl`, `runs/eco_wires.rst`), buffers any register more
+  than 40 um from its leaf buffer, times the nets that it changes at 1.4
+  times the kit's wire resistance (the routed ratio measured on f784095),
+  routes again the nets within 1, 3 and then 6 um of any violation left,
+  and stops on a violation left after that; the slice keeps `flow/eco.tcl`.
+- No register is clocked late on purpose: behind the skid register,
+  `axi_wready` reaches only load enables, and its 40 ps of useful skew had
+  cost a 130 ps hold cell on the worst path and stopped the ECO's hold
+  repair at +9.7 ps on 3dcc81d.
+- The strips' clocks: the intake is clocked 6.1 ps before the east strip's
+  mean at SS on the routed top of d80eb23 (`make clock-spread`,
   `runs/top_margin.rst`).
 - A trunk clock tree along the centre channel (`flow/clock_trunk.tcl`,
   `runs/clock_tree.rst`), switched by `clock_trunk` in `flow/mbin_top.tcl`,
@@ -118,77 +136,71 @@ Closed since release 1.0 (9af8dfa):
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +0.5 ps | sign-off `slack` |
-| hold at every corner | slack >= 0 | slice +7.3 ps; top +20.4 ps | sign-off `slack` |
-| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 36.1 ps of 50 ps | sign-off |
-| flush latency | <= 20 core cycles | 18 | bench run `latency` (sign-off `bench`) |
-| merge rate, sustained workload | >= 2.0 columns a cycle | 3.576 | bench run `workload` |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +19.0 ps | sign-off `slack` |
+| hold at every corner | slack >= 0 | slice +7.3 ps; top +21.0 ps (FF) | sign-off `slack` |
+| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 47.3 ps of 50 ps (1.0.1: 36.1 ps) | sign-off |
+| flush latency | <= 20 core cycles | 19 (1.0.1: 18) | bench run `latency` (sign-off `bench`) |
+| merge rate, sustained workload | >= 2.0 columns a cycle | 3.573 (1.0.1: 3.576) | bench run `workload` |
 | slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized | `doc/plan.rst`, Sizes |
-| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 26,594 synthesized, 33,213 placed | `doc/plan.rst`, Sizes; `make cell-accounting` |
+| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 27,976 synthesized, 35,206 placed (1.0.1: 26,594 and 33,213) | `doc/plan.rst`, Sizes; `make cell-accounting` |
 | slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.6% | sign-off `goals`, `scripts/check_utilization.tcl` |
-| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), 15.4%, channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
-| SLVT share | <= 32% of cells | top 6.2%, slice 6.1% of logic cells | `scripts/check_slvt.py` |
-| idle power, standard cells, whole block | <= 15% of full load | 6.3% (2.030 of 32.269 mW); top alone 18.1%, each slice 1.0% | `make idle-ratio`, `doc/plan.rst` |
+| top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), 16.6% (1.0.1: 15.4%), channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
+| SLVT share | <= 32% of cells | top 4.4%, slice 6.1% of logic cells (1.0.1: 6.2% and 6.1%) | `scripts/check_slvt.py` |
+| idle power, standard cells, whole block | <= 15% of full load | 6.5% (2.171 of 33.273 mW; 1.0.1: 6.3%); top alone 17.8%, each slice 1.0% | `make idle-ratio`, `doc/plan.rst` |
 | static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail; slice 0.48% | sign-off `ir`, `runs/top_ir.rst` |
 | withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
-| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice) | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
-| scan shift | every chain | 88 of 88 chains, 20,793 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
-| flat timing | both modes, no unconstrained endpoint | func setup +0.5 ps, shift +737.9 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/flat_timing_shift.rst` |
-| scan enable | within a 100 MHz shift cycle | worst arrival 3,239.7 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
+| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice); top survivors 6, 14, 18, 95 and 107 | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
+| scan shift | every chain | 88 of 88 chains, 21,338 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
+| flat timing | both modes, no unconstrained endpoint | func setup +19.0 ps, shift +718.1 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/flat_timing_shift.rst` |
+| scan enable | within a 100 MHz shift cycle | worst arrival 3,351.2 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
 | four-state reset | no unknown control output | pass | `make four-state` |
 | pin test and LEF check of the abstracts | on the top's tracks, every supply layer as pins | slice in R0 and MX; top in R0, MX, MY and R180; supplies on M6 (slice), M8 and M9 (top) | `make check-pins-top`, `make check-pins-slice-handoff`, `make check-lef` |
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
 Open items and known weaknesses (`signoff/pending` is empty):
-- The four-state reset simulation fails on the layouts of f784095:
-  `axi_wlast` loads the unreset last flag whenever the write data register
-  is free (since a09ea54), so it is unknown from reset to the first W beat.
-  0ce6816 loads it only with a beat; `make four-state` and the bench pass on
-  that RTL, but no layout of it has been built or signed off.
-- Release 1.1's targets not met: the ECO's round gives back 16.0 ps in its
-  route (target at most 15 ps); the full reroute of d514378 gave back 18.5 ps
-  and left one pin over its slew limit and, after a second round, one M4
-  spacing that its router did not count (`runs/top_margin.rst`).
-- The registers behind `axi_wready` are still clocked up to 40 ps late on
-  purpose, which put a 130 ps hold cell on the worst setup path of d514378;
-  with the skid register that skew is no longer needed.
+- Release 1.1 missed five of its targets after three attempts: the routed
+  setup before the ECO, the signed-off setup of +20 ps, the ECO's giveback of
+  at most 15 ps, and the port skew and idle ratio of 1.0; the flush latency
+  and merge rate stay one cycle and 0.003 short of 1.0's, within the limits
+  of the change (table above, `runs/top_margin.rst`).
+- The ECO's violation passes, as written in `flow/eco_keep.tcl` since
+  d80eb23, have not run in a build, since no route of d80eb23 left a
+  violation; a script with the same selection of nets cleared the 68
+  violations of 3dcc81d on a copy of its database.
 - The slice's ECO still routes every signal net again (`flow/eco.tcl`); the
   comment in that file that blames the router is wrong, and the file is left
-  as signed off, since it is an input of the slice's stages. The wire-keeping
-  ECO's pass that routes the nets at violations again has not run, since no
-  route has left a violation.
-- Rows 23, 28 and 36 of the design review wait for a signed-off top of
-  release 1.1. Rows 18 and 19 (the `STATUS` flags around a close and the
+  as signed off, since it is an input of the slice's stages.
+- Rows 18 and 19 of the design review (the `STATUS` flags around a close and the
   `prim_ready` bounds) are checked by a directed port test outside the
   locked bench (`make directed`, `runs/directed.rst`), which judges only the
   `STATUS` reads that lie wholly in a window and so catches a one-cycle gap
   in some reads, not all. The merger's order-queue head and size copy are
   checked by bench assertions only, not proven.
-- The model comparison fails 30 of 150 figures (`runs/models.rst`). Each
+- The model comparison fails 30 of 150 figures in `make handoff` of build 2
+  of d80eb23, as in 1.0.1 (`runs/models.rst`, `runs/release_1_1.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
-  reads the earliest change too late, up to 119.9 ps at the top's
+  reads the earliest change too late, up to 108.1 ps at the top's
   `axi_awvalid` (SS) and 22.8 ps at the slice's `flush_valid`; the
   integration notes give the routed figures to check hold against. The top's
   `core_rst_n`, budgeted by a maximum delay that ignores clock latency, reads
-  38.1 ps below the routed top, and the top's `scan_out[0]` to `[63]` run up
-  to 26.7 ps later than their tables at 20 fF, from the wire behind their
-  last buffer.
+  41.0 ps below the routed top, and the top's slice scan outputs run up to
+  26.3 ps later than their tables at 20 fF (`scan_out[44]`, FF), from the
+  wire behind their last buffer.
 - The ECO's rejection of a round was not seen on a database that breaks a
   limit; the final stage's stop was shown on a tightened slew limit.
 - The intake's screen-size copies (`open_width_m1`, `open_height_m1`) are
   placed freely. Held beside the intake (113dfe3) they gave +6.2 ps in one
   ECO round but broke the slow corner's slew limit on one wire.
-- Top mutants 6, 14, 18, 94 and 107 and slice mutants 2, 9, 10 and 105
-  survive, each with its argument in `runs/mutants.rst`; no legal stimulus
-  at the ports reaches them. Slice mutant 9 is caught by the scan shift of a
-  netlist, which no make target repeats. On the RTL of f4cd0ab the top's draw
-  leaves 6, 14, 18, 95 and 107. Mutant 95 is 1.0's mutant 94 (the batch
-  context's ready-flag update on the inverse of the open); its reason is
-  argued again from the release 1.1 RTL in `runs/mutants.rst`, not proved,
-  and the locked bench has no test for it.
-- The top alone idles at 18.1%, from the free-running `core_clk` tree and the
-  registers on it; the block figure is 6.3%.
+- Top mutants 6, 14, 18, 95 and 107 and slice mutants 2, 9, 10 and 105
+  survive in release 1.1, each with its argument in `runs/mutants.rst`; no
+  legal stimulus at the ports reaches them. Mutant 95 is 1.0's mutant 94
+  (the batch context's ready-flag update on the inverse of the open), argued
+  again from the release 1.1 RTL, not proved, and the locked bench has no
+  test for it. Slice mutant 9 is caught by the scan shift of a netlist,
+  which no make target repeats.
+- The top alone idles at 17.8%, from the free-running `core_clk` tree and the
+  registers on it; the block figure is 6.5%.
 - Read with the kit's Liberty as installed, the shift-mode SDCs leave 6,923
   (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA, because
   of the kit's ICG model; with the test-mode condition dropped they leave
