@@ -619,6 +619,13 @@ leaves violations, and no build has run them yet.
 Clean builds of e9bc1c8 and d80eb23
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+.. image:: mbin_top_final.png
+   :width: 960
+
+The routed top of clean build 2 of d80eb23, the release 1.1 layout, from its
+final stage's picture scaled to 960 pixels with ImageMagick.
+
+
 Two clones of e9bc1c8 with empty ``build/`` folders ran ``make -j2
 slice-gds top-gds THREADS=8`` side by side (4,276 s and 4,275 s, started
 45 s apart). While their tops were in global route, both clones were brought

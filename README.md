@@ -266,4 +266,6 @@ bench on changed copies that must fail an assertion, the directed port test
 and its three changed copies that must fail it, sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks at both levels, the slice flow through
 placement with its floorplan check and the abstract pin test, and
-`signoff run --early` on the placed slice and the synthesized top.
+`signoff run --early` on the placed slice and the synthesized top. On a
+fresh clone of d80eb23 with `build/` empty and an empty `HOME`, `.ci/run`
+passed in 1,077 s.
