@@ -142,8 +142,8 @@ Since a09ea54 ``axi_wlast`` loads the skid's or the queue's last flag
 whenever the write data register is free, and those flags have no reset, so
 the output is unknown from the first cycle after reset to the first beat.
 0ce6816 loads it only with a beat; ``make four-state`` and the bench pass on
-that RTL. It has not been built, so release 1.1 is not closed. Build 1's own
-checks were not run.
+that RTL, and the builds of 3dcc81d and d80eb23 below carry it. Build 1's
+own checks were not run.
 
 Clean builds of 3dcc81d
 -----------------------
