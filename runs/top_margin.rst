@@ -723,9 +723,10 @@ receive FIFOs, with trees of the same kind, decided f784095. What limits the
 reroute's giveback and the routed figure is these few high-fanout selects,
 whose wire delay to their farthest sinks no estimate before detailed routing
 gets within 15 ps. Copies of ``order_second`` for groups of slots would
-shorten the trees; that is an RTL change and was not made. Copies of the
-receive FIFOs' read pointers were tried in run L and gained nothing at
-global route.
+shorten the trees; that is an RTL change and was not made. A trial after
+run K (run L, on a branch that was not kept) gave each receive FIFO copies
+of its read pointer for the data select; its global route read -3.4 ps
+against run K's -0.6 ps, no gain, so copies alone do not settle the trees.
 
 Not done
 --------
