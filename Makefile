@@ -472,7 +472,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -695,6 +695,27 @@ prove-intake-table:
 # Proof that the receive FIFOs' head registers hold the entries at the read pointer
 prove-rx-heads:
 	scripts/prove_rx_heads.sh
+
+# Proof that the merger's order queue head registers and size copy hold the queue's slots and the batch's size
+.PHONY: prove-order-queue check-faults-order-queue
+ORDER_CASES := build/order_proof/cases
+
+prove-order-queue:
+	scripts/prove_order_queue.sh
+
+# The order queue proof on merger copies that must fail it
+check-faults-order-queue:
+	@mkdir -p $(ORDER_CASES)
+	@echo "== order queue proof on a merger whose second register misses the cycle's pushes (must fail)"
+	@! cmp -s rtl/top/mbin_merge.sv tests/cases/merge_second_no_bypass.sv || { echo "check-faults-order-queue: the merger copy is not changed"; exit 1; }
+	@! scripts/prove_order_queue.sh tests/cases/merge_second_no_bypass.sv | tee $(ORDER_CASES)/merge_second_no_bypass.log
+	@grep -q 'prove_order_queue: FAIL on' $(ORDER_CASES)/merge_second_no_bypass.log
+	@echo "== order queue proof on a merger without the second register's assertion (must fail)"
+	@sed "/assert (order_second == order_slot\[order_read + 4'd1\]);/d" rtl/top/mbin_merge.sv > $(ORDER_CASES)/merge_assertion_removed.sv
+	@! cmp -s rtl/top/mbin_merge.sv $(ORDER_CASES)/merge_assertion_removed.sv || { echo "check-faults-order-queue: the merger was not changed"; exit 1; }
+	@! scripts/prove_order_queue.sh $(ORDER_CASES)/merge_assertion_removed.sv | tee $(ORDER_CASES)/merge_assertion_removed.log
+	@grep -q 'prove_order_queue: FAIL on' $(ORDER_CASES)/merge_assertion_removed.log
+	@echo "check-faults-order-queue: the order queue proof failed on every bad merger"
 
 # Directed port test of STATUS across closes and of prim_ready's bounds at opens
 .PHONY: directed check-faults-directed

@@ -402,11 +402,16 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - ``make prove-rx-heads`` proves the receive FIFOs' head registers
        equal to their entries in every cycle (induction length 2, 12 cycles
        from reset), and fails on a FIFO without the push bypass (``make
-       check-faults-own``); RTL assertions check the order queue's and the
-       FIFOs' heads in every bench run, seen failing on a head that ignores
-       the pop (``make check-faults-assertions``)
-     - passed for the FIFOs by proof; the order queue is checked by the
-       bench's assertions only
+       check-faults-own``); ``make prove-order-queue`` proves the merger's
+       order queue head registers and size copy on the merger joined to the
+       batch context and the AXI master, and fails on a merger whose second
+       register misses the cycle's pushes and on one whose assertion is
+       removed (``make check-faults-order-queue``); RTL assertions check the
+       order queue's and the FIFOs' heads in every bench run, seen failing on
+       a head that ignores the pop (``make check-faults-assertions``)
+     - passed by proof for the FIFOs and, on the RTL of d80eb23, for the
+       order queue (induction length 2, 12 cycles from reset, all three units
+       on one clock)
    * - 33
      - A FIFO's room taken from a count that includes the cycle's pop would
        bring the pop back into a long path.
@@ -435,8 +440,9 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
      - The plan's figures are those of the release 1.1 build.
      - sign-off's ``size`` check and ``make cell-accounting``
      - passed: the plan gives the synthesized and routed sizes of the clean
-       builds of d80eb23 (27,976 and 35,206 cells, from sign-off);
-       ``make cell-accounting`` was not run again
+       builds of d80eb23 (27,976 and 35,206 cells, from sign-off), and
+       ``make cell-accounting CELL_COMMIT=d80eb23`` gives the table of
+       units in the plan (30,586 cells with the hierarchy kept)
 
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with

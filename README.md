@@ -56,7 +56,7 @@ some of its targets and missed others after three attempts (f784095,
 | idle ratio | 1.0's 6.3% or better | 6.5%, missed | 6.4% (f784095) | the registers added on the crossings |
 | flush latency, merge rate | 1.0's 18 and 3.576 or better; at most 20 and at least 2.0 | 19 and 3.573, missed against 1.0, within the limits | 19 and 3.573 | the register on each crossing between the strips |
 | outlines, IR drop, SLVT share, cells | as locked; 1.0's figures or better; within the ceilings | 417.096 x 208.44 um, 1.65%, 4.4%, 27,976 cells (ceiling 30,000), met | | |
-| utilization | 1.0's figure | 16.6% against 1.0's 15.4%, higher from the added registers, inside the check's 70% | | |
+| utilization | 1.0's figure | 16.6% against 1.0's 15.4%, missed: more cell area from the added registers, inside the check's 70% | 16.5% (f784095) | the registers on the crossings and the repair around them |
 
 The worst paths of each attempt run from one register through a buffer tree
 of up to 61 sinks to the merger's slot selects: the receive FIFOs' read
@@ -88,10 +88,12 @@ What release 1.1 changes at the top:
   (`mbin_reset_tree`); `make prove-reset-tree` proves the same-edge release,
   and the multicycle path to the slice gates and its proof are gone.
 - `make prove-intake-table` proves that every open reaches a valid table
-  entry and a free context slot, and `make prove-rx-heads` that the receive
-  FIFOs' head registers hold the entries at the read pointer. RTL assertions
-  check the table, the context, the order queue's head and the merger's size
-  copy in every bench run (`make check-faults-assertions`).
+  entry and a free context slot, `make prove-rx-heads` that the receive
+  FIFOs' head registers hold the entries at the read pointer, and `make
+  prove-order-queue` that the merger's order queue head registers and size
+  copy hold the queue's slots and the batch's size. RTL assertions check the
+  table, the context, the order queue's head and the merger's size copy in
+  every bench run (`make check-faults-assertions`).
 - The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
   dense merge rate 2.71 (bench of the clean builds).
 - Setup at SS by stage in the clean builds of d80eb23: placement -7.7 ps,
@@ -158,12 +160,16 @@ Closed since release 1.0 (9af8dfa):
 | pin test and LEF check of the abstracts | on the top's tracks, every supply layer as pins | slice in R0 and MX; top in R0, MX, MY and R180; supplies on M6 (slice), M8 and M9 (top) | `make check-pins-top`, `make check-pins-slice-handoff`, `make check-lef` |
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 120 of 150 figures; every setup, hold and insertion figure but the top's `core_rst_n` | `make check-models` in `make handoff`, `runs/models.rst` |
 
-Open items and known weaknesses (`signoff/pending` is empty):
+Open items and known weaknesses (`signoff/pending` holds one project row
+for each release 1.1 target below, each with its best figure and its limit;
+they are not sign-off checks, and both levels still read `SIGNOFF PASS` with
+them listed):
 - Release 1.1 missed five of its targets after three attempts: the routed
   setup before the ECO, the signed-off setup of +20 ps, the ECO's giveback of
-  at most 15 ps, and the port skew and idle ratio of 1.0; the flush latency
+  at most 15 ps, and the port skew and idle ratio of 1.0. The flush latency
   and merge rate stay one cycle and 0.003 short of 1.0's, within the limits
-  of the change (table above, `runs/top_margin.rst`).
+  of the change, and the top's utilization is 1.2 points above 1.0's in the
+  same outline (table above, `runs/top_margin.rst`).
 - The ECO's violation passes, as written in `flow/eco_keep.tcl` since
   d80eb23, have not run in a build, since no route of d80eb23 left a
   violation; a script with the same selection of nets cleared the 68
@@ -175,8 +181,11 @@ Open items and known weaknesses (`signoff/pending` is empty):
   `prim_ready` bounds) are checked by a directed port test outside the
   locked bench (`make directed`, `runs/directed.rst`), which judges only the
   `STATUS` reads that lie wholly in a window and so catches a one-cycle gap
-  in some reads, not all. The merger's order-queue head and size copy are
-  checked by bench assertions only, not proven.
+  in some reads, not all. The proof of the merger's order queue (`make
+  prove-order-queue`) times the merger, the batch context and the AXI master
+  on one clock, although the merger and the master run behind the flush
+  gate, and takes the free slot at each open from `make prove-intake-table`,
+  which in turn leaves the completion free only for the oldest slot.
 - The model comparison fails 30 of 150 figures in `make handoff` of build 2
   of d80eb23, as in 1.0.1 (`runs/models.rst`, `runs/release_1_1.rst`). Each
   output has one clock-to-output table, from its latest path, so a parent
