@@ -277,5 +277,7 @@ run again on build 2 of d80eb23, each with its own ``--out``:
    SIGNOFF PASS mbin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mbin_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-A release run of the slice with one such row listed also read ``SIGNOFF
-PASS``. The top's release run was not repeated with the rows.
+The release run of the top on the same build, ``signoff run
+signoff/mbin_top.toml --release`` with all rows listed, read ``SIGNOFF PASS
+mbin_top: 30 passed``, and that of the slice, with one such row listed, read
+``SIGNOFF PASS mbin_slice: 29 passed``.
