@@ -279,5 +279,6 @@ run again on build 2 of d80eb23, each with its own ``--out``:
 
 The release run of the top on the same build, ``signoff run
 signoff/mbin_top.toml --release`` with all rows listed, read ``SIGNOFF PASS
-mbin_top: 30 passed``, and that of the slice, with one such row listed, read
-``SIGNOFF PASS mbin_slice: 29 passed``.
+mbin_top: 30 passed``, and that of the slice, ``signoff run
+signoff/mbin_slice.toml --release``, read ``SIGNOFF PASS mbin_slice: 29
+passed``.
