@@ -472,7 +472,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -716,6 +716,26 @@ check-faults-order-queue:
 	@! scripts/prove_order_queue.sh $(ORDER_CASES)/merge_assertion_removed.sv | tee $(ORDER_CASES)/merge_assertion_removed.log
 	@grep -q 'prove_order_queue: FAIL on' $(ORDER_CASES)/merge_assertion_removed.log
 	@echo "check-faults-order-queue: the order queue proof failed on every bad merger"
+
+# Proof that a top built with mutant 95 of the batch context drives the AXI master exactly as the real top
+.PHONY: prove-context-flag check-faults-context-flag
+CONTEXT_FLAG_CASES := build/context_flag/cases
+
+prove-context-flag:
+	scripts/prove_context_flag.sh
+
+# The context flag proof on context copies whose ready flag reaches the master, each of which must fail it
+check-faults-context-flag:
+	@mkdir -p $(CONTEXT_FLAG_CASES)
+	@echo "== context flag proof on a context that sets the ready flag at the open (must fail)"
+	@! cmp -s rtl/top/mbin_batch_context.sv tests/cases/context_flag_early_flag.sv || { echo "check-faults-context-flag: the context copy is not changed"; exit 1; }
+	@! scripts/prove_context_flag.sh tests/cases/context_flag_early_flag.sv | tee $(CONTEXT_FLAG_CASES)/context_flag_early_flag.log
+	@grep -q "prove_context_flag: FAIL on context_flag_early_flag, the changed context's outputs differ" $(CONTEXT_FLAG_CASES)/context_flag_early_flag.log
+	@echo "== context flag proof on a context that never clears the ready flag of a reused slot (must fail)"
+	@! cmp -s rtl/top/mbin_batch_context.sv tests/cases/context_flag_stale_flag.sv || { echo "check-faults-context-flag: the context copy is not changed"; exit 1; }
+	@! scripts/prove_context_flag.sh tests/cases/context_flag_stale_flag.sv | tee $(CONTEXT_FLAG_CASES)/context_flag_stale_flag.log
+	@grep -q "prove_context_flag: FAIL on context_flag_stale_flag, the changed context's outputs differ" $(CONTEXT_FLAG_CASES)/context_flag_stale_flag.log
+	@echo "check-faults-context-flag: the context flag proof failed on both bad contexts"
 
 # Directed port test of STATUS across closes and of prim_ready's bounds at opens
 .PHONY: directed check-faults-directed

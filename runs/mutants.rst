@@ -521,8 +521,8 @@ numbers above, with the same reasons, since the slices and the reset terms
 they touch are those of release 1.0.1. Mutant 95 is mutant 94 of release
 1.0, the condition of the ready-flag update in ``mbin_batch_context.sv``
 inverted. Its reason was argued again from the RTL of release 1.1, which
-added registers on the way from a completion to the next open. It was not
-proved, and no stall search was run on it.
+added registers on the way from a completion to the next open, and is now
+proved (below). No stall search was run on it.
 
 The mutant clears ``based`` of the slot that the next batch will open in, in
 every cycle without an open, instead of at the open. ``based`` feeds only
@@ -553,3 +553,32 @@ early, which changes nothing, since the base sets the flag of a new batch one
 cycle after its open in both designs.
 
 The bench is locked for release 1.1, so no test was added for mutant 95.
+
+``make prove-context-flag`` (``scripts/prove_context_flag.sh``,
+``tests/formal/context_flag.sv``) proves the argument's conclusion. It joins
+the real intake, batch table, batch context, flush clock gate and AXI master
+as in ``mbin_top``, and drives a second context, built from the RTL with the
+mutant's change by ``sed`` at run time, from the same signals. The
+property-directed reachability engine of ``sby`` (``abc pdr``) proves from
+reset that both contexts give the same slot pointers and flags in every
+cycle and the same ``issue_valid`` in every cycle in which the master's plan
+is idle, the only cycles in which the master reads it. The master, the
+merger's start, the flush gate and ``STATUS`` then see the same inputs in
+both tops, so every AXI output and every completion is the real top's. The
+proof of the RTL of 2d880c4 (the same as d80eb23) took 97 s on one thread.
+
+The proof times everything on ``core_clk``. Each of the 78 flops behind the
+flush clock gate becomes a flop that loads only when the gate's enable was
+high in the cycle before the edge, which is what the gate's latch passes.
+The master's size count, burst lengths, beats left, held table beats, write
+queue count and outstanding bursts, and the intake's primitive count, are
+cut into free values, which only adds traces. The merger's outputs, the AXI
+inputs and the memory read data are free. It assumes that a reset lasts at
+least 16 cycles, as the interface requires, and that ``merge_end`` comes
+only while ``merge_valid`` holds, which ``make prove-order-queue`` proves for
+the merger. ``make check-faults-context-flag`` shows it failing on two
+context copies whose flag does reach the master: one that sets the flag at
+the open (at step 25) and one that never clears the flag of a reused slot
+(at step 40 in the run of 2d880c4). Two earlier forms of the job did not finish: the gate's latch on real
+clock edges (``multiclock on``) gave no result in 15 minutes, and the model
+without the cut counts none in 2.

@@ -204,9 +204,11 @@ them listed):
 - Top mutants 6, 14, 18, 95 and 107 and slice mutants 2, 9, 10 and 105
   survive in release 1.1, each with its argument in `runs/mutants.rst`; no
   legal stimulus at the ports reaches them. Mutant 95 is 1.0's mutant 94
-  (the batch context's ready-flag update on the inverse of the open), argued
-  again from the release 1.1 RTL, not proved, and the locked bench has no
-  test for it. Slice mutant 9 is caught by the scan shift of a netlist,
+  (the batch context's ready-flag update on the inverse of the open), and
+  `make prove-context-flag` proves that a top built with it drives the AXI
+  master exactly as the real top, with the flush gate modelled as a load
+  enable and some of the master's counts left free; the locked bench has no
+  test for it. The other survivors are argued, not proved. Slice mutant 9 is caught by the scan shift of a netlist,
   which no make target repeats.
 - The top alone idles at 17.8%, from the free-running `core_clk` tree and the
   registers on it; the block figure is 6.5%.
