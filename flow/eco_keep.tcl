@@ -90,6 +90,43 @@ proc repair_around_routes {args} {
   flow_error "repair_timing stopped on RSZ-0074 twenty times"
 }
 
+# Route in detail, taking the wires off a kept net whose pin the router finds without an access point
+# The router can take up a kept net again at a violation, and on the slice and the top it then stopped with DRT-1231
+# on a pin of such a net in its third iteration. Routed from scratch, the net gets its access point. The violation
+# passes need this as well: on the routed top of 3dcc81d, a pass stopped with DRT-1231 on a scan input in the merger.
+proc route_in_detail {} {
+  global block build_dir ruled changed
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+      return $attempt
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} "$output\n$message" -> inst_name pin_name]} {
+      flow_error "detailed_route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      flow_error "detailed_route stopped on $inst_name/$pin_name, which is not found: $message"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set index [lsearch -exact $ruled $net]
+    if {$index >= 0} {
+      $net setNonDefaultRule [lindex $ruled [expr {$index + 1}]]
+      set ruled [lreplace $ruled $index [expr {$index + 1}]]
+    }
+    dict set changed [$net getName] 1
+    puts "report: DRT-1231 on $inst_name/$pin_name, wires taken off [$net getName] and the detailed route run again"
+  }
+}
+
 # Extract a written database and score it on its own wires
 if {$step eq "extract"} {
   read_db $::env(ECO_INPUT)
@@ -264,38 +301,8 @@ if {$step eq "round"} {
   }
   puts "report: non-default rules taken off [expr {[llength $ruled] / 2}] kept nets for the detailed route"
   # Route in detail, taking the wires off a kept net whose pin the router finds without an access point
-  # The router can take up a kept net again at a violation, and on the slice and the top it then stopped with DRT-1231
-  # on a pin of such a net in its third iteration. Routed from scratch, the net gets its access point.
   set start [clock seconds]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} "$output\n$message" -> inst_name pin_name]} {
-      flow_error "detailed_route failed: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-      flow_error "detailed_route stopped on $inst_name/$pin_name, which is not found: $message"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set index [lsearch -exact $ruled $net]
-    if {$index >= 0} {
-      $net setNonDefaultRule [lindex $ruled [expr {$index + 1}]]
-      set ruled [lreplace $ruled $index [expr {$index + 1}]]
-    }
-    dict set changed [$net getName] 1
-    puts "report: DRT-1231 on $inst_name/$pin_name, wires taken off [$net getName] and the detailed route run again"
-  }
+  set attempt [route_in_detail]
   puts "report: [detailed_route_num_drvs] router violations left after ECO round $round,\
     detailed route [expr {[clock seconds] - $start}] s in $attempt attempts"
 
@@ -376,8 +383,8 @@ if {$step eq "round"} {
     }
     puts "report: violation pass $pass, wires taken off $cleared nets at or within $window um of\
       [detailed_route_num_drvs] violations"
-    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    puts "report: [detailed_route_num_drvs] router violations left after violation pass $pass"
+    set attempts [route_in_detail]
+    puts "report: [detailed_route_num_drvs] router violations left after violation pass $pass, in $attempts attempts"
   }
   if {[detailed_route_num_drvs] > 0} {
     flow_error "ECO round $round left [detailed_route_num_drvs] router violations after three passes, see $build_dir/eco_drc.rpt"
