@@ -448,6 +448,39 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,101
      - 35,206
      - release_1_1.rst, top_margin.rst
+   * - run M: 3dcc81d rebuilt to its route, ECO of d80eb23
+     - top
+     - ECO
+     - +15.9 (ECO round 1; routed -16.9; gave back 14.6)
+     - 0
+     - +9.5 (FF, flow)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - top_margin.rst
+   * - run N: run M's routed top, ECO of ff52062 with its first detailed route cut after two iterations
+     - top
+     - ECO: stopped, 308 router violations left after three passes
+     - +30.5 (repaired, before the reroute)
+     - 0
+     - not read
+     - 0
+     - 308 (router)
+     - not read
+     - not read
+     - top_margin.rst
+   * - run O: routed top of d80eb23 build 2, ECO of ff52062
+     - top
+     - ECO: ``eco.odb`` byte-identical to build 2's
+     - +19.0 (ECO round 1)
+     - 0
+     - +27.8 (SS, flow)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - top_margin.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -728,6 +728,96 @@ run K (run L, on a branch that was not kept) gave each receive FIFO copies
 of its read pointer for the data select; its global route read -3.4 ps
 against run K's -0.6 ps, no gain, so copies alone do not settle the trees.
 
+The ECO's violation passes, exercised
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No route of d80eb23 left a violation, so the ECO's violation passes had not
+run. Three runs took them up after the release. Run M built 3dcc81d again in
+a clean clone (``make build/mbin_top/route.odb THREADS=8``) and ran the ECO
+of d80eb23 on its routed top. The top came out as in both clean builds of
+3dcc81d, -8.2 ps after global route and -16.9 ps routed. Run N ran the same
+ECO on the same database from a scratch copy of ``flow/eco_keep.tcl`` whose
+round stops its first detailed route after the router's second iteration, so
+that violations are left for the passes. Run O ran the ECO of ff52062 on the
+routed top of clean build 2 of d80eb23.
+
+.. list-table:: ECO rounds on routed tops, setup at SS in ps
+   :header-rows: 1
+
+   * - Run
+     - Routed top
+     - ECO
+     - Repaired
+     - After the reroute
+     - Given back
+     - Violations left
+   * - 3dcc81d, both builds
+     - 3dcc81d
+     - 3dcc81d
+     - +36.0
+     - +6.4
+     - 29.6
+     - 68, after three passes over the named nets
+   * - M
+     - 3dcc81d
+     - d80eb23
+     - +30.5
+     - +15.9 (hold +9.5 at FF)
+     - 14.6
+     - none, no pass run
+   * - N
+     - 3dcc81d
+     - d80eb23, first route cut short
+     - +30.5
+     - not reached
+     - not reached
+     - 138 after the cut route, 308 after each pass
+   * - O
+     - d80eb23, build 2
+     - ff52062
+     - +38.6
+     - +19.0
+     - 19.6
+     - none, no pass run
+
+On the same routed top, the ECO of d80eb23 gave back half what that of
+3dcc81d gave back, and its route left no violation. Its repair changed 778
+nets.
+
+Run N first stopped in its first violation pass with ``DRT-1231`` on
+``u_merge.data_slot[5][12]_reg/SI``, a pin without an access point. The
+round's own detailed route took the wires off such a net and routed again,
+but the passes called the router without that handling, so the ECO ended
+with an error. ff52062 routes the round and each pass through one procedure
+that does so. With it, run N went through all three passes and stopped as
+written::
+
+   report: 138 router violations left after ECO round 1, detailed route 484 s in 1 attempts
+   report: violation pass 1, wires taken off 2837 nets at or within 1.0 um of 138 violations
+   report: DRT-1231 on u_merge.data_slot\[5\][12\]_reg/SI, wires taken off net4857 and the detailed route run again
+   report: 308 router violations left after violation pass 1, in 2 attempts
+   report: violation pass 2, wires taken off 13966 nets at or within 3.0 um of 308 violations
+   report: 308 router violations left after violation pass 2, in 1 attempts
+   report: violation pass 3, wires taken off 23841 nets at or within 6.0 um of 308 violations
+   report: 308 router violations left after violation pass 3, in 1 attempts
+   FLOW-ERROR: ECO round 1 left 308 router violations after three passes, see build/mbin_top/eco_drc.rpt
+
+Each pass reached its 308 violations by the router's fourth iteration and
+held them to the 64th. The 308 of passes 2 and 3 are the same violations,
+type, nets and box alike, although the two passes took the wires off 13,966
+and 23,841 nets. Most are end-of-line keep-outs and shorts on M2 within
+about 40 um of (340, 80) um, the region of the 68 that 3dcc81d left. The
+router routes the freed nets again on the same guides and arrives at the
+same wires, so widening the window does not help there. New guides from an
+incremental global route of the freed nets were not tried. The passes
+therefore clear violations only where the router finds other wires on the
+old guides, as on the copy of 3dcc81d's ECO database above, and a route that
+leaves violations like run N's stops the build.
+
+Run O's ECO database is byte for byte the one that build 2 of d80eb23
+wrote, so the procedure changes nothing where no pass runs, and the release
+figures stand for ff52062.
+
 Not done
 --------
 
@@ -740,9 +830,10 @@ Not done
   50 ps. Its worst register, ``u_csr.done_count[23]_reg``, drives a scan
   output; the flow's port register alignment leaves out the scan ports and
   only delays early registers, so it neither counts nor moves that one.
-* The ECO's violation passes, as written in ``flow/eco_keep.tcl``, have not
-  run in a build. The same selection of nets, run by a separate script on a
-  copy of 3dcc81d's ECO database, cleared its 68 violations.
+* The ECO's violation passes have run only on run N's route, cut short on
+  purpose, where they held at 308 violations and the ECO stopped. They route
+  the freed nets again on the old guides, and no pass with new guides was
+  tried.
 * The final stage's trial that routed one net again on the full-reroute
   database found 59 other violations when the router read the routed top
   anew; that was not traced.

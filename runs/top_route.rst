@@ -95,7 +95,7 @@ slice's ``make`` held the slice's targets. ``make top-gds`` rebuilds the top
 from its global route with this commit's scripts.
 
 Sign-off (``signoff run signoff/mbin_top.toml -j 8 --record``)
--------------------------------------------------------------
+--------------------------------------------------------------
 
 ``SIGNOFF FAIL``: 6 checks pass and 16 fail only because their pending rows
 named a top that did not exist yet (rows since removed); open are slack

@@ -24,8 +24,11 @@ builds of it (`make -j2 slice-gds top-gds THREADS=8` in fresh clones with
 both levels, passed every own check and gave the same figures, and
 `signoff run --release` passed at both levels on them
 (`runs/release_1_1.rst`). Every figure in the targets table comes from build
-1 of d80eb23 unless its row names another; the commits after d80eb23 change
-only documents, run records and the layout picture. The top's rows of
+1 of d80eb23 unless its row names another. The commits after d80eb23 change
+documents, run records, the layout picture, the proofs and their cases, and,
+in ff52062, the ECO's violation passes, which no route of d80eb23 reaches:
+the ECO of ff52062 on the routed top of build 2 writes a byte-identical
+`eco.odb` (run O, `runs/top_margin.rst`). The top's rows of
 `runs/signoff.csv` were recorded on build 1 of d514378 (794573f), and both
 builds of d80eb23 match them (23 of 23). Release 1.0.1 (commit 56b9fb9,
 `runs/release_1_0_1.rst`) is the release before it.
@@ -170,10 +173,14 @@ them listed):
   and merge rate stay one cycle and 0.003 short of 1.0's, within the limits
   of the change, and the top's utilization is 1.2 points above 1.0's in the
   same outline (table above, `runs/top_margin.rst`).
-- The ECO's violation passes, as written in `flow/eco_keep.tcl` since
-  d80eb23, have not run in a build, since no route of d80eb23 left a
-  violation; a script with the same selection of nets cleared the 68
-  violations of 3dcc81d on a copy of its database.
+- The ECO's violation passes do not clear every violation. On the routed
+  top of 3dcc81d, with the round's first detailed route cut short on
+  purpose in a scratch copy (run N, `runs/top_margin.rst`), they held at the
+  same 308 violations in all three passes, since the router lays the freed
+  nets on the same guides again, and the ECO stopped as written. That run
+  also found the passes without the round's `DRT-1231` handling, which
+  ff52062 adds. The ECO of d80eb23 on the same routed top, not cut short,
+  left no violation and gave back 14.6 ps (run M).
 - The slice's ECO still routes every signal net again (`flow/eco.tcl`); the
   comment in that file that blames the router is wrong, and the file is left
   as signed off, since it is an input of the slice's stages.
