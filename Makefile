@@ -472,6 +472,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 	@echo "check-faults-floorplan: the floorplan check failed on both bad settings"
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
+# .ci/run makes it with -j4: the proofs, bench runs and the slice's stages are independent of each other.
 ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
@@ -747,7 +748,8 @@ directed:
 # The directed test on changed copies of the RTL, each of which must fail the check named
 # The shortened open-to-open wait also opens batches on invalid entries, and the batch table's RTL assertion
 # would stop that run first, so that case is built without the RTL's assertions.
-check-faults-directed:
+# The unchanged test empties build/directed, so under make -j it runs first.
+check-faults-directed: | directed
 	@mkdir -p $(DIRECTED_CASES)
 	@echo "== directed test with STATUS bit 8 one register short (must fail on STATUS)"
 	@! tests/directed/run.sh status_early "s/open_status <= open_seen;/open_status <= open_flag;/" \
