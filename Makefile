@@ -473,7 +473,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
 # .ci/run makes it with -j4: the proofs, bench runs and the slice's stages are independent of each other.
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -737,6 +737,26 @@ check-faults-context-flag:
 	@! scripts/prove_context_flag.sh tests/cases/context_flag_stale_flag.sv | tee $(CONTEXT_FLAG_CASES)/context_flag_stale_flag.log
 	@grep -q "prove_context_flag: FAIL on context_flag_stale_flag, the changed context's outputs differ" $(CONTEXT_FLAG_CASES)/context_flag_stale_flag.log
 	@echo "check-faults-context-flag: the context flag proof failed on both bad contexts"
+
+# Proof that top mutant 14, the flush gate without its reset term, leaves the merger and the AXI master as they are out of reset
+.PHONY: prove-flush-gate-reset check-faults-flush-gate
+FLUSH_GATE_CASES := build/flush_gate_proof/cases
+
+prove-flush-gate-reset:
+	scripts/prove_flush_gate_reset.sh
+
+# The flush gate proof on slice clock copies whose flush domain misses its reset or stops a cycle early, each of which must fail it
+check-faults-flush-gate:
+	@mkdir -p $(FLUSH_GATE_CASES)
+	@echo "== flush gate proof on a gate that stays closed through reset (must fail)"
+	@! cmp -s rtl/top/mbin_slice_clock.sv tests/cases/flush_gate_no_reset_edge.sv || { echo "check-faults-flush-gate: the slice clock copy is not changed"; exit 1; }
+	@! scripts/prove_flush_gate_reset.sh tests/cases/flush_gate_no_reset_edge.sv | tee $(FLUSH_GATE_CASES)/flush_gate_no_reset_edge.log
+	@grep -q "prove_flush_gate_reset: FAIL on flush_gate_no_reset_edge, the domains differ on the first cycle out of a reset" $(FLUSH_GATE_CASES)/flush_gate_no_reset_edge.log
+	@echo "== flush gate proof on a gate that closes with the last context (must fail)"
+	@! cmp -s rtl/top/mbin_slice_clock.sv tests/cases/flush_gate_no_hold.sv || { echo "check-faults-flush-gate: the slice clock copy is not changed"; exit 1; }
+	@! scripts/prove_flush_gate_reset.sh tests/cases/flush_gate_no_hold.sv | tee $(FLUSH_GATE_CASES)/flush_gate_no_hold.log
+	@grep -q "prove_flush_gate_reset: FAIL on flush_gate_no_hold, the domains part after one edge out of reset" $(FLUSH_GATE_CASES)/flush_gate_no_hold.log
+	@echo "check-faults-flush-gate: the flush gate proof failed on both bad slice clocks"
 
 # Directed port test of STATUS across closes and of prim_ready's bounds at opens
 .PHONY: directed check-faults-directed

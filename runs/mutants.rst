@@ -90,6 +90,10 @@ the order of the bank writer's pipeline, which no stall at the ports moves. A
 reset shorter than the specified minimum, which would show 14 and 107, was not
 tried.
 
+Mutant 14 has since been proved (Mutant 14 proved, below). Run by hand with a
+reset of one or two cycles, its proof passes as well, so it does not rest on
+the margin after all.
+
 Stall search on mutants 6 and 94
 --------------------------------
 
@@ -582,3 +586,124 @@ the open (at step 25) and one that never clears the flag of a reused slot
 (at step 40 in the run of 2d880c4). Two earlier forms of the job did not finish: the gate's latch on real
 clock edges (``multiclock on``) gave no result in 15 minutes, and the model
 without the cut counts none in 2.
+
+Mutant 14 proved
+----------------
+
+Mutant 14 holds the reset term of the merger and AXI gate's enable inactive
+(``mbin_slice_clock.sv``, line 53). ``make prove-flush-gate-reset`` now proves
+that the merger and the AXI master behind the mutated gate give the same
+outputs as behind the real gate in every cycle out of reset. The proof compares
+two copies of the domain with the same inputs, one behind each gate, and
+passed in 103 s:
+
+.. code-block:: text
+
+   prove_flush_gate_reset: release check passed in 29 s
+   prove_flush_gate_reset: step check passed in 66 s
+   prove_flush_gate_reset: PASS on mutant_14, both domains agree on the first cycle out of every reset and stay in step until the next (release check 29 s, step check 66 s)
+
+The proof runs on a single clock. The gate's latch passes the enable of the
+cycle before each edge, so every flop behind a flush gate is given that gate's
+enable as a load enable. The script finds these flops itself (255 cells behind
+each gate) and fails if any flop is left on another clock.
+
+The two copies are held to a relation. Every register that a later cycle can
+read must agree. A register without a reset may differ while it holds nothing
+live, for example a FIFO entry outside the occupied window, the merger's batch
+registers while no batch is active, the master's plan registers before the
+plan state that loads them, and the skid and write data registers while their
+valid flags are low. The relation also holds the real copy's pointer layout (a
+write pointer equals the read pointer plus the count, and each read pointer
+copy equals its read pointer). It has 164 terms, and two bounded checks make up
+the proof by induction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Engine
+     - Time
+   * - Release
+     - From any state of both copies, with ``core_rst_n`` low for 16 cycles,
+       the relation holds on the first cycle out of reset (cycle 19)
+     - ``smtbmc yices``, depth 20
+     - 29 s
+   * - Step
+     - From any pair of states in the relation with ``east_rst_n`` high, the
+       outputs agree and the relation holds again after one edge
+     - ``abc bmc3``, depth 2, one assertion a term
+     - 66 s
+
+The release check starts from any state, so it also covers a reset in
+mid-traffic. A longer reset ends with the same 16 cycles from some other
+state. Run by hand with ``core_rst_n`` held for one and for two cycles, the
+release check passed as well, so mutant 14 does not rest on the margin of the
+minimum reset length.
+
+Assumptions
+~~~~~~~~~~~
+
+* ``core_rst_n`` is held for at least 16 ``core_clk`` cycles, and every trace
+  begins with such a reset (interface specification, Clocks and resets). The
+  reset synchronizer and the core reset tree are the RTL's own.
+* ``scan_en`` is 0. In scan mode the gate is open whatever its enable.
+* Every input of the domain is free and the same for both copies: the slices'
+  length and record streams, the batch context's merge and issue signals,
+  ``context_active`` and the AXI fabric. ``issue_merged`` is held to one
+  rule: out of reset it never falls while the master plans a batch. The batch
+  context clears a slot's merged flag only when the slot opens again, which
+  needs the completion that follows the end of the plan. The relation needs
+  the rule because the first data length of a merged batch is taken from the
+  previous batch's count, and only the held flag keeps a burst from using it.
+  Without the rule the step check fails.
+* The staging macros are not modelled, and both copies read the same free
+  data from them. This holds because the copies write the same beats to the
+  same addresses while they agree, and the ring reads only addresses that it
+  wrote after reset.
+* Outputs are compared only while ``east_rst_n`` is high, the write data only
+  under ``axi_wvalid`` and the merged units only under ``merge_end``.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make check-faults-flush-gate`` runs the proof on two changed slice clocks,
+and both must fail it. It passed in 119 s. The times below are from runs of
+each case on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Result
+   * - ``flush_gate_no_reset_edge``
+     - ``context_seen`` resets to 0 and the enable has no reset term, so the
+       gate stays closed through reset
+     - ``FAIL on flush_gate_no_reset_edge, the domains differ on the first
+       cycle out of a reset of 16 cycles (1 of the assertions failed at step
+       19, ...)``, 50 s
+   * - ``flush_gate_no_hold``
+     - the enable drops ``context_seen``, so the gate closes in the cycle
+       after the last context instead of one cycle later
+     - ``FAIL on flush_gate_no_hold, the domains part after one edge out of
+       reset (5 of the assertions failed at step 1, ...)``, 73 s
+
+The release check passes on ``flush_gate_no_hold``, which has the reset term,
+so each case fails a different check.
+
+Not checked
+~~~~~~~~~~~
+
+Outputs during reset are not compared. After ``core_rst_n`` falls, the mutated
+domain can show its old outputs for one cycle more. ``axi_awvalid`` and
+``axi_wvalid`` are masked at the ports then by ``east_rst_done``, and the
+batch context and the slices, which take the other outputs, are in reset. That
+their registers without a reset are written again before they are read is
+argued, not proved. One job that compared the two copies' outputs from reset
+with ``abc pdr``, leaving the engine to find which registers may differ, gave
+no result in 600 s. The merger's and the receive FIFOs' own assertions are
+left out of this proof and were not rerun here (``make prove-order-queue``,
+``make prove-rx-heads``). The runs were made on a shared machine with a load
+of 11 to 15.
