@@ -482,7 +482,7 @@ FORCE:
 
 # Scan shift through each level's own chains, on the placed netlist or with SCAN_STAGE=final on the final one
 # SCAN_SOURCE names the run, for example SCAN_SOURCE=/var/cache/mataro-bin/release_build3 SCAN_OUT=build/scan_release.
-.PHONY: scan-shift-mbin_slice scan-shift-mbin_top scan-shift-fault
+.PHONY: scan-shift-mbin_slice scan-shift-mbin_top scan-shift-fault scan-shift-fault-encoder-gate
 
 SCAN_SOURCE ?= build
 SCAN_STAGE ?= place
@@ -510,6 +510,16 @@ scan-shift-fault: $(SCAN_SOURCE)/mbin_slice/place.odb
 	@grep -q '^scan chains: chain 0: FAIL, scan path driven by TIELO' $(SCAN_OUT)/fault_tie/trace.log || { echo "scan-shift-fault: the tie on chain 0 not reported"; exit 1; }
 	@test $$(grep -c '^chain [0-9]*: .*FAIL' $(SCAN_OUT)/fault_tie/vvp.log) = 1 || { echo "scan-shift-fault: chains other than 0 failed"; exit 1; }
 	@echo "scan-shift-fault: the scan shift failed on the cut chain and on the tied port, and on no other chain"
+
+# Invert the test enable at the SE pin of the slice's encoder gate (slice mutant 9, runs/mutants.rst): the
+# encoder's flops then miss shift edges, and the scan shift must fail on the chains through them
+scan-shift-fault-encoder-gate: $(SCAN_SOURCE)/mbin_slice/final.odb
+	@mkdir -p $(SCAN_OUT)/fault_encoder_gate
+	python3 tests/cases/scan_encoder_gate.py $(SCAN_SOURCE)/mbin_slice/final.v $(SCAN_OUT)/fault_encoder_gate/final.v
+	@! scripts/scan_shift.sh --out $(SCAN_OUT)/fault_encoder_gate mbin_slice 0:15 $(SCAN_OUT)/fault_encoder_gate/final.v
+	@grep '^chain [0-9]*: .*FAIL' $(SCAN_OUT)/fault_encoder_gate/vvp.log | head -4
+	@test $$(grep -c '^chain [0-9]*: .*FAIL' $(SCAN_OUT)/fault_encoder_gate/vvp.log) -gt 0 || { echo "scan-shift-fault-encoder-gate: no chain reported failing"; exit 1; }
+	@echo "scan-shift-fault-encoder-gate: the scan shift failed with the encoder gate's test enable inverted"
 
 # Scan shift through the whole block, the final slice netlist in each slice copy.
 # The netlists are read as they stand and are not prerequisites, so that this

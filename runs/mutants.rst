@@ -474,8 +474,19 @@ unedited copy passes all 16 chains with 4,042 flops. The edited copy gives::
 This is the project's scan shift simulation through every chain, the check
 for shift mode, in which every chain must shift. It runs on netlists and
 sign-off's mutants run only on the RTL, so the mutant's verdict there is
-unchanged. The edited netlist is a copy under ``build/`` and no make target
-repeats this run.
+unchanged.
+
+``make scan-shift-fault-encoder-gate`` repeats the edit with
+``tests/cases/scan_encoder_gate.py`` on the final slice netlist of a build and
+must see the shift fail. On a clean build of 808ff5e at 8 threads (the slice
+RTL of d80eb23), the unedited final netlist passed all 16 chains with 4,042
+flops (``make scan-shift-mbin_slice SCAN_STAGE=final``, 56 s), and the target
+gave the same failure as above in 29 s::
+
+   chain 1: length 457, FAIL, 86 of 177 bits wrong, first at cycle 459
+   SCAN SHIFT FAIL (14)
+   scan shift: mbin_slice, chains 0 to 15, 4354 flops counted, 3 of 16 chains pass
+   scan-shift-fault-encoder-gate: the scan shift failed with the encoder gate's test enable inverted
 
 Checks after the analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,8 +215,13 @@ them listed):
   `make prove-context-flag` proves that a top built with it drives the AXI
   master exactly as the real top, with the flush gate modelled as a load
   enable and some of the master's counts left free; the locked bench has no
-  test for it. The other survivors are argued, not proved. Slice mutant 9 is caught by the scan shift of a netlist,
-  which no make target repeats.
+  test for it. `make prove-flush-gate-reset` proves that mutant 14 (the
+  flush gate's reset term stuck) gives the merger and the AXI master the
+  real outputs in every cycle out of reset, assuming that the batch
+  context's merged flag holds while the master plans a batch, which is
+  argued, not proved. The other survivors are argued, not proved. Slice
+  mutant 9 is caught by the scan shift of a netlist (`make
+  scan-shift-fault-encoder-gate`, `runs/mutants.rst`).
 - The top alone idles at 17.8%, from the free-running `core_clk` tree and the
   registers on it; the block figure is 6.5%.
 - Read with the kit's Liberty as installed, the shift-mode SDCs leave 6,923
