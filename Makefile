@@ -473,7 +473,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
 # .ci/run makes it with -j4: the proofs, bench runs and the slice's stages are independent of each other.
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate prove-encoder-reset prove-encoder-gate check-faults-encoder-proofs directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -767,6 +767,33 @@ check-faults-flush-gate:
 	@! scripts/prove_flush_gate_reset.sh tests/cases/flush_gate_no_hold.sv | tee $(FLUSH_GATE_CASES)/flush_gate_no_hold.log
 	@grep -q "prove_flush_gate_reset: FAIL on flush_gate_no_hold, the domains part after one edge out of reset" $(FLUSH_GATE_CASES)/flush_gate_no_hold.log
 	@echo "check-faults-flush-gate: the flush gate proof failed on both bad slice clocks"
+
+# Proofs that top mutant 107 and slice mutants 9 and 105 of the encoder domain do not reach the slice's pins
+.PHONY: prove-encoder-reset prove-encoder-gate check-faults-encoder-proofs
+ENCODER_PROOF_CASES := build/encoder_proof/cases
+
+prove-encoder-reset:
+	scripts/prove_encoder_reset.sh
+
+prove-encoder-gate:
+	scripts/prove_encoder_gate.sh
+	scripts/prove_encoder_gate.sh mutant_105
+
+# The encoder proofs on changed copies and on a reset too short, each of which must fail them
+check-faults-encoder-proofs:
+	@mkdir -p $(ENCODER_PROOF_CASES)
+	@echo "== encoder reset proof on an encoder whose count flag holds through reset (must fail)"
+	@! cmp -s rtl/slice/mbin_run_encoder.sv tests/cases/encoder_reset_stale_count.sv || { echo "check-faults-encoder-proofs: the encoder copy is not changed"; exit 1; }
+	@! scripts/prove_encoder_reset.sh tests/cases/encoder_reset_stale_count.sv | tee $(ENCODER_PROOF_CASES)/encoder_reset_stale_count.log
+	@grep -q "prove_encoder_reset: FAIL on encoder_reset_stale_count, the domains differ" $(ENCODER_PROOF_CASES)/encoder_reset_stale_count.log
+	@echo "== encoder reset proof on mutant 107 with a pin reset of one cycle (must fail)"
+	@! RESET_CYCLES=1 scripts/prove_encoder_reset.sh | tee $(ENCODER_PROOF_CASES)/mutant_107_reset_1.log
+	@grep -q "prove_encoder_reset: FAIL on mutant_107_reset_1, the domains differ" $(ENCODER_PROOF_CASES)/mutant_107_reset_1.log
+	@echo "== encoder gate proof on a gate that opens one edge late (must fail)"
+	@! cmp -s rtl/lib/mbin_clock_gate.sv tests/cases/encoder_gate_late_enable.sv || { echo "check-faults-encoder-proofs: the gate copy is not changed"; exit 1; }
+	@! scripts/prove_encoder_gate.sh tests/cases/encoder_gate_late_enable.sv | tee $(ENCODER_PROOF_CASES)/encoder_gate_late_enable.log
+	@grep -q "prove_encoder_gate: FAIL on encoder_gate_late_enable, the domains differ" $(ENCODER_PROOF_CASES)/encoder_gate_late_enable.log
+	@echo "check-faults-encoder-proofs: the encoder proofs failed on all three bad inputs"
 
 # Directed port test of STATUS across closes and of prim_ready's bounds at opens
 .PHONY: directed check-faults-directed

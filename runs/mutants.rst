@@ -93,6 +93,8 @@ tried.
 Mutant 14 has since been proved (Mutant 14 proved, below). Run by hand with a
 reset of one or two cycles, its proof passes as well, so it does not rest on
 the margin after all.
+Mutant 107 has been proved too (Encoder survivors proved, below). It needs a
+reset of two cycles, so the margin is 14 cycles.
 
 Stall search on mutants 6 and 94
 --------------------------------
@@ -718,3 +720,190 @@ no result in 600 s. The merger's and the receive FIFOs' own assertions are
 left out of this proof and were not rerun here (``make prove-order-queue``,
 ``make prove-rx-heads``). The runs were made on a shared machine with a load
 of 11 to 15.
+
+Encoder survivors proved
+------------------------
+
+Top mutant 107 and slice mutants 9 and 105 all change the encoder domain, the
+run encoder and its output buffers behind ``u_encoder_gate``. Each is now
+proved unobservable at the slice's pins and at every signal that the rest of
+the slice reads from the domain:
+
+.. code-block:: text
+
+   prove_encoder_reset: release check passed in 10 s
+   prove_encoder_reset: step check passed in 22 s
+   prove_encoder_reset: PASS on mutant_107, the slice reads the same from both encoders after every reset held for 16 cycles or more
+   prove_encoder_gate: release check passed in 12 s
+   prove_encoder_gate: step check passed in 22 s
+   prove_encoder_gate: PASS on mutant_9, the slice reads the same from both encoder domains after every reset held for 16 cycles or more
+   prove_encoder_gate: release check passed in 10 s
+   prove_encoder_gate: step check passed in 25 s
+   prove_encoder_gate: PASS on mutant_105, the slice reads the same from both encoder domains after every reset held for 16 cycles or more
+
+``make prove-encoder-reset`` runs mutant 107 and ``make prove-encoder-gate``
+runs mutants 9 and 105. You can pass a changed copy of ``mbin_run_encoder`` to
+``scripts/prove_encoder_reset.sh``, or of ``mbin_clock_gate`` to
+``scripts/prove_encoder_gate.sh``, and set ``RESET_CYCLES`` to try another pin
+reset length.
+
+Mutant 105 is proved with mutant 9 and not as a reset-only change. The mutated
+netlist forces the reset term of ``encoder_clock_on`` active, so the enable
+loads 1 on every slice edge and the gate stays open out of reset too.
+
+How the proof is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice sits at index 1 behind the top's core reset tree and slice clock
+gate, as ``u_slice1`` does in ``mbin_top``. A second copy of the run encoder
+and the flush output takes the slice's own reset, merged word and ready pins,
+and is clocked through a gate of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Copy of the encoder
+     - Gate of the copy
+   * - 107
+     - ``count_valid`` loads ``word_stage_valid`` in reset too
+     - real gate on ``encoder_clock_on``
+   * - 9
+     - real encoder
+     - gate with ``SE`` inverted, on ``encoder_clock_on``
+   * - 105
+     - real encoder
+     - real gate on a register that loads 1 on every slice edge
+
+The proof runs on one clock. A gate's latch passes the value of ``ENA`` or
+``SE`` of the cycle before each edge, so every flop behind a gate is turned
+into a flop on ``core_clk`` that loads only when that value is high, and a
+flop behind the slice gate and an inner gate loads when both pass. The script
+finds these flops itself (4 or 5 behind the slice gate, 80 behind each encoder
+gate, 2 behind each buffer gate) and fails if any flop is left on another
+clock.
+
+The two domains are held to a relation. Their valid flags, queue pointers and
+counts, ``second_half`` and the length and flush pin registers agree. Data
+registers agree only under their valid flag, queue entries only from the read
+pointer up to the count, and the pin units, last flag and data only under
+their valid. The relation also holds the real queues' pointer layout (the write
+pointer equals the read pointer plus the count). Three checks make up the
+proof by induction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Engine
+     - Time
+   * - Stage comparison
+     - From any equal data registers, both encoders compute the same stage
+       outputs (chunk sums, length, run places, record)
+     - ``yosys sat``, after the copy's data registers are tied to the real
+       ones and equal logic is merged
+     - 7 s
+   * - Release
+     - From any state of both domains, with ``core_rst_n`` low for 16 cycles,
+       the relation, the gate invariant below and the read signals hold on the
+       first cycle out of the slice's own reset (cycle 20)
+     - ``smtbmc --presat yices``, depth 25
+     - 10 to 12 s
+   * - Step
+     - From any state out of the slice's reset that meets the relation and
+       the gate invariant, the read signals agree and both hold after one
+       edge. From any state in reset with equal pins and the gate invariant,
+       both hold after one edge.
+     - ``smtbmc --presat yices``, depth 2
+     - 22 to 25 s
+
+From reading the RTL to the result, the script took 52 s for mutant 107
+and 1 min 46 s for mutants 9 and 105 together.
+The release check cuts both encoders' data registers into free values, since
+every valid flag is clear where it checks. The step check cuts the stage
+outputs into free values bound only by the stage comparison (equal registers
+give equal outputs), so the solver never compares two copies of the 128-bit
+popcount and prefix logic. A longer reset ends with the same 16 cycles from
+some other state, and a reset in mid-traffic is one more start state.
+
+Gate invariant
+~~~~~~~~~~~~~~
+
+The open gate of mutants 9 and 105 gives the copy edges that the real domain
+does not see. The step check proves these harmless with one invariant of the
+real slice: while ``encoder_clock_on`` is low, the stage valid flags, ``len_valid``
+and ``flush_valid`` are clear, both queue counts are zero and neither bank
+writer shows a word. An extra edge then loads only data registers whose valid
+flag stays clear, so they are loaded again with their flag before any use. For
+mutant 105 the stuck enable must also have loaded its 1.
+
+This set is the smallest found. The step check on mutant 9 was run ten more
+times by hand, each time without one part: each of the eight idle terms, the
+whole invariant and the pointer layout. Every run failed at the first step
+(about 25 s each).
+
+Reset margin
+~~~~~~~~~~~~
+
+Mutant 107 rests on the minimum reset length. With ``RESET_CYCLES=2`` its proof
+still passes (51 s), and with one cycle the release check fails, because the
+copy's encoder then sees a single edge in reset and keeps a stale
+``count_valid``. The 16 cycles of the specification leave a margin of 14.
+Mutant 9 also passed with a pin reset of one cycle, as both domains see at
+least one common edge in reset.
+
+Assumptions
+~~~~~~~~~~~
+
+* ``core_rst_n`` is held low for at least 16 ``core_clk`` cycles
+  (interface specification, Clocks and resets), and every trace begins with
+  such a reset. The reset synchronizer, the region reset registers, the slice
+  gate's enable and the slice's retiming flop are the RTL's own.
+* ``scan_en`` is 0 at the slice gate and at every gate in the slice.
+* ``slice_wake``, the other slices' idle flags, ``cfg_slice``, the bin port,
+  ``len_ready`` and ``flush_ready`` are free. The scheduler's tile flags and
+  buffer flags, the bin input's word flag and both bank writers' words are cut
+  into free values in every cycle. The bank writers' ``merge_valid`` and
+  ``merge_final`` stay, because the gate invariant needs them.
+* The rest of the slice reads ``record_drop``, ``length_done``,
+  ``record_done``, ``encoder_busy`` and ``output_busy`` only out of the
+  slice's reset, since the scheduler's credits, ``encoder_clock_on`` and
+  ``stat_idle`` are cleared by it. The merger takes units, last flag and data
+  only with their valid. Both are read from the RTL, not proved.
+* For mutant 9 and for a changed gate, the copy's gate takes the real
+  ``encoder_clock_on``. A changed slice computes it from its own domain's busy
+  flags, which agree with the real ones out of reset, and reset forces it to 1.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make check-faults-encoder-proofs`` runs the proofs on three bad inputs, all
+of which fail (1 min 36 s in all):
+
+.. code-block:: text
+
+   prove_encoder_reset: FAIL on encoder_reset_stale_count, the domains differ at step 20 of the release check (trace in build/encoder_proof/reset/encoder_reset_stale_count/encoder_release/engine_0)
+   prove_encoder_reset: FAIL on mutant_107_reset_1, the domains differ at step 5 of the release check (trace in build/encoder_proof/reset/mutant_107_reset_1/encoder_release/engine_0)
+   prove_encoder_gate: FAIL on encoder_gate_late_enable, the domains differ at step 1 of the step check (trace in build/encoder_proof/gate/encoder_gate_late_enable/encoder_step/engine_0)
+
+``encoder_reset_stale_count`` holds ``count_valid`` through reset, so the
+stale flag is still set when the slice's reset falls at cycle 20.
+``mutant_107_reset_1`` is mutant 107 with a pin reset of one cycle.
+``encoder_gate_late_enable`` registers the gate's enable once more. Its
+counterexample takes the last flush beat in a cycle where the real gate passes
+the edge and the late gate does not, so the copy shows the beat twice. The
+stage comparison alone failed, by hand, on an encoder that takes its length
+from the end counts. It compares from any register values, so it also rejects
+changes that agree only on the values that the pipeline can hold.
+
+Not checked
+~~~~~~~~~~~
+
+* Sign-off's mutated netlists were not run. The proofs use RTL copies with
+  the same change, and mutant 105 is modelled by the register described above.
+* The pins are not compared during the first reset after power-up.
+* The step check's counterexamples start from any state in the relation. The
+  start state of the late-gate case was not checked for reachability.
+* A single ``abc pdr`` job on mutant 107, with most of the slice in the model
+  and the relation left to the engine, gave no result in 600 s.

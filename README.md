@@ -219,9 +219,14 @@ them listed):
   flush gate's reset term stuck) gives the merger and the AXI master the
   real outputs in every cycle out of reset, assuming that the batch
   context's merged flag holds while the master plans a batch, which is
-  argued, not proved. The other survivors are argued, not proved. Slice
-  mutant 9 is caught by the scan shift of a netlist (`make
-  scan-shift-fault-encoder-gate`, `runs/mutants.rst`).
+  argued, not proved. `make prove-encoder-reset` and `make
+  prove-encoder-gate` prove that top mutant 107 and slice mutants 9 and 105,
+  which change the run encoder's reset or keep its clock gate open, give the
+  rest of the slice and its pins the real values after every reset of 16
+  cycles or more, with two facts of the RTL around the encoder read, not
+  proved. Top mutants 6 and 18 and slice mutants 2 and 10 are argued, not
+  proved. Slice mutant 9 is also caught by the scan shift of a netlist
+  (`make scan-shift-fault-encoder-gate`, `runs/mutants.rst`).
 - The top alone idles at 17.8%, from the free-running `core_clk` tree and the
   registers on it; the block figure is 6.5%.
 - Read with the kit's Liberty as installed, the shift-mode SDCs leave 6,923
