@@ -907,6 +907,35 @@ check-faults-electrical: build/mbin_slice/eco.odb
 	@grep -q '^FLOW-ERROR: [0-9]* electrical violations on the final database' $(CASES)/electrical/final.log
 	@echo "check-faults-electrical: the final stage stopped on the tightened slew limit"
 
+# The ECO's choice of round on a routed level whose clock leaf nets break a tightened fanout limit (must fail)
+# Each round is scored on its own extracted wires, and one that leaves a pin over a slew, capacitance or fanout limit
+# is rejected; with every round rejected the ECO stops. The routed databases are read from ECO_FAULT_SOURCE as they
+# stand and are not prerequisites, so that this check never starts a flow stage. It runs every ECO round of both
+# levels, the slice's three taking about two hours on 4 threads, and is not part of make ci.
+.PHONY: check-faults-eco-rounds check-faults-eco-rounds-mbin_slice check-faults-eco-rounds-mbin_top
+ECO_FAULT_SOURCE ?= build
+
+check-faults-eco-rounds: check-faults-eco-rounds-mbin_slice check-faults-eco-rounds-mbin_top
+
+define eco_rounds_fault_rule
+check-faults-eco-rounds-$(1): build/platform/install.done
+	@rm -rf $$(CASES)/eco_rounds/$(1) && mkdir -p $$(CASES)/eco_rounds/$(1)
+	cp $$(ECO_FAULT_SOURCE)/$(1)/route.odb $$(CASES)/eco_rounds/$(1)/
+	@echo "== ECO of $(1) with tests/cases/eco_tight_fanout_$(patsubst mbin_%,%,$(1)).sdc (must fail)"
+	@! env LEVEL=$(1) BUILD_DIR=$$(CASES)/eco_rounds/$(1) SDC_FILE=tests/cases/eco_tight_fanout_$(patsubst mbin_%,%,$(1)).sdc \
+	  SLICE_VIEWS=$$(ECO_FAULT_SOURCE)/mbin_slice/views timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) $(2) \
+	  > $$(CASES)/eco_rounds/$(1).log 2>&1
+	@grep '^report: eco round [0-9]* scores' $$(CASES)/eco_rounds/$(1).log
+	@test $$$$(grep -c '^report: eco round [0-9]* scores .*, [1-9][0-9]* electrical violations$$$$' $$(CASES)/eco_rounds/$(1).log) = $(3) \
+	  || { echo "check-faults-eco-rounds: $(1) did not score $(3) rounds with electrical violations"; exit 1; }
+	@grep -q '^FLOW-ERROR: each of the $(3) ECO rounds left electrical violations' $$(CASES)/eco_rounds/$(1).log \
+	  || { echo "check-faults-eco-rounds: $(1) did not stop on the rejected rounds"; exit 1; }
+	@! test -e $$(CASES)/eco_rounds/$(1)/eco.odb || { echo "check-faults-eco-rounds: $(1) wrote eco.odb"; exit 1; }
+	@echo "check-faults-eco-rounds: the ECO of $(1) rejected each of its $(3) rounds and stopped"
+endef
+$(eval $(call eco_rounds_fault_rule,mbin_slice,flow/eco.tcl,3))
+$(eval $(call eco_rounds_fault_rule,mbin_top,flow/eco_keep.tcl,2))
+
 # Idle power against full load, standard cells only
 # Sign-off's power check measures the bench's idle window (clocks running, no batch open) in a run of its own,
 # and the level's whole run gives the full load.

@@ -818,6 +818,63 @@ Run O's ECO database is byte for byte the one that build 2 of d80eb23
 wrote, so the procedure changes nothing where no pass runs, and the release
 figures stand for ff52062.
 
+A third build, and the ECO's choice of round
+--------------------------------------------
+
+Build 3 is a clean clone of 808ff5e (``make -j2 slice-gds top-gds
+THREADS=8`` with ``build/`` empty, then ``make signoff``), whose flow is that
+of ff52062 and whose RTL is that of d80eb23. It ran beside other jobs, so its
+stage times are longer than those of the release builds, but its figures are
+theirs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top setup at SS
+     - d80eb23, builds 1 and 2
+     - 808ff5e, build 3
+   * - clock tree
+     - -1.3 ps
+     - -1.3 ps
+   * - global route, after repair
+     - -7.8 ps
+     - -7.8 ps
+   * - routed
+     - -5.4 ps
+     - -5.4 ps
+   * - after the ECO's one round
+     - +19.0 ps (hold +27.8 ps SS, +21.0 ps FF)
+     - +19.0 ps (hold +27.8 ps SS, +21.0 ps FF)
+
+``make signoff`` read ``SIGNOFF PASS`` at both levels (slice 29 checks, top
+30).
+
+The ECO scores each round on its own extracted wires and rejects one that
+leaves a pin over a slew, capacitance or fanout limit; with every round
+rejected it stops without ``eco.odb``. No routed database of the project had
+broken a limit there, so ``make check-faults-eco-rounds`` runs the ECO of
+each level on a copy of build 3's ``route.odb`` with its level's SDC and
+``set_max_fanout 12`` on the design (``tests/cases/eco_tight_fanout_*.sdc``).
+The clock tree's leaf buffers drive up to 16 registers and no repair of the
+ECO rebuffers a clock net, so every round must keep pins over that limit.
+
+Run P, the slice (``flow/eco.tcl``, three rounds, 4 threads, 2 h 9 min
+beside build 3's top and its sign-off). The routed slice had 461 fanout
+violations. Round 1's repair split the data nets among them (it changed the
+pins or cells of 2,677 nets), and every round then kept 265 pins over the
+limit at each corner: the 252 clock buffer outputs and 13 data nets that the
+repair left. Each round was rejected and the ECO stopped::
+
+   report: eco round 1 scores -7.9 ps (setup -7.9 ps, hold 5.0 ps), 530 electrical violations
+   report: eco round 2 scores 6.8 ps (setup 41.9 ps, hold 6.8 ps), 530 electrical violations
+   report: eco round 3 scores 7.0 ps (setup 49.7 ps, hold 7.0 ps), 530 electrical violations
+   FLOW-ERROR: each of the 3 ECO rounds left electrical violations; their databases are eco_round*.odb
+   check-faults-eco-rounds: the ECO of mbin_slice rejected each of its 3 rounds and stopped
+
+The split of the 265 pins was read from ``report_check_types -max_fanout
+-violators`` at SS on round 3's database. Why the repair left the 13 data
+nets was not traced.
+
 Not done
 --------
 

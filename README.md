@@ -203,8 +203,12 @@ them listed):
   41.0 ps below the routed top, and the top's slice scan outputs run up to
   26.3 ps later than their tables at 20 fF (`scan_out[44]`, FF), from the
   wire behind their last buffer.
-- The ECO's rejection of a round was not seen on a database that breaks a
-  limit; the final stage's stop was shown on a tightened slew limit.
+- The ECO's rejection of a round is seen on the slice only: on a routed
+  slice held to a fanout limit of 12, which its clock leaf buffers break,
+  the ECO rejected each of its three rounds and stopped (`make
+  check-faults-eco-rounds-mbin_slice`, run P in `runs/top_margin.rst`). The
+  top's case (`flow/eco_keep.tcl`) is listed under that run. The target
+  takes hours and is not part of `make ci`.
 - The intake's screen-size copies (`open_width_m1`, `open_height_m1`) are
   placed freely. Held beside the intake (113dfe3) they gave +6.2 ps in one
   ECO round but broke the slow corner's slew limit on one wire.
