@@ -911,7 +911,8 @@ check-faults-electrical: build/mbin_slice/eco.odb
 # Each round is scored on its own extracted wires, and one that leaves a pin over a slew, capacitance or fanout limit
 # is rejected; with every round rejected the ECO stops. The routed databases are read from ECO_FAULT_SOURCE as they
 # stand and are not prerequisites, so that this check never starts a flow stage. It runs every ECO round of both
-# levels, the slice's three taking about two hours on 4 threads, and is not part of make ci.
+# levels, the slice's three taking about two hours on 4 threads, and is not part of make ci. The top's case has not
+# yet run to its end (run Q, runs/top_margin.rst).
 .PHONY: check-faults-eco-rounds check-faults-eco-rounds-mbin_slice check-faults-eco-rounds-mbin_top
 ECO_FAULT_SOURCE ?= build
 

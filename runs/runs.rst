@@ -481,6 +481,39 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - not read
      - not read
      - top_margin.rst
+   * - build 3: clean build of 808ff5e, 8 threads
+     - top
+     - signed off (``SIGNOFF PASS``)
+     - +19.0 (ECO round 1)
+     - 0
+     - +27.8 (SS), +21.0 (FF)
+     - 0
+     - 0 (router)
+     - 5,254.7
+     - not read
+     - top_margin.rst
+   * - run P: ECO of build 3's routed slice, fanout limit 12
+     - slice
+     - ECO: all three rounds rejected, 265 pins over the limit each
+     - +49.7 (round 3, rejected)
+     - 0
+     - +7.0 (flow)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - top_margin.rst
+   * - run Q: ECO of build 3's routed top, fanout limit 12
+     - top
+     - ECO round 1, stopped in its first violation pass
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - 438 (router, round 1)
+     - not read
+     - not read
+     - top_margin.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -847,7 +847,9 @@ theirs:
      - +19.0 ps (hold +27.8 ps SS, +21.0 ps FF)
 
 ``make signoff`` read ``SIGNOFF PASS`` at both levels (slice 29 checks, top
-30).
+30), and every own check passed with the figures of the release builds (flat
+timing +19.0 ps setup at SS and +7.3 ps hold at FF, all 88 chains shifted,
+idle ratio 6.5%, SLVT 4.4% and 6.1%), in 76 minutes.
 
 The ECO scores each round on its own extracted wires and rejects one that
 leaves a pin over a slew, capacitance or fanout limit; with every round
@@ -874,6 +876,21 @@ repair left. Each round was rejected and the ECO stopped::
 The split of the 265 pins was read from ``report_check_types -max_fanout
 -violators`` at SS on round 3's database. Why the repair left the 13 data
 nets was not traced.
+
+Run Q, the top (``flow/eco_keep.tcl``, two rounds, 8 threads), did not
+finish. The routed top of build 3 had 835 fanout pins over the limit at each
+corner. Round 1's repair changed 3,453 nets, and its detailed route left 438
+router violations after 3,131 s in two attempts, mostly end-of-line keep-outs
+(150), shorts (133) and spacing (62)::
+
+   report: 438 router violations left after ECO round 1, detailed route 3131 s in 2 attempts
+   report: violation pass 1, wires taken off 9826 nets at or within 1.0 um of 438 violations
+
+The run was stopped there, 1 h 33 min in, for want of time. Round 1 had not
+reached its electrical score, so the top's rejection of a round is still not
+seen, and a route that the violation passes can't clear would stop the ECO
+on its router violations first, which ``make
+check-faults-eco-rounds-mbin_top`` counts as a failure of the check.
 
 Not done
 --------

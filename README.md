@@ -28,7 +28,11 @@ both levels, passed every own check and gave the same figures, and
 documents, run records, the layout picture, the proofs and their cases, and,
 in ff52062, the ECO's violation passes, which no route of d80eb23 reaches:
 the ECO of ff52062 on the routed top of build 2 writes a byte-identical
-`eco.odb` (run O, `runs/top_margin.rst`). The top's rows of
+`eco.odb` (run O, `runs/top_margin.rst`). Build 3, a clean build of 808ff5e
+made the same way, gave the same figures at every stage of the top, read
+`SIGNOFF PASS` at both levels and passed every own check. The commits after
+it add proofs, checks on failing inputs and records, and run `make ci` with
+`-j4`. The top's rows of
 `runs/signoff.csv` were recorded on build 1 of d514378 (794573f), and both
 builds of d80eb23 match them (23 of 23). Release 1.0.1 (commit 56b9fb9,
 `runs/release_1_0_1.rst`) is the release before it.
@@ -207,8 +211,10 @@ them listed):
   slice held to a fanout limit of 12, which its clock leaf buffers break,
   the ECO rejected each of its three rounds and stopped (`make
   check-faults-eco-rounds-mbin_slice`, run P in `runs/top_margin.rst`). The
-  top's case (`flow/eco_keep.tcl`) is listed under that run. The target
-  takes hours and is not part of `make ci`.
+  top's case (`flow/eco_keep.tcl`, run Q) was stopped after 1 h 33 min, with
+  438 router violations left by its first round's route and no round scored,
+  so `make check-faults-eco-rounds-mbin_top` has not been seen to pass. Both
+  take hours and are not part of `make ci`.
 - The intake's screen-size copies (`open_width_m1`, `open_height_m1`) are
   placed freely. Held beside the intake (113dfe3) they gave +6.2 ps in one
   ECO round but broke the slow corner's slew limit on one wire.
