@@ -836,28 +836,46 @@ check-faults-clock-trunk: build/mbin_top/place.odb
 	@grep -q 'a slice spans the middle of the core' $(CASES)/clock_trunk_closed_channel.log
 
 # The RTL's assertions on the bench, each seen failing on a changed copy of the intake
-check-faults-assertions:
+check-faults-assertions: check-faults-assertions-entry_ignored check-faults-assertions-three_slots check-faults-assertions-head_unpopped check-faults-assertions-rx_head_unpopped check-faults-assertions-width_untaken
+	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes, both changed mergers and the changed receive FIFO"
+
+# Each changed copy builds a bench of its own, so that make -j runs them side by side
+.PHONY: check-faults-assertions-entry_ignored check-faults-assertions-three_slots check-faults-assertions-head_unpopped check-faults-assertions-rx_head_unpopped check-faults-assertions-width_untaken
+
+check-faults-assertions-entry_ignored:
+	@mkdir -p $(CASES)
 	@echo "== bench on an intake that ignores the table's entry flag (must fail an assertion)"
 	@! tests/assertions/run.sh entry_ignored "s/assign open_allowed = enable_copy \&\& entry_seen \&\&/assign open_allowed = enable_copy \&\&/" \
 	  rtl/top/mbin_intake.sv table | tee $(CASES)/assert_entry_ignored.log
 	@grep -q 'an assertion failed on entry_ignored' $(CASES)/assert_entry_ignored.log
+
+check-faults-assertions-three_slots:
+	@mkdir -p $(CASES)
 	@echo "== bench on an intake that counts three context slots (must fail an assertion)"
 	@! tests/assertions/run.sh three_slots "s/CONTEXT_SLOTS = 2'd2;/CONTEXT_SLOTS = 2'd3;/" rtl/top/mbin_intake.sv \
 	  workload short_batches | tee $(CASES)/assert_three_slots.log
 	@grep -q 'an assertion failed on three_slots' $(CASES)/assert_three_slots.log
+
+check-faults-assertions-head_unpopped:
+	@mkdir -p $(CASES)
 	@echo "== bench on a merger whose head register ignores the pop (must fail an assertion)"
 	@! tests/assertions/run.sh head_unpopped "s/order_head <= order_ahead\[order_pop\];/order_head <= order_ahead[2'd0];/" \
 	  rtl/top/mbin_merge.sv workload | tee $(CASES)/assert_head_unpopped.log
 	@grep -q 'an assertion failed on head_unpopped' $(CASES)/assert_head_unpopped.log
+
+check-faults-assertions-rx_head_unpopped:
+	@mkdir -p $(CASES)
 	@echo "== bench on a receive FIFO whose head register ignores the pop (must fail an assertion)"
 	@! tests/assertions/run.sh rx_head_unpopped "s/head_held <= ahead\[pop_count\];/head_held <= ahead[2'd0];/" \
 	  rtl/top/mbin_rx_fifo.sv workload | tee $(CASES)/assert_rx_head_unpopped.log
 	@grep -q 'an assertion failed on rx_head_unpopped' $(CASES)/assert_rx_head_unpopped.log
+
+check-faults-assertions-width_untaken:
+	@mkdir -p $(CASES)
 	@echo "== bench on a merger that never takes the batch's width (must fail an assertion)"
 	@! tests/assertions/run.sh width_untaken "s/width_m1 <= merge_width_m1;/width_m1 <= 6'd0;/" \
 	  rtl/top/mbin_merge.sv workload | tee $(CASES)/assert_width_untaken.log
 	@grep -q 'an assertion failed on width_untaken' $(CASES)/assert_width_untaken.log
-	@echo "check-faults-assertions: the bench failed an RTL assertion on both changed intakes, both changed mergers and the changed receive FIFO"
 
 check-faults-layout: build/mbin_slice/place.odb build/mbin_slice/place.v build/mbin_top/place.v
 	@mkdir -p $(CASES)
