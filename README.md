@@ -298,14 +298,15 @@ make ci                # what CI runs (.ci/run)
 rerun when the content of their inputs changes. `THREADS` (default 4) pins the
 thread count of each tool run.
 
-The test command, run by `.ci/run`, is `make ci`. It runs the locked-limits
-comparison, the own checks on their failing inputs, the proofs and the
-changed copies that must fail them, the
-bench on changed copies that must fail an assertion, the directed port test
-and its three changed copies that must fail it, sign-off's `lock`,
-`design`, `bench`, `coverage` and `mutants` checks at both levels, the slice flow through
-placement with its floorplan check and the abstract pin test, and
+The test command, run by `.ci/run`, is `make -j4 --output-sync=target ci`.
+It runs the locked-limits comparison, the own checks on their failing
+inputs, the proofs and the changed copies that must fail them, the bench on
+changed copies that must fail an assertion, the directed port test and its
+three changed copies that must fail it, sign-off's `lock`, `design`,
+`bench`, `coverage` and `mutants` checks at both levels, the slice flow
+through placement with its floorplan check and the abstract pin test, and
 `signoff run --early` on the placed slice and the synthesized top. On a
-fresh clone of dbb124c with `build/` empty and an empty `HOME`, `.ci/run`
-passed in 1,305 s (1,077 s at d80eb23, before the order queue and context
-flag proofs joined it).
+fresh clone of 1a4fbf4 with `build/` empty and an empty `HOME`, on an
+otherwise idle machine, `.ci/run` passed in 1,190 s. Beside flow runs, the
+same command took 1,706 to 1,854 s at fbb79d4 and 217a5e3, and one target at a
+time, without the proofs added since, 1,305 s at dbb124c.
