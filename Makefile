@@ -154,7 +154,8 @@ build/$(1)/final.gds: build/$(1)/gds.sha
 
 endef
 
-SLICE_FINAL_VIEWS := build/mbin_slice/views/mbin_slice.lef $(foreach corner,SS TT FF,build/mbin_slice/views/mbin_slice_$(corner).lib)
+SLICE_FINAL_VIEWS := build/mbin_slice/views/mbin_slice.lef \
+  $(foreach corner,SS TT FF,build/mbin_slice/views/mbin_slice_$(corner).lib build/mbin_slice/views/mbin_slice_$(corner)_early.lib)
 
 $(eval $(call layout_rules,mbin_slice,$(SLICE_SDC),,,,flow/eco.tcl))
 $(eval $(call layout_rules,mbin_top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),SLICE_VIEWS=build/mbin_slice/views,build/mbin_slice/views/mbin_slice.lef build/mbin_slice/final.gds,flow/eco_keep.tcl))
@@ -162,23 +163,29 @@ $(eval $(call layout_rules,mbin_top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),SLICE_VIEWS=
 # The top's clock trunk, which flow/mbin_top.tcl builds in place of the builder's whole tree
 build/mbin_top/cts.sha: flow/clock_trunk.tcl
 
-# Views of each routed and extracted level, one session a corner
-# $(1) level, $(2) SDC file, $(3) environment
+# Views of each routed and extracted level, one session a corner, then the late and early clock-to-output tables
+# measured on the routed level at each load (flow/view_tables.py), which rewrite LEVEL_CORNER.lib and write
+# LEVEL_CORNER_early.lib
+# $(1) level, $(2) SDC file, $(3) environment, $(4) options of the tables
 define view_rules
 
-build/$(1)/views.sha: build/$(1)/final.odb $(2) flow/abstract.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
-	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(3)" $$(filter-out FORCE,$$^)
+build/$(1)/views.sha: build/$(1)/final.odb $(2) flow/abstract.tcl \
+  flow/view_tables.tcl flow/view_tables.py $(FLOW_COMMON) flow/$(1).tcl FORCE
+	@$$(STAMP) $$@ "$(SIGNOFF_MODE) $(3) $(4)" $$(filter-out FORCE,$$^)
 
 build/$(1)/views.done: build/$(1)/views.sha
 	$$(call run_stage,$(1),views_SS,env LEVEL=$(1) SDC_FILE=$(2) $(3) VIEW_SOURCE=final VIEW_CORNER=SS $$(OPENROAD) flow/abstract.tcl)
 	$$(call run_stage,$(1),views_TT,env LEVEL=$(1) SDC_FILE=$(2) $(3) VIEW_SOURCE=final VIEW_CORNER=TT $$(OPENROAD) flow/abstract.tcl)
 	$$(call run_stage,$(1),views_FF,env LEVEL=$(1) SDC_FILE=$(2) $(3) VIEW_SOURCE=final VIEW_CORNER=FF $$(OPENROAD) flow/abstract.tcl)
+	$$(call run_stage,$(1),view_tables,python3 flow/view_tables.py --level $(1) --build build/$(1) --views build/$(1)/views \
+	  --jobs $(THREADS) $(4))
+	@grep '^view_tables: $(1) [A-Z]*:' build/$(1)/view_tables.log
 	@cp $$< $$@
 
 endef
 
-$(eval $(call view_rules,mbin_slice,$(SLICE_SDC),))
-$(eval $(call view_rules,mbin_top,$(TOP_SDC),SLICE_VIEWS=build/mbin_slice/views))
+$(eval $(call view_rules,mbin_slice,$(SLICE_SDC),,))
+$(eval $(call view_rules,mbin_top,$(TOP_SDC),SLICE_VIEWS=build/mbin_slice/views,--slice-views build/mbin_slice/views))
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 # HANDOFF_SOURCE names the run and HANDOFF_COMMIT the commit whose constraints and flow scripts made it; a run other
@@ -199,7 +206,8 @@ HANDOFF_SUPPLY_mbin_slice := M6
 HANDOFF_SUPPLY_mbin_top := M9,M8
 HANDOFF_VIEWS := $(HANDOFF)/mbin_top.gds $(HANDOFF)/mbin_slice.gds \
   $(foreach level,mbin_slice mbin_top,$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef \
-    $(foreach corner,SS TT FF,$(HANDOFF)/$(level)_$(corner).lib) $(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
+    $(foreach corner,SS TT FF,$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner)_early.lib) \
+    $(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
 
 # Build every view, then compare the timing models with the routed levels
 handoff: $(HANDOFF)/MANIFEST
@@ -296,6 +304,7 @@ MODEL_SOURCE ?= build
 MODEL_OUT ?= build/models
 MODEL_CASES := build/models/cases
 MODEL_SLICE_SS := $(MODEL_SOURCE)/mbin_slice/views/mbin_slice_SS.lib
+MODEL_SLICE_SS_EARLY := $(MODEL_SOURCE)/mbin_slice/views/mbin_slice_SS_early.lib
 MODEL_CHECK := python3 scripts/check_models.py --source $(MODEL_SOURCE)
 
 check-models:
@@ -308,12 +317,17 @@ check-faults-models:
 	  --shift -50
 	@! $(MODEL_CHECK) --out $(MODEL_CASES)/setup_moved --levels mbin_slice --corners SS \
 	  --model-lib mbin_slice:SS=$(MODEL_CASES)/setup_moved.lib | tee $(MODEL_CASES)/setup_moved.log
-	@grep 'miss: mbin_slice SS: setup of bin_\* inputs (core_clk) differs by [5-9][0-9]\.[0-9] ps at bin_valid' $(MODEL_CASES)/setup_moved.log
-	@echo "== slice model with the clock to output arc of len_valid 50 ps late (must fail)"
+	@grep 'miss: mbin_slice SS: setup of bin_\* inputs (core_clk) is optimistic by [4-9][0-9]\.[0-9] ps at bin_valid' $(MODEL_CASES)/setup_moved.log
+	@echo "== slice model with the clock to output arc of len_valid 50 ps late in the late view (must fail)"
 	python3 tests/cases/model_arc_moved.py $(MODEL_SLICE_SS) $(MODEL_CASES)/output_moved.lib --pin len_valid --arc rising_edge
 	@! $(MODEL_CHECK) --out $(MODEL_CASES)/output_moved --levels mbin_slice --corners SS \
 	  --model-lib mbin_slice:SS=$(MODEL_CASES)/output_moved.lib | tee $(MODEL_CASES)/output_moved.log
-	@grep 'miss: mbin_slice SS: clock to output max of len_\* outputs (core_clk) differs by [5-9][0-9]\.[0-9] ps at len_valid' $(MODEL_CASES)/output_moved.log
+	@grep 'miss: mbin_slice SS: clock to output max of len_\* outputs (core_clk) is pessimistic by [4-9][0-9]\.[0-9] ps at len_valid' $(MODEL_CASES)/output_moved.log
+	@echo "== slice model with the earliest change of flush_valid 50 ps late in the early view (must fail)"
+	python3 tests/cases/model_arc_moved.py $(MODEL_SLICE_SS_EARLY) $(MODEL_CASES)/early_moved.lib --pin flush_valid --arc rising_edge
+	@! $(MODEL_CHECK) --out $(MODEL_CASES)/early_moved --levels mbin_slice --corners SS \
+	  --model-lib mbin_slice:SS:early=$(MODEL_CASES)/early_moved.lib | tee $(MODEL_CASES)/early_moved.log
+	@grep 'miss: mbin_slice SS: clock to output min of flush_\* outputs (core_clk) is optimistic by [4-9][0-9]\.[0-9] ps at flush_valid' $(MODEL_CASES)/early_moved.log
 	@echo "== build without a routed slice (must fail)"
 	@rm -rf $(MODEL_CASES)/empty_build && mkdir -p $(MODEL_CASES)/empty_build
 	@! python3 scripts/check_models.py --source $(MODEL_CASES)/empty_build --out $(MODEL_CASES)/empty --levels mbin_slice \
@@ -401,7 +415,7 @@ signoff: build/mbin_slice/final.gds build/mbin_slice/views.done build/mbin_top/f
 	exit $$status
 
 # Own checks on the final databases of both levels
-own-checks: scan-shift-block four-state flat-timing scan-enable-timing check-utilization idle-ratio \
+own-checks: scan-shift-block four-state flat-timing view-timing scan-enable-timing check-utilization idle-ratio \
   check-pins-top check-pins-slice-handoff check-lef
 	@status=0; \
 	$(MAKE) check-slvt SLVT_STAGE=final || status=1; \
@@ -587,6 +601,17 @@ flat-timing: $(FLAT_INPUTS)
 	scripts/flat_timing.sh --slice-netlist $(FLAT_SLICE)/$(FLAT_STAGE).v --top-netlist $(FLAT_TOP)/$(FLAT_STAGE).v \
 	  --slice-spef $(FLAT_SLICE)/$(FLAT_STAGE).spef --top-spef $(FLAT_TOP)/$(FLAT_STAGE).spef \
 	  --platform $(FLAT_PLATFORM) --sdc $(TOP_SDC) --threads $(THREADS) --out $(FLAT_OUT)
+
+# Timing of the routed top with each slice read as a parent reads it, by its late view for the latest change and its
+# early view for the earliest, at every corner in both modes. Sign-off reads one view a corner, the late one, so
+# this run shows the slice's earliest output changes reaching the top's hold checks.
+VIEW_TIMING_OUT ?= build/view_timing
+
+.PHONY: view-timing
+view-timing: $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef $(FLAT_SLICE)/views/mbin_slice_SS_early.lib
+	scripts/flat_timing.sh --slice-views $(FLAT_SLICE)/views --top-netlist $(FLAT_TOP)/final.v \
+	  --top-spef $(FLAT_TOP)/final.spef --corners SS,TT,FF \
+	  --platform $(FLAT_PLATFORM) --sdc $(TOP_SDC) --threads $(THREADS) --out $(VIEW_TIMING_OUT)
 
 # Arrival of scan_en at every scan enable and clock gate test enable in shift mode, at the slice, the top and flat
 SCAN_ENABLE_OUT ?= build/scan_enable_timing

@@ -136,10 +136,15 @@ set_max_delay 1000 -ignore_clock_latency -from $core_launch -to $reg_capture
 set_false_path -hold -from $core_launch -to $reg_capture
 
 # Reset inputs
-# Bound each raw reset within one period of its own clock and drop the removal check, because both resets are asserted
-# asynchronously. The assertion reaches the clear of its two-flop synchronizer and, through it, the ready and valid outputs.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
-
+# Time each reset against its own clock at the registers that it clears, its two-flop synchronizer and the port
+# registers that fall with it: recovery bounds the release before the next edge, and removal after the edge before
+# it. The assertion is asynchronous, and the release passes a synchronizer, so neither needs these checks to work;
+# they are here so that the block's timing model can carry the reset pins as setup and hold against their clocks,
+# which a parent checks as it checks any input. A maximum delay that ignores clock latency, as before, has no form in
+# a model, and the model then read the setup of core_rst_n up to 41 ps below the routed top (runs/models.rst).
+# The budgets are those of the nearest data ports: 450 ps for core_rst_n, as the primitive port on the west edge,
+# and 4.0 ns for reg_rst_n, as the register port.
+set_input_delay {*}$core_reference -max 450 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_reference -max 4000 [get_ports reg_rst_n]
+set_input_delay {*}$reg_reference -min 0 [get_ports reg_rst_n]

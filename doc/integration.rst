@@ -139,21 +139,86 @@ each clock's insertion again from its sinks, with a slice's own tree added.
 Timing models
 -------------
 
-The Liberty view of each level is a timing model that OpenSTA writes from the
-routed and extracted level, one corner a session. Each input has a setup and
-a hold value against its clock, each output a clock-to-output table over
-load, and each clock port its earliest and latest insertion delay
-(``min_clock_tree_path`` and ``max_clock_tree_path``). ``make check-models``
-times every model beside its routed level at SS, TT and FF and compares them
-port group by port group. Set ``MODEL_SOURCE`` to check another build.
+Each level has two Liberty views a corner, written from the routed and
+extracted level: a late view, ``LEVEL_CORNER.lib``, and an early view,
+``LEVEL_CORNER_early.lib``. Read both. In OpenSTA that is ``read_liberty -max``
+with the late view and ``read_liberty -min`` with the early one; in another
+timer, its setting for a late and an early library of one corner. The late
+view gives each output's latest change and the early view its earliest. Both
+give the same setup and hold values and clock tree paths. Read alone, the
+late view is the views of release 1.1 and earlier: right for setup, and
+optimistic for hold at your flops by up to 113.9 ps at SS (the top's
+``axi_awvalid``).
 
-Both sides get the same constraints. Each clock is on its port with a 0 ps
-transition, as the views leave the clock ports undriven, and is propagated.
-Inputs and outputs have delays of 0, there is no uncertainty, and the level's
-5% OCV and SRAM derates apply. In the top, the raw resets have no removal
-check, as in its constraints. On the model side the derates reach the
-clock-to-output tables but not the setup and hold values, as in the session
-of a parent level that reads the model. Every input is driven with a
+Each input has a setup and a hold value against its clock, each output a
+clock-to-output table over load in each view, and each clock port its
+earliest and latest insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``). Drive each input with a transition of 10 to 60 ps,
+the range that the values cover, and count the output tables' index as your
+whole load on the pin: the output pins carry no capacitance of their own.
+
+How the views are written, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views stage writes a model with OpenSTA's ``write_timing_model`` at each
+end of the input transition range, with every input undriven, and keeps the
+larger of the two for each setup and hold value, so that the value errs on
+the safe side over the range: the routed figure moves by up to 19 ps between
+10 and 60 ps. Each value carries the change that the derates make to the
+data delay and the capture clock of its port's worst path, since your
+derates scale a model's delay arcs but not its checks. The clock tree paths
+are taken from the sinks, a slice's own tree included, without derates.
+
+``flow/view_tables.py`` then times the routed and extracted level at each load
+of the output tables (1.44 to 92.16 fF), in one ``sta`` session a load, with
+the clocks propagated from a 0 ps edge and no derates, and writes each
+output's latest change and transition into the late view and its earliest
+into the early view. This replaces the tables of ``write_timing_model``, for
+two causes, each traced on the routed levels of release 1.1
+(``runs/models.rst``):
+
+- The earliest change. ``write_timing_model`` writes one table an output,
+  from its latest path, and a parent read it for the earliest change too.
+  On an output that leaves one register through buffers, the earliest change
+  still comes sooner, because the kit's Liberty gives each input pin a
+  capacitance range and a minimum-delay analysis reads its lower end: the
+  slice's ``flush_valid`` changes 24.2 ps sooner than its latest change at
+  SS, the top's ``prim_ready`` 17 ps and ``scan_out[84]`` 23 ps, all along one
+  path. The top's ``axi_awvalid``, ``axi_wvalid`` and ``csr_ack`` are also the
+  AND of a port register with a reset flag register, and ``axi_awvalid``
+  changes last from the flag (``axi_bready_reg``, 775 ps at SS) and first from
+  its own register (661 ps). Driving every output from one register with
+  buffers alone would remove the second cause but not the first, so the fix
+  is in the views, and the design is unchanged.
+- The wire behind the driver. A table built from the driver's own table over
+  load leaves out the resistance of the wire between the driver and the pin:
+  the top's slice scan outputs have 6 to 23 fF of wire behind their last
+  buffer and ran up to 26.3 ps later than their tables at 20 fF. The measured
+  tables count that wire, so a parent's load is the table's index.
+
+The top's sign-off reads one view a corner for each slice, the late one, so
+it times the slices' outputs at their latest change for hold too. ``make
+view-timing`` times the routed top with each slice read by its late and
+early views, at every corner in both modes, and shows the slices' earliest
+changes reaching the top's hold checks.
+
+The resets are timed against their clocks (Resets, below), so the views give
+``core_rst_n`` and ``reg_rst_n`` a setup and a hold value, which are their
+recovery and removal.
+
+Comparison with the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-models`` times every model beside its routed level at SS, TT and
+FF and compares them port group by port group. Set ``MODEL_SOURCE`` to check
+another build. Both sides get the same constraints. Each clock is on its
+port with a 0 ps transition, as the views leave the clock ports undriven, and
+is propagated. Inputs and outputs have delays of 0, there is no uncertainty,
+and the level's 5% OCV and SRAM derates apply. On the model side the late
+view is read with ``-max`` and the early view with ``-min``, and the derates
+reach the clock-to-output tables but not the setup and hold values, as in
+the session of a parent level that reads the model. On the routed side of the
+top each slice is read in the same way. Every input is driven with a
 transition of 10 ps and of 60 ps and every output loaded with 2 fF and 20 fF,
 around the ``BUFx4_ASAP7_75t_R`` driver and 5 fF load of the constraints.
 Setup is the period less the setup slack, hold the negative hold slack, and
@@ -164,85 +229,48 @@ that tree to the arrival at its clock pin. Insertion is compared without
 derates, because a clock tree tool reads the clock tree paths as nominal
 delays.
 
-The views stage writes each model so that it reads like the routed level
-under your derates. The setup and hold values carry the derates of the paths
-behind them, since your derates scale a model's delay arcs but not its
-checks, and they are written with the inputs undriven at a 35 ps transition,
-since your cells drive the pins. The clock tree paths are taken from the
-sinks, a slice's own tree included, without derates.
+A model is optimistic where your check reads more margin than the routed
+level has: a lower setup or hold value, an earlier latest change or a later
+earliest change. A figure fails when the model errs by more than its
+tolerance on either side at any port of the group:
 
-A figure fails when the model and the routed level differ by more than its
-tolerance at any port of the group:
+===================  ==========  ===========  ==================================
+Figure               Optimistic  Pessimistic  Reason
+===================  ==========  ===========  ==================================
+setup                5 ps        25 ps        One value covers 10 to 60 ps at
+                                              the pin, where the routed figure
+                                              moves by up to 19 ps, so the
+                                              value is the larger end and errs
+                                              on the safe side by up to that
+                                              spread. Optimism is held to 5 ps,
+                                              the error left in the derate
+                                              correction and the interpolation.
+hold                 5 ps        25 ps        As for setup.
+clock to output max  5 ps        10 ps        The tables are measured at their
+                                              loads, so only the interpolation
+                                              between loads and the derates
+                                              remain. An earlier latest change
+                                              is setup margin that you read and
+                                              do not have, so the optimistic
+                                              side is held as for setup.
+clock to output min  5 ps        10 ps        As for clock to output max. A
+                                              later earliest change is hold
+                                              margin that you read and do not
+                                              have, inside the 8 ps hold
+                                              uncertainty of ``core_clk``.
+insertion max        10 ps       10 ps        A third of the setup uncertainty
+                                              of ``core_clk``, for a tree
+                                              balanced to it; neither side is
+                                              safe.
+insertion min        10 ps       10 ps        As for insertion max.
+===================  ==========  ===========  ==================================
 
-===================  =========  ==============================================
-Figure               Tolerance  Reason
-===================  =========  ==============================================
-setup                20 ps      The model gives one value, written at a 35 ps
-                                input transition, so it cannot follow the
-                                input slew. From 10 to 60 ps the routed
-                                figure moves by up to 19 ps.
-hold                 20 ps      As for setup, up to 17 ps.
-clock to output max  10 ps      The table follows the load, so only its
-                                interpolation and the output wire remain.
-clock to output min  8 ps       The hold uncertainty of ``core_clk``. A model
-                                that puts the earliest output change later by
-                                more is optimistic for hold at your flop.
-insertion max        10 ps      A third of the setup uncertainty of
-                                ``core_clk``, for a tree balanced to it.
-insertion min        10 ps      As for insertion max.
-===================  =========  ==============================================
-
-In the release 1.1 build (``make handoff`` on build 2 of d80eb23,
-``runs/release_1_1.rst``) the check fails 30 of its 150 figures, as in
-release 1.0.1. Every setup and hold value of both levels
-lies within 10 ps of the routed level, but for the top's ``core_rst_n``, and
-the insertion delays agree within 0.1 ps. The largest difference of each
-figure over the three corners is:
-
-===================  ==============================  ==============================
-Figure               Slice                           Top
-===================  ==============================  ==============================
-setup                10.0 ps, passes                 41.0 ps, ``core_rst_n``, SS
-hold                 9.1 ps, passes                  9.1 ps, passes
-clock to output max  1.9 ps, passes                  26.3 ps, ``scan_out[44]``, FF
-clock to output min  22.8 ps, ``flush_valid``, SS    108.1 ps, ``axi_awvalid``, SS
-insertion max        0.0 ps, passes                  0.0 ps, passes
-insertion min        0.0 ps, passes                  0.0 ps, passes
-===================  ==============================  ==============================
-
-Each output has one clock-to-output table, written from its latest path, and
-your tool reads the same table for the earliest change. OpenSTA's models have
-no separate table for the earliest change. Check hold at your receiving flops
-against the routed figures below, at 2 fF, instead of the tables:
-
-=====  ==================  ===========  ===========
-Level  Outputs             SS           FF
-=====  ==================  ===========  ===========
-top    ``prim_ready``      525.2 ps     330.8 ps
-top    ``axi_*``           543.5 ps     329.8 ps
-top    ``csr_*``           176.2 ps     96.3 ps
-top    ``scan_out``        181.3 ps     100.5 ps
-slice  ``bin_ready``       394.1 ps     229.2 ps
-slice  ``len_*``           391.0 ps     219.8 ps
-slice  ``flush_*``         324.8 ps     184.6 ps
-slice  ``stat_idle``       379.2 ps     214.5 ps
-slice  ``scan_out``        315.4 ps     180.8 ps
-=====  ==================  ===========  ===========
-
-These are the earliest changes in each group after the clock edge at the
-block's pin, with derates, at 2 fF. ``csr_*`` counts from ``reg_clk``.
-
-The top's ``core_rst_n`` is budgeted by a maximum delay that ignores clock
-latency, and its setup value reads up to 41 ps below the routed top timed
-against ``core_clk`` at SS and a 60 ps input transition. Keep to the
-constraints' budget for it, which is the maximum delay. The slice chains'
-scan outputs of the top (``scan_out[0]`` to ``scan_out[63]``) have 6 to
-23 fF of wire behind their last buffer, which a table over the pin's load
-does not model. At 20 fF their routed delay is up to 26 ps longer than their
-tables in the release 1.1 build (27 ps in 1.0.1), and at 2 fF they agreed
-within 3 ps in 1.0.1, which was not read again pin by pin for release 1.1.
-They matter in scan shift only,
-at 100 MHz.
+Views written by this flow from the routed databases of build 3 (a clean
+build of 808ff5e, whose layouts are those of release 1.1) pass every figure
+(``runs/models.rst``, "Early and late views"): no setup or hold value is
+optimistic, the largest pessimism is 19.2 ps (the top's setup of
+``prim_data[30]`` at SS), and every clock-to-output table lies within 0.7 ps
+of the routed level on either side, the earliest change included.
 
 Resets
 ------
@@ -265,9 +293,16 @@ fabric's port of this link with it whenever it is asserted, alone or with
 ``reg_rst_n``, because AXI4 has one reset for both sides of an interface and
 a burst cut by the reset is never continued. ``prim_ready``, ``axi_awvalid``,
 ``axi_wvalid`` and ``axi_bready`` fall as soon as ``core_rst_n`` is asserted,
-and ``csr_ack`` as soon as ``reg_rst_n`` is. The constraints bound the
-assertion path of ``core_rst_n`` to 1.0 ns and of ``reg_rst_n`` to 10 ns. The
-release needs no timing to the clock.
+and ``csr_ack`` as soon as ``reg_rst_n`` is.
+
+The assertion needs no timing. The release passes a synchronizer, but the
+constraints still time it against its clock, with recovery and removal at
+the synchronizer and at the port registers that the raw reset clears, so
+that the views can carry it: each reset has a setup and a hold value against
+its clock, as any input. Drive each reset from a register on its own clock,
+within the budget of 450 ps after the mean clock arrival for ``core_rst_n``
+(as the primitive port) and 4.0 ns for ``reg_rst_n`` (as the register port),
+at a minimum of 0, and check it as any other input.
 
 Ports
 -----

@@ -33,8 +33,13 @@ if {$source eq "place"} {
 }
 
 # Write the timing model of this corner alone
-write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
-puts "abstract: timing model $view_dir/${level}_$corner.lib from $source.odb"
+# The routed views are written at each end of the input transitions that the integration notes allow, and
+# merge_check_arcs below keeps the worse of the two for every setup and hold value.
+set view_slews {10 60}
+if {$source ne "final"} {
+  write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+  puts "abstract: timing model $view_dir/${level}_$corner.lib from $source.odb"
+}
 
 # Put the on-chip variation derates into the setup and hold values
 # write_timing_model ignores derates, and a parent's derates scale a model's delay arcs but not its checks, so the
@@ -54,21 +59,44 @@ proc path_delays {port edge clock bound} {
   return [list [expr {$end - $start}] $required]
 }
 
+# List the setup and hold values of a model, one entry for each edge of each arc: port, clock, check, edge, span
+# An arc carries a rise constraint, a fall constraint or both: the release of a reset has a rise constraint alone.
+proc check_values {text path} {
+  set head {related_pin : "([^"]+)";\s*timing_type : (setup|hold)_rising;}
+  set table {\A\s*(rise|fall)_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);\s*\}}
+  set values {}
+  set arcs 0
+  foreach {span clock_span check_span} [regexp -all -indices -inline $head $text] {
+    if {![regexp {.*pin\("([^"]+)"\)} [string range $text 0 [lindex $span 0]] -> port]} {
+      flow_error "check arc without a pin in $path"
+    }
+    set clock [string range $text {*}$clock_span]
+    set check [string range $text {*}$check_span]
+    set at [expr {[lindex $span 1] + 1}]
+    set edges {}
+    while {[regexp -indices $table [string range $text $at end] whole edge_span value_span]} {
+      set edge [string range $text [expr {$at + [lindex $edge_span 0]}] [expr {$at + [lindex $edge_span 1]}]]
+      lappend values [list $port $clock $check $edge \
+        [list [expr {$at + [lindex $value_span 0]}] [expr {$at + [lindex $value_span 1]}]]]
+      lappend edges $edge
+      set at [expr {$at + [lindex $whole 1] + 1}]
+    }
+    if {[llength $edges] == 0 || [llength $edges] != [llength [lsort -unique $edges]]} {
+      flow_error "$check arc of $port against $clock in $path not understood"
+    }
+    incr arcs
+  }
+  if {$arcs == 0} {
+    flow_error "no setup or hold arc in $path"
+  }
+  return $values
+}
+
 proc correct_check_arcs {model_file} {
   set handle [open $model_file r]
   set model [read $handle]
   close $handle
-  set pattern {related_pin : "([^"]+)";\s*timing_type : (setup|hold)_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);}
-  set arcs {}
-  foreach {span clock_span check_span rise_span fall_span} [regexp -all -indices -inline $pattern $model] {
-    if {![regexp {.*pin\("([^"]+)"\)} [string range $model 0 [lindex $span 0]] -> port]} {
-      flow_error "check arc without a pin in $model_file"
-    }
-    lappend arcs [list $port [string range $model {*}$clock_span] [string range $model {*}$check_span] $rise_span $fall_span]
-  }
-  if {[llength $arcs] == 0} {
-    flow_error "no setup or hold arc in $model_file"
-  }
+  set values [check_values $model $model_file]
   set clocks [dict create]
   foreach clock [all_clocks] {
     dict set clocks [get_full_name [get_property $clock sources]] $clock
@@ -78,35 +106,30 @@ proc correct_check_arcs {model_file} {
     if {$pass eq "nominal"} {
       unset_timing_derate
     }
-    foreach arc $arcs {
-      lassign $arc port clock_port check
+    foreach value $values {
+      lassign $value port clock_port check edge
       if {![dict exists $clocks $clock_port]} {
         flow_error "no clock on $clock_port"
       }
       set bound [expr {$check eq "setup" ? "max" : "min"}]
-      foreach edge {rise fall} {
-        dict set delays $pass $port $clock_port $check $edge \
-          [path_delays [get_ports $port] $edge [dict get $clocks $clock_port] $bound]
-      }
+      dict set delays $pass $port $clock_port $check $edge \
+        [path_delays [get_ports $port] $edge [dict get $clocks $clock_port] $bound]
     }
   }
   set largest 0.0
-  foreach arc [lreverse $arcs] {
-    lassign $arc port clock_port check rise_span fall_span
-    foreach edge {fall rise} span [list $fall_span $rise_span] {
-      lassign [dict get $delays derated $port $clock_port $check $edge] data required
-      lassign [dict get $delays nominal $port $clock_port $check $edge] nominal_data nominal_required
-      set shift [expr {($data - $nominal_data) - ($required - $nominal_required)}]
-      if {$check eq "hold"} {
-        set shift [expr {-$shift}]
-      }
-      set largest [expr {max($largest, abs($shift))}]
-      set value [expr {[string range $model {*}$span] + $shift}]
-      set model [string replace $model {*}$span [format %.5f $value]]
+  foreach value [lreverse $values] {
+    lassign $value port clock_port check edge span
+    lassign [dict get $delays derated $port $clock_port $check $edge] data required
+    lassign [dict get $delays nominal $port $clock_port $check $edge] nominal_data nominal_required
+    set shift [expr {($data - $nominal_data) - ($required - $nominal_required)}]
+    if {$check eq "hold"} {
+      set shift [expr {-$shift}]
     }
+    set largest [expr {max($largest, abs($shift))}]
+    set model [string replace $model {*}$span [format %.5f [expr {[string range $model {*}$span] + $shift}]]]
   }
   write_report $model_file [string trimright $model]
-  puts [format "abstract: %d setup and hold arcs take the derates, the largest change %.1f ps" [llength $arcs] $largest]
+  puts [format "abstract: %d setup and hold values take the derates, the largest change %.1f ps" [llength $values] $largest]
 }
 
 # Take each clock's insertion again from its sinks, with a hardened block's own tree added
@@ -212,8 +235,63 @@ proc correct_clock_insertion {model_file} {
   puts "abstract: $corrected clock insertion values corrected in $model_file"
 }
 
+# Keep the larger of each setup and hold value over the models written at each input transition
+# A setup or hold value is one number, and the routed level's figure moves by up to 19 ps between a 10 and a 60 ps
+# transition at the pin (setup grows with it, hold shrinks), so a model written at one transition is optimistic at
+# the other end: by up to 10 ps from 35 ps on release 1.1. The larger value errs on the safe side over the range.
+proc merge_check_arcs {paths target} {
+  set texts {}
+  foreach path $paths {
+    set handle [open $path r]
+    lappend texts [read $handle]
+    close $handle
+  }
+  set base [lindex $texts 0]
+  set base_values [check_values $base [lindex $paths 0]]
+  set worst [lmap value $base_values {string range $base {*}[lindex $value 4]}]
+  foreach text [lrange $texts 1 end] path [lrange $paths 1 end] {
+    set values [check_values $text $path]
+    if {[llength $values] != [llength $base_values]} {
+      flow_error "$path has [llength $values] setup and hold values, [lindex $paths 0] [llength $base_values]"
+    }
+    set merged {}
+    foreach value $values base_value $base_values found $worst {
+      if {[lrange $value 0 3] ne [lrange $base_value 0 3]} {
+        flow_error "$path gives [lrange $value 0 3] where [lindex $paths 0] gives [lrange $base_value 0 3]"
+      }
+      lappend merged [expr {max($found, [string range $text {*}[lindex $value 4]])}]
+    }
+    set worst $merged
+  }
+  set largest 0.0
+  foreach value [lreverse $base_values] found [lreverse $worst] {
+    set span [lindex $value 4]
+    set largest [expr {max($largest, $found - [string range $base {*}$span])}]
+    set base [string replace $base {*}$span [format %.5f $found]]
+  }
+  write_report $target [string trimright $base]
+  puts [format "abstract: %d setup and hold values take the larger over %d input transitions, up to %.1f ps above the first" \
+    [llength $base_values] [llength $paths] $largest]
+}
+
 if {$source eq "final"} {
-  correct_check_arcs $view_dir/${level}_$corner.lib
+  set data_inputs [all_inputs -no_clocks]
+  set slew_models {}
+  foreach slew $view_slews {
+    set slew_model $view_dir/${level}_${corner}_${slew}ps.lib
+    # correct_check_arcs takes the derates off, so each later transition reads the constraints again
+    if {[llength $slew_models] > 0} {
+      read_constraints
+      set_propagated_clock [all_clocks]
+    }
+    set_input_transition $slew $data_inputs
+    write_timing_model -library_name ${level}_$corner $slew_model
+    puts "abstract: timing model $slew_model from $source.odb, inputs at $slew ps"
+    correct_check_arcs $slew_model
+    lappend slew_models $slew_model
+  }
+  merge_check_arcs $slew_models $view_dir/${level}_$corner.lib
+  file delete {*}$slew_models
   correct_clock_insertion $view_dir/${level}_$corner.lib
 }
 if {$corner ne $slow_corner} {

@@ -70,7 +70,9 @@ set port_clock_buffer BUFx4_ASAP7_75t_$primary_tag
 # net is routed again inside the guides, as the routed stage did. The reroute gives back 17 to 58 ps of setup on the
 # slice (runs/slice_eco.rst), so the repair aims at the level's ECO margin, and later rounds repair what is still missed.
 # Taking the wires off the changed nets only, and routing them beside the others, showed 300,690 router violations 30% into
-# the first iteration on the slice, where that trial was stopped: the router routes every net again beside the wires left in place.
+# the first iteration on the slice, where that trial was stopped. The cause was this script, not the router: the
+# extraction in the same session rewrites every database wire and drops the router's patches, so the router read the
+# kept wires as broken (runs/eco_wires.rst). flow/eco_keep.tcl extracts in sessions of its own and keeps those wires.
 # Vt swaps after the reroute left 33 nets open, since the flavours' pin shapes differ, so nothing changes after it.
 # The global route is made anew after the repair, since every net is routed again anyway. An incremental global route
 # around the repair starts from the guides saved by the global route stage, and the repair's first move stopped in it

@@ -183,9 +183,9 @@ set port_register_tolerance 5.0
 # the clock tree stage's alignment of the early port registers.
 set late_port_registers {}
 set late_port_step 25.0
-# The raw resets carry no port budget, only a maximum delay to their synchronizers: registers on them are left where
-# the tree puts them. Counted as port registers, the reset synchronizer's output register was delayed with them, and the
-# slice gates' enable paths that it starts lost 80 ps in the ECO (runs/top_route.rst).
+# The registers on the raw resets are left where the tree puts them, although the resets now carry a budget for their
+# recovery and removal checks. Counted as port registers, the reset synchronizer's output register was delayed with
+# them, and the slice gates' enable paths that it starts lost 80 ps in the ECO (runs/top_route.rst).
 set unbudgeted_ports {core_rst_n reg_rst_n}
 # Hold is repaired 25 ps beyond zero, because flat timing across the hierarchy read the top's bin words into slice 0's
 # input registers 17.7 ps short at SS and 4.6 ps at FF where the top, timed against the slice's Liberty view with 6 ps

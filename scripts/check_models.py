@@ -49,23 +49,36 @@ class CheckError(Exception):
 
 
 def read_tolerances(path):
-    """Read the tolerance table of the Timing models section"""
+    """Read the tolerance table of the Timing models section: {figure: (optimistic, pessimistic)} in ps"""
     if not os.path.exists(path):
         raise CheckError(f"{path} not found")
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"^Timing models\n[-=~^]+\n(.*?)(?=^\S[^\n]*\n[-=~^]+\n|\Z)", text, re.M | re.S)
+    # The section ends at the next heading of its own level or above; its subsections (~) belong to it
+    match = re.search(r"^Timing models\n-+\n(.*?)(?=^\S[^\n]*\n[-=]+\n|\Z)", text, re.M | re.S)
     if not match:
         raise CheckError(f"{path} has no Timing models section")
     tolerances = {}
     for line in match.group(1).splitlines():
-        found = re.match(r"^(\S.*?)\s{2,}(\d+(?:\.\d+)?) ps\s", line + " ")
+        found = re.match(r"^(\S.*?)\s{2,}(\d+(?:\.\d+)?) ps\s+(\d+(?:\.\d+)?) ps\s", line + " ")
         if found and found.group(1) in FIGURES:
-            tolerances[found.group(1)] = float(found.group(2))
+            tolerances[found.group(1)] = (float(found.group(2)), float(found.group(3)))
     missing = [figure for figure in FIGURES if figure not in tolerances]
     if missing:
         raise CheckError(f"no tolerance for {', '.join(missing)} in the Timing models section of {path}")
     return tolerances
+
+
+def optimism(kind, model, routed):
+    """How far the model errs on the optimistic side of the routed figure (negative: the pessimistic side)
+
+    A model is optimistic where a parent's check reads more margin than the routed level has: a lower setup or hold
+    value, an earlier latest change, a later earliest change. Insertion has no safe side."""
+    if kind == "clock to output min":
+        return model - routed
+    if kind.startswith("insertion"):
+        return abs(model - routed)
+    return routed - model
 
 
 def run_session(level, corner, side, slew, load, args):
@@ -76,6 +89,8 @@ def run_session(level, corner, side, slew, load, args):
     override = dict(item.split("=", 1) for item in args.model_lib)
     if side == "model" and f"{level}:{corner}" in override:
         env["MODEL_LIB"] = os.path.abspath(override[f"{level}:{corner}"])
+    if side == "model" and f"{level}:{corner}:early" in override:
+        env["MODEL_EARLY_LIB"] = os.path.abspath(override[f"{level}:{corner}:early"])
     if os.path.exists(stem + ".txt"):
         os.remove(stem + ".txt")
     start = time.time()
@@ -168,13 +183,9 @@ def compare(level, corner, model_paths, routed_paths, args, tolerances):
         for kind in kinds:
             keys = [key for key in routed if key[0] == kind and key[1] in ports and key in model]
             model_keys = [key for key in model if key[0] == kind and key[1] in ports]
-            # The top drops the removal check of its raw resets, and so do its model and this check.
-            if not keys and not model_keys and kind == "hold" and label.endswith("rst_n") and level == "mbin_top":
-                rows.append([level, corner, f"{label} {direction}s", kind, "-", "-", "-", "-", "no check", "pass"])
-                continue
             if not keys:
                 misses.append(f"{level} {corner}: {label} {direction}s have no {kind} figure")
-                rows.append([level, corner, f"{label} {direction}s", kind, "-", "-", "-", "-", "empty", "FAIL"])
+                rows.append([level, corner, f"{label} {direction}s", kind, "-", "-", "-", "-", "-", "empty", "FAIL"])
                 continue
             model_worst = []
             routed_worst = []
@@ -184,18 +195,28 @@ def compare(level, corner, model_paths, routed_paths, args, tolerances):
                     raise CheckError(f"{level} {corner}: {label} {direction}s have no {kind} figure at {point} {unit}")
                 model_worst.append(worst[kind](model[key] for key in chosen))
                 routed_worst.append(worst[kind](routed[key] for key in chosen))
-            difference, port_key = max((abs(model[key] - routed[key]), key) for key in keys)
-            tolerance = tolerances[kind]
-            result = "pass" if difference <= tolerance else "FAIL"
+            optimistic, port_key = max((optimism(kind, model[key], routed[key]), key) for key in keys)
+            pessimistic, pessimistic_key = max((-optimism(kind, model[key], routed[key]), key) for key in keys)
+            allowed, allowed_pessimism = tolerances[kind]
+            result = "pass" if optimistic <= allowed and pessimistic <= allowed_pessimism else "FAIL"
+            if optimistic <= allowed and pessimistic > allowed_pessimism:
+                port_key = pessimistic_key
+            elif optimistic <= 0 < pessimistic:
+                port_key = pessimistic_key
             clocks = ",".join(sorted({key[2] for key in keys}))
             rows.append([level, corner, f"{label} {direction}s", kind,
                          " / ".join(f"{value:.1f}" for value in model_worst),
                          " / ".join(f"{value:.1f}" for value in routed_worst),
-                         f"{difference:.1f}", f"{tolerance:g}",
+                         f"{max(optimistic, 0.0):.1f}", f"{max(pessimistic, 0.0):.1f}",
+                         f"{allowed:g} / {allowed_pessimism:g}",
                          f"{port_key[1]} {port_key[4]} at {port_key[3]} {unit}", result])
-            if result == "FAIL":
-                misses.append(f"{level} {corner}: {kind} of {label} {direction}s ({clocks}) differs by {difference:.1f} ps "
-                              f"at {port_key[1]} {port_key[4]} ({port_key[3]} {unit}), over {tolerance:g} ps")
+            if optimistic > allowed:
+                misses.append(f"{level} {corner}: {kind} of {label} {direction}s ({clocks}) is optimistic by "
+                              f"{optimistic:.1f} ps at {port_key[1]} {port_key[4]} ({port_key[3]} {unit}), over {allowed:g} ps")
+            if pessimistic > allowed_pessimism:
+                misses.append(f"{level} {corner}: {kind} of {label} {direction}s ({clocks}) is pessimistic by "
+                              f"{pessimistic:.1f} ps at {pessimistic_key[1]} {pessimistic_key[4]} "
+                              f"({pessimistic_key[3]} {unit}), over {allowed_pessimism:g} ps")
 
     # Clock insertion
     clocks = sorted({key[1] for key in routed_insertion if key[0] != "sinks"})
@@ -209,13 +230,13 @@ def compare(level, corner, model_paths, routed_paths, args, tolerances):
                     raise CheckError(f"{level} {corner}: the model gives no {kind} {edge} for {clock}")
                 pairs.append((model_insertion[(kind, clock, edge)], routed_insertion[(kind, clock, edge)], edge))
             difference, edge = max((abs(a - b), edge) for a, b, edge in pairs)
-            tolerance = tolerances[kind]
+            tolerance = min(tolerances[kind])
             result = "pass" if difference <= tolerance else "FAIL"
             count, latest, earliest = routed_insertion[("sinks", clock)]
             sink = latest if kind.endswith("max") else earliest
             rows.append([level, corner, clock, kind, " / ".join(f"{a:.1f}" for a, _, _ in pairs),
-                         " / ".join(f"{b:.1f}" for _, b, _ in pairs), f"{difference:.1f}", f"{tolerance:g}",
-                         f"{sink} ({count} sinks)", result])
+                         " / ".join(f"{b:.1f}" for _, b, _ in pairs), f"{difference:.1f}", f"{difference:.1f}",
+                         f"{tolerances[kind][0]:g} / {tolerances[kind][1]:g}", f"{sink} ({count} sinks)", result])
             if result == "FAIL":
                 misses.append(f"{level} {corner}: {kind} of {clock} differs by {difference:.1f} ps ({edge}), "
                               f"over {tolerance:g} ps")
@@ -224,15 +245,16 @@ def compare(level, corner, model_paths, routed_paths, args, tolerances):
 
 def write_table(path, rows, args):
     """Write the comparison as a reStructuredText table"""
-    header = ["Level", "Corner", "Ports or clock", "Figure", "Model (ps)", "Routed (ps)", "Diff (ps)", "Tol (ps)",
-              "Largest difference at", "Result"]
+    header = ["Level", "Corner", "Ports or clock", "Figure", "Model (ps)", "Routed (ps)", "Optimistic (ps)",
+              "Pessimistic (ps)", "Tol (ps)", "Largest difference at", "Result"]
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     derates = "without derates" if args.underated else "with the level's derates on both sides"
     lines = [f".. Generated by scripts/check_models.py from {args.source}, {derates}; do not edit.",
              f".. Model and routed columns give the worst value at input slews {' and '.join(args.slews)} ps",
              f".. for setup and hold, and at output loads {' and '.join(args.loads)} fF for clock to output,",
-             ".. and rise / fall for insertion.", "", rule,
+             ".. and rise / fall for insertion. Optimistic and pessimistic give the model's largest error on each side,",
+             ".. and the tolerance is optimistic / pessimistic; insertion has no safe side.", "", rule,
              "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
         lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
@@ -250,8 +272,8 @@ def main():
     parser.add_argument("--slews", nargs=2, default=["10", "60"], help="input slews in ps")
     parser.add_argument("--loads", nargs=2, default=["2", "20"], help="output loads in fF")
     parser.add_argument("--tolerances", default="doc/integration.rst")
-    parser.add_argument("--model-lib", action="append", default=[], metavar="LEVEL:CORNER=LIB",
-                        help="time this model instead of the build's")
+    parser.add_argument("--model-lib", action="append", default=[], metavar="LEVEL:CORNER[:early]=LIB",
+                        help="time this late (or early) view instead of the build's")
     parser.add_argument("--underated", action="store_true", help="time both sides without the level's derates")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
@@ -261,7 +283,8 @@ def main():
 
     try:
         tolerances = read_tolerances(args.tolerances)
-        print("models: tolerances " + ", ".join(f"{key} {value:g} ps" for key, value in tolerances.items()), flush=True)
+        print("models: tolerances " + ", ".join(f"{key} {value[0]:g} / {value[1]:g} ps" for key, value in tolerances.items()),
+              flush=True)
 
         # Time both sides of every level and corner
         cases = [(level, corner) for level in args.levels for corner in args.corners]

@@ -7,6 +7,7 @@ set source $::env(MODEL_SOURCE)
 set corner $::env(MODEL_CORNER)
 set side $::env(MODEL_SIDE)
 set model_lib [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$source/$level/views/${level}_$corner.lib"}]
+set early_lib [expr {[info exists ::env(MODEL_EARLY_LIB)] ? $::env(MODEL_EARLY_LIB) : "$source/$level/views/${level}_${corner}_early.lib"}]
 set output $::env(MODEL_OUT)
 set slew $::env(MODEL_SLEW)
 set load $::env(MODEL_LOAD)
@@ -14,9 +15,8 @@ if {$side ni {routed model}} {
   flow_error "MODEL_SIDE must be routed or model, not $side"
 }
 
-# Clocks and port exceptions of the level constraints
+# Clocks of the level constraints
 set clock_periods {core_clk 1000 reg_clk 10000}
-set hold_free_ports [dict get {mbin_slice {} mbin_top {core_rst_n reg_rst_n}} $level]
 
 # Collect the clock tree paths of each macro in a Liberty file
 proc clock_tree_paths {path} {
@@ -82,7 +82,7 @@ set load_start [clock seconds]
 set ::env(SLICE_VIEWS) $source/mbin_slice/views
 source flow/$level.tcl
 set netlist $source/$level/final.v
-foreach path [list $netlist $model_lib] {
+foreach path [list $netlist $model_lib $early_lib] {
   if {![file readable $path]} {
     flow_error "$path not found"
   }
@@ -92,15 +92,24 @@ if {$side eq "routed"} {
   foreach macro $macro_names {
     lappend macro_libs $source/platform/lib/$macro.lib
   }
+  # A hardened block's late view gives its latest change and its early view the earliest, as a parent reads them
   set level_libs {}
+  set early_libs {}
   foreach lib $extra_libs {
     lappend level_libs [string map [list CORNER $corner] $lib]
+    lappend early_libs [string map [list CORNER ${corner}_early] $lib]
   }
-  foreach lib [concat [cell_libs $corner] $macro_libs $level_libs] {
+  foreach lib [concat [cell_libs $corner] $macro_libs $level_libs $early_libs] {
     if {![file readable $lib]} {
       flow_error "Liberty file $lib not found"
     }
+  }
+  foreach lib [concat [cell_libs $corner] $macro_libs] {
     read_liberty $lib
+  }
+  foreach late $level_libs early $early_libs {
+    read_liberty -max $late
+    read_liberty -min $early
   }
   set macro_trees {}
   foreach lib [concat $macro_libs $level_libs] {
@@ -110,7 +119,9 @@ if {$side eq "routed"} {
   link_design $level
   read_spef $source/$level/final.spef
 } else {
-  read_liberty $model_lib
+  # The late view for the latest change, setup and the latest clock tree path, the early view for the rest
+  read_liberty -max $model_lib
+  read_liberty -min $early_lib
 
   # Wrap the model in the level's own port list
   set wrapper [file rootname $output].v
@@ -162,9 +173,6 @@ set clock_ports [get_ports $clocks]
 set data_inputs [delete_from_list [all_inputs] $clock_ports]
 set_clock_groups -asynchronous {*}[concat {*}[lmap name $clocks {list -group $name}]]
 set_input_transition 0 $clock_ports
-foreach name $hold_free_ports {
-  set_false_path -hold -from [get_ports $name]
-}
 
 # Derate both sides as the level constraints do
 # On the model side the derates reach the model's delay arcs but not its scalar check arcs, as in the session of a

@@ -5,8 +5,8 @@ set -euo pipefail
 
 usage() {
   cat >&2 <<'EOF'
-usage: flat_timing.sh --slice-netlist FILE --top-netlist FILE
-                      (--slice-spef FILE --top-spef FILE | --no-spef)
+usage: flat_timing.sh (--slice-netlist FILE | --slice-views DIR) --top-netlist FILE
+                      (--slice-spef FILE --top-spef FILE | --top-spef FILE | --no-spef)
                       [--out DIR] [--modes func,shift] [--corners SS,FF] [--sdc FILE]
                       [--platform DIR] [--threads N]
 EOF
@@ -15,6 +15,7 @@ EOF
 
 # Read the arguments
 slice_netlist=
+slice_views=
 top_netlist=
 slice_spef=
 top_spef=
@@ -28,6 +29,7 @@ threads=4
 while [ $# -gt 0 ]; do
   case "$1" in
     --slice-netlist) slice_netlist=${2:-}; shift 2 ;;
+    --slice-views) slice_views=${2:-}; shift 2 ;;
     --top-netlist) top_netlist=${2:-}; shift 2 ;;
     --slice-spef) slice_spef=${2:-}; shift 2 ;;
     --top-spef) top_spef=${2:-}; shift 2 ;;
@@ -41,9 +43,16 @@ while [ $# -gt 0 ]; do
     *) usage ;;
   esac
 done
-[ -n "$slice_netlist" ] && [ -n "$top_netlist" ] || usage
+# With --slice-views the slices are timed by their late and early views and only the top's SPEF is read
+[ -n "$top_netlist" ] || usage
+if [ -n "$slice_netlist" ] && [ -n "$slice_views" ] || [ -z "$slice_netlist$slice_views" ]; then
+  echo "flat_timing: FAIL, give either --slice-netlist or --slice-views" >&2
+  exit 1
+fi
 if [ $no_spef -eq 1 ]; then
   [ -z "$slice_spef$top_spef" ] || { echo "flat_timing: --no-spef with SPEF files given" >&2; exit 1; }
+elif [ -n "$slice_views" ]; then
+  [ -z "$slice_spef" ] && [ -n "$top_spef" ] || { echo "flat_timing: FAIL, the top's SPEF alone with --slice-views" >&2; exit 1; }
 else
   [ -n "$slice_spef" ] && [ -n "$top_spef" ] || { echo "flat_timing: FAIL, both SPEF files or --no-spef needed" >&2; exit 1; }
 fi
@@ -58,7 +67,7 @@ for mode in ${modes//,/ }; do
     log=$out/${mode}_$corner.log
     echo "== flat timing, $mode at $corner, log $log"
     if env CORNER="$corner" SIGNOFF_MODE="$mode" SDC_FILE="$sdc" REPORT_DIR="$out" \
-        SLICE_NETLIST="$slice_netlist" TOP_NETLIST="$top_netlist" \
+        SLICE_NETLIST="$slice_netlist" TOP_NETLIST="$top_netlist" ${slice_views:+SLICE_VIEWS_DIR="$slice_views"} \
         SLICE_SPEF="$slice_spef" TOP_SPEF="$top_spef" NO_SPEF="$no_spef" MACRO_DIR="$platform" \
         sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$log" 2>&1; then
       :

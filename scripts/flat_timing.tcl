@@ -2,8 +2,11 @@
 
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
-set slice_netlist $::env(SLICE_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
+# With SLICE_VIEWS_DIR the slices are timed by their views, the late one for the latest and the early one for the
+# earliest change, as a parent reads them, in place of their netlist and parasitics
+set slice_views [expr {[info exists ::env(SLICE_VIEWS_DIR)] ? $::env(SLICE_VIEWS_DIR) : ""}]
+set slice_netlist [expr {$slice_views eq "" ? $::env(SLICE_NETLIST) : ""}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/mbin_top.sdc"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flat_timing"}]
 set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 5}]
@@ -36,16 +39,26 @@ proc capture {command} {
 }
 
 # Check the inputs
-if {$corner ni {SS FF}} {
-  fail "CORNER must be SS or FF, not $corner"
+if {$corner ni [expr {$slice_views eq "" ? {SS FF} : {SS TT FF}}]} {
+  fail "CORNER must be SS or FF, or TT with the slice's views, not $corner"
 }
-set inputs [list $slice_netlist $top_netlist $sdc_file]
+set inputs [list $top_netlist $sdc_file]
+if {$slice_views eq ""} {
+  lappend inputs $slice_netlist
+} else {
+  set slice_late $slice_views/mbin_slice_$corner.lib
+  set slice_early $slice_views/mbin_slice_${corner}_early.lib
+  lappend inputs $slice_late $slice_early
+}
 if {$estimate} {
   puts "flat_timing: $session: no parasitics and ideal clocks, so every figure is an estimate"
 } else {
-  set slice_spef $::env(SLICE_SPEF)
   set top_spef $::env(TOP_SPEF)
-  lappend inputs $slice_spef $top_spef
+  lappend inputs $top_spef
+  if {$slice_views eq ""} {
+    set slice_spef $::env(SLICE_SPEF)
+    lappend inputs $slice_spef
+  }
 }
 foreach path $inputs {
   if {![file isfile $path] || [file size $path] == 0} {
@@ -106,10 +119,19 @@ puts "flat_timing: $session: test-mode condition dropped from the falling GCLK a
 foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
+if {$slice_views ne ""} {
+  puts "flat_timing: $session: reading $slice_late for the latest and $slice_early for the earliest change"
+  read_liberty -max $slice_late
+  read_liberty -min $slice_early
+}
 
-# Link the top flat over the slice netlist
-puts "flat_timing: $session: reading $slice_netlist and $top_netlist"
-read_verilog $slice_netlist
+# Link the top flat over the slice netlist, or over the slice's views
+if {$slice_views eq ""} {
+  puts "flat_timing: $session: reading $slice_netlist and $top_netlist"
+  read_verilog $slice_netlist
+} else {
+  puts "flat_timing: $session: reading $top_netlist"
+}
 read_verilog $top_netlist
 capture {link_design mbin_top}
 if {[catch {get_cells *} top_cells] || [llength $top_cells] == 0} {
@@ -132,8 +154,11 @@ if {$slice_names ne $planned_names} {
   problem "slice copies are {$slice_names}, planned {$planned_names}"
 }
 foreach cell $slices {
-  if {![get_property $cell is_hierarchical]} {
+  if {$slice_views eq "" && ![get_property $cell is_hierarchical]} {
     problem "[get_full_name $cell] is a black box, so $slice_netlist holds no mbin_slice"
+  }
+  if {$slice_views ne "" && [get_property $cell liberty_cell] in {NULL {}}} {
+    problem "[get_full_name $cell] has no timing view"
   }
 }
 
@@ -163,9 +188,11 @@ if {[llength $unlinked] > 0} {
 if {!$estimate} {
   puts "flat_timing: $session: reading $top_spef"
   capture [list read_spef $top_spef]
-  foreach cell $slices {
-    puts "flat_timing: $session: reading $slice_spef into [get_full_name $cell]"
-    capture [list read_spef -path [get_full_name $cell] $slice_spef]
+  if {$slice_views eq ""} {
+    foreach cell $slices {
+      puts "flat_timing: $session: reading $slice_spef into [get_full_name $cell]"
+      capture [list read_spef -path [get_full_name $cell] $slice_spef]
+    }
   }
   set annotation [capture {report_parasitic_annotation -report_unannotated}]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
