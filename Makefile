@@ -613,6 +613,26 @@ view-timing: $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef $(FLAT_SLICE)/views/mbin
 	  --top-spef $(FLAT_TOP)/final.spef --corners SS,TT,FF \
 	  --platform $(FLAT_PLATFORM) --sdc $(TOP_SDC) --threads $(THREADS) --out $(VIEW_TIMING_OUT)
 
+# The same run without the slice's early view, and with the earliest change of one slice output 100 ps early
+VIEW_TIMING_CASES = $(CASES)/view_timing
+VIEW_TIMING_CASE = scripts/flat_timing.sh --top-netlist $(FLAT_TOP)/final.v --top-spef $(FLAT_TOP)/final.spef \
+  --corners FF --modes func --platform $(FLAT_PLATFORM) --sdc $(TOP_SDC) --threads $(THREADS)
+
+.PHONY: check-faults-view-timing
+check-faults-view-timing: $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef $(FLAT_SLICE)/views/mbin_slice_FF_early.lib
+	@rm -rf $(VIEW_TIMING_CASES) && mkdir -p $(VIEW_TIMING_CASES)/no_early $(VIEW_TIMING_CASES)/early_moved
+	@echo "== top timing with the slice's late view and no early view (must fail)"
+	cp $(FLAT_SLICE)/views/mbin_slice_FF.lib $(VIEW_TIMING_CASES)/no_early/
+	@! $(VIEW_TIMING_CASE) --slice-views $(VIEW_TIMING_CASES)/no_early --out $(VIEW_TIMING_CASES)/no_early_run
+	@grep -q 'FAIL, .*mbin_slice_FF_early.lib missing or empty' $(VIEW_TIMING_CASES)/no_early_run/func_FF.log
+	@echo "== top timing with the earliest change of the slice's flush_data[30] 100 ps early (must fail)"
+	cp $(FLAT_SLICE)/views/mbin_slice_FF.lib $(VIEW_TIMING_CASES)/early_moved/
+	python3 tests/cases/model_arc_moved.py $(FLAT_SLICE)/views/mbin_slice_FF_early.lib \
+	  $(VIEW_TIMING_CASES)/early_moved/mbin_slice_FF_early.lib --pin 'flush_data[30]' --arc rising_edge --shift -100
+	@! $(VIEW_TIMING_CASE) --slice-views $(VIEW_TIMING_CASES)/early_moved --out $(VIEW_TIMING_CASES)/early_moved_run
+	@grep -q 'problem, hold WNS -' $(VIEW_TIMING_CASES)/early_moved_run/func_FF.log
+	@echo "check-faults-view-timing: the top's timing with the slice's views failed without the early view and on a moved one"
+
 # Arrival of scan_en at every scan enable and clock gate test enable in shift mode, at the slice, the top and flat
 SCAN_ENABLE_OUT ?= build/scan_enable_timing
 SCAN_ENABLE_TIMING = SLICE_DIR=$(FLAT_SLICE) TOP_DIR=$(FLAT_TOP) MACRO_DIR=$(FLAT_PLATFORM) STAGE=$(FLAT_STAGE) \
@@ -956,29 +976,38 @@ check-faults-electrical: build/mbin_slice/eco.odb
 # stand and are not prerequisites, so that this check never starts a flow stage. It runs every ECO round of both
 # levels, the slice's three taking about two hours on 4 threads, and is not part of make ci. The top's case has not
 # yet run to its end (run Q, runs/top_margin.rst).
-.PHONY: check-faults-eco-rounds check-faults-eco-rounds-mbin_slice check-faults-eco-rounds-mbin_top
+.PHONY: check-faults-eco-rounds check-faults-eco-rounds-mbin_slice check-faults-eco-rounds-mbin_top \
+  check-faults-eco-rounds-mbin_top-fanout
 ECO_FAULT_SOURCE ?= build
 
 check-faults-eco-rounds: check-faults-eco-rounds-mbin_slice check-faults-eco-rounds-mbin_top
 
+# $(1) level, $(2) ECO script, $(3) rounds, $(4) database that the case starts from, $(5) the case's SDC, $(6) the
+# case's name after the level
+# The slice's case starts from its routed database with a fanout limit that its clock leaf buffers break (run P,
+# runs/top_margin.rst). The top's starts from its ECO's result with a slew limit that one scan output's wire breaks,
+# so that its repair changes a few nets and each round is scored in about 35 minutes (runs/release_1_1_1.rst). The
+# top's first case, from its routed database with the fanout limit, left 438 router violations after its first
+# round's route and was stopped unscored after 1 h 33 min (run Q); it has not been seen to pass.
 define eco_rounds_fault_rule
-check-faults-eco-rounds-$(1): build/platform/install.done
-	@rm -rf $$(CASES)/eco_rounds/$(1) && mkdir -p $$(CASES)/eco_rounds/$(1)
-	cp $$(ECO_FAULT_SOURCE)/$(1)/route.odb $$(CASES)/eco_rounds/$(1)/
-	@echo "== ECO of $(1) with tests/cases/eco_tight_fanout_$(patsubst mbin_%,%,$(1)).sdc (must fail)"
-	@! env LEVEL=$(1) BUILD_DIR=$$(CASES)/eco_rounds/$(1) SDC_FILE=tests/cases/eco_tight_fanout_$(patsubst mbin_%,%,$(1)).sdc \
+check-faults-eco-rounds-$(1)$(6): build/platform/install.done
+	@rm -rf $$(CASES)/eco_rounds/$(1)$(6) && mkdir -p $$(CASES)/eco_rounds/$(1)$(6)
+	cp $$(ECO_FAULT_SOURCE)/$(1)/$(4).odb $$(CASES)/eco_rounds/$(1)$(6)/route.odb
+	@echo "== ECO of $(1) from its $(4).odb with $(5) (must fail)"
+	@! env LEVEL=$(1) BUILD_DIR=$$(CASES)/eco_rounds/$(1)$(6) SDC_FILE=$(5) \
 	  SLICE_VIEWS=$$(ECO_FAULT_SOURCE)/mbin_slice/views timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) $(2) \
-	  > $$(CASES)/eco_rounds/$(1).log 2>&1
-	@grep '^report: eco round [0-9]* scores' $$(CASES)/eco_rounds/$(1).log
-	@test $$$$(grep -c '^report: eco round [0-9]* scores .*, [1-9][0-9]* electrical violations$$$$' $$(CASES)/eco_rounds/$(1).log) = $(3) \
-	  || { echo "check-faults-eco-rounds: $(1) did not score $(3) rounds with electrical violations"; exit 1; }
-	@grep -q '^FLOW-ERROR: each of the $(3) ECO rounds left electrical violations' $$(CASES)/eco_rounds/$(1).log \
-	  || { echo "check-faults-eco-rounds: $(1) did not stop on the rejected rounds"; exit 1; }
-	@! test -e $$(CASES)/eco_rounds/$(1)/eco.odb || { echo "check-faults-eco-rounds: $(1) wrote eco.odb"; exit 1; }
-	@echo "check-faults-eco-rounds: the ECO of $(1) rejected each of its $(3) rounds and stopped"
+	  > $$(CASES)/eco_rounds/$(1)$(6).log 2>&1
+	@grep '^report: eco round [0-9]* scores' $$(CASES)/eco_rounds/$(1)$(6).log
+	@test $$$$(grep -c '^report: eco round [0-9]* scores .*, [1-9][0-9]* electrical violations$$$$' $$(CASES)/eco_rounds/$(1)$(6).log) = $(3) \
+	  || { echo "check-faults-eco-rounds: $(1)$(6) did not score $(3) rounds with electrical violations"; exit 1; }
+	@grep -q '^FLOW-ERROR: each of the $(3) ECO rounds left electrical violations' $$(CASES)/eco_rounds/$(1)$(6).log \
+	  || { echo "check-faults-eco-rounds: $(1)$(6) did not stop on the rejected rounds"; exit 1; }
+	@! test -e $$(CASES)/eco_rounds/$(1)$(6)/eco.odb || { echo "check-faults-eco-rounds: $(1)$(6) wrote eco.odb"; exit 1; }
+	@echo "check-faults-eco-rounds: the ECO of $(1)$(6) rejected each of its $(3) rounds and stopped"
 endef
-$(eval $(call eco_rounds_fault_rule,mbin_slice,flow/eco.tcl,3))
-$(eval $(call eco_rounds_fault_rule,mbin_top,flow/eco_keep.tcl,2))
+$(eval $(call eco_rounds_fault_rule,mbin_slice,flow/eco.tcl,3,route,tests/cases/eco_tight_fanout_slice.sdc,))
+$(eval $(call eco_rounds_fault_rule,mbin_top,flow/eco_keep.tcl,2,eco,tests/cases/eco_port_slew_top.sdc,))
+$(eval $(call eco_rounds_fault_rule,mbin_top,flow/eco_keep.tcl,2,route,tests/cases/eco_tight_fanout_top.sdc,-fanout))
 
 # Idle power against full load, standard cells only
 # Sign-off's power check measures the bench's idle window (clocks running, no batch open) in a run of its own,

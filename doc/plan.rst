@@ -16,6 +16,11 @@ columns merged per cycle. The ports and registers are specified in the
 Mataro-BIN interface specification, and this plan gives the design behind
 them, its clocking, timing and floorplan.
 
+Release 1.1.1 changes no RTL: it writes each level's timing model as a late
+and an early Liberty view and times the resets against their clocks
+(Mataro-BIN integration notes, Timing models; ``runs/release_1_1_1.rst``).
+Its design is that of release 1.1.
+
 This plan describes release 1.1 (commit d80eb23), which registers every
 signal between the top's strips, releases the core reset through a tree of
 registers and keeps the top's clock branches on the upper layers. Two clean
@@ -904,19 +909,20 @@ reason beside it in the constraints.
        acknowledge into its synchronizer and the read data into the register
        that drives ``csr_rdata``
      - the read data is held while the acknowledge is high
-   * - maximum delay 1.0 ns, datapath only, no hold (removal) check
-     - from ``core_rst_n``
-     - the reset is asserted asynchronously. The assertion reaches the clear of
-       its two-flop synchronizer and the flops behind ``prim_ready`` and the
-       AXI handshakes within one ``core_clk`` period
-   * - maximum delay 10.0 ns, datapath only, no hold (removal) check
-     - from ``reg_rst_n``
-     - as for ``core_rst_n``, within one ``reg_clk`` period
    * - setup false path, in the flow's variant only
      - from ``scan_en``
      - sign-off holds ``scan_en`` constant in both modes, and it only changes
        between shift and capture. The flow leaves it free, so that repair
        buffers its fanout and fixes hold on the shift paths
+
+Since release 1.1.1 the resets carry no exception. Each is an input timed
+against its own clock, 450 ps (``core_rst_n``) and 4.0 ns (``reg_rst_n``)
+after the mean clock arrival at most and 0 at least, by recovery and removal
+at its synchronizer and at the port registers that it clears, so that the
+block's timing model carries it as setup and hold (Mataro-BIN integration
+notes, Resets and Timing models). Until then each was bound by a maximum
+delay of one period that ignored clock latency, with no removal check, which
+no model could carry.
 
 ``scan_en`` is held by case analysis at 0 in ``func`` and at 1 in ``shift``,
 so that each mode times only its own path through the scan multiplexers and

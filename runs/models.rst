@@ -396,3 +396,159 @@ mbin_top    FF      core_clk                       insertion min        223.0 / 
 mbin_top    FF      reg_clk                        insertion max        43.6 / 44.8      43.6 / 44.8      0.0        10        u_bridge_reg.pin_wdata[10]_reg/CLK (116 sinks)  pass
 mbin_top    FF      reg_clk                        insertion min        37.9 / 38.8      37.9 / 38.8      0.0        10        csr_rdata[22]_reg/CLK (116 sinks)               pass
 ==========  ======  =============================  ===================  ===============  ===============  =========  ========  ==============================================  ======
+
+Early and late views (release 1.1.1)
+------------------------------------
+
+Release 1.1's hand-off failed 30 of the 150 figures (``runs/release_1_1.rst``).
+This section traces each cause on the routed databases of build 3 (a clean
+build of 808ff5e, whose layouts are those of d80eb23) and records the views
+that the flow of 5131ffb writes from the same databases.
+
+Traces
+~~~~~~
+
+Each output's earliest and latest change were reported in one ``sta``
+session a level at SS, clocks propagated from a 0 ps edge, no derates, 2 fF
+on every output (``report_checks -path_delay min`` and ``max`` to the port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Earliest change
+     - Latest change
+     - Cause
+   * - slice ``flush_valid``
+     - 381.9 ps (fall), ``flush_valid_reg``
+     - 405 ps (fall, the model's table)
+     - one register, an inverter and the output buffer; every pin reads its
+       lower capacitance in the minimum analysis
+   * - top ``prim_ready``
+     - 561.1 ps (rise), ``prim_ready_reg``
+     - 577.9 ps (rise), the same register
+     - as for ``flush_valid``
+   * - top ``scan_out[84]``
+     - 625.7 ps (rise)
+     - 649.0 ps (rise), the same register
+     - as for ``flush_valid``
+   * - top ``axi_awvalid``
+     - 661.4 ps (rise), ``axi_awvalid_reg_reg``
+     - 775.3 ps (rise), ``axi_bready_reg``
+     - the AND of the port register with the reset flag register
+   * - top ``csr_ack``
+     - 187.9 ps (rise), ``csr_ack_reg_reg``
+     - 225.8 ps (rise), ``reg_rst_sync_n_reg``
+     - the AND of the port register with the synchronized reset
+
+The kit's Liberty gives each input pin a capacitance range, for example
+``rise_capacitance_range (0.361469, 0.464794)`` on the first cell of the
+SIMPLE LVT library at SS, and OpenSTA's minimum-delay analysis reads its
+lower end. On ``flush_valid``'s path the clock root net reads 8.0 fF in the
+minimum path and 8.6 fF in the maximum one, and a first-level clock buffer's
+net 12.3 and 14.7 fF, so the same path is about 6% faster for the earliest
+change, 12 ps of it in the slice's clock tree. A design that drives every
+output from one register through buffers would keep that difference, so the
+earliest change is carried by a view of its own and the RTL is unchanged.
+
+OpenSTA's ``write_timing_model`` (``search/MakeTimingModel.cc`` of OpenSTA)
+builds each output's table from the latest path alone and from the driver's
+own table over load, without the wire between the driver and the pin. A
+parent adds the model pin's capacitance to its load (``report_net`` on a
+wrapper read 2.484 fF for 2 fF on ``flush_valid``, whose pin carries
+0.484 fF), which covers the wire's capacitance but not its resistance.
+
+``core_rst_n``'s setup value came from a maximum delay that ignores clock
+latency. With the reset timed against ``core_clk`` instead, a first version
+of the new views still read it 47.2 ps optimistic for setup and 24.1 ps for
+hold at SS: the derate correction's pattern wanted a rise and a fall
+constraint in each arc, and a reset's arcs carry a rise constraint alone, so
+they were neither corrected nor merged over the input transitions. The
+pattern now reads either.
+
+Views of 5131ffb on build 3's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views stage of 5131ffb (``flow/abstract.tcl`` with ``VIEW_DIR`` set,
+then ``flow/view_tables.py``) wrote both levels' views again from build 3's
+``final.odb``, ``final.v`` and ``final.spef``, and ``scripts/check_models.py``
+compared them with the tolerances of the integration notes:
+
+.. code-block:: text
+
+   view_tables: mbin_slice SS: 92 output arcs at 7 loads written to both views; the earliest change lies up to 24.2 ps before the latest
+   view_tables: mbin_slice TT: ... up to 16.4 ps before the latest
+   view_tables: mbin_slice FF: ... up to 11.7 ps before the latest
+   view_tables: mbin_top SS: 293 output arcs at 7 loads written to both views; the earliest change lies up to 113.9 ps before the latest
+   view_tables: mbin_top TT: ... up to 86.5 ps before the latest
+   view_tables: mbin_top FF: ... up to 70.7 ps before the latest
+   models: PASS, 150 figures within tolerance
+
+.. list-table:: Largest error of each figure over the three corners, ps
+   :header-rows: 1
+
+   * - Figure
+     - Slice, optimistic / pessimistic
+     - Top, optimistic / pessimistic
+   * - setup
+     - 0.0 / 19.1 (``cfg_slice[1]``, SS)
+     - 0.0 / 19.2 (``prim_data[30]``, SS)
+   * - hold
+     - 0.0 / 17.4 (``cfg_slice[1]``, SS)
+     - 0.0 / 17.4 (``prim_data[44]``, SS)
+   * - clock to output max
+     - 0.1 / 0.7
+     - 0.5 / 0.5 (``scan_out[5]``, 20 fF)
+   * - clock to output min
+     - 0.7 / 0.1
+     - 0.4 / 0.5 (``scan_out[21]``, 20 fF)
+   * - insertion max and min
+     - 0.0
+     - 0.0
+
+The top's reset figures were compared with the reset constraints of 5131ffb,
+which build 3's layout was not built with. ``make check-faults-models`` on
+these views failed on each of its three moved arcs, the setup of ``bin_valid``
+50 ps early (optimistic by 50.0 ps), the late table of ``len_valid`` 50 ps
+late (pessimistic by 52.5 ps) and the early table of ``flush_valid`` 50 ps
+late (optimistic by 47.5 ps), and on a build without a routed slice.
+
+The slice's earliest changes at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off reads one view a corner for each slice. ``make
+view-timing`` (``scripts/flat_timing.sh --slice-views``) times the routed top
+with each slice read by its late view for the latest change and its early
+view for the earliest. On build 3's top with these slice views and the
+constraints of d80eb23 (which build 3 was built with):
+
+.. list-table:: Top hold, ps
+   :header-rows: 1
+
+   * - Corner
+     - Whole top, early slice views
+     - Through a slice pin, early views
+     - Through a slice pin, late view alone
+   * - SS
+     - 27.8
+     - 81.7
+     - 100.5
+   * - TT
+     - 25.5
+     - 56.2
+     - not run
+   * - FF
+     - 21.0
+     - 37.4
+     - 46.5
+
+The worst hold path through a slice pin is ``u_slice1/flush_data[30]`` to
+``u_merge.g_receive[1].u_data_fifo.land_data[30]_reg/D`` at both corners.
+The slice's earliest changes take 9.1 ps (FF) and 18.8 ps (SS) of the hold
+margin that the late view alone shows there, which the top's sign-off does
+not see, and leave 37.4 ps. The whole top's hold is that of sign-off at every
+corner in both modes (shift mode: 27.8, 25.5 and 21.0 ps), since its worst
+path does not cross a slice pin. ``make
+check-faults-view-timing`` fails the run without the slice's early view and
+with the early table of ``flush_data[30]`` moved 100 ps early (hold -57.6 ps
+at FF).

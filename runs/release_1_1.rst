@@ -282,3 +282,136 @@ signoff/mbin_top.toml --release`` with all rows listed, read ``SIGNOFF PASS
 mbin_top: 30 passed``, and that of the slice, ``signoff run
 signoff/mbin_slice.toml --release``, read ``SIGNOFF PASS mbin_slice: 29
 passed``.
+
+
+Release summary, as the README gave it
+--------------------------------------
+
+Until release 1.1.1 the README held this summary of release 1.1 (README of
+d826054). It is kept here unchanged, apart from its markup.
+
+Release 1.1 is commit d80eb23 and is the signed-off release. Two clean
+builds of it (``make -j2 slice-gds top-gds THREADS=8`` in fresh clones with
+``build/`` empty, side by side, then ``make signoff``) read ``SIGNOFF PASS`` at
+both levels, passed every own check and gave the same figures, and
+``signoff run --release`` passed at both levels on them
+(``runs/release_1_1.rst``). Every figure in the targets table comes from build
+1 of d80eb23 unless its row names another. The commits after d80eb23 change
+documents, run records, the layout picture, the proofs and their cases, and,
+in ff52062, the ECO's violation passes, which no route of d80eb23 reaches:
+the ECO of ff52062 on the routed top of build 2 writes a byte-identical
+``eco.odb`` (run O, ``runs/top_margin.rst``). Build 3, a clean build of 808ff5e
+made the same way, gave the same figures at every stage of the top, read
+``SIGNOFF PASS`` at both levels and passed every own check. The commits after
+it add proofs, checks on failing inputs and records, and run ``make ci`` with
+``-j4``. The top's rows of
+``runs/signoff.csv`` were recorded on build 1 of d514378 (794573f), and both
+builds of d80eb23 match them (23 of 23). Release 1.0.1 (commit 56b9fb9,
+``runs/release_1_0_1.rst``) is the release before it.
+
+- ``mbin_slice``: ``SIGNOFF PASS`` (29 checks), setup +35.3 ps, hold +7.3 ps.
+- ``mbin_top``: ``SIGNOFF PASS`` (30 checks), setup +19.0 ps, hold +21.0 ps at
+  FF (1.0.1: +0.5 ps and +20.4 ps).
+- The own checks pass: scan shift through all 88 chains, four-state reset,
+  flat timing in both modes, scan enable timing, utilization, idle ratio,
+  SLVT share, macro set, and the pin tests and LEF check of both abstracts.
+- ``make handoff`` builds every hand-off view from build 2; its model
+  comparison is in the open items.
+
+Release 1.1 was to give the top setup margin with its causes fixed. It met
+some of its targets and missed others after three attempts (f784095,
+3dcc81d and d80eb23, ``runs/top_margin.rst``):
+
+.. code-block:: text
+
+   | release 1.1 target | target | d80eb23 | best attempt | what limits it |
+   | --- | --- | --- | --- | --- |
+   | setup at placement | -50 ps or better | -7.7 ps, met | | |
+   | setup after global route and repair | -20 ps or better | -7.8 ps, met | | |
+   | setup when routed, before the ECO | 0 ps or better | -5.4 ps, missed | +2.2 ps (f784095) | the high-fanout selects below |
+   | setup signed off, one ECO round | +20 ps or better | +19.0 ps, missed | +24.1 ps (f784095, whose RTL fails the four-state check) | the high-fanout selects below |
+   | given back by that round's reroute | 15 ps or less | 19.6 ps, missed | 16.0 ps (f784095) | the estimate of the nets that the ECO changes, per net |
+   | hold at SS and FF | +10 ps or more | +27.8 and +21.0 ps, met | | |
+   | intake against the east strip's clock | within about 20 ps | 6.1 ps, met | | |
+   | port skew | 1.0's 36.1 ps or better | 47.3 ps (FF), missed, within the 50 ps limit | 35.4 ps (f784095) | a scan-out register (`u_csr.done_count[23]_reg`) on a late leaf |
+   | idle ratio | 1.0's 6.3% or better | 6.5%, missed | 6.4% (f784095) | the registers added on the crossings |
+   | flush latency, merge rate | 1.0's 18 and 3.576 or better; at most 20 and at least 2.0 | 19 and 3.573, missed against 1.0, within the limits | 19 and 3.573 | the register on each crossing between the strips |
+   | outlines, IR drop, SLVT share, cells | as locked; 1.0's figures or better; within the ceilings | 417.096 x 208.44 um, 1.65%, 4.4%, 27,976 cells (ceiling 30,000), met | | |
+   | utilization | 1.0's figure | 16.6% against 1.0's 15.4%, missed: more cell area from the added registers, inside the check's 70% | 16.5% (f784095) | the registers on the crossings and the repair around them |
+
+
+The worst paths of each attempt run from one register through a buffer tree
+of up to 61 sinks to the merger's slot selects: the receive FIFOs' read
+pointers in f784095, ``u_merge.order_second[0]_reg`` in 3dcc81d and d80eb23.
+On the worst path of d80eb23 the routed wire delay to one sink of such a
+tree is 17.4 ps above the ECO's estimate, although the estimate matches the
+routed wires of all the changed nets on average, so the ECO's repair cannot
+hold its margin through the reroute. Copies of those registers for groups of
+slots would shorten the trees; that change to the RTL was not made.
+
+What release 1.1 changes at the top:
+- Every signal between the top's west strip, centre channel and east strip
+  leaves a register and arrives at one: the intake sends the open, the
+  close, the batch's settings and its batch flag from registers and the east
+  strip takes them again, the table's entry flag and the completion come
+  back the same way, the slice gate enables are registers beside the gates,
+  and the merger's receive FIFOs land each word in a register. The intake
+  keeps its own count of free context slots and waits out the round trip of
+  an open. The added cycles are in ``doc/plan.rst``, Intake and broadcast.
+- The write data register has a skid register, so ``axi_wready`` reaches no
+  count or pointer; the intake's ready takes ``prim_valid`` only at its last
+  select; the merger's order queue and receive FIFOs keep their head entries'
+  flags in registers, and the merger copies the batch size at start. None of
+  these adds a cycle (``doc/plan.rst``, AXI write master and staging, Merger).
+- Registers that the clock tree builder hangs on a branch net get a leaf
+  buffer of their own, so that the global router keeps the branches on M4
+  and above. A branch routed on M2 had clocked the intake 190 ps late at FF.
+- The core reset leaves through one register for each region
+  (``mbin_reset_tree``); ``make prove-reset-tree`` proves the same-edge release,
+  and the multicycle path to the slice gates and its proof are gone.
+- ``make prove-intake-table`` proves that every open reaches a valid table
+  entry and a free context slot, ``make prove-rx-heads`` that the receive
+  FIFOs' head registers hold the entries at the read pointer, and ``make
+  prove-order-queue`` that the merger's order queue head registers and size
+  copy hold the queue's slots and the batch's size. RTL assertions check the
+  table, the context, the order queue's head and the merger's size copy in
+  every bench run (``make check-faults-assertions``).
+- The bench passes unchanged: flush latency 19 cycles, merge rate 3.573,
+  dense merge rate 2.71 (bench of the clean builds).
+- Setup at SS by stage in the clean builds of d80eb23: placement -7.7 ps,
+  clock tree -1.3 ps, global route -7.8 ps after repair, routed -5.4 ps,
+  after the ECO's one round +19.0 ps (1.0.1: -97.7, -92.1, -36.8, -30.7 and
+  +0.5 ps after two rounds). Hold after the ECO +21.0 ps at FF.
+- The top's ECO keeps the wires of the nets that it does not change
+  (``flow/eco_keep.tcl``, ``runs/eco_wires.rst``), buffers any register more
+  than 40 um from its leaf buffer, times the nets that it changes at 1.4
+  times the kit's wire resistance (the routed ratio measured on f784095),
+  routes again the nets within 1, 3 and then 6 um of any violation left,
+  and stops on a violation left after that; the slice keeps ``flow/eco.tcl``.
+- No register is clocked late on purpose: behind the skid register,
+  ``axi_wready`` reaches only load enables, and its 40 ps of useful skew had
+  cost a 130 ps hold cell on the worst path and stopped the ECO's hold
+  repair at +9.7 ps on 3dcc81d.
+- The strips' clocks: the intake is clocked 6.1 ps before the east strip's
+  mean at SS on the routed top of d80eb23 (``make clock-spread``,
+  ``runs/top_margin.rst``).
+- A trunk clock tree along the centre channel (``flow/clock_trunk.tcl``,
+  ``runs/clock_tree.rst``), switched by ``clock_trunk`` in ``flow/mbin_top.tcl``,
+  is off: its routed tops balanced the strips no better than the builder's.
+- The design review has rows 14 to 36 from two reviews of the changed plan.
+
+Closed since release 1.0 (9af8dfa):
+- One abstract per level, written by the views stage with the top's M8 and
+  M9 straps as supply pins, is what sign-off, the LEF check, the pin tests
+  and the hand-off read (``make check-lef``).
+- ``make handoff`` copies both layouts unchanged, and ``scripts/handoff_gds.py``
+  only checks.
+- The top's Liberty views give the clock insertion of its registers inside
+  the slices (354.6 to 457.3 ps at SS), not the slice clock pins' arrival
+  (202.4 ps), and the models' setup and hold values carry the derates and no
+  input driver (``runs/models.rst``).
+- The ECO rejects a round that leaves a pin over its slew, capacitance or
+  fanout limit, and the final stage stops on such a pin (``make
+  check-faults-electrical``).
+- ``make scan-shift-mbin_slice`` shifts all 16 chains of the placed slice, and
+  the hand-off SDC check reports its unconstrained endpoints in each mode.
