@@ -7,7 +7,7 @@ carries its power grid up to M9. Its supply pins are its M8 and M9 straps. The p
 port, ``core_clk`` and ``core_rst_n`` are on the west edge, the AXI4 write
 master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
-Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
+late and early Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
 This page describes release 1.1, commit d80eb23, which ``make signoff``
 signed off at both levels in two clean builds (``runs/release_1_1.rst``): the
