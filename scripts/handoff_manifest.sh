@@ -16,9 +16,12 @@ purpose() {
     mbin_top.gds) echo "top layout, the four slice layouts merged" ;;
     mbin_slice.gds) echo "slice layout" ;;
     *.lef) echo "abstract for placement and routing" ;;
-    *_SS.lib) echo "timing model, slow corner" ;;
-    *_TT.lib) echo "timing model, typical corner" ;;
-    *_FF.lib) echo "timing model, fast corner" ;;
+    *_SS_early.lib) echo "timing model, slow corner, earliest changes (read with -min)" ;;
+    *_TT_early.lib) echo "timing model, typical corner, earliest changes (read with -min)" ;;
+    *_FF_early.lib) echo "timing model, fast corner, earliest changes (read with -min)" ;;
+    *_SS.lib) echo "timing model, slow corner, latest changes (read with -max)" ;;
+    *_TT.lib) echo "timing model, typical corner, latest changes (read with -max)" ;;
+    *_FF.lib) echo "timing model, fast corner, latest changes (read with -max)" ;;
     mbin_top.v) echo "final netlist, slices as mbin_slice" ;;
     *.v) echo "final netlist" ;;
     *.spef) echo "extracted parasitics of the final netlist" ;;
@@ -57,6 +60,8 @@ describe=$(git describe --always --dirty=-dirty)
 count=0
 for view in mbin_top.gds mbin_slice.gds mbin_top.lef mbin_slice.lef \
   mbin_top_SS.lib mbin_top_TT.lib mbin_top_FF.lib mbin_slice_SS.lib mbin_slice_TT.lib mbin_slice_FF.lib \
+  mbin_top_SS_early.lib mbin_top_TT_early.lib mbin_top_FF_early.lib \
+  mbin_slice_SS_early.lib mbin_slice_TT_early.lib mbin_slice_FF_early.lib \
   mbin_top.v mbin_slice.v mbin_top.spef mbin_slice.spef \
   mbin_top_func.sdc mbin_top_shift.sdc mbin_slice_func.sdc mbin_slice_shift.sdc; do
   [ -s "$handoff/$view" ] || { echo "manifest: FAIL, $handoff/$view missing"; exit 1; }
