@@ -514,6 +514,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - not read
      - not read
      - top_margin.rst
+   * - run R: ECO of build 3's top eco.odb, 2 ps slew limit on scan_out[40]
+     - top
+     - ECO: both rounds rejected, one pin over the limit at SS and FF each
+     - +49.0 (both rounds, rejected)
+     - 0
+     - +26.6 (round 2, flow)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - release_1_1_1.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.
