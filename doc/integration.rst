@@ -147,8 +147,8 @@ timer, its setting for a late and an early library of one corner. The late
 view gives each output's latest change and the early view its earliest. Both
 give the same setup and hold values and clock tree paths. Read alone, the
 late view is the views of release 1.1 and earlier: right for setup, and
-optimistic for hold at your flops by up to 113.9 ps at SS (the top's
-``axi_awvalid``).
+optimistic for hold at your flops by up to 114.8 ps at SS in release 1.1.1
+(the top's ``axi_awvalid``).
 
 Each input has a setup and a hold value against its clock, each output a
 clock-to-output table over load in each view, and each clock port its
@@ -265,12 +265,12 @@ insertion max        10 ps       10 ps        A third of the setup uncertainty
 insertion min        10 ps       10 ps        As for insertion max.
 ===================  ==========  ===========  ==================================
 
-Views written by this flow from the routed databases of build 3 (a clean
-build of 808ff5e, whose layouts are those of release 1.1) pass every figure
-(``runs/models.rst``, "Early and late views"): no setup or hold value is
-optimistic, the largest pessimism is 19.2 ps (the top's setup of
-``prim_data[30]`` at SS), and every clock-to-output table lies within 0.7 ps
-of the routed level on either side, the earliest change included.
+In the clean build of release 1.1.1 (build 4 of 5131ffb,
+``runs/release_1_1_1.rst``) the views pass every figure: no setup or hold
+value is optimistic, the largest pessimism is 19.2 ps (the top's setup of
+``prim_data[55]`` at SS), and every clock-to-output table lies within 0.7 ps
+of the routed level on either side, the earliest change included. The views
+of release 1.1 failed 30 of the 150 figures.
 
 Resets
 ------

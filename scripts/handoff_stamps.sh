@@ -28,10 +28,11 @@ done
 for folder in constraints flow scripts; do
   ln -s "$root/$folder" "$tree/$folder"
 done
-common="flow/abstract.tcl flow/common.tcl flow/checks.tcl"
+# The same inputs, in the same order, and the same settings as the views rule of the Makefile
+common="flow/abstract.tcl flow/view_tables.tcl flow/view_tables.py flow/common.tcl flow/checks.tcl"
 checks=(
-  "mbin_slice/views.sha|$mode |build/mbin_slice/final.odb constraints/mbin_slice.sdc $common flow/mbin_slice.tcl"
-  "mbin_top/views.sha|$mode SLICE_VIEWS=build/mbin_slice/views|build/mbin_top/final.odb constraints/mbin_top.sdc $common flow/mbin_top.tcl"
+  "mbin_slice/views.sha|$mode  |build/mbin_slice/final.odb constraints/mbin_slice.sdc $common flow/mbin_slice.tcl"
+  "mbin_top/views.sha|$mode SLICE_VIEWS=build/mbin_slice/views --slice-views build/mbin_slice/views|build/mbin_top/final.odb constraints/mbin_top.sdc $common flow/mbin_top.tcl"
   "mbin_slice/gds.sha||build/mbin_slice/final.odb scripts/stream_gds.sh"
   "mbin_top/gds.sha|build/mbin_slice/views/mbin_slice.lef build/mbin_slice/final.gds|build/mbin_top/final.odb build/mbin_slice/views/mbin_slice.lef build/mbin_slice/final.gds scripts/stream_gds.sh"
 )
