@@ -9,12 +9,14 @@ master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 late and early Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-This page describes release 1.1, commit d80eb23, which ``make signoff``
-signed off at both levels in two clean builds (``runs/release_1_1.rst``): the
-top with +19.0 ps of setup and +21.0 ps of hold, the slice with +35.3 ps and
-+7.3 ps. A figure comes from build 1 of that release unless its table or row
-names another build. Every slack on this page rests on the typical-only SRAM
-timing views and is an estimate.
+This page describes release 1.1.1, commit 5131ffb, whose design is that of
+release 1.1 (commit d80eb23) and whose timing models and reset constraints
+are new. In its clean build (build 4, ``runs/release_1_1_1.rst``) the top
+signs off with +18.1 ps of setup and +20.7 ps of hold, the slice with
++35.3 ps and +7.3 ps. The sections Timing models and Resets give build 4's
+figures; elsewhere a figure comes from build 1 of release 1.1 unless its
+table or row names another build. Every slack on this page rests on the
+typical-only SRAM timing views and is an estimate.
 
 Placement
 ---------

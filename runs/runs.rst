@@ -525,6 +525,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - not read
      - not read
      - release_1_1_1.rst
+   * - build 4: clean build of 5131ffb (release 1.1.1), THREADS=8
+     - top
+     - signed off after the ECO's one round
+     - +18.1 (routed -21.9)
+     - 0
+     - +20.7 (FF)
+     - 0
+     - 0
+     - 5,251.2
+     - 35,209
+     - release_1_1_1.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -18,51 +18,54 @@ strip.
 
 ## Release
 
-Release 1.1 is commit d80eb23 and is the signed-off release: two clean
-builds read `SIGNOFF PASS` at both levels, passed every own check and gave
-the same figures, and `signoff run --release` passed at both levels
-(`runs/release_1_1.rst`, which also holds that release's history and its
-missed targets).
+Release 1.1.1 is commit 5131ffb. It changes no RTL: it writes each level's
+timing model as a late and an early Liberty view a corner, with
+clock-to-output tables measured on the routed level at every load and setup
+and hold at their worse end over the allowed input transitions, and times
+the top's resets by recovery and removal against their clocks
+(`doc/integration.rst`, Timing models and Resets). Its clean build (build 4,
+`runs/release_1_1_1.rst`) passed every own check, its views pass all 150
+figures of `make handoff`'s model comparison (release 1.1's failed 30), and:
 
-- `mbin_slice`: `SIGNOFF PASS` (29 checks), setup +35.3 ps, hold +7.3 ps.
-- `mbin_top`: `SIGNOFF PASS` (30 checks), setup +19.0 ps, hold +21.0 ps at FF.
+- `mbin_slice`: `SIGNOFF PASS` (29 checks) in `make signoff` and in
+  `signoff run --release`, setup +35.3 ps, hold +7.3 ps.
+- `mbin_top`: `SIGNOFF PASS` (29 checks) in `signoff run --record` and
+  TOP_RELEASE, setup +18.1 ps, hold +20.7 ps at FF. `make signoff`'s run
+  failed only `record` on the exception figures that the reset constraints
+  change, against release 1.1's record, which commit 06c804b replaces.
 
-Release 1.1.1 changes no RTL. It writes each level's timing model as a late
-and an early Liberty view a corner, with clock-to-output tables measured on
-the routed level at every load, setup and hold at their worse end over the
-allowed input transitions, and the resets timed by recovery and removal
-against their clocks (`doc/integration.rst`, Timing models;
-`runs/models.rst`, "Early and late views"). Views that this flow wrote from
-the routed databases of release 1.1 pass all 150 figures of the model
-comparison, where release 1.1's failed 30. Its clean build is not yet signed
-off (`runs/release_1_1_1.rst`). Every figure below comes from build 1 of
-d80eb23 unless its row names another run.
+Release 1.1 (commit d80eb23, `runs/release_1_1.rst`) is the release before
+it. The figures below come from build 4 where they differ from release 1.1
+(`runs/release_1_1_1.rst`, first table) and from build 1 of d80eb23 where
+they do not; the commits after 5131ffb change records, documents and checks,
+not the flow's inputs.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +19.0 ps | sign-off `slack` |
-| hold at every corner | slack >= 0 | slice +7.3 ps; top +21.0 ps (FF) | sign-off `slack` |
-| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 47.3 ps of 50 ps (1.0.1: 36.1 ps) | sign-off |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +18.1 ps (1.1: +19.0 ps) | sign-off `slack` |
+| hold at every corner | slack >= 0 | slice +7.3 ps; top +20.7 ps (FF; 1.1: +21.0 ps) | sign-off `slack` |
+| clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 48.4 ps of 50 ps (1.1: 47.3 ps) | sign-off |
 | flush latency | <= 20 core cycles | 19 (1.0.1: 18) | bench run `latency` (sign-off `bench`) |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.573 (1.0.1: 3.576) | bench run `workload` |
 | slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized | `doc/plan.rst`, Sizes |
-| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 27,976 synthesized, 35,206 placed (1.0.1: 26,594 and 33,213) | `doc/plan.rst`, Sizes; `make cell-accounting` |
+| top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 27,976 synthesized, 35,209 placed (1.1: 35,206) | `doc/plan.rst`, Sizes; `make cell-accounting` |
 | slice outline and utilization | about 1.4:1 at 54% | 133.056 x 96.12 um (1.38:1), 54.6% | sign-off `goals`, `scripts/check_utilization.tcl` |
 | top outline | about 2:1, channels <= 12 um | 417.096 x 208.44 um (2.00:1), 16.6% (1.0.1: 15.4%), channels 10.8 and 11.88 um | sign-off `goals`, `runs/top_grt.rst` |
 | SLVT share | <= 32% of cells | top 4.4%, slice 6.1% of logic cells (1.0.1: 6.2% and 6.1%) | `scripts/check_slvt.py` |
-| idle power, standard cells, whole block | <= 15% of full load | 6.5% (2.171 of 33.273 mW; 1.0.1: 6.3%); top alone 17.8%, each slice 1.0% | `make idle-ratio`, `doc/plan.rst` |
+| idle power, standard cells, whole block | <= 15% of full load | 6.5% (2.165 of 33.276 mW; 1.1: 2.171 of 33.273 mW); top alone 17.8% (1.1), each slice 1.0% (1.1) | `make idle-ratio`, `doc/plan.rst` |
 | static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail; slice 0.48% | sign-off `ir`, `runs/top_ir.rst` |
 | withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
 | testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice); top survivors 6, 14, 18, 95 and 107 | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
 | scan shift | every chain | 88 of 88 chains, 21,338 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
-| flat timing | both modes, no unconstrained endpoint | func setup +19.0 ps, shift +718.1 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/flat_timing_shift.rst` |
-| scan enable | within a 100 MHz shift cycle | worst arrival 3,351.2 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
+| flat timing | both modes, no unconstrained endpoint | func setup +18.1 ps, shift +822.7 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/release_1_1_1.rst` |
+| slices' earliest changes at the top | the top's hold with each slice read by its late and early views | hold +20.7 ps (FF), as sign-off's; +31.6 ps through a slice pin | `make view-timing`, `runs/release_1_1_1.rst` |
+| scan enable | within a 100 MHz shift cycle | worst arrival 3,366.8 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
 | four-state reset | no unknown control output | pass | `make four-state` |
 | pin test and LEF check of the abstracts | on the top's tracks, every supply layer as pins | slice in R0 and MX; top in R0, MX, MY and R180; supplies on M6 (slice), M8 and M9 (top) | `make check-pins-top`, `make check-pins-slice-handoff`, `make check-lef` |
-| timing models | within the tolerances of `doc/integration.rst`, Timing models | release 1.1: 120 of 150 figures; the views of 5131ffb on build 3's databases: 150 of 150 | `make check-models` in `make handoff`, `runs/models.rst` |
+| timing models | within the tolerances of `doc/integration.rst`, Timing models | 150 of 150 figures (1.1: 120); no setup or hold value optimistic, every output's earliest and latest change within 0.7 ps | `make check-models` in `make handoff`, `runs/release_1_1_1.rst` |
 
 ## Open items
 
