@@ -29,10 +29,10 @@ figures of `make handoff`'s model comparison (release 1.1's failed 30), and:
 
 - `mbin_slice`: `SIGNOFF PASS` (29 checks) in `make signoff` and in
   `signoff run --release`, setup +35.3 ps, hold +7.3 ps.
-- `mbin_top`: `SIGNOFF PASS` (29 checks) in `signoff run --record` and
-  TOP_RELEASE, setup +18.1 ps, hold +20.7 ps at FF. `make signoff`'s run
-  failed only `record` on the exception figures that the reset constraints
-  change, against release 1.1's record, which commit 06c804b replaces.
+- `mbin_top`: `SIGNOFF PASS` (30 checks) in `signoff run --release` with
+  the record of build 4 (06c804b), setup +18.1 ps, hold +20.7 ps at FF.
+  `make signoff`'s run, before that record, failed only `record` on the
+  exception figures that the reset constraints change by design.
 
 Release 1.1 (commit d80eb23, `runs/release_1_1.rst`) is the release before
 it. The figures below come from build 4 where they differ from release 1.1
@@ -112,7 +112,8 @@ copies that must fail an assertion, the directed port test, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels,
 the slice flow through placement with its checks, and `signoff run --early`
 on the placed slice and the synthesized top. A fresh clone of 1a4fbf4 with `build/` empty and an empty `HOME` passed
-`.ci/run` in 1,190 s on an otherwise idle machine.
+`.ci/run` in 1,190 s on an otherwise idle machine, and one of 4873c9d in
+1,415 s beside the release build.
 
 ## Tools
 
