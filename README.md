@@ -10,7 +10,7 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of clean build 2 of d80eb23 (release 1.1), from its final
+The routed top of build 4 of 5131ffb (release 1.1.1), from its final
 stage's picture scaled to 960 pixels with ImageMagick: four slices in a 2 x 2
 cluster, the intake in the west strip, the flush streams in the centre
 channel, and merger, AXI master, staging macros and registers in the east
