@@ -868,6 +868,16 @@ check-faults-directed: | directed
 	  rtl/top/mbin_intake.sv | tee $(DIRECTED_CASES)/open_early.log
 	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/open_early.log
 	@grep -q '^directed: [1-9][0-9]* of [0-9]* open pairs below 6 cycles apart' $(DIRECTED_CASES)/open_early.log
+	@echo "== directed test with the west gate's enable tied high (must fail on the idle window)"
+	@! tests/directed/run.sh west_open "s/assign west_enable = .*/assign west_enable = 1'b1;/" \
+	  rtl/top/mbin_slice_clock.sv | tee $(DIRECTED_CASES)/west_open.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/west_open.log
+	@grep -q '^DIRECTED CHECK FAIL: west gate passed 500 edges in the idle window after the traffic' $(DIRECTED_CASES)/west_open.log
+	@echo "== directed test with the east gate's enable tied high (must fail on the idle window)"
+	@! tests/directed/run.sh east_open "s/assign east_enable = .*/assign east_enable = 1'b1;/" \
+	  rtl/top/mbin_slice_clock.sv | tee $(DIRECTED_CASES)/east_open.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/east_open.log
+	@grep -q '^DIRECTED CHECK FAIL: east gate passed 500 edges in the idle window after the traffic' $(DIRECTED_CASES)/east_open.log
 	@echo "check-faults-directed: the directed test failed on each changed copy for the reason named"
 
 # Clock trunk trials on the placed top of a release run, the builder's tree against the trunk

@@ -588,31 +588,161 @@ register-port side is in reset.
 Clock gating and idle power
 ---------------------------
 
-Every clock gate is open while its region is in reset. Each slice clock
-passes a gate in the top. The gate's enable is a register
-beside the gate, which takes the intake's wake register and the slice's
-``stat_idle``, so both reach the gate from registers. The wake is high while
-reset is asserted, while a batch is open, from the cycle that the port
-accepts a word while any word is valid in the intake or the broadcast stages,
-and for four cycles after the last word leaves them. The gate therefore opens
-one edge before a word's first slice edge, stays open while the slice's
-``stat_idle`` is low, and a bare close into a gated block opens it before the
-close arrives. Inside a slice, gates stop each buffer block
-with its four macros' clocks, each rectangle set and the encoder. In the top,
-the merger, the AXI master and the staging macros share a gate that is open
-while the east strip is in reset, while a context slot is allocated, and for
-one cycle after the last one is freed.
-All gates are ``mbin_clock_gate`` cells, and their test pins take ``scan_en``.
+Idle means clocks running and no batch open. Release 1.2 gates the top's
+registers by region, so that in idle only the ``core_clk`` tree up to the
+gates and a small set of registers that must watch the ports and the east
+strip stay clocked. Release 1.1.1 read 17.7% for the top alone and 6.5% for
+the block, and release 1.2 aims at 10% and 4.0%.
 
-Idle means clocks running and no batch open. The slice gates and the top's
-flush gate are then closed. What is still clocked is the top's ``core_clk``
-tree up to the gates and the top's registers that ``core_clk`` reaches without
-a gate (the intake's pin words and queue, the batch context, the register
-block and the gate enables), together with the register-port side of the
-bridge on ``reg_clk``. The idle ratio is measured for the whole block over the
-idle window of the sustained workload, as described below. It reads 6.5%
-against the 15% limit on the routed levels of d80eb23 (6.3% on those of
-c1fd432, before release 1.1 added its registers at the top).
+Every gate is an ``mbin_clock_gate`` cell in ``mbin_slice_clock``. Its test
+pin takes ``scan_en``, so every gate is open in ``shift`` mode. Every gate is
+open while its region is in reset, so each region's registers see their reset
+with the clock running. Each enable is formed from registers only, either
+directly or through a few gates, and the gate's latch holds it through the
+high phase. An enable that is high in a cycle passes the edge that ends that
+cycle, which is the edge on which the registers behind the gate act on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_slice_clock/g_slice_gate[i]``
+     - slice ``u_slice<i>``
+     - the register ``slice_enable[i]``, loaded with the intake's
+       ``slice_wake`` or a low ``stat_idle[i]``, and set in reset
+   * - ``u_slice_clock/u_flush_gate``
+     - the merger, the AXI master and the staging macros
+     - reset of the east strip, a context slot allocated, or
+       ``context_seen`` (the same a cycle before)
+   * - ``u_slice_clock/u_west_gate`` (new in 1.2)
+     - the intake's data registers: the queue entries, the broadcast words
+       of both stages, the batch's screen size and the open's settings
+     - reset of the west strip, ``pin_valid``, a word in the intake queue,
+       or ``stage1_valid``
+   * - ``u_slice_clock/u_east_gate`` (new in 1.2)
+     - the register block, the batch table with its macro, the batch
+       context, and the core side of the bridge except its request
+       synchronizer
+     - the flush gate's enable, ``open_fire`` or ``close_fire``, or the
+       bridge busy (its synchronized request high, or its state not idle)
+
+The east gate's enable contains the flush gate's, so the east strip's
+registers see every edge on which the merger or the AXI master can raise a
+completion, an error or a merged flag. Because the east gate also follows
+the context flags, it runs for the whole of every batch.
+
+First edges
+~~~~~~~~~~~
+
+Each case below gives the first edge that a gated register needs and the
+register that opens its gate for it. No case waits for a gate, so every port
+keeps the cycle behaviour of release 1.1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First edge that needs a gated clock
+     - Opened by
+   * - first primitive after idle, accepted on edge 0
+     - edge 1: the word enters the queue or stage 1, and an open loads the
+       batch's size and settings
+     - ``pin_valid``, set on edge 0 (west gate). The word and
+       ``pin_valid`` are on the free clock, so edge 0 needs no gate.
+   * - the open reaches the east strip
+     - edge 3: the batch context allocates a slot, the table's macro reads
+       the entry
+     - ``open_fire``, set on edge 2 (east gate)
+   * - the word reaches the slices
+     - edge 3 or later: the slice input register
+     - ``slice_enable``, set on edge 1 from ``slice_wake``, which the
+       accept sets on edge 0, as in release 1.1
+   * - a bare close (a word with only the close flag)
+     - as for a primitive: the close is a word through the same queue and
+       stages, and an open with a close allocates a slot as any open does
+     - the same registers
+   * - register-port access while idle
+     - the edge after the synchronized request rises: the bridge samples the
+       held request and leaves its idle state
+     - the synchronized request (east gate). It stays open until the bridge
+       is idle and the request has fallen, which covers the register block's
+       access, the batch table's macro and the acknowledge.
+   * - read of a core-side register while idle
+     - as above. The value is read from registers behind the east gate,
+       which hold their state while the gate is closed.
+     - the same
+   * - ``core_rst_n`` asserted
+     - every edge while the region is in reset
+     - the region reset registers, which take the synchronizer's
+       asynchronously cleared output on the next edge. Each gate's enable
+       contains its region's reset, so the gate passes every edge up to and
+       including the one on which the region leaves reset.
+   * - ``reg_rst_n`` asserted alone
+     - the core side sees the request fall and lowers its acknowledge
+     - the bridge's state is not idle while its acknowledge is high, so the
+       east gate stays open until the acknowledge has fallen
+   * - both resets together
+     - as for ``core_rst_n``
+     - the same
+   * - ``shift`` mode
+     - every edge
+     - ``scan_en`` on every gate's test pin
+   * - ``func`` capture after shift (``scan_en`` low)
+     - the capture edge
+     - the gates follow their enables, which the shifted state sets.
+       Registers behind a closed gate keep their shifted value, as a
+       test pattern generator expects of a gated flop.
+
+The intake's settings copies take the register block's settings every
+cycle on the free clock. A register write while idle therefore reaches them
+one cycle after it lands, as in release 1.1.1, and an open always loads the
+settings of the last completed write.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each enable is timed as a clock gating check at its gate. The gates are
+ahead of their branch's insertion delay, so an enable has less than a period
+from its registers. The west gate's enable leaves ``pin_valid``, the queue
+count and ``stage1_valid`` through an OR of four terms. The east gate's
+enable leaves the context flags, ``context_seen``, the two crossing
+registers and the bridge's state and synchronizer through an OR of seven
+terms. Both gates are placed by the global placer between their enable
+registers and their registers. The gates' positions and the enables' margins
+at placement are in ``runs/release_1_2.rst``.
+
+Still clocked in idle
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Why they stay on the free clock
+   * - ``core_clk`` tree up to the gates, with the port repeaters and the
+       delay buffers that give the slices their early clock
+     - they feed the gates
+   * - the pin register (``pin_word``, ``pin_valid``), ``ready_held`` and
+       ``prim_ready``
+     - a word can be accepted on any edge, and ``prim_valid`` can't reach a
+       gate's enable: the gate would capture a port path more than 30 ps
+       ahead of the mean clock, which sign-off's port skew check rejects
+   * - the intake's control: batch flag and count, queue pointers and count,
+       stage valid flags, free slot count, open wait, copies of the table's
+       flag, the freed slot and the slices' ready, hold-off and wake
+     - they decide ``prim_ready`` and the slice wake in idle, and the
+       east strip can free a slot on any edge
+   * - the intake's settings copies
+     - they follow register writes, which come on any edge
+   * - the registers on the crossings between the strips
+     - they carry events in both directions on any edge
+   * - the reset tree, the port reset flag, the bridge's request
+       synchronizer, and the gate enable registers
+     - they watch the resets and the register port, and open the gates
+   * - the register-port side of the bridge, on ``reg_clk``
+     - it serves the register port
 
 Idle ratio of the block
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 
 module mbin_csr_bridge_core (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
 
   input  logic        bridge_req,
@@ -14,7 +15,8 @@ module mbin_csr_bridge_core (
   output logic        access_we,
   output logic [7:0]  access_addr,
   output logic [31:0] access_wdata,
-  input  logic        access_done
+  input  logic        access_done,
+  output logic        busy
 );
 
   typedef enum logic [1:0] {
@@ -37,7 +39,10 @@ module mbin_csr_bridge_core (
   // A request still high after a core reset is served again
   assign start = (state == IDLE) && req_sync;
 
-  always_ff @(posedge clk) begin
+  // Keep the east gate open from the synchronized request until the bridge is idle again
+  assign busy = req_sync || (state != IDLE);
+
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       bridge_ack <= 1'b0;
@@ -67,7 +72,7 @@ module mbin_csr_bridge_core (
   end
 
   // Sample the held request once the synchronized request has risen
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       access_we <= hold_we;
       access_addr <= hold_addr;

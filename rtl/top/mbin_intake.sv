@@ -2,6 +2,7 @@
 
 module mbin_intake (
   input  logic        clk,
+  input  logic        data_clk,
   input  logic        rst_n,
   input  logic        pin_rst_n,
 
@@ -29,7 +30,8 @@ module mbin_intake (
   output logic [3:0]  bin_valid,
   output logic [38:0] bin_word [4],
 
-  output logic        slice_wake
+  output logic        slice_wake,
+  output logic        data_wake
 );
 
   // Copy the batch settings next to the intake
@@ -140,7 +142,7 @@ module mbin_intake (
   assign width_m1 = opening ? width_copy : batch_width_m1;
   assign height_m1 = opening ? height_copy : batch_height_m1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (open_fire) begin
       batch_width_m1 <= width_copy;
       batch_height_m1 <= height_copy;
@@ -167,7 +169,7 @@ module mbin_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (open_fire) begin
       event_width_m1 <= width_copy;
       event_height_m1 <= height_copy;
@@ -253,7 +255,7 @@ module mbin_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (queue_push) begin
       queue_entry[queue_write] <= pin_bin_word;
     end
@@ -358,7 +360,7 @@ module mbin_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (launch) begin
       stage1_word <= queue_empty ? pin_bin_word : queue_entry[queue_read];
     end
@@ -374,13 +376,17 @@ module mbin_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (stage1_valid) begin
         bin_word[i] <= stage1_word;
       end
     end
   end
+
+  // Open the data gate for every edge that can load a data register
+  // Each load needs a word in the pin register, the queue or stage one, and all three are registers.
+  assign data_wake = pin_valid || !queue_empty || stage1_valid;
 
   // Wake the slice clocks
   // The wake leaves a register here and is taken again beside each slice clock gate, so it starts with the word

@@ -1,7 +1,8 @@
-// Slice and flush clock gating
+// Top clock gating
 
 module mbin_slice_clock (
   input  logic       clk,
+  input  logic       west_rst_n,
   input  logic       slice_rst_n,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -9,9 +10,14 @@ module mbin_slice_clock (
   input  logic       slice_wake,
   input  logic [3:0] stat_idle,
   input  logic       context_active,
+  input  logic       data_wake,
+  input  logic       batch_event,
+  input  logic       bridge_busy,
 
   output logic [3:0] slice_clk,
-  output logic       flush_clk
+  output logic       flush_clk,
+  output logic       west_clk,
+  output logic       east_clk
 );
 
   // Slice gate enables
@@ -57,6 +63,32 @@ module mbin_slice_clock (
     .enable      (flush_enable),
     .test_enable (scan_en),
     .gclk        (flush_clk)
+  );
+
+  // Intake data gate, open while a word is in the pin register, the queue or stage one
+  logic west_enable;
+
+  assign west_enable = !west_rst_n || data_wake;
+
+  mbin_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (west_enable),
+    .test_enable (scan_en),
+    .gclk        (west_clk)
+  );
+
+  // East strip gate
+  // Its enable contains the flush gate's, so that the register block and the batch context see every edge on which
+  // the merger or the AXI master can send them a pulse.
+  logic east_enable;
+
+  assign east_enable = flush_enable || batch_event || bridge_busy;
+
+  mbin_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_enable),
+    .test_enable (scan_en),
+    .gclk        (east_clk)
   );
 
 endmodule

@@ -74,20 +74,31 @@ module mbin_top (
   // Clock gating
   logic [3:0] slice_clk;
   logic       flush_clk;
+  logic       west_clk;
+  logic       east_clk;
   logic [3:0] stat_idle;
   logic       slice_wake;
   logic       context_active;
+  logic       data_wake;
+  logic       batch_event;
+  logic       bridge_busy;
 
   mbin_slice_clock u_slice_clock (
     .clk            (core_clk),
+    .west_rst_n     (west_rst_n),
     .slice_rst_n    (slice_rst_n),
     .rst_n          (east_rst_n),
     .scan_en        (scan_en),
     .slice_wake     (slice_wake),
     .stat_idle      (stat_idle),
     .context_active (context_active),
+    .data_wake      (data_wake),
+    .batch_event    (batch_event),
+    .bridge_busy    (bridge_busy),
     .slice_clk      (slice_clk),
-    .flush_clk      (flush_clk)
+    .flush_clk      (flush_clk),
+    .west_clk       (west_clk),
+    .east_clk       (east_clk)
   );
 
   // Intake events, taken again in the east strip
@@ -113,6 +124,8 @@ module mbin_top (
     open_status <= open_seen;
     slot_free <= batch_complete;
   end
+
+  assign batch_event = open_fire || close_fire;
 
   // Registers and bridge
   logic        bridge_req;
@@ -163,6 +176,7 @@ module mbin_top (
 
   mbin_csr_bridge_core u_bridge_core (
     .clk          (core_clk),
+    .gated_clk    (east_clk),
     .rst_n        (east_rst_n),
     .bridge_req   (bridge_req),
     .hold_we      (hold_we),
@@ -173,11 +187,12 @@ module mbin_top (
     .access_we    (access_we),
     .access_addr  (access_addr),
     .access_wdata (access_wdata),
-    .access_done  (access_done)
+    .access_done  (access_done),
+    .busy         (bridge_busy)
   );
 
   mbin_csr u_csr (
-    .clk            (core_clk),
+    .clk            (east_clk),
     .rst_n          (east_rst_n),
     .access_start   (access_start),
     .access_we      (access_we),
@@ -231,7 +246,7 @@ module mbin_top (
   logic        complete_slot;
 
   mbin_batch_table u_table_control (
-    .clk           (core_clk),
+    .clk           (east_clk),
     .rst_n         (east_rst_n),
     .open_fire     (open_fire),
     .entry_ready   (entry_ready),
@@ -247,7 +262,7 @@ module mbin_top (
   );
 
   mbin_batch_context u_batch_context (
-    .clk              (core_clk),
+    .clk              (east_clk),
     .rst_n            (east_rst_n),
     .open_fire        (open_fire),
     .close_fire       (close_fire),
@@ -286,6 +301,7 @@ module mbin_top (
 
   mbin_intake u_intake (
     .clk            (core_clk),
+    .data_clk       (west_clk),
     .rst_n          (west_rst_n),
     .pin_rst_n      (core_rst_n),
     .prim_valid     (prim_valid),
@@ -308,7 +324,8 @@ module mbin_top (
     .bin_ready      (bin_ready),
     .bin_valid      (bin_valid),
     .bin_word       (bin_word),
-    .slice_wake     (slice_wake)
+    .slice_wake     (slice_wake),
+    .data_wake      (data_wake)
   );
 
   // Slices

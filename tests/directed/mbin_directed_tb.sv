@@ -471,6 +471,48 @@ module mbin_directed_tb;
     end
   endtask
 
+  // Count the edges that each top clock gate passes
+  // Index 0 to 3 are the slice gates, then the flush, west and east gates.
+  localparam int GATES = 7;
+  localparam int IDLE_WINDOW = 500;
+  localparam int IDLE_SETTLE = 40;
+  localparam string GATE_NAMES [GATES] = '{"slice 0", "slice 1", "slice 2", "slice 3", "flush", "west", "east"};
+
+  logic [GATES-1:0] gated_clocks;
+  longint gate_edges [GATES];
+  bit counting_edges;
+
+  assign gated_clocks = {dut.u_slice_clock.east_clk, dut.u_slice_clock.west_clk, dut.u_slice_clock.flush_clk,
+                         dut.u_slice_clock.slice_clk};
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_count
+    always @(posedge gated_clocks[g]) begin
+      if (counting_edges) gate_edges[g]++;
+    end
+  end
+
+  task automatic count_gate_edges(int cycles);
+    foreach (gate_edges[g]) gate_edges[g] = 0;
+    counting_edges = 1'b1;
+    wait_cycles(cycles);
+    counting_edges = 1'b0;
+  endtask
+
+  // Check that every gate stays closed through an idle window
+  int idle_gate_edges;
+
+  task automatic check_idle_gates(string when);
+    wait_cycles(IDLE_SETTLE);
+    count_gate_edges(IDLE_WINDOW);
+    for (int g = 0; g < GATES; g++) begin
+      $display("directed: %s gate passed %0d edges in %0d idle cycles %s", GATE_NAMES[g], gate_edges[g], IDLE_WINDOW,
+               when);
+      idle_gate_edges += int'(gate_edges[g]);
+      if (gate_edges[g] != 0)
+        report($sformatf("%s gate passed %0d edges in the idle window %s", GATE_NAMES[g], gate_edges[g], when));
+    end
+  endtask
+
   // Run
   int unsigned seed;
   int episodes;
@@ -546,6 +588,18 @@ module mbin_directed_tb;
     check_opens();
     check_status();
 
+    // Idle windows, before and after a STATUS read while idle
+    idle_gate_edges = 0;
+    check_idle_gates("after the traffic");
+    begin
+      bit [31:0] status_value;
+      bit completed;
+      u_csr.transfer(1'b0, REG_STATUS, 32'd0, status_value, completed);
+      if (!completed) report("STATUS read while idle did not complete");
+      if (status_value[9:8] != 2'b00) report($sformatf("STATUS read while idle shows 0x%08h", status_value));
+    end
+    check_idle_gates("after a STATUS read");
+
     $display("FIGURE directed_batches %0d", board.done_count);
     $display("FIGURE directed_open_pairs %0d", open_pairs);
     $display("FIGURE directed_least_open_to_open %0d", least_open_distance);
@@ -558,6 +612,8 @@ module mbin_directed_tb;
     $display("FIGURE directed_status_reads_across_close %0d", reads_across_close);
     $display("FIGURE directed_status_close_offsets %0d", offset_seen.size());
     $display("FIGURE directed_status_reads_after_close %0d", reads_after_close);
+    $display("FIGURE directed_idle_windows 2");
+    $display("FIGURE directed_idle_gated_edges %0d", idle_gate_edges);
 
     // Count nothing sampled as a failure
     if (reads_across_close == 0) report("no STATUS read spanned a close");
