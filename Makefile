@@ -487,7 +487,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
 # .ci/run makes it with -j4: the proofs, bench runs and the slice's stages are independent of each other.
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate prove-encoder-reset prove-encoder-gate check-faults-encoder-proofs directed check-faults-directed function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-context-flag check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate prove-encoder-reset prove-encoder-gate check-faults-encoder-proofs directed check-faults-directed check-gates-transparent check-faults-gates-transparent function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
@@ -879,6 +879,20 @@ check-faults-directed: | directed
 	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/east_open.log
 	@grep -q '^DIRECTED CHECK FAIL: east gate passed 500 edges in the idle window after the traffic' $(DIRECTED_CASES)/east_open.log
 	@echo "check-faults-directed: the directed test failed on each changed copy for the reason named"
+
+# The directed test's port trace with the west and east gates held open, against the gated RTL and a changed copy
+.PHONY: check-gates-transparent check-faults-gates-transparent
+check-gates-transparent:
+	tests/directed/transparent.sh
+
+check-faults-gates-transparent:
+	@mkdir -p $(DIRECTED_CASES)
+	@echo "== port trace with the west gate's enable missing stage one (must differ)"
+	@! tests/directed/transparent.sh stage_one_unseen \
+	  "s/assign data_wake = pin_valid || !queue_empty || stage1_valid;/assign data_wake = pin_valid || !queue_empty;/" \
+	  rtl/top/mbin_intake.sv | tee $(DIRECTED_CASES)/stage_one_unseen.log
+	@grep -q '^transparent: FAIL, the port traces of stage_one_unseen and of the open gates differ' $(DIRECTED_CASES)/stage_one_unseen.log
+	@echo "check-faults-gates-transparent: the port traces differed on the changed copy"
 
 # Clock trunk trials on the placed top of a release run, the builder's tree against the trunk
 clock-trunk-trial:

@@ -7,7 +7,9 @@ plan. Rows 14 to 23 come from a third review, of the plan as changed for
 release 1.1, made from the requirements, the changed plan and the interface
 specification alone. Rows 24 to 36 come from a fourth review, of the plan as
 changed again for release 1.1 (the write data skid register and the merger's
-head registers), made the same way. Each case was worked through step by
+head registers), made the same way. Rows 37 to 41 come from a fifth review, of the plan as
+changed for release 1.2 (the west and east clock gates at the top), made the
+same way. Each case was worked through step by
 step, and the design carries the fix given.
 
 Bench runs are those of the top-level testbench, selected with
@@ -444,7 +446,62 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
        ``make cell-accounting CELL_COMMIT=d80eb23`` gives the table of
        units in the plan (30,586 cells with the hierarchy kept)
 
+   * - 37
+     - The plan gave the first edge that each event needs from a gate, but
+       not the last edge on which a register behind a gate may still act. A
+       register two stages behind the context flags would update on the third
+       edge after the last completion, which the east gate no longer passes,
+       and would keep a stale value through the idle period.
+     - medium
+     - The plan states the rule for each gate, and a check holds the RTL to
+       it: the directed test runs as designed and with both new enables tied
+       high, and every output after every edge must agree.
+     - ``make check-gates-transparent``, seen failing with the west enable
+       missing ``stage1_valid`` (``make check-faults-gates-transparent``)
+     - passed on the RTL of 98a8ab8: 982,725 cycles of port trace equal,
+       4,852 STATUS reads among them
+   * - 38
+     - "Enable timing" named no reset term in either enable, and its count of
+       the east gate's terms held only if the two context flags were one. An
+       east enable built from that paragraph would leave the register block
+       and the batch table unreset after a core reset in idle.
+     - low
+     - The paragraph names every register output of both enables, the reset
+       registers among them.
+     - the bench runs ``core_reset``, ``reg_reset`` and ``both_resets`` (sign-off's
+       ``bench`` check), the four-state reset simulation (``make four-state``)
+     - passed on the RTL of 98a8ab8
+   * - 39
+     - The 10% and 4.0% idle targets were not derived, and an estimate from
+       the plan's older figures left the top's target half a point of margin.
+     - low
+     - The plan derives the estimate from release 1.1.1's measured split of
+       the top's idle power (tree, registers, rest) and the registers left on
+       the free clock.
+     - ``make idle-ratio`` on the routed levels of release 1.2
+     - open until the release build
+   * - 40
+     - Other sections still described the ungated top of release 1.1: the
+       opening, the idle ratio's cause, the note on ``make
+       prove-order-queue``, and the 1.1.1 figures named no run.
+     - low
+     - Those sections describe release 1.2, and the 1.1.1 figures name
+       build 4 of 5131ffb.
+     - none, a change of the plan's text
+     - fixed in the plan
+   * - 41
+     - "Reset of one domain" said that a primitive taken in the first cycle
+       after a core reset waits in the intake. A core reset clears
+       ``CTRL.ENABLE`` and the batch table's valid flags, so no opening word
+       is taken until both are written again.
+     - low
+     - The plan says that the word is offered and waits at the port.
+     - the bench runs ``core_reset`` and ``both_resets`` (sign-off's ``bench``
+       check)
+     - passed on the RTL of 98a8ab8
+
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
-check-pins`` run it. No row is open.
+check-pins`` run it. Row 39 stays open until the release build of 1.2 is
+measured.

@@ -16,6 +16,11 @@ columns merged per cycle. The ports and registers are specified in the
 Mataro-BIN interface specification, and this plan gives the design behind
 them, its clocking, timing and floorplan.
 
+Release 1.2 gates the top's intake data registers and its east strip's
+register block, batch table, batch context and bridge behind two more clock
+gates, so that the top's idle power falls (Clock gating and idle power). The
+ports keep the cycle behaviour of release 1.1.1.
+
 Release 1.1.1 changes no RTL: it writes each level's timing model as a late
 and an early Liberty view and times the resets against their clocks
 (Mataro-BIN integration notes, Timing models; ``runs/release_1_1_1.rst``).
@@ -230,7 +235,7 @@ the size copy, on the merger joined to the batch context and the AXI master.
 That proof runs 12 cycles from reset out of any start state and then proves
 the induction step, which closes at two cycles. It times all three units on
 one clock, although the merger and the master run on the flush clock behind
-its gate, and it takes as given that an open comes only into a free context
+its gate and the batch context on the east clock, and it takes as given that an open comes only into a free context
 slot, which ``make prove-intake-table`` proves.
 
 AXI write master and staging
@@ -580,7 +585,9 @@ acknowledge is still high.
 
 The slices leave reset one cycle after the top. They hold ``bin_ready`` low in
 reset, and the intake broadcasts nothing until all four are high, so a
-primitive taken in the first cycle after the release waits in the intake.
+primitive offered in the first cycle after the release waits at the port. A
+core reset also clears ``CTRL.ENABLE`` and the batch table's valid flags, so
+``prim_ready`` stays low until both have been written again.
 ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low
 while the core domain is in reset, and ``csr_ack`` is low while the
 register-port side is in reset.
@@ -591,8 +598,19 @@ Clock gating and idle power
 Idle means clocks running and no batch open. Release 1.2 gates the top's
 registers by region, so that in idle only the ``core_clk`` tree up to the
 gates and a small set of registers that must watch the ports and the east
-strip stay clocked. Release 1.1.1 read 17.7% for the top alone and 6.5% for
-the block, and release 1.2 aims at 10% and 4.0%.
+strip stay clocked. Release 1.2 aims at 10% of the top's own full load for the
+top alone and 4.0% for the block.
+
+On the routed levels of release 1.1.1 (build 4 of 5131ffb, ``make
+idle-ratio``) the top drew 1.951 mW in idle against 11.001 mW at full load
+(17.7%), and the block 6.5%. Of the top's idle power, 0.906 mW was the clock
+tree, 0.983 mW the registers and 0.062 mW the rest. The registers drew about
+1.26 uW each, and about 780 of them were clocked without a gate. Release 1.2
+leaves about 150 registers on the free clock, which gives about 0.19 mW, and
+stops the leaf buffers of the gated branches, about two thirds of the tree's
+idle power. The estimate for the top in idle is therefore 0.5 to 0.6 mW, 5%
+of full load, and the block 2.2%, both with room below the targets. The
+measured figures are in ``runs/release_1_2.rst``.
 
 Every gate is an ``mbin_clock_gate`` cell in ``mbin_slice_clock``. Its test
 pin takes ``scan_en``, so every gate is open in ``shift`` mode. Every gate is
@@ -695,6 +713,17 @@ keeps the cycle behaviour of release 1.1.1.
        Registers behind a closed gate keep their shifted value, as a
        test pattern generator expects of a gated flop.
 
+Every register behind a gate must also reach its resting value on an edge that
+the gate passes, since the gate closes as soon as its enable falls. Behind the
+west gate, every register acts no later than the edge on which its word enters
+stage 2, which ``stage1_valid`` passes. Behind the east gate, every register
+acts on a completion, an error or a merged flag no later than the edge after
+the batch context frees its last slot, which ``context_seen`` passes, and on a
+register access before the bridge returns to idle. ``make
+check-gates-transparent`` holds the RTL to these rules. It runs the directed
+test twice, once as designed and once with both enables tied high, and
+compares every output after every edge.
+
 The intake's settings copies take the register block's settings every
 cycle on the free clock. A register write while idle therefore reaches them
 one cycle after it lands, as in release 1.1.1, and an open always loads the
@@ -705,11 +734,13 @@ Enable timing
 
 Each enable is timed as a clock gating check at its gate. The gates are
 ahead of their branch's insertion delay, so an enable has less than a period
-from its registers. The west gate's enable leaves ``pin_valid``, the queue
-count and ``stage1_valid`` through an OR of four terms. The east gate's
-enable leaves the context flags, ``context_seen``, the two crossing
-registers and the bridge's state and synchronizer through an OR of seven
-terms. Both gates are placed by the global placer between their enable
+from its registers. The west gate's enable leaves the west strip's reset
+register, ``pin_valid``, the two bits of the queue count and
+``stage1_valid``. The east gate's enable leaves the east strip's reset
+register, the two allocated flags of the batch context, ``context_seen``,
+``open_fire`` and ``close_fire``, the second stage of the bridge's request
+synchronizer and the two bits of the bridge's state, nine register outputs
+through two levels of OR. Both gates are placed by the global placer between their enable
 registers and their registers. The gates' positions and the enables' margins
 at placement are in ``runs/release_1_2.rst``.
 
@@ -814,12 +845,12 @@ macro's outputs, so the cell pins that macros drive (0.5% of the top's and
      - 6.3%
 
 These figures are from ``make idle-ratio`` on the routed levels of commit
-c1fd432. The block meets the limit. The top alone would not, because the
-``core_clk`` tree up to the slice gates (0.837 mW) and the registers that
-``core_clk`` reaches without a gate (0.936 mW) keep running with no batch open.
-Those registers are mainly the intake's pin words and queue, the batch context
-and the register block. The top's figures agree with sign-off's power check of
-the top within 0.5%.
+c1fd432, before release 1.2 added the west and east gates. The block meets the
+limit. The top alone would not, because the ``core_clk`` tree up to the slice
+gates (0.837 mW) and the registers that ``core_clk`` reached without a gate
+(0.936 mW) keep running with no batch open. Those registers were mainly the
+intake's pin words and queue, the batch context and the register block. The
+top's figures agree with sign-off's power check of the top within 0.5%.
 
 Throughput and latency
 ----------------------

@@ -56,11 +56,12 @@ if ! timeout 300 "$yosys_bin" -p "read_slang --threads 1 $sources --top context_
   exit 1
 fi
 
-# Find the flops behind the flush clock gate
-# The gate's latch holds the enable that stood in the cycle before each edge, so a flop behind the gate is a flop on
+# Find the flops behind the clock gates
+# A gate's latch holds the enable that stood in the cycle before each edge, so a flop behind the gate is a flop on
 # core_clk that loads only when the enable was high in that cycle. The proof runs on one clock with every such flop
-# given the enable, which stops the master exactly when the gate is closed. All of them must be the master's, on a
-# single gated clock.
+# given its gate's enable, which stops it exactly when the gate is closed. The flush gate must clock the master
+# alone, the west gate the intake alone and the east gate the table and the contexts alone, and no flop may be on
+# another gated clock. Each gate's output is found with its aliases, since the flattened netlist names it after a load.
 prepare="read_slang --threads 1 $(for file in $sources; do printf '%s ' "$(basename "$file")"; done)--top context_flag_link
 prep -top context_flag_link
 flatten
@@ -68,26 +69,44 @@ setundef -undriven -anyseq
 memory_map
 opt_clean
 async2sync
+delete t:\$dff r:WIDTH=0 %i
 dffunmap"
 mkdir -p "$work/gated"
 for file in $sources; do
   cp "$file" "$work/gated/"
 done
-echo "prove_context_flag: finding the flops behind the flush clock gate"
-if ! (cd "$work/gated" && timeout 300 "$yosys_bin" -p "$prepare; select -set gated t:\$dff w:clk %co1:+[CLK] %d; \
-    select -assert-count 1 t:\$dff %x1:+[CLK] t:\$dff %d w:clk %d; \
-    select -assert-none @gated %x1:+[Q] @gated %d w:u_axi_wr.* %d; \
-    tee -o gated.txt select -list @gated" > read.log 2>&1); then
+gates="flush west east"
+# The empty flops that async2sync leaves for the arguments of clocked assertions are deleted, since techmap stops on
+# them. A flop belongs to a unit by its name or by its source file, since mapped memories carry no source and the flops
+# that sample the RTL's clocked assertions carry no name.
+declare -A owners=(
+  [flush]="c:*u_axi_wr.* a:src=*mbin_axi_wr.sv* %u a:src=*mbin_staging.sv* %u"
+  [west]="c:*u_intake.* a:src=*mbin_intake.sv* %u"
+  [east]="c:*u_table.* c:*u_context.* %u c:*u_changed.* %u a:src=*mbin_batch_table.sv* %u a:src=*mbin_batch_context.sv* %u a:src=*context_changed.sv* %u")
+echo "prove_context_flag: finding the flops behind the flush, west and east clock gates"
+commands="$prepare; select -assert-count 3 t:\$dff %x1:+[CLK] t:\$dff %d w:clk %d"
+for gate in $gates; do
+  commands="$commands; select -set ${gate}_flops w:${gate}_clk %a %co1:+[CLK] t:\$dff %i"
+  commands="$commands; select -assert-none @${gate}_flops ${owners[$gate]} %d"
+  commands="$commands; tee -o ${gate}.txt select -list @${gate}_flops"
+done
+commands="$commands; select -assert-none t:\$dff w:clk %co1:+[CLK] %d @flush_flops %d @west_flops %d @east_flops %d"
+if ! (cd "$work/gated" && timeout 300 "$yosys_bin" -p "$commands" > read.log 2>&1); then
   grep -E "ERROR|error:" "$work/gated/read.log" | head -3 || tail -5 "$work/gated/read.log"
-  echo "prove_context_flag: FAIL on $name, the flops behind the gate are not the master's alone, on one gated clock"
+  echo "prove_context_flag: FAIL on $name, the flops behind the gates are not those of their units, on three gated clocks"
   exit 1
 fi
-gated=$(grep -c "/" "$work/gated/gated.txt" || true)
-if [ "$gated" -eq 0 ]; then
-  echo "prove_context_flag: FAIL on $name, no flop was found behind the flush clock gate"
-  exit 1
-fi
-echo "prove_context_flag: $gated flops behind the flush clock gate"
+declare -A counts
+gated=0
+for gate in $gates; do
+  counts[$gate]=$(grep -c "/" "$work/gated/$gate.txt" || true)
+  if [ "${counts[$gate]}" -eq 0 ]; then
+    echo "prove_context_flag: FAIL on $name, no flop was found behind the $gate clock gate"
+    exit 1
+  fi
+  gated=$((gated + counts[$gate]))
+  echo "prove_context_flag: ${counts[$gate]} flops behind the $gate clock gate"
+done
 
 cat > "$work/gate_map.v" << 'MAP'
 module \$dff (CLK, D, Q);
@@ -119,16 +138,20 @@ cuts="u_axi_wr.multiplier u_axi_wr.table_len u_axi_wr.data_end u_axi_wr.table_le
   echo
   echo "[script]"
   echo "$prepare"
-  echo "select -set gated t:\$dff w:clk %co1:+[CLK] %d"
-  echo "select -assert-count $gated @gated"
-  echo "rename -enumerate -pattern gated_flop_% @gated"
+  for gate in $gates; do
+    echo "select -set gated w:${gate}_clk %a %co1:+[CLK] t:\$dff %i"
+    echo "select -assert-count ${counts[$gate]} @gated"
+    echo "rename -enumerate -pattern ${gate}_flop_% @gated"
+  done
   echo "select -set gated t:\$dff w:clk %co1:+[CLK] %d"
   echo "select -assert-count $gated @gated"
   echo "techmap -map gate_map.v @gated"
   echo "cd context_flag_link"
-  for index in $(seq 0 $((gated - 1))); do
-    echo "connect -port gated_flop_$index EN u_slice_clock.flush_enable"
-    echo "connect -port gated_flop_$index CLK clk"
+  for gate in $gates; do
+    for index in $(seq 0 $((counts[$gate] - 1))); do
+      echo "connect -port ${gate}_flop_$index EN u_slice_clock.${gate}_enable"
+      echo "connect -port ${gate}_flop_$index CLK clk"
+    done
   done
   echo "cd .."
   echo "opt_clean"

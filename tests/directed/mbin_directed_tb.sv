@@ -471,6 +471,32 @@ module mbin_directed_tb;
     end
   endtask
 
+  // Write every output after each core edge, when a trace file is named
+  // The same run with the gates held open must write the same trace, which make check-gates-transparent compares.
+  int trace_file;
+  string trace_name;
+
+  initial begin
+    trace_file = 0;
+    if ($value$plusargs("port_trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0) begin
+        $display("directed: cannot write %s", trace_name);
+        $display("DIRECTED FAIL");
+        $finish;
+      end
+      $display("directed: writing the port trace to %s", trace_name);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (trace_file != 0) begin
+      #0.1;
+      $fwrite(trace_file, "%0d %b %b %h %h %h %h %b %h %b %b %b %h\n", board.cycle, prim_ready, axi_awvalid, axi_awaddr,
+              axi_awlen, axi_awcache, axi_awprot, axi_wvalid, axi_wdata, axi_wlast, axi_bready, csr_ack, csr_rdata);
+    end
+  end
+
   // Count the edges that each top clock gate passes
   // Index 0 to 3 are the slice gates, then the flush, west and east gates.
   localparam int GATES = 7;
@@ -624,6 +650,7 @@ module mbin_directed_tb;
              ready_cases, COMPLETION_TO_READY);
     $display("directed: %0d of %0d checked STATUS reads neither open nor flushing", status_failures, reads_checked);
     $display("directed: %0d scoreboard errors, %0d failures of the port checks", board.errors, messages);
+    if (trace_file != 0) $fclose(trace_file);
     if (board.errors == 0 && messages == 0) $display("DIRECTED PASS");
     else $display("DIRECTED FAIL");
     $finish;

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Directed STATUS and prim_ready test of mbin_top
 # Usage: tests/directed/run.sh [NAME 'SED EXPRESSION' RTL_FILE] [+PLUSARG...]
-# With a name, the test runs on a copy of the RTL under build/directed/NAME with one file changed.
+# With a name, the test runs on a copy of the RTL under build/directed/NAME with one file changed. DIRECTED_NAME
+# names the folder of a run on the unchanged RTL.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -12,7 +13,7 @@ fail() {
   exit 1
 }
 
-name=committed
+name=${DIRECTED_NAME:-committed}
 expression=""
 target=""
 if [ $# -ge 3 ] && [ "${1#+}" = "$1" ]; then

@@ -12,6 +12,7 @@ module context_flag_link (
   input  logic [2:0]  cfg_awprot,
   input  logic [3:0]  bin_ready,
   input  logic [3:0]  stat_idle,
+  input  logic        bridge_busy,
   input  logic        access_start,
   input  logic        access_we,
   input  logic [5:0]  access_index,
@@ -44,9 +45,14 @@ module context_flag_link (
   logic        slice_wake;
   logic [27:0] open_base;
   logic        batch_complete;
+  logic        data_wake;
+  logic        flush_clk;
+  logic        west_clk;
+  logic        east_clk;
 
   mbin_intake u_intake (
     .clk            (clk),
+    .data_clk       (west_clk),
     .rst_n          (rst_n),
     .pin_rst_n      (1'b1),
     .prim_valid     (prim_valid),
@@ -69,7 +75,8 @@ module context_flag_link (
     .bin_ready      (bin_ready),
     .bin_valid      (),
     .bin_word       (),
-    .slice_wake     (slice_wake)
+    .slice_wake     (slice_wake),
+    .data_wake      (data_wake)
   );
 
   always_ff @(posedge clk) begin
@@ -79,7 +86,7 @@ module context_flag_link (
   end
 
   mbin_batch_table u_table (
-    .clk          (clk),
+    .clk          (east_clk),
     .rst_n        (rst_n),
     .open_fire    (open_fire),
     .entry_ready  (entry_ready),
@@ -111,7 +118,7 @@ module context_flag_link (
   logic        complete_slot;
 
   mbin_batch_context u_context (
-    .clk              (clk),
+    .clk              (east_clk),
     .rst_n            (rst_n),
     .open_fire        (open_fire),
     .close_fire       (close_fire),
@@ -155,7 +162,7 @@ module context_flag_link (
   // Drive a changed copy of the context with the same inputs
   // Only the real context drives the master, and the two share every register that the change leaves alone.
   mbin_batch_context_changed u_changed (
-    .clk              (clk),
+    .clk              (east_clk),
     .rst_n            (rst_n),
     .open_fire        (open_fire),
     .close_fire       (close_fire),
@@ -187,20 +194,26 @@ module context_flag_link (
     .complete         (batch_complete)
   );
 
-  // Run the master behind the flush clock gate
-  // The proof runs on one clock, so scripts/prove_context_flag.sh gives every flop behind the gate the gate's enable.
-  logic flush_clk;
-
+  // Run the master, the contexts, the table and the intake's data registers behind their clock gates
+  // The proof runs on one clock, so scripts/prove_context_flag.sh gives every flop behind a gate that gate's enable.
+  // The bridge is left out, and its busy flag is a free input, so the east gate may also close in the middle of a
+  // table access.
   mbin_slice_clock u_slice_clock (
     .clk            (clk),
+    .west_rst_n     (rst_n),
     .slice_rst_n    (rst_n),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .slice_wake     (slice_wake),
     .stat_idle      (stat_idle),
     .context_active (context_active),
+    .data_wake      (data_wake),
+    .batch_event    (open_fire || close_fire),
+    .bridge_busy    (bridge_busy),
     .slice_clk      (),
-    .flush_clk      (flush_clk)
+    .flush_clk      (flush_clk),
+    .west_clk       (west_clk),
+    .east_clk       (east_clk)
   );
 
   mbin_axi_wr u_axi_wr (
