@@ -347,19 +347,23 @@ shift with ``scan_en`` at 1 and both clocks at 100 MHz. The clock gates take
 ``scan_en`` on their test pins, so every gated branch shifts. A full load
 takes 253 shift cycles (2.53 us).
 
-==========================  ============  =============  =========  ====================
+==========================  ============  =============  =========  =========================
 Chains                      Clock         Flops a chain  Inverting  Scan shift run
-==========================  ============  =============  =========  ====================
-16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.0.1
-16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.0.1
-64 to 85                    ``core_clk``  197            yes        block final, 1.0.1
-86                          ``core_clk``  178            no         block final, 1.0.1
-87                          ``reg_clk``   113            yes        block final, 1.0.1
-==========================  ============  =============  =========  ====================
+==========================  ============  =============  =========  =========================
+16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.1.1 build 4
+16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.1.1 build 4
+64 to 85                    ``core_clk``  220            no         block final, 1.1.1 build 4
+86                          ``core_clk``  217            yes        block final, 1.1.1 build 4
+87                          ``reg_clk``   113            yes        block final, 1.1.1 build 4
+==========================  ============  =============  =========  =========================
 
-The figures come from ``make scan-shift-block`` in the release run, which
-shifted all 20,793 scan flops through the top's ports, with the four slices'
-final netlists in place: 4,042 in each slice and 4,625 in the top.
+The figures come from ``make scan-shift-block`` in the clean build of release
+1.1.1 (build 4 of 5131ffb, ``runs/release_1_1_1.rst``), which shifted all
+21,338 scan flops through the top's ports, with the four slices' final
+netlists in place: 4,042 in each slice and 5,170 in the top. Whether a chain
+inverts depends on how many of its flops the stitching enters through the
+inverting output, so it can change from one build to the next, and the scan
+shift reads it from the netlist.
 
 Shift-mode constraints and the kit's clock gate model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

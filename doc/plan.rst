@@ -631,7 +631,9 @@ cycle, which is the edge on which the registers behind the gate act on it.
      - the register ``slice_enable[i]``, loaded with the intake's
        ``slice_wake`` or a low ``stat_idle[i]``, and set in reset
    * - ``u_slice_clock/u_flush_gate``
-     - the merger, the AXI master and the staging macros
+     - the merger, the AXI master, the staging macros and the AXI port's
+       reset flag (``east_rst_done``), whose only rise comes on the edge
+       that releases the east strip
      - reset of the east strip, a context slot allocated, or
        ``context_seen`` (the same a cycle before)
    * - ``u_slice_clock/u_west_gate`` (new in 1.2)
@@ -769,8 +771,8 @@ Still clocked in idle
      - they follow register writes, which come on any edge
    * - the registers on the crossings between the strips
      - they carry events in both directions on any edge
-   * - the reset tree, the port reset flag, the bridge's request
-       synchronizer, and the gate enable registers
+   * - the reset tree, the bridge's request synchronizer, and the gate
+       enable registers
      - they watch the resets and the register port, and open the gates
    * - the register-port side of the bridge, on ``reg_clk``
      - it serves the register port
@@ -1381,7 +1383,10 @@ pins facing west toward the merger. The AXI write data registers are held in a
 band beside those pins. The batch table stands below them at the south end,
 beside the register block. The top's own cells, 4,696.7 um2 on the routed top
 of c1fd432, fill about 15% of the 31,606 um2 of core outside the slices and
-macros. The sparse east strip takes decap and spare cells.
+macros. The flow places no decap or spare cells. The final stage fills every
+row gap with plain filler cells of the neighbouring Vt, because decap cells
+placed after routing can break spacing to the signal wires, so the sparse
+east strip holds filler only.
 
 The centre channel carries every slice's flush side (77 wires a slice) and the
 broadcast from the west strip to the junction. The busiest cut, just west of

@@ -267,11 +267,138 @@ proc separate_branch_registers {block} {
   puts "report: $index registers moved off branch nets"
 }
 
+# Take delay out of the free registers' tree
+# The builder puts the registers that core_clk reaches without a gate on a tree of their own behind a chain of delay
+# buffers, sized to the gated branches' insertion. That tree spans the die for about 150 registers, and the repeaters
+# that the builder adds to its long wires afterwards clocked the pin registers 58 to 62 ps after the mean at SS, past
+# sign-off's port skew limit (release 1.2's first build, runs/release_1_2.rst). Delay buffers are taken out of the chain
+# until the free port registers' median offset is within half a buffer of the mean. Early ones are then delayed by
+# the clock tree stage's port register alignment.
+proc free_port_offsets {root_net corner} {
+  set block [ord::get_db_block]
+  set registers {}
+  set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_*]
+  set inputs [lmap port $inputs {expr {$port in $::unbudgeted_ports ? [continue] : $port}}]
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+  foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -flat -only_cells] {
+    lappend registers [get_full_name $cell]
+  }
+  foreach cell [get_fanin -to [get_ports $outputs] -startpoints_only -flat -only_cells] {
+    lappend registers [get_full_name $cell]
+  }
+  set mean [mean_clock_arrival core_clk $corner]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set offsets {}
+  dict for {pin corners} $latencies {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $registers || ![dict exists $corners $corner]} {
+      continue
+    }
+
+    # Keep the registers whose clock comes through the free tree's root
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set free 0
+    for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+      if {[$net getName] eq $root_net} {
+        set free 1
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set net NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$free} {
+      lappend offsets [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
+    }
+  }
+  return [lsort -real $offsets]
+}
+
+proc trim_free_tree_delay {block corner} {
+  set root_net core_clk_regs
+  set net [$block findNet $root_net]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    flow_error "no free register tree $root_net after the clock tree"
+  }
+
+  # Collect the delay chain ahead of the free tree's root buffer
+  set chain {}
+  set inst [[$net getFirstOutput] getInst]
+  while 1 {
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] || [llength [$input getITerms]] != 2} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+  }
+  if {[llength $chain] == 0} {
+    puts "report: no delay chain ahead of $root_net"
+    return
+  }
+
+  # Measure the free port registers against the mean
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set offsets [free_port_offsets $root_net $corner]
+  if {[llength $offsets] == 0} {
+    flow_error "no port register on the free tree $root_net"
+  }
+  set median [lindex $offsets [expr {[llength $offsets] / 2}]]
+  set first [get_pins [[lindex $chain end] getName]/A]
+  set last [get_pins [[lindex $chain 0] getName]/Y]
+  set step [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / [llength $chain]}]
+  set count [expr {min([llength $chain], max(0, int(floor($median / $step + 0.5))))}]
+  puts [format "report: %d free port registers, median %.1f ps after the mean at %s, %d delay buffers of %.1f ps ahead of %s" \
+    [llength $offsets] $median $corner [llength $chain] $step $root_net]
+
+  # Join each removed buffer's input and output nets
+  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts "report: [$inst getName] taken out of the free tree's delay chain"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+  set offsets [free_port_offsets $root_net $corner]
+  puts [format "report: free port registers from %.1f to %.1f ps off the mean at %s, median %.1f ps" [lindex $offsets 0] \
+    [lindex $offsets end] $corner [lindex $offsets [expr {[llength $offsets] / 2}]]]
+}
+
 if {!$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
   rename clock_tree_synthesis builder_clock_tree_synthesis
   proc clock_tree_synthesis {args} {
     builder_clock_tree_synthesis {*}$args
     separate_branch_registers [ord::get_db_block]
+    trim_free_tree_delay [ord::get_db_block] $::slow_corner
   }
 }
 if {$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {

@@ -534,10 +534,12 @@ module mbin_top (
   // The synchronous-reset flops behind these ports clear only at the next
   // edge, so each is also held low by the asynchronously asserted reset.
   // It is taken from a flop of its own instead of the synchronizer, whose
-  // output fans out to every control flop.
+  // output fans out to every control flop. The flop is on the flush clock
+  // beside the AXI registers, because its only rise comes on the edge that
+  // releases the east strip, which the flush gate passes.
   (* keep *) logic east_rst_done;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge flush_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       east_rst_done <= 1'b0;
     end else begin
