@@ -398,7 +398,17 @@ if {!$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info command
   proc clock_tree_synthesis {args} {
     builder_clock_tree_synthesis {*}$args
     separate_branch_registers [ord::get_db_block]
-    trim_free_tree_delay [ord::get_db_block] $::slow_corner
+
+    # Trim at the stage's next legalize, once the SRAM clock pins hang on their leaves
+    # The trim estimates parasitics, and an estimate ahead of the stage's reconnection of those pins stopped its
+    # insert_buffer with EST-0104.
+    rename ::legalize ::legalize_before_trim
+    proc ::legalize {} {
+      rename ::legalize {}
+      rename ::legalize_before_trim ::legalize
+      trim_free_tree_delay [ord::get_db_block] $::slow_corner
+      legalize
+    }
   }
 }
 if {$clock_trunk && [info commands clock_tree_synthesis] ne "" && [info commands builder_clock_tree_synthesis] eq ""} {
