@@ -907,3 +907,52 @@ Not checked
   start state of the late-gate case was not checked for reachability.
 * A single ``abc pdr`` job on mutant 107, with most of the slice in the model
   and the relation left to the engine, gave no result in 600 s.
+
+Release 1.2
+-----------
+
+Sign-off's mutation check on the top's RTL of e271e8b (the west and east
+clock gates, the AXI port's reset flag on the flush clock), with the bench's
+runs, ran in ``make function-mbin_top`` (505 s): 27 of 30 caught (90%), one
+more proved equivalent, and 18 of 20 control mutants (90%). Lines and
+branches stay at 100%. The gating change moved the draw by one place after
+mutant 6, so the survivors are the same five changes under new numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.2
+     - 1.1.1
+     - Change
+     - Status
+   * - 6
+     - 6
+     - slice 0 scheduler, bit 1 of the issuing buffer's state inverted
+     - argued, as above
+   * - 15
+     - 14
+     - reset term of ``flush_enable`` stuck inactive
+     - proved for the merger and the AXI master (``make
+       prove-flush-gate-reset``); argued for the east gate
+   * - 19
+     - 18
+     - slice 2, buffer 0, bank 0, hi half, write data bit 61 stuck at 1
+     - argued, as above
+   * - 95
+     - 95
+     - batch context, ready flag's condition inverted
+     - proved (``make prove-context-flag``, now with the table and the
+       contexts on the east gate and the intake's data registers on the west
+       gate)
+   * - 107
+     - 107
+     - slice 1 encoder, reset of ``count_valid`` removed
+     - proved (``make prove-encoder-reset``)
+
+In release 1.2 the east gate's enable contains ``flush_enable``, so mutant 15
+also takes the reset term out of the east gate. The east strip's registers
+then see reset from its second edge, when ``context_seen``, which resets to 1
+on the free clock, opens both gates, the same margin as for the merger. That
+part is argued from the RTL, not proved: the proof's model holds the merger
+and the AXI master, not the register block, the table or the contexts. The
+bench's reset runs pass on the mutated netlist, as sign-off's check shows.
