@@ -880,6 +880,16 @@ check-faults-directed: | directed
 	@grep -q '^DIRECTED CHECK FAIL: east gate passed 500 edges in the idle window after the traffic' $(DIRECTED_CASES)/east_open.log
 	@echo "check-faults-directed: the directed test failed on each changed copy for the reason named"
 
+# Every top clock gate's worst enable path at a stage, placement wires at SS and FF
+GATE_STAGE ?= place
+.PHONY: report-gate-enables
+report-gate-enables:
+	@mkdir -p build/gate_enables
+	@env LEVEL=mbin_top SDC_FILE=$(TOP_SDC) STAGE=$(GATE_STAGE) $(OPENROAD) scripts/report_gate_enables.tcl \
+	  > build/gate_enables/$(GATE_STAGE).log 2>&1; status=$$?; \
+	  grep -E '^gate:|rror' build/gate_enables/$(GATE_STAGE).log; \
+	  [ $$status -eq 0 ] && grep -q '^gate:' build/gate_enables/$(GATE_STAGE).log
+
 # The directed test's port trace with the west and east gates held open, against the gated RTL and a changed copy
 .PHONY: check-gates-transparent check-faults-gates-transparent
 check-gates-transparent:
