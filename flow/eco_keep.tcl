@@ -444,6 +444,11 @@ run_step "extraction of route.odb" $build_dir/eco_before_extract.log [list ECO_S
 # over its slew, capacitance or fanout limit at any corner is rejected, since its repair ran before the reroute: the top
 # of 113dfe3 ended its second round with one pin over the slow corner's slew limit (runs/top_closure4.rst).
 # A later round starts from the routed database and wires of the round before it.
+# A round that ends below the top's sign-off margin of 15 ps of setup at SS and hold at FF is followed by the next one.
+# The first round of release 1.2's build B repaired hold to +16.7 ps at FF and its reroute left +3.0 ps, on a scan path
+# from the merger into the east strip's reset register, which the free tree clocks 143 ps after the merger at FF through
+# an 84 ps buffer for far sinks (runs/release_1_2.rst). The ECO had stopped there, since both slacks were positive.
+set target_slack 15.0
 set best_round 0
 set best_score {}
 set rounds_run 0
@@ -469,7 +474,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set best_round $round
     set best_score $score
   }
-  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  if {$setup >= $target_slack && $hold >= $target_slack && $electrical == 0} {
     break
   }
   set input $build_dir/eco_round$round.odb
