@@ -81,6 +81,11 @@ set legalize_displacement {65 65}
 # The AXI reset flag (axi_bready_reg) gates axi_awvalid and axi_wvalid and drives axi_bready: once its set pin had a tie
 # cell of its own, the raw reset's net drew it west and its paths to the east ports missed by 134 ps at placement. It is
 # held beside the east edge's AXI pins.
+# The registers that core_clk still reaches without a gate outside the intake (the slice gates' enable registers, the
+# reset registers of the west strip and the slices, and the bridge's request synchronizer) are held in the west strip
+# with the intake, so that the free registers' tree stays there. With 14 of its 137 registers in the centre and east,
+# that tree spanned the die and drew 1.2 mW in idle, more than the whole tree of release 1.1.1 (build B,
+# runs/release_1_2.rst).
 proc register_anchors {block} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -113,6 +118,8 @@ proc register_anchors {block} {
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
     [list {^(open_fire|close_fire|open_seen|open_status|slot_free|entry_ready)_reg$} $east_x0 [expr {$middle_y - 20.0}] \
       [expr {$east_x0 + 10.0}] [expr {$middle_y + 20.0}]] \
+    [list {^(u_slice_clock[./]g_slice_gate.*[./]enable_reg|u_core_reset_tree[./]g_region\\?\[[01]\\?\][./]region_rst_n_reg|u_bridge_core[./](u_req_sync[./].*|req_sync_reg))$} \
+      $west_x0 [expr {$middle_y - 20.0}] $west_x1 [expr {$middle_y + 20.0}]] \
     [list {^(prim_ready_reg|core_rst_sync_n_reg|u_core_reset_tree[./]u_sync[./].*)$} [expr {[$core xMin] / double($dbu) + 1.0}] \
       [expr {$middle_y - 10.0}] [expr {[$core xMin] / double($dbu) + 10.0}] [expr {$middle_y + 10.0}]] \
     [list {^axi_bready_reg$} [expr {[$core xMax] / double($dbu) - 10.0}] [expr {$middle_y - 10.0}] \

@@ -60,8 +60,9 @@ fi
 # A gate's latch holds the enable that stood in the cycle before each edge, so a flop behind the gate is a flop on
 # core_clk that loads only when the enable was high in that cycle. The proof runs on one clock with every such flop
 # given its gate's enable, which stops it exactly when the gate is closed. The flush gate must clock the master
-# alone, the west gate the intake alone and the east gate the table and the contexts alone, and no flop may be on
-# another gated clock. Each gate's output is found with its aliases, since the flattened netlist names it after a load.
+# alone, the west gate the intake alone and the east gate the table, the contexts and the flush gate's copy of the
+# context flag alone, and no flop may be on another gated clock. Each gate's output is found with its aliases, since
+# the flattened netlist names it after a load.
 prepare="read_slang --threads 1 $(for file in $sources; do printf '%s ' "$(basename "$file")"; done)--top context_flag_link
 prep -top context_flag_link
 flatten
@@ -82,7 +83,7 @@ gates="flush west east"
 declare -A owners=(
   [flush]="c:*u_axi_wr.* a:src=*mbin_axi_wr.sv* %u a:src=*mbin_staging.sv* %u"
   [west]="c:*u_intake.* a:src=*mbin_intake.sv* %u"
-  [east]="c:*u_table.* c:*u_context.* %u c:*u_changed.* %u a:src=*mbin_batch_table.sv* %u a:src=*mbin_batch_context.sv* %u a:src=*context_changed.sv* %u")
+  [east]="c:*u_table.* c:*u_context.* %u c:*u_changed.* %u a:src=*mbin_batch_table.sv* %u a:src=*mbin_batch_context.sv* %u a:src=*context_changed.sv* %u c:*u_slice_clock.context_seen* %u")
 echo "prove_context_flag: finding the flops behind the flush, west and east clock gates"
 commands="$prepare; select -assert-count 3 t:\$dff %x1:+[CLK] t:\$dff %d w:clk %d"
 for gate in $gates; do

@@ -92,14 +92,18 @@ for file in $sources; do
   cp "$file" "$work/gated/"
 done
 echo "prove_flush_gate_reset: finding the flops behind the flush clock gates"
+# Each copy's flush gate clocks its merger and AXI master, and its east gate clocks the copy of context_seen alone.
 if ! (cd "$work/gated" && timeout 300 "$yosys_bin" -p "$prepare; select -set gated t:\$dff w:clk %co1:+[CLK] %d; \
-    select -assert-count 2 @gated %x1:+[CLK] @gated %d; \
+    select -assert-count 4 @gated %x1:+[CLK] @gated %d; \
     select -set real_gated @gated %x1:+[CLK] w:u_real_axi.clk %i %co1:+[CLK] @gated %i; \
     select -set changed_gated @gated %x1:+[CLK] w:u_changed_axi.clk %i %co1:+[CLK] @gated %i; \
-    select -assert-none @gated @real_gated %d @changed_gated %d; \
+    select -set real_east w:real_east_clk %a %co1:+[CLK] @gated %i; \
+    select -set changed_east w:changed_east_clk %a %co1:+[CLK] @gated %i; \
+    select -assert-count 1 @real_east; select -assert-count 1 @changed_east; \
+    select -assert-none @gated @real_gated %d @changed_gated %d @real_east %d @changed_east %d; \
     tee -o real.txt select -list @real_gated; tee -o changed.txt select -list @changed_gated" > read.log 2>&1); then
   grep -E "ERROR|error:" "$work/gated/read.log" | head -3 || tail -5 "$work/gated/read.log"
-  echo "prove_flush_gate_reset: FAIL on $name, the gated flops are not those of the two domains, on two gated clocks"
+  echo "prove_flush_gate_reset: FAIL on $name, the gated flops are not those of the two domains and context_seen, on four gated clocks"
   exit 1
 fi
 real_gated=$(grep -c "/" "$work/gated/real.txt" || true)
@@ -157,6 +161,11 @@ release_depth=$((reset_cycles + 4))
     echo "select -set gated t:\$dff w:clk %co1:+[CLK] %d %x1:+[CLK] w:u_${copy}_axi.clk %i %co1:+[CLK] t:\$dff %i"
     echo "select -assert-count $real_gated @gated"
     echo "techmap -map gate_map.v @gated"
+    echo "select -set gated w:${copy}_east_clk %a %co1:+[CLK] t:\$dff %i"
+    echo "select -assert-count 1 @gated"
+    echo "rename -enumerate -pattern ${copy}_east_flop_% @gated"
+    echo "select -set gated w:${copy}_east_clk %a %co1:+[CLK] t:\$dff %i"
+    echo "techmap -map gate_map.v @gated"
   done
   echo "cd flush_gate_link"
   for copy in real changed; do
@@ -164,11 +173,13 @@ release_depth=$((reset_cycles + 4))
       echo "connect -port ${copy}_gated_flop_$index EN u_${copy}_clock.flush_enable"
       echo "connect -port ${copy}_gated_flop_$index CLK clk"
     done
+    echo "connect -port ${copy}_east_flop_0 EN u_${copy}_clock.east_enable"
+    echo "connect -port ${copy}_east_flop_0 CLK clk"
   done
   echo "cd .."
   echo "opt_clean"
   echo "select -assert-none t:\$dff t:\$dffe %u w:clk %co1:+[CLK] %d"
-  echo "select -assert-count $((2 * real_gated)) t:\$dffe"
+  echo "select -assert-count $((2 * real_gated + 2)) t:\$dffe"
   echo
   echo "[files]"
   for file in $sources "$work/gate_map.v"; do

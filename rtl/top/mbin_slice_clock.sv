@@ -10,8 +10,9 @@ module mbin_slice_clock (
   input  logic       slice_wake,
   input  logic [3:0] stat_idle,
   input  logic       context_active,
+  input  logic       sync_rst_n,
   input  logic       data_wake,
-  input  logic       batch_event,
+  input  logic       crossing_wake,
   input  logic       bridge_busy,
 
   output logic [3:0] slice_clk,
@@ -45,10 +46,11 @@ module mbin_slice_clock (
 
   // Merger and AXI gate, held one cycle past the last context so that
   // every pulse leaving that domain has cleared before its clock stops
+  // The copy runs on the east clock, whose enable contains this gate's.
   logic context_seen;
   logic flush_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge east_clk) begin
     if (!rst_n) begin
       context_seen <= 1'b1;
     end else begin
@@ -79,10 +81,11 @@ module mbin_slice_clock (
 
   // East strip gate
   // Its enable contains the flush gate's, so that the register block and the batch context see every edge on which
-  // the merger or the AXI master can send them a pulse.
+  // the merger or the AXI master can send them a pulse. The synchronizer's output opens it for the east strip's reset
+  // register, and the crossing registers open it for every edge on which one of them changes.
   logic east_enable;
 
-  assign east_enable = flush_enable || batch_event || bridge_busy;
+  assign east_enable = flush_enable || !sync_rst_n || crossing_wake || bridge_busy;
 
   mbin_clock_gate u_east_gate (
     .clk         (clk),

@@ -52,10 +52,13 @@ module mbin_top (
   logic       east_rst_n;
   logic       reg_rst_sync_n;
 
+  logic       east_clk;
+
   mbin_reset_tree #(
     .REGIONS (3)
   ) u_core_reset_tree (
     .clk        (core_clk),
+    .region_clk ({east_clk, core_clk, core_clk}),
     .rst_in_n   (core_rst_n),
     .rst_sync_n (core_rst_sync_n),
     .rst_out_n  (region_rst_n)
@@ -75,12 +78,11 @@ module mbin_top (
   logic [3:0] slice_clk;
   logic       flush_clk;
   logic       west_clk;
-  logic       east_clk;
   logic [3:0] stat_idle;
   logic       slice_wake;
   logic       context_active;
   logic       data_wake;
-  logic       batch_event;
+  logic       crossing_wake;
   logic       bridge_busy;
 
   mbin_slice_clock u_slice_clock (
@@ -89,11 +91,12 @@ module mbin_top (
     .slice_rst_n    (slice_rst_n),
     .rst_n          (east_rst_n),
     .scan_en        (scan_en),
+    .sync_rst_n     (core_rst_sync_n),
     .slice_wake     (slice_wake),
     .stat_idle      (stat_idle),
     .context_active (context_active),
     .data_wake      (data_wake),
-    .batch_event    (batch_event),
+    .crossing_wake  (crossing_wake),
     .bridge_busy    (bridge_busy),
     .slice_clk      (slice_clk),
     .flush_clk      (flush_clk),
@@ -106,7 +109,8 @@ module mbin_top (
   // here, a cycle later, so that nothing but repeaters lies on the way across. The completion that frees a context
   // slot goes back the same way. None has a reset, which would draw it towards the reset's register: each takes a
   // register that reset clears, so each is clear a cycle later. The batch flag passes a second register, so that
-  // STATUS shows it change on the edge where the batch context takes the open or the close.
+  // STATUS shows it change on the edge where the batch context takes the open or the close. They run on the east clock,
+  // and each opens the east gate for every edge on which it changes.
   logic        open_event;
   logic        close_event;
   logic        open_flag;
@@ -117,7 +121,7 @@ module mbin_top (
   logic        slot_free;
   logic        batch_complete;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge east_clk) begin
     open_fire <= open_event;
     close_fire <= close_event;
     open_seen <= open_flag;
@@ -125,7 +129,8 @@ module mbin_top (
     slot_free <= batch_complete;
   end
 
-  assign batch_event = open_fire || close_fire;
+  assign crossing_wake = open_event || open_fire || close_event || close_fire || (open_flag != open_seen)
+    || (open_seen != open_status) || batch_complete || slot_free;
 
   // Registers and bridge
   logic        bridge_req;

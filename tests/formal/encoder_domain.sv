@@ -40,6 +40,7 @@ module encoder_domain_link #(
     .REGIONS (3)
   ) u_core_reset_tree (
     .clk        (clk),
+    .region_clk ({3{clk}}),
     .rst_in_n   (rst_n),
     .rst_sync_n (core_rst_sync_n),
     .rst_out_n  (region_rst_n)

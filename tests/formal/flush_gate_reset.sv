@@ -44,6 +44,7 @@ module flush_gate_link #(
     .REGIONS (3)
   ) u_core_reset_tree (
     .clk        (clk),
+    .region_clk ({3{clk}}),
     .rst_in_n   (core_rst_n),
     .rst_sync_n (core_rst_sync_n),
     .rst_out_n  (region_rst_n)
@@ -55,6 +56,7 @@ module flush_gate_link #(
   // The proof runs on one clock, so scripts/prove_flush_gate_reset.sh gives every flop behind each gate that gate's
   // enable.
   logic         real_flush_clk;
+  logic         real_east_clk;
   logic [3:0]   real_len_ready;
   logic [3:0]   real_flush_ready;
   logic         real_merge_end;
@@ -86,8 +88,15 @@ module flush_gate_link #(
     .slice_wake     (1'b0),
     .stat_idle      (4'hF),
     .context_active (context_active),
+    .west_rst_n     (region_rst_n[0]),
+    .sync_rst_n     (core_rst_sync_n),
+    .data_wake      (1'b0),
+    .crossing_wake  (1'b0),
+    .bridge_busy    (1'b0),
     .slice_clk      (),
-    .flush_clk      (real_flush_clk)
+    .flush_clk      (real_flush_clk),
+    .west_clk       (),
+    .east_clk       (real_east_clk)
   );
 
   mbin_merge u_real_merge (
@@ -156,6 +165,7 @@ module flush_gate_link #(
 
   // Changed flush gate and a second domain with the same inputs
   logic         changed_flush_clk;
+  logic         changed_east_clk;
   logic [3:0]   changed_len_ready;
   logic [3:0]   changed_flush_ready;
   logic         changed_merge_end;
@@ -187,8 +197,15 @@ module flush_gate_link #(
     .slice_wake     (1'b0),
     .stat_idle      (4'hF),
     .context_active (context_active),
+    .west_rst_n     (region_rst_n[0]),
+    .sync_rst_n     (core_rst_sync_n),
+    .data_wake      (1'b0),
+    .crossing_wake  (1'b0),
+    .bridge_busy    (1'b0),
     .slice_clk      (),
-    .flush_clk      (changed_flush_clk)
+    .flush_clk      (changed_flush_clk),
+    .west_clk       (),
+    .east_clk       (changed_east_clk)
   );
 
   mbin_merge u_changed_merge (
