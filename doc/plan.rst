@@ -643,10 +643,13 @@ cycle, which is the edge on which the registers behind the gate act on it.
        or ``stage1_valid``
    * - ``u_slice_clock/u_east_gate`` (new in 1.2)
      - the register block, the batch table with its macro, the batch
-       context, and the core side of the bridge except its request
-       synchronizer
-     - the flush gate's enable, ``open_fire`` or ``close_fire``, or the
-       bridge busy (its synchronized request high, or its state not idle)
+       context, the core side of the bridge except its request
+       synchronizer, the east strip's crossing registers, the flush gate's
+       context copy (``context_seen``) and the east strip's reset register
+     - the flush gate's enable, the reset synchronizer's output low, a
+       crossing register or its source differing (``crossing_wake``), or
+       the bridge busy (its synchronized request high, or its state not
+       idle)
 
 The east gate's enable contains the flush gate's, so the east strip's
 registers see every edge on which the merger or the AXI master can raise a
@@ -674,7 +677,9 @@ keeps the cycle behaviour of release 1.1.1.
    * - the open reaches the east strip
      - edge 3: the batch context allocates a slot, the table's macro reads
        the entry
-     - ``open_fire``, set on edge 2 (east gate)
+     - ``open_event``, set on edge 1, passes edge 2, on which the crossing
+       register ``open_fire`` is set, and ``open_fire`` passes edge 3 (east
+       gate)
    * - the word reaches the slices
      - edge 3 or later: the slice input register
      - ``slice_enable``, set on edge 1 from ``slice_wake``, which the
@@ -739,15 +744,23 @@ ahead of their branch's insertion delay, so an enable has less than a period
 from its registers. The west gate's enable leaves the west strip's reset
 register, ``pin_valid``, the two bits of the queue count and
 ``stage1_valid``. The east gate's enable leaves the east strip's reset
-register, the two allocated flags of the batch context, ``context_seen``,
-``open_fire`` and ``close_fire``, the second stage of the bridge's request
-synchronizer and the two bits of the bridge's state, nine register outputs
-through two levels of OR. Both gates are placed by the global placer between their enable
-registers and their registers. The gates' positions and the enables' margins
+register and the reset synchronizer, the two allocated flags of the batch
+context, ``context_seen``, the crossing registers with their sources in the
+west strip (``open_event``, ``close_event``, the batch flag) and the
+completion, the second stage of the bridge's request synchronizer and the two
+bits of the bridge's state. The sources in the west strip reach the east gate
+through about 300 um of repeated wire. Both gates are placed by the global
+placer between their enable registers and their registers. The gates' positions and the enables' margins
 at placement are in ``runs/release_1_2.rst``.
 
 Still clocked in idle
 ~~~~~~~~~~~~~~~~~~~~~
+
+Every register that stays on the free clock is held in the west strip, next
+to the ``core_clk`` pin, so that the free registers' tree stays there. In
+build B, 14 of its 137 registers sat in the centre and east, and the tree
+that reached them spanned the die and drew 1.2 mW in idle
+(``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -769,9 +782,10 @@ Still clocked in idle
        east strip can free a slot on any edge
    * - the intake's settings copies
      - they follow register writes, which come on any edge
-   * - the registers on the crossings between the strips
-     - they carry events in both directions on any edge
-   * - the reset tree, the bridge's request synchronizer, and the gate
+   * - the intake's registers on the crossings to the east strip
+     - they carry the intake's events, and they open the east gate
+   * - the reset synchronizer and the reset registers of the west strip and
+       the slices, the bridge's request synchronizer, and the slice gates'
        enable registers
      - they watch the resets and the register port, and open the gates
    * - the register-port side of the bridge, on ``reg_clk``

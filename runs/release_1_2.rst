@@ -1,0 +1,130 @@
+Release 1.2 builds
+==================
+
+Release 1.2 gates the top's registers by region, so that the top's idle power
+falls (the plan, Clock gating and idle power). The west gate clocks the
+intake's data registers and the east gate the register block, the batch table,
+the batch context and the core side of the bridge. The locked bench passes
+unchanged on every RTL below (flush latency 19, merge rate 3.573), and the
+slice is release 1.1.1's: every top build here reads the slice of build 4 of
+5131ffb, whose inputs have not changed.
+
+Every top build ran ``make top-gds THREADS=8`` from the commit named. Idle
+figures come from ``make idle-ratio`` on the routed levels, and the enable
+margins from ``make report-gate-enables``.
+
+Build A: the gates alone (98a8ab8)
+----------------------------------
+
+Placement read -6.4 ps at SS (release 1.1.1: -7.7 ps), and the tree stage
+ended at -0.4 ps, but the tree clocked the registers on port paths that
+``core_clk`` still reached without a gate up to 103 ps after the mean, where
+sign-off allows 50 ps:
+
+.. code-block:: text
+
+   report: 243 port registers (0 clocked late on purpose), from -5.6 to 102.8 ps off the mean of 456.2 ps at SS
+   LATE 102.8 axi_bready_reg net3303
+   LATE 61.9 u_intake.pin_word[60]_reg clknet_4_3_0_core_clk_regs
+   LATE 58.3 u_intake.pin_valid_reg net3295
+
+The builder puts the free registers on a tree of their own
+(``core_clk_regs``) behind a chain of seven delay buffers of 27 ps, sized to
+the gated branches' insertion. That tree spanned the die for 137 registers,
+and the repeaters that the builder adds to its long wires after balancing made
+it 58 to 62 ps late at the pin registers. ``axi_bready_reg`` sat alone at the
+east edge behind two more repeaters. The run was stopped in routing.
+
+Two fixes followed (ea77ef5, e271e8b): the AXI port's reset flag runs on the
+flush clock, since its only rise comes on the edge that releases the east
+strip, and the top's tree stage takes delay buffers out of the free tree's
+chain until the free port registers' median offset is within half a buffer
+of the mean. Taken out right after the builder, the trim's estimate of the
+parasitics stopped the stage's SRAM ``insert_buffer`` with EST-0104, so it
+runs at the stage's first legalize, after the SRAM clock pins are hung.
+
+Build B: attempt 1 (e271e8b, then ad60d72 for the ECO)
+------------------------------------------------------
+
+.. code-block:: text
+
+   report: 68 free port registers, median 53.9 ps after the mean at SS, 7 delay buffers of 27.2 ps ahead of core_clk_regs
+   report: delaybuf_18_core_clk taken out of the free tree's delay chain
+   report: delaybuf_17_core_clk taken out of the free tree's delay chain
+   report: free port registers from -57.4 to 20.3 ps off the mean at SS, median 12.1 ps
+   report: 243 port registers (0 clocked late on purpose), from -5.6 to 34.3 ps off the mean of 454.7 ps at SS
+
+.. list-table:: Top stages at SS (hold at FF where named)
+   :header-rows: 1
+
+   * - Stage
+     - 1.1.1 (build 4)
+     - Build B
+   * - placement, setup
+     - -7.7 ps
+     - -7.3 ps
+   * - clock tree, setup / hold at FF
+     - -1.3 / +19.2 ps
+     - +0.9 / +24.8 ps
+   * - global route after repair, setup
+     - -20.5 ps
+     - -1.2 ps
+   * - routed, setup / hold at FF
+     - -21.9 / +13.7 ps
+     - -4.3 / +8.7 ps
+   * - ECO round 1 on its own wires, setup / hold at FF
+     - +18.1 / +20.7 ps
+     - +21.7 / +3.0 ps
+
+The enables' worst paths at placement (ideal clocks) and after the tree, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Place
+     - Placement
+     - Clock tree
+     - Worst path from
+   * - west
+     - 10.2, 78.0 um
+     - +627.0 ps
+     - +305.8 ps
+     - ``u_intake.stage1_valid_reg``
+   * - east
+     - 322.0, 52.4 um
+     - +459.9 ps
+     - +198.5 ps
+     - the east strip's reset register
+   * - flush
+     - 321.6, 52.9 um
+     - +488.4 ps
+     - +55.5 ps
+     - the east strip's reset register
+
+The first ECO round repaired hold to +16.7 ps at FF, and its reroute left
++3.0 ps on a scan path from the merger into the east strip's reset register,
+which the free tree clocked 143 ps after the merger at FF through an 84 ps
+buffer for far sinks. The ECO had stopped there, since both slacks were
+positive. From ad60d72 the top's ECO runs its second round while the first
+ends below the release's 15 ps.
+
+The idle ratio of build B's first ECO round (``make idle-ratio``, 702 s):
+
+.. code-block:: text
+
+   idle_ratio: top            1.515     11.891    12.7%
+   idle_ratio: block          1.730     34.166     5.1%
+   idle_ratio: top in the idle window by kind (mW): clock 1.204, register 0.203, logic 0.108
+   idle_ratio: top in the workload window by kind (mW): clock 4.935, register 6.164, logic 0.792
+
+The registers' idle power fell from 0.983 to 0.203 mW as planned, but the
+clock's rose from 0.906 to 1.204 mW, and the top's full load rose 8.1% (from
+11.001 mW), against at most 2%. Of the top's clock power in idle, the free
+tree's own buffers drew 410 uW, the repeaters on its long wires 365 uW, the
+buffers that the ECO and the port alignment hang on its far sinks 275 uW and
+the delay chains 141 uW. 123 of the free tree's 137 registers sit in the west
+strip, but 14 (the crossing registers, the flush gate's context copy, the
+slice gates' enable registers, two reset registers and the bridge's request
+synchronizer) sat in the centre and east, so the builder spread the tree over
+the die with 42 buffers in the centre.
