@@ -128,3 +128,9 @@ strip, but 14 (the crossing registers, the flush gate's context copy, the
 slice gates' enable registers, two reset registers and the bridge's request
 synchronizer) sat in the centre and east, so the builder spread the tree over
 the die with 42 buffers in the centre.
+
+Build B's second ECO round, run after the first under ad60d72, repaired on
+round 1's own wires and left setup at +33.0 ps at SS and hold at +22.7 ps at
+FF, both above the release's 15 ps. The final stage gave 35,435 standard
+cells, 5,264.4 um2 with taps (16.7% utilization). Build B was not signed
+off: its RTL is that of attempt 1, which build C replaces.

@@ -536,6 +536,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,251.2
      - 35,209
      - release_1_1_1.rst
+   * - release 1.2, build A: west and east gates (98a8ab8), THREADS=8
+     - top
+     - global route, then stopped in routing
+     - -5.3 (grt)
+     - -39.2
+     - +22.4 (FF)
+     - 0
+     - not run
+     - 5,162.7 (tree)
+     - 34,635 (tree)
+     - release_1_2.rst
+   * - release 1.2, build B: free tree trimmed, AXI reset flag on the flush clock (e271e8b, ECO of ad60d72), THREADS=8
+     - top
+     - routed, ECO of two rounds, not signed off
+     - +33.0 (routed -4.3)
+     - 0
+     - +22.7 (FF)
+     - 0
+     - 0
+     - 5,264.4
+     - 35,435
+     - release_1_2.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -18,27 +18,26 @@ strip.
 
 ## Release
 
-Release 1.1.1 is commit 5131ffb. It changes no RTL: it writes each level's
-timing model as a late and an early Liberty view a corner, with
-clock-to-output tables measured on the routed level at every load and setup
-and hold at their worse end over the allowed input transitions, and times
-the top's resets by recovery and removal against their clocks
-(`doc/integration.rst`, Timing models and Resets). Its clean build (build 4,
-`runs/release_1_1_1.rst`) passed every own check, its views pass all 150
-figures of `make handoff`'s model comparison (release 1.1's failed 30), and:
+Release 1.1.1 is the last signed-off release. By the rule that a release
+commit's clean checkout passes `make signoff` (record included) and `make
+handoff` as it stands, its release commit is 06c804b: it holds the flow inputs
+of 5131ffb, from which build 4 was made, the record rows of build 4 and the
+hand-off's stamps check for the new views. Sign-off's record and the hand-off
+pass from it on build 4; no clean build of 06c804b itself was made. Release
+1.1.1 writes each level's timing model as a late and an early Liberty view a
+corner and times the top's resets against their clocks
+(`doc/integration.rst`, Timing models and Resets; `runs/release_1_1_1.rst`).
+Its build 4 read `SIGNOFF PASS` at both levels, in `make signoff` (the slice)
+and in `signoff run --release` (both), passed every own check and all 150
+figures of `make handoff`'s model comparison.
 
-- `mbin_slice`: `SIGNOFF PASS` (29 checks) in `make signoff` and in
-  `signoff run --release`, setup +35.3 ps, hold +7.3 ps.
-- `mbin_top`: `SIGNOFF PASS` (30 checks) in `signoff run --release` with
-  the record of build 4 (06c804b), setup +18.1 ps, hold +20.7 ps at FF.
-  `make signoff`'s run, before that record, failed only `record` on the
-  exception figures that the reset constraints change by design.
+Release 1.2, which gates the top's registers so that its idle power falls, is
+open. Its RTL and flow are in the commits after 1758e30; no build of it is
+signed off yet (see Open items and `runs/release_1_2.rst`).
 
-Release 1.1 (commit d80eb23, `runs/release_1_1.rst`) is the release before
-it. The figures below come from build 4 where they differ from release 1.1
-(`runs/release_1_1_1.rst`, first table) and from build 1 of d80eb23 where
-they do not; the commits after 5131ffb change records, documents and checks,
-not the flow's inputs.
+The figures below are release 1.1.1's: from build 4 where they differ from
+release 1.1 (`runs/release_1_1_1.rst`, first table) and from build 1 of
+d80eb23 where they do not.
 
 ## Targets and results
 
