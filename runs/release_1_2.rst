@@ -134,3 +134,59 @@ round 1's own wires and left setup at +33.0 ps at SS and hold at +22.7 ps at
 FF, both above the release's 15 ps. The final stage gave 35,435 standard
 cells, 5,264.4 um2 with taps (16.7% utilization). Build B was not signed
 off: its RTL is that of attempt 1, which build C replaces.
+
+Build C: attempt 2, a compact free tree (756c265)
+-------------------------------------------------
+
+Build C moves the 14 free registers out of the centre and east. The crossing
+registers, the flush gate's context copy and the east strip's reset register
+run on the east clock, whose enable now covers every edge on which each of
+them changes: their sources in the west strip differing from them, the
+completion, and the reset synchronizer's output. The slice gates' enable
+registers, the reset registers of the west strip and the slices, and the
+bridge's request synchronizer are held in the west strip for global
+placement. The locked bench, the directed test with its comparison against
+the gates held open, the four-state reset simulation and every proof of
+``make ci`` pass on its RTL, and sign-off's mutation check reads 27 of 30 (the
+same five survivors).
+
+The free tree now holds 130 registers, all in the west strip, on 25 buffers
+there (build B: 137 registers on 53 buffers, 42 of them in the centre). The
+builder's delay chain ahead of it grew to 15 buffers of 24.7 ps, and the trim
+took one out:
+
+.. code-block:: text
+
+   report: 68 free port registers, median 32.6 ps after the mean at SS, 15 delay buffers of 24.7 ps ahead of core_clk_regs
+   report: free port registers from 8.7 to 14.9 ps off the mean at SS, median 11.2 ps
+   report: 243 port registers (0 clocked late on purpose), from -4.6 to 24.3 ps off the mean of 464.5 ps at SS
+
+.. list-table:: Top stages at SS (hold at FF where named)
+   :header-rows: 1
+
+   * - Stage
+     - 1.1.1 (build 4)
+     - Build B
+     - Build C
+   * - placement, setup
+     - -7.7 ps
+     - -7.3 ps
+     - -11.5 ps
+   * - clock tree, setup / hold at FF
+     - -1.3 / +19.2 ps
+     - +0.9 / +24.8 ps
+     - -0.2 / +24.9 ps
+   * - global route after repair, setup
+     - -20.5 ps
+     - -1.2 ps
+     - -8.3 ps
+   * - routed, setup / hold at FF
+     - -21.9 / +13.7 ps
+     - -4.3 / +8.7 ps
+     - -0.0 / +20.8 ps
+
+The east gate's enable now reaches back to the west strip. Its worst path
+starts at the bridge's request synchronizer, held there: +228.7 ps at
+placement and +40.9 ps after the tree at SS (placement wires). The west
+gate's reads +606.8 and +303.0 ps, the flush gate's +374.9 and +44.2 ps, and
+the slice gates' at least +314.2 ps after the tree.
