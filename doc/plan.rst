@@ -609,8 +609,8 @@ tree, 0.983 mW the registers and 0.062 mW the rest. The registers drew about
 leaves about 150 registers on the free clock, which gives about 0.19 mW, and
 stops the leaf buffers of the gated branches, about two thirds of the tree's
 idle power. The estimate for the top in idle is therefore 0.5 to 0.6 mW, 5%
-of full load, and the block 2.2%, both with room below the targets. The
-measured figures are in ``runs/release_1_2.rst``.
+of full load, and the block 2.2%, both with room below the targets. Build C
+of release 1.2 measured 6.8% and 2.9% (Idle ratio of the block, below).
 
 Every gate is an ``mbin_clock_gate`` cell in ``mbin_slice_clock``. Its test
 pin takes ``scan_en``, so every gate is open in ``shift`` mode. Every gate is
@@ -836,37 +836,36 @@ macro's outputs, so the cell pins that macros drive (0.5% of the top's and
      - Full load (mW)
      - Ratio
    * - top
-     - 1.824
-     - 10.047
-     - 18.2%
+     - 0.751
+     - 11.056
+     - 6.8%
    * - ``u_slice0``
-     - 0.052
-     - 5.537
-     - 0.9%
+     - 0.054
+     - 5.534
+     - 1.0%
    * - ``u_slice1``
-     - 0.052
-     - 5.532
-     - 0.9%
+     - 0.054
+     - 5.527
+     - 1.0%
    * - ``u_slice2``
-     - 0.052
-     - 5.612
-     - 0.9%
+     - 0.054
+     - 5.608
+     - 1.0%
    * - ``u_slice3``
-     - 0.052
-     - 5.612
-     - 0.9%
+     - 0.054
+     - 5.605
+     - 1.0%
    * - block
-     - 2.034
-     - 32.341
-     - 6.3%
+     - 0.965
+     - 33.331
+     - 2.9%
 
-These figures are from ``make idle-ratio`` on the routed levels of commit
-c1fd432, before release 1.2 added the west and east gates. The block meets the
-limit. The top alone would not, because the ``core_clk`` tree up to the slice
-gates (0.837 mW) and the registers that ``core_clk`` reached without a gate
-(0.936 mW) keep running with no batch open. Those registers were mainly the
-intake's pin words and queue, the batch context and the register block. The
-top's figures agree with sign-off's power check of the top within 0.5%.
+These figures are from ``make idle-ratio`` on the routed levels of release
+1.2's build C (756c265, ``runs/release_1_2.rst``). Of the top's 0.751 mW in
+idle, 0.508 mW is the clock tree up to the gates and the free registers' tree,
+0.194 mW the registers still clocked and 0.048 mW the rest. Release 1.1.1's
+top drew 1.951 mW in idle (17.7%) and 11.001 mW at full load, and its block
+6.5%. The top's full load is 0.5% above release 1.1.1's.
 
 Throughput and latency
 ----------------------

@@ -190,3 +190,66 @@ starts at the bridge's request synchronizer, held there: +228.7 ps at
 placement and +40.9 ps after the tree at SS (placement wires). The west
 gate's reads +606.8 and +303.0 ps, the flush gate's +374.9 and +44.2 ps, and
 the slice gates' at least +314.2 ps after the tree.
+
+The ECO's first round repaired to +20.1 ps of setup at SS and its reroute
+ended at +20.4 ps, with hold at +24.9 ps at FF, so the ECO stopped after one
+round. The final stage gave 35,248 standard cells, 5,244.1 um2 with taps
+(16.6% utilization, as in 1.1.1) and an SLVT share of 4.7%.
+
+The idle ratio of build C (``make idle-ratio``, 820 s):
+
+.. code-block:: text
+
+   idle_ratio: top            0.751     11.056     6.8%
+   idle_ratio: block          0.965     33.331     2.9%
+   idle_ratio: top in the idle window by kind (mW): clock 0.508, register 0.194, logic 0.048
+   idle_ratio: top in the workload window by kind (mW): clock 4.162, register 6.163, logic 0.732
+
+.. list-table:: The top's standard-cell power (mW), release 1.1.1 (build 4) against builds B and C
+   :header-rows: 1
+
+   * - Window and kind
+     - 1.1.1
+     - Build B
+     - Build C
+   * - idle, clock tree
+     - 0.906
+     - 1.204
+     - 0.508
+   * - idle, registers
+     - 0.983
+     - 0.203
+     - 0.194
+   * - idle, the rest
+     - 0.062
+     - 0.108
+     - 0.048
+   * - idle, top
+     - 1.951 (17.7%)
+     - 1.515 (12.7%)
+     - 0.751 (6.8%)
+   * - full load, top
+     - 11.001
+     - 11.891
+     - 11.056
+   * - block ratio
+     - 6.5%
+     - 5.1%
+     - 2.9%
+
+Both idle targets are met (top at most 10%, block at most 4.0%), and the
+top's full load is 0.5% above release 1.1.1's (at most 2%). The clock tree
+still draws 0.508 mW in idle: the root, the delay chain of 14 buffers that
+brings the free registers to the gated registers' mean, and the free tree of
+25 buffers in the west strip.
+
+These own checks passed on build C: ``make check-utilization`` (top 16.6%, slice
+54.6%), ``make check-slvt SLVT_STAGE=final`` (top 4.7%, slice 6.1%), ``make
+check-macro-set MACRO_STAGE=final``, ``make scan-shift-block`` (88 of 88
+chains, 21,337 scan flops: 4,042 in each slice and 5,169 in the top, whose
+chains 64 to 85 hold 220 flops, chain 86 216 and chain 87 113), ``make
+flat-timing`` (func setup +20.4 ps at SS, hold +7.3 ps at FF inside the
+slice, shift setup +553.4 ps, 0 unconstrained endpoints) and ``make
+scan-enable-timing`` (worst arrival 3,075.9 ps against 9,000 ps).
+``make four-state`` passed on the RTL. ``make view-timing`` and ``make
+handoff`` were not run on build C.

@@ -31,9 +31,23 @@ Its build 4 read `SIGNOFF PASS` at both levels, in `make signoff` (the slice)
 and in `signoff run --release` (both), passed every own check and all 150
 figures of `make handoff`'s model comparison.
 
-Release 1.2, which gates the top's registers so that its idle power falls, is
-open. Its RTL and flow are in the commits after 1758e30; no build of it is
-signed off yet (see Open items and `runs/release_1_2.rst`).
+Release 1.2 gates the top's intake data registers and its east strip behind
+two more clock gates and keeps every register that still runs in idle in the
+west strip (the plan, Clock gating and idle power). It is not released yet.
+Its build C (756c265, `make top-gds` with release 1.1.1's slice, whose inputs
+are unchanged) measured, in `runs/release_1_2.rst`:
+
+| target of 1.2 | measured on build C | 1.1.1 |
+| --- | --- | --- |
+| top idle power at most 10% of the top's full load | 6.8% (0.751 of 11.056 mW) | 17.7% |
+| block idle power at most 4.0% | 2.9% (0.965 of 33.331 mW) | 6.5% |
+| top full load at most 2% above 1.1.1's | +0.5% | 11.001 mW |
+| bench unchanged, flush latency at most 19, merge rate at least 3.573 | passes, 19 and 3.573 | 19 and 3.573 |
+| top setup +15 ps at SS, hold +15 ps at FF (flow's final stage) | +20.4 ps, +24.9 ps | +18.1 ps, +20.7 ps |
+
+The release build from a clean checkout, with `make signoff`, `signoff run
+--release` at both levels and `make handoff`, has not been run; see Open
+items.
 
 The figures below are release 1.1.1's: from build 4 where they differ from
 release 1.1 (`runs/release_1_1_1.rst`, first table) and from build 1 of
