@@ -95,7 +95,9 @@ check, and both levels read `SIGNOFF PASS` with them listed.
 - The merger's order-queue proof times the merger, the batch context and the AXI master on one clock and takes its free slot from the intake proof (`runs/mutants.rst`).
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
 - The intake's screen-size copies are placed freely; held beside the intake they broke a slew limit (`runs/top_closure4.rst`).
-- The top alone idles at 17.8%, from the free-running `core_clk` tree; the block figure is 6.5% (`runs/release_1_1.rst`, Clean builds of d80eb23).
+- Release 1.2: the release build from a clean checkout (both levels, `make signoff`, `signoff run --release`, `make handoff`) has not been run. Build C gives the figures above; `make view-timing` and `make handoff` were not run on it, and the integration notes (clock tree, insertion delays, scan) still give release 1.1.1's figures (`runs/release_1_2.rst`).
+- The top of release 1.1.1 idles at 17.7% from its free-running `core_clk` tree; release 1.2's build C reads 6.8% (`runs/release_1_2.rst`).
+- Mutant 15 of release 1.2's draw (the flush gate's reset term) is proved for the merger and the AXI master; for the east gate, whose enable now contains the flush gate's, it is argued (`runs/mutants.rst`, Release 1.2).
 - The shift-mode SDCs leave 6,923 (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA with the kit's ICG model as installed (`doc/integration.rst`, Scan).
 - The placed slice's netlist names its tie-low net `scan_out[0]`; the scan shift renames it in a copy (`runs/scan.rst`).
 
@@ -121,7 +123,8 @@ holds the run records, `runs/runs.rst` first.
 The test command, run by `.ci/run`, is `make -j4 --output-sync=target ci`:
 the locked-limits comparison, the own checks on their failing inputs, the
 proofs and the changed copies that must fail them, the bench on changed
-copies that must fail an assertion, the directed port test, sign-off's
+copies that must fail an assertion, the directed port test with its idle
+windows and its comparison against the new clock gates held open, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels,
 the slice flow through placement with its checks, and `signoff run --early`
 on the placed slice and the synthesized top. A fresh clone of 1a4fbf4 with `build/` empty and an empty `HOME` passed
