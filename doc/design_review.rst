@@ -479,7 +479,8 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
        the top's idle power (tree, registers, rest) and the registers left on
        the free clock.
      - ``make idle-ratio`` on the routed levels of release 1.2
-     - open until the release build
+     - met on build C of 756c265: top 6.8%, block 2.9%; the release build
+       is still to come
    * - 40
      - Other sections still described the ungated top of release 1.1: the
        opening, the idle ratio's cause, the note on ``make
@@ -503,5 +504,5 @@ every bench run passed in its ``bench`` and ``gatesim`` checks at both levels.
 The two pin tests of rows 8 and 12 ran on the views of c1fd432, and on the
 hand-off abstracts of the release run of 9af8dfa, with
 ``scripts/check_abstract_pins.py``, as ``make check-pins-top`` and ``make
-check-pins`` run it. Row 39 stays open until the release build of 1.2 is
-measured.
+check-pins`` run it. Row 39 is met on build C of 1.2 and is measured again on
+the release build.

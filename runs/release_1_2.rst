@@ -253,3 +253,30 @@ slice, shift setup +553.4 ps, 0 unconstrained endpoints) and ``make
 scan-enable-timing`` (worst arrival 3,075.9 ps against 9,000 ps).
 ``make four-state`` passed on the RTL. ``make view-timing`` and ``make
 handoff`` were not run on build C.
+
+Sign-off of build C
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mbin_top.toml --record`` on build C (a first run
+without ``--record`` was stopped for it) passed 28 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mbin_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` asks for a sign-off run of the slice on the same GDS in the same
+build folder, and build C's folder held none: its slice was built again from
+the same inputs (the same netlist as build 4's, a GDS that differs in its
+stream), but not signed off there. The slice's run on that folder was started
+afterwards; its result is below. The top's figures: setup +20.4 ps at SS,
+hold +24.8 ps at FF, port skew 26.4 ps (1.1.1: 48.4 ps), clock skew 35.1 ps,
+mutants and ``drc`` passed. Its ``--record`` wrote the top's rows of
+``runs/signoff.csv``, which the release build will be compared against:
+cell area 5,090.77 um2, 28,075 synthesized cells, wire length 317,395 um,
+and a power figure of 24.2 mW where 1.1.1 read 172.9 mW. The standard cells
+read the same in both (clock 4.16 and 4.07 mW, registers 6.25 and 6.28 mW);
+the macros fell from 161.9 to 13.1 mW. The only macro whose clock changed is
+the batch table's, which now runs through the east gate; the power of each
+macro was not read. The macros' power comes from their typical-only views and
+is an estimate.
