@@ -43,9 +43,12 @@ are unchanged) measured, in `runs/release_1_2.rst`:
 | block idle power at most 4.0% | 2.9% (0.965 of 33.331 mW) | 6.5% |
 | top full load at most 2% above 1.1.1's | +0.5% | 11.001 mW |
 | bench unchanged, flush latency at most 19, merge rate at least 3.573 | passes, 19 and 3.573 | 19 and 3.573 |
-| top setup +15 ps at SS, hold +15 ps at FF (flow's final stage) | +20.4 ps, +24.9 ps | +18.1 ps, +20.7 ps |
+| top setup +15 ps at SS, hold +15 ps at FF at sign-off | +20.4 ps, +24.8 ps | +18.1 ps, +20.7 ps |
+| port skew within sign-off's 50 ps | 26.4 ps | 48.4 ps |
 
-The release build from a clean checkout, with `make signoff`, `signoff run
+The top's sign-off run on build C passed 28 checks and failed only `levels`,
+because no sign-off run of the slice had been made in that build folder; it
+wrote the top's rows of `runs/signoff.csv`. The release build from a clean checkout, with `make signoff`, `signoff run
 --release` at both levels and `make handoff`, has not been run; see Open
 items.
 
