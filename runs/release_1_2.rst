@@ -280,3 +280,10 @@ the macros fell from 161.9 to 13.1 mW. The only macro whose clock changed is
 the batch table's, which now runs through the east gate; the power of each
 macro was not read. The macros' power comes from their typical-only views and
 is an estimate.
+
+The slice's run on build C's folder (``signoff run signoff/mbin_slice.toml``)
+read ``SIGNOFF PASS`` with 29 checks and release 1.1.1's figures (setup +35.3
+ps, hold +7.3 ps), and the top's ``levels`` check then passed on its own
+(``--only levels``). ``make view-timing`` on build C passed: with each slice
+read by its late and early views, the whole top's hold is +38.6, +31.5 and
++24.6 ps at SS, TT and FF, and setup +20.4 ps at SS.
