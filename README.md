@@ -130,9 +130,9 @@ copies that must fail an assertion, the directed port test with its idle
 windows and its comparison against the new clock gates held open, sign-off's
 `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels,
 the slice flow through placement with its checks, and `signoff run --early`
-on the placed slice and the synthesized top. A fresh clone of 1a4fbf4 with `build/` empty and an empty `HOME` passed
-`.ci/run` in 1,190 s on an otherwise idle machine, and one of 4873c9d in
-1,415 s beside the release build.
+on the placed slice and the synthesized top. A fresh clone of 931ce00 with
+`build/` empty and an empty `HOME` passed `.ci/run` in 1,481 s beside two
+sign-off runs; one of 1a4fbf4 took 1,190 s on an otherwise idle machine.
 
 ## Tools
 
