@@ -271,15 +271,13 @@ the same inputs (the same netlist as build 4's, a GDS that differs in its
 stream), but not signed off there. The slice's run on that folder was started
 afterwards; its result is below. The top's figures: setup +20.4 ps at SS,
 hold +24.8 ps at FF, port skew 26.4 ps (1.1.1: 48.4 ps), clock skew 35.1 ps,
-mutants and ``drc`` passed. Its ``--record`` wrote the top's rows of
-``runs/signoff.csv``, which the release build will be compared against:
-cell area 5,090.77 um2, 28,075 synthesized cells, wire length 317,395 um,
-and a power figure of 24.2 mW where 1.1.1 read 172.9 mW. The standard cells
-read the same in both (clock 4.16 and 4.07 mW, registers 6.25 and 6.28 mW);
-the macros fell from 161.9 to 13.1 mW. The only macro whose clock changed is
-the batch table's, which now runs through the east gate; the power of each
-macro was not read. The macros' power comes from their typical-only views and
-is an estimate.
+mutants and ``drc`` passed. Its ``--record`` wrote the top's rows of ``runs/signoff.csv`` (cell area
+5,090.77 um2, 28,075 synthesized cells, wire length 317,395 um), but its power
+figure, 24.2 mW where 1.1.1 read 172.9 mW, left out the four slices: the top
+counts each slice with the power of the slice's own run, and that run did not
+exist yet in the folder (4 x 37.2 mW = 148.8 mW, the whole difference in its
+macro figure of 13.1 mW against 161.9 mW). Those rows were therefore not
+kept; ``runs/signoff.csv`` still holds release 1.1.1's.
 
 The slice's run on build C's folder (``signoff run signoff/mbin_slice.toml``)
 read ``SIGNOFF PASS`` with 29 checks and release 1.1.1's figures (setup +35.3
@@ -287,3 +285,20 @@ ps, hold +7.3 ps), and the top's ``levels`` check then passed on its own
 (``--only levels``). ``make view-timing`` on build C passed: with each slice
 read by its late and early views, the whole top's hold is +38.6, +31.5 and
 +24.6 ps at SS, TT and FF, and setup +20.4 ps at SS.
+
+A full ``signoff run signoff/mbin_top.toml`` on build C after the slice's
+run then passed 29 checks, ``levels`` among them, and failed only
+``record``, on the power figure that the ``--record`` run had written:
+
+.. code-block:: text
+
+   FAIL  record       22 of 23 items passed, 0 s
+   SIGNOFF FAIL mbin_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+It read 173.0 mW (macros and slices 161.9 mW, standard cells as above), the
+same setup, hold and port skew. ``runs/signoff.csv`` holds release 1.1.1's
+rows again, against which the figures that the gating changes (cell area,
+synthesized cells, wire length, slack) are compared anew, so the top's rows
+must be written again by ``signoff run --record`` on a folder that holds the
+slice's run, and committed, before the release build.
+

@@ -46,9 +46,11 @@ are unchanged) measured, in `runs/release_1_2.rst`:
 | top setup +15 ps at SS, hold +15 ps at FF at sign-off | +20.4 ps, +24.8 ps | +18.1 ps, +20.7 ps |
 | port skew within sign-off's 50 ps | 26.4 ps | 48.4 ps |
 
-The top's sign-off run on build C passed 28 checks and failed only `levels`,
-because no sign-off run of the slice had been made in that build folder; it
-wrote the top's rows of `runs/signoff.csv`. The release build from a clean checkout, with `make signoff`, `signoff run
+On build C the slice read `SIGNOFF PASS`, and the top's last sign-off run
+passed 29 checks and failed only `record`, on a power row that an earlier
+`--record` run had written before the slice's run existed; those rows were
+not kept, so the top's rows must be recorded again before the release build.
+The release build from a clean checkout, with `make signoff`, `signoff run
 --release` at both levels and `make handoff`, has not been run; see Open
 items.
 
