@@ -558,6 +558,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,264.4
      - 35,435
      - release_1_2.rst
+   * - release 1.2, build C: compact free tree (756c265), THREADS=8
+     - top
+     - signed off but for record (29 of 30 checks); slice SIGNOFF PASS
+     - +20.4 (routed -0.0)
+     - 0
+     - +24.8 (FF)
+     - 0
+     - 0
+     - 5,244.1
+     - 35,248
+     - release_1_2.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.
