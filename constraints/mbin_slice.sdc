@@ -58,9 +58,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Typical-only SRAM view
-# Derate the 256x64 macro by 10% each way, because its Liberty has a typical view only.
+# Derate the 256x64 macro by 10% each way (delays and check values), because its Liberty has a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# Check values (setup and hold) grow by 10% as well: OpenSTA applies -late to setup checks and -early to
+# hold checks, so both take 1.10.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

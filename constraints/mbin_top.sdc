@@ -63,10 +63,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Typical-only SRAM views
-# Derate the staging and batch table macros by 10% each way, because their Liberty has a typical view only.
+# Derate the staging and batch table macros by 10% each way (delays and check values), because their Liberty has a typical view only.
 set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
+# Check values (setup and hold) grow by 10% as well: OpenSTA applies -late to setup checks and -early to
+# hold checks, so both take 1.10.
+set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
 
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -189,6 +189,8 @@ if {![info exists ::env(MODEL_DERATE)] || $::env(MODEL_DERATE)} {
     if {[llength $cells] > 0} {
       set_timing_derate -early -cell_delay 0.90 $cells
       set_timing_derate -late -cell_delay 1.10 $cells
+      set_timing_derate -early -cell_check 1.10 $cells
+      set_timing_derate -late -cell_check 1.10 $cells
     }
   }
   puts "models: derated as the level constraints"

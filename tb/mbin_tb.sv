@@ -506,9 +506,9 @@ module mbin_tb;
     drain(20000);
     record = board.completed.size();
 
-    // Primitives except the closing word, even ones dense on tiles 0 to 6
+    // Primitives except the closing word, even ones dense on tiles 0 to 6 in raster order
     for (int i = 0; i < count; i++) begin
-      if (i % 2 == 0) word = prim_word(0, 6, 0, 0);
+      if (i % 2 == 0) word = prim_word(0, 6, 0, 6 / width);
       else word = prim_word(random_range(0, width - 1), width - 1, 1, random_range(1, height - 1));
       if (i == count - 1) begin
         if (style == CLOSE_ON_LAST) word = with_close(word);
@@ -555,6 +555,20 @@ module mbin_tb;
     progress("64 x 32 screen");
     latency_batch(64, 32, 33, CLOSE_ON_LAST);
     latency_batch(64, 32, 128, CLOSE_AUTOMATIC);
+    renew_table();
+    set_screen(1, 8);
+    progress("1 x 8 screen");
+    latency_batch(1, 8, 16, CLOSE_ON_LAST);
+    latency_batch(1, 8, 33, CLOSE_BARE);
+    set_screen(1, 64);
+    progress("1 x 64 screen");
+    latency_batch(1, 64, 100, CLOSE_ON_LAST);
+    set_screen(2, 8);
+    progress("2 x 8 screen");
+    latency_batch(2, 8, 32, CLOSE_BARE);
+    set_screen(3, 8);
+    progress("3 x 8 screen");
+    latency_batch(3, 8, 40, CLOSE_ON_LAST);
     $display("FIGURE flush_latency %0d", worst_latency);
     if (worst_latency > 20) board.fail($sformatf("flush latency %0d cycles is above 20", worst_latency));
     check_counters("after latency batches");
@@ -1309,6 +1323,22 @@ module mbin_tb;
       drain(10000);
     end
     check_counters("after bases at a 16 KB boundary");
+
+    // The same kind of base for a batch that closes while the batch before it is still being written
+    progress("data region past a 16 KB boundary, behind a dense batch");
+    set_screen(64, 32);
+    for (int k = 0; k < 2; k++) begin
+      bit [31:0] address;
+      program_entry(board.next_entry);
+      entry = (board.next_entry + 1) % 64;
+      address = 32'h0300_0000 + 32'(entry) * 32'h0001_0000 + 32'h4000 - 32'h0de0 + 32'(16 * k);
+      base_written[entry] = address[31:4];
+      csr_write(REG_BATCH_BASE + 8'(entry), {4'h0, base_written[entry]});
+      queue_batch(64, 32, 128, CLOSE_AUTOMATIC, BOX_FULL);
+      queue_batch(64, 32, 128, CLOSE_AUTOMATIC, BOX_FULL);
+      drain(20000);
+    end
+    check_counters("after bases at a 16 KB boundary behind a dense batch");
   endtask
 
   // Registers
