@@ -165,9 +165,19 @@ module mbin_axi_wr (
   assign data_boundary = 5'd16 - {1'b0, data_lower};
 
   // Register the sums that the decisions compare
+  // Each upper part's increment is registered from the upper part, so it lags a change of the upper part by a
+  // cycle. Bursts are planned at most every third cycle, which covers the change that a burst makes, and PLAN_BASE
+  // is followed by PLAN_CARRY, in which nothing is planned. The carry that PLAN_CARRY adds would reach the
+  // increment only in the first PLAN_RUN cycle, in which a burst can be planned, so PLAN_CARRY registers the
+  // increment of the carried value: the carry into bit 0 of the table part, or into bit 6 of the data part.
   always_ff @(posedge clk) begin
-    table_upper_next <= table_upper + 24'd1;
-    data_upper_next <= data_upper + 24'd1;
+    if (plan_state == PLAN_CARRY) begin
+      table_upper_next <= table_upper + {22'd0, table_carry, !table_carry};
+      data_upper_next <= data_upper + {17'd0, data_carry, 6'd1};
+    end else begin
+      table_upper_next <= table_upper + 24'd1;
+      data_upper_next <= data_upper + 24'd1;
+    end
     data_beats <= 12'((16'(issue_units) + 16'd7) >> 3);
     data_left <= data_beats - data_issued;
     data_end <= data_issued + 12'(data_boundary);
@@ -283,6 +293,21 @@ module mbin_axi_wr (
         end
         data_issued <= data_issued + 12'(data_len);
       end
+    end
+  end
+
+  // Check that an upper part takes its own increment, once reset has acted
+  logic upper_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_reset_seen <= 1'b1;
+    end
+    if (upper_reset_seen && rst_n && issue_table && table_step[4]) begin
+      assert (table_upper_next == table_upper + 24'd1);
+    end
+    if (upper_reset_seen && rst_n && issue_data && data_step[4]) begin
+      assert (data_upper_next == data_upper + 24'd1);
     end
   end
 

@@ -87,11 +87,21 @@ module mbin_merge (
   logic [14:0] offset;
   logic [14:0] units_in;
 
-  // Length walk over one pair of tiles in the row
+  // Length walk over two tiles in raster order
+  // Tile (x, y) is held by slice 2 (y mod 2) + (x mod 2), so two tiles next to each other in raster order are always
+  // held by two different slices, whether they share a row or the first ends a row. The walk takes tile a and the
+  // tile b after it on every step, across row ends too, so that a batch of T tiles takes ceil(T / 2) steps on every
+  // screen shape. a_row_end, b_row_end, a_last_row and b_last_row are registered with the position.
   logic [1:0]  slice_a;
   logic [1:0]  slice_b;
   logic        pair;
-  logic        row_end;
+  logic        a_row_end;
+  logic        b_row_end;
+  logic        a_last_row;
+  logic        b_last_row;
+  logic        walk_last;
+  logic [5:0]  x_next;
+  logic [5:0]  y_next;
   logic [3:0]  len_a;
   logic [3:0]  len_b;
   logic        order_room;
@@ -115,10 +125,12 @@ module mbin_merge (
   end
 
   assign start = !active && merge_valid;
-  assign slice_a = {y[0], 1'b0};
-  assign slice_b = {y[0], 1'b1};
-  assign pair = (x != width_m1);
-  assign row_end = ({1'b0, x} + 7'd2) > {1'b0, width_m1};
+  assign slice_a = {y[0], x[0]};
+  assign slice_b = a_row_end ? {!y[0], 1'b0} : {y[0], !x[0]};
+  // Tile a is the last tile unless it ends a row above the last
+  assign pair = !(a_row_end && a_last_row);
+  // The step that takes the last tile, as tile a or as tile b
+  assign walk_last = a_row_end ? (a_last_row || (b_row_end && b_last_row)) : (b_row_end && a_last_row);
   assign len_a = len_head[slice_a];
   assign len_b = pair ? len_head[slice_b] : 4'd0;
   assign walk_go = active && !walk_done && len_head_valid[slice_a] && (!pair || len_head_valid[slice_b]) && order_room && table_room;
@@ -140,24 +152,46 @@ module mbin_merge (
       walk_done <= 1'b0;
     end else if (merge_end) begin
       active <= 1'b0;
-    end else if (walk_go && row_end && (y == height_m1)) begin
+    end else if (walk_go && walk_last) begin
       walk_done <= 1'b1;
     end
   end
 
+  // Position of tile a after this step: two tiles on in raster order
+  // In a row one tile wide, tile b is (0, y + 1) and the next tile a is (0, y + 2). When tile a ends a longer row,
+  // the next tile a is (1, y + 1); when tile b ends it, (0, y + 1).
+  always_comb begin
+    if (a_row_end) begin
+      x_next = b_row_end ? 6'd0 : 6'd1;
+      y_next = b_row_end ? y + 6'd2 : y + 6'd1;
+    end else if (b_row_end) begin
+      x_next = 6'd0;
+      y_next = y + 6'd1;
+    end else begin
+      x_next = x + 6'd2;
+      y_next = y;
+    end
+  end
+
+  // b_row_end tells, when tile a ends a row, whether tile b (0, y + 1) ends the next row too, which is when the
+  // screen is one tile wide; b_last_row tells whether the row after tile a's is the last.
   always_ff @(posedge clk) begin
     if (start) begin
       x <= 6'd0;
       y <= 6'd0;
       offset <= 15'd0;
+      a_row_end <= (merge_width_m1 == 6'd0);
+      b_row_end <= (merge_width_m1 <= 6'd1);
+      a_last_row <= (merge_height_m1 == 6'd0);
+      b_last_row <= (merge_height_m1 == 6'd1);
     end else if (walk_go) begin
       offset <= pair ? entry_b : entry_a;
-      if (row_end) begin
-        x <= 6'd0;
-        y <= y + 6'd1;
-      end else begin
-        x <= x + 6'd2;
-      end
+      x <= x_next;
+      y <= y_next;
+      a_row_end <= (x_next == width_m1);
+      b_row_end <= (x_next == width_m1) ? (width_m1 == 6'd0) : (x_next + 6'd1 == width_m1);
+      a_last_row <= (y_next == height_m1);
+      b_last_row <= (y_next + 6'd1 == height_m1);
     end
   end
 

@@ -111,6 +111,12 @@ module mbin_top (
   // register that reset clears, so each is clear a cycle later. The batch flag passes a second register, so that
   // STATUS shows it change on the edge where the batch context takes the open or the close. They run on the east clock,
   // and each opens the east gate for every edge on which it changes.
+  // An open or a close reaches the batch context, and so STATUS, three edges after the edge where its word is taken
+  // at the port (the pin register, the intake's event register and the crossing register). A batch's last write
+  // response frees its context slot on the edge after the one where the response is taken (the write master's
+  // response register, then the slot), two edges sooner. STATUS therefore shows the slot of a completed batch as
+  // flushing for two more edges (slot_free, then status_free), so that each event reaches every STATUS field three
+  // edges after its port edge and a read returns a state that held at the ports.
   logic        open_event;
   logic        close_event;
   logic        open_flag;
@@ -119,6 +125,7 @@ module mbin_top (
   logic        open_seen;
   logic        open_status;
   logic        slot_free;
+  logic        status_free;
   logic        batch_complete;
 
   always_ff @(posedge east_clk) begin
@@ -127,10 +134,12 @@ module mbin_top (
     open_seen <= open_flag;
     open_status <= open_seen;
     slot_free <= batch_complete;
+    status_free <= slot_free;
   end
 
   assign crossing_wake = open_event || open_fire || close_event || close_fire || (open_flag != open_seen)
-    || (open_seen != open_status) || batch_complete || slot_free;
+    || (open_seen != open_status) || batch_complete || slot_free || status_free;
+  assign status_flushing = context_flushing || slot_free || status_free;
 
   // Registers and bridge
   logic        bridge_req;
@@ -153,6 +162,7 @@ module mbin_top (
   logic [14:0] complete_units;
   logic        bresp_error;
   logic        context_flushing;
+  logic        status_flushing;
   logic [5:0]  next_entry;
   logic [63:0] entry_valid;
   logic        table_start;
@@ -214,7 +224,7 @@ module mbin_top (
     .complete_units (complete_units),
     .bresp_error    (bresp_error),
     .batch_open     (open_status),
-    .batch_flushing (context_flushing),
+    .batch_flushing (status_flushing),
     .next_entry     (next_entry),
     .entry_valid    (entry_valid),
     .table_start    (table_start),
