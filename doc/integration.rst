@@ -417,8 +417,8 @@ After both resets are released, you program the block in this order:
    Each write sets the entry's valid flag.
 #. ``CTRL.ENABLE`` = 1.
 
-Batch n after reset takes entry n mod 64. A word that would open a batch is
-held (``prim_ready`` low) until ``CTRL.ENABLE`` is set and the next entry is
+Batch n after reset takes entry n mod 64. While no batch is open, every word
+is held (``prim_ready`` low) until ``CTRL.ENABLE`` is set and the next entry is
 valid. The flag clears when a batch opens on the entry, so you renew each
 entry before the block comes back to it (``STATUS`` gives the next entry, and
 ``TABLE_VALID_LO`` and ``TABLE_VALID_HI`` the flags). A ``core_rst_n`` clears
@@ -453,7 +453,7 @@ Estimates
 
 The SRAM macros have typical-only timing views, so every path that touches a
 macro is derated by 10% and its slack is an estimate. This covers the slack
-of both levels (top +0.5 ps at SS, slice +35.3 ps at SS), the slice's timing
+of both levels (top +18.1 ps at SS, slice +35.3 ps at SS), the slice's timing
 model that the top reads, the top's Liberty view, and the macros' minimum
 period (0.843 ns). The clock arrivals, pin positions, scan chains and the
 drop above do not rest on those views. The drop and the power rest on the

@@ -28,7 +28,9 @@ Clocks and resets
        AXI4 interface.
    * - ``reg_clk``
      - in
-     - Register port clock, 100 MHz, asynchronous to ``core_clk``.
+     - Register port clock, 100 MHz, asynchronous to ``core_clk``. It may
+       stop while no register transfer is under way (``csr_req`` and
+       ``csr_ack`` low).
    * - ``reg_rst_n``
      - in
      - Register port reset, active low. Asserted asynchronously, released
@@ -66,7 +68,8 @@ alone:
   with ``csr_ack`` low. Nothing in the core domain is reset. A register
   transfer that it interrupts is either performed in full or not at all. The
   bridge takes no new request until the core side has finished any transfer
-  that it had started.
+  that it had started. The requester must be reset with ``reg_rst_n``, so
+  that ``csr_req`` is low while it is asserted.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low
@@ -83,7 +86,8 @@ Primitive port
 Valid/ready on ``core_clk``, on the west edge. A word is transferred at a
 rising edge of ``core_clk`` where ``prim_valid`` and ``prim_ready`` are both
 high. ``prim_ready`` comes from a register. ``prim_data`` must be stable while
-``prim_valid`` is high and ``prim_ready`` low.
+``prim_valid`` is high and ``prim_ready`` low. ``prim_valid`` may fall before
+the word is taken, and the word is then not taken.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +123,23 @@ is handled as follows:
   ``y_max``, for every tile of the screen. A box that touches no tile (off
   screen, or with ``x_min`` > ``x_max``) still takes its bit index.
 * ``close`` = 1 closes the batch after the word's own primitive, if any.
-* The batch also closes after its 128th primitive. The word after that opens
-  a new batch. A 128th primitive with ``close`` set closes its batch once, and
-  no empty batch follows it.
+* The batch also closes after its 128th primitive. The next word with
+  ``has_prim`` or ``close`` set opens a new batch. A 128th primitive with
+  ``close`` set closes its batch once, and no empty batch follows it.
 * ``has_prim`` = 0 and ``close`` = 1 with no batch open opens and closes an
   empty batch, which is written like any other. A close right after an
   automatic close therefore gives an empty batch.
 * ``has_prim`` = 0 and ``close`` = 0 is taken and ignored.
 
-A word that would open a batch is held (``prim_ready`` low) until the batch
-table entry that the batch will take is valid and ``CTRL.ENABLE`` is set.
-``prim_ready`` is also low while the intake has no room, which happens when
-two batches are still open or flushing. It rises for a word that opens a
-batch no earlier than four edges after the edge where the last write
-response of the older batch is taken. The words that open two batches are
-taken at least six cycles apart. A batch takes its screen size, AXI attributes
-and batch table entry in the cycle that it opens.
+While no batch is open, every word is held (``prim_ready`` low) until the
+batch table entry that the next batch takes is valid, ``CTRL.ENABLE`` is set
+and fewer than two batches are open or flushing. While a batch is open and the
+next open is not allowed, the block takes a word at most every other cycle.
+``prim_ready`` is also low while the intake has no room for a word. It rises
+for a word that opens a batch no earlier than four edges after the edge where
+the last write response of the older batch is taken. The words that open two
+batches are taken at least six cycles apart. A batch takes its screen size,
+AXI attributes and batch table entry in the cycle that it opens.
 
 Screen and tiles
 ----------------
@@ -150,6 +155,7 @@ Output format
 Each batch is written at its base address B, the batch table entry's value
 times 16. It consists of the offset table and the data region, both in 16-bit
 units, with unit u at byte address (region start + 2u), little-endian.
+Addresses wrap modulo 2^32.
 
 Offset table
    T = W x H + 1 entries starting at B. Entry t (0 <= t <= W x H) is the
@@ -230,10 +236,10 @@ Rules that hold for every batch:
 Flush latency is counted in ``core_clk`` cycles from the edge where the word
 that closes a batch is taken to the edge where the batch's first W beat is
 taken. It is at most 20 cycles when the batch's earlier groups of 32
-primitives have been merged, the previous batch's bursts have all been
-issued, and the slave holds ``axi_awready`` and ``axi_wready`` high. A close
-that arrives while a pass over an earlier group is still running waits for
-that pass to end.
+primitives have been merged, every write address and data beat of the
+previous batch has been taken, and the slave holds ``axi_awready`` and
+``axi_wready`` high. A close that arrives while a pass over an earlier group
+is still running waits for that pass to end.
 
 Register port
 -------------
@@ -269,7 +275,9 @@ The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises
 ``csr_req``. It holds them stable until ``csr_ack`` rises, then lowers
 ``csr_req``. The block lowers ``csr_ack`` after ``csr_req`` falls, and the
 next request may be raised once ``csr_ack`` is low. A write is in effect in
-the core domain before ``csr_ack`` rises. A transfer takes about 2 core
+the core domain before ``csr_ack`` rises. A read returns the value that the
+register held at one ``core_clk`` edge between ``csr_req`` rising and
+``csr_ack`` rising. A transfer takes about 2 core
 cycles plus 4 ``reg_clk`` cycles.
 
 A transfer that meets a core reset completes on the register port. Its write
@@ -349,6 +357,8 @@ writes to them are ignored.
      - unknown, invalid
      - bits 27:0 base address bits 31:4
 
+Bits outside the listed fields read as 0, and writes to them are ignored.
+
 ``CTRL``, ``SCREEN`` and ``AXI_ATTR`` are read by the intake in the cycle that
 a batch opens. A write takes effect from the next batch to open, so a batch
 that is open or flushing never sees it.
@@ -400,6 +410,9 @@ Requests that meet on one resource
    * - a close while the previous batch is still flushing
      - the new batch is written after the previous one, and its latency
        counts from its close as above
+   * - a write of 1 to an ``ERROR`` bit and the event that sets that bit
+     - the order is free, and the bit ends clear only if the write is
+       performed after the event. In one core cycle the event wins.
 
 Scan port
 ---------

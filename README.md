@@ -43,7 +43,7 @@ are unchanged) measured, in `runs/release_1_2.rst`:
 | block idle power at most 4.0% | 2.9% (0.965 of 33.331 mW) | 6.5% |
 | top full load at most 2% above 1.1.1's | +0.5% | 11.001 mW |
 | bench unchanged, flush latency at most 19, merge rate at least 3.573 | passes, 19 and 3.573 | 19 and 3.573 |
-| top setup +15 ps at SS, hold +15 ps at FF at sign-off | +20.4 ps, +24.8 ps | +18.1 ps, +20.7 ps |
+| top setup +15 ps at SS, hold +15 ps at FF at sign-off | estimates: +20.4 ps, +24.8 ps | estimates: +18.1 ps, +20.7 ps |
 | port skew within sign-off's 50 ps | 26.4 ps | 48.4 ps |
 
 On build C the slice read `SIGNOFF PASS`, and the top's last sign-off run
@@ -62,8 +62,8 @@ d80eb23 where they do not.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | slice +35.3 ps; top +18.1 ps (1.1: +19.0 ps) | sign-off `slack` |
-| hold at every corner | slack >= 0 | slice +7.3 ps; top +20.7 ps (FF; 1.1: +21.0 ps) | sign-off `slack` |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | estimates: slice +35.3 ps; top +18.1 ps (1.1: +19.0 ps) | sign-off `slack` |
+| hold at every corner | slack >= 0 | estimates: slice +7.3 ps; top +20.7 ps (FF; 1.1: +21.0 ps) | sign-off `slack` |
 | clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 48.4 ps of 50 ps (1.1: 47.3 ps) | sign-off |
 | flush latency | <= 20 core cycles | 19 (1.0.1: 18) | bench run `latency` (sign-off `bench`) |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.573 (1.0.1: 3.576) | bench run `workload` |
@@ -78,12 +78,16 @@ d80eb23 where they do not.
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
 | testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice); top survivors 6, 14, 18, 95 and 107 | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
 | scan shift | every chain | 88 of 88 chains, 21,338 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
-| flat timing | both modes, no unconstrained endpoint | func setup +18.1 ps, shift +822.7 ps, hold +7.3 ps worst, 0 unconstrained | `make flat-timing`, `runs/release_1_1_1.rst` |
-| slices' earliest changes at the top | the top's hold with each slice read by its late and early views | hold +20.7 ps (FF), as sign-off's; +31.6 ps through a slice pin | `make view-timing`, `runs/release_1_1_1.rst` |
+| flat timing | both modes, no unconstrained endpoint | func setup +18.1 ps, shift +822.7 ps, hold +7.3 ps worst (estimates), 0 unconstrained | `make flat-timing`, `runs/release_1_1_1.rst` |
+| slices' earliest changes at the top | the top's hold with each slice read by its late and early views | estimates: hold +20.7 ps (FF), as sign-off's; +31.6 ps through a slice pin | `make view-timing`, `runs/release_1_1_1.rst` |
 | scan enable | within a 100 MHz shift cycle | worst arrival 3,366.8 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
 | four-state reset | no unknown control output | pass | `make four-state` |
 | pin test and LEF check of the abstracts | on the top's tracks, every supply layer as pins | slice in R0 and MX; top in R0, MX, MY and R180; supplies on M6 (slice), M8 and M9 (top) | `make check-pins-top`, `make check-pins-slice-handoff`, `make check-lef` |
 | timing models | within the tolerances of `doc/integration.rst`, Timing models | 150 of 150 figures (1.1: 120); no setup or hold value optimistic, every output's earliest and latest change within 0.7 ps | `make check-models` in `make handoff`, `runs/release_1_1_1.rst` |
+
+The slacks marked as estimates rest on the typical-only timing views of the
+SRAM macros, and every path through a macro is derated by 10% (integration
+notes, Estimates).
 
 ## Open items
 
