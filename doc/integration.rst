@@ -423,10 +423,10 @@ valid. The flag clears when a batch opens on the entry, so you renew each
 entry before the block comes back to it (``STATUS`` gives the next entry, and
 ``TABLE_VALID_LO`` and ``TABLE_VALID_HI`` the flags). A ``core_rst_n`` clears
 every flag, so you write the entries again after it. ``SCREEN``, ``AXI_ATTR``
-and ``CTRL`` apply from the next batch to open. A requester that registers
-``csr_ack`` sees it rise 6 ``reg_clk`` cycles after raising ``csr_req`` and
-fall 3 cycles after lowering it, so a register transfer takes 9 ``reg_clk``
-cycles.
+and ``CTRL`` apply from the next batch to open. A requester that samples
+``csr_ack`` on ``reg_clk`` sees it rise 6 or 7 ``reg_clk`` cycles after raising
+``csr_req`` and fall 3 cycles after lowering it, so a register transfer takes 9
+or 10 ``reg_clk`` cycles.
 
 Idle power
 ----------

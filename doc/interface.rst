@@ -279,11 +279,12 @@ the core domain before ``csr_ack`` rises. A read returns the value that the
 register held at one ``core_clk`` edge between ``csr_req`` rising and
 ``csr_ack`` rising.
 
-With ``core_clk`` at 1.0 GHz, ``csr_ack`` rises 5 ``reg_clk`` cycles after the
-edge that launches ``csr_req`` high and falls 2 cycles after the edge that
-launches it low. A requester that registers ``csr_ack`` sees it high 6 cycles
+With ``core_clk`` at 1.0 GHz, ``csr_ack`` rises 5 or 6 ``reg_clk`` cycles
+after the edge that launches ``csr_req`` high, depending on the phase of
+``core_clk``, and falls 2 cycles after the edge that launches it low. A
+requester that samples ``csr_ack`` on ``reg_clk`` sees it high 6 or 7 cycles
 after raising ``csr_req`` and low 3 cycles after lowering it, so a transfer
-takes 9 ``reg_clk`` cycles.
+takes 9 or 10 ``reg_clk`` cycles.
 
 A transfer that meets a core reset completes on the register port. Its write
 may be in effect after the reset or not, and a read returns undefined data.
