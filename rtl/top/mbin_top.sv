@@ -139,7 +139,6 @@ module mbin_top (
 
   assign crossing_wake = open_event || open_fire || close_event || close_fire || (open_flag != open_seen)
     || (open_seen != open_status) || batch_complete || slot_free || status_free;
-  assign status_flushing = context_flushing || slot_free || status_free;
 
   // Registers and bridge
   logic        bridge_req;
@@ -205,6 +204,9 @@ module mbin_top (
     .access_done  (access_done),
     .busy         (bridge_busy)
   );
+
+  // Flushing as STATUS shows it
+  assign status_flushing = context_flushing || slot_free || status_free;
 
   mbin_csr u_csr (
     .clk            (east_clk),
