@@ -42,8 +42,8 @@ Intake and broadcast
 ~~~~~~~~~~~~~~~~~~~~
 
 The intake (``mbin_intake``, west strip of the top) registers the primitive
-port and decides where each word belongs. A word that would open a batch is
-held until ``CTRL.ENABLE`` is set, the next batch table entry is valid and
+port and decides where each word belongs. While no batch is open, every word
+is held until ``CTRL.ENABLE`` is set, the next batch table entry is valid and
 a context slot is free, which it is unless two batches are still open or
 flushing. Every word waits for all four ``bin_ready`` before it is broadcast.
 When a batch opens, the intake captures the screen size and the AXI
@@ -102,6 +102,12 @@ bench run.
      - ``STATUS`` bit 8
      - 2, so that it changes on the edge where the batch context takes the
        open or the close
+   * - completion of a batch
+     - AXI master
+     - ``STATUS`` bit 9
+     - 2 after the slot is freed, so that a completion reaches ``STATUS``
+       three edges after its response is taken, as an open or a close does
+       after its word is taken
    * - wake of the slice clocks
      - intake
      - slice clock gate enables
@@ -211,9 +217,12 @@ batch context's merge slot holds an allocated batch that is not yet merged. On
 that edge it takes the slot's screen size into registers of its own, and it
 walks the tiles in global raster order from the next cycle. The slot's size was
 written when the batch opened and stays until the batch completes, so the copy
-equals it for the whole merge. Row y comes from slices 2 (y mod 2) and 2 (y mod 2) + 1, which alternate
-along the row, so the merger adds two lengths a cycle, one from each slice of
-the row, to the running offset. It packs the offsets into 128-bit table beats
+equals it for the whole merge. Tile (x, y) comes from slice 2 (y mod 2) +
+(x mod 2), so two tiles next to each other in raster order always come from
+two different slices, also where the first ends a row. The merger adds the
+lengths of two such tiles a cycle to the running offset, across row ends, so a
+batch of T tiles takes T / 2 cycles (rounded up) on every screen shape, one
+tile wide included. It packs the offsets into 128-bit table beats
 of eight entries and the records into data beats, as two streams for the AXI
 master. The final offset is the data region's length and goes to
 ``LAST_LENGTH`` when the batch completes. The merger knows each slice's tile
@@ -893,8 +902,9 @@ merger's 1,024 cycles a batch (two tiles a cycle) and the AXI traffic of about
 360 beats a batch stay below the transposer's time.
 
 Flush latency is counted as the interface specification defines it. The
-latency run uses screens at least eight tiles wide, with 8-unit records on
-tiles 0 to 6, and prints the worst case as ``FIGURE flush_latency``, which must
+latency run uses screens of 8 x 4, 9 x 3 and 64 x 32 tiles and the narrow
+screens 1 x 8, 1 x 64, 2 x 8 and 3 x 8, with 8-unit records on tiles 0 to 6 in
+raster order, and prints the worst case as ``FIGURE flush_latency``, which must
 be at most 20 cycles. You run it as the testbench's ``latency`` test.
 
 Timing plan
@@ -954,8 +964,9 @@ Flush latency
 ~~~~~~~~~~~~~
 
 The first W beat of a batch is table beat 0. Its entries 0 to 7 need the
-lengths of tiles 0 to 6, and tiles 0, 2, 4 and 6 are the first four tiles of
-slice 0, so the wait for tile 6 has its own row.
+lengths of tiles 0 to 6. On a screen at least eight tiles wide, and on one
+tile wide, tiles 0, 2, 4 and 6 are the first four tiles of slice 0, so the
+wait for tile 6 has its own row. Other widths put fewer of them on one slice.
 
 .. list-table::
    :header-rows: 1
