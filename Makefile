@@ -858,6 +858,12 @@ check-faults-directed: | directed
 	  rtl/top/mbin_top.sv | tee $(DIRECTED_CASES)/status_early.log
 	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/status_early.log
 	@grep -q '^directed: [1-9][0-9]* of [0-9]* checked STATUS reads neither open nor flushing' $(DIRECTED_CASES)/status_early.log
+	@echo "== directed test with STATUS bit 9 falling two edges early after a last write response (must fail on STATUS around the response)"
+	@! tests/directed/run.sh flushing_early \
+	  "s/assign status_flushing = context_flushing || slot_free || status_free;/assign status_flushing = context_flushing;/" \
+	  rtl/top/mbin_top.sv | tee $(DIRECTED_CASES)/flushing_early.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/flushing_early.log
+	@grep -q '^directed: [1-9][0-9]* of [0-9]* STATUS reads around a last write response match no port state' $(DIRECTED_CASES)/flushing_early.log
 	@echo "== directed test with the freed context slot counted a cycle early (must fail on the completion bound)"
 	@! tests/directed/run.sh slot_early "s/+ {1'b0, slot_freed};/+ {1'b0, slot_free};/" \
 	  rtl/top/mbin_intake.sv | tee $(DIRECTED_CASES)/slot_early.log

@@ -169,6 +169,25 @@ module mbin_directed_tb;
     end
   end
 
+  // Record the port state that STATUS must show after each edge
+  // Bits 5:0 are the entry of the next batch, bit 8 an open batch, and bit 9 a closed batch still short of its last
+  // write response. The scoreboard takes words and responses at the edge itself, so each state is read 0.2 ns later.
+  bit [31:0] status_after[$];
+
+  function automatic bit [31:0] port_status();
+    bit [31:0] value;
+    value = 32'(board.next_entry);
+    value[8] = board.batch_open();
+    foreach (board.batches[i]) if (board.batches[i].closed) value[9] = 1'b1;
+    return value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    #0.2;
+    if (longint'(status_after.size()) != board.cycle) board.fail("port state history lost an edge");
+    status_after.push_back(port_status());
+  end
+
   // Times of the register handshakes
   real request_time;
   real acknowledge_time;
@@ -471,6 +490,206 @@ module mbin_directed_tb;
     end
   endtask
 
+  // STATUS around a batch's last write response
+  // Each case holds back the last response of a three-primitive batch, takes a word at the port edge t and the
+  // response a few edges from t, and reads STATUS with its request placed one edge later in every case. The port
+  // edge runs from before the request to past the acknowledge, so that the read samples every edge around t.
+  localparam real REG_PERIOD = 9.990;
+  localparam int SWEEP_WIDTH = 2;
+  localparam int SWEEP_HEIGHT = 3;
+  localparam int SWEEP_FORMS = 3;
+  localparam string SWEEP_FORM_NAMES [SWEEP_FORMS] = '{"an empty batch", "an open", "a close"};
+  localparam int RESPONSE_FIRST = -2;
+  localparam int RESPONSE_LAST = 3;
+  localparam int PORT_EDGE_BEFORE = 4;
+  localparam int PORT_EDGE_AFTER = 2;
+
+  int sweep_cases;
+  int sweep_reads;
+  int sweep_failures;
+  int sweep_misplaced;
+
+  task automatic before_edge(longint target);
+    do begin
+      @(negedge core_clk);
+      #0.05;
+    end while (core_cycle < target);
+  endtask
+
+  function automatic bit [63:0] sweep_box(bit close);
+    int x;
+    int y;
+    x = random_range(0, SWEEP_WIDTH - 1);
+    y = random_range(0, SWEEP_HEIGHT - 1);
+    return prim_word(x, x + random_range(0, 1), y, y + random_range(0, 2), 1'b1, close);
+  endfunction
+
+  function automatic string edge_name(int offset);
+    if (offset == 0) return "t";
+    return offset > 0 ? $sformatf("t + %0d", offset) : $sformatf("t - %0d", -offset);
+  endfunction
+
+  // Form 0 takes a bare close on t, form 1 a word that only opens, form 2 the close of a batch opened earlier
+  task automatic sweep_case(int form, int offset, int response_offset);
+    bit [63:0] word;
+    int flushing_batch;
+    int bursts;
+    longint request_edge;
+    longint port_edge;
+    longint release_edge;
+    longint first;
+    longint last;
+    longint read_first;
+    longint read_last;
+    bit [31:0] value;
+    bit completed;
+    bit matched;
+    string states;
+    string misplaced;
+
+    // Renew the entries used so far
+    sweep_cases++;
+    for (int i = 0; i < 64; i++) if (board.entries[i].valid == 0 && !board.entries[i].pending) program_entry(i);
+
+    // Write the flushing batch with every response held
+    u_axi.response_hold = 1'b1;
+    flushing_batch = board.opened;
+    for (int i = 0; i < 3; i++) u_prim.push(sweep_box(i == 2));
+    wait_sent();
+    while (board.pending_batches() == 0 || !board.batches[0].aw_complete || board.w_queue.size() > 0
+           || board.early_beats.size() > 0)
+      @(posedge core_clk);
+
+    // Let every response but the last through
+    bursts = board.b_queue.size();
+    if (bursts > 1) begin
+      release_edge = core_cycle + 2;
+      before_edge(release_edge);
+      u_axi.response_hold = 1'b0;
+      before_edge(release_edge + bursts - 1);
+      u_axi.response_hold = 1'b1;
+    end
+    wait_cycles(4);
+
+    // Open the second batch early for a close
+    if (form == 2) begin
+      for (int i = 0; i < 2; i++) u_prim.push(sweep_box(1'b0));
+      wait_sent();
+      wait_cycles(4);
+    end
+
+    // Place the port edge and the response against the next request
+    // The requester raises csr_req 1 ns after the second reg_clk edge from here. The slave raises axi_bvalid on the
+    // edge before the response is taken and holds the second batch's responses from then until the read is over.
+    @(posedge reg_clk);
+    request_edge = first_edge_after($realtime + 2.0 * REG_PERIOD + 1.0) - 1;
+    port_edge = request_edge + offset;
+    release_edge = port_edge + response_offset - 1;
+    first = port_edge < release_edge ? port_edge : release_edge;
+    last = port_edge > release_edge + 1 ? port_edge : release_edge + 1;
+    case (form)
+      0: word = close_word();
+      1: word = sweep_box(1'b0);
+      default: word = sweep_box(1'b1);
+    endcase
+
+    fork
+      begin
+        @(posedge reg_clk);
+        u_csr.transfer(1'b0, REG_STATUS, '0, value, completed);
+      end
+      begin
+        for (longint e = first; e <= last; e++) begin
+          before_edge(e);
+          if (e == release_edge) u_axi.response_hold = 1'b0;
+          if (e == release_edge + 1) u_axi.response_hold = 1'b1;
+          if (e == port_edge) begin
+            u_prim.push(word);
+            u_prim.offer_now();
+          end
+        end
+      end
+    join
+
+    // Check that the case took place as planned
+    read_first = first_edge_after(request_time) - 1;
+    read_last = first_edge_after(acknowledge_time) - 1;
+    misplaced = "";
+    if (!completed) misplaced = "the STATUS read did not complete";
+    else if (read_first != request_edge)
+      misplaced = $sformatf("csr_req rose after edge %0d, not %0d", read_first, request_edge);
+    else if (u_prim.last_accept_cycle != port_edge)
+      misplaced = $sformatf("the word was taken at edge %0d, not %0d", u_prim.last_accept_cycle, port_edge);
+    else if (board.completed.size() == 0 || board.completed[$].number != flushing_batch)
+      misplaced = $sformatf("batch %0d did not complete", flushing_batch);
+    else if (board.completed[$].done_cycle != port_edge + response_offset)
+      misplaced = $sformatf("batch %0d's last response was taken at edge %0d, not %0d", flushing_batch,
+                            board.completed[$].done_cycle, port_edge + response_offset);
+    if (misplaced != "") begin
+      sweep_misplaced++;
+      report($sformatf("STATUS sweep over %s at %0d edges from the request, response at %s: %s",
+                       SWEEP_FORM_NAMES[form], offset, edge_name(response_offset), misplaced));
+    end
+
+    // Check the read against every port state during it
+    if (completed) begin
+      sweep_reads++;
+      matched = 1'b0;
+      states = "";
+      for (longint e = read_first; e <= read_last; e++) begin
+        if ((value & 32'h33F) == status_after[e]) matched = 1'b1;
+        if (e == read_first) states = $sformatf("0x%03h from edge %0d", status_after[e], e);
+        else if (status_after[e] != status_after[e - 1])
+          states = {states, $sformatf(", 0x%03h from edge %0d", status_after[e], e)};
+      end
+      if (!matched) begin
+        sweep_failures++;
+        report($sformatf("STATUS reads 0x%08h with %s taken at edge %0d and batch %0d's last write response at edge %0d, a state never held at the ports between edges %0d and %0d (%s)",
+                         value, SWEEP_FORM_NAMES[form], port_edge, flushing_batch, port_edge + response_offset,
+                         read_first, read_last, states));
+      end
+    end
+
+    // Close what is still open and drain
+    if (form == 1) u_prim.push(close_word());
+    u_axi.response_hold = 1'b0;
+    drain();
+  endtask
+
+  task automatic sweep_status();
+    longint longest;
+    int reads_before;
+    int failures_before;
+
+    longest = 0;
+    foreach (reads[r]) begin
+      if (reads[r].last_state - reads[r].first_state > longest) longest = reads[r].last_state - reads[r].first_state;
+    end
+    sweep_cases = 0;
+    sweep_reads = 0;
+    sweep_failures = 0;
+    sweep_misplaced = 0;
+    traffic_width = SWEEP_WIDTH;
+    traffic_height = SWEEP_HEIGHT;
+    u_axi.no_stalls();
+    csr_write(REG_SCREEN, screen_value(SWEEP_WIDTH, SWEEP_HEIGHT));
+    $display("directed: STATUS sweep on a %0d x %0d screen, port edge t from %0d to %0d edges after the request, last response from %s to %s",
+             SWEEP_WIDTH, SWEEP_HEIGHT, -PORT_EDGE_BEFORE, longest + PORT_EDGE_AFTER, edge_name(RESPONSE_FIRST),
+             edge_name(RESPONSE_LAST));
+
+    for (int form = 0; form < SWEEP_FORMS; form++) begin
+      for (int response = RESPONSE_FIRST; response <= RESPONSE_LAST; response++) begin
+        reads_before = sweep_reads;
+        failures_before = sweep_failures;
+        for (int offset = -PORT_EDGE_BEFORE; offset <= int'(longest) + PORT_EDGE_AFTER; offset++)
+          sweep_case(form, offset, response);
+        $display("directed: STATUS sweep over %s at t, last response at %s: %0d reads, %0d never held",
+                 SWEEP_FORM_NAMES[form], edge_name(response), sweep_reads - reads_before,
+                 sweep_failures - failures_before);
+      end
+    end
+  endtask
+
   // Write every output after each core edge, when a trace file is named
   // The same run with the gates held open must write the same trace, which make check-gates-transparent compares.
   int trace_file;
@@ -613,6 +832,7 @@ module mbin_directed_tb;
 
     check_opens();
     check_status();
+    sweep_status();
 
     // Idle windows, before and after a STATUS read while idle
     idle_gate_edges = 0;
@@ -638,6 +858,7 @@ module mbin_directed_tb;
     $display("FIGURE directed_status_reads_across_close %0d", reads_across_close);
     $display("FIGURE directed_status_close_offsets %0d", offset_seen.size());
     $display("FIGURE directed_status_reads_after_close %0d", reads_after_close);
+    $display("FIGURE directed_status_reads_around_response %0d", sweep_reads);
     $display("FIGURE directed_idle_windows 2");
     $display("FIGURE directed_idle_gated_edges %0d", idle_gate_edges);
 
@@ -645,10 +866,14 @@ module mbin_directed_tb;
     if (reads_across_close == 0) report("no STATUS read spanned a close");
     if (ready_cases == 0) report("no open waited on a completion");
     if (open_pairs == 0) report("no two batches opened");
+    if (sweep_reads == 0) report("no STATUS read around a last write response");
     $display("directed: %0d of %0d open pairs below %0d cycles apart", open_failures, open_pairs, OPEN_TO_OPEN);
     $display("directed: %0d of %0d opens after a completion with prim_ready up below %0d edges", ready_failures,
              ready_cases, COMPLETION_TO_READY);
     $display("directed: %0d of %0d checked STATUS reads neither open nor flushing", status_failures, reads_checked);
+    $display("directed: %0d of %0d STATUS reads around a last write response match no port state", sweep_failures,
+             sweep_reads);
+    $display("directed: %0d of %0d STATUS sweep cases not placed as planned", sweep_misplaced, sweep_cases);
     $display("directed: %0d scoreboard errors, %0d failures of the port checks", board.errors, messages);
     if (trace_file != 0) $fclose(trace_file);
     if (board.errors == 0 && messages == 0) $display("DIRECTED PASS");
