@@ -290,6 +290,28 @@ foreach {check side} {setup max hold min} {
     -digits 1 > $report_dir/${mode}_${corner}_${check}_boundary.rpt
 }
 
+# Report the worst paths that start or end at an SRAM macro
+# The macros' check values and delays carry the constraints' 10% derate, so these paths show what it costs.
+set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+puts "flat_timing: $session: [llength $srams] SRAM macros"
+if {[llength $srams] == 0} {
+  problem "no SRAM macro found"
+} else {
+  foreach {check side} {setup max hold min} {
+    foreach {direction option} {to -to from -from} {
+      set ends [find_timing_paths $option $srams -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        problem "no $check path $direction an SRAM macro"
+        continue
+      }
+      set end [lindex $ends 0]
+      puts [format "flat_timing: %s: worst %s path %s an SRAM macro %.1f ps, %s -> %s" $session $check $direction \
+        [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+}
+
 # Give the verdict
 set verdict [expr {[llength $problems] == 0 ? "PASS" : "FAIL"}]
 lassign [dict get $figures setup] setup_wns setup_tns
