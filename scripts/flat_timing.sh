@@ -74,7 +74,7 @@ for mode in ${modes//,/ }; do
     else
       status=1
     fi
-    grep -E '^flat_timing: .*(unconstrained endpoints$|problem|FAIL)' "$log" | cut -c1-300 || true
+    grep -E '^flat_timing: .*(unconstrained endpoints$|problem|FAIL|SRAM macro)' "$log" | cut -c1-300 || true
     verdict=$(grep -E '^flat_timing: [a-z]+ [A-Z]+: (PASS|FAIL)' "$log" | tail -1 || true)
     if [ -z "$verdict" ]; then
       verdict="flat_timing: $mode $corner: FAIL, no verdict, see $log"
