@@ -359,8 +359,8 @@ module flush_gate_link #(
     `SAME(merge.active) && `SAME(merge.walk_done) && `SAME(merge.table_fill) && `SAME(merge.order_read)
       && `SAME(merge.order_write) && `SAME(merge.order_count) && `SAME(merge.data_fill),
     `WHEN(u_real_merge.active, `SAME(merge.width_m1) && `SAME(merge.height_m1)),
-    `WHEN(u_real_merge.active, `SAME(merge.x)),
-    `WHEN(u_real_merge.active, `SAME(merge.y)),
+    `WHEN(u_real_merge.active, `SAME(merge.x) && `SAME(merge.a_row_end) && `SAME(merge.b_row_end)),
+    `WHEN(u_real_merge.active, `SAME(merge.y) && `SAME(merge.a_last_row) && `SAME(merge.b_last_row)),
     `WHEN(u_real_merge.active, `SAME(merge.offset)),
     `WHEN(u_real_merge.active, `SAME(merge.table_write)),
     `WHEN(u_real_merge.active, `SAME(merge.table_half)),
