@@ -122,6 +122,45 @@ batch table's assertion stops the run at its first open on an invalid entry
 (row 14), before the bounds are checked. On ``status_early`` seeds 2 to 7 gave
 12 to 16 failing reads each.
 
+STATUS around a last write response
+-----------------------------------
+
+A batch's last write response freed its context slot two edges sooner, as
+seen by ``STATUS``, than an open or a close taken at the primitive port, so a
+read could return neither open nor flushing (0x039) or open but not flushing
+(0x13A) with a batch in the block. Since commit cc4cb79 ``STATUS`` bit 9 stays
+set for two more edges after the slot is freed, and every event reaches
+``STATUS`` three edges after its port edge.
+
+After the random traffic the test sweeps this case on a 2 x 3 screen. A
+first batch of 3 primitives closes and writes all its bursts, and the AXI
+slave holds its last response. At port edge t the test takes a bare close
+(an empty batch), a word that only opens a batch, or the close of a batch
+opened earlier with 2 primitives. The held response is taken at each edge
+from t - 2 to t + 3, and for each pair a ``STATUS`` read starts at each of 56
+offsets, from 4 edges before t to 2 edges past the longest read seen in the
+traffic, so that the sampling edge meets every edge from before t to after
+t + 3. Each read, bits 9, 8 and 5:0, must equal a state that held at the
+ports at some edge of its span. The test also checks that each case was
+placed as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Reads around a last response that match no port state
+   * - committed
+     - 0 of 1,008
+   * - ``flushing_early`` (``status_flushing`` without the two delay
+       registers, the RTL before cc4cb79)
+     - 9 of 1,008, for all three words, with the response at t or t + 1, for
+       example ``STATUS`` 0x028 between states 0x228 and 0x229
+
+The random traffic's own check found nothing on ``flushing_early`` (0 of
+4,378 reads), so the sweep is what shows this defect. ``make
+check-faults-directed`` runs the ``flushing_early`` copy and requires the
+failure above.
+
 What is not covered
 -------------------
 
@@ -137,5 +176,5 @@ What is not covered
   during the write may take either size, and the bench's scoreboard then
   settles it on the smaller table once those beats are written, and fails
   the rest of the larger one (seen in an early run of this test, batch 459).
-* The test runs on the RTL only, with one seed in ``make directed``, and is
-  not part of ``make ci``.
+* The test runs on the RTL only, with one seed, in ``make directed`` and
+  ``make ci``.
