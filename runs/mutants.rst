@@ -956,3 +956,67 @@ on the free clock, opens both gates, the same margin as for the merger. That
 part is argued from the RTL, not proved: the proof's model holds the merger
 and the AXI master, not the register block, the table or the contexts. The
 bench's reset runs pass on the mutated netlist, as sign-off's check shows.
+
+Release 1.2.1
+-------------
+
+Sign-off's mutation check on the top's RTL with the three port mends (commit
+cc4cb79 and its declaration fix 1ae7114: the data address increment in
+``PLAN_CARRY``, the merger's walk across row ends and the completion's delay
+to ``STATUS``), with the locked bench's twelve runs, ran in
+``signoff run signoff/mbin_top.toml --only lock,design,bench,coverage,mutants``
+(663 s): 25 of 30 caught (83.3%, bar 26 of 30), one more proved equivalent,
+and 18 of 20 control mutants (90%). Lines and branches stay at 100%. The
+draw follows each expression's text, and the mends changed two expressions,
+which drew two new survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.2.1
+     - 1.2
+     - Change
+     - Status
+   * - 6
+     - 6
+     - slice 0 scheduler, bit 1 of the issuing buffer's state inverted
+     - argued, as above
+   * - 11
+     - new
+     - ``open_seen != open_status`` stuck at 1 in ``crossing_wake``
+     - the east gate then passes every edge, which changes idle power and no
+       port; the directed test's idle windows fail on it (``make
+       check-faults-directed``, east enable tied high)
+   * - 13
+     - new
+     - the condition of the merger's offset select
+       (``pair ? entry_b : entry_a``) stuck at 1
+     - proved equivalent (``make prove-merge-offset``, 62 to 82 s): ``len_b``
+       is 0 whenever ``pair`` is low, so ``entry_b`` equals ``entry_a``
+   * - 16
+     - 15
+     - reset term of ``flush_enable`` stuck inactive
+     - proved for the merger and the AXI master (``make
+       prove-flush-gate-reset``); argued for the east gate
+   * - 20
+     - 19
+     - slice 2, buffer 0, bank 0, hi half, write data bit 61 stuck at 1
+     - argued, as above
+   * - 95
+     - 95
+     - batch context, ready flag's condition inverted
+     - proved (``make prove-context-flag``)
+   * - 109
+     - 107
+     - slice 1 encoder, reset of ``count_valid`` removed
+     - proved (``make prove-encoder-reset``)
+
+Sign-off's own equivalence step left mutants 11 and 13 undecided in its time
+limit, so they count as survivors. The whole draw misses the bar by one
+mutant. No port test can catch either new survivor, and the bench stays as
+locked, so ``signoff/pending`` lists ``mbin_top:mutants:all``. A second run
+with ``patience = 9`` gave the same verdicts (706 s). New RTL assertions in
+``mbin_slice_clock`` (each gate open while its registers' reset is asserted)
+do not reach the check, which mutates the RTL as Yosys reads it, without
+assertions.
+
