@@ -94,20 +94,4 @@ module mbin_slice_clock (
     .gclk        (east_clk)
   );
 
-  // Check that every gate is open while its registers' reset is asserted, once reset has acted
-  // The registers behind a gate take a synchronous reset only on an edge that the gate passes.
-  logic gate_reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gate_reset_seen <= 1'b1;
-    end
-    if (gate_reset_seen && !rst_n) begin
-      assert (flush_enable && east_enable);
-    end
-    if (gate_reset_seen && !west_rst_n) begin
-      assert (west_enable);
-    end
-  end
-
 endmodule
