@@ -1015,8 +1015,10 @@ Sign-off's own equivalence step left mutants 11 and 13 undecided in its time
 limit, so they count as survivors. The whole draw misses the bar by one
 mutant. No port test can catch either new survivor, and the bench stays as
 locked, so ``signoff/pending`` lists ``mbin_top:mutants:all``. A second run
-with ``patience = 9`` gave the same verdicts (706 s). New RTL assertions in
-``mbin_slice_clock`` (each gate open while its registers' reset is asserted)
-do not reach the check, which mutates the RTL as Yosys reads it, without
-assertions.
+with ``patience = 9`` gave the same verdicts (706 s). RTL assertions in
+``mbin_slice_clock`` that each gate is open while its registers' reset is
+asserted (1ae7114) changed no verdict, since the check mutates the RTL as
+Yosys reads it, without assertions. They restate the enables, and their
+register broke the encoder proofs' counts, so they were taken out again
+(1e2fb1a).
 
