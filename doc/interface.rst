@@ -365,6 +365,11 @@ writes to them are ignored.
 
 Bits outside the listed fields read as 0, and writes to them are ignored.
 
+``STATUS`` follows the ports three ``core_clk`` edges behind. Each field
+changes on the third edge after the edge where the event that changes it is
+taken at a port: the word that opens or closes a batch, or a batch's last
+write response. A read therefore returns a state that held at the ports.
+
 ``CTRL``, ``SCREEN`` and ``AXI_ATTR`` are read by the intake in the cycle that
 a batch opens. A write takes effect from the next batch to open, so a batch
 that is open or flushing never sees it.

@@ -1,0 +1,106 @@
+Release 1.2.1 build
+===================
+
+Release 1.2.1 mends three defects at the ports of ``mbin_top`` and derates
+the SRAM macros' check values, and it carries release 1.2's clock gating.
+The slice's RTL is unchanged. The locked bench now measures narrow screens in
+its latency run and writes data regions past a 16 KB boundary behind a dense
+batch in its table run.
+
+Port defects
+------------
+
+Each defect was first seen failing in the project's own tests on the RTL
+before its mend (commit 4fc2d39, with the locked bench copied in), and
+passes on the mended RTL (cc4cb79, 1ae7114 for a declaration order that the
+synthesis elaborator needs).
+
+Data bursts 16 KB low
+~~~~~~~~~~~~~~~~~~~~~
+
+The AXI master keeps each address's upper part beside its registered
+increment. ``PLAN_CARRY`` added the carry into the upper part, while the
+increment registered in that cycle still lacked it, and a data burst planned
+in the first ``PLAN_RUN`` cycle that ended on a 256-byte boundary then took
+the stale increment. Every later burst up to the next 16 KB boundary went out
+16 KB low. ``PLAN_CARRY`` now registers the increment of the carried value,
+and an RTL assertion checks that an upper part only ever takes its own
+increment. The table path had the same structure but was never hit, because
+its burst flag is registered. The locked bench's ``table`` run before and
+after:
+
+.. code-block:: text
+
+   4fc2d39  [30169000] table: data region past a 16 KB boundary, behind a dense batch (96 batches done, 0 errors)
+            CHECK FAIL cycle 34496: AW 0x03210300 awlen 15 is not within one region of 64x32 at 0x03213220, 128 primitives
+            BENCH FAIL
+   cc4cb79  BENCH PASS
+
+Flush latency on narrow screens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger's length walk paired two tiles only within a row, so on a screen
+one tile wide it added one length a cycle. It now takes two tiles next to each
+other in raster order on every step, across row ends too, since such tiles
+always lie in two different slices. A batch of T tiles takes T / 2 walk
+cycles (rounded up) on every screen shape. The locked bench's ``latency``
+run:
+
+.. list-table:: Flush latency in core cycles, worst of the screen's batches
+   :header-rows: 1
+
+   * - Screen
+     - 4fc2d39
+     - cc4cb79
+   * - 8 x 4, 9 x 3, 64 x 32
+     - 19
+     - 19
+   * - 1 x 8
+     - 21
+     - 18
+   * - 1 x 64
+     - 21
+     - 18
+   * - 2 x 8
+     - 18
+     - 18
+   * - 3 x 8
+     - 19
+     - 18
+   * - ``FIGURE flush_latency``
+     - 21 (``BENCH FAIL``)
+     - 19
+
+``make prove-flush-gate-reset`` needed the walk's four new flags in its
+relation between the two domains. ``make prove-merge-offset`` proves that the
+merger's offset select, one of the draw's new survivors (Mutants, below), can
+be taken as always set.
+
+STATUS ahead of an open or a close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An open or a close reaches ``STATUS`` three edges after its word is taken at
+the port, and a batch's last write response freed its slot, as ``STATUS``
+shows it, one edge after the response was taken, two edges sooner. A read
+could then return 0x039 (neither open nor flushing) or 0x13A (open but not
+flushing) with a batch in the block. ``STATUS`` bit 9 now also holds while
+either of two registers behind the completion (``slot_free``, then
+``status_free``) is set, so that every event reaches every ``STATUS`` field
+three edges after its port edge. The intake still sees the freed slot as
+before, so ``prim_ready`` keeps its port timing. ``status_free`` runs on the
+east clock and opens the east gate while it changes. The directed test's new
+sweep (``runs/directed.rst``) read 9 of 1,008 reads off on the RTL before the
+mend and 0 after.
+
+SRAM check values
+-----------------
+
+Both levels' constraints derated only the SRAM macros' cell delays. They now
+derate the macros' setup and hold check values by 10% as well
+(``set_timing_derate -cell_check``, late and early at 1.10, since OpenSTA
+applies the late factor to setup checks and the early factor to hold checks).
+A check of the two factors on one ``fakeram_256x64`` input in OpenSTA 3.1.0:
+a hold value of 50 ps read 55.0 ps with the early factor at 1.10 and 45.0 ps
+at 0.90, and the setup value read 55.0 ps with the late factor at 1.10. The
+hand-off's model comparison (``scripts/check_models.tcl``) derates the check
+values the same way.
