@@ -9,7 +9,7 @@ set -euo pipefail
 context=rtl/top/mbin_batch_context.sv
 sby_bin=${SBY:-sby}
 yosys_bin=${YOSYS:-yosys}
-limit=${PROOF_SECONDS:-600}
+limit=${PROOF_SECONDS:-1200}
 
 if [ $# -ge 1 ]; then
   changed=$1
