@@ -487,7 +487,7 @@ check-faults-floorplan: build/mbin_slice/place.odb
 
 # Continuous integration: sources, the slice through placement, constraints of both levels
 # .ci/run makes it with -j4: the proofs, bench runs and the slice's stages are independent of each other.
-ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-merge-offset check-faults-merge-offset prove-context-flag check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate prove-encoder-reset prove-encoder-gate check-faults-encoder-proofs directed check-faults-directed check-gates-transparent check-faults-gates-transparent function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
+ci: lock check-faults check-faults-own check-faults-assertions prove-reset-tree prove-intake-table prove-rx-heads prove-order-queue check-faults-order-queue prove-merge-offset check-faults-merge-offset check-faults-context-flag prove-flush-gate-reset check-faults-flush-gate prove-encoder-reset prove-encoder-gate check-faults-encoder-proofs directed check-faults-directed check-gates-transparent check-faults-gates-transparent function slice check-floorplan-mbin_slice check-faults-floorplan check-pins early-mbin_slice early-mbin_top-synth
 
 clean:
 	rm -rf build/mbin_slice build/mbin_top build/platform
