@@ -7,18 +7,18 @@ mbin_slice,bench_idle_start_ns,12454
 mbin_slice,bench_merge_rate,3.573
 mbin_slice,bench_workload_end_ns,12254
 mbin_slice,bench_workload_start_ns,791
-mbin_slice,cell_area_um2,3728.94
+mbin_slice,cell_area_um2,3730.26
 mbin_slice,core_area_um2,12563.5
 mbin_slice,die_area_um2,12789.3
 mbin_slice,excepted_endpoints,0
 mbin_slice,exceptions,1
-mbin_slice,hold_slack_ns,0.007251
+mbin_slice,hold_slack_ns,0.00664
 mbin_slice,period_ns,1
-mbin_slice,power_mw,37.1993
-mbin_slice,setup_slack_ns,0.035296
+mbin_slice,power_mw,37.1952
+mbin_slice,setup_slack_ns,0.019671
 mbin_slice,synth_cells,24079
 mbin_slice,timed_endpoints,17534
-mbin_slice,wire_length_um,157552
+mbin_slice,wire_length_um,157619
 mbin_top,bench_dense_beat_rate,0.937
 mbin_top,bench_dense_merge_rate,2.71
 mbin_top,bench_flush_latency,19
