@@ -104,3 +104,52 @@ a hold value of 50 ps read 55.0 ps with the early factor at 1.10 and 45.0 ps
 at 0.90, and the setup value read 55.0 ps with the late factor at 1.10. The
 hand-off's model comparison (``scripts/check_models.tcl``) derates the check
 values the same way.
+
+Release build
+-------------
+
+The build ran in a clean clone with ``build/`` pointing at an empty folder,
+``make -j2 slice-gds THREADS=8`` from 4fc2d39 and then, after the top's RTL
+mends were committed, ``make build/mbin_top/place.odb`` and ``make top-gds``
+with ``THREADS=8`` from 1e2fb1a. The slice's inputs (its RTL, its constraints
+and the flow) are the same at both commits, so the slice's stages did not run
+again. Later commits change tests, scripts outside the flow, records and
+documents only.
+
+.. list-table:: Stage slacks at SS (hold at FF where named)
+   :header-rows: 1
+
+   * - Stage
+     - Slice
+     - Top
+   * - placement
+     - -14.1 ps
+     - -5.9 ps (28,907 cells)
+   * - clock tree, after repair
+     - 0.0 ps, hold +8.0 ps at FF
+     - -0.7 ps, hold +21.0 ps at FF
+   * - global route, after repair
+     - -3.4 ps, hold +6.1 ps at FF
+     - -2.3 ps, hold +24.4 ps at FF
+   * - routed
+     - -34.3 ps, hold +2.7 ps at FF
+     - +2.8 ps, hold +14.6 ps at FF
+   * - ECO round 1, repaired on the routed wires
+     - +60.1 ps, hold +8.0 ps at FF
+     - +40.4 ps, hold +25.0 ps at FF
+   * - final
+     - +19.7 ps, hold +6.6 ps at FF (25,669 cells)
+     - not reached when this record was written
+
+The slice's route took 2,786 s and the top's 3,958 s, both beside other runs.
+The top's routed setup of +2.8 ps is the first at or above 0 ps since release
+1.1 set that target.
+
+Sign-off
+--------
+
+The slice's ``signoff run signoff/mbin_slice.toml --record`` read ``SIGNOFF
+PASS`` with 28 checks (setup +19.7 ps, hold +6.6 ps, 37.195 mW), and its
+``signoff run --release`` read ``SIGNOFF PASS`` with 29, ``record`` included.
+The slice's paths through its SRAM macros now carry the check derate, and
+its slack stayed positive, so the slice needed no repair beyond its flow.

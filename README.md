@@ -31,30 +31,35 @@ Its build 4 read `SIGNOFF PASS` at both levels, in `make signoff` (the slice)
 and in `signoff run --release` (both), passed every own check and all 150
 figures of `make handoff`'s model comparison.
 
-Release 1.2 gates the top's intake data registers and its east strip behind
-two more clock gates and keeps every register that still runs in idle in the
-west strip (the plan, Clock gating and idle power). It is not released yet.
-Its build C (756c265, `make top-gds` with release 1.1.1's slice, whose inputs
-are unchanged) measured, in `runs/release_1_2.rst`:
+Release 1.2.1 carries release 1.2's clock gating (the top's intake data
+registers and its east strip behind two more clock gates, with every register
+that still runs in idle in the west strip; the plan, Clock gating and idle
+power), mends three defects at the top's ports (data bursts written 16 KB low,
+flush latency of 21 cycles on screens one tile wide, and `STATUS` showing a
+completion before an open or close taken an edge earlier) and derates the SRAM
+macros' check values by 10% at both levels (`runs/release_1_2_1.rst`). Release
+1.2 was not built on its own: the locked bench's latency and table runs fail
+on its RTL. The release build of 1.2.1 was made from an empty `build/` in a
+clean clone with `THREADS=8` (the slice from 4fc2d39 and the top from
+1e2fb1a, whose slice inputs are the same). Its slice read `SIGNOFF PASS` in
+`signoff run --record` (28 checks) and in `signoff run --release` (29, record
+included), with setup +19.7 ps and hold +6.6 ps (estimates); the SRAM check
+derate needed no repair. The top's release build reached its ECO stage (routed
++2.8 ps of setup at SS and +14.6 ps of hold at FF, repaired to +40.4 ps and
++25.0 ps on the routed wires); its final stage and sign-off had not run when
+these figures were written.
 
-| target of 1.2 | measured on build C | 1.1.1 |
-| --- | --- | --- |
-| top idle power at most 10% of the top's full load | 6.8% (0.751 of 11.056 mW) | 17.7% |
-| block idle power at most 4.0% | 2.9% (0.965 of 33.331 mW) | 6.5% |
-| top full load at most 2% above 1.1.1's | +0.5% | 11.001 mW |
-| bench unchanged, flush latency at most 19, merge rate at least 3.573 | passes, 19 and 3.573 | 19 and 3.573 |
-| top setup +15 ps at SS, hold +15 ps at FF at sign-off | estimates: +20.4 ps, +24.8 ps | estimates: +18.1 ps, +20.7 ps |
-| port skew within sign-off's 50 ps | 26.4 ps | 48.4 ps |
+The top cannot read `SIGNOFF PASS` on this RTL: sign-off's mutation check
+catches 25 of the 30 mutants that it draws from the top's RTL, one short of
+its bar. The mends changed two expressions, and the new draws there survive
+the bench. One is equivalent (`make prove-merge-offset`) and the other changes
+only the east gate's idle edges, which no port shows; the bench is locked, and
+the design is not changed to remove a survivor (`runs/mutants.rst`, Release
+1.2.1; `signoff/pending`). Release 1.1.1 therefore stays the last signed-off
+release.
 
-On build C the slice read `SIGNOFF PASS`, and the top's last sign-off run
-passed 29 checks and failed only `record`, on a power row that an earlier
-`--record` run had written before the slice's run existed; those rows were
-not kept, so the top's rows must be recorded again before the release build.
-The release build from a clean checkout, with `make signoff`, `signoff run
---release` at both levels and `make handoff`, has not been run; see Open
-items.
-
-The figures below are release 1.1.1's: from build 4 where they differ from
+The figures below are release 1.2.1's release build's where the table's run
+names it, and release 1.1.1's elsewhere: from build 4 where they differ from
 release 1.1 (`runs/release_1_1_1.rst`, first table) and from build 1 of
 d80eb23 where they do not.
 
@@ -62,10 +67,10 @@ d80eb23 where they do not.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | estimates: slice +35.3 ps; top +18.1 ps (1.1: +19.0 ps) | sign-off `slack` |
-| hold at every corner | slack >= 0 | estimates: slice +7.3 ps; top +20.7 ps (FF; 1.1: +21.0 ps) | sign-off `slack` |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | estimates: slice +19.7 ps (1.2.1 release build; 1.1.1: +35.3 ps); top +18.1 ps (1.1.1) | sign-off `slack` |
+| hold at every corner | slack >= 0 | estimates: slice +6.6 ps (1.2.1 release build; 1.1.1: +7.3 ps); top +20.7 ps (FF; 1.1.1) | sign-off `slack` |
 | clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 48.4 ps of 50 ps (1.1: 47.3 ps) | sign-off |
-| flush latency | <= 20 core cycles | 19 (1.0.1: 18) | bench run `latency` (sign-off `bench`) |
+| flush latency | <= 20 core cycles | 19 on 1.2.1's RTL, worst over every screen that the run measures; 18 on 1 x 8, 1 x 64, 2 x 8 and 3 x 8 (1.2: 21 on 1 x 8 and 1 x 64) | bench run `latency` (sign-off `bench`) |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.573 (1.0.1: 3.576) | bench run `workload` |
 | slice size | about 28,000 cells (planned 24,079, ceiling 56,000) | 24,079 synthesized | `doc/plan.rst`, Sizes |
 | top's own size | about 15,000 cells (planned 26,594, ceiling 30,000) | 27,976 synthesized, 35,209 placed (1.1: 35,206) | `doc/plan.rst`, Sizes; `make cell-accounting` |
@@ -76,7 +81,7 @@ d80eb23 where they do not.
 | static IR drop | <= 1.0% slice, 2.0% top | top 1.65% worst rail; slice 0.48% | sign-off `ir`, `runs/top_ir.rst` |
 | withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
-| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; mutants 90% at both levels, control mutants 90% (top) and 95% (slice); top survivors 6, 14, 18, 95 and 107 | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
+| testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; on 1.2.1's RTL mutants 83.3% at the top (25 of 30, bar 26, open) and 90% in the slice, control mutants 90% (top) and 95% (slice); top survivors 6, 11, 13, 16, 20, 95 and 109 | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
 | scan shift | every chain | 88 of 88 chains, 21,338 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
 | flat timing | both modes, no unconstrained endpoint | func setup +18.1 ps, shift +822.7 ps, hold +7.3 ps worst (estimates), 0 unconstrained | `make flat-timing`, `runs/release_1_1_1.rst` |
 | slices' earliest changes at the top | the top's hold with each slice read by its late and early views | estimates: hold +20.7 ps (FF), as sign-off's; +31.6 ps through a slice pin | `make view-timing`, `runs/release_1_1_1.rst` |
@@ -104,9 +109,10 @@ check, and both levels read `SIGNOFF PASS` with them listed.
 - The merger's order-queue proof times the merger, the batch context and the AXI master on one clock and takes its free slot from the intake proof (`runs/mutants.rst`).
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
 - The intake's screen-size copies are placed freely; held beside the intake they broke a slew limit (`runs/top_closure4.rst`).
-- Release 1.2: the release build from a clean checkout (both levels, `make signoff`, `signoff run --release`, `make handoff`) has not been run. Build C gives the figures above; `make view-timing` and `make handoff` were not run on it, and the integration notes (clock tree, insertion delays, scan) still give release 1.1.1's figures (`runs/release_1_2.rst`).
-- The top of release 1.1.1 idles at 17.7% from its free-running `core_clk` tree; release 1.2's build C reads 6.8% (`runs/release_1_2.rst`).
-- Mutant 15 of release 1.2's draw (the flush gate's reset term) is proved for the merger and the AXI master; for the east gate, whose enable now contains the flush gate's, it is argued (`runs/mutants.rst`, Release 1.2).
+- Release 1.2.1: the top's mutation check catches 25 of 30 (bar 26); survivor 11 changes only the east gate's idle edges and survivor 13 is proved equivalent (`signoff/pending`, `runs/mutants.rst`, Release 1.2.1).
+- Release 1.2.1: the top's release build has not been signed off, and its own checks, `make handoff` and the integration notes' figures (clock tree, insertion delays, scan) are still release 1.1.1's (`runs/release_1_2_1.rst`).
+- Mutant 16 of release 1.2.1's draw (the flush gate's reset term, 15 in 1.2's) is proved for the merger and the AXI master; for the east gate, whose enable contains the flush gate's, it is argued (`runs/mutants.rst`, Release 1.2).
+- `make prove-context-flag` takes 8 to 12 minutes (703 s on the final RTL beside a layout run) and is not in `make ci`; its bad contexts are.
 - The shift-mode SDCs leave 6,923 (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA with the kit's ICG model as installed (`doc/integration.rst`, Scan).
 - The placed slice's netlist names its tie-low net `scan_out[0]`; the scan shift renames it in a copy (`runs/scan.rst`).
 
@@ -131,14 +137,15 @@ holds the run records, `runs/runs.rst` first.
 
 The test command, run by `.ci/run`, is `make -j4 --output-sync=target ci`:
 the locked-limits comparison, the own checks on their failing inputs, the
-proofs and the changed copies that must fail them, the bench on changed
-copies that must fail an assertion, the directed port test with its idle
-windows and its comparison against the new clock gates held open, sign-off's
-`lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels,
-the slice flow through placement with its checks, and `signoff run --early`
-on the placed slice and the synthesized top. A fresh clone of 931ce00 with
-`build/` empty and an empty `HOME` passed `.ci/run` in 1,481 s beside two
-sign-off runs; one of 1a4fbf4 took 1,190 s on an otherwise idle machine.
+proofs (all but `make prove-context-flag`) and the changed copies that must
+fail them, the bench on changed copies that must fail an assertion, the
+directed port test with its idle windows and its comparison against the new
+clock gates held open, sign-off's `lock`, `design`, `bench`, `coverage` and
+`mutants` checks at both levels, the slice flow through placement with its
+checks, and `signoff run --early` on the placed slice and the synthesized
+top. A fresh clone of 6f23633 with `build/` empty and an empty `HOME` passed
+`.ci/run` in 2,022 s beside the top's ECO and a slice sign-off run; one of
+1a4fbf4 took 1,190 s on an otherwise idle machine.
 
 ## Tools
 
