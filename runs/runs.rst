@@ -569,6 +569,28 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,244.1
      - 35,248
      - release_1_2.rst
+   * - release 1.2.1 release build: slice (4fc2d39), THREADS=8
+     - slice
+     - signed off (SIGNOFF PASS, and PASS with --release)
+     - +19.7 (routed -34.3)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 3,730.3
+     - 25,669
+     - release_1_2_1.rst
+   * - release 1.2.1 release build: top (1e2fb1a), THREADS=8
+     - top
+     - routed, ECO round 1 repaired +40.4 on the routed wires; not signed off
+     - +2.8 routed
+     - 0
+     - +14.6 (FF, routed)
+     - 0
+     - 0
+     - 5,147.1 (tree stage)
+     - 34,422 (tree stage)
+     - release_1_2_1.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.
