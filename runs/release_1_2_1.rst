@@ -142,6 +142,23 @@ documents only.
      - not reached when this record was written
 
 The slice's route took 2,786 s and the top's 3,958 s, both beside other runs.
+The top's ECO round repaired 529 nets and took the wires off 397 of them. Its
+detailed route stopped on DRT-1231 (a pin without an access point, on
+``u_merge.g_receive[2].u_data_fifo.entry[3][55]_reg/SI``), took the wires off
+that net as the script does and ran again, and left 53 router violations after
+4,684 s in the two attempts:
+
+.. code-block:: text
+
+   report: DRT-1231 on u_merge.g_receive\[2\].u_data_fifo.entry\[3\]\[55\]_reg/SI, wires taken off net4490 and the detailed route run again
+   report: 53 router violations left after ECO round 1, detailed route 4684 s in 2 attempts
+   report: violation pass 1, wires taken off 1523 nets at or within 1.0 um of 53 violations
+
+The violation pass was running when this record was written, so the top's
+final stage, its sign-off, the own checks on the top (scan shift, flat
+timing with its SRAM path lines, view timing, scan enable timing,
+utilization, SLVT share, macro set, idle ratio) and ``make handoff`` have not
+been run on this build.
 The top's routed setup of +2.8 ps is the first at or above 0 ps since release
 1.1 set that target.
 

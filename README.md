@@ -46,8 +46,10 @@ clean clone with `THREADS=8` (the slice from 4fc2d39 and the top from
 included), with setup +19.7 ps and hold +6.6 ps (estimates); the SRAM check
 derate needed no repair. The top's release build reached its ECO stage (routed
 +2.8 ps of setup at SS and +14.6 ps of hold at FF, repaired to +40.4 ps and
-+25.0 ps on the routed wires); its final stage and sign-off had not run when
-these figures were written.
++25.0 ps on the routed wires). The ECO's detailed route stopped once on
+DRT-1231, ran again and left 53 router violations after 4,684 s, and its first
+violation pass was running when these figures were written; the top's final
+stage and sign-off had not run.
 
 The top cannot read `SIGNOFF PASS` on this RTL: sign-off's mutation check
 catches 25 of the 30 mutants that it draws from the top's RTL, one short of
