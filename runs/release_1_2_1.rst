@@ -170,3 +170,29 @@ PASS`` with 28 checks (setup +19.7 ps, hold +6.6 ps, 37.195 mW), and its
 ``signoff run --release`` read ``SIGNOFF PASS`` with 29, ``record`` included.
 The slice's paths through its SRAM macros now carry the check derate, and
 its slack stayed positive, so the slice needed no repair beyond its flow.
+
+Mutants
+-------
+
+Sign-off's mutation check on the mended RTL catches 25 of the 30 mutants that
+it draws from the top (bar 26) and 18 of 20 control mutants. The mends
+changed the text of two expressions, and the draw there gave two survivors
+that no port test can catch: a term of the east gate's wake stuck at 1, which
+only adds idle edges, and the merger's offset select taken as always set,
+which ``make prove-merge-offset`` proves equivalent. The bench is locked, so
+``signoff/pending`` lists ``mbin_top:mutants:all`` and the top can read at
+best ``SIGNOFF OPEN`` on this RTL (``runs/mutants.rst``, Release 1.2.1).
+
+Checks on the RTL
+-----------------
+
+These passed on the final RTL (1e2fb1a) or on commits whose RTL is the same
+in the files they read: sign-off's ``lock``, ``design``, ``bench`` (twelve
+runs, merge rate 3.573, dense merge rate 2.71, flush latency 19) and
+``coverage`` (lines and branches 100%); ``make four-state``; ``make
+prove-order-queue``, ``prove-rx-heads``, ``prove-intake-table``,
+``prove-reset-tree``, ``prove-flush-gate-reset`` (release check 44 s, step
+84 s), ``prove-encoder-reset``, ``prove-encoder-gate``,
+``prove-merge-offset`` and ``prove-context-flag`` (703 s); ``make
+directed``, ``check-faults-directed`` and ``check-gates-transparent``; and
+``.ci/run`` on a fresh clone of 6f23633 (2,022 s).
