@@ -109,9 +109,9 @@ $(SLICE_VIEWS): build/mbin_slice/abstract.done ;
 # Clock tree, routing, fill and GDS of one level
 # The timing ECO repairs on the extracted routed wires and routes every signal net again; fill reads its database.
 # $(1) level, $(2) SDC file, $(3) views from other levels, $(4) environment, $(5) layouts merged into the GDS, $(6) ECO script
-# The top's ECO keeps the wires of the nets that it does not change (flow/eco_keep.tcl, runs/eco_wires.rst): routing
-# every signal net again gave back 18.5 ps and left a pin over its slew limit and, after a second round, one spacing
-# fault that the router did not count (runs/top_margin.rst). The slice keeps the ECO that it was signed off with.
+# The top's ECO (flow/eco_keep.tcl) extracts in sessions of its own and follows its repair with an incremental global
+# route. It kept the wires of the nets that it did not change (runs/eco_wires.rst) until those routes left violations
+# that its passes did not clear; it now routes every signal net again in detail, as the slice's ECO does.
 ROUTE_TIMEOUT ?= 3h
 
 define layout_rules

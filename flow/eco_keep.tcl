@@ -1,4 +1,4 @@
-# Timing ECO that keeps the wires of unchanged nets
+# Timing ECO of the top: repair on the extracted routed wires, route the changed nets globally, then every signal net in detail
 
 source flow/common.tcl
 source flow/$level.tcl
@@ -12,6 +12,9 @@ source flow/electrical.tcl
 # from the guides stored in the database, so each round starts in a fresh session from the database written before it.
 set script_path [file normalize [info script]]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "rounds"}]
+# Each round routes every signal net again in detail after its incremental global route (see the round below); set to 0,
+# it routes only the changed nets beside the kept wires.
+set reroute_all 1
 
 # Read both corners and the level's routing settings
 proc read_timing_setup {} {
@@ -288,6 +291,24 @@ if {$step eq "round"} {
   # Route the changed nets globally
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+  # Take the wires off every other signal net as well, and route all of them again in detail from their guides
+  # Routed beside the kept wires, the top's changed nets left router violations that the passes below did not clear:
+  # 68 on both clean builds of 3dcc81d and 308 in run N (runs/top_margin.rst), and 53 in release 1.2.1's release
+  # build, where the first pass held all 53 and the route took 4,341 s in two attempts after DRT-1231 on a kept net
+  # (runs/release_1_2_1.rst). The route stage, which routes every net from its guides, ended clean on every build.
+  # The kept wires' lower giveback (runs/eco_wires.rst) is traded for that; the rounds below score the new wires.
+  set rerouted 0
+  if {$reroute_all} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set changed [$net getName] 1
+        incr rerouted
+      }
+    }
+    puts "report: wires taken off the other $rerouted signal nets as well, every signal net routed again in detail"
+  }
 
   # Take the non-default rules off the kept nets for the detailed route, and put them back after it
   # Read anew, the kept clock wires break their rule beside the rails, and the router then routes those clock nets and
