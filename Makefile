@@ -112,7 +112,9 @@ $(SLICE_VIEWS): build/mbin_slice/abstract.done ;
 # The top's ECO (flow/eco_keep.tcl) extracts in sessions of its own and follows its repair with an incremental global
 # route. It kept the wires of the nets that it did not change (runs/eco_wires.rst) until those routes left violations
 # that its passes did not clear; it now routes every signal net again in detail, as the slice's ECO does.
-ROUTE_TIMEOUT ?= 3h
+# Each of the top's two ECO rounds routes every signal net again in detail (3,838 s in round 1 of release 1.2.1's
+# release build), so the stage takes about 2.5 hours when both rounds run.
+ROUTE_TIMEOUT ?= 4h
 
 define layout_rules
 

@@ -142,25 +142,55 @@ documents only.
      - not reached when this record was written
 
 The slice's route took 2,786 s and the top's 3,958 s, both beside other runs.
-The top's ECO round repaired 529 nets and took the wires off 397 of them. Its
-detailed route stopped on DRT-1231 (a pin without an access point, on
+
+The top's ECO as committed at 1e2fb1a routed only the nets that its repair
+changed, beside the kept wires of the rest. Its round repaired 529 nets and
+took the wires off 397 of them. Its detailed route stopped on DRT-1231 (a pin
+without an access point, on the kept net of
 ``u_merge.g_receive[2].u_data_fifo.entry[3][55]_reg/SI``), took the wires off
-that net as the script does and ran again, and left 53 router violations after
-4,684 s in the two attempts:
+that net as the script does and ran again, and held 53 router violations from
+its sixth iteration to its 64th. A second run of the stage, on an otherwise
+idle machine, repeated it exactly (the
+same stop, 53 violations after 4,341 s in two attempts), and its first
+violation pass, which took the wires off 1,523 nets at or within 1 um of the
+violations, held the same 53 to its 64th iteration:
 
 .. code-block:: text
 
    report: DRT-1231 on u_merge.g_receive\[2\].u_data_fifo.entry\[3\]\[55\]_reg/SI, wires taken off net4490 and the detailed route run again
-   report: 53 router violations left after ECO round 1, detailed route 4684 s in 2 attempts
+   report: 53 router violations left after ECO round 1, detailed route 4341 s in 2 attempts
    report: violation pass 1, wires taken off 1523 nets at or within 1.0 um of 53 violations
+   report: 53 router violations left after violation pass 1, in 1 attempts
+   report: violation pass 2, wires taken off 5937 nets at or within 3.0 um of 53 violations
 
-The violation pass was running when this record was written, so the top's
-final stage, its sign-off, the own checks on the top (scan shift, flat
-timing with its SRAM path lines, view timing, scan enable timing,
-utilization, SLVT share, macro set, idle ratio) and ``make handoff`` have not
-been run on this build.
-The top's routed setup of +2.8 ps is the first at or above 0 ps since release
-1.1 set that target.
+The 53 that the first pass left (its report) were 23 cut spacing faults, 17
+of them on V5 along three nets in the centre channel (``net8850`` and
+``net8859``, both new nets of the repair, and ``net130``), 12 shorts on M2
+and M3, 9 metal spacing faults on M3, 8 end-of-line faults on M2 and one cut
+short on V2. The second pass was stopped: in run N the
+wider passes had held the same violations on 13,966 and 23,841 freed nets
+(``runs/top_margin.rst``), and the stage's three-hour limit would have ended
+it. d69af61 makes the round route every signal net again in detail after
+its incremental global route, as the route stage and the slice's ECO do, and
+the stage ran again from the routed top with it. Its round 1 repaired the
+same 529 nets to the same slacks, took the wires off all 35,671 signal nets
+and routed them in detail with no violation left (3,838 s, one attempt, no
+DRT-1231):
+
+.. code-block:: text
+
+   report: wires taken off the other 35274 signal nets as well, every signal net routed again in detail
+   report: 0 router violations left after ECO round 1, detailed route 3838 s in 1 attempts
+   report: eco round 1 routed SS setup WNS 34.8 ps, TNS 0.0 ps, hold WNS 47.4 ps, TNS 0.0 ps
+   report: eco round 1 routed FF setup WNS 189.3 ps, TNS 0.0 ps, hold WNS 22.4 ps, TNS 0.0 ps
+   report: eco round 1 routed SS electrical violations, slew 1, capacitance 0, fanout 0
+   report: eco round 1 scores 22.4 ps (setup 34.8 ps, hold 22.4 ps), 1 electrical violations
+
+The reroute gave back 5.6 ps of setup at SS and 2.6 ps of hold at FF. The one
+pin over its limit is ``output424/A``, the input of an output port's buffer,
+at 330.0 ps against 320.0 ps at SS (``report_check_types -max_slew`` on the
+round's database and SPEF). A round that leaves a pin over its limit is not
+taken, so the ECO ran its second round from round 1's routed database.
 
 Sign-off
 --------

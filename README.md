@@ -46,10 +46,15 @@ clean clone with `THREADS=8` (the slice from 4fc2d39 and the top from
 included), with setup +19.7 ps and hold +6.6 ps (estimates); the SRAM check
 derate needed no repair. The top's release build reached its ECO stage (routed
 +2.8 ps of setup at SS and +14.6 ps of hold at FF, repaired to +40.4 ps and
-+25.0 ps on the routed wires). The ECO's detailed route stopped once on
-DRT-1231, ran again and left 53 router violations after 4,684 s, and its first
-violation pass was running when these figures were written; the top's final
-stage and sign-off had not run.
++25.0 ps on the routed wires). Routed beside the kept wires of the unchanged
+nets, the ECO's changed nets held 53 router violations that its first
+violation pass did not clear, in two runs of the stage. The ECO now routes
+every signal net again in detail after its incremental global route (d69af61):
+its round 1 ended with no violation and +34.8 ps of setup at SS and +22.4 ps
+of hold at FF, with one output buffer's input 10 ps over its slew limit, so
+the ECO went on to its second round. The top's final stage, sign-off, own
+checks and hand-off had not run when these figures were written
+(`runs/release_1_2_1.rst`, Release build).
 
 The top cannot read `SIGNOFF PASS` on this RTL: sign-off's mutation check
 catches 25 of the 30 mutants that it draws from the top's RTL, one short of
@@ -103,10 +108,9 @@ project row for each target that release 1.1 missed. None is a sign-off
 check, and both levels read `SIGNOFF PASS` with them listed.
 
 - Release 1.1 missed five of its targets after three attempts (routed setup before the ECO, signed-off setup of +20 ps, the ECO's giveback, port skew and idle ratio against 1.0), and flush latency, merge rate and utilization stay just short of 1.0's within their limits (`runs/release_1_1.rst`, `runs/top_margin.rst`).
-- The ECO's violation passes held at 308 violations on a route cut short on purpose (run N, `runs/top_margin.rst`).
-- The slice's ECO still routes every signal net again (`flow/eco.tcl`, `runs/eco_wires.rst`).
+- Both levels' ECOs route every signal net again in detail, which gives back more of the repair than keeping the wires of the unchanged nets (`runs/eco_wires.rst`). The top's kept-wire route (`reroute_all` 0 in `flow/eco_keep.tcl`) left violations that its passes did not clear: 308 on a route cut short on purpose (run N, `runs/top_margin.rst`) and 53 in release 1.2.1's release build (`runs/release_1_2_1.rst`).
 - The top's sign-off reads one view a corner for each slice, the late one; the slices' earliest changes reach the top's hold checks only in `make view-timing` (`runs/models.rst`, "Early and late views").
-- `make check-faults-eco-rounds` takes hours and is not in `make ci`; the top's case from its routed database with a fanout limit (`-fanout`) has not been seen to pass (run Q, `runs/top_margin.rst`).
+- `make check-faults-eco-rounds` takes hours and is not in `make ci`; the top's case from its routed database with a fanout limit (`-fanout`) has not been seen to pass (run Q, `runs/top_margin.rst`), and neither top case has run since the top's ECO routes every signal net again.
 - Rows 18 and 19 of the design review are checked by a directed port test outside the locked bench, which catches a one-cycle gap in some `STATUS` reads, not all (`runs/directed.rst`).
 - The merger's order-queue proof times the merger, the batch context and the AXI master on one clock and takes its free slot from the intake proof (`runs/mutants.rst`).
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
