@@ -9,14 +9,15 @@ master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 late and early Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-This page describes release 1.1.1, commit 5131ffb, whose design is that of
-release 1.1 (commit d80eb23) and whose timing models and reset constraints
-are new. In its clean build (build 4, ``runs/release_1_1_1.rst``) the top
-signs off with +18.1 ps of setup and +20.7 ps of hold, the slice with
-+35.3 ps and +7.3 ps. The sections Timing models and Resets give build 4's
-figures; elsewhere a figure comes from build 1 of release 1.1 unless its
-table or row names another build. Every slack on this page rests on the
-typical-only SRAM timing views and is an estimate.
+This page describes release 1.2.1 as laid out in its release build: the RTL
+of 1e2fb1a, the top's ECO of d69af61 (``runs/release_1_2_1.rst``). Release
+1.2.1 is not signed off at the top (README, Release). In that build the
+slice signs off with +19.7 ps of setup and +6.6 ps of hold, and the top's
+final stage reads +28.4 ps and +22.1 ps. The sections Clocks, Timing models
+and Scan give that build's figures where a row or paragraph says so;
+elsewhere a figure comes from release 1.1.1's build 4 or from build 1 of
+release 1.1 as its table or row names. Every slack on this page rests on
+the typical-only SRAM timing views and is an estimate.
 
 Placement
 ---------
@@ -106,33 +107,33 @@ master) that much after the block's clock pin.
 =========================================  =========  =========  =========
 port registers, mean (sign-off)            441.5 ps   334.1 ps   274.5 ps
 port registers, spread (sign-off)          33.4 ps    32.3 ps    33.4 ps
-all top sinks, mean / latest               471 / 508  not run    292 / 328
-slice clock pins, earliest                 213 ps     not run    136 ps
-slice port registers, from the slice pin   249 ps     181 ps     144 ps
-slice sinks, from the pin, mean / latest   284 / 316  not run    161 / 180
+all top sinks, mean / latest               488 / 520  not run    296 / 315
+slice clock pins, earliest                 245 ps     not run    154 ps
+slice port registers, from the slice pin   243 ps     177 ps     141 ps
+slice sinks, from the pin, mean / latest   262 / 296  not run    151 / 172
 =========================================  =========  =========  =========
 
 ``reg_clk`` reaches its 72 port registers at 79.5 ps (SS), 58.2 ps (TT) and
-46.6 ps (FF) on average, within 3.4 ps, and all 116 of its sinks by 90.4 ps at
-SS.
+46.6 ps (FF) on average, within 3.4 ps, in the top's sign-off at c1fd432.
 
-The sign-off rows come from the top's sign-off at c1fd432 and the slice's at
-ef09e6f. In the release 1.1 build, sign-off reads the mean at 450.8 ps (SS),
-346.4 ps (TT) and 287.3 ps (FF), and a port skew of 47.3 ps (FF), from
+The first two rows come from the top's sign-off at c1fd432. In the release
+1.1 build, sign-off reads the mean at 450.8 ps (SS), 346.4 ps (TT) and
+287.3 ps (FF), and a port skew of 47.3 ps (FF), from
 ``u_csr.done_count[23]_reg``, which drives ``scan_out[77]`` (1.0.1: 36.1
-ps). The top's other rows come from ``scripts/report_clock_tree.tcl`` on
-the top's final database and SPEF of c1fd432 at SS and FF. The last row is
-that script's report on the slice's clock tree database at c1fd432 with wires
-estimated from placement, so it is an estimate. The tree reaches the
-slice pins early by the slices' own insertion delay, so the slices' registers
-line up with the top's. It holds 427 buffers and 5 clock gates on
-``core_clk`` and 17 buffers on ``reg_clk``.
+ps). The other rows come from release 1.2.1's release build: the slice's
+port registers from the slice's sign-off, and the rest from
+``scripts/report_clock_tree.tcl`` on each level's final database and SPEF at
+SS and FF (the top's sinks count each slice's clock pin, not the slice's own
+sinks). The tree reaches the slice pins early by the slices' own insertion
+delay, so the slices' registers line up with the top's. In that build it
+holds 446 buffers and inverters and 7 clock gates on ``core_clk`` and 17
+buffers on ``reg_clk``, which reaches all 116 of its sinks by 92.6 ps at SS.
 
 The top's Liberty views give this insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` of ``core_clk``, counted to the slices' latest
-and earliest registers without derates: 372.4 to 497.2 ps at SS (rising
-edge), 284.8 to 394.5 ps at TT and 236.4 to 337.1 ps at FF in the release 1.1
-build (1.0.1: 354.6 to 457.3 ps at SS). If your clock
+and earliest registers without derates: 382.8 to 464.2 ps at SS (rising
+edge), 294.6 to 355.9 ps at TT and 242.7 to 293.9 ps at FF in release 1.2.1's
+release build (release 1.1: 372.4 to 497.2 ps at SS). If your clock
 tree tool balances the block from its Liberty, it reads these figures.
 OpenSTA's ``write_timing_model`` wrote only the arrival at the latest slice
 clock pin (202.4 ps at SS) until release 1.0.1, and the views stage now takes
@@ -149,8 +150,8 @@ timer, its setting for a late and an early library of one corner. The late
 view gives each output's latest change and the early view its earliest. Both
 give the same setup and hold values and clock tree paths. Read alone, the
 late view is the views of release 1.1 and earlier: right for setup, and
-optimistic for hold at your flops by up to 114.8 ps at SS in release 1.1.1
-(the top's ``axi_awvalid``).
+optimistic for hold at your flops by up to 117.0 ps at SS in release 1.2.1's
+release build (114.8 ps at SS in release 1.1.1, on the top's ``axi_awvalid``).
 
 Each input has a setup and a hold value against its clock, each output a
 clock-to-output table over load in each view, and each clock port its
@@ -267,11 +268,11 @@ insertion max        10 ps       10 ps        A third of the setup uncertainty
 insertion min        10 ps       10 ps        As for insertion max.
 ===================  ==========  ===========  ==================================
 
-In the clean build of release 1.1.1 (build 4 of 5131ffb,
-``runs/release_1_1_1.rst``) the views pass every figure: no setup or hold
-value is optimistic, the largest pessimism is 19.2 ps (the top's setup of
-``prim_data[55]`` at SS), and every clock-to-output table lies within 0.7 ps
-of the routed level on either side, the earliest change included. The views
+In release 1.2.1's release build (``runs/release_1_2_1.rst``) the views
+pass every figure: no setup or hold value is optimistic, the largest
+pessimism is 19.2 ps (the slice's setup of ``core_rst_n`` at SS), and every
+clock-to-output table lies within 0.7 ps of the routed level on either side,
+the earliest change included, as in build 4 of release 1.1.1. The views
 of release 1.1 failed 30 of the 150 figures.
 
 Resets
@@ -347,23 +348,23 @@ shift with ``scan_en`` at 1 and both clocks at 100 MHz. The clock gates take
 ``scan_en`` on their test pins, so every gated branch shifts. A full load
 takes 253 shift cycles (2.53 us).
 
-==========================  ============  =============  =========  =========================
+==========================  ============  =============  =========  ============================
 Chains                      Clock         Flops a chain  Inverting  Scan shift run
-==========================  ============  =============  =========  =========================
-16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.1.1 build 4
-16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.1.1 build 4
-64 to 85                    ``core_clk``  220            no         block final, 1.1.1 build 4
-86                          ``core_clk``  217            yes        block final, 1.1.1 build 4
-87                          ``reg_clk``   113            yes        block final, 1.1.1 build 4
-==========================  ============  =============  =========  =========================
+==========================  ============  =============  =========  ============================
+16 s to 16 s + 14, slice s  ``core_clk``  253            yes        block final, 1.2.1 release
+16 s + 15, slice s          ``core_clk``  247            yes        block final, 1.2.1 release
+64 to 85                    ``core_clk``  221            yes        block final, 1.2.1 release
+86                          ``core_clk``  199            yes        block final, 1.2.1 release
+87                          ``reg_clk``   113            yes        block final, 1.2.1 release
+==========================  ============  =============  =========  ============================
 
-The figures come from ``make scan-shift-block`` in the clean build of release
-1.1.1 (build 4 of 5131ffb, ``runs/release_1_1_1.rst``), which shifted all
-21,338 scan flops through the top's ports, with the four slices' final
-netlists in place: 4,042 in each slice and 5,170 in the top. Whether a chain
-inverts depends on how many of its flops the stitching enters through the
-inverting output, so it can change from one build to the next, and the scan
-shift reads it from the netlist.
+The figures come from ``make scan-shift-block`` in the release build of
+release 1.2.1 (the top's final stage from d69af61, ``runs/release_1_2_1.rst``),
+which shifted all 21,342 scan flops through the top's ports, with the four
+slices' final netlists in place: 4,042 in each slice and 5,174 in the top.
+Whether a chain inverts depends on how many of its flops the stitching enters
+through the inverting output, so it can change from one build to the next,
+and the scan shift reads it from the netlist.
 
 Shift-mode constraints and the kit's clock gate model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,8 +113,10 @@ The build ran in a clean clone with ``build/`` pointing at an empty folder,
 mends were committed, ``make build/mbin_top/place.odb`` and ``make top-gds``
 with ``THREADS=8`` from 1e2fb1a. The slice's inputs (its RTL, its constraints
 and the flow) are the same at both commits, so the slice's stages did not run
-again. Later commits change tests, scripts outside the flow, records and
-documents only.
+again. The top's ECO, final and views stages then ran again from d69af61,
+whose only flow change is the top's ECO script (below), with ``make top-gds
+THREADS=8``. Other commits after 1e2fb1a change tests, scripts outside the
+flow, the ECO stage's time limit, records and documents only.
 
 .. list-table:: Stage slacks at SS (hold at FF where named)
    :header-rows: 1
@@ -137,9 +139,18 @@ documents only.
    * - ECO round 1, repaired on the routed wires
      - +60.1 ps, hold +8.0 ps at FF
      - +40.4 ps, hold +25.0 ps at FF
+   * - ECO round 1, rerouted (d69af61)
+     - 
+     - +34.8 ps, hold +22.4 ps at FF, one pin over its slew limit
+   * - ECO round 2, repaired on the routed wires
+     - 
+     - +40.2 ps, hold +25.0 ps at FF
+   * - ECO round 2, rerouted
+     - 
+     - +28.4 ps, hold +22.1 ps at FF
    * - final
      - +19.7 ps, hold +6.6 ps at FF (25,669 cells)
-     - not reached when this record was written
+     - +28.4 ps, hold +22.1 ps at FF (35,109 cells)
 
 The slice's route took 2,786 s and the top's 3,958 s, both beside other runs.
 
@@ -190,7 +201,25 @@ The reroute gave back 5.6 ps of setup at SS and 2.6 ps of hold at FF. The one
 pin over its limit is ``output424/A``, the input of an output port's buffer,
 at 330.0 ps against 320.0 ps at SS (``report_check_types -max_slew`` on the
 round's database and SPEF). A round that leaves a pin over its limit is not
-taken, so the ECO ran its second round from round 1's routed database.
+taken, so the ECO ran its second round from round 1's routed database. That
+round changed the pins or cells of 72 nets, routed every signal net
+again with no violation left, and ended at +28.4 ps of setup at SS and
++22.1 ps of hold at FF with no pin over a limit; eco.odb holds it. The stage
+took 8,025 s, the final stage 167 s:
+
+.. code-block:: text
+
+   report: eco round 2 scores 22.1 ps (setup 28.4 ps, hold 22.1 ps), 0 electrical violations
+   report: eco.odb holds round 2 of 2, the best at 22.1 ps
+   report: 35109 standard cells (5174 scan flops, 8 other flops, 7 clock gates), 5258 taps, 7 macros
+   report: Vt share LVT 24.5%, RVT 71.0%, SLVT 4.5%
+   report: cell area 5238.8 um2 with taps, core 84255.8 um2, macros 52649.6 um2, utilization 16.6%
+
+.. image:: mbin_top_final.png
+   :width: 960
+
+The routed top of the release build, from its final stage's picture scaled
+to 960 pixels with ImageMagick.
 
 Sign-off
 --------
@@ -200,6 +229,65 @@ PASS`` with 28 checks (setup +19.7 ps, hold +6.6 ps, 37.195 mW), and its
 ``signoff run --release`` read ``SIGNOFF PASS`` with 29, ``record`` included.
 The slice's paths through its SRAM macros now carry the check derate, and
 its slack stayed positive, so the slice needed no repair beyond its flow.
+
+The top's ``signoff run signoff/mbin_top.toml --record -j 8`` ran on the
+release build's final top (d69af61), after the slice's run in the same build
+folder. Of its checks, 25 had ended
+when this record was written and every one of them passed but ``gatesim``:
+``lock``, ``design``, ``bench``, ``coverage``, ``size``, ``structure``,
+``equiv``, ``grid``, ``placement``, ``crossings``, ``parasitics``,
+``electrical``, ``slack`` (48 items), ``corners``, ``macros``, ``power``,
+``lvs``, ``clocks``, ``exceptions``, ``constrained``, ``sdc``, ``ir`` (worst
+rail 1.65%) and ``routing``; ``antenna``, ``rebuilt`` and ``frozen`` do not
+apply. ``gatesim`` passed every run on both netlists (24 of 26 items) and
+failed only its two pending rows, ``mbin_top:gatesim:*latency*`` and
+``*table*``, under which nothing fails any more; both rows are now removed
+from ``signoff/pending``. ``drc`` (51 of its 177 windows done), ``mutants``,
+``rtl``, ``levels``, ``goals``, ``faults`` and ``record`` were still running,
+so the run gave no verdict and wrote no record rows here, and
+``runs/signoff.csv`` still holds release 1.1.1's rows for the top. The
+mutation check is expected to stay at 25 of 30 (Mutants, below).
+
+Paths that start or end at an SRAM macro, from ``make flat-timing`` (both
+levels' final netlists and SPEF, flat, one ``sta`` session a corner) on the
+release build, with the check derate:
+
+.. list-table:: Worst slack of the paths to and from the 35 SRAM macros, func mode
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - FF
+   * - setup, into a macro
+     - +131.9 ps (``u_slice2/tile_buffer_reg`` to ``u_buf0_bank1_lo`` ``ce_in``)
+     - +399.4 ps (the same path in ``u_slice3``)
+   * - setup, out of a macro
+     - +297.0 ps (``u_slice1/u_buf1_bank0_hi`` ``rd_out[10]`` to ``u_encoder.word_stage[74]_reg``)
+     - +532.1 ps (the same path in ``u_slice0``)
+   * - hold, into a macro
+     - +70.9 ps (``u_slice2/column[25]_reg`` to ``u_buf0_bank0_hi`` ``wd_in[57]``)
+     - +6.6 ps (``u_slice0/u_writer0.merge_row[6]_reg`` to ``u_buf0_bank0_lo`` ``addr_in[6]``)
+   * - hold, out of a macro
+     - +193.6 ps (``u_axi_wr.u_data_staging.u_staging_lo`` ``rd_out[5]`` to ``fifo_entry[2][5]_reg``)
+     - +172.4 ps (``u_slice0/u_buf0_bank1_lo`` ``rd_out[24]`` to ``u_buf0_bank0_lo`` ``wd_in[24]``)
+
+The whole flat design reads +19.7 ps of setup and +24.0 ps of hold at SS,
++189.2 ps and +6.6 ps at FF, with no unconstrained endpoint; its worst hold
+path at FF is the macro path above.
+
+Hand-off and own checks
+-----------------------
+
+``make handoff`` on the release build exited 0: 24 views from d69af61, both
+SDC read-backs passed, and the model comparison passed all 150 figures at SS,
+TT and FF. No setup or hold value is optimistic; the largest pessimism is
+19.2 ps (the slice's ``core_rst_n`` setup at SS, rising, at 10 ps), and every
+clock-to-output table lies within 0.7 ps of the routed level, the earliest
+change included. ``make scan-shift-block`` shifted all 88 chains (21,342
+scan flops: 4,042 in each slice, 5,174 in the top) and ``make four-state``
+passed. The other own checks (view timing, scan enable
+timing, utilization, idle ratio, pin tests, LEF check, SLVT share and macro
+set) had not ended on this build when this record was written.
 
 Mutants
 -------

@@ -10,11 +10,11 @@ macros of the new memory release (no `fakeram_256x128`).
 
 ![Routed top](runs/mbin_top_final.png)
 
-The routed top of build 4 of 5131ffb (release 1.1.1), from its final
-stage's picture scaled to 960 pixels with ImageMagick: four slices in a 2 x 2
-cluster, the intake in the west strip, the flush streams in the centre
-channel, and merger, AXI master, staging macros and registers in the east
-strip.
+The routed top of release 1.2.1's release build (the top's ECO and final
+stages from d69af61), from its final stage's picture scaled to 960 pixels
+with ImageMagick: four slices in a 2 x 2 cluster, the intake in the west
+strip, the flush streams in the centre channel, and merger, AXI master,
+staging macros and registers in the east strip.
 
 ## Release
 
@@ -50,11 +50,16 @@ derate needed no repair. The top's release build reached its ECO stage (routed
 nets, the ECO's changed nets held 53 router violations that its first
 violation pass did not clear, in two runs of the stage. The ECO now routes
 every signal net again in detail after its incremental global route (d69af61):
-its round 1 ended with no violation and +34.8 ps of setup at SS and +22.4 ps
-of hold at FF, with one output buffer's input 10 ps over its slew limit, so
-the ECO went on to its second round. The top's final stage, sign-off, own
-checks and hand-off had not run when these figures were written
-(`runs/release_1_2_1.rst`, Release build).
+its round 1 ended with no violation and one output buffer's input 10 ps over
+its slew limit, and its round 2 with no violation and no pin over a limit,
+at +28.4 ps of setup at SS and +22.1 ps of hold at FF by the flow's timing
+(35,109 cells, 16.6% utilization, 4.5% SLVT) (`runs/release_1_2_1.rst`,
+Release build). On that final top `make handoff` exited 0 (150 of 150 model
+figures), the scan shift passed all 88 chains and flat timing read +19.7 ps
+of setup at SS and +6.6 ps of hold at FF. The top's sign-off run had not
+ended when these figures were written; every check that had ended passed
+but `gatesim`, which failed only on two pending rows under which nothing
+failed any more (`runs/release_1_2_1.rst`, Sign-off).
 
 The top cannot read `SIGNOFF PASS` on this RTL: sign-off's mutation check
 catches 25 of the 30 mutants that it draws from the top's RTL, one short of
@@ -74,8 +79,8 @@ d80eb23 where they do not.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | estimates: slice +19.7 ps (1.2.1 release build; 1.1.1: +35.3 ps); top +18.1 ps (1.1.1) | sign-off `slack` |
-| hold at every corner | slack >= 0 | estimates: slice +6.6 ps (1.2.1 release build; 1.1.1: +7.3 ps); top +20.7 ps (FF; 1.1.1) | sign-off `slack` |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | estimates: slice +19.7 ps (1.2.1 release build; 1.1.1: +35.3 ps); top +18.1 ps (1.1.1), 1.2.1 release build's final stage +28.4 ps by the flow's timing, its sign-off `slack` passed | sign-off `slack` |
+| hold at every corner | slack >= 0 | estimates: slice +6.6 ps (1.2.1 release build; 1.1.1: +7.3 ps); top +20.7 ps (FF; 1.1.1), 1.2.1 release build's final stage +22.1 ps at FF by the flow's timing, its sign-off `slack` passed | sign-off `slack` |
 | clock uncertainty, port budgets, derates | locked limits | sign-off's `sdc`, `constrained` and `exceptions` pass at both levels; top port skew 48.4 ps of 50 ps (1.1: 47.3 ps) | sign-off |
 | flush latency | <= 20 core cycles | 19 on 1.2.1's RTL, worst over every screen that the run measures; 18 on 1 x 8, 1 x 64, 2 x 8 and 3 x 8 (1.2: 21 on 1 x 8 and 1 x 64) | bench run `latency` (sign-off `bench`) |
 | merge rate, sustained workload | >= 2.0 columns a cycle | 3.573 (1.0.1: 3.576) | bench run `workload` |
@@ -89,13 +94,13 @@ d80eb23 where they do not.
 | withdrawn macro | absent everywhere | absent from both levels' netlists, LEFs and GDS and the installed macro set; 35 macros | `scripts/check_macro_set.sh` |
 | DRC, LVS, routing | clean | pass at both levels, the top with the slices' GDS merged and each shared cell streamed once | sign-off `drc`, `lvs`, `routing` |
 | testbench | passes on RTL and netlists | 12 runs; lines and branches 100% at both levels; on 1.2.1's RTL mutants 83.3% at the top (25 of 30, bar 26, open) and 90% in the slice, control mutants 90% (top) and 95% (slice); top survivors 6, 11, 13, 16, 20, 95 and 109 | sign-off `bench`, `coverage`, `mutants`; `runs/mutants.rst` |
-| scan shift | every chain | 88 of 88 chains, 21,338 scan flops shifted through the top's ports | `make scan-shift-block`, `runs/scan.rst` |
-| flat timing | both modes, no unconstrained endpoint | func setup +18.1 ps, shift +822.7 ps, hold +7.3 ps worst (estimates), 0 unconstrained | `make flat-timing`, `runs/release_1_1_1.rst` |
+| scan shift | every chain | 88 of 88 chains, 21,342 scan flops shifted through the top's ports (1.2.1 release build) | `make scan-shift-block`, `runs/release_1_2_1.rst` |
+| flat timing | both modes, no unconstrained endpoint | estimates, 1.2.1 release build: func setup +19.7 ps at SS, hold +6.6 ps at FF (an SRAM address input in slice 0), 0 unconstrained; 1.1.1: shift +822.7 ps | `make flat-timing`, `runs/release_1_2_1.rst` |
 | slices' earliest changes at the top | the top's hold with each slice read by its late and early views | estimates: hold +20.7 ps (FF), as sign-off's; +31.6 ps through a slice pin | `make view-timing`, `runs/release_1_1_1.rst` |
 | scan enable | within a 100 MHz shift cycle | worst arrival 3,366.8 ps flat against 9,000 ps | `make scan-enable-timing`, `runs/scan.rst` |
 | four-state reset | no unknown control output | pass | `make four-state` |
 | pin test and LEF check of the abstracts | on the top's tracks, every supply layer as pins | slice in R0 and MX; top in R0, MX, MY and R180; supplies on M6 (slice), M8 and M9 (top) | `make check-pins-top`, `make check-pins-slice-handoff`, `make check-lef` |
-| timing models | within the tolerances of `doc/integration.rst`, Timing models | 150 of 150 figures (1.1: 120); no setup or hold value optimistic, every output's earliest and latest change within 0.7 ps | `make check-models` in `make handoff`, `runs/release_1_1_1.rst` |
+| timing models | within the tolerances of `doc/integration.rst`, Timing models | estimates: 150 of 150 figures (1.2.1 release build; 1.1: 120); no setup or hold value optimistic, every output's earliest and latest change within 0.7 ps | `make check-models` in `make handoff`, `runs/release_1_2_1.rst` |
 
 The slacks marked as estimates rest on the typical-only timing views of the
 SRAM macros, and every path through a macro is derated by 10% (integration
@@ -116,7 +121,7 @@ check, and both levels read `SIGNOFF PASS` with them listed.
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
 - The intake's screen-size copies are placed freely; held beside the intake they broke a slew limit (`runs/top_closure4.rst`).
 - Release 1.2.1: the top's mutation check catches 25 of 30 (bar 26); survivor 11 changes only the east gate's idle edges and survivor 13 is proved equivalent (`signoff/pending`, `runs/mutants.rst`, Release 1.2.1).
-- Release 1.2.1: the top's release build has not been signed off, and its own checks, `make handoff` and the integration notes' figures (clock tree, insertion delays, scan) are still release 1.1.1's (`runs/release_1_2_1.rst`).
+- Release 1.2.1: the top's sign-off run on the release build had not ended (`drc`, `mutants`, `rtl`, `levels`, `goals`, `faults`, `record`), so `runs/signoff.csv` holds release 1.1.1's top rows; its other checks passed but `gatesim`, which failed only on two pending rows that are now removed. `make handoff` passed; the own checks view timing, scan enable timing, utilization, idle ratio (release 1.2's targets), pin tests, LEF check, SLVT and macro set had not ended on that build. The integration notes' power, drop and sign-off clock rows are still older builds' (`runs/release_1_2_1.rst`).
 - Mutant 16 of release 1.2.1's draw (the flush gate's reset term, 15 in 1.2's) is proved for the merger and the AXI master; for the east gate, whose enable contains the flush gate's, it is argued (`runs/mutants.rst`, Release 1.2).
 - `make prove-context-flag` takes 8 to 12 minutes (703 s on the final RTL beside a layout run) and is not in `make ci`; its bad contexts are.
 - The shift-mode SDCs leave 6,923 (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA with the kit's ICG model as installed (`doc/integration.rst`, Scan).
