@@ -591,6 +591,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,147.1 (tree stage)
      - 34,422 (tree stage)
      - release_1_2_1.rst
+   * - release 1.2.1 release build: top's ECO and final (d69af61, every net rerouted), THREADS=8
+     - top
+     - final; hand-off passed; sign-off run not ended (every ended check passed but gatesim, on stale pending rows)
+     - +28.4 (flow; routed +2.8)
+     - 0
+     - +22.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 5,238.8
+     - 35,109
+     - release_1_2_1.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.
