@@ -232,21 +232,17 @@ its slack stayed positive, so the slice needed no repair beyond its flow.
 
 The top's ``signoff run signoff/mbin_top.toml --record -j 8`` ran on the
 release build's final top (d69af61), after the slice's run in the same build
-folder. Of its checks, 25 had ended
-when this record was written and every one of them passed but ``gatesim``:
-``lock``, ``design``, ``bench``, ``coverage``, ``size``, ``structure``,
-``equiv``, ``grid``, ``placement``, ``crossings``, ``parasitics``,
-``electrical``, ``slack`` (48 items), ``corners``, ``macros``, ``power``,
-``lvs``, ``clocks``, ``exceptions``, ``constrained``, ``sdc``, ``ir`` (worst
-rail 1.65%) and ``routing``; ``antenna``, ``rebuilt`` and ``frozen`` do not
-apply. ``gatesim`` passed every run on both netlists (24 of 26 items) and
-failed only its two pending rows, ``mbin_top:gatesim:*latency*`` and
-``*table*``, under which nothing fails any more; both rows are now removed
-from ``signoff/pending``. ``drc`` (51 of its 177 windows done), ``mutants``,
-``rtl``, ``levels``, ``goals``, ``faults`` and ``record`` were still running,
-so the run gave no verdict and wrote no record rows here, and
-``runs/signoff.csv`` still holds release 1.1.1's rows for the top. The
-mutation check is expected to stay at 25 of 30 (Mutants, below).
+folder. It read ``SIGNOFF FAIL mbin_top
+(not signed off): 27 passed; failed: gatesim; open: mutants``. ``gatesim``
+passed every run on both netlists (24 of 26 items) and failed only its two
+pending rows, ``mbin_top:gatesim:*latency*`` and ``*table*``, under which
+nothing fails any more; both rows are now removed from ``signoff/pending``.
+``mutants`` read 25 of 30 (Mutants, below). Setup +28.4 ps at SS, hold
++22.1 ps at FF, port skew 25.8 ps at SS (288 port registers), 172.955 mW,
+drop 1.65% (VDD) and 1.59% (VSS); ``drc``, ``lvs``, ``routing``, ``ir`` and
+every timing check passed. ``--record`` wrote the top's rows into
+``runs/signoff.csv`` (setup, hold, power, cell area, synthesized cells 28,163,
+timed endpoints, wire length).
 
 Paths that start or end at an SRAM macro, from ``make flat-timing`` (both
 levels' final netlists and SPEF, flat, one ``sta`` session a corner) on the

@@ -56,10 +56,11 @@ at +28.4 ps of setup at SS and +22.1 ps of hold at FF by the flow's timing
 (35,109 cells, 16.6% utilization, 4.5% SLVT) (`runs/release_1_2_1.rst`,
 Release build). On that final top `make handoff` exited 0 (150 of 150 model
 figures), the scan shift passed all 88 chains and flat timing read +19.7 ps
-of setup at SS and +6.6 ps of hold at FF. The top's sign-off run had not
-ended when these figures were written; every check that had ended passed
-but `gatesim`, which failed only on two pending rows under which nothing
-failed any more (`runs/release_1_2_1.rst`, Sign-off).
+of setup at SS and +6.6 ps of hold at FF. The top's sign-off run read
+`SIGNOFF FAIL` with 27 checks passed, `mutants` open and `gatesim` failed
+only on two pending rows under which nothing failed any more, now removed;
+setup +28.4 ps, hold +22.1 ps, port skew 25.8 ps, 172.955 mW, drop 1.65%
+(`runs/release_1_2_1.rst`, Sign-off; its rows are in `runs/signoff.csv`).
 
 The top cannot read `SIGNOFF PASS` on this RTL: sign-off's mutation check
 catches 25 of the 30 mutants that it draws from the top's RTL, one short of
@@ -121,7 +122,7 @@ check, and both levels read `SIGNOFF PASS` with them listed.
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
 - The intake's screen-size copies are placed freely; held beside the intake they broke a slew limit (`runs/top_closure4.rst`).
 - Release 1.2.1: the top's mutation check catches 25 of 30 (bar 26); survivor 11 changes only the east gate's idle edges and survivor 13 is proved equivalent (`signoff/pending`, `runs/mutants.rst`, Release 1.2.1).
-- Release 1.2.1: the top's sign-off run on the release build had not ended (`drc`, `mutants`, `rtl`, `levels`, `goals`, `faults`, `record`), so `runs/signoff.csv` holds release 1.1.1's top rows; its other checks passed but `gatesim`, which failed only on two pending rows that are now removed. `make handoff` passed; the own checks view timing, scan enable timing, utilization, idle ratio (release 1.2's targets), pin tests, LEF check, SLVT and macro set had not ended on that build. The integration notes' power, drop and sign-off clock rows are still older builds' (`runs/release_1_2_1.rst`).
+- Release 1.2.1: the top's sign-off run on the release build read `SIGNOFF FAIL` (`gatesim` on two stale pending rows, now removed; `mutants` open) and has not been run again without those rows. `make handoff` passed; the own checks view timing, scan enable timing, utilization, idle ratio (release 1.2's targets), pin tests, LEF check, SLVT and macro set had not ended on that build. The integration notes' power, drop and sign-off clock rows are still older builds' (`runs/release_1_2_1.rst`).
 - Mutant 16 of release 1.2.1's draw (the flush gate's reset term, 15 in 1.2's) is proved for the merger and the AXI master; for the east gate, whose enable contains the flush gate's, it is argued (`runs/mutants.rst`, Release 1.2).
 - `make prove-context-flag` takes 8 to 12 minutes (703 s on the final RTL beside a layout run) and is not in `make ci`; its bad contexts are.
 - The shift-mode SDCs leave 6,923 (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA with the kit's ICG model as installed (`doc/integration.rst`, Scan).
