@@ -281,9 +281,11 @@ TT and FF. No setup or hold value is optimistic; the largest pessimism is
 clock-to-output table lies within 0.7 ps of the routed level, the earliest
 change included. ``make scan-shift-block`` shifted all 88 chains (21,342
 scan flops: 4,042 in each slice, 5,174 in the top) and ``make four-state``
-passed. The other own checks (view timing, scan enable
-timing, utilization, idle ratio, pin tests, LEF check, SLVT share and macro
-set) had not ended on this build when this record was written.
+passed. ``make scan-enable-timing`` (worst arrival 1,825.7 ps at the
+top, 2,953.9 ps flat, against 9,000 ps) and ``make check-utilization``
+passed. The other own checks (view timing, idle ratio, pin tests, LEF
+check, SLVT share and macro set) had not ended on this build when this
+record was written.
 
 Mutants
 -------

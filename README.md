@@ -122,7 +122,7 @@ check, and both levels read `SIGNOFF PASS` with them listed.
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
 - The intake's screen-size copies are placed freely; held beside the intake they broke a slew limit (`runs/top_closure4.rst`).
 - Release 1.2.1: the top's mutation check catches 25 of 30 (bar 26); survivor 11 changes only the east gate's idle edges and survivor 13 is proved equivalent (`signoff/pending`, `runs/mutants.rst`, Release 1.2.1).
-- Release 1.2.1: the top's sign-off run on the release build read `SIGNOFF FAIL` (`gatesim` on two stale pending rows, now removed; `mutants` open) and has not been run again without those rows. `make handoff` passed; the own checks view timing, scan enable timing, utilization, idle ratio (release 1.2's targets), pin tests, LEF check, SLVT and macro set had not ended on that build. The integration notes' power, drop and sign-off clock rows are still older builds' (`runs/release_1_2_1.rst`).
+- Release 1.2.1: the top's sign-off run on the release build read `SIGNOFF FAIL` (`gatesim` on two stale pending rows, now removed; `mutants` open) and has not been run again without those rows. `make handoff` passed; scan enable timing (1,825.7 ps at the top, 2,953.9 ps flat, against 9,000 ps) and utilization passed, and the own checks view timing, idle ratio (release 1.2's targets), pin tests, LEF check, SLVT and macro set had not ended on that build. The integration notes' power, drop and sign-off clock rows are still older builds' (`runs/release_1_2_1.rst`).
 - Mutant 16 of release 1.2.1's draw (the flush gate's reset term, 15 in 1.2's) is proved for the merger and the AXI master; for the east gate, whose enable contains the flush gate's, it is argued (`runs/mutants.rst`, Release 1.2).
 - `make prove-context-flag` takes 8 to 12 minutes (703 s on the final RTL beside a layout run) and is not in `make ci`; its bad contexts are.
 - The shift-mode SDCs leave 6,923 (top) and 5,240 (slice) endpoints unconstrained in plain OpenSTA with the kit's ICG model as installed (`doc/integration.rst`, Scan).
