@@ -842,7 +842,7 @@ check-faults-encoder-proofs:
 	@grep -q "prove_encoder_gate: FAIL on encoder_gate_late_enable, the domains differ" $(ENCODER_PROOF_CASES)/encoder_gate_late_enable.log
 	@echo "check-faults-encoder-proofs: the encoder proofs failed on all three bad inputs"
 
-# Proof that the merger with its offset select stuck at entry_b gives the real merger's outputs in every cycle
+# Proof that the merger gives the outputs of a merger that selects on pair for its offset and push_b in every cycle
 .PHONY: prove-merge-offset check-faults-merge-offset
 MERGE_OFFSET_CASES := build/merge_offset_proof/cases
 
@@ -853,10 +853,8 @@ prove-merge-offset:
 check-faults-merge-offset:
 	@mkdir -p $(MERGE_OFFSET_CASES)
 	@echo "== merger offset proof on a merger that adds tile b's length to a last tile that stands alone (must fail)"
-	@sed -e "s/offset <= pair ? entry_b : entry_a;/offset <= entry_b;/" \
-	  -e "s/assign len_b = pair ? len_head\[slice_b\] : 4'd0;/assign len_b = len_head[slice_b];/" \
+	@sed -e "s/assign len_b = pair ? len_head\[slice_b\] : 4'd0;/assign len_b = len_head[slice_b];/" \
 	  rtl/top/mbin_merge.sv > $(MERGE_OFFSET_CASES)/merge_offset_unmasked.sv
-	@grep -q "^      offset <= entry_b;$$" $(MERGE_OFFSET_CASES)/merge_offset_unmasked.sv || { echo "check-faults-merge-offset: the offset select was not changed"; exit 1; }
 	@grep -q "^  assign len_b = len_head\[slice_b\];$$" $(MERGE_OFFSET_CASES)/merge_offset_unmasked.sv || { echo "check-faults-merge-offset: len_b was not changed"; exit 1; }
 	@! scripts/prove_merge_offset.sh $(MERGE_OFFSET_CASES)/merge_offset_unmasked.sv | tee $(MERGE_OFFSET_CASES)/merge_offset_unmasked.log
 	@grep -q "prove_merge_offset: FAIL on merge_offset_unmasked, a counterexample from reset shows the outputs differ" $(MERGE_OFFSET_CASES)/merge_offset_unmasked.log

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Merger offset select proof
+# Merger offset proof: the merger without a pair select on the offset and on push_b equals one with them
 set -euo pipefail
 merger=rtl/top/mbin_merge.sv
 yosys_bin=${YOSYS:-yosys}
@@ -10,16 +10,23 @@ if [ $# -ge 1 ]; then
   name=$(basename "$changed" .sv)
 else
   changed=
-  name=offset_select_stuck
+  name=offset_pair_select
 fi
 work=build/merge_offset_proof/$name
 rm -rf "$work"
 mkdir -p "$work"
 
 # Write the changed merger
-# The default copy takes pair as 1 in the offset select alone, so the offset always loads entry_b.
+# The default copy selects on pair where the merger does not: the offset loads entry_a and push_b is low when tile
+# a stands alone.
 if [ -z "$changed" ]; then
-  sed "s/^      offset <= pair ? entry_b : entry_a;\$/      offset <= entry_b;/" "$merger" > "$work/merge_changed.sv"
+  sed -e "s/^      offset <= entry_b;\$/      offset <= pair ? entry_b : entry_a;/" \
+    -e "s/^  assign push_b = walk_go \&\& (len_b != 4'd0);\$/  assign push_b = walk_go \&\& pair \&\& (len_b != 4'd0);/" \
+    "$merger" > "$work/merge_changed.sv"
+  if [ "$(diff "$merger" "$work/merge_changed.sv" | grep -c '^>')" -ne 2 ]; then
+    echo "prove_merge_offset: FAIL on $name, the copy with the pair selects does not differ in exactly two lines"
+    exit 1
+  fi
 else
   if [ ! -f "$changed" ]; then
     echo "prove_merge_offset: FAIL on $name, $changed does not exist"

@@ -132,6 +132,8 @@ module mbin_merge (
   // The step that takes the last tile, as tile a or as tile b
   assign walk_last = a_row_end ? (a_last_row || (b_row_end && b_last_row)) : (b_row_end && a_last_row);
   assign len_a = len_head[slice_a];
+  // len_b is 0 when tile a stands alone, so entry_b is the offset after every step and push_b needs no pair term
+  // (make prove-merge-offset shows that the outputs equal those of a merger that selects on pair there).
   assign len_b = pair ? len_head[slice_b] : 4'd0;
   assign walk_go = active && !walk_done && len_head_valid[slice_a] && (!pair || len_head_valid[slice_b]) && order_room && table_room;
   assign entry_a = offset + {11'd0, len_a};
@@ -185,7 +187,7 @@ module mbin_merge (
       a_last_row <= (merge_height_m1 == 6'd0);
       b_last_row <= (merge_height_m1 == 6'd1);
     end else if (walk_go) begin
-      offset <= pair ? entry_b : entry_a;
+      offset <= entry_b;
       x <= x_next;
       y <= y_next;
       a_row_end <= (x_next == width_m1);
@@ -263,7 +265,7 @@ module mbin_merge (
 
   assign order_room = (order_count <= 5'd14);
   assign push_a = walk_go && (len_a != 4'd0);
-  assign push_b = walk_go && pair && (len_b != 4'd0);
+  assign push_b = walk_go && (len_b != 4'd0);
   assign order_push = {1'b0, push_a} + {1'b0, push_b};
 
   always_ff @(posedge clk) begin

@@ -151,7 +151,7 @@ module mbin_merge (
       y <= 6'd0;
       offset <= 15'd0;
     end else if (walk_go) begin
-      offset <= pair ? entry_b : entry_a;
+      offset <= entry_b;
       if (row_end) begin
         x <= 6'd0;
         y <= y + 6'd1;
@@ -229,7 +229,7 @@ module mbin_merge (
 
   assign order_room = (order_count <= 5'd14);
   assign push_a = walk_go && (len_a != 4'd0);
-  assign push_b = walk_go && pair && (len_b != 4'd0);
+  assign push_b = walk_go && (len_b != 4'd0);
   assign order_push = {1'b0, push_a} + {1'b0, push_b};
 
   always_ff @(posedge clk) begin
