@@ -1022,3 +1022,17 @@ Yosys reads it, without assertions. They restate the enables, and their
 register broke the encoder proofs' counts, so they were taken out again
 (1e2fb1a).
 
+
+The merger's offset select and the ``pair`` term of ``push_b`` chose between
+equal values whenever ``pair`` is low, so their cells served no function, and
+f56c187 takes both out (``offset <= entry_b``; ``make prove-merge-offset`` now
+proves the merger's outputs equal those of a merger with both selects, 56 s).
+The same run on f56c187 (``--out build/signoff/mut39``, 588 s for the
+mutants, beside the top's layout run) caught 26 of 30 (86.7%, bar 85%), one
+more proved equivalent (1, as before), and 18 of 20 control mutants (90%);
+bench and coverage passed with the same figures (merge rate 3.573, dense
+merge rate 2.71, flush latency 19). Draw 13 moved to bit 1 of ``table_fill``'s
+start value, which the run ``test=bresp_error`` catches. The survivors are 6,
+11, 16 and 20 and the control survivors 95 and 109, as in the table. The
+check failed only on its pending row, under which nothing failed any more;
+the row is removed.
