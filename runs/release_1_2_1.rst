@@ -72,9 +72,9 @@ run:
      - 19
 
 ``make prove-flush-gate-reset`` needed the walk's four new flags in its
-relation between the two domains. ``make prove-merge-offset`` proves that the
-merger's offset select, one of the draw's new survivors (Mutants, below), can
-be taken as always set.
+relation between the two domains. The walk's offset needs no select on
+``pair``, since tile b's length is 0 whenever tile a stands alone; ``make
+prove-merge-offset`` proves it (Mutants, below).
 
 STATUS ahead of an open or a close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,14 +290,19 @@ record was written.
 Mutants
 -------
 
-Sign-off's mutation check on the mended RTL catches 25 of the 30 mutants that
-it draws from the top (bar 26) and 18 of 20 control mutants. The mends
-changed the text of two expressions, and the draw there gave two survivors
-that no port test can catch: a term of the east gate's wake stuck at 1, which
-only adds idle edges, and the merger's offset select taken as always set,
-which ``make prove-merge-offset`` proves equivalent. The bench is locked, so
-``signoff/pending`` lists ``mbin_top:mutants:all`` and the top can read at
-best ``SIGNOFF OPEN`` on this RTL (``runs/mutants.rst``, Release 1.2.1).
+Sign-off's mutation check on the RTL with the three port mends (1e2fb1a)
+caught 25 of the 30 mutants that it drew from the top (bar 26) and 18 of 20
+control mutants. The mends changed the text of two expressions, and the draw
+there gave two survivors that no port test can catch: a term of the east
+gate's wake stuck at 1, which only adds idle edges, and the condition of the
+merger's offset select stuck at 1. That select, and the ``pair`` term of
+``push_b``, chose between equal values whenever ``pair`` is low, so their
+cells served no function; f56c187 takes both out, and ``make
+prove-merge-offset`` proves that the merger's outputs are those of a merger
+with both selects. On f56c187 the same check caught 26 of 30 (86.7%) and 18
+of 20 control mutants, with the bench's figures unchanged, and its pending
+row ``mbin_top:mutants:all`` is removed (``runs/mutants.rst``, Release
+1.2.1). The bench is locked and stays as it is.
 
 Checks on the RTL
 -----------------
