@@ -9,15 +9,14 @@ master on the east edge, and the register port, ``reg_clk``, ``reg_rst_n`` and
 the scan ports on the south edge. ``make handoff`` writes its GDS, LEF,
 late and early Liberty (SS, TT, FF), netlist, SPEF and SDC to ``build/handoff``.
 
-This page describes release 1.2.1 as laid out in its release build: the RTL
-of 1e2fb1a, the top's ECO of d69af61 (``runs/release_1_2_1.rst``). Release
-1.2.1 is not signed off at the top (README, Release). In that build the
-slice signs off with +19.7 ps of setup and +6.6 ps of hold, and the top's
-final stage reads +28.4 ps and +22.1 ps. The sections Clocks, Timing models
-and Scan give that build's figures where a row or paragraph says so;
-elsewhere a figure comes from release 1.1.1's build 4 or from build 1 of
-release 1.1 as its table or row names. Every slack on this page rests on
-the typical-only SRAM timing views and is an estimate.
+This page describes release 1.2.1 as laid out in its release build: the
+slice from 4fc2d39 and the top from f56c187 (``runs/release_1_2_1.rst``).
+In that build the slice signs off with +19.7 ps of setup and +6.6 ps of hold,
+and the top's sign-off reads +16.3 ps and +16.1 ps. The sections Power,
+Clocks, Timing models and Scan give that build's figures where a row or
+paragraph says so; elsewhere a figure comes from release 1.1.1's build 4 or
+from build 1 of release 1.1 as its table or row names. Every slack on this
+page rests on the typical-only SRAM timing views and is an estimate.
 
 Placement
 ---------
@@ -81,17 +80,15 @@ counts of 2.0 mW for each 256x64 and 0.6 mW for the 64x28.
 =========  =======  ================================  ================================
 Level      Share    VDD                               VSS
 =========  =======  ================================  ================================
-slice      1.0%     0.43% (3.0 mV), sign-off ef09e6f  0.36% (2.5 mV), sign-off ef09e6f
+slice      1.0%     0.46% (3.2 mV)                    0.48% (3.4 mV)
 top        2.0%     1.65% (11.5 mV at ``u_slice3``)   1.59% (11.1 mV at ``u_slice1``)
-sum        3.0%     2.08%                             1.95%
+sum        3.0%     2.11%                             2.07%
 =========  =======  ================================  ================================
 
-The table's figures come from the top's sign-off at c1fd432 (records "Top
-run at c1fd432" and "Top power grid over the slices") and the slice's at
-ef09e6f. In the release 1.1 build, sign-off reads 1.65% on the top's worst
-rail and 0.48% on the slice's, inside both shares. Sign-off's power check
-reads 172.9 mW for one copy over the workload window, 37.2 mW of it in each
-slice, about 247 mA at 0.7 V.
+The table's figures come from release 1.2.1's release build: the top's
+sign-off on the layout of f56c187 and the slice's release sign-off on
+fc3b7a5. Sign-off's power check reads 172.97 mW for one copy over the
+workload window at TT, 37.2 mW of it in each slice, about 247 mA at 0.7 V.
 
 Clocks
 ------
@@ -105,34 +102,36 @@ master) that much after the block's clock pin.
 =========================================  =========  =========  =========
 ``core_clk`` from its pin                  SS         TT         FF
 =========================================  =========  =========  =========
-port registers, mean (sign-off)            441.5 ps   334.1 ps   274.5 ps
-port registers, spread (sign-off)          33.4 ps    32.3 ps    33.4 ps
-all top sinks, mean / latest               488 / 520  not run    296 / 315
+port registers, mean (sign-off)            454.0 ps   340.6 ps   277.3 ps
+port registers, port skew (sign-off)       25.7 ps    18.6 ps    14.5 ps
+all top sinks, mean / latest               485 / 537  not run    296 / 327
 slice clock pins, earliest                 245 ps     not run    154 ps
 slice port registers, from the slice pin   243 ps     177 ps     141 ps
 slice sinks, from the pin, mean / latest   262 / 296  not run    151 / 172
 =========================================  =========  =========  =========
 
-``reg_clk`` reaches its 72 port registers at 79.5 ps (SS), 58.2 ps (TT) and
-46.6 ps (FF) on average, within 3.4 ps, in the top's sign-off at c1fd432.
+``reg_clk`` reaches its 73 port registers at 80.8 ps (SS), 59.0 ps (TT) and
+47.1 ps (FF) on average, within 2.1 ps, in the top's sign-off on the layout
+of f56c187.
 
-The first two rows come from the top's sign-off at c1fd432. In the release
-1.1 build, sign-off reads the mean at 450.8 ps (SS), 346.4 ps (TT) and
-287.3 ps (FF), and a port skew of 47.3 ps (FF), from
-``u_csr.done_count[23]_reg``, which drives ``scan_out[77]`` (1.0.1: 36.1
-ps). The other rows come from release 1.2.1's release build: the slice's
+The first two rows come from the top's sign-off on the layout of f56c187
+(287 port registers; port skew is the largest distance from the mean, whose
+limit is 50 ps), where ``axi_awaddr[27]_reg`` is the farthest at every
+corner. The other rows come from release 1.2.1's release build: the slice's
 port registers from the slice's sign-off, and the rest from
 ``scripts/report_clock_tree.tcl`` on each level's final database and SPEF at
 SS and FF (the top's sinks count each slice's clock pin, not the slice's own
-sinks). The tree reaches the slice pins early by the slices' own insertion
+sinks), and the slice pins' earliest arrival at SS from ``make
+clock-spread`` (244.9 ps; at FF, 154 ps in the layout of d69af61, not run
+since). The tree reaches the slice pins early by the slices' own insertion
 delay, so the slices' registers line up with the top's. In that build it
-holds 446 buffers and inverters and 7 clock gates on ``core_clk`` and 17
-buffers on ``reg_clk``, which reaches all 116 of its sinks by 92.6 ps at SS.
+holds 443 buffers and inverters and 7 clock gates on ``core_clk`` and 17
+buffers on ``reg_clk``, which reaches all 116 of its sinks by 89.4 ps at SS.
 
 The top's Liberty views give this insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` of ``core_clk``, counted to the slices' latest
-and earliest registers without derates: 382.8 to 464.2 ps at SS (rising
-edge), 294.6 to 355.9 ps at TT and 242.7 to 293.9 ps at FF in release 1.2.1's
+and earliest registers without derates: 386.0 to 465.4 ps at SS (rising
+edge), 297.2 to 357.1 ps at TT and 244.9 to 295.1 ps at FF in release 1.2.1's
 release build (release 1.1: 372.4 to 497.2 ps at SS). If your clock
 tree tool balances the block from its Liberty, it reads these figures.
 OpenSTA's ``write_timing_model`` wrote only the arrival at the latest slice
@@ -150,7 +149,7 @@ timer, its setting for a late and an early library of one corner. The late
 view gives each output's latest change and the early view its earliest. Both
 give the same setup and hold values and clock tree paths. Read alone, the
 late view is the views of release 1.1 and earlier: right for setup, and
-optimistic for hold at your flops by up to 117.0 ps at SS in release 1.2.1's
+optimistic for hold at your flops by up to 117.6 ps at SS in release 1.2.1's
 release build (114.8 ps at SS in release 1.1.1, on the top's ``axi_awvalid``).
 
 Each input has a setup and a hold value against its clock, each output a
@@ -379,9 +378,11 @@ registers behind the clock gates untimed, for setup and hold alike. The kit's
 ICG cells give GCLK a rising edge only in their arc without a condition. Their
 falling arc carries the condition ``(ENA) + (!ENA * SE)``, which is true with
 SE at 1, so the timer turns the default arc off and no rising edge passes the
-gate. In the top that leaves 6,923 endpoints unconstrained: the scan and data
-inputs of the gated registers (3,781 and 2,735), 148 SRAM inputs, 8 slice
-pins and 251 output ports. The slice alone leaves 5,240. In functional mode SE
+gate. In the top of release 1.2.1's release build (``make handoff``'s SDC
+read-back) that leaves 10,048 endpoints unconstrained: the scan and data
+inputs of the gated registers (4,912 and 4,529), 184 SRAM inputs, 164 slice
+pins, 258 output ports and one clock gate's enable. Release 1.2's two more
+clock gates raised it from 6,923. The slice alone leaves 5,240. In functional mode SE
 is 0, the default arc stays on and no endpoint is unconstrained.
 
 The constraints are not the cause. The project's flat timing reads a copy of
@@ -396,7 +397,7 @@ skipped only the gated registers and what they drive.
 Level  Mode   Kit's Liberty           Test-mode condition dropped
 =====  =====  ======================  ===========================
 top    func   0                       0
-top    shift  6,923                   0
+top    shift  10,048                  0
 slice  func   0                       0
 slice  shift  5,240                   0
 =====  =====  ======================  ===========================

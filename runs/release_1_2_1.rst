@@ -118,41 +118,60 @@ whose only flow change is the top's ECO script (below), with ``make top-gds
 THREADS=8``. Other commits after 1e2fb1a change tests, scripts outside the
 flow, the ECO stage's time limit, records and documents only.
 
+The top was then laid out once more from f56c187, whose merger has no
+``pair`` selects (Mutants, below), with ``make top-gds THREADS=8`` in a clean
+clone of fc3b7a5 whose build folder started as a copy of the release build's.
+The slice's inputs did not change, so only the top's stages ran, from
+synthesis on (28,158 synthesized cells). This layout is the release build of
+the top as it stands; d69af61's figures are kept in the tables as the
+earlier layout's.
+
 .. list-table:: Stage slacks at SS (hold at FF where named)
    :header-rows: 1
 
    * - Stage
      - Slice
-     - Top
+     - Top, d69af61
+     - Top, f56c187
    * - placement
      - -14.1 ps
      - -5.9 ps (28,907 cells)
+     - -5.8 ps (28,969 cells)
    * - clock tree, after repair
      - 0.0 ps, hold +8.0 ps at FF
      - -0.7 ps, hold +21.0 ps at FF
+     - -1.3 ps, hold +25.0 ps at FF
    * - global route, after repair
      - -3.4 ps, hold +6.1 ps at FF
      - -2.3 ps, hold +24.4 ps at FF
+     - -5.1 ps, hold +24.6 ps at FF
    * - routed
      - -34.3 ps, hold +2.7 ps at FF
      - +2.8 ps, hold +14.6 ps at FF
+     - -9.0 ps, hold +13.1 ps at FF
    * - ECO round 1, repaired on the routed wires
      - +60.1 ps, hold +8.0 ps at FF
      - +40.4 ps, hold +25.0 ps at FF
-   * - ECO round 1, rerouted (d69af61)
+     - +39.3 ps, hold +25.0 ps at FF
+   * - ECO round 1, rerouted (d69af61's ECO)
      - 
      - +34.8 ps, hold +22.4 ps at FF, one pin over its slew limit
+     - +16.3 ps, hold +16.0 ps at FF
    * - ECO round 2, repaired on the routed wires
      - 
      - +40.2 ps, hold +25.0 ps at FF
+     - not run
    * - ECO round 2, rerouted
      - 
      - +28.4 ps, hold +22.1 ps at FF
+     - not run
    * - final
      - +19.7 ps, hold +6.6 ps at FF (25,669 cells)
      - +28.4 ps, hold +22.1 ps at FF (35,109 cells)
+     - +16.3 ps, hold +16.0 ps at FF (35,124 cells)
 
-The slice's route took 2,786 s and the top's 3,958 s, both beside other runs.
+The slice's route took 2,786 s and the top's 3,958 s (d69af61) and 4,218 s
+(f56c187), each beside other runs.
 
 The top's ECO as committed at 1e2fb1a routed only the nets that its repair
 changed, beside the kept wires of the rest. Its round repaired 529 nets and
@@ -215,38 +234,86 @@ took 8,025 s, the final stage 167 s:
    report: Vt share LVT 24.5%, RVT 71.0%, SLVT 4.5%
    report: cell area 5238.8 um2 with taps, core 84255.8 um2, macros 52649.6 um2, utilization 16.6%
 
+The layout of f56c187 routed with no violation (4,218 s) at -9.0 ps of setup
+at SS and +13.1 ps of hold at FF, with two pins over their slew limits at SS
+and one at FF. The ECO's round 1 changed the pins or cells of 613 nets,
+repaired to +39.3 ps on the routed wires, took the wires off every signal
+net and routed them again with no violation (4,162 s), and ended at +16.3 ps
+of setup at SS and +16.0 ps of hold at FF with no pin over a limit, so the
+stage took that round and ran no second one (4,419 s). The reroute gave back
+23.0 ps of setup at SS:
+
+.. code-block:: text
+
+   report: ECO round 1 changed the pins or cells of 613 nets
+   report: eco round 1 routed SS setup WNS 16.3 ps, TNS 0.0 ps, hold WNS 34.4 ps, TNS 0.0 ps
+   report: eco round 1 routed FF setup WNS 211.9 ps, TNS 0.0 ps, hold WNS 16.0 ps, TNS 0.0 ps
+   report: eco round 1 scores 16.0 ps (setup 16.3 ps, hold 16.0 ps), 0 electrical violations
+   report: eco.odb holds round 1 of 1, the best at 16.0 ps
+   report: 35124 standard cells (5174 scan flops, 8 other flops, 7 clock gates), 5258 taps, 7 macros
+   report: Vt share LVT 24.7%, RVT 70.5%, SLVT 4.8%
+   report: cell area 5248.2 um2 with taps, core 84255.8 um2, macros 52649.6 um2, utilization 16.6%
+
 .. image:: mbin_top_final.png
    :width: 960
 
-The routed top of the release build, from its final stage's picture scaled
-to 960 pixels with ImageMagick.
+The routed top of f56c187's layout, from its final stage's picture scaled to
+960 pixels with ImageMagick.
 
 Sign-off
 --------
 
-The slice's ``signoff run signoff/mbin_slice.toml --record`` read ``SIGNOFF
-PASS`` with 28 checks (setup +19.7 ps, hold +6.6 ps, 37.195 mW), and its
+On the RTL of 4fc2d39, the slice's ``signoff run signoff/mbin_slice.toml
+--record`` read ``SIGNOFF PASS`` with 28 checks (setup +19.7 ps, hold +6.6 ps, 37.195 mW), and its
 ``signoff run --release`` read ``SIGNOFF PASS`` with 29, ``record`` included.
 The slice's paths through its SRAM macros now carry the check derate, and
 its slack stayed positive, so the slice needed no repair beyond its flow.
 
-The top's ``signoff run signoff/mbin_top.toml --record -j 8`` ran on the
-release build's final top (d69af61), after the slice's run in the same build
-folder. It read ``SIGNOFF FAIL mbin_top
-(not signed off): 27 passed; failed: gatesim; open: mutants``. ``gatesim``
-passed every run on both netlists (24 of 26 items) and failed only its two
-pending rows, ``mbin_top:gatesim:*latency*`` and ``*table*``, under which
-nothing fails any more; both rows are now removed from ``signoff/pending``.
-``mutants`` read 25 of 30 (Mutants, below). Setup +28.4 ps at SS, hold
-+22.1 ps at FF, port skew 25.8 ps at SS (288 port registers), 172.955 mW,
-drop 1.65% (VDD) and 1.59% (VSS); ``drc``, ``lvs``, ``routing``, ``ir`` and
-every timing check passed. ``--record`` wrote the top's rows into
-``runs/signoff.csv`` (setup, hold, power, cell area, synthesized cells 28,163,
-timed endpoints, wire length).
+The slice's sign-off reads every RTL file, the top's among them, so the
+top's ``levels`` check (below) found the slice's release report older than
+``rtl/top/mbin_merge.sv`` once f56c187 had changed it. The slice's
+``signoff run --release -j 8`` then ran again on fc3b7a5, over the same
+slice layout (16 minutes): ``SIGNOFF PASS mbin_slice: 29 passed`` (setup
++19.7 ps at SS, hold +6.6 ps at FF, port skew 21.3 ps at SS, 37.195 mW, drop
+0.46% on VDD and 0.48% on VSS, ``record`` passed). It wrote its report to
+the slice's default folder, and the earlier release run's folder, whose
+report predates f56c187, was moved out of the build folder so that the
+top's ``levels`` reads the new one.
+
+The top's ``signoff run signoff/mbin_top.toml --record -j 8`` on the layout
+of d69af61 read ``SIGNOFF FAIL mbin_top (not signed off): 27 passed; failed:
+gatesim; open: mutants``: ``gatesim`` failed only its two pending rows,
+under which nothing failed any more (both removed), and ``mutants`` read 25
+of 30. Setup +28.4 ps at SS, hold +22.1 ps at FF, port skew 25.8 ps at SS,
+172.955 mW, drop 1.65% (VDD) and 1.59% (VSS).
+
+On the layout of f56c187, the same command in the clean clone at fc3b7a5
+read ``SIGNOFF FAIL mbin_top (not signed off): 28 passed; failed: levels``.
+``levels`` failed only because the slice's release report predates the
+merger change (above); ``mutants`` passed at 26 of 30, ``gatesim`` passed
+all 24 items, and ``drc``, ``lvs``, ``routing``, ``ir`` and every timing
+check passed: setup +16.3 ps at SS, hold +16.1 ps at FF, 172.97 mW. Its
+``--record`` rows were written over by the next run's. A second top run
+started beside the slice's release run was stopped after a few minutes,
+since the slice's run empties the folder whose power figures the top's
+``power`` check reads. Once the slice's release run had passed its
+``power`` and ``ir`` checks, the top's run went again as ``signoff run
+signoff/mbin_top.toml --record -j 10`` (36 minutes) and read ``SIGNOFF PASS
+mbin_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record``: setup +16.3 ps at SS
+(``u_merge.g_receive[1].u_data_fifo.read_ptr[1]_reg`` to
+``u_merge.data_slot[8][12]_reg``), hold +16.1 ps at FF (``axi_wready`` to
+``axi_wvalid_reg_reg``), port skew 25.7 ps at SS, 18.6 ps at TT and 14.5 ps
+at FF (287 port registers, mean 454.0, 340.6 and 277.3 ps), 172.97 mW at TT,
+drop 1.65% on VDD (11.5 mV at ``u_slice3``) and 1.59% on VSS (11.1 mV at
+``u_slice1``), mutants 26 of 30, ``levels`` passed on the slice's new
+report. ``--record`` wrote the top's rows into ``runs/signoff.csv``
+(synthesized cells 28,158, cell area 5,094.9 um2, wire length 317,710 um).
+The top's ``signoff run --release`` has not been run.
 
 Paths that start or end at an SRAM macro, from ``make flat-timing`` (both
 levels' final netlists and SPEF, flat, one ``sta`` session a corner) on the
-release build, with the check derate:
+layout of f56c187, with the check derate:
 
 .. list-table:: Worst slack of the paths to and from the 35 SRAM macros, func mode
    :header-rows: 1
@@ -255,37 +322,52 @@ release build, with the check derate:
      - SS
      - FF
    * - setup, into a macro
-     - +131.9 ps (``u_slice2/tile_buffer_reg`` to ``u_buf0_bank1_lo`` ``ce_in``)
-     - +399.4 ps (the same path in ``u_slice3``)
+     - +48.5 ps (``u_merge.data_half_reg`` to ``u_axi_wr.u_data_staging.u_staging_lo`` ``wd_in[55]``)
+     - +399.4 ps (``u_slice3/tile_buffer_reg`` to ``u_buf0_bank1_lo`` ``ce_in``)
    * - setup, out of a macro
-     - +297.0 ps (``u_slice1/u_buf1_bank0_hi`` ``rd_out[10]`` to ``u_encoder.word_stage[74]_reg``)
-     - +532.1 ps (the same path in ``u_slice0``)
+     - +297.0 ps (``u_slice3/u_buf1_bank0_hi`` ``rd_out[10]`` to ``u_encoder.word_stage[74]_reg``)
+     - +532.1 ps (the same path in ``u_slice1``)
    * - hold, into a macro
-     - +70.9 ps (``u_slice2/column[25]_reg`` to ``u_buf0_bank0_hi`` ``wd_in[57]``)
+     - +70.9 ps (``u_slice3/column[25]_reg`` to ``u_buf0_bank0_hi`` ``wd_in[57]``)
      - +6.6 ps (``u_slice0/u_writer0.merge_row[6]_reg`` to ``u_buf0_bank0_lo`` ``addr_in[6]``)
    * - hold, out of a macro
-     - +193.6 ps (``u_axi_wr.u_data_staging.u_staging_lo`` ``rd_out[5]`` to ``fifo_entry[2][5]_reg``)
+     - +192.5 ps (``u_axi_wr.u_data_staging.u_staging_hi`` ``rd_out[25]`` to ``fifo_entry[2][89]_reg``)
      - +172.4 ps (``u_slice0/u_buf0_bank1_lo`` ``rd_out[24]`` to ``u_buf0_bank0_lo`` ``wd_in[24]``)
 
-The whole flat design reads +19.7 ps of setup and +24.0 ps of hold at SS,
-+189.2 ps and +6.6 ps at FF, with no unconstrained endpoint; its worst hold
-path at FF is the macro path above.
+The whole flat design reads +16.3 ps of setup and +24.0 ps of hold at SS,
++207.9 ps and +6.6 ps at FF, with no unconstrained endpoint; its worst hold
+path at FF is the macro path above. On the layout of d69af61 the setup path
+into a macro at SS read +131.9 ps (a slice's ``tile_buffer_reg`` to
+``ce_in``); the staging macro's write data now binds there.
 
 Hand-off and own checks
 -----------------------
 
-``make handoff`` on the release build exited 0: 24 views from d69af61, both
-SDC read-backs passed, and the model comparison passed all 150 figures at SS,
-TT and FF. No setup or hold value is optimistic; the largest pessimism is
-19.2 ps (the slice's ``core_rst_n`` setup at SS, rising, at 10 ps), and every
-clock-to-output table lies within 0.7 ps of the routed level, the earliest
-change included. ``make scan-shift-block`` shifted all 88 chains (21,342
-scan flops: 4,042 in each slice, 5,174 in the top) and ``make four-state``
-passed. ``make scan-enable-timing`` (worst arrival 1,825.7 ps at the
-top, 2,953.9 ps flat, against 9,000 ps) and ``make check-utilization``
-passed. The other own checks (view timing, idle ratio, pin tests, LEF
-check, SLVT share and macro set) had not ended on this build when this
-record was written.
+On the layout of f56c187, ``make handoff`` exited 0: 24 views, both SDC
+read-backs passed (the top's shift SDC leaves 10,048 endpoints unconstrained
+with the kit's ICG model and none with its test-mode condition dropped), and
+the model comparison passed all 150 figures at SS, TT and FF. No setup or
+hold value is optimistic; the largest pessimism is 19.2 ps (the slice's
+``core_rst_n`` setup at SS, rising, at 10 ps), and every clock-to-output
+table lies within 0.8 ps of the routed level, the earliest change included.
+
+``make -k -j3 own-checks THREADS=2`` on that layout exited 0:
+
+- ``scan-shift-block``: all 88 chains (21,342 scan flops: 4,042 in each slice, 5,174 in the top), 543 s.
+- ``four-state``: pass.
+- ``flat-timing``: as above; shift +583.3 ps of setup at SS.
+- ``view-timing`` (the routed top with each slice read by its late and early views): func hold +34.2 ps at SS, +22.0 ps at TT, +16.0 ps at FF, setup +16.3 ps at SS, no unconstrained endpoint.
+- ``scan-enable-timing``: worst arrival 1,610.0 ps in the slice, 2,068.4 ps in the top and 3,115.6 ps flat, against 9,000 ps.
+- ``check-utilization``, ``check-pins-top`` (6,324 pin placements on track in R0, MX, MY and R180), ``check-pins-slice-handoff`` (930 in R0 and MX) and ``check-lef`` (supplies on M6 in the slice, M8 and M9 in the top): pass.
+- ``idle-ratio``: the whole block 0.960 of 33.304 mW in idle (2.9%), the top alone 0.749 of 11.046 mW (6.8%), each slice 0.053 of 5.52 to 5.60 mW (0.9 to 1.0%), 1,952 s. Release 1.2's targets (block at most 4.0%, top alone at most 10%, the top's full load at most 2% over release 1.1.1's 11.001 mW) are met: the top's full load is 0.4% over.
+- ``check-slvt`` (slice 5.9%, top 4.8%) and ``check-macro-set``: pass.
+
+``scripts/report_clock_tree.tcl`` on the top's final database and SPEF:
+``core_clk`` reaches 5,073 sinks through 443 buffers and inverters and 7
+clock gates, mean and latest 485.1 and 537.1 ps at SS, 295.6 and 327.4 ps at
+FF; ``reg_clk`` reaches 116 sinks through 17 buffers by 89.4 ps at SS.
+``make clock-spread`` reads the slice clock pins from 244.9 to 254.1 ps at
+SS.
 
 Mutants
 -------

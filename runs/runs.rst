@@ -602,6 +602,17 @@ judged before the tree. Overflow and DRC count are not measured before routing.
      - 5,238.8
      - 35,109
      - release_1_2_1.rst
+   * - release 1.2.1 release build: top laid out from f56c187 (merger without its pair selects), THREADS=8
+     - top
+     - final after one ECO round; SIGNOFF PASS (29 checks), hand-off and own checks passed
+     - +16.3 (routed -9.0)
+     - 0
+     - +16.0 (FF, flow; sign-off +16.1)
+     - 0
+     - 0 (router)
+     - 5,248.2
+     - 35,124
+     - release_1_2_1.rst
 
 Cell area counts standard cells with taps. Cells are placed standard cells
 without taps, or mapped cells after synthesis.

@@ -27,16 +27,16 @@ mbin_top,bench_idle_start_ns,12454
 mbin_top,bench_merge_rate,3.573
 mbin_top,bench_workload_end_ns,12254
 mbin_top,bench_workload_start_ns,791
-mbin_top,cell_area_um2,5085.47
+mbin_top,cell_area_um2,5094.91
 mbin_top,core_area_um2,84255.8
 mbin_top,die_area_um2,86939.5
 mbin_top,excepted_endpoints,284
 mbin_top,exceptions,5
-mbin_top,hold_slack_ns,0.022071
+mbin_top,hold_slack_ns,0.016066
 mbin_top,max_delays_ns,1
 mbin_top,period_ns,1
-mbin_top,power_mw,172.955
-mbin_top,setup_slack_ns,0.028388
-mbin_top,synth_cells,28163
+mbin_top,power_mw,172.969
+mbin_top,setup_slack_ns,0.016343
+mbin_top,synth_cells,28158
 mbin_top,timed_endpoints,22158
-mbin_top,wire_length_um,316318
+mbin_top,wire_length_um,317710
