@@ -358,7 +358,7 @@ Chains                      Clock         Flops a chain  Inverting  Scan shift r
 ==========================  ============  =============  =========  ============================
 
 The figures come from ``make scan-shift-block`` in the release build of
-release 1.2.1 (the top's final stage from d69af61, ``runs/release_1_2_1.rst``),
+release 1.2.1 (the top laid out from f56c187, ``runs/release_1_2_1.rst``),
 which shifted all 21,342 scan flops through the top's ports, with the four
 slices' final netlists in place: 4,042 in each slice and 5,174 in the top.
 Whether a chain inverts depends on how many of its flops the stitching enters
