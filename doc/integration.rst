@@ -29,7 +29,7 @@ multiple of 0.432 um and y a multiple of 2.16 um, as the floorplan script
 sizes the outline for:
 
 =====================  =============================  ===========================
-Item                   Rule                           Value as built (1.0)   
+Item                   Rule                           Value                  
 =====================  =============================  ===========================
 x step                 8 sites of 0.054 um, 9 M5      0.432 um
                        pitches of 0.048 um
@@ -49,8 +49,8 @@ Use the abstract that ``make handoff`` writes. It is the flow's own abstract
 of the routed top (``build/mbin_top/views/mbin_top.lef``), the file that the
 LEF check and the pin tests read as well. It obstructs M1 to M7 outside the
 pins and carries the block's M8 and M9 straps as its supply pins, so that a
-chip router sees the whole grid. The pin test passes on it in the release
-1.0.1 run, 6,324 pin placements in the four orientations.
+chip router sees the whole grid. The pin test passes on it in release 1.2.1's
+release build, 6,324 pin placements in the four orientations.
 
 Power
 -----
@@ -134,9 +134,9 @@ and earliest registers without derates: 386.0 to 465.4 ps at SS (rising
 edge), 297.2 to 357.1 ps at TT and 244.9 to 295.1 ps at FF in release 1.2.1's
 release build (release 1.1: 372.4 to 497.2 ps at SS). If your clock
 tree tool balances the block from its Liberty, it reads these figures.
-OpenSTA's ``write_timing_model`` wrote only the arrival at the latest slice
-clock pin (202.4 ps at SS) until release 1.0.1, and the views stage now takes
-each clock's insertion again from its sinks, with a slice's own tree added.
+OpenSTA's ``write_timing_model`` writes only the arrival at the latest slice
+clock pin, so the views stage takes each clock's insertion again from its
+sinks, with a slice's own tree added.
 
 Timing models
 -------------
@@ -270,7 +270,7 @@ insertion min        10 ps       10 ps        As for insertion max.
 In release 1.2.1's release build (``runs/release_1_2_1.rst``) the views
 pass every figure: no setup or hold value is optimistic, the largest
 pessimism is 19.2 ps (the slice's setup of ``core_rst_n`` at SS), and every
-clock-to-output table lies within 0.7 ps of the routed level on either side,
+clock-to-output table lies within 0.8 ps of the routed level on either side,
 the earliest change included, as in build 4 of release 1.1.1. The views
 of release 1.1 failed 30 of the 150 figures.
 
@@ -381,9 +381,9 @@ SE at 1, so the timer turns the default arc off and no rising edge passes the
 gate. In the top of release 1.2.1's release build (``make handoff``'s SDC
 read-back) that leaves 10,048 endpoints unconstrained: the scan and data
 inputs of the gated registers (4,912 and 4,529), 184 SRAM inputs, 164 slice
-pins, 258 output ports and one clock gate's enable. Release 1.2's two more
-clock gates raised it from 6,923. The slice alone leaves 5,240. In functional mode SE
-is 0, the default arc stays on and no endpoint is unconstrained.
+pins, 258 output ports and one clock gate's enable. The slice alone leaves 5,240.
+In functional mode SE is 0, the default arc stays on and no endpoint is
+unconstrained.
 
 The constraints are not the cause. The project's flat timing reads a copy of
 the kit's sequential libraries in which that condition is removed from the
@@ -405,8 +405,9 @@ slice  shift  5,240                   0
 The hand-off check (``scripts/handoff_sdc_check.tcl``, run by ``make
 handoff`` for each level and mode) reads each SDC back in OpenSTA at SS in
 both ways, reports both counts and fails if the copy leaves any endpoint
-unconstrained. The table comes from that check on the release 1.0 build, with
-``HANDOFF_COMMIT=9af8dfa``, and the release 1.0.1 run read the same counts. The top was read with the slice's Liberty view, so
+unconstrained. Every row of the table comes from that check in ``make
+handoff`` on release 1.2.1's release build. The top was read with the slice's
+Liberty view, so
 its counts do not include the slices' own registers.
 
 Register programming
@@ -434,30 +435,32 @@ Idle power
 ----------
 
 The specification allows the block's standard-cell power with clocks running
-and no batch open of at most 15% of its power at full load. The block reads
-6.3% (2.030 of 32.269 mW, ``make idle-ratio`` in the release run), each
-slice with its own activity from the same gate-level run of the whole block.
+and no batch open of at most 15% of its power at full load. In release 1.2.1's
+release build (the slice laid out from 4fc2d39, the top from f56c187), ``make
+idle-ratio`` reads the block at 2.9% (0.960 of 33.304 mW), each slice with its
+own activity from the same gate-level run of the whole block
+(``runs/release_1_2_1.rst``, Hand-off and own checks).
 
-==========  ========  =========  =======
+==========  ========  =========  ========
 Part        Idle mW   Full mW    Ratio
-==========  ========  =========  =======
-top         1.816     10.008     18.1%
-each slice  0.054     5.52-5.61  1.0%
-block       2.030     32.269     6.3%
-==========  ========  =========  =======
+==========  ========  =========  ========
+top         0.749     11.046     6.8%
+each slice  0.053     5.52-5.60  0.9-1.0%
+block       0.960     33.304     2.9%
+==========  ========  =========  ========
 
 The slices draw almost nothing in idle, since the top's gates stop their
-clocks. Most of the top's idle power is the free-running ``core_clk`` tree
-(0.828 mW) and the registers that it clocks while no batch is open
-(0.930 mW), such as the intake's queue and pin words, the batch context and
-the register block's counters.
+clocks. What still draws the top's idle power is the ``core_clk`` tree up to
+the clock gates and the registers that stay on the free clock, all held in
+the west strip; the plan lists them with their reasons (Clock gating and idle
+power, Still clocked in idle).
 
 Estimates
 ---------
 
 The SRAM macros have typical-only timing views, so every path that touches a
 macro is derated by 10% and its slack is an estimate. This covers the slack
-of both levels (top +18.1 ps at SS, slice +35.3 ps at SS), the slice's timing
+of both levels (top +16.3 ps at SS, slice +19.7 ps at SS), the slice's timing
 model that the top reads, the top's Liberty view, and the macros' minimum
 period (0.843 ns). The clock arrivals, pin positions, scan chains and the
 drop above do not rest on those views. The drop and the power rest on the
