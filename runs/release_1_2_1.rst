@@ -254,6 +254,24 @@ stage took that round and ran no second one (4,419 s). The reroute gave back
    report: Vt share LVT 24.7%, RVT 70.5%, SLVT 4.8%
    report: cell area 5248.2 um2 with taps, core 84255.8 um2, macros 52649.6 um2, utilization 16.6%
 
+Where the 23.0 ps went: the routed top's worst path at SS before the ECO and
+after it is the same path, read in OpenROAD's timer at SS with the flow's
+libraries and constraints, once on ``route.odb`` with the ECO's extraction
+of it and once on ``final.odb`` with ``final.spef``. It runs from
+``u_merge.g_receive[1].u_data_fifo.read_ptr[1]_reg`` through five buffers
+and an inverter, which drive 9 to 36 sinks each, and 12 gates to
+``u_merge.data_slot[8][12]_reg``: -9.0 ps before the ECO and +16.3 ps
+after it. The repair changed one cell on it, ``wire1818`` (``BUFx16f`` from
+RVT to SLVT, 93.5 to 72.8 ps), which also made the next gate 6.1 ps faster.
+Every other stage, clock arrivals included, reads within 1.4 ps in both
+(1.5 ps slower in sum), the stage that drives ``wire1818``'s input net
+within 0.1 ps. The repair put every path at +39.3 ps or more, with
+``wire1818``'s two nets (``net1795``, 35 pins, and ``net1794``, 37 pins)
+among the 613 changed nets whose wires it estimates rather than reads. So at
+least 21.5 ps of the 23.0 ps lie in the repair's estimate of those two nets,
+not in wires that the reroute moved; the repair's own figure for this path
+was not printed.
+
 .. image:: mbin_top_final.png
    :width: 960
 

@@ -91,10 +91,11 @@ notes, Estimates).
 ## Open items
 
 Each line names the record that holds it; `signoff/pending` holds one
-project row for each target that release 1.1 missed. None is a sign-off
-check, and both levels read `SIGNOFF PASS` with them listed.
+project row for each of release 1.1's targets that release 1.2.1's release
+build misses, with its figure, the best figure and the cause. None is a
+sign-off check, and both levels read `SIGNOFF PASS` with them listed.
 
-- Release 1.1 missed five of its targets after three attempts (routed setup before the ECO, signed-off setup of +20 ps, the ECO's giveback, port skew and idle ratio against 1.0), and flush latency, merge rate and utilization stay just short of 1.0's within their limits (`runs/release_1_1.rst`, `runs/top_margin.rst`).
+- Release 1.2.1's release build misses five of release 1.1's targets, which have had their three attempts (`runs/release_1_1.rst`, `runs/top_margin.rst`, `runs/release_1_2_1.rst`): setup at SS when routed, before the ECO (-9.0 ps against 0 ps), setup at sign-off (+16.3 ps against +20 ps), the setup that the ECO's reroute gives back (23.0 ps against at most 15 ps), and, within their limits, release 1.0's flush latency and merge rate (19 cycles and 3.573 against 18 and 3.576) and top utilization (16.6% against 15.4%).
 - Both levels' ECOs route every signal net again in detail, which gives back more of the repair than keeping the wires of the unchanged nets (`runs/eco_wires.rst`). The top's kept-wire route (`reroute_all` 0 in `flow/eco_keep.tcl`) left violations that its passes did not clear: 308 on a route cut short on purpose (run N, `runs/top_margin.rst`) and 53 in release 1.2.1's release build (`runs/release_1_2_1.rst`).
 - The top's sign-off reads one view a corner for each slice, the late one; the slices' earliest changes reach the top's hold checks only in `make view-timing` (`runs/models.rst`, "Early and late views").
 - `make check-faults-eco-rounds` takes hours and is not in `make ci`; the top's case from its routed database with a fanout limit (`-fanout`) has not been seen to pass (run Q, `runs/top_margin.rst`), and neither top case has run since the top's ECO routes every signal net again.
