@@ -860,7 +860,7 @@ check-faults-merge-offset:
 	@grep -q "prove_merge_offset: FAIL on merge_offset_unmasked, a counterexample from reset shows the outputs differ" $(MERGE_OFFSET_CASES)/merge_offset_unmasked.log
 	@echo "check-faults-merge-offset: the merger offset proof failed with a counterexample on the bad merger"
 
-# Directed port test of STATUS across closes and of prim_ready's bounds at opens
+# Directed port test of STATUS across closes, of prim_ready's bounds at opens and of csr_rdata between acknowledges
 .PHONY: directed check-faults-directed
 DIRECTED_CASES := build/directed
 
@@ -904,6 +904,12 @@ check-faults-directed: | directed
 	  rtl/top/mbin_slice_clock.sv | tee $(DIRECTED_CASES)/east_open.log
 	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/east_open.log
 	@grep -q '^DIRECTED CHECK FAIL: east gate passed 500 edges in the idle window after the traffic' $(DIRECTED_CASES)/east_open.log
+	@echo "== directed test with csr_rdata loaded at every reg_clk edge but the acknowledge's (must fail on csr_rdata between acknowledges)"
+	@! tests/directed/run.sh rdata_unheld \
+	  "s/if ((state == REQUEST) \&\& ack_sync) begin/if (!((state == REQUEST) \&\& ack_sync)) begin/" \
+	  rtl/top/mbin_csr_bridge_reg.sv | tee $(DIRECTED_CASES)/rdata_unheld.log
+	@grep -q '^DIRECTED FAIL' $(DIRECTED_CASES)/rdata_unheld.log
+	@grep -q '^directed: [1-9][0-9]* of [0-9]* reg_clk edges with csr_rdata changed while csr_ack did not rise' $(DIRECTED_CASES)/rdata_unheld.log
 	@echo "check-faults-directed: the directed test failed on each changed copy for the reason named"
 
 # Every top clock gate's worst enable path at a stage, placement wires at SS and FF

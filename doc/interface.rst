@@ -269,7 +269,8 @@ Four-phase request/acknowledge on ``reg_clk``, south edge.
      - acknowledge
    * - ``csr_rdata[31:0]``
      - out
-     - read data, valid while ``csr_ack`` is high
+     - read data, valid while ``csr_ack`` is high and held until the next
+       acknowledge
 
 The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises
 ``csr_req``. It holds them stable until ``csr_ack`` rises, then lowers
@@ -277,7 +278,10 @@ The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises
 next request may be raised once ``csr_ack`` is low. A write is in effect in
 the core domain before ``csr_ack`` rises. A read returns the value that the
 register held at one ``core_clk`` edge between ``csr_req`` rising and
-``csr_ack`` rising.
+``csr_ack`` rising. ``csr_rdata`` changes only at the ``reg_clk`` edge at
+which ``csr_ack`` rises, or at an edge while ``reg_rst_n`` is asserted, so it
+holds its value from one acknowledge to the next, also while ``csr_ack`` is
+low. While a write is acknowledged its value is not defined.
 
 With ``core_clk`` at 1.0 GHz, ``csr_ack`` rises 5 or 6 ``reg_clk`` cycles
 after the edge that launches ``csr_req`` high, depending on the phase of

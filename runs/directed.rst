@@ -1,5 +1,5 @@
-Directed port test of STATUS and prim_ready
-===========================================
+Directed port test of STATUS, prim_ready and csr_rdata
+======================================================
 
 Two findings of the design review were left without a test, because the
 bench is locked as it stood at release 1.0. Row 18 says that ``STATUS`` could
@@ -7,7 +7,9 @@ read neither open nor flushing for one cycle after a close. Row 19 says that
 the interface now gives the release 1.1 bounds for ``prim_ready``. The
 directed test checks both at the ports of ``mbin_top``, with the rules of the
 interface (Primitive port, Registers) and the plan (Data flow, Intake and
-broadcast).
+broadcast). It also checks that ``csr_rdata`` holds from one acknowledge to
+the next (interface, Register port), which the locked bench's requester does
+not read.
 
 What runs
 ---------
@@ -94,9 +96,14 @@ above zero.
 Changed copies
 --------------
 
-``make check-faults-directed`` runs the test on three copies of the RTL under
+``make check-faults-directed`` runs the test on seven copies of the RTL under
 ``build/directed``, each changed by one ``sed`` expression, and passes only if
-each prints ``DIRECTED FAIL`` with its own check failing (45 s in all).
+each prints ``DIRECTED FAIL`` with its own check failing (308 s in all,
+the unchanged run included, on the RTL of 621366e). The three below fail the
+bounds and the reads across a close; ``flushing_early`` and
+``rdata_unheld`` are described in the sections below, and ``west_open`` and
+``east_open``, with a top clock gate's enable tied high, fail the idle
+windows.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +168,52 @@ The random traffic's own check found nothing on ``flushing_early`` (0 of
 check-faults-directed`` runs the ``flushing_early`` copy and requires the
 failure above.
 
+csr_rdata between acknowledges
+------------------------------
+
+The interface (Register port) has ``csr_rdata`` change only at the
+``reg_clk`` edge at which ``csr_ack`` rises, or at an edge while
+``reg_rst_n`` is asserted. The test reads ``csr_rdata`` and ``csr_ack`` 1 ns
+after every ``reg_clk`` edge, as the requester does, and counts each change of
+``csr_rdata`` at any other edge as a failure. It also fails if no change at a
+rising ``csr_ack`` is seen. The traffic's back-to-back ``STATUS`` reads
+change the read value from one read to the next, and the table and screen
+writes come between them.
+
+The check follows a changed bridge in which the register side's read data
+register loads at every ``reg_clk`` edge except the one at which the
+acknowledge rises (``rdata_unheld``: the condition of that load in
+``mbin_csr_bridge_reg.sv`` inverted). That register then loads the core
+side's read data at the edge before the acknowledge. That data holds still
+from before the second ``reg_clk`` edge ahead of the acknowledge until the
+core side serves the next request, so every read returns the same value as
+in the committed design while ``csr_ack`` is high. It differs only while ``csr_ack`` is low, where ``csr_rdata`` follows
+the core side's read data ahead of the acknowledge. In this test every
+other check, the register requester's own and the scoreboard pass on it.
+
+``make directed`` and ``make check-faults-directed`` with this check, on the
+RTL of 621366e (last changed in f56c187), seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``reg_clk`` edges read
+     - changes at a rising ``csr_ack``
+     - changes at other edges
+   * - committed
+     - 129,954
+     - 4,539
+     - 0
+   * - ``rdata_unheld``
+     - 129,954
+     - 0
+     - 4,539, with 0 scoreboard errors and every other check of the test
+       passing
+
+``make check-faults-directed`` runs the ``rdata_unheld`` copy and requires
+this failure.
+
 What is not covered
 -------------------
 
@@ -176,5 +229,8 @@ What is not covered
   during the write may take either size, and the bench's scoreboard then
   settles it on the smaller table once those beats are written, and fails
   the rest of the larger one (seen in an early run of this test, batch 459).
+* ``csr_rdata`` is checked while no reset is asserted, apart from the
+  release at the start: resets of ``reg_rst_n`` in mid-traffic are in the
+  bench, whose requester reads ``csr_rdata`` only at the acknowledge.
 * The test runs on the RTL only, with one seed, in ``make directed`` and
   ``make ci``.

@@ -1,4 +1,4 @@
-// STATUS and prim_ready port test
+// STATUS, prim_ready and csr_rdata port test
 
 `timescale 1ns / 1ps
 
@@ -193,6 +193,40 @@ module mbin_directed_tb;
   real acknowledge_time;
   always @(posedge csr_req) request_time = $realtime;
   always @(posedge csr_ack) acknowledge_time = $realtime;
+
+  // csr_rdata holds from one acknowledge to the next (interface, Register port): it may change only at a reg_clk edge
+  // at which csr_ack rises, or at an edge while reg_rst_n is low. The ports are read 1 ns after each edge, as the
+  // requester reads them. The failures are counted with the test's own checks below.
+  logic [31:0] rdata_before;
+  logic ack_before;
+  logic reset_edge;
+  longint rdata_edges;
+  int rdata_changes;
+  int rdata_failures;
+  initial begin
+    rdata_before = 'x;
+    ack_before = 1'b0;
+    rdata_edges = 0;
+    rdata_changes = 0;
+    rdata_failures = 0;
+  end
+
+  always @(posedge reg_clk) begin
+    reset_edge = !reg_rst_n;
+    #1;
+    rdata_edges++;
+    if (csr_rdata !== rdata_before) begin
+      if (csr_ack === 1'b1 && ack_before !== 1'b1) begin
+        rdata_changes++;
+      end else if (!reset_edge) begin
+        rdata_failures++;
+        report($sformatf("csr_rdata changed from 0x%08h to 0x%08h at a reg_clk edge with csr_ack %b, before it %b",
+                         rdata_before, csr_rdata, csr_ack, ack_before));
+      end
+    end
+    rdata_before = csr_rdata;
+    ack_before = csr_ack;
+  end
 
   // Register access
   task automatic csr_write(bit [7:0] address, bit [31:0] data);
@@ -861,12 +895,15 @@ module mbin_directed_tb;
     $display("FIGURE directed_status_reads_around_response %0d", sweep_reads);
     $display("FIGURE directed_idle_windows 2");
     $display("FIGURE directed_idle_gated_edges %0d", idle_gate_edges);
+    $display("FIGURE directed_rdata_edges %0d", rdata_edges);
+    $display("FIGURE directed_rdata_changes_at_ack %0d", rdata_changes);
 
     // Count nothing sampled as a failure
     if (reads_across_close == 0) report("no STATUS read spanned a close");
     if (ready_cases == 0) report("no open waited on a completion");
     if (open_pairs == 0) report("no two batches opened");
     if (sweep_reads == 0) report("no STATUS read around a last write response");
+    if (rdata_changes == 0) report("csr_rdata never changed at a rising csr_ack");
     $display("directed: %0d of %0d open pairs below %0d cycles apart", open_failures, open_pairs, OPEN_TO_OPEN);
     $display("directed: %0d of %0d opens after a completion with prim_ready up below %0d edges", ready_failures,
              ready_cases, COMPLETION_TO_READY);
@@ -874,6 +911,8 @@ module mbin_directed_tb;
     $display("directed: %0d of %0d STATUS reads around a last write response match no port state", sweep_failures,
              sweep_reads);
     $display("directed: %0d of %0d STATUS sweep cases not placed as planned", sweep_misplaced, sweep_cases);
+    $display("directed: %0d of %0d reg_clk edges with csr_rdata changed while csr_ack did not rise", rdata_failures,
+             rdata_edges);
     $display("directed: %0d scoreboard errors, %0d failures of the port checks", board.errors, messages);
     if (trace_file != 0) $fclose(trace_file);
     if (board.errors == 0 && messages == 0) $display("DIRECTED PASS");

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Directed STATUS and prim_ready test of mbin_top
+# Directed STATUS, prim_ready and csr_rdata test of mbin_top
 # Usage: tests/directed/run.sh [NAME 'SED EXPRESSION' RTL_FILE] [+PLUSARG...]
 # With a name, the test runs on a copy of the RTL under build/directed/NAME with one file changed. DIRECTED_NAME
 # names the folder of a run on the unchanged RTL.
@@ -84,7 +84,7 @@ last=$(grep -E '^DIRECTED (PASS|FAIL)$' "$out/run.log" | tail -1)
 [ -n "$last" ] || fail "the run printed no final line"
 [ "$last" = "DIRECTED PASS" ] || fail "the run failed, see $out/run.log"
 for figure in directed_least_open_to_open directed_least_completion_to_ready directed_status_reads_across_close \
-    directed_status_reads_around_response directed_idle_windows; do
+    directed_status_reads_around_response directed_idle_windows directed_rdata_changes_at_ack; do
   value=$(awk -v key="$figure" '$1 == "FIGURE" && $2 == key {print $3}' "$out/run.log")
   [ -n "$value" ] || fail "the run printed no $figure"
   [ "$value" -gt 0 ] || fail "$figure is $value"

@@ -99,7 +99,7 @@ sign-off check, and both levels read `SIGNOFF PASS` with them listed.
 - Both levels' ECOs route every signal net again in detail, which gives back more of the repair than keeping the wires of the unchanged nets (`runs/eco_wires.rst`). The top's kept-wire route (`reroute_all` 0 in `flow/eco_keep.tcl`) left violations that its passes did not clear: 308 on a route cut short on purpose (run N, `runs/top_margin.rst`) and 53 in release 1.2.1's release build (`runs/release_1_2_1.rst`).
 - The top's sign-off reads one view a corner for each slice, the late one; the slices' earliest changes reach the top's hold checks only in `make view-timing` (`runs/models.rst`, "Early and late views").
 - `make check-faults-eco-rounds` takes hours and is not in `make ci`; the top's case from its routed database with a fanout limit (`-fanout`) has not been seen to pass (run Q, `runs/top_margin.rst`), and neither top case has run since the top's ECO routes every signal net again.
-- Rows 18 and 19 of the design review are checked by a directed port test outside the locked bench, which catches a one-cycle gap in some `STATUS` reads, not all (`runs/directed.rst`).
+- Rows 18 and 19 of the design review, and `csr_rdata` holding from one acknowledge to the next, are checked by a directed port test outside the locked bench, which catches a one-cycle gap in some `STATUS` reads, not all; the locked bench's requester reads `csr_rdata` only at the acknowledge (`runs/directed.rst`).
 - The merger's order-queue proof times the merger, the batch context and the AXI master on one clock and takes its free slot from the intake proof (`runs/mutants.rst`).
 - Top mutants 6 and 18 and slice mutants 2 and 10 survive and are argued, not proved; mutants 14, 107, 9 and 105 are proved under facts of the RTL that are read, not proved, and mutant 95 by a proof with some counts left free (`runs/mutants.rst`).
 - The intake's screen-size copies are placed freely; held beside the intake they broke a slew limit (`runs/top_closure4.rst`).
@@ -132,7 +132,8 @@ The test command, run by `.ci/run`, is `make -j4 --output-sync=target ci`:
 the locked-limits comparison, the own checks on their failing inputs, the
 proofs (all but `make prove-context-flag`) and the changed copies that must
 fail them, the bench on changed copies that must fail an assertion, the
-directed port test with its idle windows and its comparison against the new
+directed port test with its idle windows, its check of `csr_rdata` between
+acknowledges and its comparison against the new
 clock gates held open, sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks at both levels, the slice flow through placement with its
 checks, and `signoff run --early` on the placed slice and the synthesized
